@@ -1,0 +1,13 @@
+// ============================================================================
+// txs_sram_256x64.sv -- 256 x 64 single-port SRAM wrapper
+// ============================================================================
+
+module txs_sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+endmodule

@@ -1,0 +1,13 @@
+// ============================================================================
+// txs_sram_64x256.sv -- 64 x 256 single-port SRAM wrapper
+// ============================================================================
+
+module txs_sram_64x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+endmodule
