@@ -97,7 +97,9 @@ The streams between units are listed below, with the sender first.
 
 ``txs_wr`` offers one packet at a time on ``cut``. The transfer happens when
 ``cut_valid``, ``cut_seq_ready`` and ``cut_plan_ready`` are all high, so
-``txs_seq`` and ``txs_gather`` take the packet in the same cycle.
+``txs_seq`` and ``txs_gather`` take the packet in the same cycle. The top
+forms ``cut_fire`` from the three and gives it to all of them, so neither
+ready may depend on ``cut_valid``.
 
 .. table::
 
