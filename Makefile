@@ -1,0 +1,18 @@
+# ============================================================================
+# Makefile -- build, test and sign-off entry points
+# ============================================================================
+
+BUILD ?= build
+TOP   := picabo_txs
+
+.PHONY: all lint sim model synth place route signoff ci clean
+
+all: sim
+
+-include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
