@@ -1,0 +1,258 @@
+.. ===========================================================================
+.. spec.rst -- Picabo-TXS block specification
+.. ===========================================================================
+
+==============================
+Picabo-TXS Block Specification
+==============================
+
+1. Design
+=========
+
+Picabo-TXS is the transmit segmenter of one 400 Gb/s pipe of a
+reliable-datagram NIC. Software posts sends that name a send queue, a
+destination and a list of scatter-gather entries. The block cuts each message
+into packets of at most one MTU, reads their payload by DMA, aligns it to byte
+0, appends a CRC-32 and sends every packet as one header beat and its body
+beats on a 512-bit AXI4-Stream. Each packet is given the least congested
+eligible path of its destination and that path's next sequence number.
+
+The block is one flat level, ``picabo_txs``, in the ASAP7 kit. What is seen at
+its ports and registers is specified in the Picabo-TXS Interface document, and
+the units and the streams between them in Picabo-TXS Unit Interfaces.
+
+2. Targets
+==========
+
+The block is built to the targets below. None of them is relaxed.
+
+.. table::
+
+   =======================  ====================================================
+   Item                     Target
+   =======================  ====================================================
+   Core clock ``clk``       1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV
+   Hold                     also at FF, 0.77 V
+   APB clock ``pclk``       200 MHz, asynchronous to ``clk``
+   Clock uncertainty        27 ps setup, 8 ps hold
+   Throughput               one 64-byte beat per cycle, a 256-byte packet in 5
+   Latency                  send accepted to first header beat, 10 cycles
+   Size                     about 50,000 instances before scan, 17 macros
+   Vt mix                   SLVT at most 32% of cells
+   Outline                  rectangle, 3 high by 2 wide, 47% starting utilization
+   Routing                  signals on M1 to M7, a third of M7 tracks kept free
+   Power                    M8 and M9 for supply only
+   IR drop                  2% static per rail
+   Scan                     16 balanced chains, clock gating throughout
+   =======================  ====================================================
+
+3. Data flow
+============
+
+3.1 Work requests and scheduling
+--------------------------------
+
+Descriptors enter a four-entry FIFO. SGE writes go to the SGE table in order.
+A send opens its queue's message at once, or waits in a four-entry pending
+table while its queue's previous message is open, so one busy queue never
+blocks the others. The queue-state word of an open message (message ID,
+destination, remaining length, offset, SGE cursor) is read before and written
+after each packet. Open queues are served round-robin, one packet per turn,
+and a queue's next packet is cut only once its previous packet has a path
+and its SGE walk is done.
+
+3.2 Path sequencer
+------------------
+
+The sequencer holds two destinations' records in flops, a two-entry cache
+tagged by destination. A miss reads all path banks at the destination at once.
+The pick takes the eligible path with the lowest score, with ties rotating
+from the destination's last choice. The chosen path's sequence number is
+read, incremented and written back into the cache entry in one cycle, so a
+packet to the same destination can follow in the next cycle. A dirty entry
+that is not the most recently used is written back to the banks in idle
+cycles, so a miss on an idle block always finds a clean entry. Feedback words
+and APB record commands update cached records in place, or read, modify and
+write one bank otherwise.
+
+A packet whose destination has no eligible path is not sent. Its queue is
+parked, and is served again after any eligible bit is set. Other queues go
+on.
+
+3.3 Gather, alignment and CRC
+-----------------------------
+
+The gather unit walks the SGEs of a packet when it is cut, four consecutive
+entries a cycle, because the table is interleaved over four banks by index
+modulo 4. The packet's DMA requests wait until its path has been chosen, and
+are then issued at one a cycle. Up to 16 KB may be outstanding, which hides a
+DMA round trip of about 200 cycles at full rate.
+
+The aligner rotates each returned beat by the difference between the lane of
+its first byte and the packet's running offset, and merges it with the held
+partial beat, so each packet's payload reaches staging as whole beats from
+byte 0. The CRC unit computes each packet's CRC-32 from the same beats. Its
+64-byte data term is reduced in a pipelined XOR tree outside the 32-bit state
+loop, and a last beat is finished by a cascade of 32, 16, 8, 4, 2 and 1 byte
+stages.
+
+3.4 Staging and output
+----------------------
+
+Two 4 KB buffers alternate, one packet each. The writer starts packet k once
+packet k - 2 has been read out of its buffer, and the reader starts packet k
+once its last beat is written, so no macro is read and written in one cycle.
+The output sends a packet's header beat as soon as it is ready, and its body
+once the whole body is staged, appending the CRC after the last payload byte.
+
+3.5 Ready inputs
+----------------
+
+Every input is registered at the pin except ``pkt_tready`` and ``dma_ready``.
+These two select between holding and loading their output registers through
+a mux, not through a clock gate, so a beat passes exactly once and at full
+rate. A registered ready would be seen one edge late, and the block would
+either send a taken beat again or halve the rate.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+``clk`` clocks the whole block but the APB slave, which runs on ``pclk``. The
+one crossing is the APB access. A four-phase request and acknowledge
+handshake, idle at both low, carries it, with address and data held while the
+request is open. Each handshake bit, and each domain's view of the other
+domain's reset, passes a two-flop synchronizer behind the ``txs_sync``
+wrapper.
+
+Clock gates are inferred at synthesis throughout, with ``ICGx*`` cells whose
+test enable is ``scan_en``. The SRAM clock pins hang on the register tree,
+not on a tree of their own.
+
+4.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released by a two-flop synchronizer. Flops reset synchronously from the
+synchronizer output, because no ASAP7 scan flop has an asynchronous reset.
+Pure data registers have no reset. What each reset alone does at the ports is
+specified in Picabo-TXS Interface, section 9.
+
+4.3 Modes
+---------
+
+Sign-off times two modes, as below.
+
+.. table::
+
+   =========  ======  ==================  ============================
+   Mode       clk     pclk                Case analysis
+   =========  ======  ==================  ============================
+   ``func``   909 ps  5 ns, asynchronous  ``scan_mode`` 0, ``scan_en`` 0
+   ``shift``  10 ns   10 ns, in phase     ``scan_mode`` 1, ``scan_en`` 1
+   =========  ======  ==================  ============================
+
+Every scan flop is on one of 16 chains of equal length within one flop. In
+shift mode both clock ports carry the 100 MHz tester clock, and a chain that
+passes from the ``pclk`` tree to the ``clk`` tree does so through a lockup
+latch.
+
+5. Memories
+===========
+
+Every macro is a kit fakeram behind a wrapper. Their Liberty is typical only,
+so timing derates them by 10%, and their power is the estimate below.
+
+.. table::
+
+   ==========================  =====================  =====  ============  =====
+   Use                         Macro                  Count  Size (um)     mW
+   ==========================  =====================  =====  ============  =====
+   Send-queue state 256 x 128  ``fakeram_256x128``    1      16.72 x 84.0  2.4
+   SGE table 1,024 x 64        ``fakeram_256x64``     4      16.72 x 42.0  1.2
+   Path records 256 x 64       ``fakeram_256x64``     8      16.72 x 42.0  1.2
+   Staging 2 x 4 KB            ``fakeram7_64x256``    4      33.25 x 46.8  2.4
+   ==========================  =====================  =====  ============  =====
+
+The macros have one port, no write mask and all pins on their west edge on
+M4, and they block M1 to M4. Their read data is valid in the cycle after the
+read only, and is captured then. Read data leaves the pin about 240 ps after
+the clock with the derate, which leaves some 600 ps for wire and logic before
+the next flop.
+
+6. Latency
+==========
+
+The first header beat of a send on an idle block leaves within the budget
+below, counted in rising edges from the one that samples the send (edge 0).
+
+.. table::
+
+   ======  ===========================================================
+   Edge    Event
+   ======  ===========================================================
+   0       descriptor captured at the pin
+   1       queue-state read
+   2       queue state captured, message opened
+   3       first packet cut
+   4       path banks read at the destination into a clean cache entry
+   5       path records captured in the cache
+   6       path picked
+   7       sequence number assigned, header fields captured
+   8       header beat in the ``pkt_`` output register
+   9       header beat transferred
+   ======  ===========================================================
+
+This is 9 edges against the limit of 10. A miss that must first write back a
+dirty entry costs one more edge, and happens only under contention, because
+idle cycles clean the cache. The SGE walk runs beside the pick, and the DMA
+requests follow it, off this path.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow. Payload and DMA requests use the west
+edge, the packet stream the east edge, feedback the north edge, and work
+requests, APB, scan, clocks and resets the south edge. The die is a rectangle
+3 units high by 2 wide, sized at run time from the synthesized cell area and
+the macros at a starting utilization of 47%.
+
+.. table::
+
+   ===========  ================================================================
+   Region       Contents
+   ===========  ================================================================
+   North band   path banks in two rows of mirrored pairs, pins facing central
+                channels, with the record cache and pick between them
+   West         ``pld_`` and ``dma_`` registers, aligner and CRC
+   Middle-east  staging macros in two mirrored columns, pins facing a channel
+   East         header FIFO, output merge and ``pkt_`` registers
+   South-west   SGE banks in one row, gather unit
+   South-east   work-request unit, APB, queue-state macro with pins facing west
+   ===========  ================================================================
+
+Macros keep R0 or MY orientation and are placed by script with halos. The
+512-bit buses cross the staging columns on M6, because M5 runs vertically.
+Global routing must show no overflow, and local density over the datapath
+region stays near 55% at most.
+
+8. Power and routing
+====================
+
+M1 and M2 rails feed the rows. M5 straps cross every macro's M4 supply pins,
+and M6 and M7 straps carry the supply up to M8 and M9, whose straps are the
+block's supply pins. Routing blockages keep a third of the M7 tracks free of
+any block shape for the chip's own routing, and no M7 strap or via lands in
+them. The strap pitch is derived from the block's power and the 2% drop
+budget in the power-grid script.
+
+9. Verification
+===============
+
+A Python reference model computes every packet of a test case. The
+self-checking testbench checks the block against it, and its sustained run
+gives the measured packet rate and the activity for power. The sequencer's
+record updates were model-checked before its RTL was written, as Picabo-TXS
+Sequencer Protocol Models describes.
