@@ -14,5 +14,9 @@ all: sim
 -include model/model.mk
 -include flow/flow.mk
 
+# Landing checks
+ci:
+	scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD)/*
