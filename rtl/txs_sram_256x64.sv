@@ -10,4 +10,14 @@ module txs_sram_256x64 (
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
+
+  fakeram_256x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
 endmodule
