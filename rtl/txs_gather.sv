@@ -14,7 +14,10 @@ module txs_gather (
   input  logic [15:0]  sge_wr_len,
 
   // packet cut
+  // cut_valid is not read, because the transfer comes on cut_fire.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         cut_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         cut_plan_ready,
   input  logic         cut_fire,
   input  logic [12:0]  cut_len,
@@ -47,4 +50,349 @@ module txs_gather (
 
   output logic         gather_idle
 );
+
+  localparam int FRAG_DEPTH = 8;
+  localparam int PKT_DEPTH  = 8;
+  localparam int CREDIT     = 16384;
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_CAPTURE,
+    WALK_STEP
+  } walk_state_t;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  walk_state_t  walk_state;
+  logic [9:0]   walk_idx;
+  logic [15:0]  walk_off;
+  logic [12:0]  walk_rem;
+  logic [16:0]  walk_end;
+  logic [1:0]   walk_pos;
+  logic [47:0]  window_addr [4];
+  logic [15:0]  window_len [4];
+
+  logic         step_enable;
+  logic         step;
+  logic         refill;
+  logic [16:0]  sge_size;
+  logic [47:0]  sge_addr;
+  logic         fits;
+  logic         exact;
+  logic         has_piece;
+  logic [12:0]  sge_rest;
+  logic [16:0]  end_after;
+  logic [9:0]   idx_after;
+
+  logic         bank_read;
+  logic [9:0]   read_idx;
+  logic         bank_ce [4];
+  logic         bank_we [4];
+  logic [7:0]   bank_addr [4];
+  logic [63:0]  bank_wdata;
+  logic [63:0]  bank_rdata [4];
+  logic         write_take;
+
+  logic         piece_valid;
+  logic [47:0]  piece_base;
+  logic [15:0]  piece_off;
+  logic [12:0]  piece_len;
+  logic         piece_last;
+
+  logic [47:0]  frag_addr [FRAG_DEPTH];
+  logic [12:0]  frag_len [FRAG_DEPTH];
+  logic         frag_last [FRAG_DEPTH];
+  logic [2:0]   frag_read;
+  logic [2:0]   frag_write;
+  logic [3:0]   frag_count;
+  logic         frag_empty;
+  logic [47:0]  head_addr;
+  logic [12:0]  head_len;
+  logic         head_last;
+
+  logic         pick_result [PKT_DEPTH];
+  logic [2:0]   pick_read;
+  logic [2:0]   pick_write;
+  logic [3:0]   pick_count;
+  logic [3:0]   packets;
+
+  logic [14:0]  credit;
+  logic [14:0]  credit_returned;
+  logic [14:0]  credit_spent;
+  logic         head_ok;
+  logic         head_drop;
+  logic         candidate;
+  logic         load;
+  logic         issue;
+  logic         retire;
+
+  // ==========================================================================
+  // SGE banks
+  // ==========================================================================
+
+  // A write takes the banks in any cycle that no walk reads them. The walk
+  // of a new packet starts only while no write waits, so every write reaches
+  // the table before the walk of any send opened after it.
+  assign refill       = (walk_state == WALK_STEP) & (walk_pos == 2'd3) & step_enable;
+  assign sge_wr_ready = ~refill;
+  assign write_take   = sge_wr_valid & sge_wr_ready;
+
+  assign bank_read  = cut_fire | refill;
+  assign read_idx   = (walk_state == WALK_IDLE) ? cut_sge_idx : walk_idx + 10'd1;
+  assign bank_wdata = {sge_wr_addr, sge_wr_len};
+
+  // Entry i lives in bank i % 4 at address i / 4, so four consecutive
+  // entries from read_idx take one address in each bank.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [1:0] distance;
+    logic [7:0] row;
+
+    assign distance = 2'(bank) - read_idx[1:0];
+    assign row      = 8'((read_idx + {8'd0, distance}) >> 2);
+
+    assign bank_ce[bank]   = bank_read | (write_take & (sge_wr_index[1:0] == 2'(bank)));
+    assign bank_we[bank]   = ~bank_read;
+    assign bank_addr[bank] = bank_read ? row : sge_wr_index[9:2];
+
+    txs_sram_256x64 u_sge (
+      .clk   (clk),
+      .ce    (bank_ce[bank]),
+      .we    (bank_we[bank]),
+      .addr  (bank_addr[bank]),
+      .wdata (bank_wdata),
+      .rdata (bank_rdata[bank])
+    );
+  end
+
+  // Window of four entries, captured in the cycle after the read
+  for (genvar g_pos = 0; g_pos < 4; g_pos++) begin : g_window
+    logic [1:0] bank_sel;
+
+    assign bank_sel = walk_idx[1:0] + 2'(g_pos);
+
+    always_ff @(posedge clk) begin
+      if (walk_state == WALK_CAPTURE) begin
+        window_addr[g_pos] <= bank_rdata[bank_sel][63:16];
+        window_len[g_pos]  <= bank_rdata[bank_sel][15:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SGE walk
+  // ==========================================================================
+
+  // The walk takes one SGE per cycle. walk_end is the packet's end counted
+  // from the start of the current SGE, so one compare tells whether the
+  // packet ends inside it.
+  assign step_enable = ({1'b0, frag_count} + {4'd0, piece_valid}) < 5'(FRAG_DEPTH);
+  assign step        = (walk_state == WALK_STEP) & step_enable;
+
+  assign sge_size  = {(window_len[walk_pos] == 16'd0), window_len[walk_pos]};
+  assign sge_addr  = window_addr[walk_pos];
+  assign fits      = (walk_end <= sge_size);
+  assign exact     = (walk_end == sge_size);
+  assign has_piece = fits | (sge_size > {1'b0, walk_off});
+  assign sge_rest  = sge_size[12:0] - walk_off[12:0];
+  assign idx_after = walk_idx + 10'd1;
+
+  // An SGE rewritten under an open message can end before the cursor. It
+  // is then skipped, so the packet still requests exactly cut_len bytes.
+  assign end_after = has_piece ? (walk_end - sge_size) : {4'd0, walk_rem};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_state <= WALK_IDLE;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (cut_fire) begin
+            walk_state <= WALK_CAPTURE;
+          end
+        end
+        WALK_CAPTURE: begin
+          walk_state <= WALK_STEP;
+        end
+        default: begin
+          if (step & fits) begin
+            walk_state <= WALK_IDLE;
+          end else if (step & (walk_pos == 2'd3)) begin
+            walk_state <= WALK_CAPTURE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((walk_state == WALK_IDLE) & cut_fire) begin
+      walk_idx <= cut_sge_idx;
+      walk_off <= cut_sge_off;
+      walk_rem <= cut_len;
+      walk_end <= {1'b0, cut_sge_off} + {4'd0, cut_len};
+      walk_pos <= 2'd0;
+    end else if (step & ~fits) begin
+      walk_idx <= idx_after;
+      walk_off <= 16'd0;
+      walk_rem <= end_after[12:0];
+      walk_end <= end_after;
+      walk_pos <= walk_pos + 2'd1;
+    end
+  end
+
+  // Cursor after the packet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_done_pulse <= 1'b0;
+    end else begin
+      plan_done_pulse <= step & fits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step & fits) begin
+      plan_done_sge_idx <= exact ? idx_after : walk_idx;
+      plan_done_sge_off <= exact ? 16'd0 : walk_end[15:0];
+    end
+  end
+
+  // Piece register, whose address sum is formed on the way to the FIFO
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      piece_valid <= 1'b0;
+    end else begin
+      piece_valid <= step & has_piece;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      piece_base <= sge_addr;
+      piece_off  <= walk_off;
+      piece_len  <= fits ? walk_rem : sge_rest;
+      piece_last <= fits;
+    end
+  end
+
+  // ==========================================================================
+  // Fragment FIFO
+  // ==========================================================================
+
+  assign frag_empty = (frag_count == 4'd0);
+  assign head_addr  = frag_addr[frag_read];
+  assign head_len   = frag_len[frag_read];
+  assign head_last  = frag_last[frag_read];
+
+  always_ff @(posedge clk) begin
+    if (piece_valid) begin
+      frag_addr[frag_write] <= piece_base + {32'd0, piece_off};
+      frag_len[frag_write]  <= piece_len;
+      frag_last[frag_write] <= piece_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frag_read  <= 3'd0;
+      frag_write <= 3'd0;
+      frag_count <= 4'd0;
+    end else begin
+      frag_read  <= frag_read + {2'd0, issue | head_drop};
+      frag_write <= frag_write + {2'd0, piece_valid};
+      frag_count <= frag_count + {3'd0, piece_valid} - {3'd0, issue | head_drop};
+    end
+  end
+
+  // ==========================================================================
+  // Pick results and packets in flight
+  // ==========================================================================
+
+  // A packet counts from its cut until its last piece is issued or dropped,
+  // and its pick result waits here until then.
+  assign retire = (issue | head_drop) & head_last;
+
+  always_ff @(posedge clk) begin
+    if (pick_pulse) begin
+      pick_result[pick_write] <= pick_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_read  <= 3'd0;
+      pick_write <= 3'd0;
+      pick_count <= 4'd0;
+      packets    <= 4'd0;
+    end else begin
+      pick_read  <= pick_read + {2'd0, retire};
+      pick_write <= pick_write + {2'd0, pick_pulse};
+      pick_count <= pick_count + {3'd0, pick_pulse} - {3'd0, retire};
+      packets    <= packets + {3'd0, cut_fire} - {3'd0, retire};
+    end
+  end
+
+  assign cut_plan_ready = (walk_state == WALK_IDLE) & ~sge_wr_valid & (packets != 4'(PKT_DEPTH));
+
+  // ==========================================================================
+  // Request issue
+  // ==========================================================================
+
+  assign head_ok   = ~frag_empty & (pick_count != 4'd0) & pick_result[pick_read];
+  assign head_drop = ~frag_empty & (pick_count != 4'd0) & ~pick_result[pick_read];
+  assign candidate = head_ok & ({2'd0, head_len} <= credit) & (~rinfo_valid | rinfo_ready);
+
+  // dma_ready picks between holding and loading the output register, so a
+  // request is taken exactly once in the edge that dma_ready is seen high.
+  assign load  = dma_ready | ~dma_valid;
+  assign issue = load & candidate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dma_valid <= 1'b0;
+    end else begin
+      dma_valid <= load ? candidate : dma_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dma_addr <= load ? head_addr : dma_addr;
+    dma_len  <= load ? {3'd0, head_len} : dma_len;
+  end
+
+  // Request information leaves with the request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rinfo_valid <= 1'b0;
+    end else if (issue) begin
+      rinfo_valid <= 1'b1;
+    end else if (rinfo_ready) begin
+      rinfo_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rinfo_lane     <= head_addr[5:0];
+      rinfo_len      <= head_len;
+      rinfo_pkt_last <= head_last;
+    end
+  end
+
+  // Byte credit
+  // Both sums are formed from registers, so dma_ready only selects one.
+  assign credit_returned = credit + (staged_pulse ? {8'd0, staged_bytes} : 15'd0);
+  assign credit_spent    = credit_returned - {2'd0, head_len};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit <= 15'(CREDIT);
+    end else begin
+      credit <= issue ? credit_spent : credit_returned;
+    end
+  end
+
+  assign gather_idle = (walk_state == WALK_IDLE) & (packets == 4'd0) & ~dma_valid & ~rinfo_valid & (credit == 15'(CREDIT));
+
 endmodule
