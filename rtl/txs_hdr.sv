@@ -27,4 +27,74 @@ module txs_hdr (
 
   output logic         hdr_idle
 );
+
+  localparam int DEPTH = 4;
+  localparam int WIDTH = 115;
+
+  logic [WIDTH-1:0] fields_in;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] head;
+  logic [1:0]       read_ptr;
+  logic [1:0]       write_ptr;
+  logic [2:0]       count;
+  logic             empty;
+  logic             push;
+  logic             pop;
+  logic             take;
+  logic             pass;
+
+  logic [7:0]       out_queue;
+  logic [7:0]       out_dest;
+  logic [15:0]      out_msg_id;
+  logic [23:0]      out_offset;
+  logic [12:0]      out_len;
+  logic             out_first;
+  logic             out_last;
+  logic [3:0]       out_path;
+  logic [23:0]      out_seq;
+  logic [15:0]      out_entropy;
+
+  assign fields_in = {hdr_queue, hdr_dest, hdr_msg_id, hdr_offset, hdr_len,
+                      hdr_first, hdr_last, hdr_path, hdr_seq, hdr_entropy};
+
+  // Handshakes
+  // An entry that arrives at an empty FIFO while the output takes a word
+  // passes straight through and is never stored.
+  assign empty     = (count == 3'd0);
+  assign hdr_ready = (count != 3'(DEPTH));
+  assign take      = hdr_valid & hdr_ready;
+  assign pass      = empty & hword_ready;
+  assign push      = take & ~pass;
+  assign pop       = ~empty & hword_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count     <= 3'd0;
+      read_ptr  <= 2'd0;
+      write_ptr <= 2'd0;
+    end else begin
+      count     <= count + {2'd0, push} - {2'd0, pop};
+      read_ptr  <= read_ptr + {1'b0, pop};
+      write_ptr <= write_ptr + {1'b0, push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= fields_in;
+    end
+  end
+
+  // Output word
+  assign head        = empty ? fields_in : entry[read_ptr];
+  assign hword_valid = ~empty | hdr_valid;
+
+  assign {out_queue, out_dest, out_msg_id, out_offset, out_len,
+          out_first, out_last, out_path, out_seq, out_entropy} = head;
+
+  assign hword = {out_last, out_first, out_entropy, out_seq, 4'd0, out_path,
+                  3'd0, out_len, out_offset, out_queue, out_dest, out_msg_id};
+
+  assign hdr_idle = empty;
+
 endmodule
