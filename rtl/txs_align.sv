@@ -29,4 +29,324 @@ module txs_align (
 
   output logic         align_idle
 );
+
+  // 48 requests keep the rate of 252-byte packets, one request each, over a
+  // DMA round trip of up to about 230 cycles.
+  localparam int REQUESTS = 48;
+  localparam int ALIGNED  = 3;
+
+  // The lanes of every beat follow from the request lengths, so the byte
+  // enables and the request end marker of the payload are not used.
+  logic unused_pld;
+
+  assign unused_pld = ^{pld_keep, pld_last};
+
+  // ==========================================================================
+  // Request FIFO
+  // ==========================================================================
+
+  // Each entry holds the start lane, the place of the request's last byte
+  // counted from lane 0 of its first beat, and the packet end.
+  logic [5:0]  entry_lane     [REQUESTS];
+  logic [12:0] entry_end      [REQUESTS];
+  logic        entry_pkt_last [REQUESTS];
+
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [5:0] stored;
+
+  // head request, whose beats are being taken
+  logic       head_valid;
+  logic [5:0] head_lane;
+  logic [6:0] head_remaining;
+  logic [5:0] head_first_count;
+  logic [5:0] head_last_count;
+  logic       head_pkt_last;
+  logic       head_first;
+
+  logic beat_fire;
+  logic push;
+  logic take;
+
+  assign rinfo_ready = (stored != 6'(REQUESTS));
+  assign push        = rinfo_valid && rinfo_ready;
+  assign take        = (!head_valid || (beat_fire && head_remaining == 7'd0)) && (stored != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      head_valid    <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == 6'(REQUESTS - 1)) ? 6'd0 : write_pointer + 6'd1;
+      if (take)
+        read_pointer <= (read_pointer == 6'(REQUESTS - 1)) ? 6'd0 : read_pointer + 6'd1;
+      stored <= stored + {5'b0, push} - {5'b0, take};
+      if (take)
+        head_valid <= 1'b1;
+      else if (beat_fire && head_remaining == 7'd0)
+        head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_lane[write_pointer]     <= rinfo_lane;
+      entry_end[write_pointer]      <= {7'b0, rinfo_lane} + rinfo_len - 13'd1;
+      entry_pkt_last[write_pointer] <= rinfo_pkt_last;
+    end
+  end
+
+  // Byte counts are kept less one. A request within one beat has its
+  // length as the first count, and a longer one the lanes above its start.
+  logic [5:0]  take_lane;
+  logic [12:0] take_end;
+
+  assign take_lane = entry_lane[read_pointer];
+  assign take_end  = entry_end[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head_lane        <= take_lane;
+      head_remaining   <= take_end[12:6];
+      head_last_count  <= take_end[5:0];
+      head_pkt_last    <= entry_pkt_last[read_pointer];
+      head_first       <= 1'b1;
+      if (take_end[12:6] == 7'd0)
+        head_first_count <= take_end[5:0] - take_lane;
+      else
+        head_first_count <= ~take_lane;
+    end else if (beat_fire) begin
+      head_remaining   <= head_remaining - 7'd1;
+      head_first       <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Beat placement
+  // ==========================================================================
+
+  // The whole pipeline moves together. It stops only when the last stage
+  // holds a beat and the output FIFO, after this cycle's transfer, lacks
+  // room for two beats.
+  logic       advance;
+  logic       merge_valid;
+  logic [1:0] kept;
+
+  assign advance   = !merge_valid || (kept <= 2'(ALIGNED - 2));
+  assign pld_ready = advance && head_valid;
+  assign beat_fire = pld_valid && pld_ready;
+
+  // running byte offset of the packet within its aligned beat
+  logic [5:0] offset;
+  logic [5:0] beat_start;
+  logic [5:0] beat_count;
+  logic [6:0] beat_end;
+  logic       beat_pkt_end;
+
+  assign beat_start   = head_first ? head_lane : 6'd0;
+  assign beat_end     = {1'b0, offset} + {1'b0, beat_count} + 7'd1;
+  assign beat_pkt_end = head_pkt_last && (head_remaining == 7'd0);
+
+  always_comb begin
+    if (head_first)
+      beat_count = head_first_count;
+    else if (head_remaining == 7'd0)
+      beat_count = head_last_count;
+    else
+      beat_count = 6'd63;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      offset <= '0;
+    else if (beat_fire)
+      offset <= beat_pkt_end ? 6'd0 : beat_end[5:0];
+  end
+
+  // Stage A holds the beat with its rotation and merge controls.
+  logic         a_valid;
+  logic [511:0] a_data;
+  logic [5:0]   a_rotate;
+  logic [5:0]   a_offset;
+  logic         a_complete;
+  logic [5:0]   a_end;
+  logic         a_pkt_end;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      a_valid <= 1'b0;
+    else if (advance)
+      a_valid <= beat_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fire) begin
+      a_data     <= pld_data;
+      a_rotate   <= beat_start - offset;
+      a_offset   <= offset;
+      a_complete <= beat_end[6];
+      a_end      <= beat_end[5:0];
+      a_pkt_end  <= beat_pkt_end;
+    end
+  end
+
+  // ==========================================================================
+  // Rotator
+  // ==========================================================================
+
+  // Lane x of the rotated beat takes lane (x + rotate) mod 64, in a coarse
+  // step of 8-byte words and a fine step of bytes.
+  logic [511:0] a_rotated;
+
+  assign a_rotated = 512'({a_data, a_data} >> {a_rotate[5:3], 6'b0});
+
+  logic         b1_valid;
+  logic [511:0] b1_data;
+  logic [2:0]   b1_rotate;
+  logic [5:0]   b1_offset;
+  logic         b1_complete;
+  logic [5:0]   b1_end;
+  logic         b1_pkt_end;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      b1_valid <= 1'b0;
+    else if (advance)
+      b1_valid <= a_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && a_valid) begin
+      b1_data     <= a_rotated;
+      b1_rotate   <= a_rotate[2:0];
+      b1_complete <= a_complete;
+      b1_end      <= a_end;
+      b1_pkt_end  <= a_pkt_end;
+      b1_offset   <= a_offset;
+    end
+  end
+
+  logic [511:0] b1_rotated;
+
+  assign b1_rotated = 512'({b1_data, b1_data} >> {b1_rotate, 3'b0});
+
+  logic         b2_valid;
+  logic [511:0] b2_data;
+  logic [5:0]   b2_offset;
+  logic         b2_complete;
+  logic [5:0]   b2_end;
+  logic         b2_pkt_end;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      b2_valid <= 1'b0;
+    else if (advance)
+      b2_valid <= b1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && b1_valid) begin
+      b2_data       <= b1_rotated;
+      b2_offset     <= b1_offset;
+      b2_complete   <= b1_complete;
+      b2_end        <= b1_end;
+      b2_pkt_end    <= b1_pkt_end;
+    end
+  end
+
+  // ==========================================================================
+  // Merge
+  // ==========================================================================
+
+  logic [511:0] held;
+  logic [511:0] merged;
+
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++)
+      merged[8*lane +: 8] = (6'(lane) < b2_offset) ? held[8*lane +: 8] : b2_data[8*lane +: 8];
+  end
+
+  // A packet end that spills past the aligned beat gives two beats, the
+  // full one and the rest of the rotated beat.
+  logic       merge_fire;
+  logic       push_first;
+  logic       push_second;
+  logic       first_last;
+  logic [6:0] first_bytes;
+
+  assign merge_valid = b2_valid;
+  assign merge_fire  = advance && b2_valid;
+  assign push_first  = merge_fire && (b2_complete || b2_pkt_end);
+  assign push_second = merge_fire && b2_pkt_end && b2_complete && (b2_end != 6'd0);
+  assign first_last  = b2_pkt_end && !(b2_complete && (b2_end != 6'd0));
+  assign first_bytes = b2_complete ? 7'd64 : {1'b0, b2_end};
+
+  always_ff @(posedge clk) begin
+    if (merge_fire)
+      held <= b2_complete ? b2_data : merged;
+  end
+
+  // ==========================================================================
+  // Aligned-beat FIFO
+  // ==========================================================================
+
+  // Entry 0 drives the abeat port. Entries move down one place on a
+  // transfer, and up to two beats join behind the kept ones.
+  logic [511:0] aligned_data  [ALIGNED];
+  logic [6:0]   aligned_bytes [ALIGNED];
+  logic         aligned_last  [ALIGNED];
+
+  logic       pop;
+  logic [1:0] aligned_count;
+  logic [1:0] aligned_next;
+
+  assign pop          = abeat_valid && abeat_ready;
+  assign kept         = aligned_count - {1'b0, pop};
+  assign aligned_next = kept + {1'b0, push_first} + {1'b0, push_second};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligned_count <= '0;
+      abeat_valid   <= 1'b0;
+    end else begin
+      aligned_count <= aligned_next;
+      abeat_valid   <= (aligned_next != 2'd0);
+    end
+  end
+
+  for (genvar i = 0; i < ALIGNED; i++) begin : g_aligned
+    localparam int ABOVE = (i < ALIGNED - 1) ? i + 1 : i;
+
+    always_ff @(posedge clk) begin
+      if (2'(i) < kept) begin
+        if (pop) begin
+          aligned_data[i]  <= aligned_data[ABOVE];
+          aligned_bytes[i] <= aligned_bytes[ABOVE];
+          aligned_last[i]  <= aligned_last[ABOVE];
+        end
+      end else if (2'(i) == kept) begin
+        if (push_first) begin
+          aligned_data[i]  <= merged;
+          aligned_bytes[i] <= first_bytes;
+          aligned_last[i]  <= first_last;
+        end
+      end else if (2'(i) == kept + 2'd1) begin
+        if (push_second) begin
+          aligned_data[i]  <= b2_data;
+          aligned_bytes[i] <= {1'b0, b2_end};
+          aligned_last[i]  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign abeat_data  = aligned_data[0];
+  assign abeat_bytes = aligned_bytes[0];
+  assign abeat_last  = aligned_last[0];
+
+  assign align_idle = !head_valid && (stored == 6'd0) && !a_valid && !b1_valid && !b2_valid && (aligned_count == 2'd0);
+
 endmodule
