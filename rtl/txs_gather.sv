@@ -132,11 +132,12 @@ module txs_gather (
   // SGE banks
   // ==========================================================================
 
-  // A write takes the banks in any cycle that no walk reads them. The walk
-  // of a new packet starts only while no write waits, so every write reaches
-  // the table before the walk of any send opened after it.
+  // Writes are applied only between walks, so every packet sees the table
+  // as it stood when its walk began, even when the message closes on its
+  // pick before the walk ends. A new walk starts only while no write waits,
+  // so a write reaches the table before the walk of any later send.
   assign refill       = (walk_state == WALK_STEP) & (walk_pos == 2'd3) & step_enable;
-  assign sge_wr_ready = ~refill;
+  assign sge_wr_ready = (walk_state == WALK_IDLE);
   assign write_take   = sge_wr_valid & sge_wr_ready;
 
   assign bank_read  = cut_fire | refill;

@@ -7,9 +7,12 @@ module txs_wr (
   input  logic         rst,
 
   // descriptors
+  // Descriptor bits 123 to 120 are reserved in both formats and never read.
   input  logic         desc_valid,
   output logic         desc_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] desc,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // configuration
   input  logic         cfg_enable,
@@ -47,4 +50,691 @@ module txs_wr (
   output logic         drop_pulse,
   output logic         wr_idle
 );
+
+  localparam int FIFO_DEPTH    = 4;
+  localparam int PENDING_DEPTH = 4;
+  localparam int FLIGHT_DEPTH  = 4;
+
+  localparam logic [1:0] KIND_SEND = 2'd0;
+  localparam logic [1:0] KIND_SGE  = 2'd1;
+  localparam logic [1:0] KIND_DROP = 2'd2;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  // descriptor FIFO
+  logic [1:0]   in_kind;
+  logic [73:0]  in_word;
+  logic [1:0]   fifo_kind [FIFO_DEPTH];
+  logic [73:0]  fifo_word [FIFO_DEPTH];
+  logic [1:0]   fifo_read;
+  logic [1:0]   fifo_write;
+  logic [2:0]   fifo_count;
+  logic         fifo_empty;
+  logic         desc_take;
+  logic         fifo_push;
+  logic         fifo_pop;
+
+  // descriptor at the head
+  logic         head_valid;
+  logic [1:0]   head_kind;
+  logic [73:0]  head_word;
+  logic [7:0]   head_queue;
+  logic [7:0]   head_dest;
+  logic [15:0]  head_msg_id;
+  logic [23:0]  head_length;
+  logic [9:0]   head_sge_first;
+  logic         head_open;
+  logic         head_block;
+  logic         head_done;
+  logic         sge_free;
+  logic         send_ok;
+  logic         open_new;
+  logic         pend_new;
+
+  // pending table, oldest first
+  logic [7:0]   pend_queue [PENDING_DEPTH];
+  logic [7:0]   pend_dest [PENDING_DEPTH];
+  logic [15:0]  pend_msg_id [PENDING_DEPTH];
+  logic [23:0]  pend_length [PENDING_DEPTH];
+  logic [9:0]   pend_sge_first [PENDING_DEPTH];
+  logic [2:0]   pend_count;
+  logic [PENDING_DEPTH-1:0] pend_match;
+  logic         pend_hit;
+  logic [1:0]   pend_index;
+  logic         pend_remove;
+  logic [1:0]   pend_slot;
+  logic [PENDING_DEPTH-1:0] pend_shift;
+
+  // new message
+  logic         new_valid;
+  logic [7:0]   new_queue;
+  logic [7:0]   new_dest;
+  logic [15:0]  new_msg_id;
+  logic [23:0]  new_length;
+  logic [9:0]   new_sge_first;
+  logic         new_bypass;
+  logic         new_write;
+  logic         new_free;
+
+  // queue bitmaps
+  logic [255:0] open_map;
+  logic [255:0] park_map;
+  logic [255:0] busy_map;
+  logic [255:0] select_mask;
+  logic [255:0] eligible;
+  logic [255:0] after_last;
+  logic [511:0] search;
+  logic         any_eligible;
+  // Bit 8 of found only tells which half of the search held the queue.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]   found;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]   last_served;
+
+  // scheduler pipeline
+  logic         sel_valid;
+  logic [7:0]   sel_queue;
+  logic         select;
+  logic         read_go;
+  logic         read_valid;
+  logic [7:0]   read_queue;
+  logic         state_valid;
+  logic [7:0]   state_queue;
+  logic [15:0]  state_msg_id;
+  logic [7:0]   state_dest;
+  logic [23:0]  state_rem;
+  logic [23:0]  state_off;
+  logic [9:0]   state_sge_idx;
+  logic [15:0]  state_sge_off;
+  logic         state_to_cut;
+  logic         cut_free;
+  logic         flight_room;
+  logic [23:0]  cut_rem;
+  logic [12:0]  payload;
+  logic         state_fits;
+  logic         chain_fits;
+
+  // queue-state SRAM
+  logic         qs_ce;
+  logic         qs_we;
+  logic [7:0]   qs_addr;
+  logic [127:0] qs_wdata;
+  // Bits 127 to 98 of the state word are spare and written 0.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] qs_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // write-back register
+  logic         back_valid;
+  logic [7:0]   back_queue;
+  logic [127:0] back_word;
+
+  // packets in flight, in cut order
+  logic [7:0]   flight_queue [FLIGHT_DEPTH];
+  logic [7:0]   flight_dest [FLIGHT_DEPTH];
+  logic [15:0]  flight_msg_id [FLIGHT_DEPTH];
+  logic [23:0]  flight_rem [FLIGHT_DEPTH];
+  logic [23:0]  flight_off [FLIGHT_DEPTH];
+  logic [12:0]  flight_len [FLIGHT_DEPTH];
+  logic         flight_last [FLIGHT_DEPTH];
+  logic [9:0]   flight_sge_idx [FLIGHT_DEPTH];
+  logic [15:0]  flight_sge_off [FLIGHT_DEPTH];
+  logic         flight_picked [FLIGHT_DEPTH];
+  logic         flight_ok [FLIGHT_DEPTH];
+  logic         flight_planned [FLIGHT_DEPTH];
+  logic         flight_woken [FLIGHT_DEPTH];
+  logic [9:0]   flight_next_idx [FLIGHT_DEPTH];
+  logic [15:0]  flight_next_off [FLIGHT_DEPTH];
+  logic [1:0]   flight_head;
+  logic [1:0]   flight_tail;
+  logic [1:0]   pick_ptr;
+  logic [1:0]   plan_ptr;
+  logic [2:0]   flight_count;
+
+  // completion of the oldest packet
+  logic [7:0]   done_queue;
+  logic         done_picked;
+  logic         done_planned;
+  logic         done_ok;
+  logic         done_last;
+  logic         done_woken;
+  logic [9:0]   done_next_idx;
+  logic [15:0]  done_next_off;
+  logic         complete;
+  logic         chain;
+  logic         advance;
+  logic         close;
+  logic         restore;
+  logic         release_queue;
+
+  // ==========================================================================
+  // Descriptor decode
+  // ==========================================================================
+
+  always_comb begin
+    if (desc[127:124] == 4'd2) begin
+      in_kind = KIND_SGE;
+    end else if ((desc[127:124] == 4'd1) & (desc[87:64] != 24'd0)) begin
+      in_kind = KIND_SEND;
+    end else begin
+      in_kind = KIND_DROP;
+    end
+  end
+
+  // Only the fields that each kind uses are kept.
+  assign in_word = (desc[127:124] == 4'd2) ? {desc[73:64], desc[63:0]} : {8'd0, desc[119:64], desc[9:0]};
+
+  // ==========================================================================
+  // Descriptor FIFO
+  // ==========================================================================
+
+  // While the FIFO is empty the incoming descriptor is the head, so a send
+  // is opened in the cycle that it is taken.
+  assign desc_ready = cfg_enable & (fifo_count != 3'(FIFO_DEPTH));
+  assign desc_take  = desc_valid & desc_ready;
+  assign fifo_empty = (fifo_count == 3'd0);
+  assign fifo_pop   = ~fifo_empty & head_done;
+  assign fifo_push  = desc_take & ~(fifo_empty & head_done);
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_kind[fifo_write] <= in_kind;
+      fifo_word[fifo_write] <= in_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_read  <= 2'd0;
+      fifo_write <= 2'd0;
+      fifo_count <= 3'd0;
+    end else begin
+      fifo_read  <= fifo_read + {1'b0, fifo_pop};
+      fifo_write <= fifo_write + {1'b0, fifo_push};
+      fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
+    end
+  end
+
+  // ==========================================================================
+  // Head descriptor
+  // ==========================================================================
+
+  assign head_valid = ~fifo_empty | desc_take;
+  assign head_kind  = fifo_empty ? in_kind : fifo_kind[fifo_read];
+  assign head_word  = fifo_empty ? in_word : fifo_word[fifo_read];
+
+  assign head_queue     = head_word[65:58];
+  assign head_dest      = head_word[57:50];
+  assign head_msg_id    = head_word[49:34];
+  assign head_length    = head_word[33:10];
+  assign head_sge_first = head_word[9:0];
+  assign head_open      = open_map[head_queue];
+
+  // A send to the queue whose packet completes in this cycle waits one
+  // cycle, so it never goes to the pending table of a message that closes.
+  assign head_block = complete & (done_queue == head_queue);
+
+  assign sge_free = ~sge_wr_valid | sge_wr_ready;
+  assign new_free = ~new_valid | new_bypass | new_write;
+  assign send_ok  = ~head_block & (head_open ? (pend_count != 3'(PENDING_DEPTH)) : new_free);
+
+  always_comb begin
+    case (head_kind)
+      KIND_SEND: head_done = head_valid & send_ok;
+      KIND_SGE:  head_done = head_valid & sge_free;
+      default:   head_done = head_valid;
+    endcase
+  end
+
+  assign open_new = head_done & (head_kind == KIND_SEND) & ~head_open;
+  assign pend_new = head_done & (head_kind == KIND_SEND) & head_open;
+
+  // Dropped descriptors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= head_done & (head_kind == KIND_DROP);
+    end
+  end
+
+  // SGE writes, in descriptor order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sge_wr_valid <= 1'b0;
+    end else if (head_done & (head_kind == KIND_SGE)) begin
+      sge_wr_valid <= 1'b1;
+    end else if (sge_wr_ready) begin
+      sge_wr_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_done & (head_kind == KIND_SGE)) begin
+      sge_wr_index <= head_word[73:64];
+      sge_wr_addr  <= head_word[63:16];
+      sge_wr_len   <= head_word[15:0];
+    end
+  end
+
+  // ==========================================================================
+  // Pending table
+  // ==========================================================================
+
+  // Entries stay packed from index 0 in the order taken, so the lowest match
+  // is the oldest send of its queue.
+  for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_pend_match
+    assign pend_match[entry] = (3'(entry) < pend_count) & (pend_queue[entry] == done_queue);
+  end
+
+  always_comb begin
+    pend_index = 2'd0;
+    for (int entry = PENDING_DEPTH - 1; entry >= 0; entry--) begin
+      if (pend_match[entry]) begin
+        pend_index = 2'(entry);
+      end
+    end
+  end
+
+  assign pend_hit    = |pend_match;
+  assign pend_remove = close & pend_hit;
+  assign pend_slot   = 2'(pend_count - {2'd0, pend_remove});
+  assign pend_shift  = {PENDING_DEPTH{pend_remove}} & ~((PENDING_DEPTH'(1) << pend_index) - PENDING_DEPTH'(1));
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
+      if (pend_new & (pend_slot == 2'(entry))) begin
+        pend_queue[entry]     <= head_queue;
+        pend_dest[entry]      <= head_dest;
+        pend_msg_id[entry]    <= head_msg_id;
+        pend_length[entry]    <= head_length;
+        pend_sge_first[entry] <= head_sge_first;
+      end else if (pend_shift[entry] & (entry < PENDING_DEPTH - 1)) begin
+        pend_queue[entry]     <= pend_queue[(entry + 1) % PENDING_DEPTH];
+        pend_dest[entry]      <= pend_dest[(entry + 1) % PENDING_DEPTH];
+        pend_msg_id[entry]    <= pend_msg_id[(entry + 1) % PENDING_DEPTH];
+        pend_length[entry]    <= pend_length[(entry + 1) % PENDING_DEPTH];
+        pend_sge_first[entry] <= pend_sge_first[(entry + 1) % PENDING_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_count <= 3'd0;
+    end else begin
+      pend_count <= pend_count + {2'd0, pend_new} - {2'd0, pend_remove};
+    end
+  end
+
+  // ==========================================================================
+  // New message
+  // ==========================================================================
+
+  // A send that opens its queue waits here one cycle. It goes straight to
+  // the state register when the scheduler is empty, and otherwise its state
+  // word is written and the queue joins the round robin.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_valid <= 1'b0;
+    end else begin
+      new_valid <= open_new | (new_valid & ~new_bypass & ~new_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_new) begin
+      new_queue     <= head_queue;
+      new_dest      <= head_dest;
+      new_msg_id    <= head_msg_id;
+      new_length    <= head_length;
+      new_sge_first <= head_sge_first;
+    end
+  end
+
+  assign new_bypass = new_valid & ~sel_valid & ~read_valid & (~state_valid | state_to_cut);
+  assign new_write  = new_valid & ~new_bypass & ~back_valid;
+
+  // ==========================================================================
+  // Queue bitmaps and round robin
+  // ==========================================================================
+
+  assign select_mask = sel_valid ? (256'd1 << sel_queue) : 256'd0;
+  assign eligible    = open_map & ~park_map & ~busy_map & ~select_mask;
+
+  assign after_last  = {{255{1'b1}}, 1'b0} << last_served;
+
+  // The queues after the last one served come first, then all from 0.
+  assign search = {eligible, eligible & after_last};
+
+  // Lowest set bit of search, by a tree of pairs
+  for (genvar level = 1; level <= 9; level++) begin : g_level
+    localparam int NODES = 512 >> level;
+
+    logic [NODES-1:0] any;
+    logic [level-1:0] index [NODES];
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      if (level == 1) begin : g_leaf
+        assign any[node]   = search[2*node] | search[2*node+1];
+        assign index[node] = ~search[2*node];
+      end else begin : g_pair
+        assign any[node]   = g_level[level-1].any[2*node] | g_level[level-1].any[2*node+1];
+        assign index[node] = g_level[level-1].any[2*node] ? {1'b0, g_level[level-1].index[2*node]}
+                                                          : {1'b1, g_level[level-1].index[2*node+1]};
+      end
+    end
+  end
+
+  assign found        = g_level[9].index[0];
+  assign any_eligible = g_level[9].any[0];
+
+  assign select = any_eligible & (~sel_valid | read_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_valid   <= 1'b0;
+      last_served <= 8'd255;
+    end else begin
+      sel_valid <= select | (sel_valid & ~read_go);
+      if (select) begin
+        last_served <= found[7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      sel_queue <= found[7:0];
+    end
+  end
+
+  // A queue is busy from its selection or opening until its packet's
+  // result is written back, and open until its last packet completes
+  // with no send pending for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_map <= 256'd0;
+      park_map <= 256'd0;
+      busy_map <= 256'd0;
+    end else begin
+      open_map <= (open_map | (open_new ? (256'd1 << head_queue) : 256'd0))
+                & ~((close & ~pend_hit) ? (256'd1 << done_queue) : 256'd0);
+      park_map <= (wake_pulse ? 256'd0 : park_map)
+                | ((complete & ~done_ok & ~done_woken) ? (256'd1 << done_queue) : 256'd0);
+      busy_map <= (busy_map | select_mask | (open_new ? (256'd1 << head_queue) : 256'd0))
+                & ~(release_queue ? (256'd1 << done_queue) : 256'd0)
+                & ~(new_write ? (256'd1 << new_queue) : 256'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Queue-state SRAM
+  // ==========================================================================
+
+  // The write-back always takes the port in the cycle after completion,
+  // ahead of a new message's state and then the scheduler's read.
+  assign read_go = sel_valid & ~back_valid & ~new_write & ~read_valid & (~state_valid | state_to_cut);
+
+  assign qs_ce = back_valid | new_write | read_go;
+  assign qs_we = back_valid | new_write;
+
+  always_comb begin
+    if (back_valid) begin
+      qs_addr  = back_queue;
+      qs_wdata = back_word;
+    end else if (new_write) begin
+      qs_addr  = new_queue;
+      qs_wdata = {30'd0, 16'd0, new_sge_first, 24'd0, new_length, new_dest, new_msg_id};
+    end else begin
+      qs_addr  = sel_queue;
+      qs_wdata = back_word;
+    end
+  end
+
+  txs_sram_256x128 u_qstate (
+    .clk   (clk),
+    .ce    (qs_ce),
+    .we    (qs_we),
+    .addr  (qs_addr),
+    .wdata (qs_wdata),
+    .rdata (qs_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_queue <= sel_queue;
+    end
+  end
+
+  // ==========================================================================
+  // State register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_valid <= 1'b0;
+    end else begin
+      state_valid <= read_valid | new_bypass | (state_valid & ~state_to_cut);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      state_queue   <= read_queue;
+      state_msg_id  <= qs_rdata[15:0];
+      state_dest    <= qs_rdata[23:16];
+      state_rem     <= qs_rdata[47:24];
+      state_off     <= qs_rdata[71:48];
+      state_sge_idx <= qs_rdata[81:72];
+      state_sge_off <= qs_rdata[97:82];
+    end else if (new_bypass) begin
+      state_queue   <= new_queue;
+      state_msg_id  <= new_msg_id;
+      state_dest    <= new_dest;
+      state_rem     <= new_length;
+      state_off     <= 24'd0;
+      state_sge_idx <= new_sge_first;
+      state_sge_off <= 16'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Cut register
+  // ==========================================================================
+
+  always_comb begin
+    case (cfg_mtu_sel)
+      3'd0:    payload = 13'd252;
+      3'd1:    payload = 13'd508;
+      3'd2:    payload = 13'd1020;
+      3'd3:    payload = 13'd2044;
+      default: payload = 13'd4092;
+    endcase
+  end
+
+  assign cut_free     = ~cut_valid | cut_fire;
+  assign flight_room  = ({1'b0, flight_count} + {3'd0, cut_valid}) < 4'(FLIGHT_DEPTH);
+  assign state_to_cut = state_valid & cut_free & flight_room;
+  assign state_fits   = (state_rem <= {11'd0, payload});
+  assign chain_fits   = (flight_rem[flight_head] <= {11'd0, payload});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cut_valid <= 1'b0;
+    end else begin
+      cut_valid <= state_to_cut | chain | (cut_valid & ~cut_fire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain) begin
+      cut_queue   <= flight_queue[flight_head];
+      cut_dest    <= flight_dest[flight_head];
+      cut_msg_id  <= flight_msg_id[flight_head];
+      cut_offset  <= flight_off[flight_head];
+      cut_rem     <= flight_rem[flight_head];
+      cut_len     <= chain_fits ? flight_rem[flight_head][12:0] : payload;
+      cut_first   <= 1'b0;
+      cut_last    <= chain_fits;
+      cut_sge_idx <= done_next_idx;
+      cut_sge_off <= done_next_off;
+    end else if (state_to_cut) begin
+      cut_queue   <= state_queue;
+      cut_dest    <= state_dest;
+      cut_msg_id  <= state_msg_id;
+      cut_offset  <= state_off;
+      cut_rem     <= state_rem;
+      cut_len     <= state_fits ? state_rem[12:0] : payload;
+      cut_first   <= (state_off == 24'd0);
+      cut_last    <= state_fits;
+      cut_sge_idx <= state_sge_idx;
+      cut_sge_off <= state_sge_off;
+    end
+  end
+
+  // ==========================================================================
+  // Packets in flight
+  // ==========================================================================
+
+  // Each packet keeps its state after the cut and its cursor before it, so
+  // its result can advance the queue or leave it as it was.
+  always_ff @(posedge clk) begin
+    if (cut_fire) begin
+      flight_queue[flight_tail]   <= cut_queue;
+      flight_dest[flight_tail]    <= cut_dest;
+      flight_msg_id[flight_tail]  <= cut_msg_id;
+      flight_rem[flight_tail]     <= cut_rem - {11'd0, cut_len};
+      flight_off[flight_tail]     <= cut_offset + {11'd0, cut_len};
+      flight_len[flight_tail]     <= cut_len;
+      flight_last[flight_tail]    <= cut_last;
+      flight_sge_idx[flight_tail] <= cut_sge_idx;
+      flight_sge_off[flight_tail] <= cut_sge_off;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FLIGHT_DEPTH; entry++) begin
+      if (pick_pulse & (pick_ptr == 2'(entry))) begin
+        flight_ok[entry] <= pick_ok;
+      end
+      if (plan_done_pulse & (plan_ptr == 2'(entry))) begin
+        flight_next_idx[entry] <= plan_done_sge_idx;
+        flight_next_off[entry] <= plan_done_sge_off;
+      end
+    end
+  end
+
+  // A wake that comes with or after a packet's pick undoes its park.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int entry = 0; entry < FLIGHT_DEPTH; entry++) begin
+        flight_picked[entry]  <= 1'b0;
+        flight_planned[entry] <= 1'b0;
+        flight_woken[entry]   <= 1'b0;
+      end
+    end else begin
+      for (int entry = 0; entry < FLIGHT_DEPTH; entry++) begin
+        if (cut_fire & (flight_tail == 2'(entry))) begin
+          flight_picked[entry]  <= 1'b0;
+          flight_planned[entry] <= 1'b0;
+          flight_woken[entry]   <= 1'b0;
+        end else begin
+          if (pick_pulse & (pick_ptr == 2'(entry))) begin
+            flight_picked[entry] <= 1'b1;
+          end
+          if (plan_done_pulse & (plan_ptr == 2'(entry))) begin
+            flight_planned[entry] <= 1'b1;
+          end
+          if (wake_pulse & (flight_picked[entry] | (pick_pulse & (pick_ptr == 2'(entry))))) begin
+            flight_woken[entry] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_head  <= 2'd0;
+      flight_tail  <= 2'd0;
+      pick_ptr     <= 2'd0;
+      plan_ptr     <= 2'd0;
+      flight_count <= 3'd0;
+    end else begin
+      flight_head  <= flight_head + {1'b0, complete};
+      flight_tail  <= flight_tail + {1'b0, cut_fire};
+      pick_ptr     <= pick_ptr + {1'b0, pick_pulse};
+      plan_ptr     <= plan_ptr + {1'b0, plan_done_pulse};
+      flight_count <= flight_count + {2'd0, cut_fire} - {2'd0, complete};
+    end
+  end
+
+  // ==========================================================================
+  // Completion
+  // ==========================================================================
+
+  // The oldest packet completes once its pick and its plan have both come,
+  // counting results that arrive in this cycle.
+  assign done_queue    = flight_queue[flight_head];
+  assign done_last     = flight_last[flight_head];
+  assign done_picked   = flight_picked[flight_head] | (pick_pulse & (pick_ptr == flight_head));
+  assign done_planned  = flight_planned[flight_head] | (plan_done_pulse & (plan_ptr == flight_head));
+  assign done_ok       = flight_picked[flight_head] ? flight_ok[flight_head] : pick_ok;
+  assign done_woken    = flight_woken[flight_head] | wake_pulse;
+  assign done_next_idx = flight_planned[flight_head] ? flight_next_idx[flight_head] : plan_done_sge_idx;
+  assign done_next_off = flight_planned[flight_head] ? flight_next_off[flight_head] : plan_done_sge_off;
+
+  assign complete = (flight_count != 3'd0) & done_picked & done_planned;
+  assign advance  = complete & done_ok & ~done_last;
+  assign close    = complete & done_ok & done_last;
+  assign restore  = complete & ~done_ok;
+
+  // A queue served alone keeps its next packet in registers and is cut
+  // again at once, without a write-back and a read.
+  assign chain = advance & ~any_eligible & ~sel_valid & ~read_valid & ~state_valid & ~new_valid
+               & cut_free & flight_room;
+
+  assign release_queue = complete & ~chain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      back_valid <= 1'b0;
+    end else begin
+      back_valid <= (advance & ~chain) | restore | (close & pend_hit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    back_queue <= done_queue;
+    if (close) begin
+      back_word <= {30'd0, 16'd0, pend_sge_first[pend_index], 24'd0, pend_length[pend_index],
+                    pend_dest[pend_index], pend_msg_id[pend_index]};
+    end else if (restore) begin
+      back_word <= {30'd0, flight_sge_off[flight_head], flight_sge_idx[flight_head],
+                    flight_off[flight_head] - {11'd0, flight_len[flight_head]},
+                    flight_rem[flight_head] + {11'd0, flight_len[flight_head]},
+                    flight_dest[flight_head], flight_msg_id[flight_head]};
+    end else begin
+      back_word <= {30'd0, done_next_off, done_next_idx, flight_off[flight_head],
+                    flight_rem[flight_head], flight_dest[flight_head], flight_msg_id[flight_head]};
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign wr_idle = ~(|open_map) & (pend_count == 3'd0) & fifo_empty & ~sge_wr_valid;
+
 endmodule
