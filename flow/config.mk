@@ -1,0 +1,108 @@
+# ============================================================================
+# config.mk -- design settings of the layout flow
+# ============================================================================
+
+FLOW_DIR      := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR   := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+PROJECT_BUILD ?= $(PROJECT_DIR)/build
+TECH_MK       ?= $(PROJECT_BUILD)/tech/tech.mk
+
+include $(TECH_MK)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME         = picabo_txs
+export DESIGN_NICKNAME     = picabo_txs
+export PLATFORM            = asap7
+
+export PNR_NETLIST        ?= $(PROJECT_BUILD)/synth/picabo_txs.v
+export SYNTH_NETLIST_FILES = $(PNR_NETLIST)
+export SDC_FILE           ?= $(PROJECT_DIR)/sdc/picabo_txs_func.sdc
+export PNR_OUT            ?= $(PROJECT_BUILD)/pnr
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first flavour gives taps and fillers, the others come as extra views
+MAIN_VT_TAG               := $(patsubst %VT,%,$(firstword $(TECH_VT)))
+export ASAP7_USE_VT        = $(firstword $(TECH_VT))
+export ADDITIONAL_LEFS     = $(filter-out %_$(MAIN_VT_TAG)_1x_220121a.lef,$(TECH_CELL_LEFS)) $(TECH_MACRO_LEFS)
+export ADDITIONAL_GDS      = $(filter-out %_$(MAIN_VT_TAG)_220121a.gds,$(TECH_CELL_GDS))
+export ADDITIONAL_LIBS     = $(TECH_MACRO_LIBS)
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS)
+export FAST_LIB_FILES      = $(TECH_FAST_LIBS) $(TECH_MACRO_LIBS)
+
+export NUM_CORES          ?= 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Height over width is 3:2. The side margins keep the die at 3:2 as well.
+export CORE_UTILIZATION    = 47
+export CORE_ASPECT_RATIO   = 1.5
+export CORE_MARGIN         = 3.24 3.24 2.16 2.16
+
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+# One halo around every macro, a multiple of the row height
+export MACRO_HALO          = 2.16
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/pdn_check.tcl
+
+# Block power for the grid's pitch, TT, estimated in the power-grid script
+export PDN_POWER_MW       ?= 150
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+# The placer spreads cells until no bin holds more than this share, the
+# plan's limit for the datapath region. The other regions need less, so one
+# target serves the whole core.
+export PLACE_DENSITY       = 0.55
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS         = 16
+export SCAN_CHAIN_FILE     = $(PNR_OUT)/scan_chains.txt
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_report.tcl
+export PLACED_DEF          = $(PNR_OUT)/placed.def
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = $(TECH_MIN_ROUTING_LAYER)
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER   = $(TECH_MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl

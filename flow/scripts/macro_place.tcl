@@ -1,0 +1,205 @@
+# ============================================================================
+# macro_place.tcl -- macros placed by region from the data flow
+# ============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir units.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# Macro origins sit on the site and M5 grid in x (0.432 um) and on the row
+# and M4 grid in y (2.16 um), so rows cut cleanly and pins meet tracks.
+set grid_x 0.432
+set grid_y 2.16
+set halo $::env(MACRO_HALO)
+
+# Row pieces narrower than this get no tap beside a macro
+set min_channel [expr {14.0 + 2 * $halo}]
+
+# Cells may fill the regions that the macros leave to 45%. That keeps the
+# datapath under 55% after scan flops and repair buffers are added.
+set region_fill 0.45
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc place_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Macros by role
+# ----------------------------------------------------------------------------
+
+set path_banks [macros_by_role fakeram_256x64 {*u_seq*g_bank*}]
+set sge_banks [macros_by_role fakeram_256x64 {*u_gather*g_bank*}]
+set stage_buffers [macros_by_role fakeram7_64x256 {*u_stage*u_buf*}]
+set queue_state [macros_by_role fakeram_256x128 {*u_wr*u_qstate*}]
+
+set counts [list [llength $path_banks] [llength $sge_banks] [llength $stage_buffers] [llength $queue_state]]
+if {[llength $path_banks] < 6 || [llength $path_banks] > 12
+    || [lrange $counts 1 end] ne {4 4 1}} {
+  utl::error FLW 910 "Macro roles: expected 6 to 12 path banks, 4 SGE banks, 4 staging and 1 queue-state macro, found $counts."
+}
+set placed [concat $path_banks $sge_banks $stage_buffers $queue_state]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $placed $inst] < 0} {
+    utl::error FLW 911 "Macro [$inst getName] has no region."
+  }
+}
+
+set bank_w [expr {[[[lindex $path_banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_h [expr {[[[lindex $path_banks 0] getMaster] getHeight] / double($dbu)}]
+set stage_w [expr {[[[lindex $stage_buffers 0] getMaster] getWidth] / double($dbu)}]
+set stage_h [expr {[[[lindex $stage_buffers 0] getMaster] getHeight] / double($dbu)}]
+set queue_w [expr {[[[lindex $queue_state 0] getMaster] getWidth] / double($dbu)}]
+
+# Pin side channels: the kit's fakerams have all pins on the west edge, so
+# a pair is the west macro mirrored (MY) and the east one as drawn (R0).
+set pair_channel [snap_up $min_channel $grid_x]
+set pair_w [expr {2 * $bank_w + $pair_channel}]
+
+# ----------------------------------------------------------------------------
+# North band: path banks in two rows of mirrored pairs, packed alternately
+# from the west and east edges, so the record cache sits between them
+# ----------------------------------------------------------------------------
+
+set per_row [expr {([llength $path_banks] + 1) / 2}]
+set row_y(0) [snap_down [expr {$core_y1 - $bank_h}] $grid_y]
+set row_y(1) [snap_down [expr {$row_y(0) - $bank_h - 2 * $halo}] $grid_y]
+set band_bottom $row_y(1)
+
+foreach inst $path_banks {
+  set index [lsearch -exact $path_banks $inst]
+  set row [expr {$index / $per_row}]
+  set slot [expr {$index % $per_row}]
+  set pair [expr {$slot / 2}]
+  set step [expr {($pair / 2) * ($pair_w + 2 * $halo)}]
+  if {$slot == $per_row - 1 && $per_row % 2 == 1} {
+    set x [snap_down [expr {($core_x0 + $core_x1 - $bank_w) / 2}] $grid_x]
+    place_at $inst $x $row_y($row) R0
+    continue
+  }
+
+  # Even pairs from the west edge, odd pairs from the east edge
+  if {$pair % 2 == 0} {
+    set x [snap_up [expr {$core_x0 + $step}] $grid_x]
+  } else {
+    set x [snap_down [expr {$core_x1 - $step - $pair_w}] $grid_x]
+  }
+  if {$slot % 2 == 0} {
+    place_at $inst $x $row_y($row) MY
+  } else {
+    place_at $inst [expr {$x + $bank_w + $pair_channel}] $row_y($row) R0
+  }
+}
+
+# ----------------------------------------------------------------------------
+# South-west: SGE banks in one row of two mirrored pairs
+# ----------------------------------------------------------------------------
+
+set sge_y [snap_up $core_y0 $grid_y]
+set x [snap_up $core_x0 $grid_x]
+foreach inst $sge_banks {
+  set slot [lsearch -exact $sge_banks $inst]
+  if {$slot % 2 == 0} {
+    place_at $inst $x $sge_y MY
+    set x [expr {$x + $bank_w + $pair_channel}]
+  } else {
+    place_at $inst $x $sge_y R0
+    set x [snap_up [expr {$x + $bank_w + 2 * $halo}] $grid_x]
+  }
+}
+set sge_top [expr {$sge_y + $bank_h}]
+set sge_east [expr {$x - 2 * $halo}]
+
+# ----------------------------------------------------------------------------
+# South-east corner: queue state, pins facing west
+# ----------------------------------------------------------------------------
+
+set queue_x [snap_down [expr {$core_x1 - $queue_w}] $grid_x]
+place_at [lindex $queue_state 0] $queue_x [snap_up $core_y0 $grid_y] R0
+
+# ----------------------------------------------------------------------------
+# Staging: two columns with one channel, west of the output region
+# ----------------------------------------------------------------------------
+
+# Region widths from the synthesized unit areas
+set areas [unit_areas]
+set datapath_area [expr {[dict_or_zero $areas u_align] + [dict_or_zero $areas u_crc]}]
+set output_area [expr {[dict_or_zero $areas u_out] + [dict_or_zero $areas u_hdr]}]
+set stage_area [dict_or_zero $areas u_stage]
+
+set column_h [expr {2 * $stage_h + 2 * $halo}]
+set middle_h [expr {$band_bottom - $sge_top - 2 * $halo}]
+set datapath_w [expr {$datapath_area / ($region_fill * $middle_h)}]
+set output_w [expr {max($min_channel, $output_area / ($region_fill * $middle_h))}]
+set stage_channel [snap_up [expr {max($min_channel, $stage_area / ($region_fill * $column_h))}] $grid_x]
+
+set stage_x [snap_up [expr {$core_x0 + max($min_channel, $datapath_w) + $halo}] $grid_x]
+set stage_east [expr {$stage_x + 2 * $stage_w + $stage_channel}]
+if {$stage_east + $halo + $output_w > $core_x1} {
+  utl::warn FLW 912 "Staging columns moved west to leave the output region [format %.1f $output_w] um."
+  set stage_x [snap_down [expr {$core_x1 - $output_w - $halo - 2 * $stage_w - $stage_channel}] $grid_x]
+}
+set stage_y [snap_down [expr {($sge_top + $band_bottom - $column_h) / 2}] $grid_y]
+set upper_y [snap_up [expr {$stage_y + $stage_h + 2 * $halo}] $grid_y]
+
+# Buffer A (0, 1) and buffer B (2, 3) face each other by beat half, so each
+# write bit fans out and each read bit is muxed across the channel.
+set stage_slots [list \
+  [list $stage_x $stage_y MY] \
+  [list $stage_x $upper_y MY] \
+  [list [expr {$stage_x + $stage_w + $stage_channel}] $stage_y R0] \
+  [list [expr {$stage_x + $stage_w + $stage_channel}] $upper_y R0]]
+foreach inst $stage_buffers slot $stage_slots {
+  place_at $inst {*}$slot
+}
+
+# ----------------------------------------------------------------------------
+# Checks and summary
+# ----------------------------------------------------------------------------
+
+set boxes {}
+foreach inst $placed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
+    utl::error FLW 913 "Macro [$inst getName] lies outside the core."
+  }
+  foreach other $boxes {
+    lassign $other name ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 + 2 * $halo - 1e-6 && $ox0 < $x1 + 2 * $halo - 1e-6
+        && $y0 < $oy1 + 2 * $halo - 1e-6 && $oy0 < $y1 + 2 * $halo - 1e-6} {
+      utl::error FLW 914 "Macros [$inst getName] and $name overlap with their halos."
+    }
+  }
+  lappend boxes [list [$inst getName] $x0 $y0 $x1 $y1]
+}
+
+puts [format "Regions from unit areas (um2): datapath %.0f, output %.0f, staging %.0f" \
+  $datapath_area $output_area $stage_area]
+puts [format "  datapath x %.1f to %.1f, staging x %.1f to %.1f, output x %.1f to %.1f" \
+  $core_x0 $stage_x $stage_x $stage_east [expr {$stage_east + $halo}] $core_x1]
+puts [format "  SGE row to y %.1f, north band from y %.1f, staging y %.1f to %.1f" \
+  $sge_top $band_bottom $stage_y [expr {$upper_y + $stage_h}]]
+foreach box $boxes {
+  set inst [$block findInst [lindex $box 0]]
+  puts [format "  %-48s %-16s %-3s %8.3f %8.3f" [lindex $box 0] \
+    [[$inst getMaster] getName] [$inst getOrient] [lindex $box 1] [lindex $box 2]]
+}

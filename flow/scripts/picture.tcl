@@ -1,0 +1,23 @@
+# ============================================================================
+# picture.tcl -- small picture of the placed layout
+# ============================================================================
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and pins, without the power grid and the routing blockages
+set options {}
+foreach {control value} {
+  "Nets/Power" false
+  "Nets/Ground" false
+  "Misc/Instances/Names" false
+  "Misc/Scale bar" true
+  "Blockages/Routing" false
+  "Tracks/Pref" false
+  "Tracks/Non Pref" false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -width 1200 {*}$options $::env(PICTURE_PNG)

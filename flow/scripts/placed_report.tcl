@@ -1,0 +1,14 @@
+# ============================================================================
+# placed_report.tcl -- placed DEF and placement figures
+# ============================================================================
+
+write_def $::env(PLACED_DEF)
+
+# Timing at the slow corner, ideal clocks
+puts "Placed timing"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+report_design_area
