@@ -85,7 +85,7 @@ module txs_out (
   logic        pre_valid;
 
   assign hword_ready = need_header && !pre_valid;
-  assign sbeat_ready = !need_header && !extra_pending && !pre_valid && (!sbeat_last || crc_available);
+  assign sbeat_ready = !need_header && !extra_pending && !pre_valid && (crc_available || !(sbeat_valid && sbeat_last));
 
   logic header_fire;
   logic body_fire;
