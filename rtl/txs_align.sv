@@ -249,11 +249,11 @@ module txs_align (
 
   always_ff @(posedge clk) begin
     if (advance && b1_valid) begin
-      b2_data       <= b1_rotated;
-      b2_offset     <= b1_offset;
-      b2_complete   <= b1_complete;
-      b2_end        <= b1_end;
-      b2_pkt_end    <= b1_pkt_end;
+      b2_data     <= b1_rotated;
+      b2_offset   <= b1_offset;
+      b2_complete <= b1_complete;
+      b2_end      <= b1_end;
+      b2_pkt_end  <= b1_pkt_end;
     end
   end
 
