@@ -1,0 +1,192 @@
+// ============================================================================
+// txs_tb_dma.sv -- DMA engine model with configurable round trip
+// ============================================================================
+
+module txs_tb_dma
+  import txs_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  longint       cycle,
+
+  input  logic         dma_valid,
+  output logic         dma_ready,
+  input  logic [47:0]  dma_addr,
+  input  logic [15:0]  dma_len,
+
+  output logic         pld_tvalid,
+  input  logic         pld_tready,
+  output logic [511:0] pld_tdata,
+  output logic [63:0]  pld_tkeep,
+  output logic         pld_tlast
+);
+
+  localparam int DEPTH = 4096;
+  localparam longint OUTSTANDING_LIMIT = 16384;
+
+  // Settings, written by the case sequencer
+  int          round_trip;
+  int          ready_percent;
+  int          valid_percent;
+  logic [31:0] random_state;
+
+  int     error_count;
+  longint requested_bytes;
+  longint returned_bytes;
+  longint request_count;
+
+  // Requests in order
+  logic [47:0] queue_addr  [DEPTH];
+  logic [15:0] queue_len   [DEPTH];
+  longint      queue_due   [DEPTH];
+  int          head;
+  int          tail;
+  int          cursor;
+  int          beat_bytes;
+
+  // Request port hold check
+  logic        held_valid;
+  logic [47:0] held_addr;
+  logic [15:0] held_len;
+
+  initial begin
+    round_trip = 1;
+    ready_percent = 100;
+    valid_percent = 100;
+    random_state = 32'h1234_5678;
+    error_count = 0;
+    requested_bytes = 0;
+    returned_bytes = 0;
+    request_count = 0;
+    head = 0;
+    tail = 0;
+    cursor = 0;
+    beat_bytes = 0;
+    held_valid = 1'b0;
+    held_addr = '0;
+    held_len = '0;
+    dma_ready = 1'b0;
+    pld_tvalid = 1'b0;
+    pld_tdata = '0;
+    pld_tkeep = '0;
+    pld_tlast = 1'b0;
+  end
+
+  function automatic bit chance(int percent);
+    random_state = next_random(random_state);
+    return (random_state % 100) < percent;
+  endfunction
+
+  function automatic bit idle();
+    return head == tail && !pld_tvalid;
+  endfunction
+
+  task automatic fail(string text);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("ERROR %t cycle %0d dma: %s", $realtime, cycle, text);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 0;
+      tail <= 0;
+      cursor <= 0;
+      beat_bytes <= 0;
+      held_valid <= 1'b0;
+      requested_bytes <= 0;
+      returned_bytes <= 0;
+      dma_ready <= 1'b0;
+      pld_tvalid <= 1'b0;
+      pld_tlast <= 1'b0;
+      pld_tkeep <= '0;
+    end else begin
+      int next_head;
+      int next_cursor;
+      bit presenting;
+
+      // Request handshake and hold check
+      if (held_valid && (!dma_valid || dma_addr !== held_addr || dma_len !== held_len)) begin
+        fail($sformatf("dma request changed before ready: was %h/%0d", held_addr, held_len));
+      end
+      if (dma_valid && dma_ready) begin
+        if (dma_len == 0 || dma_len > 4092) begin
+          fail($sformatf("dma_len %0d outside 1 to 4092", dma_len));
+        end
+        if (tail - head >= DEPTH) begin
+          fail("request queue overflow in the model");
+        end
+        queue_addr[tail % DEPTH] <= dma_addr;
+        queue_len[tail % DEPTH] <= dma_len;
+        queue_due[tail % DEPTH] <= cycle + longint'(round_trip);
+        tail <= tail + 1;
+        requested_bytes <= requested_bytes + longint'(dma_len);
+        request_count <= request_count + 1;
+        if (requested_bytes + longint'(dma_len) - returned_bytes > OUTSTANDING_LIMIT) begin
+          fail($sformatf("%0d bytes requested and not returned, over 16,384",
+                         requested_bytes + longint'(dma_len) - returned_bytes));
+        end
+      end
+      held_valid <= dma_valid && !dma_ready;
+      held_addr <= dma_addr;
+      held_len <= dma_len;
+
+      // Beat taken
+      next_head = head;
+      next_cursor = cursor;
+      presenting = pld_tvalid;
+      if (pld_tvalid && pld_tready) begin
+        returned_bytes <= returned_bytes + longint'(beat_bytes);
+        next_cursor = cursor + beat_bytes;
+        if (pld_tlast) begin
+          next_head = head + 1;
+          next_cursor = 0;
+        end
+        presenting = 1'b0;
+      end
+
+      // Next beat, due a round trip after its request
+      if (!presenting) begin
+        if (next_head != tail && queue_due[next_head % DEPTH] <= cycle + 1 && chance(valid_percent)) begin
+          logic [47:0] address;
+          int          length;
+          int          lane;
+          int          count;
+          logic [511:0] data;
+          logic [63:0]  keep;
+          address = queue_addr[next_head % DEPTH] + 48'(next_cursor);
+          length = int'(queue_len[next_head % DEPTH]);
+          lane = (next_cursor == 0) ? int'(address[5:0]) : 0;
+          count = 64 - lane;
+          if (count > length - next_cursor) begin
+            count = length - next_cursor;
+          end
+          data = '0;
+          keep = '0;
+          for (int index = 0; index < 64; index++) begin
+            if (index >= lane && index < lane + count) begin
+              data[8*index +: 8] = memory_byte(address + 48'(index - lane));
+              keep[index] = 1'b1;
+            end else begin
+              random_state = next_random(random_state);
+              data[8*index +: 8] = random_state[7:0];
+            end
+          end
+          pld_tvalid <= 1'b1;
+          pld_tdata <= data;
+          pld_tkeep <= keep;
+          pld_tlast <= (next_cursor + count == length);
+          beat_bytes <= count;
+        end else begin
+          pld_tvalid <= 1'b0;
+        end
+      end
+      head <= next_head;
+      cursor <= next_cursor;
+
+      dma_ready <= chance(ready_percent);
+    end
+  end
+
+endmodule
