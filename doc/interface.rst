@@ -255,7 +255,7 @@ A packet's payload is requested only after its path has been chosen, in
 packet order, at most one request per cycle. A request never crosses an SGE
 or a packet boundary. ``dma_addr`` is the SGE's address plus the byte offset
 into it, and ``dma_len`` is from 1 to 4,092 bytes. The block keeps at most
-16,384 bytes requested and not yet staged.
+16,384 bytes and 48 requests requested and not yet staged.
 
 6.2 Returned payload
 --------------------
@@ -278,7 +278,7 @@ Each packet leaves as one header beat followed by its body beats. The header
 beat has ``pkt_tkeep`` all ones and ``pkt_tlast`` low. Body beats carry the
 payload from lane 0 upward and then the 4 CRC bytes. The last body beat has
 ``pkt_tlast`` high and ``pkt_tkeep`` set on its low ``n`` lanes, where ``n`` is
-the number of body bytes in that beat. A payload whose last beat holds more
+the number of body bytes in that beat. Lanes without ``pkt_tkeep`` are 0. A payload whose last beat holds more
 than 60 bytes therefore gets one more beat for the rest of the CRC.
 
 Packets leave in the order cut. ``pkt_tvalid`` may fall between a header beat
