@@ -132,16 +132,22 @@ def assign(records, path):
     return seq
 
 
-def send_descriptor(queue, dest, msg_id, length, sge_first):
-    return (1 << 124) | (queue << 112) | (dest << 104) | (msg_id << 88) | (length << 64) | sge_first
+SEND_RESERVED = (0xF << 120) | (((1 << 54) - 1) << 10)
+SGE_RESERVED = ((1 << 50) - 1) << 74
+FEEDBACK_RESERVED = ((1 << 35) - 1) << 29
 
 
-def sge_descriptor(index, address, length):
-    return (2 << 124) | (index << 64) | (address << 16) | (length & 0xFFFF)
+def send_descriptor(queue, dest, msg_id, length, sge_first, junk=0):
+    return ((1 << 124) | (queue << 112) | (dest << 104) | (msg_id << 88) | (length << 64) | sge_first
+            | (junk & SEND_RESERVED))
 
 
-def feedback_word(dest, path, score, eligible):
-    return dest | (path << 8) | (score << 12) | (eligible << 28)
+def sge_descriptor(index, address, length, junk=0):
+    return (2 << 124) | (index << 64) | (address << 16) | (length & 0xFFFF) | (junk & SGE_RESERVED)
+
+
+def feedback_word(dest, path, score, eligible, junk=0):
+    return dest | (path << 8) | (score << 12) | (eligible << 28) | (junk & FEEDBACK_RESERVED)
 
 
 def header_word(queue, dest, msg_id, offset, pay_len, path, seq, entropy, first, last):
@@ -189,6 +195,7 @@ class Case:
         self.epoch = []
         self.drops = 0
         self.auto_feedback = False
+        self.junk = False
         self.command(OP_NOTE, CASE_MAGIC)
 
     # Commands
@@ -257,8 +264,12 @@ class Case:
         for path, record in enumerate(records):
             self.write_record(dest, path, record)
 
+    def reserved_bits(self):
+        """Junk for reserved fields, which the block must ignore."""
+        return self.random.getrandbits(128) if self.junk else 0
+
     def feedback(self, dest, path, score, eligible):
-        self.command(OP_FB, 0, feedback_word(dest, path, score, eligible))
+        self.command(OP_FB, 0, feedback_word(dest, path, score, eligible, self.reserved_bits()))
         if path < NUM_PATHS:
             self.epoch.append(("feedback", dest, path, score, eligible))
 
@@ -267,7 +278,7 @@ class Case:
 
     def sge(self, index, address, length):
         index %= 1024
-        self.command(OP_WR, 0, sge_descriptor(index, address, length))
+        self.command(OP_WR, 0, sge_descriptor(index, address, length, self.reserved_bits()))
         self.sges[index] = (address, length if length else 65536)
 
     def bad_descriptor(self, descriptor):
@@ -282,7 +293,7 @@ class Case:
         arg = latency | (int(figure) << 8)
         if self.auto_feedback:
             self.epoch.append(("unknown", dest))
-        self.command(OP_WR, arg, send_descriptor(queue, dest, msg_id, length, sge_first))
+        self.command(OP_WR, arg, send_descriptor(queue, dest, msg_id, length, sge_first, self.reserved_bits()))
         assert 1 <= length <= SEQ_MASK
 
         # Payload segments by SGE
@@ -651,6 +662,7 @@ def scenario_burst():
 def scenario_random(seed):
     case = Case(f"random_{seed}", 100 + seed)
     rng = case.random
+    case.junk = True
     dests = [20, 21, 22, 23]
     for dest in dests:
         scores = [rng.choice((1, 2, 3)) for _ in range(NUM_PATHS)]
@@ -959,6 +971,7 @@ def scenario_apb_reset():
     case.send(60, 15, 200 * 252, 0)
     case.command(OP_WR_SYNC)
     case.wait(100)
+    case.apb_read(STATUS, 0, mask=1)
     case.write_record(15, 3, Record(0x500000, 0x3333, 0, 1, 0))
     case.command(OP_APB_RESET, 6)
     case.apb_write(REC_SEL, 16 | (1 << 16))

@@ -561,8 +561,8 @@ module picabo_txs_tb;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
 
     test = "workload";
     void'($value$plusargs("test=%s", test));
@@ -583,8 +583,12 @@ module picabo_txs_tb;
     end
     $display("run %s with clk period %.3f ns", case_name, period_ns);
 
-    // Power-on reset of both domains. The bench models set themselves up at
-    // time 0 too, so they are loaded and seeded only after the first edge.
+    // Power-on reset of both domains, asserted after time 0 so that both
+    // resets fall. The bench models set themselves up at time 0 too, so they
+    // are loaded and seeded only after the first edge.
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
     @(posedge pclk);
     u_board.load(case_name);
     u_dma.random_state = 32'h6C07_8965 ^ 32'(seed);

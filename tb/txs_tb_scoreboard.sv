@@ -498,7 +498,8 @@ module txs_tb_scoreboard
     end
     score = int'(random_state[10:8]) % 6;
     eligible = (path == 0) || (random_state[13:12] != 0);
-    push_feedback(64'(dest) | (64'(path) << 8) | (64'(score) << 12) | (64'(eligible) << 28));
+    random_state = next_random(random_state);
+    push_feedback({random_state, 3'b000, eligible, 16'(score), 4'(path), 8'(dest)});
   endtask
 
   // ==========================================================================
