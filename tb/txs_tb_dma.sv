@@ -23,6 +23,7 @@ module txs_tb_dma
 
   localparam int DEPTH = 4096;
   localparam longint OUTSTANDING_LIMIT = 16384;
+  localparam int     REQUEST_LIMIT     = 48;
 
   // Settings, written by the case sequencer
   int          round_trip;
@@ -126,6 +127,9 @@ module txs_tb_dma
         if (requested_bytes + longint'(dma_len) - returned_bytes > OUTSTANDING_LIMIT) begin
           fail($sformatf("%0d bytes requested and not returned, over 16,384",
                          requested_bytes + longint'(dma_len) - returned_bytes));
+        end
+        if (tail + 1 - head > REQUEST_LIMIT) begin
+          fail($sformatf("%0d requests outstanding, over %0d", tail + 1 - head, REQUEST_LIMIT));
         end
       end
       held_valid <= dma_valid && !dma_ready;

@@ -657,6 +657,9 @@ module txs_tb_scoreboard
                        beat[8*lane +: 8], want, position < payload ? "" : " (CRC)"));
       end
     end
+    if (count < 64 && (beat >> (8 * count)) !== '0) begin
+      fail($sformatf("last body beat has lanes above %0d that are not 0", count - 1));
+    end
     body_done += count;
     body_started = 1'b1;
 
