@@ -1,0 +1,112 @@
+# ============================================================================
+# synth.tcl -- gatesyn synthesis of picabo_txs
+# ============================================================================
+
+set top     $::env(SYNTH_TOP)
+set out     $::env(SYNTH_OUT)
+set threads $::env(SYNTH_THREADS)
+source $::env(SYNTH_TECH)
+
+file mkdir $out/reports
+
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Slow corner, LVT first so that it sets the units, macros last
+read_liberty {*}$tech_slow_libs
+read_liberty {*}$tech_macro_libs
+
+set_dont_use $tech_dont_use
+
+# Scan flops are swapped in after the floorplan, and the RTL has no latches
+# and no falling edges.
+set_dont_use {SDF* DHL* DLL* DFFL*}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top $top -parameter NUM_PATHS=$::env(NUM_PATHS) {*}$::env(SYNTH_FILES)
+set_reset_inputs $::env(SYNTH_RESETS)
+
+# Registers keep their names, polarity and count, so that the register
+# pairing of sign-off and equivalence holds.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Clock gates of the kit, whose test enable is wired to scan_en below
+set_clock_gating -cells [lsort [lmap cell [get_lib_cells ICGx*_ASAP7_75t_L] {get_name $cell}]]
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Cells are built 5% slower than the sign-off derate, which leaves room for
+# what placement and routing lose.
+set_timing_derate -late 1.10 -cell_delay
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synthesize -effort high -stages $out/stages
+
+report_results                 > $out/reports/results.txt
+report_cell_usage              > $out/reports/cells.txt
+report_cell_usage -flat        > $out/reports/cells_flat.txt
+report_estimate -path_count 4  > $out/reports/estimate.txt
+report_checks -path_count 100 -format end > $out/reports/endpoints.txt
+report_checks -path_count 20   > $out/reports/paths.txt
+report_check_types             > $out/reports/electrical.txt
+report_self_check              > $out/reports/self_check.txt
+write_register_record $out/reports/registers.tsv
+
+write_netlist $out/$top.raw.v
+write_hints $out/hints
+
+# ----------------------------------------------------------------------------
+# Clock gate test enable
+# ----------------------------------------------------------------------------
+
+# The inferred clock gates come with SE tied low. Wire every SE to scan_en
+# instead, so that shift holds the gates open, and drop the tie cells that
+# fed nothing else.
+set in [open $out/$top.raw.v]
+set text [read $in]
+close $in
+
+set gates 0
+set ties {}
+set edited {}
+foreach line [split $text \n] {
+  if {[regexp {^\s*(ICGx\S+_ASAP7_75t_\S+)\s} $line]} {
+    set in_gate 1
+  }
+  if {[info exists in_gate] && [regexp {^(\s*\.SE\()([^)]+)(\).*)$} $line -> head net tail]} {
+    lappend ties [string trim $net]
+    set line "${head}scan_en${tail}"
+    incr gates
+    unset in_gate
+  }
+  lappend edited $line
+}
+set text [join $edited \n]
+
+foreach net [lsort -unique $ties] {
+  set pattern [string map {\\ \\\\ . \\. [ \\[ ] \\] $ \\$} $net]
+  if {![regexp "\\(\\s*$pattern\\s*\\)" $text]} {
+    continue
+  }
+  set readers [regexp -all "\\.\[A-Z0-9\]+\\(\\s*$pattern\\s*\\)" $text]
+  if {$readers == 1} {
+    regsub "\\n\\s*TIELO\\S+ \[^;\]*\\(\\s*$pattern\\s*\\)\\s*\\);" $text "" text
+    regsub "\\n\\s*wire $pattern;" $text "" text
+  }
+}
+
+set netlist [open $out/$top.v w]
+puts -nonewline $netlist $text
+close $netlist
+puts "synth: $gates clock gates take SE from scan_en"
