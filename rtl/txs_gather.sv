@@ -87,6 +87,7 @@ module txs_gather (
   logic [9:0]   idx_after;
 
   logic         bank_read;
+  logic         bank_write;
   logic [9:0]   read_idx;
   logic         bank_ce [4];
   logic         bank_we [4];
@@ -118,12 +119,17 @@ module txs_gather (
   logic [3:0]   pick_count;
   logic [3:0]   packets;
 
+  logic [47:0]  stage_addr [2];
+  logic [12:0]  stage_len [2];
+  logic         stage_read;
+  logic         stage_write;
+  logic [1:0]   stage_full;
+  logic         stage_any;
+
   logic [14:0]  credit;
-  logic [14:0]  credit_returned;
-  logic [14:0]  credit_spent;
   logic         head_ok;
   logic         head_drop;
-  logic         candidate;
+  logic         move;
   logic         load;
   logic         issue;
   logic         retire;
@@ -140,7 +146,10 @@ module txs_gather (
   assign sge_wr_ready = (walk_state == WALK_IDLE);
   assign write_take   = sge_wr_valid & sge_wr_ready;
 
+  // Address and write enable are chosen from registers alone, because a
+  // write can only wait while the walk is idle and no cut is taken then.
   assign bank_read  = cut_fire | refill;
+  assign bank_write = (walk_state == WALK_IDLE) & sge_wr_valid;
   assign read_idx   = (walk_state == WALK_IDLE) ? cut_sge_idx : walk_idx + 10'd1;
   assign bank_wdata = {sge_wr_addr, sge_wr_len};
 
@@ -154,8 +163,8 @@ module txs_gather (
     assign row      = 8'((read_idx + {8'd0, distance}) >> 2);
 
     assign bank_ce[bank]   = bank_read | (write_take & (sge_wr_index[1:0] == 2'(bank)));
-    assign bank_we[bank]   = ~bank_read;
-    assign bank_addr[bank] = bank_read ? row : sge_wr_index[9:2];
+    assign bank_we[bank]   = bank_write;
+    assign bank_addr[bank] = bank_write ? sge_wr_index[9:2] : row;
 
     txs_sram_256x64 u_sge (
       .clk   (clk),
@@ -167,7 +176,9 @@ module txs_gather (
     );
   end
 
-  // Window of four entries, captured in the cycle after the read
+  // Window of four entries, captured in the cycle after the read. It
+  // shifts down at every step, so the current SGE is always entry 0 and
+  // the step needs no select by position.
   for (genvar g_pos = 0; g_pos < 4; g_pos++) begin : g_window
     logic [1:0] bank_sel;
 
@@ -177,6 +188,9 @@ module txs_gather (
       if (walk_state == WALK_CAPTURE) begin
         window_addr[g_pos] <= bank_rdata[bank_sel][63:16];
         window_len[g_pos]  <= bank_rdata[bank_sel][15:0];
+      end else if (step & ~fits) begin
+        window_addr[g_pos] <= window_addr[(g_pos + 1) % 4];
+        window_len[g_pos]  <= window_len[(g_pos + 1) % 4];
       end
     end
   end
@@ -191,8 +205,8 @@ module txs_gather (
   assign step_enable = ({1'b0, frag_count} + {4'd0, piece_valid}) < 5'(FRAG_DEPTH);
   assign step        = (walk_state == WALK_STEP) & step_enable;
 
-  assign sge_size  = {(window_len[walk_pos] == 16'd0), window_len[walk_pos]};
-  assign sge_addr  = window_addr[walk_pos];
+  assign sge_size  = {(window_len[0] == 16'd0), window_len[0]};
+  assign sge_addr  = window_addr[0];
   assign fits      = (walk_end <= sge_size);
   assign exact     = (walk_end == sge_size);
   assign has_piece = fits | (sge_size > {1'b0, walk_off});
@@ -300,9 +314,9 @@ module txs_gather (
       frag_write <= 3'd0;
       frag_count <= 4'd0;
     end else begin
-      frag_read  <= frag_read + {2'd0, issue | head_drop};
+      frag_read  <= frag_read + {2'd0, move | head_drop};
       frag_write <= frag_write + {2'd0, piece_valid};
-      frag_count <= frag_count + {3'd0, piece_valid} - {3'd0, issue | head_drop};
+      frag_count <= frag_count + {3'd0, piece_valid} - {3'd0, move | head_drop};
     end
   end
 
@@ -310,9 +324,9 @@ module txs_gather (
   // Pick results and packets in flight
   // ==========================================================================
 
-  // A packet counts from its cut until its last piece is issued or dropped,
-  // and its pick result waits here until then.
-  assign retire = (issue | head_drop) & head_last;
+  // A packet counts from its cut until its last piece enters the issue
+  // stage or is dropped, and its pick result waits here until then.
+  assign retire = (move | head_drop) & head_last;
 
   always_ff @(posedge clk) begin
     if (pick_pulse) begin
@@ -340,33 +354,60 @@ module txs_gather (
   // Request issue
   // ==========================================================================
 
+  // A piece of a picked packet moves into the two-entry issue stage when
+  // its bytes fit the credit. Credit and request information are settled
+  // there, so they never wait on dma_ready. The stage is full only while
+  // the output register waits, so one request per cycle still passes.
   assign head_ok   = ~frag_empty & (pick_count != 4'd0) & pick_result[pick_read];
   assign head_drop = ~frag_empty & (pick_count != 4'd0) & ~pick_result[pick_read];
-  assign candidate = head_ok & ({2'd0, head_len} <= credit) & (~rinfo_valid | rinfo_ready);
+  assign move      = head_ok & ({2'd0, head_len} <= credit) & ~(&stage_full) & (~rinfo_valid | rinfo_ready);
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      stage_addr[stage_write] <= head_addr;
+      stage_len[stage_write]  <= head_len;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_read  <= 1'b0;
+      stage_write <= 1'b0;
+      stage_full  <= 2'd0;
+    end else begin
+      stage_read  <= stage_read ^ issue;
+      stage_write <= stage_write ^ move;
+      for (int entry = 0; entry < 2; entry++) begin
+        stage_full[entry] <= (stage_full[entry] & ~(issue & (stage_read == 1'(entry))))
+                           | (move & (stage_write == 1'(entry)));
+      end
+    end
+  end
 
   // dma_ready picks between holding and loading the output register, so a
   // request is taken exactly once in the edge that dma_ready is seen high.
-  assign load  = dma_ready | ~dma_valid;
-  assign issue = load & candidate;
+  assign stage_any = |stage_full;
+  assign load      = dma_ready | ~dma_valid;
+  assign issue     = load & stage_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dma_valid <= 1'b0;
     end else begin
-      dma_valid <= load ? candidate : dma_valid;
+      dma_valid <= load ? stage_any : dma_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    dma_addr <= load ? head_addr : dma_addr;
-    dma_len  <= load ? {3'd0, head_len} : dma_len;
+    dma_addr <= load ? stage_addr[stage_read] : dma_addr;
+    dma_len  <= load ? {3'd0, stage_len[stage_read]} : dma_len;
   end
 
-  // Request information leaves with the request
+  // Request information, pushed as the piece enters the stage
   always_ff @(posedge clk) begin
     if (rst) begin
       rinfo_valid <= 1'b0;
-    end else if (issue) begin
+    end else if (move) begin
       rinfo_valid <= 1'b1;
     end else if (rinfo_ready) begin
       rinfo_valid <= 1'b0;
@@ -374,7 +415,7 @@ module txs_gather (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (move) begin
       rinfo_lane     <= head_addr[5:0];
       rinfo_len      <= head_len;
       rinfo_pkt_last <= head_last;
@@ -382,18 +423,15 @@ module txs_gather (
   end
 
   // Byte credit
-  // Both sums are formed from registers, so dma_ready only selects one.
-  assign credit_returned = credit + (staged_pulse ? {8'd0, staged_bytes} : 15'd0);
-  assign credit_spent    = credit_returned - {2'd0, head_len};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       credit <= 15'(CREDIT);
     end else begin
-      credit <= issue ? credit_spent : credit_returned;
+      credit <= credit - (move ? {2'd0, head_len} : 15'd0) + (staged_pulse ? {8'd0, staged_bytes} : 15'd0);
     end
   end
 
-  assign gather_idle = (walk_state == WALK_IDLE) & (packets == 4'd0) & ~dma_valid & ~rinfo_valid & (credit == 15'(CREDIT));
+  assign gather_idle = (walk_state == WALK_IDLE) & (packets == 4'd0) & ~stage_any & ~dma_valid & ~rinfo_valid
+                     & (credit == 15'(CREDIT));
 
 endmodule

@@ -55,6 +55,11 @@ module txs_wr (
   localparam int PENDING_DEPTH = 4;
   localparam int FLIGHT_DEPTH  = 4;
 
+  localparam logic [1:0] QUEUE_CLOSED = 2'd0;
+  localparam logic [1:0] QUEUE_READY  = 2'd1;
+  localparam logic [1:0] QUEUE_BUSY   = 2'd2;
+  localparam logic [1:0] QUEUE_PARKED = 2'd3;
+
   localparam logic [1:0] KIND_SEND = 2'd0;
   localparam logic [1:0] KIND_SGE  = 2'd1;
   localparam logic [1:0] KIND_DROP = 2'd2;
@@ -85,6 +90,9 @@ module txs_wr (
   logic [15:0]  head_msg_id;
   logic [23:0]  head_length;
   logic [9:0]   head_sge_first;
+  logic [9:0]   head_sge_index;
+  logic [47:0]  head_sge_addr;
+  logic [15:0]  head_sge_len;
   logic         head_open;
   logic         head_block;
   logic         head_done;
@@ -118,19 +126,19 @@ module txs_wr (
   logic         new_write;
   logic         new_free;
 
-  // queue bitmaps
+  // queue states
+  logic [1:0]   queue_state [256];
   logic [255:0] open_map;
-  logic [255:0] park_map;
-  logic [255:0] busy_map;
   logic [255:0] select_mask;
+  logic [255:0] new_mask;
+  logic [255:0] done_mask;
+  logic [1:0]   new_state;
+  logic [1:0]   done_state;
   logic [255:0] eligible;
   logic [255:0] after_last;
   logic [511:0] search;
   logic         any_eligible;
-  // Bit 8 of found only tells which half of the search held the queue.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0]   found;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]   found;
   logic [7:0]   last_served;
 
   // scheduler pipeline
@@ -169,7 +177,7 @@ module txs_wr (
   // write-back register
   logic         back_valid;
   logic [7:0]   back_queue;
-  logic [127:0] back_word;
+  logic [97:0]  back_word;
 
   // packets in flight, in cut order
   logic [7:0]   flight_queue [FLIGHT_DEPTH];
@@ -261,16 +269,21 @@ module txs_wr (
   // Head descriptor
   // ==========================================================================
 
+  // The fields bypass the packing of the FIFO word, so the queue lookup
+  // does not wait for the opcode.
   assign head_valid = ~fifo_empty | desc_take;
   assign head_kind  = fifo_empty ? in_kind : fifo_kind[fifo_read];
-  assign head_word  = fifo_empty ? in_word : fifo_word[fifo_read];
+  assign head_word  = fifo_word[fifo_read];
 
-  assign head_queue     = head_word[65:58];
-  assign head_dest      = head_word[57:50];
-  assign head_msg_id    = head_word[49:34];
-  assign head_length    = head_word[33:10];
-  assign head_sge_first = head_word[9:0];
-  assign head_open      = open_map[head_queue];
+  assign head_queue     = fifo_empty ? desc[119:112] : head_word[65:58];
+  assign head_dest      = fifo_empty ? desc[111:104] : head_word[57:50];
+  assign head_msg_id    = fifo_empty ? desc[103:88] : head_word[49:34];
+  assign head_length    = fifo_empty ? desc[87:64] : head_word[33:10];
+  assign head_sge_first = fifo_empty ? desc[9:0] : head_word[9:0];
+  assign head_sge_index = fifo_empty ? desc[73:64] : head_word[73:64];
+  assign head_sge_addr  = fifo_empty ? desc[63:16] : head_word[63:16];
+  assign head_sge_len   = fifo_empty ? desc[15:0] : head_word[15:0];
+  assign head_open      = open_map[head_queue] | (new_valid & (new_queue == head_queue));
 
   // A send to the queue whose packet completes in this cycle waits one
   // cycle, so it never goes to the pending table of a message that closes.
@@ -311,11 +324,13 @@ module txs_wr (
     end
   end
 
+  // The data registers load whenever they are free, whatever the head
+  // holds, so the opcode only reaches the valid flops.
   always_ff @(posedge clk) begin
-    if (head_done & (head_kind == KIND_SGE)) begin
-      sge_wr_index <= head_word[73:64];
-      sge_wr_addr  <= head_word[63:16];
-      sge_wr_len   <= head_word[15:0];
+    if (sge_free) begin
+      sge_wr_index <= head_sge_index;
+      sge_wr_addr  <= head_sge_addr;
+      sge_wr_len   <= head_sge_len;
     end
   end
 
@@ -345,7 +360,7 @@ module txs_wr (
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
-      if (pend_new & (pend_slot == 2'(entry))) begin
+      if ((pend_count != 3'(PENDING_DEPTH)) & (pend_slot == 2'(entry))) begin
         pend_queue[entry]     <= head_queue;
         pend_dest[entry]      <= head_dest;
         pend_msg_id[entry]    <= head_msg_id;
@@ -385,7 +400,7 @@ module txs_wr (
   end
 
   always_ff @(posedge clk) begin
-    if (open_new) begin
+    if (new_free) begin
       new_queue     <= head_queue;
       new_dest      <= head_dest;
       new_msg_id    <= head_msg_id;
@@ -398,11 +413,47 @@ module txs_wr (
   assign new_write  = new_valid & ~new_bypass & ~back_valid;
 
   // ==========================================================================
-  // Queue bitmaps and round robin
+  // Queue states and round robin
   // ==========================================================================
 
+  // A queue is ready when it may be selected, busy from its selection or
+  // opening until its packet's result is written back, parked after a
+  // failed pick, and closed once its last packet completes with no send
+  // pending for it. The queues held in the selection and new-message
+  // registers turn busy one edge late, so both are masked here directly.
   assign select_mask = sel_valid ? (256'd1 << sel_queue) : 256'd0;
-  assign eligible    = open_map & ~park_map & ~busy_map & ~select_mask;
+  assign new_mask    = new_valid ? (256'd1 << new_queue) : 256'd0;
+  assign done_mask   = release_queue ? (256'd1 << done_queue) : 256'd0;
+  assign new_state   = new_write ? QUEUE_READY : QUEUE_BUSY;
+
+  always_comb begin
+    if (close & ~pend_hit) begin
+      done_state = QUEUE_CLOSED;
+    end else if (restore & ~done_woken) begin
+      done_state = QUEUE_PARKED;
+    end else begin
+      done_state = QUEUE_READY;
+    end
+  end
+
+  for (genvar queue = 0; queue < 256; queue++) begin : g_queue
+    assign open_map[queue] = (queue_state[queue] != QUEUE_CLOSED);
+    assign eligible[queue] = (queue_state[queue] == QUEUE_READY) & ~select_mask[queue] & ~new_mask[queue];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_state[queue] <= QUEUE_CLOSED;
+      end else if (done_mask[queue]) begin
+        queue_state[queue] <= done_state;
+      end else if (new_mask[queue]) begin
+        queue_state[queue] <= new_state;
+      end else if (select_mask[queue]) begin
+        queue_state[queue] <= QUEUE_BUSY;
+      end else if (wake_pulse & (queue_state[queue] == QUEUE_PARKED)) begin
+        queue_state[queue] <= QUEUE_READY;
+      end
+    end
+  end
 
   assign after_last  = {{255{1'b1}}, 1'b0} << last_served;
 
@@ -410,7 +461,7 @@ module txs_wr (
   assign search = {eligible, eligible & after_last};
 
   // Lowest set bit of search, by a tree of pairs
-  for (genvar level = 1; level <= 9; level++) begin : g_level
+  for (genvar level = 1; level <= 8; level++) begin : g_level
     localparam int NODES = 512 >> level;
 
     logic [NODES-1:0] any;
@@ -428,8 +479,10 @@ module txs_wr (
     end
   end
 
-  assign found        = g_level[9].index[0];
-  assign any_eligible = g_level[9].any[0];
+  // The low half holds the queues after the last one served, and the high
+  // half all of them.
+  assign found        = g_level[8].any[0] ? g_level[8].index[0] : g_level[8].index[1];
+  assign any_eligible = g_level[8].any[1];
 
   assign select = any_eligible & (~sel_valid | read_go);
 
@@ -440,33 +493,14 @@ module txs_wr (
     end else begin
       sel_valid <= select | (sel_valid & ~read_go);
       if (select) begin
-        last_served <= found[7:0];
+        last_served <= found;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (select) begin
-      sel_queue <= found[7:0];
-    end
-  end
-
-  // A queue is busy from its selection or opening until its packet's
-  // result is written back, and open until its last packet completes
-  // with no send pending for it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      open_map <= 256'd0;
-      park_map <= 256'd0;
-      busy_map <= 256'd0;
-    end else begin
-      open_map <= (open_map | (open_new ? (256'd1 << head_queue) : 256'd0))
-                & ~((close & ~pend_hit) ? (256'd1 << done_queue) : 256'd0);
-      park_map <= (wake_pulse ? 256'd0 : park_map)
-                | ((complete & ~done_ok & ~done_woken) ? (256'd1 << done_queue) : 256'd0);
-      busy_map <= (busy_map | select_mask | (open_new ? (256'd1 << head_queue) : 256'd0))
-                & ~(release_queue ? (256'd1 << done_queue) : 256'd0)
-                & ~(new_write ? (256'd1 << new_queue) : 256'd0);
+      sel_queue <= found;
     end
   end
 
@@ -484,13 +518,13 @@ module txs_wr (
   always_comb begin
     if (back_valid) begin
       qs_addr  = back_queue;
-      qs_wdata = back_word;
+      qs_wdata = {30'd0, back_word};
     end else if (new_write) begin
       qs_addr  = new_queue;
       qs_wdata = {30'd0, 16'd0, new_sge_first, 24'd0, new_length, new_dest, new_msg_id};
     end else begin
       qs_addr  = sel_queue;
-      qs_wdata = back_word;
+      qs_wdata = {30'd0, back_word};
     end
   end
 
@@ -718,15 +752,15 @@ module txs_wr (
   always_ff @(posedge clk) begin
     back_queue <= done_queue;
     if (close) begin
-      back_word <= {30'd0, 16'd0, pend_sge_first[pend_index], 24'd0, pend_length[pend_index],
+      back_word <= {16'd0, pend_sge_first[pend_index], 24'd0, pend_length[pend_index],
                     pend_dest[pend_index], pend_msg_id[pend_index]};
     end else if (restore) begin
-      back_word <= {30'd0, flight_sge_off[flight_head], flight_sge_idx[flight_head],
+      back_word <= {flight_sge_off[flight_head], flight_sge_idx[flight_head],
                     flight_off[flight_head] - {11'd0, flight_len[flight_head]},
                     flight_rem[flight_head] + {11'd0, flight_len[flight_head]},
                     flight_dest[flight_head], flight_msg_id[flight_head]};
     end else begin
-      back_word <= {30'd0, done_next_off, done_next_idx, flight_off[flight_head],
+      back_word <= {done_next_off, done_next_idx, flight_off[flight_head],
                     flight_rem[flight_head], flight_dest[flight_head], flight_msg_id[flight_head]};
     end
   end
