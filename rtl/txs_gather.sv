@@ -51,8 +51,8 @@ module txs_gather (
   output logic         gather_idle
 );
 
-  localparam int FRAG_DEPTH = 8;
-  localparam int PKT_DEPTH  = 8;
+  localparam int FRAGMENT_DEPTH = 8;
+  localparam int PACKET_DEPTH  = 8;
   localparam int CREDIT     = 16384;
 
   typedef enum logic [1:0] {
@@ -66,11 +66,11 @@ module txs_gather (
   // ==========================================================================
 
   walk_state_t  walk_state;
-  logic [9:0]   walk_idx;
-  logic [15:0]  walk_off;
-  logic [12:0]  walk_rem;
+  logic [9:0]   walk_index;
+  logic [15:0]  walk_offset;
+  logic [12:0]  walk_remaining;
   logic [16:0]  walk_end;
-  logic [1:0]   walk_pos;
+  logic [1:0]   walk_position;
   logic [47:0]  window_addr [4];
   logic [15:0]  window_len [4];
 
@@ -84,11 +84,11 @@ module txs_gather (
   logic         has_piece;
   logic [12:0]  sge_rest;
   logic [16:0]  end_after;
-  logic [9:0]   idx_after;
+  logic [9:0]   index_after;
 
   logic         bank_read;
   logic         bank_write;
-  logic [9:0]   read_idx;
+  logic [9:0]   read_index;
   logic         bank_ce [4];
   logic         bank_we [4];
   logic [7:0]   bank_addr [4];
@@ -102,18 +102,18 @@ module txs_gather (
   logic [12:0]  piece_len;
   logic         piece_last;
 
-  logic [47:0]  frag_addr [FRAG_DEPTH];
-  logic [12:0]  frag_len [FRAG_DEPTH];
-  logic         frag_last [FRAG_DEPTH];
-  logic [2:0]   frag_read;
-  logic [2:0]   frag_write;
-  logic [3:0]   frag_count;
-  logic         frag_empty;
+  logic [47:0]  fragment_addr [FRAGMENT_DEPTH];
+  logic [12:0]  fragment_len [FRAGMENT_DEPTH];
+  logic         fragment_last [FRAGMENT_DEPTH];
+  logic [2:0]   fragment_read;
+  logic [2:0]   fragment_write;
+  logic [3:0]   fragment_count;
+  logic         fragment_empty;
   logic [47:0]  head_addr;
   logic [12:0]  head_len;
   logic         head_last;
 
-  logic         pick_result [PKT_DEPTH];
+  logic         pick_result [PACKET_DEPTH];
   logic [2:0]   pick_read;
   logic [2:0]   pick_write;
   logic [3:0]   pick_count;
@@ -142,7 +142,7 @@ module txs_gather (
   // as it stood when its walk began, even when the message closes on its
   // pick before the walk ends. A new walk starts only while no write waits,
   // so a write reaches the table before the walk of any later send.
-  assign refill       = (walk_state == WALK_STEP) & (walk_pos == 2'd3) & step_enable;
+  assign refill       = (walk_state == WALK_STEP) & (walk_position == 2'd3) & step_enable;
   assign sge_wr_ready = (walk_state == WALK_IDLE);
   assign write_take   = sge_wr_valid & sge_wr_ready;
 
@@ -150,17 +150,17 @@ module txs_gather (
   // write can only wait while the walk is idle and no cut is taken then.
   assign bank_read  = cut_fire | refill;
   assign bank_write = (walk_state == WALK_IDLE) & sge_wr_valid;
-  assign read_idx   = (walk_state == WALK_IDLE) ? cut_sge_idx : walk_idx + 10'd1;
+  assign read_index   = (walk_state == WALK_IDLE) ? cut_sge_idx : walk_index + 10'd1;
   assign bank_wdata = {sge_wr_addr, sge_wr_len};
 
   // Entry i lives in bank i % 4 at address i / 4, so four consecutive
-  // entries from read_idx take one address in each bank.
+  // entries from read_index take one address in each bank.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0] distance;
     logic [7:0] row;
 
-    assign distance = 2'(bank) - read_idx[1:0];
-    assign row      = 8'((read_idx + {8'd0, distance}) >> 2);
+    assign distance = 2'(bank) - read_index[1:0];
+    assign row      = 8'((read_index + {8'd0, distance}) >> 2);
 
     assign bank_ce[bank]   = bank_read | (write_take & (sge_wr_index[1:0] == 2'(bank)));
     assign bank_we[bank]   = bank_write;
@@ -178,19 +178,19 @@ module txs_gather (
 
   // Window of four entries, captured in the cycle after the read. It
   // shifts down at every step, so the current SGE is always entry 0 and
-  // the step needs no select by position.
-  for (genvar g_pos = 0; g_pos < 4; g_pos++) begin : g_window
-    logic [1:0] bank_sel;
+  // the step needs no choose by position.
+  for (genvar position = 0; position < 4; position++) begin : g_window
+    logic [1:0] source_bank;
 
-    assign bank_sel = walk_idx[1:0] + 2'(g_pos);
+    assign source_bank = walk_index[1:0] + 2'(position);
 
     always_ff @(posedge clk) begin
       if (walk_state == WALK_CAPTURE) begin
-        window_addr[g_pos] <= bank_rdata[bank_sel][63:16];
-        window_len[g_pos]  <= bank_rdata[bank_sel][15:0];
+        window_addr[position] <= bank_rdata[source_bank][63:16];
+        window_len[position]  <= bank_rdata[source_bank][15:0];
       end else if (step & ~fits) begin
-        window_addr[g_pos] <= window_addr[(g_pos + 1) % 4];
-        window_len[g_pos]  <= window_len[(g_pos + 1) % 4];
+        window_addr[position] <= window_addr[(position + 1) % 4];
+        window_len[position]  <= window_len[(position + 1) % 4];
       end
     end
   end
@@ -202,20 +202,20 @@ module txs_gather (
   // The walk takes one SGE per cycle. walk_end is the packet's end counted
   // from the start of the current SGE, so one compare tells whether the
   // packet ends inside it.
-  assign step_enable = ({1'b0, frag_count} + {4'd0, piece_valid}) < 5'(FRAG_DEPTH);
+  assign step_enable = ({1'b0, fragment_count} + {4'd0, piece_valid}) < 5'(FRAGMENT_DEPTH);
   assign step        = (walk_state == WALK_STEP) & step_enable;
 
   assign sge_size  = {(window_len[0] == 16'd0), window_len[0]};
   assign sge_addr  = window_addr[0];
   assign fits      = (walk_end <= sge_size);
   assign exact     = (walk_end == sge_size);
-  assign has_piece = fits | (sge_size > {1'b0, walk_off});
-  assign sge_rest  = sge_size[12:0] - walk_off[12:0];
-  assign idx_after = walk_idx + 10'd1;
+  assign has_piece = fits | (sge_size > {1'b0, walk_offset});
+  assign sge_rest  = sge_size[12:0] - walk_offset[12:0];
+  assign index_after = walk_index + 10'd1;
 
   // An SGE rewritten under an open message can end before the cursor. It
   // is then skipped, so the packet still requests exactly cut_len bytes.
-  assign end_after = has_piece ? (walk_end - sge_size) : {4'd0, walk_rem};
+  assign end_after = has_piece ? (walk_end - sge_size) : {4'd0, walk_remaining};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,7 +233,7 @@ module txs_gather (
         default: begin
           if (step & fits) begin
             walk_state <= WALK_IDLE;
-          end else if (step & (walk_pos == 2'd3)) begin
+          end else if (step & (walk_position == 2'd3)) begin
             walk_state <= WALK_CAPTURE;
           end
         end
@@ -243,17 +243,17 @@ module txs_gather (
 
   always_ff @(posedge clk) begin
     if ((walk_state == WALK_IDLE) & cut_fire) begin
-      walk_idx <= cut_sge_idx;
-      walk_off <= cut_sge_off;
-      walk_rem <= cut_len;
+      walk_index <= cut_sge_idx;
+      walk_offset <= cut_sge_off;
+      walk_remaining <= cut_len;
       walk_end <= {1'b0, cut_sge_off} + {4'd0, cut_len};
-      walk_pos <= 2'd0;
+      walk_position <= 2'd0;
     end else if (step & ~fits) begin
-      walk_idx <= idx_after;
-      walk_off <= 16'd0;
-      walk_rem <= end_after[12:0];
+      walk_index <= index_after;
+      walk_offset <= 16'd0;
+      walk_remaining <= end_after[12:0];
       walk_end <= end_after;
-      walk_pos <= walk_pos + 2'd1;
+      walk_position <= walk_position + 2'd1;
     end
   end
 
@@ -268,7 +268,7 @@ module txs_gather (
 
   always_ff @(posedge clk) begin
     if (step & fits) begin
-      plan_done_sge_idx <= exact ? idx_after : walk_idx;
+      plan_done_sge_idx <= exact ? index_after : walk_index;
       plan_done_sge_off <= exact ? 16'd0 : walk_end[15:0];
     end
   end
@@ -285,8 +285,8 @@ module txs_gather (
   always_ff @(posedge clk) begin
     if (step) begin
       piece_base <= sge_addr;
-      piece_off  <= walk_off;
-      piece_len  <= fits ? walk_rem : sge_rest;
+      piece_off  <= walk_offset;
+      piece_len  <= fits ? walk_remaining : sge_rest;
       piece_last <= fits;
     end
   end
@@ -295,28 +295,28 @@ module txs_gather (
   // Fragment FIFO
   // ==========================================================================
 
-  assign frag_empty = (frag_count == 4'd0);
-  assign head_addr  = frag_addr[frag_read];
-  assign head_len   = frag_len[frag_read];
-  assign head_last  = frag_last[frag_read];
+  assign fragment_empty = (fragment_count == 4'd0);
+  assign head_addr  = fragment_addr[fragment_read];
+  assign head_len   = fragment_len[fragment_read];
+  assign head_last  = fragment_last[fragment_read];
 
   always_ff @(posedge clk) begin
     if (piece_valid) begin
-      frag_addr[frag_write] <= piece_base + {32'd0, piece_off};
-      frag_len[frag_write]  <= piece_len;
-      frag_last[frag_write] <= piece_last;
+      fragment_addr[fragment_write] <= piece_base + {32'd0, piece_off};
+      fragment_len[fragment_write]  <= piece_len;
+      fragment_last[fragment_write] <= piece_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frag_read  <= 3'd0;
-      frag_write <= 3'd0;
-      frag_count <= 4'd0;
+      fragment_read  <= 3'd0;
+      fragment_write <= 3'd0;
+      fragment_count <= 4'd0;
     end else begin
-      frag_read  <= frag_read + {2'd0, move | head_drop};
-      frag_write <= frag_write + {2'd0, piece_valid};
-      frag_count <= frag_count + {3'd0, piece_valid} - {3'd0, move | head_drop};
+      fragment_read  <= fragment_read + {2'd0, move | head_drop};
+      fragment_write <= fragment_write + {2'd0, piece_valid};
+      fragment_count <= fragment_count + {3'd0, piece_valid} - {3'd0, move | head_drop};
     end
   end
 
@@ -348,7 +348,7 @@ module txs_gather (
     end
   end
 
-  assign cut_plan_ready = (walk_state == WALK_IDLE) & ~sge_wr_valid & (packets != 4'(PKT_DEPTH));
+  assign cut_plan_ready = (walk_state == WALK_IDLE) & ~sge_wr_valid & (packets != 4'(PACKET_DEPTH));
 
   // ==========================================================================
   // Request issue
@@ -358,8 +358,8 @@ module txs_gather (
   // its bytes fit the credit. Credit and request information are settled
   // there, so they never wait on dma_ready. The stage is full only while
   // the output register waits, so one request per cycle still passes.
-  assign head_ok   = ~frag_empty & (pick_count != 4'd0) & pick_result[pick_read];
-  assign head_drop = ~frag_empty & (pick_count != 4'd0) & ~pick_result[pick_read];
+  assign head_ok   = ~fragment_empty & (pick_count != 4'd0) & pick_result[pick_read];
+  assign head_drop = ~fragment_empty & (pick_count != 4'd0) & ~pick_result[pick_read];
   assign move      = head_ok & ({2'd0, head_len} <= credit) & ~(&stage_full) & (~rinfo_valid | rinfo_ready);
 
   always_ff @(posedge clk) begin

@@ -34,8 +34,8 @@ module txs_hdr (
   logic [WIDTH-1:0] fields_in;
   logic [WIDTH-1:0] entry [DEPTH];
   logic [WIDTH-1:0] head;
-  logic [1:0]       read_ptr;
-  logic [1:0]       write_ptr;
+  logic [1:0]       read_pointer;
+  logic [1:0]       write_pointer;
   logic [2:0]       count;
   logic             empty;
   logic             push;
@@ -70,23 +70,23 @@ module txs_hdr (
   always_ff @(posedge clk) begin
     if (rst) begin
       count     <= 3'd0;
-      read_ptr  <= 2'd0;
-      write_ptr <= 2'd0;
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
     end else begin
       count     <= count + {2'd0, push} - {2'd0, pop};
-      read_ptr  <= read_ptr + {1'b0, pop};
-      write_ptr <= write_ptr + {1'b0, push};
+      read_pointer  <= read_pointer + {1'b0, pop};
+      write_pointer <= write_pointer + {1'b0, push};
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_ptr] <= fields_in;
+      entry[write_pointer] <= fields_in;
     end
   end
 
   // Output word
-  assign head        = empty ? fields_in : entry[read_ptr];
+  assign head        = empty ? fields_in : entry[read_pointer];
   assign hword_valid = ~empty | hdr_valid;
 
   assign {out_queue, out_dest, out_msg_id, out_offset, out_len,

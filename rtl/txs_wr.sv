@@ -99,21 +99,21 @@ module txs_wr (
   logic         sge_free;
   logic         send_ok;
   logic         open_new;
-  logic         pend_new;
+  logic         pending_new;
 
   // pending table, oldest first
-  logic [7:0]   pend_queue [PENDING_DEPTH];
-  logic [7:0]   pend_dest [PENDING_DEPTH];
-  logic [15:0]  pend_msg_id [PENDING_DEPTH];
-  logic [23:0]  pend_length [PENDING_DEPTH];
-  logic [9:0]   pend_sge_first [PENDING_DEPTH];
-  logic [2:0]   pend_count;
-  logic [PENDING_DEPTH-1:0] pend_match;
-  logic         pend_hit;
-  logic [1:0]   pend_index;
-  logic         pend_remove;
-  logic [1:0]   pend_slot;
-  logic [PENDING_DEPTH-1:0] pend_shift;
+  logic [7:0]   pending_queue [PENDING_DEPTH];
+  logic [7:0]   pending_dest [PENDING_DEPTH];
+  logic [15:0]  pending_msg_id [PENDING_DEPTH];
+  logic [23:0]  pending_length [PENDING_DEPTH];
+  logic [9:0]   pending_sge_first [PENDING_DEPTH];
+  logic [2:0]   pending_count;
+  logic [PENDING_DEPTH-1:0] pending_match;
+  logic         pending_hit;
+  logic [1:0]   pending_index;
+  logic         pending_remove;
+  logic [1:0]   pending_slot;
+  logic [PENDING_DEPTH-1:0] pending_shift;
 
   // new message
   logic         new_valid;
@@ -129,7 +129,7 @@ module txs_wr (
   // queue states
   logic [1:0]   queue_state [256];
   logic [255:0] open_map;
-  logic [255:0] select_mask;
+  logic [255:0] chosen_mask;
   logic [255:0] new_mask;
   logic [255:0] done_mask;
   logic [1:0]   new_state;
@@ -142,9 +142,9 @@ module txs_wr (
   logic [7:0]   last_served;
 
   // scheduler pipeline
-  logic         sel_valid;
-  logic [7:0]   sel_queue;
-  logic         select;
+  logic         chosen_valid;
+  logic [7:0]   chosen_queue;
+  logic         choose;
   logic         read_go;
   logic         read_valid;
   logic [7:0]   read_queue;
@@ -152,26 +152,26 @@ module txs_wr (
   logic [7:0]   state_queue;
   logic [15:0]  state_msg_id;
   logic [7:0]   state_dest;
-  logic [23:0]  state_rem;
-  logic [23:0]  state_off;
-  logic [9:0]   state_sge_idx;
-  logic [15:0]  state_sge_off;
+  logic [23:0]  state_remaining;
+  logic [23:0]  state_offset;
+  logic [9:0]   state_sge_index;
+  logic [15:0]  state_sge_offset;
   logic         state_to_cut;
   logic         cut_free;
   logic         flight_room;
-  logic [23:0]  cut_rem;
+  logic [23:0]  cut_remaining;
   logic [12:0]  payload;
   logic         state_fits;
   logic         chain_fits;
 
   // queue-state SRAM
-  logic         qs_ce;
-  logic         qs_we;
-  logic [7:0]   qs_addr;
-  logic [127:0] qs_wdata;
+  logic         sram_ce;
+  logic         sram_we;
+  logic [7:0]   sram_addr;
+  logic [127:0] sram_wdata;
   // Bits 127 to 98 of the state word are spare and written 0.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] qs_rdata;
+  logic [127:0] sram_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // write-back register
@@ -183,22 +183,22 @@ module txs_wr (
   logic [7:0]   flight_queue [FLIGHT_DEPTH];
   logic [7:0]   flight_dest [FLIGHT_DEPTH];
   logic [15:0]  flight_msg_id [FLIGHT_DEPTH];
-  logic [23:0]  flight_rem [FLIGHT_DEPTH];
-  logic [23:0]  flight_off [FLIGHT_DEPTH];
+  logic [23:0]  flight_remaining [FLIGHT_DEPTH];
+  logic [23:0]  flight_offset [FLIGHT_DEPTH];
   logic [12:0]  flight_len [FLIGHT_DEPTH];
   logic         flight_last [FLIGHT_DEPTH];
-  logic [9:0]   flight_sge_idx [FLIGHT_DEPTH];
-  logic [15:0]  flight_sge_off [FLIGHT_DEPTH];
+  logic [9:0]   flight_sge_index [FLIGHT_DEPTH];
+  logic [15:0]  flight_sge_offset [FLIGHT_DEPTH];
   logic         flight_picked [FLIGHT_DEPTH];
   logic         flight_ok [FLIGHT_DEPTH];
   logic         flight_planned [FLIGHT_DEPTH];
   logic         flight_woken [FLIGHT_DEPTH];
-  logic [9:0]   flight_next_idx [FLIGHT_DEPTH];
-  logic [15:0]  flight_next_off [FLIGHT_DEPTH];
+  logic [9:0]   flight_next_index [FLIGHT_DEPTH];
+  logic [15:0]  flight_next_offset [FLIGHT_DEPTH];
   logic [1:0]   flight_head;
   logic [1:0]   flight_tail;
-  logic [1:0]   pick_ptr;
-  logic [1:0]   plan_ptr;
+  logic [1:0]   pick_pointer;
+  logic [1:0]   plan_pointer;
   logic [2:0]   flight_count;
 
   // completion of the oldest packet
@@ -208,8 +208,8 @@ module txs_wr (
   logic         done_ok;
   logic         done_last;
   logic         done_woken;
-  logic [9:0]   done_next_idx;
-  logic [15:0]  done_next_off;
+  logic [9:0]   done_next_index;
+  logic [15:0]  done_next_offset;
   logic         complete;
   logic         chain;
   logic         advance;
@@ -291,7 +291,7 @@ module txs_wr (
 
   assign sge_free = ~sge_wr_valid | sge_wr_ready;
   assign new_free = ~new_valid | new_bypass | new_write;
-  assign send_ok  = ~head_block & (head_open ? (pend_count != 3'(PENDING_DEPTH)) : new_free);
+  assign send_ok  = ~head_block & (head_open ? (pending_count != 3'(PENDING_DEPTH)) : new_free);
 
   always_comb begin
     case (head_kind)
@@ -302,7 +302,7 @@ module txs_wr (
   end
 
   assign open_new = head_done & (head_kind == KIND_SEND) & ~head_open;
-  assign pend_new = head_done & (head_kind == KIND_SEND) & head_open;
+  assign pending_new = head_done & (head_kind == KIND_SEND) & head_open;
 
   // Dropped descriptors
   always_ff @(posedge clk) begin
@@ -341,46 +341,46 @@ module txs_wr (
   // Entries stay packed from index 0 in the order taken, so the lowest match
   // is the oldest send of its queue.
   for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_pend_match
-    assign pend_match[entry] = (3'(entry) < pend_count) & (pend_queue[entry] == done_queue);
+    assign pending_match[entry] = (3'(entry) < pending_count) & (pending_queue[entry] == done_queue);
   end
 
   always_comb begin
-    pend_index = 2'd0;
+    pending_index = 2'd0;
     for (int entry = PENDING_DEPTH - 1; entry >= 0; entry--) begin
-      if (pend_match[entry]) begin
-        pend_index = 2'(entry);
+      if (pending_match[entry]) begin
+        pending_index = 2'(entry);
       end
     end
   end
 
-  assign pend_hit    = |pend_match;
-  assign pend_remove = close & pend_hit;
-  assign pend_slot   = 2'(pend_count - {2'd0, pend_remove});
-  assign pend_shift  = {PENDING_DEPTH{pend_remove}} & ~((PENDING_DEPTH'(1) << pend_index) - PENDING_DEPTH'(1));
+  assign pending_hit    = |pending_match;
+  assign pending_remove = close & pending_hit;
+  assign pending_slot   = 2'(pending_count - {2'd0, pending_remove});
+  assign pending_shift  = {PENDING_DEPTH{pending_remove}} & ~((PENDING_DEPTH'(1) << pending_index) - PENDING_DEPTH'(1));
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < PENDING_DEPTH; entry++) begin
-      if ((pend_count != 3'(PENDING_DEPTH)) & (pend_slot == 2'(entry))) begin
-        pend_queue[entry]     <= head_queue;
-        pend_dest[entry]      <= head_dest;
-        pend_msg_id[entry]    <= head_msg_id;
-        pend_length[entry]    <= head_length;
-        pend_sge_first[entry] <= head_sge_first;
-      end else if (pend_shift[entry] & (entry < PENDING_DEPTH - 1)) begin
-        pend_queue[entry]     <= pend_queue[(entry + 1) % PENDING_DEPTH];
-        pend_dest[entry]      <= pend_dest[(entry + 1) % PENDING_DEPTH];
-        pend_msg_id[entry]    <= pend_msg_id[(entry + 1) % PENDING_DEPTH];
-        pend_length[entry]    <= pend_length[(entry + 1) % PENDING_DEPTH];
-        pend_sge_first[entry] <= pend_sge_first[(entry + 1) % PENDING_DEPTH];
+      if ((pending_count != 3'(PENDING_DEPTH)) & (pending_slot == 2'(entry))) begin
+        pending_queue[entry]     <= head_queue;
+        pending_dest[entry]      <= head_dest;
+        pending_msg_id[entry]    <= head_msg_id;
+        pending_length[entry]    <= head_length;
+        pending_sge_first[entry] <= head_sge_first;
+      end else if (pending_shift[entry] & (entry < PENDING_DEPTH - 1)) begin
+        pending_queue[entry]     <= pending_queue[(entry + 1) % PENDING_DEPTH];
+        pending_dest[entry]      <= pending_dest[(entry + 1) % PENDING_DEPTH];
+        pending_msg_id[entry]    <= pending_msg_id[(entry + 1) % PENDING_DEPTH];
+        pending_length[entry]    <= pending_length[(entry + 1) % PENDING_DEPTH];
+        pending_sge_first[entry] <= pending_sge_first[(entry + 1) % PENDING_DEPTH];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pend_count <= 3'd0;
+      pending_count <= 3'd0;
     end else begin
-      pend_count <= pend_count + {2'd0, pend_new} - {2'd0, pend_remove};
+      pending_count <= pending_count + {2'd0, pending_new} - {2'd0, pending_remove};
     end
   end
 
@@ -409,7 +409,7 @@ module txs_wr (
     end
   end
 
-  assign new_bypass = new_valid & ~sel_valid & ~read_valid & (~state_valid | state_to_cut);
+  assign new_bypass = new_valid & ~chosen_valid & ~read_valid & (~state_valid | state_to_cut);
   assign new_write  = new_valid & ~new_bypass & ~back_valid;
 
   // ==========================================================================
@@ -421,13 +421,13 @@ module txs_wr (
   // failed pick, and closed once its last packet completes with no send
   // pending for it. The queues held in the selection and new-message
   // registers turn busy one edge late, so both are masked here directly.
-  assign select_mask = sel_valid ? (256'd1 << sel_queue) : 256'd0;
+  assign chosen_mask = chosen_valid ? (256'd1 << chosen_queue) : 256'd0;
   assign new_mask    = new_valid ? (256'd1 << new_queue) : 256'd0;
   assign done_mask   = release_queue ? (256'd1 << done_queue) : 256'd0;
   assign new_state   = new_write ? QUEUE_READY : QUEUE_BUSY;
 
   always_comb begin
-    if (close & ~pend_hit) begin
+    if (close & ~pending_hit) begin
       done_state = QUEUE_CLOSED;
     end else if (restore & ~done_woken) begin
       done_state = QUEUE_PARKED;
@@ -438,7 +438,7 @@ module txs_wr (
 
   for (genvar queue = 0; queue < 256; queue++) begin : g_queue
     assign open_map[queue] = (queue_state[queue] != QUEUE_CLOSED);
-    assign eligible[queue] = (queue_state[queue] == QUEUE_READY) & ~select_mask[queue] & ~new_mask[queue];
+    assign eligible[queue] = (queue_state[queue] == QUEUE_READY) & ~chosen_mask[queue] & ~new_mask[queue];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -447,7 +447,7 @@ module txs_wr (
         queue_state[queue] <= done_state;
       end else if (new_mask[queue]) begin
         queue_state[queue] <= new_state;
-      end else if (select_mask[queue]) begin
+      end else if (chosen_mask[queue]) begin
         queue_state[queue] <= QUEUE_BUSY;
       end else if (wake_pulse & (queue_state[queue] == QUEUE_PARKED)) begin
         queue_state[queue] <= QUEUE_READY;
@@ -484,23 +484,23 @@ module txs_wr (
   assign found        = g_level[8].any[0] ? g_level[8].index[0] : g_level[8].index[1];
   assign any_eligible = g_level[8].any[1];
 
-  assign select = any_eligible & (~sel_valid | read_go);
+  assign choose = any_eligible & (~chosen_valid | read_go);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sel_valid   <= 1'b0;
+      chosen_valid   <= 1'b0;
       last_served <= 8'd255;
     end else begin
-      sel_valid <= select | (sel_valid & ~read_go);
-      if (select) begin
+      chosen_valid <= choose | (chosen_valid & ~read_go);
+      if (choose) begin
         last_served <= found;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select) begin
-      sel_queue <= found;
+    if (choose) begin
+      chosen_queue <= found;
     end
   end
 
@@ -510,31 +510,31 @@ module txs_wr (
 
   // The write-back always takes the port in the cycle after completion,
   // ahead of a new message's state and then the scheduler's read.
-  assign read_go = sel_valid & ~back_valid & ~new_write & ~read_valid & (~state_valid | state_to_cut);
+  assign read_go = chosen_valid & ~back_valid & ~new_write & ~read_valid & (~state_valid | state_to_cut);
 
-  assign qs_ce = back_valid | new_write | read_go;
-  assign qs_we = back_valid | new_write;
+  assign sram_ce = back_valid | new_write | read_go;
+  assign sram_we = back_valid | new_write;
 
   always_comb begin
     if (back_valid) begin
-      qs_addr  = back_queue;
-      qs_wdata = {30'd0, back_word};
+      sram_addr  = back_queue;
+      sram_wdata = {30'd0, back_word};
     end else if (new_write) begin
-      qs_addr  = new_queue;
-      qs_wdata = {30'd0, 16'd0, new_sge_first, 24'd0, new_length, new_dest, new_msg_id};
+      sram_addr  = new_queue;
+      sram_wdata = {30'd0, 16'd0, new_sge_first, 24'd0, new_length, new_dest, new_msg_id};
     end else begin
-      qs_addr  = sel_queue;
-      qs_wdata = {30'd0, back_word};
+      sram_addr  = chosen_queue;
+      sram_wdata = {30'd0, back_word};
     end
   end
 
   txs_sram_256x128 u_qstate (
     .clk   (clk),
-    .ce    (qs_ce),
-    .we    (qs_we),
-    .addr  (qs_addr),
-    .wdata (qs_wdata),
-    .rdata (qs_rdata)
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -547,7 +547,7 @@ module txs_wr (
 
   always_ff @(posedge clk) begin
     if (read_go) begin
-      read_queue <= sel_queue;
+      read_queue <= chosen_queue;
     end
   end
 
@@ -566,20 +566,20 @@ module txs_wr (
   always_ff @(posedge clk) begin
     if (read_valid) begin
       state_queue   <= read_queue;
-      state_msg_id  <= qs_rdata[15:0];
-      state_dest    <= qs_rdata[23:16];
-      state_rem     <= qs_rdata[47:24];
-      state_off     <= qs_rdata[71:48];
-      state_sge_idx <= qs_rdata[81:72];
-      state_sge_off <= qs_rdata[97:82];
+      state_msg_id  <= sram_rdata[15:0];
+      state_dest    <= sram_rdata[23:16];
+      state_remaining     <= sram_rdata[47:24];
+      state_offset     <= sram_rdata[71:48];
+      state_sge_index <= sram_rdata[81:72];
+      state_sge_offset <= sram_rdata[97:82];
     end else if (new_bypass) begin
       state_queue   <= new_queue;
       state_msg_id  <= new_msg_id;
       state_dest    <= new_dest;
-      state_rem     <= new_length;
-      state_off     <= 24'd0;
-      state_sge_idx <= new_sge_first;
-      state_sge_off <= 16'd0;
+      state_remaining     <= new_length;
+      state_offset     <= 24'd0;
+      state_sge_index <= new_sge_first;
+      state_sge_offset <= 16'd0;
     end
   end
 
@@ -600,8 +600,8 @@ module txs_wr (
   assign cut_free     = ~cut_valid | cut_fire;
   assign flight_room  = ({1'b0, flight_count} + {3'd0, cut_valid}) < 4'(FLIGHT_DEPTH);
   assign state_to_cut = state_valid & cut_free & flight_room;
-  assign state_fits   = (state_rem <= {11'd0, payload});
-  assign chain_fits   = (flight_rem[flight_head] <= {11'd0, payload});
+  assign state_fits   = (state_remaining <= {11'd0, payload});
+  assign chain_fits   = (flight_remaining[flight_head] <= {11'd0, payload});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -616,24 +616,24 @@ module txs_wr (
       cut_queue   <= flight_queue[flight_head];
       cut_dest    <= flight_dest[flight_head];
       cut_msg_id  <= flight_msg_id[flight_head];
-      cut_offset  <= flight_off[flight_head];
-      cut_rem     <= flight_rem[flight_head];
-      cut_len     <= chain_fits ? flight_rem[flight_head][12:0] : payload;
+      cut_offset  <= flight_offset[flight_head];
+      cut_remaining     <= flight_remaining[flight_head];
+      cut_len     <= chain_fits ? flight_remaining[flight_head][12:0] : payload;
       cut_first   <= 1'b0;
       cut_last    <= chain_fits;
-      cut_sge_idx <= done_next_idx;
-      cut_sge_off <= done_next_off;
+      cut_sge_idx <= done_next_index;
+      cut_sge_off <= done_next_offset;
     end else if (state_to_cut) begin
       cut_queue   <= state_queue;
       cut_dest    <= state_dest;
       cut_msg_id  <= state_msg_id;
-      cut_offset  <= state_off;
-      cut_rem     <= state_rem;
-      cut_len     <= state_fits ? state_rem[12:0] : payload;
-      cut_first   <= (state_off == 24'd0);
+      cut_offset  <= state_offset;
+      cut_remaining     <= state_remaining;
+      cut_len     <= state_fits ? state_remaining[12:0] : payload;
+      cut_first   <= (state_offset == 24'd0);
       cut_last    <= state_fits;
-      cut_sge_idx <= state_sge_idx;
-      cut_sge_off <= state_sge_off;
+      cut_sge_idx <= state_sge_index;
+      cut_sge_off <= state_sge_offset;
     end
   end
 
@@ -648,23 +648,23 @@ module txs_wr (
       flight_queue[flight_tail]   <= cut_queue;
       flight_dest[flight_tail]    <= cut_dest;
       flight_msg_id[flight_tail]  <= cut_msg_id;
-      flight_rem[flight_tail]     <= cut_rem - {11'd0, cut_len};
-      flight_off[flight_tail]     <= cut_offset + {11'd0, cut_len};
+      flight_remaining[flight_tail]     <= cut_remaining - {11'd0, cut_len};
+      flight_offset[flight_tail]     <= cut_offset + {11'd0, cut_len};
       flight_len[flight_tail]     <= cut_len;
       flight_last[flight_tail]    <= cut_last;
-      flight_sge_idx[flight_tail] <= cut_sge_idx;
-      flight_sge_off[flight_tail] <= cut_sge_off;
+      flight_sge_index[flight_tail] <= cut_sge_idx;
+      flight_sge_offset[flight_tail] <= cut_sge_off;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < FLIGHT_DEPTH; entry++) begin
-      if (pick_pulse & (pick_ptr == 2'(entry))) begin
+      if (pick_pulse & (pick_pointer == 2'(entry))) begin
         flight_ok[entry] <= pick_ok;
       end
-      if (plan_done_pulse & (plan_ptr == 2'(entry))) begin
-        flight_next_idx[entry] <= plan_done_sge_idx;
-        flight_next_off[entry] <= plan_done_sge_off;
+      if (plan_done_pulse & (plan_pointer == 2'(entry))) begin
+        flight_next_index[entry] <= plan_done_sge_idx;
+        flight_next_offset[entry] <= plan_done_sge_off;
       end
     end
   end
@@ -684,13 +684,13 @@ module txs_wr (
           flight_planned[entry] <= 1'b0;
           flight_woken[entry]   <= 1'b0;
         end else begin
-          if (pick_pulse & (pick_ptr == 2'(entry))) begin
+          if (pick_pulse & (pick_pointer == 2'(entry))) begin
             flight_picked[entry] <= 1'b1;
           end
-          if (plan_done_pulse & (plan_ptr == 2'(entry))) begin
+          if (plan_done_pulse & (plan_pointer == 2'(entry))) begin
             flight_planned[entry] <= 1'b1;
           end
-          if (wake_pulse & (flight_picked[entry] | (pick_pulse & (pick_ptr == 2'(entry))))) begin
+          if (wake_pulse & (flight_picked[entry] | (pick_pulse & (pick_pointer == 2'(entry))))) begin
             flight_woken[entry] <= 1'b1;
           end
         end
@@ -702,14 +702,14 @@ module txs_wr (
     if (rst) begin
       flight_head  <= 2'd0;
       flight_tail  <= 2'd0;
-      pick_ptr     <= 2'd0;
-      plan_ptr     <= 2'd0;
+      pick_pointer     <= 2'd0;
+      plan_pointer     <= 2'd0;
       flight_count <= 3'd0;
     end else begin
       flight_head  <= flight_head + {1'b0, complete};
       flight_tail  <= flight_tail + {1'b0, cut_fire};
-      pick_ptr     <= pick_ptr + {1'b0, pick_pulse};
-      plan_ptr     <= plan_ptr + {1'b0, plan_done_pulse};
+      pick_pointer     <= pick_pointer + {1'b0, pick_pulse};
+      plan_pointer     <= plan_pointer + {1'b0, plan_done_pulse};
       flight_count <= flight_count + {2'd0, cut_fire} - {2'd0, complete};
     end
   end
@@ -722,12 +722,12 @@ module txs_wr (
   // counting results that arrive in this cycle.
   assign done_queue    = flight_queue[flight_head];
   assign done_last     = flight_last[flight_head];
-  assign done_picked   = flight_picked[flight_head] | (pick_pulse & (pick_ptr == flight_head));
-  assign done_planned  = flight_planned[flight_head] | (plan_done_pulse & (plan_ptr == flight_head));
+  assign done_picked   = flight_picked[flight_head] | (pick_pulse & (pick_pointer == flight_head));
+  assign done_planned  = flight_planned[flight_head] | (plan_done_pulse & (plan_pointer == flight_head));
   assign done_ok       = flight_picked[flight_head] ? flight_ok[flight_head] : pick_ok;
   assign done_woken    = flight_woken[flight_head] | wake_pulse;
-  assign done_next_idx = flight_planned[flight_head] ? flight_next_idx[flight_head] : plan_done_sge_idx;
-  assign done_next_off = flight_planned[flight_head] ? flight_next_off[flight_head] : plan_done_sge_off;
+  assign done_next_index = flight_planned[flight_head] ? flight_next_index[flight_head] : plan_done_sge_idx;
+  assign done_next_offset = flight_planned[flight_head] ? flight_next_offset[flight_head] : plan_done_sge_off;
 
   assign complete = (flight_count != 3'd0) & done_picked & done_planned;
   assign advance  = complete & done_ok & ~done_last;
@@ -736,7 +736,7 @@ module txs_wr (
 
   // A queue served alone keeps its next packet in registers and is cut
   // again at once, without a write-back and a read.
-  assign chain = advance & ~any_eligible & ~sel_valid & ~read_valid & ~state_valid & ~new_valid
+  assign chain = advance & ~any_eligible & ~chosen_valid & ~read_valid & ~state_valid & ~new_valid
                & cut_free & flight_room;
 
   assign release_queue = complete & ~chain;
@@ -745,23 +745,23 @@ module txs_wr (
     if (rst) begin
       back_valid <= 1'b0;
     end else begin
-      back_valid <= (advance & ~chain) | restore | (close & pend_hit);
+      back_valid <= (advance & ~chain) | restore | (close & pending_hit);
     end
   end
 
   always_ff @(posedge clk) begin
     back_queue <= done_queue;
     if (close) begin
-      back_word <= {16'd0, pend_sge_first[pend_index], 24'd0, pend_length[pend_index],
-                    pend_dest[pend_index], pend_msg_id[pend_index]};
+      back_word <= {16'd0, pending_sge_first[pending_index], 24'd0, pending_length[pending_index],
+                    pending_dest[pending_index], pending_msg_id[pending_index]};
     end else if (restore) begin
-      back_word <= {flight_sge_off[flight_head], flight_sge_idx[flight_head],
-                    flight_off[flight_head] - {11'd0, flight_len[flight_head]},
-                    flight_rem[flight_head] + {11'd0, flight_len[flight_head]},
+      back_word <= {flight_sge_offset[flight_head], flight_sge_index[flight_head],
+                    flight_offset[flight_head] - {11'd0, flight_len[flight_head]},
+                    flight_remaining[flight_head] + {11'd0, flight_len[flight_head]},
                     flight_dest[flight_head], flight_msg_id[flight_head]};
     end else begin
-      back_word <= {done_next_off, done_next_idx, flight_off[flight_head],
-                    flight_rem[flight_head], flight_dest[flight_head], flight_msg_id[flight_head]};
+      back_word <= {done_next_offset, done_next_index, flight_offset[flight_head],
+                    flight_remaining[flight_head], flight_dest[flight_head], flight_msg_id[flight_head]};
     end
   end
 
@@ -769,6 +769,6 @@ module txs_wr (
   // Status
   // ==========================================================================
 
-  assign wr_idle = ~(|open_map) & (pend_count == 3'd0) & fifo_empty & ~sge_wr_valid;
+  assign wr_idle = ~(|open_map) & (pending_count == 3'd0) & fifo_empty & ~sge_wr_valid;
 
 endmodule
