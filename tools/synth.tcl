@@ -32,6 +32,10 @@ set_dont_use {SDF* DHL* DLL* DFFL*}
 read_rtl -top $top -parameter NUM_PATHS=$::env(NUM_PATHS) {*}$::env(SYNTH_FILES)
 set_reset_inputs $::env(SYNTH_RESETS)
 
+# Every module stays a group of cells, so that cells can be counted and
+# placed by unit, while logic is still optimised across the borders.
+set_keep_hierarchy -all -across
+
 # Registers keep their names, polarity and count, so that the register
 # pairing of sign-off and equivalence holds.
 set_design_rules -same_polarity
@@ -63,7 +67,7 @@ report_check_types             > $out/reports/electrical.txt
 report_self_check              > $out/reports/self_check.txt
 write_register_record $out/reports/registers.tsv
 
-write_netlist $out/$top.raw.v
+write_netlist -flat -paths $out/$top.raw.v
 write_hints $out/hints
 
 # ----------------------------------------------------------------------------
@@ -110,3 +114,53 @@ set netlist [open $out/$top.v w]
 puts -nonewline $netlist $text
 close $netlist
 puts "synth: $gates clock gates take SE from scan_en"
+
+# ----------------------------------------------------------------------------
+# Counts by unit and flavour
+# ----------------------------------------------------------------------------
+
+# Cells, macros and area by the top-level instance that holds them
+set units [dict create]
+set areas [dict create]
+set flavours [dict create]
+foreach line [split $text \n] {
+  if {![regexp {^\s+([A-Za-z][A-Za-z0-9_]*)\s+(\\?\S+)\s*\($} $line -> cell name]} {
+    continue
+  }
+  set unit top
+  regexp {^\\?([^.]+)\.} $name -> unit
+  if {![dict exists $units $unit]} {
+    dict set units $unit {0 0 0.0}
+  }
+  if {![dict exists $areas $cell]} {
+    dict set areas $cell [get_property [lindex [get_lib_cells */$cell] 0] area]
+  }
+  lassign [dict get $units $unit] cells macros area
+  if {[string match fakeram* $cell]} {
+    incr macros
+  } else {
+    incr cells
+  }
+  dict set units $unit [list $cells $macros [expr {$area + [dict get $areas $cell]}]]
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $cell -> tag]} {
+    dict incr flavours $tag
+  }
+}
+
+set report [open $out/reports/units.txt w]
+puts $report [format "%-16s %8s %7s %10s" unit cells macros area_um2]
+set total {0 0 0.0}
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] cells macros area
+  puts $report [format "%-16s %8d %7d %10.1f" $unit $cells $macros $area]
+  set total [lmap sum $total part [list $cells $macros $area] {expr {$sum + $part}}]
+}
+lassign $total cells macros area
+puts $report [format "%-16s %8d %7d %10.1f" total $cells $macros $area]
+puts $report ""
+foreach tag [lsort [dict keys $flavours]] {
+  set count [dict get $flavours $tag]
+  puts $report [format "%-4s %8d cells, %5.1f%%" $tag $count [expr {100.0 * $count / $cells}]]
+}
+close $report
+puts "synth: $cells cells and $macros macros, [format %.1f $area] um2"
