@@ -9,31 +9,24 @@ module txs_reset_sync (
   output logic rst
 );
 
-  logic released;
+  logic meta;
   logic held;
 
-  // Kit flops with asynchronous set and reset, because no scan flop of the
-  // library has one. Both stay off the scan chains. The first stage clears
-  // its QN while rst_n_in is low and the second sets it, so the chain needs
-  // no inverter and held is the active-high reset.
-  DFFASRHQNx1_ASAP7_75t_R u_first (
-    .CLK    (clk),
-    .D      (1'b0),
-    .RESETN (1'b1),
-    .SETN   (rst_n_in),
-    .QN     (released)
-  );
-
-  DFFASRHQNx1_ASAP7_75t_R u_second (
-    .CLK    (clk),
-    .D      (released),
-    .RESETN (rst_n_in),
-    .SETN   (1'b1),
-    .QN     (held)
-  );
+  // The only flops of the block with an asynchronous reset. Synthesis maps
+  // them to the kit's set/reset flop, which has no scan twin, so they stay
+  // off the scan chains.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta <= 1'b1;
+      held <= 1'b1;
+    end else begin
+      meta <= 1'b0;
+      held <= meta;
+    end
+  end
 
   // Scan mode takes the reset straight from the pin, so the tester controls
-  // it in capture and the synchronizer flops need not be scanned.
+  // it in capture and the unscanned flops above need not be observed.
   assign rst = scan_mode ? ~rst_n_in : held;
 
 endmodule
