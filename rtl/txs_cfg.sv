@@ -76,9 +76,10 @@ module txs_cfg #(
   logic        listed;
   logic        refused;
   logic [31:0] read_value;
-  logic [31:0] park_count;
-  logic [31:0] pkt_count;
-  logic [31:0] drop_count;
+  logic [2:0]  event_pulse;
+  logic [2:0]  event_seen;
+  logic [2:0]  low_full;
+  logic [31:0] event_count [3];
 
   // Decode
   assign word    = creq_addr[11:2];
@@ -90,9 +91,9 @@ module txs_cfg #(
     case (word)
       WORD_CTRL:       read_value = {25'd0, cfg_mtu_sel, 3'd0, cfg_enable};
       WORD_STATUS:     read_value = {31'd0, idle};
-      WORD_PARK_COUNT: read_value = park_count;
-      WORD_PKT_COUNT:  read_value = pkt_count;
-      WORD_DROP_COUNT: read_value = drop_count;
+      WORD_PARK_COUNT: read_value = event_count[0];
+      WORD_PKT_COUNT:  read_value = event_count[1];
+      WORD_DROP_COUNT: read_value = event_count[2];
       WORD_PARAMS:     read_value = {28'd0, PATH_LIMIT};
       WORD_REC_SEL:    read_value = {12'd0, rec_path, 8'd0, rec_dest};
       WORD_REC_SEQ:    read_value = {8'd0, rec_seq};
@@ -202,22 +203,31 @@ module txs_cfg #(
   end
 
   // Counters
+  // Each event pulse is registered first, and each counter counts in two
+  // halves. The upper half steps when the lower one wraps, which a flag
+  // registered a cycle ahead announces, so no 32-bit carry is needed.
+  assign event_pulse = {drop_pulse, pkt_pulse, park_pulse};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      park_count <= 32'd0;
-      pkt_count  <= 32'd0;
-      drop_count <= 32'd0;
+      event_seen <= 3'b000;
+      low_full   <= 3'b000;
+      for (int i = 0; i < 3; i++) begin
+        event_count[i] <= 32'd0;
+      end
     end else begin
-      if (park_pulse) begin
-        park_count <= park_count + 32'd1;
-      end
+      event_seen <= event_pulse;
+      for (int i = 0; i < 3; i++) begin
+        if (event_seen[i]) begin
+          event_count[i][15:0] <= event_count[i][15:0] + 16'd1;
+          low_full[i]          <= event_count[i][15:0] == 16'hFFFE;
+        end else begin
+          low_full[i] <= event_count[i][15:0] == 16'hFFFF;
+        end
 
-      if (pkt_pulse) begin
-        pkt_count <= pkt_count + 32'd1;
-      end
-
-      if (drop_pulse) begin
-        drop_count <= drop_count + 32'd1;
+        if (event_seen[i] & low_full[i]) begin
+          event_count[i][31:16] <= event_count[i][31:16] + 16'd1;
+        end
       end
     end
   end
