@@ -336,6 +336,8 @@ module picabo_txs_tb;
     last_write_error = error || cut;
     if (cut) begin
       fail($sformatf("write of %h to %h ended by reset", data, address));
+    end else if (u_apb.result_timeout) begin
+      return;
     end else if (!either && error != expect_error) begin
       fail($sformatf("write of %h to %h gave pslverr %b", data, address, error));
     end

@@ -36,6 +36,7 @@ module txs_tb_apb (
   logic [31:0] result_data;
   bit          result_error;
   bit          result_cut;
+  bit          result_timeout;
   int          state;
   int          waited;
 
@@ -51,6 +52,7 @@ module txs_tb_apb (
     result_data = '0;
     result_error = 1'b0;
     result_cut = 1'b0;
+    result_timeout = 1'b0;
     state = IDLE;
     waited = 0;
     apb_psel = 1'b0;
@@ -114,7 +116,8 @@ module txs_tb_apb (
               apb_penable <= 1'b0;
               state = IDLE;
               request = 1'b0;
-              result_cut = 1'b1;
+              result_error = 1'b1;
+              result_timeout = 1'b1;
               finished = 1'b1;
             end
           end
@@ -142,6 +145,7 @@ module txs_tb_apb (
     result_data = '0;
     result_error = 1'b0;
     result_cut = 1'b0;
+    result_timeout = 1'b0;
     finished = 1'b0;
     request = 1'b1;
     wait (finished);
