@@ -30,9 +30,31 @@
   ],
   "bench": {
     "top": "picabo_txs_tb",
-    "files": ["tb/picabo_txs_tb.sv"],
+    "files": [
+      "tb/txs_tb_pkg.sv",
+      "tb/txs_tb_dma.sv",
+      "tb/txs_tb_apb.sv",
+      "tb/txs_tb_scoreboard.sv",
+      "tb/picabo_txs_tb.sv"
+    ],
     "inc": [],
-    "plusargs": []
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=latency",
+      "+test=burst",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=pending",
+      "+test=park",
+      "+test=race",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=long"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/txs_model.py",
