@@ -166,9 +166,7 @@ module txs_apb (
     end
   end
 
-  // apb_pready falls with the asynchronous assertion of the reset rather
-  // than at the next pclk edge.
-  assign apb_pready  = ready_q & ~prst;
+  assign apb_pready  = ready_q;
   assign apb_pslverr = error_q;
   assign apb_prdata  = rdata_q;
 

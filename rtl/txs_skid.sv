@@ -83,9 +83,9 @@ module txs_skid #(
   end
 
   // Ready
-  // The pin sees in_ready one edge late, so one more item can arrive after
-  // it falls. It therefore stays high only while the skid buffer and an item
-  // in flight leave a free entry.
+  // in_ready is a flop, so one more item can arrive at the edge that lowers
+  // it. It therefore stays high only while the skid buffer keeps a free
+  // entry for that item as well as for the one in the boundary register.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
@@ -94,8 +94,6 @@ module txs_skid #(
     end
   end
 
-  // The reset comes asynchronously, so in_ready falls with it and no
-  // transfer is taken at the edge that resets the flops.
-  assign in_ready = ready_q & ~rst;
+  assign in_ready = ready_q;
 
 endmodule
