@@ -48,6 +48,7 @@ export CORE_UTILIZATION    = 47
 export CORE_ASPECT_RATIO   = 1.5
 export CORE_MARGIN         = 3.24 3.24 2.16 2.16
 
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
 
 # ----------------------------------------------------------------------------

@@ -138,7 +138,7 @@ place_at [lindex $queue_state 0] $queue_x [snap_up $core_y0 $grid_y] R0
 
 # Region widths from the synthesized unit areas
 set areas [unit_areas]
-set datapath_area [expr {[dict_or_zero $areas u_align] + [dict_or_zero $areas u_crc]}]
+set datapath_area [expr {[dict_or_zero $areas u_pld_skid] + [dict_or_zero $areas u_align] + [dict_or_zero $areas u_crc]}]
 set output_area [expr {[dict_or_zero $areas u_out] + [dict_or_zero $areas u_hdr]}]
 set stage_area [dict_or_zero $areas u_stage]
 

@@ -104,29 +104,30 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFF|DHL|DLL|SDF)} $cell]} {
     continue
   }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  dict set domains $inst $root
   if {![string match SDF* $cell]} {
     lappend unscanned "[$inst getName] $cell"
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
   if {$root ni {clk pclk}} {
     utl::error FLW 940 "Scan: [$inst getName] is clocked from '$root', not from clk or pclk."
   }
-  dict set domains $inst $root
   set box [$inst getBBox]
   set x [expr {min((1 << $order) - 1, int(([$box xCenter] - [$core xMin]) / $cell_size))}]
   set y [expr {min((1 << $order) - 1, int(([$box yCenter] - [$core yMin]) / $cell_size))}]
   lappend flops [list [hilbert_index $order $x $y] $inst]
 }
 
-# First stages of synchronizers: fed straight from a register of the other
-# clock. Ending a chain on one puts a crossing on a scan output.
+# First stages of synchronizers: the meta flop of a synchronizer wrapper, or
+# any flop fed straight from a register of the other clock. Ending a chain on
+# one puts a crossing on a scan output.
 set first_stages {}
 foreach entry $flops {
   set inst [lindex $entry 1]
   set source [driving_register [[$inst findITerm D] getNet]]
-  if {$source ne "" && [dict exists $domains $source]
-      && [dict get $domains $source] ne [dict get $domains $inst]} {
+  if {[regexp {sync[^./]*[./]meta} [$inst getName]]
+      || ($source ne "" && [dict get $domains $source] ne [dict get $domains $inst])} {
     lappend first_stages $inst
   }
 }

@@ -2,10 +2,14 @@
 # units.tcl -- macros by role and cell area by unit
 # ============================================================================
 
-# Number in an instance name after g_bank or u_buf, as in g_bank[3]
+# Order of a macro in its group: the number after g_bank, as in g_bank[3],
+# or buffer and half for staging, as in u_buf_b_lo (2)
 proc macro_index {name} {
-  if {[regexp {(?:g_bank|u_buf)\D*(\d+)} $name -> index]} {
+  if {[regexp {g_bank\D*(\d+)} $name -> index]} {
     return $index
+  }
+  if {[regexp {u_buf_([a-z])_(lo|hi)} $name -> buffer half]} {
+    return [expr {2 * ([scan $buffer %c] - [scan a %c]) + ($half eq "hi")}]
   }
   return 0
 }
