@@ -34,10 +34,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # layer's straps collect the current of their own pitch and carry it to the
 # straps above, so a strap of sheet resistance rho, width w and pitch p, fed
 # at the pitch P of the layer above, drops J * p * rho / w * P^2 / 8 at
-# its middle. Each via passes the current of one crossing, J * p * P. The
-# M9 straps are the block's pins and count as the sources. The sum must stay
-# within 60% of the 2% budget, because the macros and the datapath draw more
-# than the average.
+# its middle. Where the last feed stands e from the core's edge, the strap
+# is fed from one side there and drops J * p * rho / w * e^2 / 2, which the
+# offsets below keep under the mid-span figure except at the M7 straps,
+# whose places the reserved stripes fix. Each via passes the current of one
+# crossing, J * p * P. The M9 straps are the block's pins and count as the
+# sources. The sum must stay within 60% of the 2% budget, because the macros
+# and the datapath draw more than the average.
 set supply 0.70
 set budget [expr {0.6 * 0.02 * $supply}]
 set current_density [expr {$::env(PDN_POWER_MW) * 1e-3 / $supply / ($core_w * $core_h)}]
@@ -61,17 +64,27 @@ set width(M8) 1.6
 set width(M9) 1.6
 set pitch(M5) 5.4
 
-proc grid_drop {pitches} {
+proc grid_drop {pitches m7_overhang} {
   upvar current_density J sheet sheet width width rail_ohm_per_um rail row_pitch row
   upvar stack_ohm stack via_ohm via
   array set p $pitches
   set drops [list rails [expr {$J * $row * $rail * $p(M5) * $p(M5) / 8}]]
   lappend drops stack [expr {$J * $row * $p(M5) * $stack}]
   foreach {layer above} {M5 M6 M6 M7 M7 M8 M8 M9} {
-    lappend drops $layer [expr {$J * $p($layer) * $sheet($layer) / $width($layer) * $p($above) * $p($above) / 8}]
+    set span [expr {$p($above) * $p($above) / 8}]
+    if {$above eq "M7"} {
+      set span [expr {max($span, $m7_overhang * $m7_overhang / 2)}]
+    }
+    lappend drops $layer [expr {$J * $p($layer) * $sheet($layer) / $width($layer) * $span}]
     lappend drops V$layer [expr {$J * $p($layer) * $p($above) * $via($layer)}]
   }
   return $drops
+}
+
+# Offset that leaves the same margin at both edges of the core, for a pair
+# of straps of the given width and spacing
+proc centred_offset {length pitch pair_width} {
+  return [expr {fmod($length - $pair_width, $pitch) / 2}]
 }
 
 proc sum_of {drops} {
@@ -93,6 +106,20 @@ foreach left [lrange $stripes 0 end-1] right [lrange $stripes 1 end] {
     [expr {[lindex $right 0] - [lindex $left 1]}]]
 }
 set period [expr {([lindex $gaps end 0] - [lindex $gaps 0 0]) / ([llength $gaps] - 1)}]
+set core_x1 [expr {$core_x0 + $core_w}]
+
+# First gap of the M7 straps, for the least margin at the worse edge
+proc m7_start {gaps gaps_per_strap core_x0 core_x1} {
+  set best {}
+  for {set start 0} {$start < $gaps_per_strap} {incr start} {
+    set last [expr {$start + $gaps_per_strap * (([llength $gaps] - 1 - $start) / $gaps_per_strap)}]
+    set overhang [expr {max([lindex $gaps $start 0] - $core_x0, $core_x1 - [lindex $gaps $last 0])}]
+    if {$best eq "" || $overhang < [lindex $best 1]} {
+      set best [list $start $overhang]
+    }
+  }
+  return $best
+}
 
 set candidates {}
 foreach gaps_per_strap {4 3 2 1} {
@@ -105,9 +132,10 @@ foreach gaps_per_strap {4 3 2 1} {
 set chosen {}
 foreach candidate $candidates {
   lassign $candidate gaps_per_strap pitch(M6) pitch(M8)
+  lassign [m7_start $gaps $gaps_per_strap $core_x0 $core_x1] m7_first m7_overhang
   set pitch(M7) [expr {$gaps_per_strap * $period}]
   set pitch(M9) $pitch(M8)
-  set drops [grid_drop [array get pitch]]
+  set drops [grid_drop [array get pitch] $m7_overhang]
   if {[sum_of $drops] <= $budget} {
     set chosen $gaps_per_strap
     break
@@ -116,8 +144,8 @@ foreach candidate $candidates {
 if {$chosen eq ""} {
   utl::error FLW 930 "Power grid: no strap pitch keeps the drop within [format %.1f [expr {$budget * 1e3}]] mV."
 }
-puts [format "Power grid: %.0f mW over %.0f um2, %.2f uA/um2" \
-  $::env(PDN_POWER_MW) [expr {$core_w * $core_h}] [expr {$current_density * 1e6}]]
+puts [format "Power grid: %.0f mW over %.0f um2, %.2f uA/um2, M7 straps from gap %d, %.1f um from the far edge" \
+  $::env(PDN_POWER_MW) [expr {$core_w * $core_h}] [expr {$current_density * 1e6}] $m7_first $m7_overhang]
 foreach layer {M5 M6 M7 M8 M9} {
   puts [format "  %-3s width %6.3f pitch %6.2f" $layer $width($layer) $pitch($layer)]
 }
@@ -133,21 +161,20 @@ puts [format "  total  %5.2f mV of %.2f mV" [expr {[sum_of $drops] * 1e3}] [expr
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $width(M5) -spacing 0.072 \
-  -pitch $pitch(M5) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $width(M6) -spacing 0.096 \
-  -pitch $pitch(M6) -offset 0.5
+add_pdn_stripe -grid core -layer M5 -width $width(M5) -spacing 0.072 -pitch $pitch(M5) \
+  -offset [centred_offset $core_w $pitch(M5) [expr {2 * $width(M5) + 0.072}]]
+add_pdn_stripe -grid core -layer M6 -width $width(M6) -spacing 0.096 -pitch $pitch(M6) \
+  -offset [centred_offset $core_h $pitch(M6) [expr {2 * $width(M6) + 0.096}]]
 
-# The pair straddles the centre of the first chosen gap
+# Each pair straddles the centre of its gap
 set m7_spacing 0.576
-set first_gap [lindex $gaps [expr {$chosen - 1}] 0]
-set m7_offset [expr {$first_gap - $core_x0 - $width(M7) - $m7_spacing / 2}]
+set m7_offset [expr {[lindex $gaps $m7_first 0] - $core_x0 - $width(M7) - $m7_spacing / 2}]
 add_pdn_stripe -grid core -layer M7 -width $width(M7) -spacing $m7_spacing \
   -pitch $pitch(M7) -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $width(M8) -spacing 1.6 \
-  -pitch $pitch(M8) -offset [expr {$pitch(M8) / 4}]
-add_pdn_stripe -grid core -layer M9 -width $width(M9) -spacing 1.6 \
-  -pitch $pitch(M9) -offset [expr {$pitch(M9) / 4}]
+add_pdn_stripe -grid core -layer M8 -width $width(M8) -spacing 1.6 -pitch $pitch(M8) \
+  -offset [centred_offset $core_h $pitch(M8) [expr {3 * $width(M8)}]]
+add_pdn_stripe -grid core -layer M9 -width $width(M9) -spacing 1.6 -pitch $pitch(M9) \
+  -offset [centred_offset $core_w $pitch(M9) [expr {3 * $width(M9)}]]
 
 # Via cut pitches follow the kit's spacing rules, which the default arrays
 # break on V6 and on V8.

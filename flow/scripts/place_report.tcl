@@ -2,6 +2,7 @@
 # place_report.tcl -- timing, congestion and power of the placed design
 # ============================================================================
 
+set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set out $::env(PLACE_REPORT_DIR)
@@ -37,6 +38,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts [format "Macro power from the specification: %.1f mW" $macro_mw]
+
+# Static drop of that power, fed from the M9 straps
+source [file join $script_dir layer_rc.tcl]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -error_file $out/ir_$net.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Congestion by a trial global route, not saved

@@ -249,3 +249,6 @@ puts "Scan: $total flops in $chain_count chains of [lsort -unique -integer $leng
 foreach entry $unscanned {
   puts "  not scanned: $entry"
 }
+
+# New cells on the supply nets
+global_connect
