@@ -324,8 +324,9 @@ follows the last payload byte. The CRC of the bytes ``"123456789"`` is
 ----------
 
 The APB port is an APB3 slave with wait states. Every register lives in the
-core domain, so every access crosses to it and back, and takes some 8 to 12
-``pclk`` cycles. Byte addresses are 4-aligned. An access to an address that
+core domain, so every access crosses to it and back, and takes about 7
+``pclk`` cycles from its setup phase to its completion. A write to a read-only
+register is ignored and completes without error. Byte addresses are 4-aligned. An access to an address that
 is not listed, an access with address bits 1 and 0 not 0, and any access
 while the core domain is in reset complete with ``apb_pslverr`` high and have
 no effect. Reads of write-only fields return 0.
@@ -381,9 +382,9 @@ released through a two-flop synchronizer in its own domain.
 9.2 Core reset alone
 --------------------
 
-While ``rst_n`` is low, ``wr_ready``, ``pld_tready`` and ``fb_ready`` are low,
-and ``pkt_tvalid`` and ``dma_valid`` are low from the first rising edge of
-``clk`` after ``rst_n`` falls. Every descriptor, open message, pending send,
+From the first rising edge of ``clk`` after ``rst_n`` falls until it rises,
+``wr_ready``, ``pld_tready``, ``fb_ready``, ``pkt_tvalid`` and ``dma_valid``
+are low. A transfer at that first edge is discarded with everything else. Every descriptor, open message, pending send,
 packet and beat inside the block is discarded, and the counters and ``CTRL``
 return to their reset values. A packet that was leaving on ``pkt_`` stops
 without ``pkt_tlast``, and the receiver must drop it. The DMA engine must be
@@ -398,13 +399,16 @@ when the core reset came is either applied once or not at all, and completes
 with ``apb_pslverr`` if it had not completed.
 
 ``pld_tready`` and ``fb_ready`` rise within 4 ``clk`` cycles after ``rst_n``
-rises. ``wr_ready`` stays low until software sets ``CTRL.ENABLE``.
+rises. ``wr_ready`` stays low until software sets ``CTRL.ENABLE``. An APB
+access that starts within 2 ``clk`` and 2 ``pclk`` cycles after ``rst_n`` rises
+may still complete with ``apb_pslverr`` and no effect.
 
 9.3 APB reset alone
 -------------------
 
-While ``presetn`` is low, ``apb_pready`` is low and the core domain sees no
-access. An access that is in progress when ``presetn`` falls is applied once
+From the first rising edge of ``pclk`` after ``presetn`` falls until it
+rises, ``apb_pready`` is low and the core domain sees no access. The APB
+master must be reset by ``presetn`` too. An access that is in progress when ``presetn`` falls is applied once
 or not at all, and is never applied again after the reset. The core domain
 keeps running, and packets continue.
 

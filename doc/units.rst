@@ -166,8 +166,10 @@ answers with ``rec_done_pulse``, which also carries the record read in the
 ``creq_write``, ``creq_addr[11:0]`` and ``creq_wdata[31:0]`` stable until
 ``txs_cfg`` answers with ``cack_pulse``, ``cack_rdata[31:0]`` and
 ``cack_slverr``. Across the domains it uses one request and one acknowledge
-bit, four-phase and idle at both low, each through a ``txs_sync``. Each
-domain also sees the other's reset through a ``txs_sync``.
+bit, four-phase and idle at both low, each through a ``txs_sync``. A reset
+of either domain resets both ends of the handshake through a
+``txs_reset_sync`` in each end's own clock, so a reset shorter than the other
+domain's period is never missed.
 
 4. Units
 ========
