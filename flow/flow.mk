@@ -6,8 +6,8 @@ PNR_DIR      := $(BUILD)/pnr
 PNR_WORK      = $(abspath $(PNR_DIR))
 PNR_RESULTS   = $(PNR_WORK)/results/asap7/$(TOP)/base
 PNR_OBJECTS   = $(PNR_WORK)/objects/asap7/$(TOP)/base
-PNR_NETLIST  ?= $(abspath $(BUILD)/synth/$(TOP).v)
-PNR_SDC      ?= $(abspath sdc/$(TOP)_func.sdc)
+PNR_NETLIST  ?= $(BUILD)/synth/$(TOP).v
+PNR_SDC      ?= sdc/$(TOP)_func.sdc
 PNR_SCRIPTS  := $(filter-out %/picture.tcl %/place_report.tcl,$(wildcard flow/scripts/*.tcl)) \
                 flow/tech/m7_reserve.tcl
 PNR_THREADS  ?= 8
@@ -22,8 +22,8 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PNR_THREADS) \
   PROJECT_BUILD=$(abspath $(BUILD)) \
   TECH_MK=$(abspath $(TECH_DIR))/tech.mk \
-  PNR_NETLIST=$(PNR_NETLIST) \
-  SDC_FILE=$(PNR_SDC) \
+  PNR_NETLIST=$(abspath $(PNR_NETLIST)) \
+  SDC_FILE=$(abspath $(PNR_SDC)) \
   DONT_USE_CELLS="$(TECH_DONT_USE)" \
   -o $(PNR_RESULTS)/1_2_yosys.v \
   -o $(PNR_RESULTS)/1_2_yosys.sdc \
