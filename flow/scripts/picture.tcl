@@ -14,10 +14,11 @@ foreach {control value} {
   "Nets/Ground" false
   "Misc/Instances/Names" false
   "Misc/Scale bar" true
+  "Heat Maps/Placement Density" true
   "Blockages/Routing" false
   "Tracks/Pref" false
   "Tracks/Non Pref" false
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -width 1200 {*}$options $::env(PICTURE_PNG)
+save_image -width 800 {*}$options $::env(PICTURE_PNG)
