@@ -44,6 +44,7 @@ OP_REWRITE = 0x0D
 OP_READBACK = 0x0E
 OP_COUNTS = 0x0F
 OP_NOTE = 0x10
+OP_READ_RACE = 0x11
 
 # Bench settings
 SET_RTT = 1
@@ -840,9 +841,90 @@ def scenario_race():
     case.set(SET_AUTO_FB, 0)
     case.readback(11)
     case.readback(12)
+    sequencer_cases(case, rng)
     case.command(OP_COUNTS)
     case.end()
     return case
+
+
+def sequencer_cases(case, rng):
+    """The counterexamples of Picabo-TXS Sequencer Record Models, section 4, at the ports."""
+    dests = (26, 27, 28, 29)
+    for dest in dests:
+        case.write_records(dest, spread_records(dest, [2, 1, 2, 1, 2, 1, 2, 1]))
+    index = 100
+    queue = 80
+
+    def one_packet(dest, length=200):
+        nonlocal index, queue
+        case.sge(index, 0x8800_0000_0000 + index * 0x1000 + index % 61, length)
+        case.send(queue, dest, length, index)
+        index += 1
+        queue = 80 + (queue - 79) % 12
+
+    # 1, 3 and 6: three destinations in turn, so every cut misses and writes
+    # back, with feedback to them and to an uncached one in between
+    case.note(11)
+    for step in range(36):
+        one_packet(dests[step % 3])
+        if step % 2:
+            case.wait(rng.randint(0, 4))
+            case.feedback(dests[rng.randrange(4)], rng.randrange(NUM_PATHS), rng.randint(1, 3), 1)
+    case.drain(20)
+    for dest in dests:
+        case.readback(dest)
+
+    # 2: packets to three destinations in consecutive cycles behind a full header FIFO
+    case.note(12)
+    case.set(SET_PKT_READY, 0)
+    for step in range(15):
+        one_packet(dests[step % 3], 60)
+    case.wait(200)
+    case.set(SET_PKT_READY, 100)
+    case.drain(20)
+
+    # 5: feedback to an uncached destination, then a packet to it
+    case.note(15)
+    for gap in range(6):
+        target = dests[gap % 4]
+        for other in [dest for dest in dests if dest != target][:2]:
+            one_packet(other, 100)
+        case.drain(30)
+        case.feedback(target, rng.randrange(NUM_PATHS), 0, 1)
+        case.command(OP_FB_SYNC)
+        if gap:
+            case.wait(gap - 1)
+        one_packet(target, 100)
+        case.drain(10)
+
+    # 4: record reads racing the picks on the one eligible path
+    case.note(14)
+    for path in range(NUM_PATHS):
+        case.feedback(dests[3], path, 1, int(path == 5))
+    case.command(OP_FB_SYNC)
+    case.wait(10)
+    case.sge(index, 0x8900_0000_0000 + 3, 60 * 252)
+    case.send(90, dests[3], 60 * 252, index)
+    index += 1
+    for _ in range(4):
+        case.command(OP_READ_RACE, dests[3], 5)
+    case.shadow = {}
+    case.drain(20)
+    case.readback(dests[3])
+
+    # 7: a parked pick meets the feedback word that sets an eligible bit
+    case.note(17)
+    for gap in range(8):
+        for path in range(NUM_PATHS):
+            case.feedback(dests[2], path, 1, 0)
+        case.command(OP_FB_SYNC)
+        case.wait(10)
+        one_packet(dests[2], 100)
+        if gap:
+            case.wait(gap - 1)
+        case.feedback(dests[2], gap, 1, 1)
+        case.drain(10)
+    case.readback(dests[2])
 
 
 def scenario_core_reset():
@@ -930,6 +1012,13 @@ def scenario_apb_reset():
     for address in (0x018, 0x01C, 0x034, 0x100, 0xFFC, 0x001, 0x022, 0x02E):
         case.apb_read(address, error=True)
         case.apb_write(address, 0xFFFFFFFF, error=True)
+    for address in (STATUS, PARK_COUNT, PKT_COUNT, DROP_COUNT, PARAMS):
+        case.apb_write(address, 0x5A5A5A5A)
+    case.apb_read(STATUS, 1, mask=1)
+    case.apb_read(PARK_COUNT, 0)
+    case.apb_read(PKT_COUNT, 0)
+    case.apb_read(DROP_COUNT, 0)
+    case.apb_read(PARAMS, NUM_PATHS)
     case.apb_write(CTRL, 0x51, error=True)
     case.apb_write(CTRL, 0x71, error=True)
     case.apb_read(CTRL, 0x40)

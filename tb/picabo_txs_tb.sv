@@ -525,6 +525,19 @@ module picabo_txs_tb;
       OP_READBACK: begin
         read_records(arg & 'hFF);
       end
+      OP_READ_RACE: begin
+        logic [31:0] seq;
+        bit error;
+        longint start;
+        apb_write(REC_SEL, 32'(arg & 'hFF) | (32'(data[3:0]) << 16), 1'b0, 1'b0);
+        start = cycle;
+        apb_write(REC_CMD, 32'd2, 1'b0, 1'b0);
+        apb_read(REC_SEQ, seq, error);
+        if (error || seq[31:24] != 0) begin
+          fail($sformatf("racing record read gave %h with pslverr %b", seq, error));
+        end
+        u_board.note_racing_read(arg & 'hFF, int'(data[3:0]), seq[23:0], start);
+      end
       OP_COUNTS: begin
         logic [31:0] value;
         bit error;

@@ -39,6 +39,7 @@ package txs_tb_pkg;
   localparam int OP_READBACK   = 'h0E;
   localparam int OP_COUNTS     = 'h0F;
   localparam int OP_NOTE       = 'h10;
+  localparam int OP_READ_RACE  = 'h11;
 
   // Settings
   localparam int SET_RTT       = 1;

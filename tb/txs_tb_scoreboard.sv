@@ -328,6 +328,57 @@ module txs_tb_scoreboard
     return settled(dest, 0);
   endfunction
 
+  // Sequence numbers seen on each path, with the edge of their header
+  longint path_history [int][$];
+  int     race_dest    [$];
+  int     race_path    [$];
+  int     race_seq     [$];
+  longint race_start   [$];
+
+  // A record read racing the picks returns the path's next sequence number
+  // at some point after its start. Only that much shows at the ports.
+  task automatic note_racing_read(int dest, int path, logic [23:0] seq, longint start);
+    race_dest.push_back(dest);
+    race_path.push_back(path);
+    race_seq.push_back(int'(seq));
+    race_start.push_back(start);
+  endtask
+
+  task automatic check_racing_reads();
+    while (race_dest.size() != 0) begin
+      int dest;
+      int path;
+      int seq;
+      longint start;
+      bit found;
+      bit later;
+      records_t now;
+      dest = race_dest.pop_front();
+      path = race_path.pop_front();
+      seq = race_seq.pop_front();
+      start = race_start.pop_front();
+      found = 1'b0;
+      later = 1'b0;
+      foreach (path_history[dest * 16 + path][entry]) begin
+        longint item;
+        item = path_history[dest * 16 + path][entry];
+        if (int'(item[23:0]) == seq) begin
+          found = 1'b1;
+          later = item[63:24] >= start;
+        end
+      end
+      now = settled(dest, 0);
+      if (!found && int'(now[path][23:0]) == seq) begin
+        found = 1'b1;
+        later = 1'b1;
+      end
+      if (!found || !later) begin
+        fail($sformatf("record read of %0d/%0d returned seq %h, %s", dest, path, seq,
+                       found ? "taken by a header before the read started" : "never a next sequence number of the path"));
+      end
+    end
+  endtask
+
   // Read-back of a destination's records through the command register
   task automatic check_readback(int dest, records_t read);
     int match;
@@ -577,6 +628,7 @@ module txs_tb_scoreboard
       fail($sformatf("header path %0d not below NUM_PATHS", beat[75:72]));
     end
     check_pick(dest, int'(beat[75:72]), beat[103:80], beat[119:104], accepted, header_edge);
+    path_history[dest * 16 + int'(beat[75:72])].push_back({header_edge[39:0], beat[103:80]});
 
     // First header after its send
     if (expected[index][120] && latency_start.exists(key)) begin
@@ -737,16 +789,16 @@ module txs_tb_scoreboard
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (reset_seen && wr_valid && wr_ready) begin
+        fail("descriptor accepted while rst_n is low");
+      end
+      if (reset_seen && fb_valid && fb_ready) begin
+        fail("feedback word accepted while rst_n is low");
+      end
       if (!reset_seen) begin
         core_reset();
       end
       reset_seen = 1'b1;
-      if (wr_valid && wr_ready) begin
-        fail("descriptor accepted while rst_n is low");
-      end
-      if (fb_valid && fb_ready) begin
-        fail("feedback word accepted while rst_n is low");
-      end
     end else begin
       reset_seen = 1'b0;
 
@@ -1023,6 +1075,7 @@ module txs_tb_scoreboard
     if (latency_start.num() != 0) begin
       fail("a send with a latency limit got no header");
     end
+    check_racing_reads();
   endtask
 
 endmodule
