@@ -19,9 +19,14 @@ TB_SEED        ?= 1
 
 TB_EXE := $(call SIM_EXE,$(TB_TOP),$(TB_DIR)/obj)
 
-.PHONY: sim sim-4state cases cases-check
+.PHONY: sim sim-4state cases cases-check tb-always
 
-$(TB_EXE): $(TB_FILES) $(TB_RTL)
+# A changed file list also rebuilds
+$(TB_DIR)/sources.txt: tb-always
+	@mkdir -p $(TB_DIR)
+	@echo "$(TB_FILES) $(TB_RTL)" | cmp -s - $@ || echo "$(TB_FILES) $(TB_RTL)" > $@
+
+$(TB_EXE): $(TB_FILES) $(TB_RTL) $(TB_DIR)/sources.txt
 	@mkdir -p $(TB_DIR)
 	$(call SIM_BUILD,$(TB_TOP),$(TB_DIR)/obj,$(TB_FILES) $(TB_RTL)) > $(TB_DIR)/build.log 2>&1 \
 	  || { grep -i error $(TB_DIR)/build.log | head -n 20; exit 1; }
@@ -64,3 +69,5 @@ cases-check:
 	@python3 model/txs_model.py --write $(TB_DIR)/cases-check
 	@diff -rq tests/cases $(TB_DIR)/cases-check > /dev/null \
 	  || { echo "tests/cases differs from what the model writes; run make cases"; diff -rq tests/cases $(TB_DIR)/cases-check | head; exit 1; }
+
+tb-always:

@@ -124,13 +124,6 @@ module txs_tb_dma
         tail <= tail + 1;
         requested_bytes <= requested_bytes + longint'(dma_len);
         request_count <= request_count + 1;
-        if (requested_bytes + longint'(dma_len) - returned_bytes > OUTSTANDING_LIMIT) begin
-          fail($sformatf("%0d bytes requested and not returned, over 16,384",
-                         requested_bytes + longint'(dma_len) - returned_bytes));
-        end
-        if (tail + 1 - head > REQUEST_LIMIT) begin
-          fail($sformatf("%0d requests outstanding, over %0d", tail + 1 - head, REQUEST_LIMIT));
-        end
       end
       held_valid <= dma_valid && !dma_ready;
       held_addr <= dma_addr;
@@ -148,6 +141,23 @@ module txs_tb_dma
           next_cursor = 0;
         end
         presenting = 1'b0;
+      end
+
+      // Limits on what is requested and not yet returned, after this edge
+      if (dma_valid && dma_ready) begin
+        longint bytes;
+        int requests;
+        bytes = requested_bytes + longint'(dma_len) - returned_bytes;
+        requests = tail + 1 - next_head;
+        if (pld_tvalid && pld_tready) begin
+          bytes = bytes - longint'(beat_bytes);
+        end
+        if (bytes > OUTSTANDING_LIMIT) begin
+          fail($sformatf("%0d bytes requested and not returned, over 16,384", bytes));
+        end
+        if (requests > REQUEST_LIMIT) begin
+          fail($sformatf("%0d requests requested and not returned, over %0d", requests, REQUEST_LIMIT));
+        end
       end
 
       // Next beat, due a round trip after its request
