@@ -22,7 +22,7 @@ measured on the project's 15-core machine with Rumur 2025.02.02.
    File                  Kind                          States     Time (s)
    ====================  ============================  =========  ========
    ``seq_msg.m``         messages, any latency         1,997,879  42
-   ``seq_pipe.m``        pipeline, one rule per clock  7,372,711  194
+   ``seq_pipe.m``        pipeline, one rule per clock  7,430,042  181
    ====================  ============================  =========  ========
 
 The message model treats every transfer as a message. A cut, a feedback word
@@ -98,8 +98,9 @@ The rules below were decided while the models were written. The RTL of
         ``cut_seq_ready`` therefore depends on ``cut_dest`` through the tag
         compare, but never on ``cut_valid``.
    3    A dirty entry that is not the most recently used is written back in
-        a cycle with no other bank access. An update of the entry at the
-        same edge keeps it dirty.
+        a cycle with no other bank access and no record command, which
+        shares the entry read. An update of the entry at the same edge keeps
+        it dirty.
    4    Feedback for an uncached destination reads its bank in a cycle with
         no fill and writes it in the next. The write has the port before any
         other access, and a miss is not taken in that cycle.

@@ -302,7 +302,7 @@ begin
   end;
 
   -- write-back in a free cycle
-  bank_busy := cur.rmw_wr | fill | fb_rmw_rd | rec_bank;
+  bank_busy := cur.rmw_wr | fill | fb_rmw_rd | rec_go;
   wb := false;
   undefine wb_e;
   if !bank_busy then
