@@ -42,10 +42,21 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Clock gates of the kit, whose test enable is wired to scan_en below
-set_clock_gating -cells [lsort [lmap cell [get_lib_cells ICGx*_ASAP7_75t_L] {get_name $cell}]]
+# Clock gates of the kit, whose test enable is wired to scan_en below. The
+# pkt_ and dma_ output registers load or hold through a mux on their ready
+# input and never through a gate's enable, which would have to be settled
+# before the clock edge.
+set_clock_gating -cells [lsort [lmap cell [get_lib_cells ICGx*_ASAP7_75t_L] {get_name $cell}]] \
+  -except {u_out/pkt_t* u_gather/dma_*}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# In operation the reset ports reach only the synchronizers' asynchronous
+# pins, because case analysis shuts the test mux behind them. Synthesis cuts
+# paths at the case value's own pin and does not carry it through logic, so
+# it would time the mux as a path to the outputs. Both are cut here, and
+# sign-off keeps their bound.
+set_false_path -from [get_ports $::env(SYNTH_RESETS)]
 
 # Cells are built 5% slower than the sign-off derate, which leaves room for
 # what placement and routing lose.
@@ -55,6 +66,8 @@ set_timing_derate -late 1.10 -cell_delay
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# gatesyn has no adder map or ABC script to set: it picks adder forms by
+# timing. LVT leads and SLVT comes in only where a path needs it.
 synthesize -effort high -stages $out/stages
 
 report_results                 > $out/reports/results.txt
