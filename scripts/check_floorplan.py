@@ -29,7 +29,7 @@ ROLE_COUNTS = {"path bank": (6, 12), "SGE bank": (4, 4), "staging": (4, 4), "que
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DATAPATH_DENSITY = 0.55
-DENSITY_BIN = 10.0
+DENSITY_BIN = 20.0
 ASPECT = 1.5
 
 
@@ -257,9 +257,9 @@ def main():
             if region[0] + (i + 1) * DENSITY_BIN <= region[2] and region[1] + (j + 1) * DENSITY_BIN <= region[3]]
     total = sum(bins.values()) / ((region[2] - region[0]) * (region[3] - region[1]))
     peak = max(full, default=0.0)
-    result.check(total <= DATAPATH_DENSITY + 0.03,
-                 "density: datapath region %.0f%% (x %.1f to %.1f, y %.1f to %.1f), %.0f um bins up to %.0f%%"
-                 % (100 * total, region[0], region[2], region[1], region[3], DENSITY_BIN, 100 * peak))
+    result.check(peak <= DATAPATH_DENSITY + 0.03,
+                 "density: datapath region (x %.1f to %.1f, y %.1f to %.1f) %.0f%%, %.0f um bins up to %.0f%%"
+                 % (region[0], region[2], region[1], region[3], 100 * total, DENSITY_BIN, 100 * peak))
 
     # Pin sides
     queue_top = queue[3]

@@ -26,6 +26,10 @@ set min_channel [expr {14.0 + 2 * $halo}]
 # datapath under 55% after scan flops and repair buffers are added.
 set region_fill 0.45
 
+# The staging channel also takes the pins of four macros, over 2,000 wires
+# into one channel, so its own cells get less of it.
+set channel_fill 0.30
+
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
@@ -136,7 +140,10 @@ place_at [lindex $queue_state 0] $queue_x [snap_up $core_y0 $grid_y] R0
 # Staging: two columns with one channel, west of the output region
 # ----------------------------------------------------------------------------
 
-# Region widths from the synthesized unit areas
+# Region widths from the synthesized unit areas. The datapath takes the
+# width that its cells need first, because it has nowhere else to go, and
+# the output region east of staging the rest. Output cells can also use the
+# space above and below the staging columns.
 set areas [unit_areas]
 set datapath_area [expr {[dict_or_zero $areas u_pld_skid] + [dict_or_zero $areas u_align] + [dict_or_zero $areas u_crc]}]
 set output_area [expr {[dict_or_zero $areas u_out] + [dict_or_zero $areas u_hdr]}]
@@ -144,15 +151,19 @@ set stage_area [dict_or_zero $areas u_stage]
 
 set column_h [expr {2 * $stage_h + 2 * $halo}]
 set middle_h [expr {$band_bottom - $sge_top - 2 * $halo}]
-set datapath_w [expr {$datapath_area / ($region_fill * $middle_h)}]
-set output_w [expr {max($min_channel, $output_area / ($region_fill * $middle_h))}]
-set stage_channel [snap_up [expr {max($min_channel, $stage_area / ($region_fill * $column_h))}] $grid_x]
+set stage_channel [snap_up [expr {max($min_channel, $stage_area / ($channel_fill * $column_h))}] $grid_x]
+set shared_w [expr {$core_x1 - $core_x0 - 2 * $stage_w - $stage_channel - 2 * $halo}]
+set datapath_w [expr {min(max($datapath_area / ($region_fill * $middle_h), $min_channel), $shared_w - $min_channel)}]
 
-set stage_x [snap_up [expr {$core_x0 + max($min_channel, $datapath_w) + $halo}] $grid_x]
+set stage_x [snap_up [expr {$core_x0 + $datapath_w + $halo}] $grid_x]
 set stage_east [expr {$stage_x + 2 * $stage_w + $stage_channel}]
-if {$stage_east + $halo + $output_w > $core_x1} {
-  utl::warn FLW 912 "Staging columns moved west to leave the output region [format %.1f $output_w] um."
-  set stage_x [snap_down [expr {$core_x1 - $output_w - $halo - 2 * $stage_w - $stage_channel}] $grid_x]
+set datapath_fill [expr {$datapath_area / (($stage_x - $halo - $core_x0) * $middle_h)}]
+set output_room [expr {($core_x1 - $stage_east - $halo) * $middle_h + ($stage_east - $stage_x) * ($middle_h - $column_h)}]
+foreach {region area room} [list datapath $datapath_area [expr {$datapath_area / $datapath_fill}] output $output_area $output_room] {
+  if {$area > $region_fill * $room} {
+    utl::warn FLW 912 [format "The %s region is %.0f%% filled by synthesis, over the %.0f%% planned." \
+      $region [expr {100 * $area / $room}] [expr {100 * $region_fill}]]
+  }
 }
 set stage_y [snap_down [expr {($sge_top + $band_bottom - $column_h) / 2}] $grid_y]
 set upper_y [snap_up [expr {$stage_y + $stage_h + 2 * $halo}] $grid_y]
@@ -192,8 +203,8 @@ foreach inst $placed {
   lappend boxes [list [$inst getName] $x0 $y0 $x1 $y1]
 }
 
-puts [format "Regions from unit areas (um2): datapath %.0f, output %.0f, staging %.0f" \
-  $datapath_area $output_area $stage_area]
+puts [format "Regions from unit areas (um2): datapath %.0f (%.0f%% filled), output %.0f (%.0f%%), staging %.0f" \
+  $datapath_area [expr {100 * $datapath_fill}] $output_area [expr {100 * $output_area / $output_room}] $stage_area]
 puts [format "  datapath x %.1f to %.1f, staging x %.1f to %.1f, output x %.1f to %.1f" \
   $core_x0 $stage_x $stage_x $stage_east [expr {$stage_east + $halo}] $core_x1]
 puts [format "  SGE row to y %.1f, north band from y %.1f, staging y %.1f to %.1f" \

@@ -7,7 +7,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, without the power grid and the routing blockages
+# Macros, pins and cell density, without the power grid and the blockages
 set options {}
 foreach {control value} {
   "Nets/Power" false
