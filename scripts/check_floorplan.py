@@ -186,7 +186,7 @@ def main():
         roles[role] = sorted(name for name, c in macros.items()
                              if c["master"] == master and fnmatch.fnmatch(name.replace("\\", ""), pattern))
         low, high = ROLE_COUNTS[role]
-        result.check(low <= len(roles[role]) <= high, "macros: %d %s macros" % (len(roles[role]), role))
+        result.check(low <= len(roles[role]) <= high, "macros: %s, %d" % (role, len(roles[role])))
     unclaimed = set(macros) - set(sum(roles.values(), []))
     result.check(not unclaimed, "macros: each has a role" + (", not %s" % sorted(unclaimed) if unclaimed else ""))
     result.check(all(c["orient"] in ("N", "FN") for c in macros.values()),

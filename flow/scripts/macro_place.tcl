@@ -71,9 +71,10 @@ set stage_h [expr {[[[lindex $stage_buffers 0] getMaster] getHeight] / double($d
 set queue_w [expr {[[[lindex $queue_state 0] getMaster] getWidth] / double($dbu)}]
 
 # Pin side channels: the kit's fakerams have all pins on the west edge, so
-# a pair is the west macro mirrored (MY) and the east one as drawn (R0).
-set pair_channel [snap_up $min_channel $grid_x]
-set pair_w [expr {2 * $bank_w + $pair_channel}]
+# a pair is the west macro mirrored (MY) and the east one as drawn (R0),
+# both on the grid.
+set pair_step [snap_up [expr {$bank_w + $min_channel}] $grid_x]
+set pair_w [expr {$pair_step + $bank_w}]
 
 # ----------------------------------------------------------------------------
 # North band: path banks in two rows of mirrored pairs, packed alternately
@@ -106,7 +107,7 @@ foreach inst $path_banks {
   if {$slot % 2 == 0} {
     place_at $inst $x $row_y($row) MY
   } else {
-    place_at $inst [expr {$x + $bank_w + $pair_channel}] $row_y($row) R0
+    place_at $inst [expr {$x + $pair_step}] $row_y($row) R0
   }
 }
 
@@ -120,14 +121,13 @@ foreach inst $sge_banks {
   set slot [lsearch -exact $sge_banks $inst]
   if {$slot % 2 == 0} {
     place_at $inst $x $sge_y MY
-    set x [expr {$x + $bank_w + $pair_channel}]
+    set x [expr {$x + $pair_step}]
   } else {
     place_at $inst $x $sge_y R0
     set x [snap_up [expr {$x + $bank_w + 2 * $halo}] $grid_x]
   }
 }
 set sge_top [expr {$sge_y + $bank_h}]
-set sge_east [expr {$x - 2 * $halo}]
 
 # ----------------------------------------------------------------------------
 # South-east corner: queue state, pins facing west
@@ -151,15 +151,15 @@ set stage_area [dict_or_zero $areas u_stage]
 
 set column_h [expr {2 * $stage_h + 2 * $halo}]
 set middle_h [expr {$band_bottom - $sge_top - 2 * $halo}]
-set stage_channel [snap_up [expr {max($min_channel, $stage_area / ($channel_fill * $column_h))}] $grid_x]
-set shared_w [expr {$core_x1 - $core_x0 - 2 * $stage_w - $stage_channel - 2 * $halo}]
+set stage_step [snap_up [expr {$stage_w + max($min_channel, $stage_area / ($channel_fill * $column_h))}] $grid_x]
+set shared_w [expr {$core_x1 - $core_x0 - $stage_step - $stage_w - 2 * $halo}]
 set datapath_w [expr {min(max($datapath_area / ($region_fill * $middle_h), $min_channel), $shared_w - $min_channel)}]
 
 set stage_x [snap_up [expr {$core_x0 + $datapath_w + $halo}] $grid_x]
-set stage_east [expr {$stage_x + 2 * $stage_w + $stage_channel}]
-set datapath_fill [expr {$datapath_area / (($stage_x - $halo - $core_x0) * $middle_h)}]
+set stage_east [expr {$stage_x + $stage_step + $stage_w}]
+set datapath_room [expr {($stage_x - $halo - $core_x0) * $middle_h}]
 set output_room [expr {($core_x1 - $stage_east - $halo) * $middle_h + ($stage_east - $stage_x) * ($middle_h - $column_h)}]
-foreach {region area room} [list datapath $datapath_area [expr {$datapath_area / $datapath_fill}] output $output_area $output_room] {
+foreach {region area room} [list datapath $datapath_area $datapath_room output $output_area $output_room] {
   if {$area > $region_fill * $room} {
     utl::warn FLW 912 [format "The %s region is %.0f%% filled by synthesis, over the %.0f%% planned." \
       $region [expr {100 * $area / $room}] [expr {100 * $region_fill}]]
@@ -173,8 +173,8 @@ set upper_y [snap_up [expr {$stage_y + $stage_h + 2 * $halo}] $grid_y]
 set stage_slots [list \
   [list $stage_x $stage_y MY] \
   [list $stage_x $upper_y MY] \
-  [list [expr {$stage_x + $stage_w + $stage_channel}] $stage_y R0] \
-  [list [expr {$stage_x + $stage_w + $stage_channel}] $upper_y R0]]
+  [list [expr {$stage_x + $stage_step}] $stage_y R0] \
+  [list [expr {$stage_x + $stage_step}] $upper_y R0]]
 foreach inst $stage_buffers slot $stage_slots {
   place_at $inst {*}$slot
 }
@@ -204,7 +204,8 @@ foreach inst $placed {
 }
 
 puts [format "Regions from unit areas (um2): datapath %.0f (%.0f%% filled), output %.0f (%.0f%%), staging %.0f" \
-  $datapath_area [expr {100 * $datapath_fill}] $output_area [expr {100 * $output_area / $output_room}] $stage_area]
+  $datapath_area [expr {100 * $datapath_area / $datapath_room}] \
+  $output_area [expr {100 * $output_area / $output_room}] $stage_area]
 puts [format "  datapath x %.1f to %.1f, staging x %.1f to %.1f, output x %.1f to %.1f" \
   $core_x0 $stage_x $stage_x $stage_east [expr {$stage_east + $halo}] $core_x1]
 puts [format "  SGE row to y %.1f, north band from y %.1f, staging y %.1f to %.1f" \
