@@ -6,3 +6,4 @@
 -include tools/synth.mk
 -include tools/equiv.mk
 -include tools/pnr.mk
+-include tools/checks.mk
