@@ -13,6 +13,7 @@ all: sim
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # Landing checks
 ci:
