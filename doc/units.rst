@@ -71,26 +71,26 @@ The streams between units are listed below, with the sender first.
 
 .. table::
 
-   ==================  ==============  =========================================
-   Stream              From, to        Fields
-   ==================  ==============  =========================================
-   ``desc``            top, wr         ``desc[127:0]``
-   ``sge_wr``          wr, gather      ``index[9:0]``, ``addr[47:0]``, ``len[15:0]``
-   ``cut``             wr, seq+gather  see 3.1
-   ``pick_pulse``      seq, wr+gather  ``ok``
-   ``plan_done_pulse`` gather, wr      ``sge_idx[9:0]``, ``sge_off[15:0]``
-   ``hdr``             seq, hdr        cut fields and ``path[3:0]``, ``seq[23:0]``, ``entropy[15:0]``
-   ``hword``           hdr, out        ``hword[121:0]``, bits 121 to 0 of the header beat
-   ``dma``             gather, port    ``addr[47:0]``, ``len[15:0]``
-   ``rinfo``           gather, align   ``lane[5:0]``, ``len[12:0]``, ``pkt_last``
-   ``pld``             top, align      ``data[511:0]``, ``keep[63:0]``, ``last``
-   ``abeat``           align, stage    ``data[511:0]``, ``bytes[6:0]``, ``last``
-   ``crc_pulse``       crc, out        ``crc[31:0]``
-   ``sbeat``           stage, out      ``data[511:0]``, ``bytes[6:0]``, ``last``
-   ``fb``              top, seq        ``data[63:0]``
-   ``rec``             cfg, seq        see 3.4
-   ``creq``            apb, cfg        see 3.5
-   ==================  ==============  =========================================
+   ===================  ==============  =========================================
+   Stream               From, to        Fields
+   ===================  ==============  =========================================
+   ``desc``             top, wr         ``desc[127:0]``
+   ``sge_wr``           wr, gather      ``index[9:0]``, ``addr[47:0]``, ``len[15:0]``
+   ``cut``              wr, seq+gather  see 3.1
+   ``pick_pulse``       seq, wr+gather  ``ok``
+   ``plan_done_pulse``  gather, wr      ``sge_idx[9:0]``, ``sge_off[15:0]``
+   ``hdr``              seq, hdr        cut fields and ``path[3:0]``, ``seq[23:0]``, ``entropy[15:0]``
+   ``hword``            hdr, out        ``hword[121:0]``, bits 121 to 0 of the header beat
+   ``dma``              gather, port    ``addr[47:0]``, ``len[15:0]``
+   ``rinfo``            gather, align   ``lane[5:0]``, ``len[12:0]``, ``pkt_last``
+   ``pld``              top, align      ``data[511:0]``, ``keep[63:0]``, ``last``
+   ``abeat``            align, stage    ``data[511:0]``, ``bytes[6:0]``, ``last``
+   ``crc_pulse``        crc, out        ``crc[31:0]``
+   ``sbeat``            stage, out      ``data[511:0]``, ``bytes[6:0]``, ``last``
+   ``fb``               top, seq        ``data[63:0]``
+   ``rec``              cfg, seq        see 3.4
+   ``creq``             apb, cfg        see 3.5
+   ===================  ==============  =========================================
 
 3.1 Cut
 -------
@@ -103,19 +103,19 @@ ready may depend on ``cut_valid``.
 
 .. table::
 
-   ====================  ===================================================
-   Field                 Meaning
-   ====================  ===================================================
-   ``cut_queue[7:0]``    send queue
-   ``cut_dest[7:0]``     destination
-   ``cut_msg_id[15:0]``  message ID
-   ``cut_offset[23:0]``  byte offset of the payload in the message
-   ``cut_len[12:0]``     payload bytes, 1 to 4,092
-   ``cut_first``         first packet of the message
-   ``cut_last``          last packet of the message
-   ``cut_sge_idx[9:0]``  SGE that holds the first payload byte
-   ``cut_sge_off[15:0]`` byte offset of that byte in the SGE
-   ====================  ===================================================
+   =====================  ===================================================
+   Field                  Meaning
+   =====================  ===================================================
+   ``cut_queue[7:0]``     send queue
+   ``cut_dest[7:0]``      destination
+   ``cut_msg_id[15:0]``   message ID
+   ``cut_offset[23:0]``   byte offset of the payload in the message
+   ``cut_len[12:0]``      payload bytes, 1 to 4,092
+   ``cut_first``          first packet of the message
+   ``cut_last``           last packet of the message
+   ``cut_sge_idx[9:0]``   SGE that holds the first payload byte
+   ``cut_sge_off[15:0]``  byte offset of that byte in the SGE
+   =====================  ===================================================
 
 ``txs_gather`` walks the SGEs from the cursor, queues the packet's DMA
 requests and returns the cursor after the packet's last byte on
