@@ -160,8 +160,11 @@ module txs_apb (
     end
   end
 
+  // Read data is reset so that apb_prdata is known before the first access.
   always_ff @(posedge pclk) begin
-    if (done_ok | done_error) begin
+    if (prst) begin
+      rdata_q <= 32'd0;
+    end else if (done_ok | done_error) begin
       rdata_q <= done_ok ? c_rdata : 32'd0;
     end
   end
