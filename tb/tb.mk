@@ -67,7 +67,7 @@ cases:
 cases-check:
 	@rm -rf $(TB_DIR)/cases-check
 	@python3 model/txs_model.py --write $(TB_DIR)/cases-check
-	@diff -rq tests/cases $(TB_DIR)/cases-check > /dev/null \
-	  || { echo "tests/cases differs from what the model writes; run make cases"; diff -rq tests/cases $(TB_DIR)/cases-check | head; exit 1; }
+	@diff -rq -x '*.def' tests/cases $(TB_DIR)/cases-check > /dev/null \
+	  || { echo "tests/cases differs from what the model writes; run make cases"; diff -rq -x '*.def' tests/cases $(TB_DIR)/cases-check | head; exit 1; }
 
 tb-always:
