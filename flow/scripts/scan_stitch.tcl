@@ -145,6 +145,8 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  # In each clock's part, falling-edge flops go ahead of rising-edge ones,
+  # so that no value passes two flops in one shift cycle.
   set members {}
   foreach entry [lrange $flops $start [expr {$start + $length - 1}]] {
     set inst [lindex $entry 1]
