@@ -92,54 +92,26 @@ module txs_crc (
   localparam logic [31:0][31:0] ADVANCE64 = advance_matrix(64);
 
   // ==========================================================================
-  // Input register
-  // ==========================================================================
-
-  logic         in_packet;
-  logic         in_valid;
-  logic         in_first;
-  logic         in_last;
-  logic [6:0]   in_bytes;
-  logic [511:0] in_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_packet <= 1'b0;
-      in_valid  <= 1'b0;
-    end else begin
-      in_valid <= beat_fire;
-      if (beat_fire)
-        in_packet <= !beat_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_fire) begin
-      in_first <= !in_packet;
-      in_last  <= beat_last;
-      in_bytes <= beat_bytes;
-      in_data  <= beat_data;
-    end
-  end
-
-  // ==========================================================================
   // Data term, partial sums
   // ==========================================================================
 
   // Each half of the beat is folded through the 32-byte matrix in four
-  // groups of 64 bits. The low half alone is the tail's 32-byte term.
+  // groups of 64 bits. The low half alone is the tail's 32-byte term. The
+  // groups fold straight from the aligner's output register, so that the
+  // CRC is known by the time the packet's body can start.
   logic [3:0][31:0] low_group;
   logic [3:0][31:0] high_group;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       for (int o = 0; o < 32; o++) begin
-        low_group[g][o]  = ^(in_data[64*g +: 64] & DATA32[o][64*g +: 64]);
-        high_group[g][o] = ^(in_data[256 + 64*g +: 64] & DATA32[o][64*g +: 64]);
+        low_group[g][o]  = ^(beat_data[64*g +: 64] & DATA32[o][64*g +: 64]);
+        high_group[g][o] = ^(beat_data[256 + 64*g +: 64] & DATA32[o][64*g +: 64]);
       end
     end
   end
 
+  logic             in_packet;
   logic             part_valid;
   logic             part_first;
   logic             part_last;
@@ -149,20 +121,24 @@ module txs_crc (
   logic [255:0]     part_half;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      in_packet  <= 1'b0;
       part_valid <= 1'b0;
-    else
-      part_valid <= in_valid;
+    end else begin
+      part_valid <= beat_fire;
+      if (beat_fire)
+        in_packet <= !beat_last;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      part_first <= in_first;
-      part_last  <= in_last;
-      part_bytes <= in_bytes;
+    if (beat_fire) begin
+      part_first <= !in_packet;
+      part_last  <= beat_last;
+      part_bytes <= beat_bytes;
       part_low   <= low_group;
       part_high  <= high_group;
-      part_half  <= in_bytes[5] ? in_data[511:256] : in_data[255:0];
+      part_half  <= beat_bytes[5] ? beat_data[511:256] : beat_data[255:0];
     end
   end
 
@@ -341,6 +317,6 @@ module txs_crc (
       crc_value <= ~(tail2_advanced ^ tail2_term);
   end
 
-  assign crc_idle = !(in_packet || in_valid || part_valid || sum_valid || tail1_valid || tail2_valid || crc_pulse);
+  assign crc_idle = !(in_packet || part_valid || sum_valid || tail1_valid || tail2_valid || crc_pulse);
 
 endmodule

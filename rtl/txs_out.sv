@@ -50,8 +50,10 @@ module txs_out (
   logic [31:0] crc_head;
   logic        crc_take;
 
-  assign crc_available = (crc_count != 3'd0);
-  assign crc_head      = crc_entry[crc_read_pointer];
+  // A CRC that arrives while the FIFO is empty belongs to the packet at the
+  // head, so it is used in the same cycle.
+  assign crc_available = (crc_count != 3'd0) || crc_pulse;
+  assign crc_head      = (crc_count != 3'd0) ? crc_entry[crc_read_pointer] : crc_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,8 +86,10 @@ module txs_out (
   logic [3:0]  extra_keep;
   logic        pre_valid;
 
+  // A body starts only once its CRC is here, so that its beats follow each
+  // other without a gap. The CRC stays until the last beat takes it.
   assign hword_ready = need_header && !pre_valid;
-  assign sbeat_ready = !need_header && !extra_pending && !pre_valid && (crc_available || !(sbeat_valid && sbeat_last));
+  assign sbeat_ready = !need_header && !extra_pending && !pre_valid && crc_available;
 
   logic header_fire;
   logic body_fire;
@@ -211,14 +215,33 @@ module txs_out (
     if (pkt_load) begin
       if (pre_valid) begin
         pkt_tdata  <= pre_data;
-        pkt_tkeep  <= pre_keep;
-        pkt_tlast  <= pre_last;
         pkt_header <= pre_header;
       end else begin
         pkt_tdata  <= next_data;
-        pkt_tkeep  <= next_keep;
-        pkt_tlast  <= next_last;
         pkt_header <= need_header;
+      end
+    end
+  end
+
+  // pkt_tkeep and pkt_tlast load as 0 with every empty beat and in reset,
+  // so that they are known whenever pkt_tvalid is low. The zeros enter on
+  // the data side of the hold mux, which keeps pkt_tready to one select for
+  // every output flop.
+  logic beat_loaded;
+
+  assign beat_loaded = !rst && (pre_valid || next_fire);
+
+  always_ff @(posedge clk) begin
+    if (pkt_load) begin
+      if (!beat_loaded) begin
+        pkt_tkeep <= '0;
+        pkt_tlast <= 1'b0;
+      end else if (pre_valid) begin
+        pkt_tkeep <= pre_keep;
+        pkt_tlast <= pre_last;
+      end else begin
+        pkt_tkeep <= next_keep;
+        pkt_tlast <= next_last;
       end
     end
   end

@@ -23,8 +23,10 @@ module txs_stage (
   output logic         stage_idle
 );
 
-  // Three entries cover the read in flight and the beat being taken, so
-  // the reader keeps one beat per cycle.
+  // A packet's body starts only once its CRC is known, some cycles after
+  // its last beat is written. Three entries read ahead in that time, and
+  // the last read of the buffer frees it early enough for the packet after
+  // next to be written at the full packet rate.
   localparam int PREFETCH = 3;
 
   // ==========================================================================
@@ -81,8 +83,14 @@ module txs_stage (
   logic       flight_buffer;
   logic       flight_last;
   logic [6:0] flight_bytes;
+  logic       pop;
+  logic [1:0] kept;
 
-  assign read_issue = buffer_full[read_buffer] && ({1'b0, prefetch_count} + {2'b0, flight_valid} < 3'(PREFETCH));
+  // Room is counted after this cycle's transfer, so a read is issued in the
+  // same cycle that a beat is taken.
+  assign pop        = sbeat_valid && sbeat_ready;
+  assign kept       = prefetch_count - {1'b0, pop};
+  assign read_issue = buffer_full[read_buffer] && ({1'b0, kept} + {2'b0, flight_valid} < 3'(PREFETCH));
   assign read_final = read_issue && (read_address == buffer_last_address[read_buffer]);
 
   always_ff @(posedge clk) begin
@@ -188,13 +196,9 @@ module txs_stage (
   logic [6:0]   prefetch_bytes [PREFETCH];
   logic         prefetch_last  [PREFETCH];
 
-  logic         pop;
-  logic [1:0]   kept;
   logic [1:0]   prefetch_next;
   logic [511:0] flight_data;
 
-  assign pop           = sbeat_valid && sbeat_ready;
-  assign kept          = prefetch_count - {1'b0, pop};
   assign prefetch_next = kept + {1'b0, flight_valid};
   assign flight_data   = flight_buffer ? read_data_b : read_data_a;
 
