@@ -28,15 +28,22 @@ module txs_hdr (
   output logic         hdr_idle
 );
 
-  localparam int DEPTH = 4;
+  // The sequencer picks no packet while this FIFO is full, so its depth is
+  // the number of packets picked ahead of the output. 48 match the DMA
+  // requests that may be outstanding, which at 5 cycles a packet cover a
+  // round trip of about 200 cycles.
+  localparam int DEPTH = 48;
   localparam int WIDTH = 115;
 
   logic [WIDTH-1:0] fields_in;
   logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] stored_head;
   logic [WIDTH-1:0] head;
-  logic [1:0]       read_pointer;
-  logic [1:0]       write_pointer;
-  logic [2:0]       count;
+  logic [DEPTH-1:0] read_select;
+  logic [5:0]       read_pointer;
+  logic [5:0]       write_pointer;
+  logic [5:0]       count;
+  logic [5:0]       count_next;
   logic             empty;
   logic             push;
   logic             pop;
@@ -57,36 +64,63 @@ module txs_hdr (
   assign fields_in = {hdr_queue, hdr_dest, hdr_msg_id, hdr_offset, hdr_len,
                       hdr_first, hdr_last, hdr_path, hdr_seq, hdr_entropy};
 
+  // ==========================================================================
   // Handshakes
+  // ==========================================================================
+
   // An entry that arrives at an empty FIFO while the output takes a word
   // passes straight through and is never stored.
-  assign empty     = (count == 3'd0);
-  assign hdr_ready = (count != 3'(DEPTH));
-  assign take      = hdr_valid & hdr_ready;
-  assign pass      = empty & hword_ready;
-  assign push      = take & ~pass;
-  assign pop       = ~empty & hword_ready;
+  assign empty      = (count == 6'd0);
+  assign take       = hdr_valid & hdr_ready;
+  assign pass       = empty & hword_ready;
+  assign push       = take & ~pass;
+  assign pop        = ~empty & hword_ready;
+  assign count_next = count + {5'd0, push} - {5'd0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count     <= 3'd0;
-      read_pointer  <= 2'd0;
-      write_pointer <= 2'd0;
+      count         <= 6'd0;
+      hdr_ready     <= 1'b1;
+      read_pointer  <= 6'd0;
+      write_pointer <= 6'd0;
     end else begin
-      count     <= count + {2'd0, push} - {2'd0, pop};
-      read_pointer  <= read_pointer + {1'b0, pop};
-      write_pointer <= write_pointer + {1'b0, push};
+      count     <= count_next;
+      hdr_ready <= (count_next != 6'(DEPTH));
+      if (pop)
+        read_pointer <= (read_pointer == 6'(DEPTH - 1)) ? 6'd0 : read_pointer + 6'd1;
+      if (push)
+        write_pointer <= (write_pointer == 6'(DEPTH - 1)) ? 6'd0 : write_pointer + 6'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= fields_in;
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == 6'(i))
+        entry[i] <= fields_in;
     end
   end
 
+  // Read mux as an AND-OR over a decoded pointer
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      read_select[i] = (read_pointer == 6'(i));
+  end
+
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      stored_head = stored_head | (entry[i] & {WIDTH{read_select[i]}});
+  end
+
+  // ==========================================================================
   // Output word
-  assign head        = empty ? fields_in : entry[read_pointer];
+  // ==========================================================================
+
+  assign head        = empty ? fields_in : stored_head;
   assign hword_valid = ~empty | hdr_valid;
 
   assign {out_queue, out_dest, out_msg_id, out_offset, out_len,
