@@ -30,10 +30,13 @@ module txs_align (
   output logic         align_idle
 );
 
-  // 48 requests keep the rate of 252-byte packets, one request each, over a
-  // DMA round trip of up to about 230 cycles.
-  localparam int REQUESTS = 48;
-  localparam int ALIGNED  = 3;
+  // At most 48 requests may be requested and not yet taken in here. The
+  // gather unit's rinfo register holds one of them, and the head another
+  // whenever the FIFO holds more than one, so the FIFO needs two entries
+  // less.
+  localparam int LIMIT    = 48;
+  localparam int REQUESTS = LIMIT - 2;
+  localparam int ALIGNED  = 4;
 
   // The lanes of every beat follow from the request lengths, so the byte
   // enables and the request end marker of the payload are not used.
@@ -42,18 +45,22 @@ module txs_align (
   assign unused_pld = ^{pld_keep, pld_last};
 
   // ==========================================================================
-  // Request FIFO
+  // Request registers and count
   // ==========================================================================
 
-  // Each entry holds the start lane, the place of the request's last byte
-  // counted from lane 0 of its first beat, and the packet end.
-  logic [5:0]  entry_lane     [REQUESTS];
-  logic [12:0] entry_end      [REQUESTS];
-  logic        entry_pkt_last [REQUESTS];
-
-  logic [5:0] write_pointer;
-  logic [5:0] read_pointer;
-  logic [5:0] stored;
+  // The request end and first count are formed between two registers, so
+  // that neither the gather unit's long wires nor the fanout to the FIFO
+  // entries lie on the adders' paths.
+  logic        request_valid;
+  logic [5:0]  request_lane;
+  logic [12:0] request_len;
+  logic        request_pkt_last;
+  logic [12:0] request_end;
+  logic        sum_valid;
+  logic [5:0]  sum_lane;
+  logic [12:0] sum_end;
+  logic [5:0]  sum_first_count;
+  logic        sum_pkt_last;
 
   // head request, whose beats are being taken
   logic       head_valid;
@@ -64,13 +71,74 @@ module txs_align (
   logic       head_pkt_last;
   logic       head_first;
 
-  logic beat_fire;
-  logic push;
-  logic take;
+  logic       beat_fire;
+  logic       accept;
+  logic       finish;
+  logic [5:0] requests;
+  logic [5:0] requests_next;
 
-  assign rinfo_ready = (stored != 6'(REQUESTS));
-  assign push        = rinfo_valid && rinfo_ready;
-  assign take        = (!head_valid || (beat_fire && head_remaining == 7'd0)) && (stored != 6'd0);
+  // A request counts from its rinfo transfer until its last beat is taken.
+  // rinfo_ready leaves room for the one that the gather unit may load into
+  // its rinfo register meanwhile, so the two units together keep LIMIT.
+  assign accept        = rinfo_valid && rinfo_ready;
+  assign finish        = beat_fire && (head_remaining == 7'd0);
+  assign requests_next = requests + {5'b0, accept} - {5'b0, finish};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requests      <= '0;
+      rinfo_ready   <= 1'b1;
+      request_valid <= 1'b0;
+      sum_valid     <= 1'b0;
+    end else begin
+      requests      <= requests_next;
+      rinfo_ready   <= (requests_next < 6'(LIMIT - 1));
+      request_valid <= accept;
+      sum_valid     <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      request_lane     <= rinfo_lane;
+      request_len      <= rinfo_len;
+      request_pkt_last <= rinfo_pkt_last;
+    end
+  end
+
+  // Byte counts are kept less one. A request within one beat has its
+  // length as the first count, and a longer one the lanes above its start.
+  assign request_end = {7'b0, request_lane} + request_len - 13'd1;
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      sum_lane        <= request_lane;
+      sum_end         <= request_end;
+      sum_first_count <= (request_end[12:6] == 7'd0) ? 6'(request_len - 13'd1) : ~request_lane;
+      sum_pkt_last    <= request_pkt_last;
+    end
+  end
+
+  // ==========================================================================
+  // Request FIFO
+  // ==========================================================================
+
+  // Each entry holds the start lane, the place of the request's last byte
+  // counted from lane 0 of its first beat, the byte count of its first beat
+  // and the packet end. The count above leaves it never full.
+  logic [5:0]  entry_lane        [REQUESTS];
+  logic [12:0] entry_end         [REQUESTS];
+  logic [5:0]  entry_first_count [REQUESTS];
+  logic        entry_pkt_last    [REQUESTS];
+
+  logic [5:0] write_pointer;
+  logic [5:0] read_pointer;
+  logic [5:0] stored;
+  logic       push;
+  logic       take;
+
+  assign push = sum_valid;
+  assign take = (!head_valid || finish) && (stored != 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,38 +154,51 @@ module txs_align (
       stored <= stored + {5'b0, push} - {5'b0, take};
       if (take)
         head_valid <= 1'b1;
-      else if (beat_fire && head_remaining == 7'd0)
+      else if (finish)
         head_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_lane[write_pointer]     <= rinfo_lane;
-      entry_end[write_pointer]      <= {7'b0, rinfo_lane} + rinfo_len - 13'd1;
-      entry_pkt_last[write_pointer] <= rinfo_pkt_last;
+  for (genvar i = 0; i < REQUESTS; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == 6'(i)) begin
+        entry_lane[i]        <= sum_lane;
+        entry_end[i]         <= sum_end;
+        entry_first_count[i] <= sum_first_count;
+        entry_pkt_last[i]    <= sum_pkt_last;
+      end
     end
   end
 
-  // Byte counts are kept less one. A request within one beat has its
-  // length as the first count, and a longer one the lanes above its start.
+  // Read mux as an AND-OR over a decoded pointer
   logic [5:0]  take_lane;
   logic [12:0] take_end;
+  logic [5:0]  take_first_count;
+  logic        take_pkt_last;
 
-  assign take_lane = entry_lane[read_pointer];
-  assign take_end  = entry_end[read_pointer];
+  always_comb begin
+    take_lane        = '0;
+    take_end         = '0;
+    take_first_count = '0;
+    take_pkt_last    = 1'b0;
+    for (int i = 0; i < REQUESTS; i++) begin
+      if (read_pointer == 6'(i)) begin
+        take_lane        = take_lane | entry_lane[i];
+        take_end         = take_end | entry_end[i];
+        take_first_count = take_first_count | entry_first_count[i];
+        take_pkt_last    = take_pkt_last | entry_pkt_last[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take) begin
       head_lane        <= take_lane;
       head_remaining   <= take_end[12:6];
       head_last_count  <= take_end[5:0];
-      head_pkt_last    <= entry_pkt_last[read_pointer];
+      head_first_count <= take_first_count;
+      head_pkt_last    <= take_pkt_last;
       head_first       <= 1'b1;
-      if (take_end[12:6] == 7'd0)
-        head_first_count <= take_end[5:0] - take_lane;
-      else
-        head_first_count <= ~take_lane;
     end else if (beat_fire) begin
       head_remaining   <= head_remaining - 7'd1;
       head_first       <= 1'b0;
@@ -129,13 +210,19 @@ module txs_align (
   // ==========================================================================
 
   // The whole pipeline moves together. It stops only when the last stage
-  // holds a beat and the output FIFO, after this cycle's transfer, lacks
-  // room for two beats.
+  // holds a beat and the output FIFO lacks room for the beats that it would
+  // push. The room is counted before this cycle's transfer, to keep the
+  // staging unit's ready off the pipeline enables, and the FIFO has a fourth
+  // entry to make up for it. Every stop costs an input cycle, because the
+  // payload skid buffer lowers pld_tready at once.
   logic       advance;
   logic       merge_valid;
-  logic [1:0] kept;
+  logic       merge_first;
+  logic       merge_second;
+  logic [2:0] aligned_count;
+  logic [2:0] kept;
 
-  assign advance   = !merge_valid || (kept <= 2'(ALIGNED - 2));
+  assign advance   = !merge_valid || (aligned_count + {2'b0, merge_first} + {2'b0, merge_second} <= 3'(ALIGNED));
   assign pld_ready = advance && head_valid;
   assign beat_fire = pld_valid && pld_ready;
 
@@ -239,6 +326,8 @@ module txs_align (
   logic         b2_complete;
   logic [5:0]   b2_end;
   logic         b2_pkt_end;
+  logic         b2_first;
+  logic         b2_second;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -247,6 +336,8 @@ module txs_align (
       b2_valid <= b1_valid;
   end
 
+  // The number of beats that the merge will push is known a stage early,
+  // because it decides the pipeline enable.
   always_ff @(posedge clk) begin
     if (advance && b1_valid) begin
       b2_data     <= b1_rotated;
@@ -254,6 +345,8 @@ module txs_align (
       b2_complete <= b1_complete;
       b2_end      <= b1_end;
       b2_pkt_end  <= b1_pkt_end;
+      b2_first    <= b1_complete || b1_pkt_end;
+      b2_second   <= b1_pkt_end && b1_complete && (b1_end != 6'd0);
     end
   end
 
@@ -277,12 +370,14 @@ module txs_align (
   logic       first_last;
   logic [6:0] first_bytes;
 
-  assign merge_valid = b2_valid;
-  assign merge_fire  = advance && b2_valid;
-  assign push_first  = merge_fire && (b2_complete || b2_pkt_end);
-  assign push_second = merge_fire && b2_pkt_end && b2_complete && (b2_end != 6'd0);
-  assign first_last  = b2_pkt_end && !(b2_complete && (b2_end != 6'd0));
-  assign first_bytes = b2_complete ? 7'd64 : {1'b0, b2_end};
+  assign merge_valid  = b2_valid;
+  assign merge_first  = b2_first;
+  assign merge_second = b2_second;
+  assign merge_fire   = advance && b2_valid;
+  assign push_first   = merge_fire && merge_first;
+  assign push_second  = merge_fire && merge_second;
+  assign first_last   = b2_pkt_end && !b2_second;
+  assign first_bytes  = b2_complete ? 7'd64 : {1'b0, b2_end};
 
   always_ff @(posedge clk) begin
     if (merge_fire)
@@ -300,12 +395,11 @@ module txs_align (
   logic         aligned_last  [ALIGNED];
 
   logic       pop;
-  logic [1:0] aligned_count;
-  logic [1:0] aligned_next;
+  logic [2:0] aligned_next;
 
   assign pop          = abeat_valid && abeat_ready;
-  assign kept         = aligned_count - {1'b0, pop};
-  assign aligned_next = kept + {1'b0, push_first} + {1'b0, push_second};
+  assign kept         = aligned_count - {2'b0, pop};
+  assign aligned_next = kept + {2'b0, push_first} + {2'b0, push_second};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -313,7 +407,7 @@ module txs_align (
       abeat_valid   <= 1'b0;
     end else begin
       aligned_count <= aligned_next;
-      abeat_valid   <= (aligned_next != 2'd0);
+      abeat_valid   <= (aligned_next != 3'd0);
     end
   end
 
@@ -321,19 +415,19 @@ module txs_align (
     localparam int ABOVE = (i < ALIGNED - 1) ? i + 1 : i;
 
     always_ff @(posedge clk) begin
-      if (2'(i) < kept) begin
+      if (3'(i) < kept) begin
         if (pop) begin
           aligned_data[i]  <= aligned_data[ABOVE];
           aligned_bytes[i] <= aligned_bytes[ABOVE];
           aligned_last[i]  <= aligned_last[ABOVE];
         end
-      end else if (2'(i) == kept) begin
+      end else if (3'(i) == kept) begin
         if (push_first) begin
           aligned_data[i]  <= merged;
           aligned_bytes[i] <= first_bytes;
           aligned_last[i]  <= first_last;
         end
-      end else if (2'(i) == kept + 2'd1) begin
+      end else if (3'(i) == kept + 3'd1) begin
         if (push_second) begin
           aligned_data[i]  <= b2_data;
           aligned_bytes[i] <= {1'b0, b2_end};
@@ -347,6 +441,6 @@ module txs_align (
   assign abeat_bytes = aligned_bytes[0];
   assign abeat_last  = aligned_last[0];
 
-  assign align_idle = !head_valid && (stored == 6'd0) && !a_valid && !b1_valid && !b2_valid && (aligned_count == 2'd0);
+  assign align_idle = (requests == 6'd0) && !a_valid && !b1_valid && !b2_valid && (aligned_count == 3'd0);
 
 endmodule
