@@ -255,7 +255,8 @@ A packet's payload is requested only after its path has been chosen, in
 packet order, at most one request per cycle. A request never crosses an SGE
 or a packet boundary. ``dma_addr`` is the SGE's address plus the byte offset
 into it, and ``dma_len`` is from 1 to 4,092 bytes. The block keeps at most
-16,384 bytes and 48 requests requested and not yet staged.
+16,384 bytes requested and not yet staged, and at most 48 requests
+requested and not yet returned.
 
 6.2 Returned payload
 --------------------
@@ -426,5 +427,5 @@ With contiguous SGEs, payload returning every cycle and ``pkt_tready`` high,
 the block sends one beat per cycle, and a packet of 256 body bytes every
 5 cycles. With an idle block, a send accepted at rising edge 0 to a
 destination whose records are not cached sends its first header beat by
-edge 10 at the latest. A DMA round trip of up to about 200 cycles keeps the
-payload rate.
+edge 10 at the latest. The payload rate holds for a DMA round trip of up to
+about 210 cycles at an MTU of 256 bytes and about 190 cycles at 4,096 bytes.

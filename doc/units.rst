@@ -138,8 +138,10 @@ eligible bit set by a feedback word or a record write.
 3.3 Payload
 -----------
 
-``txs_gather`` pushes ``rinfo`` in the cycle that it loads a request into the
-``dma_`` output register, and holds the request until ``rinfo_ready``.
+``txs_gather`` pushes ``rinfo`` when a request enters its two-entry issue
+stage, ahead of the ``dma_`` output register, and holds the request until
+``rinfo_ready``. ``txs_align`` counts a request from that push until it takes
+the request's last beat, and keeps at most 48.
 ``txs_align`` takes the bytes of each ``pld`` beat from the ``rinfo`` at the
 head of its request FIFO: the first beat of a request carries
 ``min(64 - lane, len)`` bytes from ``lane``, the later ones
