@@ -4,7 +4,7 @@
 
 EQUIV_THREADS := 4
 EQUIV_WALL    := 3600
-EQUIV_GOLDEN_X ?= free
+EQUIV_GOLDEN_X ?= auto
 EQUIV_PLACED  ?= $(BUILD)/pnr/placed.def
 EQUIV_SYNTH   ?= $(SYNTH_DIR)/$(TOP).v
 
@@ -42,8 +42,15 @@ else
 	python3 tools/remove_ports.py $(EQUIV_SOURCE) $(EQUIV_DIR)/in/netlist.v scan_out
 endif
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	@# Where the RTL itself leaves a value open, any value of the netlist
+	@# passes there, as in sign-off's own comparison. The places are listed.
+	golden_x=$(EQUIV_GOLDEN_X); \
+	if [ $$golden_x = auto ]; then \
+	  golden_x=free; \
+	  if grep -E "^(x|undriven|full_case|parallel_case) " $(EQUIV_DIR)/findings.txt; then golden_x=dont_care; fi; \
+	fi; \
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" \
-	  -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep "Verdict" run.log; exit $$status
