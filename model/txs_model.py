@@ -286,12 +286,12 @@ class Case:
         self.command(OP_WR, 0, descriptor)
         self.drops += 1
 
-    def send(self, queue, dest, length, sge_first, latency=0, figure=False, msg_id=None):
+    def send(self, queue, dest, length, sge_first, latency=0, figure=False, msg_id=None, report=False):
         """Send of a message, whose packets the model cuts at the current MTU."""
         if msg_id is None:
             msg_id = self.msg_ids.get(queue, queue * 0x100 + 0x11)
             self.msg_ids[queue] = (msg_id + 0x35) & 0xFFFF
-        arg = latency | (int(figure) << 8)
+        arg = latency | (int(figure) << 8) | (int(report) << 9)
         if self.auto_feedback:
             self.epoch.append(("unknown", dest))
         self.command(OP_WR, arg, send_descriptor(queue, dest, msg_id, length, sge_first, self.reserved_bits()))
@@ -724,7 +724,9 @@ def scenario_pending():
     case.set(SET_WR_WATCH, 7)
     case.send(1, 8, 65536, 0)
     case.send(1, 8, 1000, 1)
-    case.send(2, 9, 252, 2, latency=15)
+    # Q2's limit is judged on the printed figure, so the run goes on to
+    # check every packet.
+    case.send(2, 9, 252, 2, latency=15, report=True)
     for number in range(4):
         case.sge(10 + number, 0x6300_0000_0000 + number * 0x1000, 100 + number)
     case.drain(20)

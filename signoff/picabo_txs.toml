@@ -14,6 +14,12 @@ synth = "build/synth/picabo_txs.v"
 def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
+# Design review R5: a second send to a busy queue must not hold up another
+# queue's first header for more than 15 edges.
+[[goal]]
+figure = "bench_queue_header_edges"
+max    = 15
+
 [[mode]]
 name = "func"
 sdc  = ["sdc/picabo_txs_func.sdc"]

@@ -213,6 +213,9 @@ module picabo_txs_tb;
     if (u_board.latency_samples > 0) begin
       $display("FIGURE first_header_cycles %0d", u_board.latency_largest);
     end
+    if (u_board.report_samples > 0) begin
+      $display("FIGURE queue_header_edges %0d", u_board.report_largest);
+    end
     $display("%0d cycles, %0d headers, %0d packets checked, %0d dma requests, %0d errors",
              cycle, u_board.headers_total, u_board.packets_received, u_dma.request_count, all_errors());
     if (all_errors() == 0) begin
@@ -428,7 +431,7 @@ module picabo_txs_tb;
       end
       OP_WR: begin
         if (data[127:124] == 4'd1 && arg != 0) begin
-          u_board.expect_latency(u_board.key_of(data[119:112], data[103:88]), arg & 'hFF, arg[8]);
+          u_board.expect_latency(u_board.key_of(data[119:112], data[103:88]), arg & 'hFF, arg[8], arg[9]);
         end
         wr_queue[wr_tail % WR_DEPTH] = data;
         wr_tail++;
