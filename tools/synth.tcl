@@ -42,12 +42,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Clock gates of the kit, whose test enable is wired to scan_en below. The
-# pkt_ and dma_ output registers load or hold through a mux on their ready
-# input and never through a gate's enable, which would have to be settled
-# before the clock edge.
-set_clock_gating -cells [lsort [lmap cell [get_lib_cells ICGx*_ASAP7_75t_L] {get_name $cell}]] \
-  -except {u_out/pkt_t* u_gather/dma_*}
+# Clock gates of the kit, whose test enable is wired to scan_en below.
+# ICGx4 drives the 15 or so registers that an enable has here, and the plain
+# gates set up their enable in about half the time of the DC ones. The pkt_
+# and dma_ output registers load or hold through a mux on their ready input
+# and never through a gate's enable, which would have to be settled before
+# the clock edge.
+set_clock_gating -cells ICGx4_ASAP7_75t_L -except {u_out/pkt_t* u_gather/dma_*}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
