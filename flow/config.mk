@@ -19,8 +19,13 @@ export PLATFORM            = asap7
 
 export PNR_NETLIST        ?= $(PROJECT_BUILD)/synth/picabo_txs.v
 export SYNTH_NETLIST_FILES = $(PNR_NETLIST)
-export SDC_FILE           ?= $(PROJECT_DIR)/sdc/picabo_txs_func.sdc
+export SDC_FILE           ?= $(PROJECT_DIR)/sdc/picabo_txs_flow.sdc
 export PNR_OUT            ?= $(PROJECT_BUILD)/pnr
+
+# The flow unsets SDC_FILE before the clock tree, which reads it again, and
+# the flow's SDC finds the functional one in the project's sdc folder.
+export FLOW_SDC_FILE      := $(SDC_FILE)
+export PROJECT_SDC_DIR     = $(PROJECT_DIR)/sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -97,6 +102,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_report.tcl
 export PLACED_DEF          = $(PNR_OUT)/placed.def
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built with the SRAM clock pins set aside, and the timing
+# repair follows once the port budgets count from the built tree.
+export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts.tcl
+export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair works on both corners, and pads hold ends to 10 ps over the
+# specification's 8 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
@@ -105,7 +125,21 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER   = $(TECH_MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
-# Final report
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every flavour needs fillers of its own implant. The rows are filled ahead
+# of detailed routing, so the decap cells' M1 shapes are routed around.
+VT_TAGS                   := $(patsubst %VT,%,$(TECH_VT))
+FILL_MASTERS               = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS          = $(foreach tag,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(tag),$(FILL_MASTERS)))
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill.tcl
+
+# ----------------------------------------------------------------------------
+# Final report and GDS
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# The kit has no layout for the fakeram macros
+export GDS_ALLOW_EMPTY     = fake.*

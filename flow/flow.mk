@@ -1,16 +1,23 @@
 # ============================================================================
-# flow.mk -- floorplan, placement and layout picture
+# flow.mk -- layout stages from the netlist to GDS, and sign-off
 # ============================================================================
 
 PNR_DIR      := $(BUILD)/pnr
 PNR_WORK      = $(abspath $(PNR_DIR))
 PNR_RESULTS   = $(PNR_WORK)/results/asap7/$(TOP)/base
 PNR_OBJECTS   = $(PNR_WORK)/objects/asap7/$(TOP)/base
+PNR_LOGS      = $(PNR_WORK)/logs/asap7/$(TOP)/base
 PNR_NETLIST  ?= $(BUILD)/synth/$(TOP).v
-PNR_SDC      ?= sdc/$(TOP)_func.sdc
-PNR_SCRIPTS  := $(filter-out %/picture.tcl %/place_report.tcl,$(wildcard flow/scripts/*.tcl)) \
-                flow/tech/m7_reserve.tcl
+PNR_SDC      ?= sdc/$(TOP)_flow.sdc
 PNR_THREADS  ?= 8
+
+# Scripts by the stage that first reads them
+PNR_CTS_SCRIPTS   := flow/scripts/cts.tcl flow/scripts/cts_timing.tcl
+PNR_ROUTE_SCRIPTS := flow/scripts/fill.tcl
+PNR_FINAL_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/write_final.tcl flow/scripts/gds_pins.py
+PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
+                       $(PNR_FINAL_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
+                     flow/tech/m7_reserve.tcl
 
 include flow/tech/tech.mk
 
@@ -29,7 +36,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.sdc \
   $(PNR_TOOL_SETTINGS)
 
-.PHONY: floorplan place place-report picture check-floorplan
+.PHONY: floorplan place place-report picture check-floorplan cts route final picture-final signoff
 
 # ----------------------------------------------------------------------------
 # Netlist and constraints
@@ -37,12 +44,12 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[23]_*
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[23456]_*
 	cp $< $@
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) sdc/$(TOP)_func.sdc
 	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[23]_*
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[23456]_*
 	cp $< $@
 
 # ----------------------------------------------------------------------------
@@ -52,8 +59,8 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 floorplan: $(PNR_DIR)/floorplan.done
 
 $(PNR_DIR)/floorplan.done: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc \
-                           flow/config.mk $(PNR_SCRIPTS) $(TECH_DIR)/tech.mk
-	rm -f $(PNR_RESULTS)/[23]_*
+                           flow/config.mk $(PNR_PLACE_SCRIPTS) $(TECH_DIR)/tech.mk
+	rm -f $(PNR_RESULTS)/[23456]_*
 	cd $(PNR_DIR) && $(PNR_MAKE) floorplan
 	touch $@
 
@@ -64,7 +71,7 @@ $(PNR_DIR)/floorplan.done: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.s
 place: $(PNR_DIR)/placed.def
 
 $(PNR_DIR)/placed.def: $(PNR_DIR)/floorplan.done
-	rm -f $(PNR_RESULTS)/3_* $@
+	rm -f $(PNR_RESULTS)/[3456]_* $@
 	cd $(PNR_DIR) && $(PNR_MAKE) place
 	test -s $@
 
@@ -75,7 +82,52 @@ place-report: $(PNR_DIR)/placed.def
 	  $(CURDIR)/flow/scripts/place_report.tcl 2>&1 | tee $(PNR_WORK)/place_report.log
 
 # ----------------------------------------------------------------------------
-# Picture of the placed layout
+# Clock tree and its timing repair
+# ----------------------------------------------------------------------------
+
+cts: $(PNR_RESULTS)/4_cts.odb
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_DIR)/placed.def $(PNR_CTS_SCRIPTS)
+	rm -f $(PNR_RESULTS)/[456]_*
+	cd $(PNR_DIR) && $(PNR_MAKE) cts
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Routing: global route with repair, detailed route and fillers
+# ----------------------------------------------------------------------------
+
+route: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_ROUTE_SCRIPTS)
+	rm -f $(PNR_RESULTS)/[56]_*
+	cd $(PNR_DIR) && $(PNR_MAKE) route
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ----------------------------------------------------------------------------
+
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+
+# The final report also streams the GDS. The DEF is written from the final
+# database, which still holds the routing blockages that reserve M7.
+$(PNR_DIR)/final.def: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_SCRIPTS)
+	rm -f $(PNR_RESULTS)/6_* $@
+	cd $(PNR_DIR) && $(PNR_MAKE) finish
+	FINAL_ODB=$(PNR_RESULTS)/6_final.odb FINAL_DEF=$(abspath $@) \
+	  $(PNR_WRITE_DEF) flow/scripts/write_final.tcl > $(PNR_LOGS)/6_write_def.log 2>&1 \
+	  || { tail -n 20 $(PNR_LOGS)/6_write_def.log; exit 1; }
+	test -s $@
+
+# The streamed GDS holds pin shapes on their pin layers alone, so they are
+# copied to the drawn layers that the kit's decks read.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/scripts/gds_pins.py
+	klayout -b -r flow/scripts/gds_pins.py \
+	  -rd gds_in=$(PNR_RESULTS)/6_final.gds -rd gds_out=$(abspath $@) \
+	  -rd layer_map=$(TECH_PLATFORM_DIR)/KLayout/asap7.lyt
+
+# ----------------------------------------------------------------------------
+# Pictures of the layout
 # ----------------------------------------------------------------------------
 
 picture: $(PNR_DIR)/placed.png
@@ -83,7 +135,16 @@ picture: $(PNR_DIR)/placed.png
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" \
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=1 \
+	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl
+
+# The routed picture is committed as doc/layout.png for the README
+picture-final: doc/layout.png
+
+doc/layout.png: $(PNR_DIR)/final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=0 \
 	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl
 
 # ----------------------------------------------------------------------------
@@ -94,3 +155,18 @@ check-floorplan: $(PNR_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/placed.def \
 	  --config flow/config.mk --tech $(TECH_DIR)/tech.mk \
 	  --chains $(PNR_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed design
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+
+# The whole sign-off and the project's own checks on the routed design.
+# Both always run, and the target fails if either fails.
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks SCAN_DEF=$(PNR_DIR)/final.def M7_DEF=$(PNR_DIR)/final.def \
+	  CLOCK_DEF=$(PNR_DIR)/final.def VT_NETLIST=$(PNR_DIR)/final.def || status=1; \
+	exit $$status

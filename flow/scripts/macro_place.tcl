@@ -134,7 +134,9 @@ set sge_top [expr {$sge_y + $bank_h}]
 # ----------------------------------------------------------------------------
 
 set queue_x [snap_down [expr {$core_x1 - $queue_w}] $grid_x]
-place_at [lindex $queue_state 0] $queue_x [snap_up $core_y0 $grid_y] R0
+set queue_y [snap_up $core_y0 $grid_y]
+place_at [lindex $queue_state 0] $queue_x $queue_y R0
+set queue_top [expr {$queue_y + [[[lindex $queue_state 0] getMaster] getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
 # Staging: two columns with one channel, west of the output region
@@ -166,6 +168,15 @@ foreach {region area room} [list datapath $datapath_area $datapath_room output $
   }
 }
 set stage_y [snap_down [expr {($sge_top + $band_bottom - $column_h) / 2}] $grid_y]
+
+# A wide datapath pushes the east column over the queue-state macro, so the
+# columns then start above it.
+if {$stage_east + 2 * $halo > $queue_x && $stage_y < $queue_top + 2 * $halo} {
+  set stage_y [snap_up [expr {$queue_top + 2 * $halo}] $grid_y]
+  if {$stage_y + $column_h > $band_bottom} {
+    utl::error FLW 915 "Staging columns fit neither beside nor above the queue-state macro."
+  }
+}
 set upper_y [snap_up [expr {$stage_y + $stage_h + 2 * $halo}] $grid_y]
 
 # Buffer A (0, 1) and buffer B (2, 3) face each other by beat half, so each

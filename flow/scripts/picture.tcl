@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl -- small picture of the placed layout
+# picture.tcl -- small picture of the placed or routed layout
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -7,18 +7,20 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Macros, pins and cell density, without the power grid and the blockages
+# Macros, pins and either the cell density or the signal wires, without
+# the power grid and the blockages
+set density [expr {$::env(PICTURE_DENSITY) ? "true" : "false"}]
 set options {}
-foreach {control value} {
-  "Nets/Power" false
-  "Nets/Ground" false
-  "Misc/Instances/Names" false
-  "Misc/Scale bar" true
-  "Heat Maps/Placement Density" true
-  "Blockages/Routing" false
-  "Tracks/Pref" false
-  "Tracks/Non Pref" false
-} {
+foreach {control value} [list \
+  "Nets/Power" false \
+  "Nets/Ground" false \
+  "Misc/Instances/Names" false \
+  "Misc/Scale bar" true \
+  "Heat Maps/Placement Density" $density \
+  "Blockages/Routing" false \
+  "Tracks/Pref" false \
+  "Tracks/Non Pref" false \
+] {
   lappend options -display_option [list $control $value]
 }
 save_image -width 800 {*}$options $::env(PICTURE_PNG)
