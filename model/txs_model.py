@@ -161,7 +161,7 @@ def header_word(queue, dest, msg_id, offset, pay_len, path, seq, entropy, first,
 # ============================================================================
 
 class Packet:
-    def __init__(self, queue, dest, msg_id, offset, pay_len, first, last, segments, phase):
+    def __init__(self, queue, dest, msg_id, offset, pay_len, first, last, segments, phase, loose=False):
         self.queue = queue
         self.dest = dest
         self.msg_id = msg_id
@@ -175,6 +175,10 @@ class Packet:
         self.seq = 0
         self.entropy = 0
         self.known = False
+        self.loose = loose
+        self.crc = 0
+        if loose:
+            return
         payload = b"".join(memory_bytes(address, length) for address, length in segments)
         assert len(payload) == pay_len
         self.crc = crc32(payload)
@@ -197,6 +201,7 @@ class Case:
         self.drops = 0
         self.auto_feedback = False
         self.junk = False
+        self.loose_messages = []
         self.command(OP_NOTE, CASE_MAGIC)
 
     # Commands
@@ -281,13 +286,22 @@ class Case:
         index %= 1024
         self.command(OP_WR, 0, sge_descriptor(index, address, length, self.reserved_bits()))
         self.sges[index] = (address, length if length else 65536)
+        for indices, entries in self.loose_messages:
+            if index in indices:
+                entries.append(self.sges[index])
 
     def bad_descriptor(self, descriptor):
         self.command(OP_WR, 0, descriptor)
         self.drops += 1
 
-    def send(self, queue, dest, length, sge_first, latency=0, figure=False, msg_id=None, report=False):
-        """Send of a message, whose packets the model cuts at the current MTU."""
+    def send(self, queue, dest, length, sge_first, latency=0, figure=False, msg_id=None, report=False,
+             loose=False):
+        """Send of a message, whose packets the model cuts at the current MTU.
+
+        A loose message has an SGE rewritten while it is open, so each of its
+        requests may use either version of the entry. Its packets list the
+        entries that they may read instead of their payload segments.
+        """
         if msg_id is None:
             msg_id = self.msg_ids.get(queue, queue * 0x100 + 0x11)
             self.msg_ids[queue] = (msg_id + 0x35) & 0xFFFF
@@ -308,6 +322,13 @@ class Case:
             remaining -= take
             index += 1
 
+        # A shorter rewrite can carry the message into one more entry
+        if loose:
+            indices = {(sge_first + step) % 1024 for step in range(index - sge_first + 1)}
+            entries = [self.sges[entry] for entry in sorted(indices)]
+            assert all(size < 65536 for _, size in entries)
+            self.loose_messages.append((indices, entries))
+
         # Cut at the MTU
         payload_max = self.mtu - 4
         offset = 0
@@ -327,7 +348,7 @@ class Case:
                     piece += 1
                     piece_offset = 0
             packet = Packet(queue, dest, msg_id, offset, pay_len, int(offset == 0),
-                            int(offset + pay_len == length), segments, self.phase)
+                            int(offset + pay_len == length), entries if loose else segments, self.phase, loose)
             self.packets.append(packet)
             self.epoch.append(("packet", packet))
             offset += pay_len
@@ -393,9 +414,14 @@ class Case:
         self.command(OP_DRAIN, extra, data)
         if queue is None:
             self.resolve()
+            self.loose_messages = []
 
-    def core_reset(self, cycles_low, during=None, first_send=None):
-        """Core reset in mid-traffic, with accesses while it is low and at release."""
+    def core_reset(self, cycles_low, during=None, first_send=None, last_write=None):
+        """Core reset in mid-traffic, with accesses while it is low and at release.
+
+        A last write (address, value) is set up in the last pclk cycle of the
+        reset, and rst_n rises in its access phase. The write must then fail.
+        """
         for entry in self.epoch:
             if entry[0] == "packet":
                 self.known[entry[1].dest] = False
@@ -410,7 +436,11 @@ class Case:
         self.wait(cycles_low)
         if first_send:
             first_send()
-        self.command(OP_CORE_RESET, 0)
+        if last_write:
+            address, value = last_write
+            self.command(OP_CORE_RESET, 2, (address << 32) | value)
+        else:
+            self.command(OP_CORE_RESET, 0)
 
     def rewrite(self, dest):
         """Software rewrites every record of a destination from what it has seen."""
@@ -439,6 +469,7 @@ class Case:
                                packet.seq if known else 0, packet.entropy if known else 0,
                                packet.first, packet.last)
             word |= known << 122
+            word |= int(packet.loose) << 123
             word |= packet.crc << 128
             word |= first_segment << 160
             word |= len(packet.segments) << 180
@@ -747,6 +778,32 @@ def scenario_pending():
     for number in range(4):
         case.sge(40 + number, 0x6700_0000_0000 + number * 0x1000, 100 + number)
     case.drain(20)
+
+    # Back-to-back sends to queues that share their low seven bits, with
+    # two long messages keeping the scheduler busy
+    case.note(3)
+    case.enable(256)
+    contiguous_sges(case, 50, 0x6800_0000_0000 + 5, 40 * 252, 8192)
+    contiguous_sges(case, 60, 0x6900_0000_0000 + 17, 40 * 252, 8192)
+    sends = ((93, 8, 3 * 252 + 7), (200, 9, 2 * 252), (72, 8, 2 * 252 + 1),
+             (130, 9, 3 * 252), (130, 8, 100), (2, 9, 300))
+    for number, (_, _, length) in enumerate(sends):
+        case.sge(70 + number, 0x6A00_0000_0000 + number * 0x1000 + number * 3, length)
+    case.command(OP_WR_SYNC)
+    case.send(5, 8, 40 * 252, 50)
+    case.send(6, 9, 40 * 252, 60)
+    case.wait(20)
+    for number, (queue, dest, length) in enumerate(sends):
+        case.send(queue, dest, length, 70 + number)
+
+    # Sends that open new queues, each followed by an SGE write
+    case.wait(20)
+    lengths = [252 + (number * 97) % 400 for number in range(13)]
+    case.sge(80, 0x6B00_0000_0000, lengths[0])
+    for number in range(12):
+        case.send(140 + 9 * number, 8 + number % 2, lengths[number], 80 + number)
+        case.sge(81 + number, 0x6B00_0000_0000 + (number + 1) * 0x1000 + number, lengths[number + 1])
+    case.drain(20)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -844,6 +901,20 @@ def scenario_race():
     case.readback(11)
     case.readback(12)
     sequencer_cases(case, rng)
+
+    # A feedback word on a cached destination whose path 3 scores above 255
+    case.note(3)
+    scores = [0x90] * NUM_PATHS
+    scores[3] = 0x180
+    case.write_records(30, spread_records(30, scores))
+    case.sge(300, 0x8A00_0000_0000 + 11, 500)
+    case.send(95, 30, 200, 300)
+    case.drain(10)
+    case.feedback(30, 0, 0x90, 1)
+    case.command(OP_FB_SYNC)
+    case.wait(5)
+    case.send(95, 30, 500, 300)
+    case.drain(10)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -968,6 +1039,14 @@ def scenario_core_reset():
     case.command(OP_WR_SYNC)
     case.drain(10)
 
+    # Feedback to the one destination cached since the reset
+    case.feedback(13, 6, 1, 1)
+    case.command(OP_FB_SYNC)
+    case.wait(5)
+    contiguous_sges(case, 25, 0x9600_0000_0000 + 9, 5000, 16384)
+    case.send(56, 13, 5000, 25)
+    case.drain(10)
+
     # Traffic at MTU 256 with a dirty cache, then a second core reset
     case.note(2)
     case.enable(256)
@@ -982,10 +1061,11 @@ def scenario_core_reset():
     def first_send_again():
         case.send(54, 14, 252 * 3, 50)
 
-    case.core_reset(12, None, first_send_again)
+    case.core_reset(12, None, first_send_again, last_write=(REC_SEL, 0x30021))
     case.apb_write(CTRL, 0x20, either=True)
     case.apb_read(CTRL, 0x20, either=True, other=0x40)
     case.wait(40)
+    case.apb_read(REC_SEL, 0)
     case.rewrite(13)
     case.rewrite(14)
     case.enable(256)
@@ -1136,6 +1216,17 @@ def scenario_long():
     case.sge(400, 0xB200_0000_0000 + 0x10, 0)
     case.sge(401, 0xB300_0000_0000 + 0x22, 4500)
     case.send(74, 24, 70000, 400)
+    case.drain(10)
+
+    # MTU 256 with the message's first SGE rewritten shorter than the part
+    # already sent
+    case.note(6)
+    case.enable(256)
+    case.sge(500, 0xB400_0000_0000 + 0x21, 40000)
+    case.sge(501, 0xB500_0000_0000 + 0x05, 40000)
+    case.send(75, 25, 30000, 500, loose=True)
+    case.wait(300)
+    case.sge(500, 0xB400_0000_0000 + 0x21, 100)
     case.drain(10)
     case.command(OP_COUNTS)
     case.end()

@@ -355,6 +355,20 @@ module picabo_txs_tb;
     end
   endtask
 
+  // rst_n rises just after the pclk edge that samples the setup phase of a
+  // write, so the write was made in reset and must fail without effect.
+  task automatic release_in_write(logic [11:0] address, logic [31:0] data);
+    fork
+      apb_write(address, data, 1'b1, 1'b0);
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
   // Read back every record of a destination through the command register
   task automatic read_records(int dest);
     records_t read;
@@ -494,9 +508,13 @@ module picabo_txs_tb;
                            int'(data[71:64]), data[72]);
       end
       OP_CORE_RESET: begin
-        @(posedge clk);
-        #(period_ns * 0.3);
-        rst_n = !arg[0];
+        if (arg[1]) begin
+          release_in_write(data[43:32], data[31:0]);
+        end else begin
+          @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = !arg[0];
+        end
         $display("core reset %s at cycle %0d", arg[0] ? "asserted" : "released", cycle);
       end
       OP_APB_RESET: begin

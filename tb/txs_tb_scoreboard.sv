@@ -74,6 +74,11 @@ module txs_tb_scoreboard
     return int'(expected[index][203:196]);
   endfunction
 
+  // A loose packet lists the SGE entries that its requests may use
+  function automatic bit packet_loose(int index);
+    return expected[index][123];
+  endfunction
+
   task automatic fail(string text);
     error_count++;
     if (error_count <= 20) begin
@@ -575,6 +580,13 @@ module txs_tb_scoreboard
   logic [63:0]  held_keep;
   logic         held_last;
 
+  // Requests of loose packets, read back as their bodies arrive
+  logic [47:0] loose_addr [FIFO_DEPTH];
+  logic [15:0] loose_len  [FIFO_DEPTH];
+  int          loose_head;
+  int          loose_tail;
+  int          loose_offset;
+
   // Requests matched against packets in header order
   logic [47:0] request_addr [FIFO_DEPTH];
   logic [15:0] request_len  [FIFO_DEPTH];
@@ -699,7 +711,24 @@ module txs_tb_scoreboard
       int position;
       logic [7:0] want;
       position = body_done + lane;
-      if (position < payload) begin
+      if (position < payload && packet_loose(body_index)) begin
+        if (loose_head == loose_tail) begin
+          want = beat[8*lane +: 8];
+          if (wrong < 0) begin
+            wrong = lane;
+            fail($sformatf("queue %0d offset %0d: body byte %0d has no dma request", expected[body_index][31:24],
+                           expected[body_index][55:32], position));
+          end
+        end else begin
+          want = memory_byte(loose_addr[loose_head % FIFO_DEPTH] + 48'(loose_offset));
+          loose_offset++;
+          if (loose_offset == int'(loose_len[loose_head % FIFO_DEPTH])) begin
+            loose_head++;
+            loose_offset = 0;
+          end
+        end
+        body_crc = crc_byte(body_crc, want);
+      end else if (position < payload) begin
         logic [63:0] segment;
         segment = segments[body_segment];
         want = memory_byte(segment[47:0] + 48'(body_segment_offset));
@@ -710,6 +739,10 @@ module txs_tb_scoreboard
           body_segment_offset = 0;
         end
       end else begin
+        // A loose packet's CRC is the bench's own, over the bytes requested
+        if (packet_loose(body_index)) begin
+          crc = body_crc ^ 32'hFFFF_FFFF;
+        end
         want = crc[8*(position - payload) +: 8];
       end
       if (beat[8*lane +: 8] !== want && wrong < 0) begin
@@ -726,12 +759,49 @@ module txs_tb_scoreboard
     body_started = 1'b1;
 
     if (body_done >= body_total) begin
-      if ((body_crc ^ 32'hFFFF_FFFF) != crc) begin
+      if (!packet_loose(body_index) && (body_crc ^ 32'hFFFF_FFFF) != crc) begin
         fail($sformatf("model CRC %h differs from the bench's %h", crc, body_crc ^ 32'hFFFF_FFFF));
       end
       received[body_index] = 1'b1;
       packets_received++;
       in_body = 1'b0;
+    end
+  endtask
+
+  // A request of a loose packet lies inside one version of one of its
+  // message's entries, and the packet's requests add up to its payload.
+  task automatic match_loose(int index);
+    logic [47:0] address;
+    int length;
+    bit covered;
+    address = request_addr[request_head % FIFO_DEPTH];
+    length = int'(request_len[request_head % FIFO_DEPTH]);
+    covered = 1'b0;
+    for (int entry = 0; entry < int'(expected[index][195:180]); entry++) begin
+      logic [63:0] segment;
+      longint      entry_end;
+      segment = segments[int'(expected[index][179:160]) + entry];
+      entry_end = longint'(segment[47:0]) + longint'(segment[63:48]);
+      if (address >= segment[47:0] && longint'(address) + longint'(length) <= entry_end) begin
+        covered = 1'b1;
+      end
+    end
+    if (!covered) begin
+      fail($sformatf("dma request %h/%0d for queue %0d offset %0d lies in no version of its message's SGEs",
+                     address, length, expected[index][31:24], expected[index][55:32]));
+    end
+    loose_addr[loose_tail % FIFO_DEPTH] = address;
+    loose_len[loose_tail % FIFO_DEPTH] = 16'(length);
+    loose_tail++;
+    match_left -= length;
+    request_head++;
+    if (match_left <= 0) begin
+      if (match_left < 0) begin
+        fail($sformatf("dma requests for queue %0d offset %0d cover %0d bytes more than its payload",
+                       expected[index][31:24], expected[index][55:32], -match_left));
+      end
+      order_head++;
+      match_started = 1'b0;
     end
   endtask
 
@@ -747,6 +817,10 @@ module txs_tb_scoreboard
         match_segment = int'(expected[index][179:160]);
         match_offset = 0;
         match_left = int'(expected[index][71:56]);
+      end
+      if (packet_loose(index)) begin
+        match_loose(index);
+        continue;
       end
       segment = segments[match_segment];
       want = segment[47:0] + 48'(match_offset);
@@ -784,6 +858,8 @@ module txs_tb_scoreboard
     held_valid = 1'b0;
     request_head = request_tail;
     order_head = order_tail;
+    loose_head = loose_tail;
+    loose_offset = 0;
     match_started = 1'b0;
     headers_since_reset = 0;
     for (int dest = 0; dest < 256; dest++) begin
@@ -1045,6 +1121,9 @@ module txs_tb_scoreboard
     request_tail = 0;
     order_head = 0;
     order_tail = 0;
+    loose_head = 0;
+    loose_tail = 0;
+    loose_offset = 0;
     match_started = 1'b0;
     match_segment = 0;
     match_offset = 0;
