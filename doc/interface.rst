@@ -138,7 +138,9 @@ Descriptors are processed in the order accepted. An SGE write is applied
 before any later send is opened, so a send sees every SGE write that was
 accepted before it. An SGE that an open message still reads must not be
 rewritten. If it is, each of that message's DMA requests uses either the old
-or the new entry, and the order is free.
+or the new entry, and the order is free. An entry rewritten shorter than the
+part already read is left at once, and the packet goes on from the next
+entry, so every packet still requests exactly its payload length.
 
 4.3 Queues and the pending table
 --------------------------------
