@@ -36,8 +36,9 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - high
      - Requests run ahead of staging by up to 16 KB, returns wait behind
        ``pld_tready``, and a FIFO of aligned beats feeds staging.
-     - testbench runs at MTU 256 and 4,096 with round trips of 1 and 150
-       cycles (rate checked) and 1,000 cycles (function checked)
+     - ``test=workload`` (MTU 256, round trip 150, ``FIGURE packet_cycles``
+       5.000) and ``test=rate`` (MTU 4,096 at round trips 1 and 150 and
+       MTU 256 at 1, rate checked; MTU 4,096 at 1,000, function checked)
    * - R2
      - Two one-packet messages, then idle: the writer stayed in the second
        buffer, the reader never got it, and the output stopped after the
@@ -45,31 +46,37 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - high
      - Packet k is staged in buffer k mod 2, one packet a buffer, and the
        reader starts a packet once its last beat is written.
-     - testbench run of two packets then idle, with and without one cycle of
-       ``pkt_tready`` low, under a no-progress watchdog
+     - ``test=burst``: two packets then idle, with and without one cycle of
+       ``pkt_tready`` low, at MTU 256 and 4,096, under a no-progress
+       watchdog
    * - R3
      - A registered ``pkt_tready`` or ``dma_ready`` is seen one edge late, so
        a taken beat is sent twice or the rate halves.
      - high
      - Both select hold or load of their output registers through a mux.
-     - testbench run with random ``pkt_tready`` and ``dma_ready``, every beat
-       and request counted once; the pin paths reported at placement
+     - ``test=random`` with seeds 1 and 2: random ``pkt_tready`` and
+       ``dma_ready``, every beat and request counted once; the paths from
+       both pins are timed in every layout run
    * - R4
      - After traffic to X, a send to Y had to write X back first, and its
        header came at edge 10 or 11.
      - medium
      - A two-entry cache whose idle cycles write back dirty entries, so an
        idle block misses into a clean entry.
-     - ``FIGURE first_header_cycles`` after traffic to another destination,
-       and alternating destinations at MTU 256 with feedback on every packet
+     - ``test=latency``: ``FIGURE first_header_cycles`` 9 after traffic to
+       another destination, and alternating destinations at MTU 256 with
+       feedback on every packet
    * - R5
      - S(Q1, 64 KB), S(Q1), S(Q2, 252 B): the second send to Q1 held the FIFO
        head for over 1,000 cycles, and Q2 and every SGE write waited.
      - medium
      - A four-entry pending table takes sends to open queues, and
        ``wr_ready`` falls only when the FIFO or the table is full.
-     - testbench run of that sequence, Q2's first header within 15 cycles
-       and ``wr_ready`` high throughout
+     - ``test=pending``: that sequence with ``wr_ready`` checked high
+       throughout (met). Q2's first header is printed as
+       ``FIGURE queue_header_edges`` and held to 15 edges by a sign-off goal,
+       which is open at 30 edges: packets leave in the order cut, so Q2's
+       header follows Q1's whole first body and its DMA return
    * - R6
      - With a toggle handshake, ``presetn`` alone replayed the last record
        write, and ``rst_n`` alone completed the next access on a stale
@@ -77,24 +84,26 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - high
      - A four-phase handshake idle at both low; each side sees the other's
        reset and ends an open access without replay.
-     - testbench runs of each reset alone in mid-traffic with the per-path
-       sequence scoreboard, and an access in the first cycle after each reset
+     - ``test=core_reset`` and ``test=apb_reset``: each reset alone in
+       mid-traffic with the per-path sequence scoreboard, and an access in
+       the first cycle after each reset
    * - R7
      - After ``rst_n`` alone, a send in the first cycle read stale path
        records and reused 40 sequence numbers.
      - high
      - ``CTRL.ENABLE`` resets to 0 and holds ``wr_ready`` low until software
        has rewritten the records.
-     - testbench run: traffic, ``rst_n`` alone, a send in the first cycle
-       (not accepted), then records, enable and the sequence scoreboard
+     - ``test=core_reset``: traffic, ``rst_n`` alone, a send in the first
+       cycle (not accepted), then records, enable and the sequence
+       scoreboard
    * - R8
      - A destination with no eligible path held its packet in the sequencer
        after its DMA request, and every later packet waited.
      - medium
      - Requests follow the pick. Such a packet sends nothing, its queue is
        parked until an eligible bit is set, and ``PARK_COUNT`` counts it.
-     - testbench run with one destination ineligible while another queue
-       keeps its rate, then one feedback word
+     - ``test=park``: one destination ineligible while another queue keeps
+       its rate within 2%, then one feedback word
    * - R9
      - The bands did not fit the die, and the west half held 49% of the cell
        area in 14% of the free core.
@@ -109,7 +118,8 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - high
      - Routing blockages alone reserve the third, and no M7 strap or via
        lands in it.
-     - the M7 track count on the routed layout, from the first routed run
+     - ``make check-m7`` on the routed DEF, which fails on the fixture
+       ``tests/cases/m7_strap.def``
    * - R11
      - The path count moves the size by a few thousand instances at most,
        and 12 paths add 4 macros that the outline must hold.
@@ -117,8 +127,8 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - Counts at 6, 8 and 12 paths are recorded, ``NUM_PATHS`` is set
        nearest 50,000 instances, and the outline follows the synthesized
        area. The design is never padded.
-     - synthesis runs at 6, 8 and 12 paths, with counts by unit in the run
-       records
+     - synthesis runs ``paths6``, ``paths8`` and ``paths12`` in the
+       synthesis record
 
 The plan's two minor corrections (the 512-bit buses cross the staging
 columns on M6, and every request whose lane plus length is not a multiple
