@@ -10,7 +10,7 @@ EQUIV_SYNTH   ?= $(SYNTH_DIR)/$(TOP).v
 
 # The placed design once the flow has written one newer than synthesis,
 # else the synthesized netlist
-EQUIV_SOURCE = $(if $(shell test -f $(EQUIV_PLACED) && test $(EQUIV_PLACED) -nt $(EQUIV_SYNTH) && echo placed),$(EQUIV_PLACED),$(EQUIV_SYNTH))
+EQUIV_SOURCE := $(if $(shell test -f $(EQUIV_PLACED) && test $(EQUIV_PLACED) -nt $(EQUIV_SYNTH) && echo placed),$(EQUIV_PLACED),$(EQUIV_SYNTH))
 
 # eqcheck refuses paths through links, so it runs in the real folder with
 # its inputs one folder below
