@@ -25,8 +25,10 @@ module txs_reset_sync (
     end
   end
 
-  // Scan mode takes the reset straight from the pin, so the tester controls
-  // it in capture and the unscanned flops above need not be observed.
-  assign rst = scan_mode ? ~rst_n_in : held;
+  // Scan mode also takes the reset straight from the pin, so the tester
+  // controls it in capture. An OR rather than a mux keeps the pin off every
+  // register in operation: synthesis builds a mux in a glitch-free form that
+  // still reads the pin when scan_mode is 0, which case analysis can't cut.
+  assign rst = held | (scan_mode & ~rst_n_in);
 
 endmodule
