@@ -97,6 +97,11 @@ reason = "scan_en reaches the clock gates at synthesis, and the chains join scan
 # ----------------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the pclk tree to the clk tree, added by the scan stitch"
+
+[[allow]]
 what   = "unread_input"
 names  = [
   "wr_desc[120]", "wr_desc[121]", "wr_desc[122]", "wr_desc[123]"
