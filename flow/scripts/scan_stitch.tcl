@@ -185,6 +185,7 @@ set scan_mode [[$block findBTerm scan_mode] getNet]
 set flavour [regsub {^SDF[HL]x\d} [[[lindex $chains 0 0] getMaster] getName] ""]
 set latch_master [$db findMaster DLLx1$flavour]
 set gate_master [$db findMaster AND2x2$flavour]
+set buffer_master [$db findMaster BUFx4$flavour]
 
 set record [open $::env(SCAN_CHAIN_FILE) w]
 puts $record "# chain position instance clock kind"
@@ -233,10 +234,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_mode
-  [$gate findITerm Y] connect $out_net
   set box [$previous getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
+
+  # A buffer of its own drives the port, because sign-off wants one between
+  # logic and every port that switches.
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gate_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 foreach entry $unscanned {
   puts $record "- - [lindex $entry 0] - unscanned [lindex $entry 1]"
