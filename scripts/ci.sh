@@ -30,7 +30,7 @@ step model-self-test   python3 model/txs_model.py --self-test
 step cases-unchanged   make --no-print-directory cases-check
 
 # Function
-step signoff-function  signoff run signoff/picabo_txs.toml --only lock,design,bench,mutants -j 8 --out "$out/signoff-function"
+step signoff-function  signoff run signoff/picabo_txs.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff-function"
 
 # Flow through placement
 step synthesis         make --no-print-directory synth
