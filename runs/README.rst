@@ -11,11 +11,23 @@ Picabo-TXS Run Record
 
 Every run that decided something is listed below, in order. Slacks are at
 the slow corner in the ``func`` mode, in ps, with 5% OCV and the specified
-uncertainty. A run's own record gives the paths, the cause and the fix.
+uncertainty. Synthesis slack is the synthesis estimate, placement slack has
+ideal clocks, and final slack is the flow's own after its extraction. Hold is
+the flow's worst hold slack at the fast corner, and overflow counts gcell
+edges over capacity in global routing. A run's own record (the synthesis,
+placement and routing records in this folder) gives the paths, the cause and
+the fix.
 
 .. table::
 
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
    Run   Commit      Stage      WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (um2)  Record
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
+   S1    42ec885     synthesis  +12       --         --        --        --     25999       synthesis
+   S2    76fd4a0     synthesis  +4        --         --        --        --     --          synthesis
+   P4    0e503c7     placement  -24       -0.11      --        26        --     --          placement
+   P5    59fe8b0     placement  +15       0.00       --        53        --     31097       placement
+   P6    cf757c9     placement  +10       0.00       --        25        --     31123       placement
+   R1    b1c9cc5     final      +29       0.00       +4.4      12        0      32288       routing
+   R2    607b84e     final      +72       0.00       +4.3      30        0      31618       routing
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
