@@ -14,6 +14,7 @@ all: sim
 -include model/model.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/rc.mk
 
 # Landing checks
 ci:
