@@ -15,32 +15,43 @@ The picture is the routed layout, drawn by `make picture-final`.
 
 ## Status
 
-The block is **not signed off**. The RTL passes its testbench, coverage and
-mutation checks, and the layout is routed with GDS. The open items are listed
-in `tb/pending` and `signoff/pending`, each with its figure and cause, and
-summarized below.
+The block is **not signed off**. A whole sign-off run on the routed layout
+(run R2) passed 26 checks, among them setup and hold in both modes at every
+corner, DRC, LVS, IR drop, equivalence with the RTL, gate-level simulation,
+coverage and mutants. It failed two: two scan input ports (`scan_in[10]`,
+`scan_in[11]`) reach logic with no buffer between, and `runs/signoff.csv` has
+not been recorded yet. One goal is open: a second queue's first header in the
+design review's R5 sequence comes after 30 cycles against 15, because packets
+leave in the order cut. Each open item is listed in `tb/pending` or
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
 measurement. Each figure names the run that made it, and the run records in
-`runs/` give the details.
+`runs/` give the details. Sign-off figures are from the whole run on layout
+run R2 (commit 607b84e).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup met in `func` at SS, TT and FF | first sign-off, `runs/signoff-first.rst` |
-| Hold at FF, 8 ps uncertainty | met | met in `func`; 46 crossing endpoints short in `shift` | first sign-off |
-| Packet rate, 256-byte bodies | 5 cycles | 5.000 cycles | bench `test=workload`, commit 63bbf7f |
-| Send to first header, idle block | 10 cycles | 9 cycles | bench `test=latency`, commit 63bbf7f |
-| Second queue's first header (review R5) | 15 cycles | 30 cycles (open) | bench `test=pending`, commit 63bbf7f |
-| Instances before scan | about 50,000 | 72,690 at 8 paths | synthesis, `runs/synthesis.rst` |
-| SLVT share of cells | at most 32% | 13.9% placed | `make check-vt`, run P6 |
-| Outline | 3:2, 47% starting utilization | 206 x 309 um, 47% | placement run P6, `runs/placement.rst` |
-| Signal layers, M7 third kept free | M1 to M7, 937 tracks | M2 to M7; 1,073 reserved tracks all free | `make check-m7`, run P6 |
-| Static IR drop per rail | 2% | 0.93% VDD, 0.84% VSS (flow estimate at SS) | placement run P6 |
-| Scan | 16 balanced chains | 16 chains of 1,374 and 1,375 flops | `make check-scan`, run P6 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off function group, commit 63bbf7f |
-| Coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off function group, commit 63bbf7f |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +73 ps (`func`, SS) | sign-off, R2 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +3.9 ps (FF) | sign-off, R2 |
+| Packet rate, 256-byte bodies | 5 cycles | 5.000 cycles | bench `test=workload` |
+| Send to first header, idle block | 10 cycles | 9 cycles | bench `test=latency` |
+| Second queue's first header (review R5) | 15 cycles | 30 cycles (open) | bench `test=pending` |
+| Instances before scan | about 50,000 | 72,690 at 8 paths | synthesis S2, `runs/synthesis.rst` |
+| SLVT share of cells | at most 32% | 13.9% | `make check-vt`, placement P6 |
+| Outline | 3:2, 47% starting utilization | 204.5 x 306.7 um die, 52.6% final | sign-off, R2 |
+| Signal layers, M7 third kept free | M1 to M7, 937 tracks | M2 to M7, 1,073 reserved tracks free | `make check-m7`, placement P6 |
+| Static IR drop per rail | 2% | 0.99% (6.9 mV) at 100 mW | sign-off, R2 |
+| Clock skew at registers, clock slew | sign-off limits | 25.9 ps skew, 39.6 ps slew | sign-off, R2 |
+| DRC, LVS, router violations | none | none | sign-off, R2 |
+| Scan | 16 balanced chains | 16 chains of 1,374 and 1,375 flops | `make check-scan`, placement P6 |
+| Mutants caught | 85% of 30, 70% of 20 | 93% and 100% | sign-off, R2 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | sign-off, R2 |
+
+The SRAM views are typical only, so every path and power figure that
+involves a macro is an estimate.
 
 ## Building and testing
 
