@@ -135,7 +135,7 @@ picture: $(PNR_DIR)/placed.png
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" \
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=1 \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=1 PICTURE_WIDTH=800 \
 	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl
 
 # The routed picture is committed as doc/layout.png for the README
@@ -144,7 +144,7 @@ picture-final: doc/layout.png
 doc/layout.png: $(PNR_DIR)/final.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen \
 	PICTURE_LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" \
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=0 \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=0 PICTURE_WIDTH=600 \
 	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl
 
 # ----------------------------------------------------------------------------

@@ -23,4 +23,4 @@ foreach {control value} [list \
 ] {
   lappend options -display_option [list $control $value]
 }
-save_image -width 800 {*}$options $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. routing.rst -- clock tree, routing and final layout runs
+.. ===========================================================================
+
+===========================
+Picabo-TXS Routing Runs
+===========================
+
+1. Runs
+=======
+
+The runs below took the placed design through the clock tree, global and
+detailed routing and the final report to a DEF and a GDS, with
+``make final``. Slacks are the flow's own, at the slow corner with the
+flow's SDC, 5% OCV and the specified uncertainty, in ps. Placement slack
+has ideal clocks, later stages propagated clocks, and the final figure
+comes from the flow's extraction. Hold is the worst hold slack at the fast
+corner after repair, which pads every end to 10 ps. Overflow counts the
+gcell edges over the global router's derated capacity after repair. DRC is
+the router's count at the end of detailed routing. Area is the design area
+(cells and macros, without fill) after routing.
+
+.. table::
+
+   ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
+   Run   Commit     RTL         Stage          WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (um2)
+   ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
+   C1    draft      eeefe2a     clock tree     -83       -8.89      +9.9      --        --     --
+   C2    draft      331e411     floorplan      --        --         --        --        --     --
+   R1    b1c9cc5    331e411     final          +29       0.00       +4.4      12        0      32288
+   R2    607b84e    f0f448c     final          +72       0.00       +4.3      30        0      31618
+   ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
+
+C1 and C2 ran drafts of the clock-tree scripts before their first commit.
+Each run synthesized the RTL of its commit afresh, so netlists differ
+between runs. R1 and R2 carry their stages as below.
+
+.. table::
+
+   ======================  ==========  ==========
+   Figure                  R1          R2
+   ======================  ==========  ==========
+   Placed WNS, ideal       -43.5       +55.7
+   Tree latency (clk)      319 to 342  301 to 322
+   Tree skew (clk)         22.6        21.1
+   Tree WNS after repair   +23.1       +11.1
+   Hold buffers, tree      9,525       7,410
+   Global route WNS        +21.0       +69.5
+   Hold buffers, route     3,098       2,282
+   Final WNS               +29.1       +71.8
+   Standard cells          98,876      95,105
+   Fill cells              149,982     148,231
+   ======================  ==========  ==========
+
+2. Records
+==========
+
+2.1 SRAM clocks and scan_en at the clock tree (C1)
+---------------------------------------------------
+
+The SRAM clock pins were taken off the clock before the tree was built and
+then connected to the leaf net whose driver stood nearest. Two path banks
+shared a leaf 56 and 75 um away, whose net then carried 106 fF, and the
+macros were clocked 100 ps after the registers that fed them (fast corner).
+
+::
+
+   8  105.66   32.87   21.98  201.48 ^ clkbuf_leaf_281_clk/Y (BUFx12f_ASAP7_75t_L)
+             200.35   87.43  288.91 ^ u_seq.g_bank[1].u_path.u_macro/clk (fakeram_256x64)
+
+Hold repair then padded the macro inputs with up to seven buffers each,
+1,478 in all. Each macro now gets a leaf buffer of its own beside its pin,
+fed from the net above the nearest leaf buffer, and its inputs took 250
+hold buffers in R1 and 150 in R2.
+
+The worst setup ends after the tree ran from ``scan_en`` to the scan
+enables of APB flops on ``pclk``, at -83 ps. With ``scan_en`` free, its
+clk-referenced input delay met the 909 ps bound that the functional SDC
+sets on the crossing, with the tree's latency added on one side only. No
+sign-off mode times ``scan_en``, so the flow SDC now drops its setup and
+keeps its hold and its buffering.
+
+2.2 Staging columns over the queue-state macro (C2)
+---------------------------------------------------
+
+The 48-entry header FIFO and the aligner changes of 331e411 grew the
+netlist from 62,334 to 71,480 cells. The datapath region widened to
+79 um, the east staging column reached x = 175.4 um, and macro placement
+stopped.
+
+::
+
+   [WARNING FLW-0912] The datapath region is 48% filled by synthesis, over the 45% planned.
+   [ERROR FLW-0914] Macros u_wr.u_qstate.u_macro and u_stage.u_buf_b_lo.u_macro overlap with their halos.
+
+When the east column would reach the queue-state macro, the staging
+columns now start above it (y = 82.1 um instead of 75.6), which still
+leaves them below the north band. The floorplan check passes on this
+placement.
+
+2.3 Fill cells (R1)
+-------------------
+
+The final step first failed because the filler list held LVT cells only
+(``DPL-0050 No fillers found for SLVTN``). With fillers of both flavours
+but no decap cells, 853,666 filler instances filled the rows, since the
+largest filler is two sites wide. Decap cells carry M1 shapes, so the rows
+are now filled with decaps and fillers ahead of detailed routing, which
+routes around them. That left 149,982 fill instances and no router
+violation.
+
+2.4 Shift-mode hold, reset removal and test ports (R2)
+------------------------------------------------------
+
+A whole sign-off run on R1 was stopped after 33 minutes, because a picture
+of the layout, started beside it, rebuilt the netlist and the DEF while the
+run read them. The checks that had finished passed the
+functional mode at every corner and found the faults below.
+
+::
+
+   fail hold/shift/SS: -0.10041 ns (at least 0), u_apb.hold_addr[6]$_DFFE_PP_/QN to u_apb.creq_addr[6]$_DFFE_PP_/D; 46 of 47870 endpoints miss
+   fail removal/shift/SS: -0.029835 ns (at least 0), presetn to u_pclk_rst.held$_DFF_PN1_/SETN; 2 of 8 endpoints miss
+   fail slew/func/SS: 8 pins over; worst u_apb._0437_/B2 0.3406 ns (at most 0.32)
+   fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+Shift mode clocks ``clk`` and ``pclk`` in phase, and the ``pclk`` tree is
+130 ps shorter than the ``clk`` tree, so every functional crossing from
+``pclk`` misses hold there. The functional SDC removes hold on the
+crossings and the resets, and the flow never repaired them. The flow SDC
+now takes those hold exceptions back and gives both resets a least input
+delay of 0 at the mean clock arrival, as shift mode does. ``scan_mode`` is
+left free as well, because a net under case analysis is not buffered, and
+the eight slow pins hung on it. Each ``scan_out`` gate now drives its port
+through a buffer of its own (commit 607b84e), and R2 ran with them.
+
+2.5 Global-route overflow
+-------------------------
+
+Both routed runs end global routing with a few gcell edges over the
+derated capacity (12 in R1, 30 in R2), each by one track, and the router
+reports free tracks at all of them. They lie along the pin edges of the
+staging macros (x = 112 um and 137 to 143 um, y = 104 to 160 um), where
+the pins of four macros meet in one channel. Detailed routing ended with no
+violation in both runs. The channel is sized at 30% fill, and a wider
+channel is the next change if the overflow grows.
+
+3. Not run
+==========
+
+Hold repair adds about 9,700 buffers, 4,457 of them on scan inputs in R2,
+because chain neighbours sit on different clock leaves. Ordering the
+chains by clock leaf after the tree was not tried. The hold margin of
+10 ps was not varied. The layer RC that the requirements ask to fit to
+extraction is still the platform's. Figures at SRAM pins rest on the
+fakerams' typical views, derated, and are estimates.
