@@ -30,4 +30,5 @@ the fix.
    P6    cf757c9     placement  +10       0.00       --        25        --     31123       placement
    R1    b1c9cc5     final      +29       0.00       +4.4      12        0      32288       routing
    R2    607b84e     final      +72       0.00       +4.3      30        0      31618       routing
+   F1    607b84e     sign-off   +73       0.00       +3.9      --        0      31382       signoff-first
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
