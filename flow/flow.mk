@@ -15,7 +15,7 @@ PNR_THREADS  ?= 8
 PNR_CTS_SCRIPTS   := flow/scripts/cts.tcl flow/scripts/cts_timing.tcl
 PNR_ROUTE_SCRIPTS := flow/scripts/fill.tcl
 PNR_FINAL_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/write_final.tcl flow/scripts/gds_pins.py
-PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
+PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl %/rc_%.tcl %/stage_margins.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
                        $(PNR_FINAL_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
                      flow/tech/m7_reserve.tcl
 
