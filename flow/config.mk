@@ -111,9 +111,10 @@ export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair works on both corners, and pads hold ends to 10 ps over the
-# specification's 8 ps of hold uncertainty.
-export HOLD_SLACK_MARGIN   = 10
+# Repair works on both corners. Hold fell by up to 10.6 ps from global
+# route to sign-off on this block (a scan input in run R3), so ends are
+# padded to 15 ps over the specification's 8 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
 
 # ----------------------------------------------------------------------------

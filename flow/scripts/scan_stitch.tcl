@@ -193,8 +193,19 @@ puts $record "# Each scan flop drives its next stage from QN, so a chain inverts
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
-  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous ""
+
+  # The port feeds its chain through a buffer of its own, as every output
+  # does below, so that no port meets logic directly. The repairs would
+  # take out a buffer beside its port, so it is kept from them.
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_net [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$in_buffer findITerm Y] connect $previous_net
+  set box [[lindex $members 0] getBBox]
+  $in_buffer setLocation [$box xMin] [$box yMin]
+  $in_buffer setPlacementStatus PLACED
+  $in_buffer setDoNotTouch 1
   set position 0
   foreach inst $members {
     set domain [dict get $domains $inst]
@@ -247,6 +258,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 foreach entry $unscanned {
   puts $record "- - [lindex $entry 0] - unscanned [lindex $entry 1]"
