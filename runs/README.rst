@@ -31,4 +31,6 @@ the fix.
    R1    b1c9cc5     final      +29       0.00       +4.4      12        0      32288       routing
    R2    607b84e     final      +72       0.00       +4.3      30        0      31618       routing
    F1    607b84e     sign-off   +73       0.00       +3.9      --        0      31382       signoff-first
+   R3    draft       final      +90       0.00       +1.8      15        0      32323       routing
+   R4    357a2b0     final      +60       0.00       +7.8      19        0      32154       routing
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======

@@ -29,6 +29,8 @@ the router's count at the end of detailed routing. Area is the design area
    C2    draft      331e411     floorplan      --        --         --        --        --     --
    R1    b1c9cc5    331e411     final          +29       0.00       +4.4      12        0      32288
    R2    607b84e    f0f448c     final          +72       0.00       +4.3      30        0      31618
+   R3    draft      f0f448c     final          +90       0.00       +1.8      15        0      32323
+   R4    357a2b0    f0f448c     final          +60       0.00       +7.8      19        0      32154
    ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
 
 C1 and C2 ran drafts of the clock-tree scripts before their first commit.
@@ -134,23 +136,60 @@ left free as well, because a net under case analysis is not buffered, and
 the eight slow pins hung on it. Each ``scan_out`` gate now drives its port
 through a buffer of its own (commit 607b84e), and R2 ran with them.
 
-2.5 Global-route overflow
+2.5 Scan port buffers and the hold margin (R3, R4)
+--------------------------------------------------
+
+The whole sign-off run on R2 failed only on two ports, ``scan_in[10]`` and
+``scan_in[11]``, whose chains began at a scan input without a buffer
+(Picabo-TXS First Whole Sign-off Run). R3 put a buffer behind every
+``scan_in`` port. Timing and electrical sign-off on R3
+(``--only slack,electrical``) then found that the repairs had taken out the
+buffer of ``scan_in[11]`` and turned that of ``scan_in[4]`` into two
+inverters, which missed hold at FF.
+
+::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[11]
+   fail hold/func/FF: -0.000624 ns (at least 0), scan_in[4] to u_align.aligned_data[2][213]$_DFFE_PP_/SI
+
+That end had been padded to the 10 ps margin at global route, so hold fell
+by 10.6 ps from global route to sign-off. R4 keeps the scan port buffers
+from the repairs and pads hold to 15 ps. Its timing and electrical run
+passed every item, and the pending row of the port buffers was removed.
+The margin doubled the hold buffers at the clock tree, most of them on
+scan inputs.
+
+.. table::
+
+   ========================  ==========  ==========  ==========
+   Figure                    R2          R3          R4
+   ========================  ==========  ==========  ==========
+   Hold margin (ps)          10          10          15
+   Hold buffers, tree        7,410       --          15,570
+   Standard cells            95,105      98,052      102,716
+   Sign-off setup, SS (ps)   +73.4       +95.0       +63.8
+   Sign-off hold, FF (ps)    +3.9        -0.6        +7.2
+   Ports without a buffer    2           1           0
+   ========================  ==========  ==========  ==========
+
+2.6 Global-route overflow
 -------------------------
 
-Both routed runs end global routing with a few gcell edges over the
-derated capacity (12 in R1, 30 in R2), each by one track, and the router
-reports free tracks at all of them. They lie along the pin edges of the
+Every routed run ends global routing with a few gcell edges over the
+derated capacity (12 in R1, 30 in R2, 19 in R4), each by one track, and
+the router reports free tracks at all of them. They lie along the pin edges of the
 staging macros (x = 112 um and 137 to 143 um, y = 104 to 160 um), where
 the pins of four macros meet in one channel. Detailed routing ended with no
-violation in both runs. The channel is sized at 30% fill, and a wider
+violation in every run. The channel is sized at 30% fill, and a wider
 channel is the next change if the overflow grows.
 
 3. Not run
 ==========
 
-Hold repair adds about 9,700 buffers, 4,457 of them on scan inputs in R2,
-because chain neighbours sit on different clock leaves. Ordering the
-chains by clock leaf after the tree was not tried. The hold margin of
-10 ps was not varied. The layer RC that the requirements ask to fit to
+Hold repair adds about 9,700 buffers in R2 and 17,500 in R4, most of them
+on scan inputs (4,457 at the tree in R2), because chain neighbours sit on
+different clock leaves. Ordering the chains by clock leaf after the tree
+was not tried, and is the next change. R3 and R4 had timing and electrical
+sign-off only, and no whole run. The layer RC that the requirements ask to fit to
 extraction is still the platform's. Figures at SRAM pins rest on the
 fakerams' typical views, derated, and are estimates.
