@@ -183,7 +183,17 @@ the pins of four macros meet in one channel. Detailed routing ended with no
 violation in every run. The channel is sized at 30% fill, and a wider
 channel is the next change if the overflow grows.
 
-3. Not run
+3. Project checks
+=================
+
+``make checks`` passed on R4's final DEF. All 16 chains shift in the
+simulator at their lengths (1,390 and 1,391), 1,393 of 3,195 M7 tracks are
+free and all 1,065 reserved tracks among them, and SLVT cells are 2.3% of
+94,634. The clock report, estimated from placement, gives ``clk`` registers
+an arrival of 377 to 431 ps (mean 399) and the macros 339 to 470 ps, so
+one macro buffer stands far from the leaf level and is worth a look.
+
+4. Not run
 ==========
 
 Hold repair adds about 9,700 buffers in R2 and 17,500 in R4, most of them
