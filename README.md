@@ -18,12 +18,13 @@ The picture is the routed layout, drawn by `make picture-final`.
 The block is **not signed off**. A whole sign-off run on the routed layout
 (run R2) passed 26 checks, among them setup and hold in both modes at every
 corner, DRC, LVS, IR drop, equivalence with the RTL, gate-level simulation,
-coverage and mutants. It failed two: two scan input ports (`scan_in[10]`,
-`scan_in[11]`) reach logic with no buffer between, and `runs/signoff.csv` has
-not been recorded yet. One goal is open: a second queue's first header in the
-design review's R5 sequence comes after 30 cycles against 15, because packets
-leave in the order cut. Each open item is listed in `tb/pending` or
-`signoff/pending` with its figure and cause.
+coverage and mutants. It failed on two scan input ports without a port
+buffer, which layout run R4 mends (its timing and electrical checks pass, but
+it has had no whole run yet), and on `runs/signoff.csv`, which is recorded at
+that whole run. One goal is open: a second queue's first header in the design
+review's R5 sequence comes after 30 cycles against 15, because packets leave
+in the order cut. Each open item is listed in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
