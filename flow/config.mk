@@ -113,9 +113,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners. Hold fell by up to 10.6 ps from global
 # route to sign-off on this block (a scan input in run R3), so ends are
-# padded to 15 ps over the specification's 8 ps of hold uncertainty.
+# padded to 15 ps over the specification's 8 ps of hold uncertainty. The
+# setup margins of the clock-tree and global-route repairs are the largest
+# optimism of each stage against sign-off, measured on run R2.
 export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
+export CTS_SETUP_MARGIN    = 60
+export GRT_SETUP_MARGIN    = 14
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The estimate and its repair use the layer RC fitted to the extraction.
+export GRT_LAYER_RC        = $(FLOW_DIR)/tech/layer_rc_fit.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -132,6 +132,7 @@ report_worst_slack -min
 # Timing repair
 # ----------------------------------------------------------------------------
 
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
