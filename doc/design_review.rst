@@ -12,7 +12,11 @@ Picabo-TXS Design Review
 The plan was reviewed by reading only, against the requirements, in three
 searches: ordinary operation, limits and mode changes, and budgets. Each
 finding came with a failing case, was fixed in the plan, and is covered by the
-testbench run or the layout run named in the table.
+testbench run or the layout run named in the table. Findings R12 to R17 came
+from a second reading of the plan, after the RTL was written. Each was run as
+a directed test on the RTL of that time, which failed R12, R13, R14 and R16
+and, at SGE boundaries off a 64-byte lane, R15. The RTL was then changed at
+the cause.
 
 2. Findings
 ===========
@@ -34,8 +38,8 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
        packet waited a full DMA round trip (0.59 beat per cycle at 88 cycles),
        and MTU 256 ran at 5.13 cycles a packet even with no round trip.
      - high
-     - Requests run ahead of staging by up to 16 KB, returns wait behind
-       ``pld_tready``, and a FIFO of aligned beats feeds staging.
+     - Requests run ahead of staging by up to 256 returning beats, returns
+       wait behind ``pld_tready``, and a FIFO of aligned beats feeds staging.
      - ``test=workload`` (MTU 256, round trip 150, ``FIGURE packet_cycles``
        5.000) and ``test=rate`` (MTU 4,096 at round trips 1 and 150 and
        MTU 256 at 1, rate checked; MTU 4,096 at 1,000, function checked)
@@ -44,8 +48,8 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
        buffer, the reader never got it, and the output stopped after the
        second header.
      - high
-     - Packet k is staged in buffer k mod 2, one packet a buffer, and the
-       reader starts a packet once its last beat is written.
+     - The reader starts a packet once its last beat is written, whatever
+       follows it. Staging was later made one ring of 128 beats (R14).
      - ``test=burst``: two packets then idle, with and without one cycle of
        ``pkt_tready`` low, at MTU 256 and 4,096, under a no-progress
        watchdog
@@ -129,6 +133,66 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
        area. The design is never padded.
      - synthesis runs ``paths6``, ``paths8`` and ``paths12`` in the
        synthesis record
+   * - R12
+     - A core reset alone, with reads outstanding at a DMA engine that keeps
+       their data, let the first returns after the reset become the payload
+       of new packets, with a good CRC.
+     - high
+     - While ``CTRL.ENABLE`` is 0 and no request is outstanding, every
+       ``pld_`` beat is taken and dropped, and software enables the block
+       only once the DMA engine holds none of its requests.
+     - ``test=core_reset``, notes 11 and 12: about 7 KB outstanding at the
+       reset, kept by the DMA model, then new sends from the same SGE
+       indices; a bench check on ``pld_tready`` while the block is disabled
+   * - R13
+     - An SGE write accepted after a pending send, for its next message,
+       changed the SGEs that the pending send would read, and software had
+       no way to tell when an entry was free.
+     - medium
+     - A send's SGEs must not be rewritten until its message closes, and
+       ``QUEUE_BUSY`` reads 1 for each queue from the acceptance of a send
+       until it closes, wherever the send waits.
+     - ``test=pending``, notes 11 to 13: the register window, sends waiting
+       in the pending table and the descriptor FIFO, rewrites after the
+       queue reads idle, and a parked queue
+   * - R14
+     - With one packet to each staging buffer, packets of 64 and 2 body
+       beats in turn kept the writer waiting for the long packet's buffer,
+       and the output ran at about half a beat per cycle.
+     - high
+     - Staging is one ring of 128 beats over the same four macros, with
+       even and odd beats in opposite macro pairs.
+     - ``test=rate``, notes 11 and 12: messages of 4,200 bytes at MTU 4,096
+       on one and two queues, 34.000 cycles a packet against 34.34
+   * - R15
+     - One active queue at MTU 256 could start a packet only every 7
+       cycles if its state word were read and written around each packet.
+     - high
+     - A queue served alone is cut again from registers once its packet
+       has a path, with no write-back and read of its state word, and the
+       ring absorbs the extra input beat where a packet crosses an
+       unaligned SGE boundary.
+     - ``test=rate``, notes 21 to 23: one queue, 5.000 cycles a packet with
+       SGE boundaries at lanes 0 and 28 and a round trip of 150
+   * - R16
+     - A limit of 16 KB outstanding did not bound the DMA engine's return
+       storage, because short or unaligned requests take more beats than
+       their bytes fill.
+     - high
+     - The block keeps at most 256 returning beats outstanding, each
+       request counting ``ceil((dma_addr % 64 + dma_len) / 64)``, and at
+       most 48 requests.
+     - a bench check on every run (``FIGURE dma_beats_max``, 255 at most),
+       and ``test=long``, notes 11 to 13, with ``pkt_tready`` low for 600
+       cycles behind 252-byte packets, 16-byte SGEs and 322-byte SGEs
+   * - R17
+     - A send without a message ID would take its ID from a queue-state
+       word that nothing initializes after power-up.
+     - medium
+     - Every send carries its message ID, and no queue-state word is read
+       before the block writes it.
+     - every run, with the SRAM models filled with random contents in the
+       two-state runs and unknown values in the four-state runs
 
 The plan's two minor corrections (the 512-bit buses cross the staging
 columns on M6, and every request whose lane plus length is not a multiple

@@ -136,11 +136,21 @@ the last SGE is not read.
 
 Descriptors are processed in the order accepted. An SGE write is applied
 before any later send is opened, so a send sees every SGE write that was
-accepted before it. An SGE that an open message still reads must not be
-rewritten. If it is, each of that message's DMA requests uses either the old
-or the new entry, and the order is free. An entry rewritten shorter than the
-part already read is left at once, and the packet goes on from the next
-entry, so every packet still requests exactly its payload length.
+accepted before it. A send needs its SGEs from its acceptance until its
+message closes, and the send's SGEs must not be rewritten in that time,
+whether its message is open, waits in the pending table or waits in the
+descriptor FIFO. ``QUEUE_BUSY`` (section 8.2) tells software when every send
+of a queue has closed, so that their SGEs may be rewritten. If an SGE is
+rewritten while a send needs it, each of that message's DMA requests uses
+either the old or the new entry, and the order is free. An entry rewritten
+shorter than the part already read is left at once, and the packet goes on
+from the next entry, so every packet still requests exactly its payload
+length.
+
+The message ID of every packet comes from its send. The block writes a
+queue's state word when the queue's message opens and reads it only after
+that, so no word of the queue-state macro is read before the block has
+written it, and its contents after power-up are never seen.
 
 4.3 Queues and the pending table
 --------------------------------
@@ -257,8 +267,13 @@ A packet's payload is requested only after its path has been chosen, in
 packet order, at most one request per cycle. A request never crosses an SGE
 or a packet boundary. ``dma_addr`` is the SGE's address plus the byte offset
 into it, and ``dma_len`` is from 1 to 4,092 bytes. The block keeps at most
-16,384 bytes requested and not yet staged, and at most 48 requests
-requested and not yet returned.
+256 payload beats requested and not yet returned, and at most 48 requests
+requested and not yet returned. A request counts ``ceil((dma_addr % 64 +
+dma_len) / 64)`` beats, the number of ``pld_`` beats that return it, from the
+edge that issues it until each of its beats is taken. A DMA engine with
+return storage for 256 beats of this block's requests therefore never
+overflows, whatever the SGE lengths and however long ``pld_tready`` stays
+low.
 
 6.2 Returned payload
 --------------------
@@ -355,12 +370,22 @@ The registers are listed below.
    0x028   ``REC_INFO``    RW      0             [15:0] entropy, [31:16] score
    0x02C   ``REC_FLAGS``   RW      0             [0] eligible, [1] last
    0x030   ``REC_CMD``     WO      --            [1:0] 1 write, 2 read
+   0x400   ``QUEUE_BUSY``  RO      0             [0] BUSY of queue ``(offset -
+                                                 0x400) / 4``, 256 registers
    ======  ==============  ======  ============  ==============================
 
 ``MTU_SEL`` codes 0 to 4 give an MTU of 256, 512, 1,024, 2,048 and 4,096
 bytes. A write of ``CTRL`` with code 5 to 7 completes with ``apb_pslverr`` and
 has no effect. ``IDLE`` is 1 when no message is open or pending, no descriptor
 waits and every packet has left the block.
+
+``QUEUE_BUSY`` at ``0x400 + 4 * q`` reads 1 while the block holds a send to
+queue ``q`` that has not closed: from the edge that accepts the send on
+``wr_`` until its message's last packet has been given a path, whether the
+send waits in the boundary registers, the descriptor FIFO or the pending
+table, or its message is open. A read reflects every send accepted before the
+access reached the core domain. Once it reads 0 after a queue's last send,
+that send's SGEs may be rewritten.
 
 8.3 Record commands
 -------------------
@@ -391,8 +416,12 @@ are low. A transfer at that first edge is discarded with everything else. Every 
 packet and beat inside the block is discarded, and the counters and ``CTRL``
 return to their reset values. A packet that was leaving on ``pkt_`` stops
 without ``pkt_tlast``, and the receiver must drop it. The DMA engine must be
-reset with the core domain, because returns for requests made before the reset
-are not expected afterwards. SGE entries, queue-state words and path records
+reset with the core domain. While ``CTRL.ENABLE`` is 0 and the block has no
+request outstanding, it holds ``pld_tready`` high and takes and discards every
+``pld_`` beat, so the data of requests made before a core reset drains without
+becoming payload. Software sets ``CTRL.ENABLE`` only once the DMA engine holds
+no request of this block, for example after its own reset or a fixed time
+that covers its longest round trip. SGE entries, queue-state words and path records
 in the banks keep their contents, but the sequencer's cache is cleared, so
 records that it had changed and not yet written back are lost. That is why
 ``CTRL.ENABLE`` returns to 0: software must rewrite the path records before it
@@ -427,7 +456,11 @@ keeps running, and packets continue.
 
 With contiguous SGEs, payload returning every cycle and ``pkt_tready`` high,
 the block sends one beat per cycle, and a packet of 256 body bytes every
-5 cycles. With an idle block, a send accepted at rising edge 0 to a
+5 cycles. This holds for one open queue as for many, and for long and short
+packets in turn, since staging is one ring of 128 beats rather than one
+buffer per packet. With an idle block, a send accepted at rising edge 0 to a
 destination whose records are not cached sends its first header beat by
 edge 10 at the latest. The payload rate holds for a DMA round trip of up to
-about 210 cycles at an MTU of 256 bytes and about 190 cycles at 4,096 bytes.
+about 220 cycles at an MTU of 256 bytes and about 180 cycles at 4,096 bytes,
+where each packet's request returns in 65 beats and the 256-beat limit keeps
+three of them outstanding.

@@ -85,8 +85,13 @@ on.
 The gather unit walks the SGEs of a packet when it is cut, four consecutive
 entries a cycle, because the table is interleaved over four banks by index
 modulo 4. The packet's DMA requests wait until its path has been chosen, and
-are then issued at one a cycle. Up to 16 KB may be outstanding, which hides a
-DMA round trip of about 200 cycles at full rate.
+are then issued at one a cycle. Up to 256 returning beats and 48 requests
+may be outstanding. That hides a DMA round trip of about 220 cycles at full
+rate with an MTU of 256 bytes, and of about 180 cycles at 4,096, and it bounds
+the DMA engine's return storage at 256 beats. While the block
+is disabled and has no request outstanding, returning beats are taken and
+discarded, so data of requests made before a core reset never becomes
+payload.
 
 The aligner rotates each returned beat by the difference between the lane of
 its first byte and the packet's running offset, and merges it with the held
@@ -99,9 +104,13 @@ stages.
 3.4 Staging and output
 ----------------------
 
-Two 4 KB buffers alternate, one packet each. The writer starts packet k once
-packet k - 2 has been read out of its buffer, and the reader starts packet k
-once its last beat is written, so no macro is read and written in one cycle.
+The four staging macros form one ring of 128 beats: even beats in macros 0
+and 1 (low and high 256 bits), odd beats in macros 2 and 3. The writer fills
+the ring in order while it has room, and the reader starts packet k once its
+last beat is written. A read and a write in one cycle always use opposite
+macro pairs: where both would use the same pair, the write waits one cycle,
+after which the two alternate. Long and short packets therefore share the
+ring without waiting for each other's buffer.
 The output sends a packet's header beat as soon as it is ready, and its body
 once the whole body is staged, appending the CRC after the last payload byte.
 
@@ -173,7 +182,7 @@ so timing derates them by 10%, and their power is the estimate below.
    Send-queue state 256 x 128  ``fakeram_256x128``    1      16.72 x 84.0  2.4
    SGE table 1,024 x 64        ``fakeram_256x64``     4      16.72 x 42.0  1.2
    Path records 256 x 64       ``fakeram_256x64``     8      16.72 x 42.0  1.2
-   Staging 2 x 4 KB            ``fakeram7_64x256``    4      33.25 x 46.8  2.4
+   Staging ring 128 beats      ``fakeram7_64x256``    4      33.25 x 46.8  2.4
    ==========================  =====================  =====  ============  =====
 
 The macros have one port, no write mask and all pins on their west edge on

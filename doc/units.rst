@@ -20,12 +20,12 @@ that it was cut, so no unit reorders packets.
    ==============  ==========================================================
    ``picabo_txs``  top: boundary registers, skid buffers, reset synchronizers
    ``txs_wr``      descriptor FIFO, pending table, queue state, scheduler, cut
-   ``txs_gather``  SGE table, SGE walk at cut time, DMA requests, byte credit
+   ``txs_gather``  SGE table, SGE walk at cut time, DMA requests, beat credit
    ``txs_seq``     path banks, two-entry record cache, pick, sequence numbers
    ``txs_hdr``     header FIFO, first word falls through
    ``txs_align``   request FIFO, byte rotator, merge, aligned-beat FIFO
    ``txs_crc``     CRC-32 of each packet's aligned beats
-   ``txs_stage``   two 4 KB staging buffers, reader with prefetch
+   ``txs_stage``   128-beat staging ring, reader with prefetch
    ``txs_out``     header and body merge, CRC append, ``pkt_`` register
    ``txs_apb``     APB slave on ``pclk`` and the four-phase crossing
    ``txs_cfg``     registers, counters, record commands
@@ -146,12 +146,30 @@ the request's last beat, and keeps at most 48.
 head of its request FIFO: the first beat of a request carries
 ``min(64 - lane, len)`` bytes from ``lane``, the later ones
 ``min(64, rest)`` from lane 0. It packs each packet's payload into whole beats
-from byte 0, and marks the packet's last beat with ``last``. ``txs_gather``
-counts the bytes of every ``abeat`` transfer back into its 16 KB credit, from
-``staged_pulse`` and ``staged_bytes[6:0]`` that the top takes from the
-``abeat`` handshake. ``txs_crc`` sees the same handshakes.
+from byte 0, and marks the packet's last beat with ``last``. ``txs_crc``
+sees the same ``abeat`` handshakes.
 
-3.4 Record commands
+``txs_gather`` charges each request ``ceil((lane + len) / 64)`` beats of a
+256-beat credit as it enters the issue stage, and takes one beat back with
+each ``returned_pulse``, which the top forms from the ``pld`` handshake of
+``txs_align``. Its ``request_none`` output is high while no beat is charged.
+While ``CTRL.ENABLE`` is 0 and ``request_none`` is high, the top takes every
+``pld`` beat from the skid buffer and drops it, and ``txs_align`` sees none.
+
+3.4 Staging
+-----------
+
+``txs_stage`` writes each ``abeat`` into the next slot of a 128-beat ring.
+Slot ``s`` is address ``s / 2`` of macro pair ``s % 2``, so consecutive beats
+alternate between the pairs. The reader issues a read once the packet at the
+head of a five-entry table of packet ends is wholly written, and keeps three
+beats read ahead for ``txs_out``. A read has the pair first, so the write
+waits in a cycle where both would use one pair. ``txs_out`` holds up to eight
+CRCs, one for each packet whose last beat is staged or read ahead.
+
+
+
+3.5 Record commands
 -------------------
 
 ``txs_cfg`` holds ``rec_valid`` high with ``rec_write``, ``rec_dest[7:0]``,
@@ -161,7 +179,7 @@ answers with ``rec_done_pulse``, which also carries the record read in the
 ``rec_rd_*`` fields of the same names. ``txs_cfg`` sends only paths below
 ``NUM_PATHS``.
 
-3.5 APB crossing
+3.6 APB crossing
 ----------------
 
 ``txs_apb`` gives the core domain ``creq_pulse`` once for each access, with

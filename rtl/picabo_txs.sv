@@ -123,8 +123,18 @@ module picabo_txs #(
   logic [12:0]  rinfo_len;
   logic         rinfo_pkt_last;
 
+  logic [2:0]   desc_held_valid;
+  logic [127:0] desc_held [3];
+  logic [2:0]   desc_busy;
+  logic [7:0]   busy_queue;
+  logic         wr_queue_busy;
+  logic         queue_busy;
   logic         pld_valid;
   logic         pld_ready;
+  logic         pld_align_valid;
+  logic         pld_align_ready;
+  logic         pld_drain;
+  logic         request_none;
   logic [511:0] pld_data;
   logic [63:0]  pld_keep;
   logic         pld_last;
@@ -211,44 +221,61 @@ module picabo_txs #(
   txs_skid #(
     .WIDTH (128)
   ) u_wr_skid (
-    .clk       (clk),
-    .rst       (rst),
-    .accept    (cfg_enable),
-    .in_valid  (wr_valid),
-    .in_ready  (wr_ready),
-    .in_data   (wr_desc),
-    .out_valid (desc_valid),
-    .out_ready (desc_ready),
-    .out_data  (desc)
+    .clk        (clk),
+    .rst        (rst),
+    .accept     (cfg_enable),
+    .in_valid   (wr_valid),
+    .in_ready   (wr_ready),
+    .in_data    (wr_desc),
+    .out_valid  (desc_valid),
+    .out_ready  (desc_ready),
+    .out_data   (desc),
+    .held_valid (desc_held_valid),
+    .held_data  (desc_held)
   );
 
+  // Sends still in the boundary registers count toward their queue's busy
+  // bit, so a read sees every send accepted before it.
+  for (genvar place = 0; place < 3; place++) begin : g_desc_busy
+    assign desc_busy[place] = desc_held_valid[place] & (desc_held[place][127:124] == 4'd1)
+                            & (desc_held[place][87:64] != 24'd0) & (desc_held[place][119:112] == busy_queue);
+  end
+
+  assign queue_busy = wr_queue_busy | (|desc_busy);
+
+  /* verilator lint_off PINCONNECTEMPTY */
   txs_skid #(
     .WIDTH (577)
   ) u_pld_skid (
-    .clk       (clk),
-    .rst       (rst),
-    .accept    (1'b1),
-    .in_valid  (pld_tvalid),
-    .in_ready  (pld_tready),
-    .in_data   ({pld_tlast, pld_tkeep, pld_tdata}),
-    .out_valid (pld_valid),
-    .out_ready (pld_ready),
-    .out_data  ({pld_last, pld_keep, pld_data})
+    .clk        (clk),
+    .rst        (rst),
+    .accept     (1'b1),
+    .in_valid   (pld_tvalid),
+    .in_ready   (pld_tready),
+    .in_data    ({pld_tlast, pld_tkeep, pld_tdata}),
+    .out_valid  (pld_valid),
+    .out_ready  (pld_ready),
+    .out_data   ({pld_last, pld_keep, pld_data}),
+    .held_valid (),
+    .held_data  ()
   );
 
   txs_skid #(
     .WIDTH (64)
   ) u_fb_skid (
-    .clk       (clk),
-    .rst       (rst),
-    .accept    (1'b1),
-    .in_valid  (fb_valid),
-    .in_ready  (fb_ready),
-    .in_data   (fb_data),
-    .out_valid (fb_word_valid),
-    .out_ready (fb_word_ready),
-    .out_data  (fb_word)
+    .clk        (clk),
+    .rst        (rst),
+    .accept     (1'b1),
+    .in_valid   (fb_valid),
+    .in_ready   (fb_ready),
+    .in_data    (fb_data),
+    .out_valid  (fb_word_valid),
+    .out_ready  (fb_word_ready),
+    .out_data   (fb_word),
+    .held_valid (),
+    .held_data  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Work requests and packet cut
@@ -284,6 +311,8 @@ module picabo_txs #(
     .plan_done_sge_idx (plan_done_sge_idx),
     .plan_done_sge_off (plan_done_sge_off),
     .wake_pulse        (wake_pulse),
+    .busy_queue        (busy_queue),
+    .queue_busy        (wr_queue_busy),
     .drop_pulse        (drop_pulse),
     .wr_idle           (wr_idle)
   );
@@ -323,8 +352,8 @@ module picabo_txs #(
     .rinfo_lane        (rinfo_lane),
     .rinfo_len         (rinfo_len),
     .rinfo_pkt_last    (rinfo_pkt_last),
-    .staged_pulse      (abeat_fire),
-    .staged_bytes      (abeat_bytes),
+    .returned_pulse    (pld_align_valid & pld_align_ready),
+    .request_none      (request_none),
     .gather_idle       (gather_idle)
   );
 
@@ -417,8 +446,8 @@ module picabo_txs #(
     .rinfo_lane     (rinfo_lane),
     .rinfo_len      (rinfo_len),
     .rinfo_pkt_last (rinfo_pkt_last),
-    .pld_valid      (pld_valid),
-    .pld_ready      (pld_ready),
+    .pld_valid      (pld_align_valid),
+    .pld_ready      (pld_align_ready),
     .pld_data       (pld_data),
     .pld_keep       (pld_keep),
     .pld_last       (pld_last),
@@ -430,8 +459,13 @@ module picabo_txs #(
     .align_idle     (align_idle)
   );
 
-  // The CRC and the gather unit's byte credit follow the beats written to
-  // staging.
+  // Returns of requests made before a core reset may still arrive while
+  // the block is disabled. With no request outstanding, every beat is taken
+  // and dropped, so none of them becomes payload.
+  assign pld_drain       = ~cfg_enable & request_none;
+  assign pld_align_valid = pld_valid & ~pld_drain;
+  assign pld_ready       = pld_align_ready | pld_drain;
+
   assign abeat_fire = abeat_valid & abeat_ready;
 
   txs_crc u_crc (
@@ -546,6 +580,8 @@ module picabo_txs #(
     .pkt_pulse       (pkt_pulse),
     .drop_pulse      (drop_pulse),
     .idle            (idle),
+    .busy_queue      (busy_queue),
+    .queue_busy      (queue_busy),
     .rec_valid       (rec_valid),
     .rec_write       (rec_write),
     .rec_dest        (rec_dest),

@@ -27,6 +27,10 @@ module txs_cfg #(
   input  logic         drop_pulse,
   input  logic         idle,
 
+  // queue status
+  output logic [7:0]   busy_queue,
+  input  logic         queue_busy,
+
   // record commands
   output logic         rec_valid,
   output logic         rec_write,
@@ -57,6 +61,7 @@ module txs_cfg #(
   localparam logic [9:0] WORD_REC_INFO   = 10'h00A;
   localparam logic [9:0] WORD_REC_FLAGS  = 10'h00B;
   localparam logic [9:0] WORD_REC_CMD    = 10'h00C;
+  localparam logic [1:0] PAGE_BUSY       = 2'b01;
 
   localparam logic [2:0] MTU_SEL_RESET   = 3'd4;
   localparam logic [2:0] MTU_SEL_LARGEST = 3'd4;
@@ -85,6 +90,8 @@ module txs_cfg #(
   assign word    = creq_addr[11:2];
   assign aligned = creq_addr[1:0] == 2'b00;
 
+  assign busy_queue = word[7:0];
+
   always_comb begin
     listed     = 1'b1;
     read_value = 32'd0;
@@ -102,6 +109,12 @@ module txs_cfg #(
       WORD_REC_CMD:    read_value = 32'd0;
       default:         listed     = 1'b0;
     endcase
+
+    // QUEUE_BUSY, one word for each queue from 0x400
+    if (word[9:8] == PAGE_BUSY) begin
+      listed     = 1'b1;
+      read_value = {31'd0, queue_busy};
+    end
   end
 
   assign write_ctrl  = creq_pulse & creq_write & aligned & (word == WORD_CTRL) & (creq_wdata[6:4] <= MTU_SEL_LARGEST);

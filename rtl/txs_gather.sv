@@ -44,16 +44,16 @@ module txs_gather (
   output logic [12:0]  rinfo_len,
   output logic         rinfo_pkt_last,
 
-  // bytes written to staging, returned as credit
-  input  logic         staged_pulse,
-  input  logic [6:0]   staged_bytes,
+  // payload beats taken, returned as credit
+  input  logic         returned_pulse,
 
+  output logic         request_none,
   output logic         gather_idle
 );
 
   localparam int FRAGMENT_DEPTH = 8;
   localparam int PACKET_DEPTH  = 8;
-  localparam int CREDIT     = 16384;
+  localparam int BEATS      = 256;
 
   typedef enum logic [1:0] {
     WALK_IDLE,
@@ -126,7 +126,10 @@ module txs_gather (
   logic [1:0]   stage_full;
   logic         stage_any;
 
-  logic [14:0]  credit;
+  logic [8:0]   beats_out;
+  logic [8:0]   beats_free;
+  logic [13:0]  head_span;
+  logic [6:0]   head_beats;
   logic         head_ok;
   logic         head_drop;
   logic         move;
@@ -355,12 +358,18 @@ module txs_gather (
   // ==========================================================================
 
   // A piece of a picked packet moves into the two-entry issue stage when
-  // its bytes fit the credit. Credit and request information are settled
-  // there, so they never wait on dma_ready. The stage is full only while
-  // the output register waits, so one request per cycle still passes.
+  // its returning beats fit the credit. Credit and request information are
+  // settled there, so they never wait on dma_ready. The stage is full only
+  // while the output register waits, so one request per cycle still passes.
+  // A piece returns in ceil((lane + length) / 64) beats, and fits when
+  // lane + length is at most 64 times the free beats.
   assign head_ok   = ~fragment_empty & (pick_count != 4'd0) & pick_result[pick_read];
   assign head_drop = ~fragment_empty & (pick_count != 4'd0) & ~pick_result[pick_read];
-  assign move      = head_ok & ({2'd0, head_len} <= credit) & ~(&stage_full) & (~rinfo_valid | rinfo_ready);
+  assign head_span  = {8'd0, head_addr[5:0]} + {1'b0, head_len};
+  assign head_beats = 7'((head_span + 14'd63) >> 6);
+  assign beats_free = 9'(BEATS) - beats_out;
+  assign move       = head_ok & ({1'b0, head_span} <= {beats_free, 6'd0})
+                    & ~(&stage_full) & (~rinfo_valid | rinfo_ready);
 
   always_ff @(posedge clk) begin
     if (move) begin
@@ -422,16 +431,18 @@ module txs_gather (
     end
   end
 
-  // Byte credit
+  // Beat credit, charged as a piece enters the stage and returned beat by
+  // beat as the aligner takes the payload
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit <= 15'(CREDIT);
+      beats_out <= '0;
     end else begin
-      credit <= credit - (move ? {2'd0, head_len} : 15'd0) + (staged_pulse ? {8'd0, staged_bytes} : 15'd0);
+      beats_out <= beats_out + (move ? {2'd0, head_beats} : 9'd0) - {8'd0, returned_pulse};
     end
   end
 
-  assign gather_idle = (walk_state == WALK_IDLE) & (packets == 4'd0) & ~stage_any & ~dma_valid & ~rinfo_valid
-                     & (credit == 15'(CREDIT));
+  assign request_none = (beats_out == 9'd0);
+  assign gather_idle  = (walk_state == WALK_IDLE) & (packets == 4'd0) & ~stage_any & ~dma_valid & ~rinfo_valid
+                      & request_none;
 
 endmodule

@@ -34,9 +34,10 @@ module txs_out (
 );
 
   // A CRC waits from the write of its packet's last beat into staging until
-  // that beat is taken here. That covers at most five packets, two in the
-  // staging buffers and three whose last beats are read ahead.
-  localparam int CRCS = 5;
+  // that beat is taken here. That covers at most eight packets, five whose
+  // last beats are in the staging ring and three whose last beats are read
+  // ahead.
+  localparam int CRCS = 8;
 
   // ==========================================================================
   // CRC FIFO
@@ -45,15 +46,15 @@ module txs_out (
   logic [31:0] crc_entry [CRCS];
   logic [2:0]  crc_write_pointer;
   logic [2:0]  crc_read_pointer;
-  logic [2:0]  crc_count;
+  logic [3:0]  crc_count;
   logic        crc_available;
   logic [31:0] crc_head;
   logic        crc_take;
 
   // A CRC that arrives while the FIFO is empty belongs to the packet at the
   // head, so it is used in the same cycle.
-  assign crc_available = (crc_count != 3'd0) || crc_pulse;
-  assign crc_head      = (crc_count != 3'd0) ? crc_entry[crc_read_pointer] : crc_value;
+  assign crc_available = (crc_count != 4'd0) || crc_pulse;
+  assign crc_head      = (crc_count != 4'd0) ? crc_entry[crc_read_pointer] : crc_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,11 +62,9 @@ module txs_out (
       crc_read_pointer  <= '0;
       crc_count         <= '0;
     end else begin
-      if (crc_pulse)
-        crc_write_pointer <= (crc_write_pointer == 3'(CRCS - 1)) ? 3'd0 : crc_write_pointer + 3'd1;
-      if (crc_take)
-        crc_read_pointer <= (crc_read_pointer == 3'(CRCS - 1)) ? 3'd0 : crc_read_pointer + 3'd1;
-      crc_count <= crc_count + {2'b0, crc_pulse} - {2'b0, crc_take};
+      crc_write_pointer <= crc_write_pointer + 3'(crc_pulse);
+      crc_read_pointer  <= crc_read_pointer + 3'(crc_take);
+      crc_count         <= crc_count + 4'(crc_pulse) - 4'(crc_take);
     end
   end
 

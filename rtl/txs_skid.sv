@@ -17,7 +17,11 @@ module txs_skid #(
   // core side
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+
+  // every item held, for status
+  output logic [2:0]       held_valid,
+  output logic [WIDTH-1:0] held_data [3]
 );
 
   logic             pin_valid;
@@ -95,5 +99,8 @@ module txs_skid #(
   end
 
   assign in_ready = ready_q;
+
+  assign held_valid = {count == 2'd2, count != 2'd0, arrived};
+  assign held_data  = '{pin_data, held_first, held_second};
 
 endmodule

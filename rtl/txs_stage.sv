@@ -1,5 +1,5 @@
 // ============================================================================
-// txs_stage.sv -- two 4 KB staging buffers
+// txs_stage.sv -- 128-beat staging ring
 // ============================================================================
 
 module txs_stage (
@@ -24,47 +24,61 @@ module txs_stage (
 );
 
   // A packet's body starts only once its CRC is known, some cycles after
-  // its last beat is written. Three entries read ahead in that time, and
-  // the last read of the buffer frees it early enough for the packet after
-  // next to be written at the full packet rate.
+  // its last beat is written. Three entries read ahead in that time.
   localparam int PREFETCH = 3;
+  localparam int PACKETS  = 5;
 
   // ==========================================================================
-  // Buffer state
+  // Ring pointers
   // ==========================================================================
 
-  // A buffer is full from the write of its packet's last beat until the
-  // read of that beat is issued.
-  logic [1:0] buffer_full;
-  logic [5:0] buffer_last_address [2];
-  logic [6:0] buffer_last_bytes   [2];
-
-  // ==========================================================================
-  // Writer
-  // ==========================================================================
-
-  logic       write_buffer;
-  logic [5:0] write_address;
+  // Slot s lives in macro pair s[0] at address s[6:1], so consecutive beats
+  // alternate between the pairs.
+  logic [6:0] write_slot;
+  logic [6:0] read_slot;
+  logic [7:0] used;
   logic       write_fire;
+  logic       read_issue;
+  logic       read_final;
+  logic       conflict;
 
-  assign abeat_ready = !buffer_full[write_buffer];
-  assign write_fire  = abeat_valid && abeat_ready;
+  // ==========================================================================
+  // Packet ends
+  // ==========================================================================
+
+  // One entry for each packet whose last beat is written and whose last
+  // read is not yet issued.
+  logic [6:0] end_slot  [PACKETS];
+  logic [6:0] end_bytes [PACKETS];
+  logic [2:0] end_write;
+  logic [2:0] end_read;
+  logic [2:0] end_write_next;
+  logic [2:0] end_read_next;
+  logic [3:0] end_count;
+  logic       end_push;
+  logic       end_pop;
+
+  assign end_push       = write_fire && abeat_last;
+  assign end_pop        = read_final;
+  assign end_write_next = (end_write == 3'(PACKETS - 1)) ? 3'd0 : end_write + 3'd1;
+  assign end_read_next  = (end_read == 3'(PACKETS - 1)) ? 3'd0 : end_read + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_buffer  <= 1'b0;
-      write_address <= '0;
-    end else if (write_fire) begin
-      write_address <= abeat_last ? 6'd0 : write_address + 6'd1;
-      if (abeat_last)
-        write_buffer <= !write_buffer;
+    if (end_push) begin
+      end_slot[end_write]  <= write_slot;
+      end_bytes[end_write] <= abeat_bytes;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_fire && abeat_last) begin
-      buffer_last_address[write_buffer] <= write_address;
-      buffer_last_bytes[write_buffer]   <= abeat_bytes;
+    if (rst) begin
+      end_write <= '0;
+      end_read  <= '0;
+      end_count <= '0;
+    end else begin
+      end_write <= end_push ? end_write_next : end_write;
+      end_read  <= end_pop ? end_read_next : end_read;
+      end_count <= end_count + 4'(end_push) - 4'(end_pop);
     end
   end
 
@@ -72,59 +86,60 @@ module txs_stage (
   // Reader
   // ==========================================================================
 
-  logic       read_buffer;
-  logic [5:0] read_address;
-  logic       read_issue;
-  logic       read_final;
-
   // prefetch FIFO occupancy and the read in flight
   logic [1:0] prefetch_count;
   logic       flight_valid;
-  logic       flight_buffer;
+  logic       flight_pair;
   logic       flight_last;
   logic [6:0] flight_bytes;
   logic       pop;
   logic [1:0] kept;
 
-  // Room is counted after this cycle's transfer, so a read is issued in the
-  // same cycle that a beat is taken.
+  // Room is counted before this cycle's transfer, so the read and the
+  // write enables come from registers alone. One beat in the FIFO and one
+  // in flight still stream a beat every cycle.
   assign pop        = sbeat_valid && sbeat_ready;
   assign kept       = prefetch_count - {1'b0, pop};
-  assign read_issue = buffer_full[read_buffer] && ({1'b0, kept} + {2'b0, flight_valid} < 3'(PREFETCH));
-  assign read_final = read_issue && (read_address == buffer_last_address[read_buffer]);
+  assign read_issue = (end_count != 4'd0) && ({1'b0, prefetch_count} + {2'b0, flight_valid} < 3'(PREFETCH));
+  assign read_final = read_issue && (read_slot == end_slot[end_read]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_buffer  <= 1'b0;
-      read_address <= '0;
+      read_slot    <= '0;
       flight_valid <= 1'b0;
     end else begin
       flight_valid <= read_issue;
       if (read_issue)
-        read_address <= read_final ? 6'd0 : read_address + 6'd1;
-      if (read_final)
-        read_buffer <= !read_buffer;
+        read_slot <= read_slot + 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      flight_buffer <= read_buffer;
-      flight_last   <= read_final;
-      flight_bytes  <= read_final ? buffer_last_bytes[read_buffer] : 7'd64;
+      flight_pair  <= read_slot[0];
+      flight_last  <= read_final;
+      flight_bytes <= read_final ? end_bytes[end_read] : 7'd64;
     end
   end
 
+  // ==========================================================================
+  // Writer
+  // ==========================================================================
+
+  // The read has the pair first. A write that would use the pair being read
+  // waits one cycle, after which the two pointers alternate between pairs.
+  assign conflict    = read_issue && (read_slot[0] == write_slot[0]);
+  assign abeat_ready = !used[7] && (end_count != 4'(PACKETS)) && !conflict;
+  assign write_fire  = abeat_valid && abeat_ready;
+
   always_ff @(posedge clk) begin
-    if (rst)
-      buffer_full <= '0;
-    else begin
-      for (int b = 0; b < 2; b++) begin
-        if (write_fire && abeat_last && write_buffer == 1'(b))
-          buffer_full[b] <= 1'b1;
-        else if (read_final && read_buffer == 1'(b))
-          buffer_full[b] <= 1'b0;
-      end
+    if (rst) begin
+      write_slot <= '0;
+      used       <= '0;
+    end else begin
+      if (write_fire)
+        write_slot <= write_slot + 7'd1;
+      used <= used + 8'(write_fire) - 8'(read_issue);
     end
   end
 
@@ -132,58 +147,56 @@ module txs_stage (
   // Macros
   // ==========================================================================
 
-  // The writer only uses a buffer that is not full and the reader only a
-  // full one, so no macro is read and written in the same cycle.
-  logic         write_a;
-  logic         write_b;
-  logic         read_a;
-  logic         read_b;
-  logic [5:0]   address_a;
-  logic [5:0]   address_b;
-  logic [511:0] read_data_a;
-  logic [511:0] read_data_b;
+  logic         write_even;
+  logic         write_odd;
+  logic         read_even;
+  logic         read_odd;
+  logic [5:0]   address_even;
+  logic [5:0]   address_odd;
+  logic [511:0] read_data_even;
+  logic [511:0] read_data_odd;
 
-  assign write_a   = write_fire && !write_buffer;
-  assign write_b   = write_fire && write_buffer;
-  assign read_a    = read_issue && !read_buffer;
-  assign read_b    = read_issue && read_buffer;
-  assign address_a = write_a ? write_address : read_address;
-  assign address_b = write_b ? write_address : read_address;
+  assign write_even   = write_fire && !write_slot[0];
+  assign write_odd    = write_fire && write_slot[0];
+  assign read_even    = read_issue && !read_slot[0];
+  assign read_odd     = read_issue && read_slot[0];
+  assign address_even = write_even ? write_slot[6:1] : read_slot[6:1];
+  assign address_odd  = write_odd ? write_slot[6:1] : read_slot[6:1];
 
   txs_sram_64x256 u_buf_a_lo (
     .clk   (clk),
-    .ce    (write_a || read_a),
-    .we    (write_a),
-    .addr  (address_a),
+    .ce    (write_even || read_even),
+    .we    (write_even),
+    .addr  (address_even),
     .wdata (abeat_data[255:0]),
-    .rdata (read_data_a[255:0])
+    .rdata (read_data_even[255:0])
   );
 
   txs_sram_64x256 u_buf_a_hi (
     .clk   (clk),
-    .ce    (write_a || read_a),
-    .we    (write_a),
-    .addr  (address_a),
+    .ce    (write_even || read_even),
+    .we    (write_even),
+    .addr  (address_even),
     .wdata (abeat_data[511:256]),
-    .rdata (read_data_a[511:256])
+    .rdata (read_data_even[511:256])
   );
 
   txs_sram_64x256 u_buf_b_lo (
     .clk   (clk),
-    .ce    (write_b || read_b),
-    .we    (write_b),
-    .addr  (address_b),
+    .ce    (write_odd || read_odd),
+    .we    (write_odd),
+    .addr  (address_odd),
     .wdata (abeat_data[255:0]),
-    .rdata (read_data_b[255:0])
+    .rdata (read_data_odd[255:0])
   );
 
   txs_sram_64x256 u_buf_b_hi (
     .clk   (clk),
-    .ce    (write_b || read_b),
-    .we    (write_b),
-    .addr  (address_b),
+    .ce    (write_odd || read_odd),
+    .we    (write_odd),
+    .addr  (address_odd),
     .wdata (abeat_data[511:256]),
-    .rdata (read_data_b[511:256])
+    .rdata (read_data_odd[511:256])
   );
 
   // ==========================================================================
@@ -200,7 +213,7 @@ module txs_stage (
   logic [511:0] flight_data;
 
   assign prefetch_next = kept + {1'b0, flight_valid};
-  assign flight_data   = flight_buffer ? read_data_b : read_data_a;
+  assign flight_data   = flight_pair ? read_data_odd : read_data_even;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -236,6 +249,6 @@ module txs_stage (
   assign sbeat_bytes = prefetch_bytes[0];
   assign sbeat_last  = prefetch_last[0];
 
-  assign stage_idle = (buffer_full == 2'b00) && (write_address == 6'd0) && !flight_valid && (prefetch_count == 2'd0);
+  assign stage_idle = (used == 8'd0) && !flight_valid && (prefetch_count == 2'd0);
 
 endmodule

@@ -47,6 +47,8 @@ module txs_wr (
   input  logic         wake_pulse,
 
   // status
+  input  logic [7:0]   busy_queue,
+  output logic         queue_busy,
   output logic         drop_pulse,
   output logic         wr_idle
 );
@@ -768,6 +770,29 @@ module txs_wr (
   // ==========================================================================
   // Status
   // ==========================================================================
+
+  // ==========================================================================
+  // Queue status
+  // ==========================================================================
+
+  // A queue is busy while it has an open message or a send of it waits in
+  // the FIFO, the new-message register or the pending table.
+  logic [FIFO_DEPTH-1:0]    fifo_busy;
+  logic [PENDING_DEPTH-1:0] pending_busy;
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_busy
+    logic [1:0] distance;
+
+    assign distance         = 2'(entry) - fifo_read;
+    assign fifo_busy[entry] = ({1'b0, distance} < fifo_count) & (fifo_kind[entry] == KIND_SEND)
+                            & (fifo_word[entry][65:58] == busy_queue);
+  end
+
+  for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_pending_busy
+    assign pending_busy[entry] = (3'(entry) < pending_count) & (pending_queue[entry] == busy_queue);
+  end
+
+  assign queue_busy = open_map[busy_queue] | (new_valid & (new_queue == busy_queue)) | (|fifo_busy) | (|pending_busy);
 
   assign wr_idle = ~(|open_map) & (pending_count == 3'd0) & fifo_empty & ~sge_wr_valid;
 
