@@ -25,6 +25,7 @@ REC_SEQ = 0x024
 REC_INFO = 0x028
 REC_FLAGS = 0x02C
 REC_CMD = 0x030
+QUEUE_BUSY = 0x400
 
 # Bench commands
 OP_END = 0x00
@@ -45,6 +46,8 @@ OP_READBACK = 0x0E
 OP_COUNTS = 0x0F
 OP_NOTE = 0x10
 OP_READ_RACE = 0x11
+OP_DMA_IDLE = 0x12
+OP_POLL = 0x13
 
 # Bench settings
 SET_RTT = 1
@@ -54,6 +57,7 @@ SET_PLD_VALID = 4
 SET_AUTO_FB = 5
 SET_PKT_GAP = 6
 SET_WR_WATCH = 7
+SET_DMA_KEEP = 8
 
 # Rate measurement kinds
 RATE_FIGURE = 0
@@ -83,6 +87,11 @@ def memory_byte(address):
 
 def memory_bytes(address, length):
     return bytes(memory_byte(address + offset) for offset in range(length))
+
+
+def request_beats(address, length):
+    """pld_ beats that return a DMA request, as the block counts them against its limit."""
+    return (address % 64 + length + 63) // 64
 
 
 def crc32_bitwise(data):
@@ -238,6 +247,10 @@ class Case:
             arg |= 1 << 14
             data |= other << 64
         self.command(OP_APBR, arg, data)
+
+    def poll(self, address, want, mask=0xFFFFFFFF, reads=400):
+        """Read a register until its masked value is the one wanted."""
+        self.command(OP_POLL, address | (reads << 12), want | (mask << 32))
 
     def rate(self, kind, skip, count, limit_cycles=0.0, queue=None):
         data = skip | (count << 16) | (int(round(limit_cycles * 1000)) << 32)
@@ -588,6 +601,8 @@ def scenario_rate():
     contiguous_sges(case, 400, 0x3300_0000_0101, length, 10000)
     case.send(24, 3, length, 400)
     case.drain(10)
+    section_mixed(case)
+    section_one_queue(case)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -804,6 +819,7 @@ def scenario_pending():
         case.send(140 + 9 * number, 8 + number % 2, lengths[number], 80 + number)
         case.sge(81 + number, 0x6B00_0000_0000 + (number + 1) * 0x1000 + number, lengths[number + 1])
     case.drain(20)
+    section_queue_busy(case)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -1072,6 +1088,7 @@ def scenario_core_reset():
     case.command(OP_WR_SYNC)
     case.send(55, 13, 252 * 3, 50)
     case.drain(20)
+    section_stale_dma(case)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -1228,9 +1245,216 @@ def scenario_long():
     case.wait(300)
     case.sge(500, 0xB400_0000_0000 + 0x21, 100)
     case.drain(10)
+    section_dma_beats(case)
     case.command(OP_COUNTS)
     case.end()
     return case
+
+
+def section_stale_dma(case):
+    case.set(SET_RTT, 400)
+    case.set(SET_DMA_KEEP, 1)
+    case.write_records(40, spread_records(40, [2, 2, 1, 1, 2, 2, 1, 1]))
+    case.write_records(41, spread_records(41, [1] * 8))
+    case.enable(256)
+
+    # Reads outstanding at a core reset, whose data the DMA engine keeps
+    # until after the release because of its long round trip
+    case.note(11)
+    contiguous_sges(case, 0, 0xC000_0000_0000 + 0x15, 120 * 252, 16384)
+    case.send(100, 40, 120 * 252, 0)
+    case.command(OP_WR_SYNC)
+    case.wait(150)
+
+    def during():
+        case.wait(2)
+        case.apb_read(QUEUE_BUSY + 4 * 100, error=True)
+
+    case.core_reset(12, during)
+
+    # Software waits until the DMA engine holds none of the block's requests
+    case.command(OP_DMA_IDLE, 4000)
+    case.apb_read(CTRL, 0x40)
+    case.apb_read(QUEUE_BUSY + 4 * 100, 0)
+    case.rewrite(40)
+    case.rewrite(41)
+    case.set(SET_RTT, 30)
+    case.enable(256)
+
+    # New payload from the same SGE indices, and from a second queue
+    case.note(12)
+    contiguous_sges(case, 0, 0xC100_0000_0000 + 0x2B, 30 * 252 + 17, 16384)
+    contiguous_sges(case, 10, 0xC200_0000_0000 + 0x07, 3000, 1000)
+    case.send(100, 40, 30 * 252 + 17, 0)
+    case.send(101, 41, 3000, 10)
+    case.drain(10)
+
+
+def section_queue_busy(case):
+    case.set(SET_RTT, 10)
+    case.write_records(42, spread_records(42, [3] * 8))
+    case.write_records(43, spread_records(43, [1] * 8, eligible=[0] * 8))
+    case.enable(256)
+
+    def busy(queue):
+        return QUEUE_BUSY + 4 * queue
+
+    # Register window after reset, its edges and a write to it
+    case.note(11)
+    for queue in (0, 5, 7, 255):
+        case.apb_read(busy(queue), 0)
+    for address in (0x3FC, 0x800, 0x402, 0x7FD):
+        case.apb_read(address, error=True)
+        case.apb_write(address, 0xFFFFFFFF, error=True)
+    case.apb_write(busy(7), 0xFFFFFFFF)
+    case.apb_read(busy(7), 0)
+
+    # Long messages open on queues 5 and 3. Send S on queue 5 waits in the
+    # pending table with three sends of queue 3, a fourth of queue 3 waits
+    # at the head of the descriptor FIFO, and queue 7's send waits behind it.
+    case.note(12)
+    contiguous_sges(case, 0, 0xD000_0000_0000 + 0x09, 90 * 252, 16384)
+    contiguous_sges(case, 10, 0xD100_0000_0000 + 0x31, 90 * 252, 16384)
+    s5_lengths = (300, 41, 500, 222)
+    s7_lengths = (260, 33, 401, 120)
+    for number in range(4):
+        case.sge(100 + number, 0xD200_0000_0000 + number * 0x1000 + 7 * number + 3, s5_lengths[number])
+        case.sge(110 + number, 0xD300_0000_0000 + number * 0x1000 + 11 * number + 1, s7_lengths[number])
+        case.sge(20 + number, 0xD400_0000_0000 + number * 0x1000 + number, 100 + number)
+    case.command(OP_WR_SYNC)
+    case.send(5, 42, 90 * 252, 0)
+    case.send(5, 42, sum(s5_lengths), 100)
+    case.send(3, 42, 90 * 252, 10)
+    for number in range(4):
+        case.send(3, 42, 100 + number, 20 + number)
+    case.send(7, 42, sum(s7_lengths), 110)
+    case.command(OP_WR_SYNC)
+    case.apb_read(busy(5), 1, mask=1)
+    case.apb_read(busy(7), 1, mask=1)
+    case.apb_read(busy(3), 1, mask=1)
+    case.apb_read(busy(6), 0)
+    case.apb_write(busy(7), 0)
+    case.apb_read(busy(7), 1, mask=1)
+
+    # Once a queue reads idle, its sends' SGEs may be rewritten, and the
+    # next message sees the new entry
+    case.poll(busy(7), 0, mask=1)
+    case.sge(110, 0xD500_0000_0000 + 0x2F, 333)
+    case.send(7, 42, 333 + 33 + 10, 110)
+    case.poll(busy(5), 0, mask=1)
+    case.sge(100, 0xD600_0000_0000 + 0x05, 150)
+    case.send(5, 42, 150 + 41, 100)
+    case.drain(10)
+    for queue in (3, 5, 7):
+        case.apb_read(busy(queue), 0)
+
+    # A parked message stays busy until a path becomes eligible
+    case.note(13)
+    case.sge(120, 0xD700_0000_0000 + 0x13, 700)
+    case.send(9, 43, 700, 120)
+    case.command(OP_WR_SYNC)
+    case.wait(50)
+    case.apb_read(busy(9), 1, mask=1)
+    case.wait(300)
+    case.apb_read(busy(9), 1, mask=1)
+    case.feedback(43, 4, 1, 1)
+    case.drain(10)
+    case.apb_read(busy(9), 0)
+
+
+def section_mixed(case):
+    case.set(SET_RTT, 1)
+    case.write_records(44, spread_records(44, [2] * 8))
+    case.write_records(45, spread_records(45, [1, 2] * 4))
+    case.enable(4096)
+
+    # Messages of 4,200 bytes from lane 4 give packets of 64 and 2 body
+    # beats in turn, and need no more input beats than they send.
+    # One header and body pair takes 68 cycles at one beat a cycle.
+    case.note(11)
+    for number in range(14):
+        case.sge(number, 0xE000_0000_0000 + number * 0x2000 + 4, 4200)
+    case.rate(RATE_LIMIT, 4, 20, 34 * 1.01)
+    for number in range(14):
+        case.send(130, 44, 4200, number)
+    case.drain(10)
+
+    # The same over two queues in turn
+    case.note(12)
+    for number in range(14):
+        case.sge(20 + number, 0xE100_0000_0000 + number * 0x2000 + 4, 4200)
+    case.rate(RATE_LIMIT, 4, 20, 34 * 1.01)
+    for number in range(7):
+        case.send(131, 44, 4200, 20 + 2 * number)
+        case.send(132, 45, 4200, 21 + 2 * number)
+    case.drain(10)
+
+
+def section_one_queue(case):
+    case.set(SET_RTT, 1)
+    case.write_records(46, spread_records(46, [2] * 8))
+    case.enable(256)
+
+    # A first short message leaves the destination's records cached
+    case.sge(0, 0xE800_0000_0000 + 0x05, 100)
+    case.send(140, 46, 100, 0)
+    case.drain(10)
+
+    # One long message on one queue from contiguous SGEs of 16 KB. The
+    # packet that crosses an SGE boundary at lane 28 takes two requests and
+    # six input beats, which the average of 4.94 beats a packet must absorb.
+    for number, (rtt, lane) in enumerate(((1, 0), (1, 0x1C), (150, 0x1C))):
+        case.note(number + 21)
+        case.set(SET_RTT, rtt)
+        length = 120 * 252
+        start = 10 + 10 * number
+        contiguous_sges(case, start, 0xE900_0000_0000 + number * 0x100_0000 + lane, length, 16384)
+        case.rate(RATE_LIMIT, 10, 100, 5.0, queue=140)
+        case.send(140, 46, length, start)
+        case.drain(10)
+
+
+# Under the 48-request limit, 48 requests of 322 bytes from lane 63 take
+# 336 beats in 15,456 bytes, so a block that counts bytes exceeds 256 beats.
+WIDE_SGE_LANE = 63
+WIDE_SGE_LENGTH = 322
+
+
+def section_dma_beats(case):
+    case.set(SET_RTT, 1)
+    case.write_records(47, spread_records(47, [2] * 8))
+    case.enable(256)
+
+    # Contiguous 252-byte packets behind a stopped pkt_ port
+    case.note(11)
+    length = 150 * 252
+    contiguous_sges(case, 0, 0xF000_0000_0000 + 0x11, length, 16384)
+    case.set(SET_PKT_READY, 0)
+    case.send(150, 47, length, 0)
+    case.wait(600)
+    case.set(SET_PKT_READY, 100)
+    case.drain(10)
+
+    # 16-byte SGEs at odd lanes, some crossing a beat
+    case.note(12)
+    for number in range(400):
+        case.sge(100 + number, 0xF100_0000_0000 + number * 0x100 + (2 * number + 1) % 64, 16)
+    case.set(SET_PKT_READY, 0)
+    case.send(151, 47, 400 * 16, 100)
+    case.wait(600)
+    case.set(SET_PKT_READY, 100)
+    case.drain(10)
+
+    # 322-byte SGEs from lane 63, seven beats a request
+    case.note(13)
+    case.enable(4096)
+    for number in range(100):
+        case.sge(600 + number, 0xF200_0000_0000 + number * 0x1000 + WIDE_SGE_LANE, WIDE_SGE_LENGTH)
+    case.set(SET_PKT_READY, 0)
+    case.send(152, 47, 100 * WIDE_SGE_LENGTH, 600)
+    case.wait(600)
+    case.set(SET_PKT_READY, 100)
+    case.drain(10)
 
 
 def all_cases():
@@ -1294,6 +1518,13 @@ def self_test():
     check(pick_path(records) is None, "a path was picked with none eligible")
     records = [Record(SEQ_MASK, 0, 0)] + [Record(0, 0, 1) for _ in range(NUM_PATHS - 1)]
     check(assign(records, 0) == SEQ_MASK and records[0].seq == 0, "sequence number does not wrap")
+
+    # Beats of a DMA request, and a layout that tells beats from bytes
+    check(request_beats(0, 64) == 1 and request_beats(63, 2) == 2, "request beats at a beat edge wrong")
+    check(request_beats(4, 4092) == 64 and request_beats(60, 108) == 3, "request beats of long requests wrong")
+    wide = request_beats(WIDE_SGE_LANE, WIDE_SGE_LENGTH)
+    check(48 * wide > 256 and 48 * WIDE_SGE_LENGTH <= 16384,
+          f"48 requests of {WIDE_SGE_LENGTH} bytes take {48 * wide} beats, which does not tell beats from bytes")
 
     # Header and descriptor layout
     word = header_word(0xAB, 0xCD, 0x1234, 0x56789A, 0x0FFC, 7, 0xABCDEF, 0x4321, 1, 1)

@@ -216,6 +216,7 @@ module picabo_txs_tb;
     if (u_board.report_samples > 0) begin
       $display("FIGURE queue_header_edges %0d", u_board.report_largest);
     end
+    $display("FIGURE dma_beats_max %0d", u_dma.beats_max);
     $display("%0d cycles, %0d headers, %0d packets checked, %0d dma requests, %0d errors",
              cycle, u_board.headers_total, u_board.packets_received, u_dma.request_count, all_errors());
     if (all_errors() == 0) begin
@@ -227,12 +228,12 @@ module picabo_txs_tb;
     $finish;
   endtask
 
-  // Watchdog
+  // Watchdog, off the clock edge so that it counts every error of the edge
   initial begin
     max_cycles = 400000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     forever begin
-      @(posedge clk);
+      next_cycle();
       if (cycle > longint'(max_cycles)) begin
         fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
         finish_run();
@@ -287,6 +288,7 @@ module picabo_txs_tb;
 
   int reset_edges;
   int release_edges;
+  bit drain_stalled;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -320,6 +322,16 @@ module picabo_txs_tb;
           fail($sformatf("scan_out %h in operation", scan_out));
         end
       end
+
+      // Stale returns taken while disabled
+      if (release_edges >= 4 && !u_board.enabled && u_dma.beats_outstanding == 0 && pld_tready !== 1'b1) begin
+        if (!drain_stalled) begin
+          fail("pld_tready low while CTRL.ENABLE is 0 and no request of the block is outstanding");
+        end
+        drain_stalled <= 1'b1;
+      end else begin
+        drain_stalled <= 1'b0;
+      end
     end
   end
 
@@ -331,11 +343,20 @@ module picabo_txs_tb;
   string        case_name;
   bit           last_write_error;
 
+  // The sequencer acts a quarter period after a rising edge of clk. What it
+  // writes is then read at the next edge in every simulator, whatever order
+  // the processes of one time step run in.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.25);
+  endtask
+
   task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error, bit either);
     logic [31:0] ignored;
     bit error;
     bit cut;
     u_apb.access(1'b1, address, data, ignored, error, cut);
+    next_cycle();
     last_write_error = error || cut;
     if (cut) begin
       fail($sformatf("write of %h to %h ended by reset", data, address));
@@ -349,6 +370,7 @@ module picabo_txs_tb;
   task automatic apb_read(logic [11:0] address, output logic [31:0] data, output bit error);
     bit cut;
     u_apb.access(1'b0, address, '0, data, error, cut);
+    next_cycle();
     if (cut) begin
       fail($sformatf("read of %h ended by reset", address));
       error = 1'b1;
@@ -416,7 +438,7 @@ module picabo_txs_tb;
     string feedback_state;
     start = cycle;
     forever begin
-      @(posedge clk);
+      next_cycle();
       if (wr_head == wr_tail && !wr_valid && u_board.outstanding(queue, one_queue) == 0
           && (one_queue || (u_dma.idle() && !u_board.in_body && u_board.feedback_idle()))) begin
         break;
@@ -454,7 +476,7 @@ module picabo_txs_tb;
         longint start;
         start = cycle;
         while (wr_head != wr_tail) begin
-          @(posedge clk);
+          next_cycle();
           if (cycle - start > 20000) begin
             fail("descriptor not accepted within 20,000 cycles");
             break;
@@ -466,7 +488,7 @@ module picabo_txs_tb;
       end
       OP_FB_SYNC: begin
         while (!u_board.feedback_idle()) begin
-          @(posedge clk);
+          next_cycle();
         end
       end
       OP_APBW: begin
@@ -485,11 +507,11 @@ module picabo_txs_tb;
         end
       end
       OP_WAIT: begin
-        repeat (arg) @(posedge clk);
+        repeat (arg) next_cycle();
       end
       OP_DRAIN: begin
         drain(int'(data[7:0]), data[8]);
-        repeat (arg) @(posedge clk);
+        repeat (arg) next_cycle();
       end
       OP_SET: begin
         case (arg)
@@ -500,6 +522,7 @@ module picabo_txs_tb;
           SET_AUTO_FB:   u_board.auto_feedback = data[0];
           SET_PKT_GAP:   pkt_gap_edge = cycle + longint'(data[31:0]);
           SET_WR_WATCH:  u_board.wr_watch = int'(data[31:0]);
+          SET_DMA_KEEP:  u_dma.keep_on_reset = data[0];
           default:       fail($sformatf("bench: unknown setting %0d", arg));
         endcase
       end
@@ -570,6 +593,43 @@ module picabo_txs_tb;
       OP_NOTE: begin
         $display("step %0d at cycle %0d", arg, cycle);
       end
+      OP_DMA_IDLE: begin
+        longint start;
+        start = cycle;
+        while (!u_dma.idle()) begin
+          next_cycle();
+          if (cycle - start > longint'(arg)) begin
+            fail($sformatf("dma engine still holds requests %0d cycles on", arg));
+            break;
+          end
+        end
+        if (u_dma.idle()) begin
+          $display("dma engine empty at cycle %0d", cycle);
+        end
+      end
+      OP_POLL: begin
+        logic [31:0] value;
+        bit error;
+        int reads;
+        reads = 0;
+        forever begin
+          apb_read(12'(arg), value, error);
+          reads++;
+          if (error) begin
+            fail($sformatf("poll of %h gave pslverr", arg[11:0]));
+            break;
+          end
+          if ((value & data[63:32]) == (data[31:0] & data[63:32])) begin
+            $display("poll of %h read %h after %0d reads at cycle %0d", arg[11:0], value, reads, cycle);
+            break;
+          end
+          if (reads >= (arg >> 12)) begin
+            fail($sformatf("poll of %h still read %h after %0d reads, waiting for %h under mask %h",
+                           arg[11:0], value, reads, data[31:0], data[63:32]));
+            break;
+          end
+        end
+      end
       default: begin
         fail($sformatf("bench: unknown command %h", op));
         done = 1'b1;
@@ -594,6 +654,7 @@ module picabo_txs_tb;
     last_write_error = 1'b0;
     reset_edges = 0;
     release_edges = 0;
+    drain_stalled = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -637,6 +698,7 @@ module picabo_txs_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
+    #(period_ns * 0.25);
 
     for (int index = 1; index < MAX_COMMANDS; index++) begin
       run_command(commands[index], done);

@@ -71,6 +71,8 @@ module txs_tb_apb (
 
   // Pins change only here. A task resumed on the clock edge would make its
   // nonblocking writes visible to that same edge in the two-state simulator.
+  // The finish flag rises by a nonblocking write, so that the sequencer
+  // resumes only after every process of that time step has run.
   always @(posedge pclk) begin
     if (!presetn) begin
       if (checking && reset_edges >= 1 && apb_pready !== 1'b0) begin
@@ -79,7 +81,7 @@ module txs_tb_apb (
       reset_edges <= reset_edges + 1;
       if (state != IDLE) begin
         result_cut = 1'b1;
-        finished = 1'b1;
+        finished <= 1'b1;
         request = 1'b0;
       end
       state = IDLE;
@@ -107,7 +109,7 @@ module txs_tb_apb (
             apb_penable <= 1'b0;
             state = IDLE;
             request = 1'b0;
-            finished = 1'b1;
+            finished <= 1'b1;
           end else begin
             waited++;
             if (waited > TIMEOUT) begin
@@ -118,7 +120,7 @@ module txs_tb_apb (
               request = 1'b0;
               result_error = 1'b1;
               result_timeout = 1'b1;
-              finished = 1'b1;
+              finished <= 1'b1;
             end
           end
         end
@@ -136,9 +138,12 @@ module txs_tb_apb (
     end
   end
 
-  // One access; cut is set when presetn ends it
+  // One access; cut is set when presetn ends it. The request is raised at a
+  // falling edge of pclk, where no process samples it. A nonblocking write
+  // would not do, because the two-state simulator makes it blocking here.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, output bit cut);
+    @(negedge pclk);
     request_write = write;
     request_addr = address;
     request_data = wdata;

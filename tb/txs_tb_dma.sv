@@ -22,24 +22,32 @@ module txs_tb_dma
 );
 
   localparam int DEPTH = 4096;
-  localparam longint OUTSTANDING_LIMIT = 16384;
-  localparam int     REQUEST_LIMIT     = 48;
+  localparam int BEAT_LIMIT    = 256;
+  localparam int REQUEST_LIMIT = 48;
 
   // Settings, written by the case sequencer
   int          round_trip;
   int          ready_percent;
   int          valid_percent;
+  bit          keep_on_reset;
   logic [31:0] random_state;
 
   int     error_count;
-  longint requested_bytes;
-  longint returned_bytes;
   longint request_count;
 
-  // Requests in order
+  // Beats and requests of the block since its last core reset that are
+  // not yet returned, and the largest beat count seen
+  int     beats_outstanding;
+  int     requests_outstanding;
+  int     beats_max;
+
+  // Requests in order. A core reset starts a new epoch, and requests of an
+  // older one are stale: they still return when kept, but are not the block's.
   logic [47:0] queue_addr  [DEPTH];
   logic [15:0] queue_len   [DEPTH];
   longint      queue_due   [DEPTH];
+  int          queue_epoch [DEPTH];
+  int          epoch;
   int          head;
   int          tail;
   int          cursor;
@@ -54,11 +62,14 @@ module txs_tb_dma
     round_trip = 1;
     ready_percent = 100;
     valid_percent = 100;
+    keep_on_reset = 1'b0;
     random_state = 32'h1234_5678;
     error_count = 0;
-    requested_bytes = 0;
-    returned_bytes = 0;
     request_count = 0;
+    beats_outstanding = 0;
+    requests_outstanding = 0;
+    beats_max = 0;
+    epoch = 0;
     head = 0;
     tail = 0;
     cursor = 0;
@@ -90,28 +101,40 @@ module txs_tb_dma
   endtask
 
   always @(posedge clk) begin
+    int next_head;
+    int next_cursor;
+    int beats;
+    int requests;
+    bit presenting;
+
+    // A core reset drops what the block had outstanding. The engine drops
+    // its queue too unless it is told to keep it.
     if (!rst_n) begin
-      head <= 0;
-      tail <= 0;
-      cursor <= 0;
-      beat_bytes <= 0;
+      epoch <= epoch + 1;
       held_valid <= 1'b0;
-      requested_bytes <= 0;
-      returned_bytes <= 0;
-      dma_ready <= 1'b0;
-      pld_tvalid <= 1'b0;
-      pld_tlast <= 1'b0;
-      pld_tkeep <= '0;
-    end else begin
-      int next_head;
-      int next_cursor;
-      bit presenting;
+      beats_outstanding <= 0;
+      requests_outstanding <= 0;
+      if (!keep_on_reset) begin
+        head <= 0;
+        tail <= 0;
+        cursor <= 0;
+        beat_bytes <= 0;
+        dma_ready <= 1'b0;
+        pld_tvalid <= 1'b0;
+        pld_tlast <= 1'b0;
+        pld_tkeep <= '0;
+      end
+    end
+
+    if (rst_n || keep_on_reset) begin
+      beats = beats_outstanding;
+      requests = requests_outstanding;
 
       // Request handshake and hold check
-      if (held_valid && (!dma_valid || dma_addr !== held_addr || dma_len !== held_len)) begin
+      if (rst_n && held_valid && (!dma_valid || dma_addr !== held_addr || dma_len !== held_len)) begin
         fail($sformatf("dma request changed before ready: was %h/%0d", held_addr, held_len));
       end
-      if (dma_valid && dma_ready) begin
+      if (rst_n && dma_valid && dma_ready) begin
         if (dma_len == 0 || dma_len > 4092) begin
           fail($sformatf("dma_len %0d outside 1 to 4092", dma_len));
         end
@@ -121,11 +144,15 @@ module txs_tb_dma
         queue_addr[tail % DEPTH] <= dma_addr;
         queue_len[tail % DEPTH] <= dma_len;
         queue_due[tail % DEPTH] <= cycle + longint'(round_trip);
+        queue_epoch[tail % DEPTH] <= epoch;
         tail <= tail + 1;
-        requested_bytes <= requested_bytes + longint'(dma_len);
         request_count <= request_count + 1;
+        beats += request_beats(dma_addr, dma_len);
+        requests++;
       end
-      held_valid <= dma_valid && !dma_ready;
+      if (rst_n) begin
+        held_valid <= dma_valid && !dma_ready;
+      end
       held_addr <= dma_addr;
       held_len <= dma_len;
 
@@ -134,8 +161,13 @@ module txs_tb_dma
       next_cursor = cursor;
       presenting = pld_tvalid;
       if (pld_tvalid && pld_tready) begin
-        returned_bytes <= returned_bytes + longint'(beat_bytes);
         next_cursor = cursor + beat_bytes;
+        if (queue_epoch[head % DEPTH] == epoch) begin
+          beats--;
+          if (pld_tlast) begin
+            requests--;
+          end
+        end
         if (pld_tlast) begin
           next_head = head + 1;
           next_cursor = 0;
@@ -143,21 +175,20 @@ module txs_tb_dma
         presenting = 1'b0;
       end
 
-      // Limits on what is requested and not yet returned, after this edge
-      if (dma_valid && dma_ready) begin
-        longint bytes;
-        int requests;
-        bytes = requested_bytes + longint'(dma_len) - returned_bytes;
-        requests = tail + 1 - next_head;
-        if (pld_tvalid && pld_tready) begin
-          bytes = bytes - longint'(beat_bytes);
+      // Limits on what the block has requested and not yet taken back,
+      // counted after this edge
+      if (rst_n) begin
+        if (beats > BEAT_LIMIT && beats_outstanding <= BEAT_LIMIT) begin
+          fail($sformatf("%0d beats requested and not returned, over %0d", beats, BEAT_LIMIT));
         end
-        if (bytes > OUTSTANDING_LIMIT) begin
-          fail($sformatf("%0d bytes requested and not returned, over 16,384", bytes));
-        end
-        if (requests > REQUEST_LIMIT) begin
+        if (requests > REQUEST_LIMIT && requests_outstanding <= REQUEST_LIMIT) begin
           fail($sformatf("%0d requests requested and not returned, over %0d", requests, REQUEST_LIMIT));
         end
+        if (beats > beats_max) begin
+          beats_max = beats;
+        end
+        beats_outstanding <= beats;
+        requests_outstanding <= requests;
       end
 
       // Next beat, due a round trip after its request

@@ -20,6 +20,7 @@ package txs_tb_pkg;
   localparam logic [11:0] REC_INFO   = 12'h028;
   localparam logic [11:0] REC_FLAGS  = 12'h02C;
   localparam logic [11:0] REC_CMD    = 12'h030;
+  localparam logic [11:0] QUEUE_BUSY = 12'h400;
 
   // Case commands
   localparam int OP_END        = 'h00;
@@ -40,6 +41,8 @@ package txs_tb_pkg;
   localparam int OP_COUNTS     = 'h0F;
   localparam int OP_NOTE       = 'h10;
   localparam int OP_READ_RACE  = 'h11;
+  localparam int OP_DMA_IDLE   = 'h12;
+  localparam int OP_POLL       = 'h13;
 
   // Settings
   localparam int SET_RTT       = 1;
@@ -49,6 +52,7 @@ package txs_tb_pkg;
   localparam int SET_AUTO_FB   = 5;
   localparam int SET_PKT_GAP   = 6;
   localparam int SET_WR_WATCH  = 7;
+  localparam int SET_DMA_KEEP  = 8;
 
   // Rate measurements
   localparam int RATE_FIGURE    = 0;
@@ -126,6 +130,11 @@ package txs_tb_pkg;
       result[path][REC_LAST] = (path == chosen);
     end
     return result;
+  endfunction
+
+  // pld_ beats that return a DMA request
+  function automatic int request_beats(logic [47:0] address, logic [15:0] length);
+    return (int'(address[5:0]) + int'(length) + 63) / 64;
   endfunction
 
   // Small generator shared by the bench models

@@ -530,7 +530,10 @@ module txs_tb_scoreboard
     return feedback_head == feedback_tail && !fb_valid;
   endfunction
 
-  always @(posedge clk) begin
+  // Called by the core domain monitor after its header checks, which may
+  // queue a word. A process of its own would race them at the clock edge,
+  // and the simulators resolve that race in opposite ways.
+  task automatic drive_feedback();
     int head;
     head = feedback_head;
     if (fb_valid && fb_ready) begin
@@ -543,7 +546,7 @@ module txs_tb_scoreboard
     end else begin
       fb_valid <= 1'b0;
     end
-  end
+  endtask
 
   // A feedback word for a destination just sent to, racing its next picks.
   // Path 0 stays eligible so that no packet parks.
@@ -863,8 +866,10 @@ module txs_tb_scoreboard
     match_started = 1'b0;
     headers_since_reset = 0;
     for (int dest = 0; dest < 256; dest++) begin
-      if (candidate_records[dest][0][0][REC_WRITTEN]) begin
-        software_records[dest] = settled(dest, 0);
+      records_t current;
+      current = settled(dest, 0);
+      if (current[0][REC_WRITTEN]) begin
+        software_records[dest] = current;
       end
       candidate_count[dest] = 1;
       candidate_feedback[dest][0] = fb_count;
@@ -961,6 +966,7 @@ module txs_tb_scoreboard
 
       match_requests();
     end
+    drive_feedback();
   end
 
   // ==========================================================================

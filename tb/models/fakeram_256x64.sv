@@ -13,7 +13,33 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
-  always_ff @(posedge clk) begin
+  // Power-up contents are random in a two-state simulator, seeded from
+  // +sram_seed and the instance name, and unknown in a four-state one.
+  initial begin
+`ifdef VERILATOR
+    int unsigned seed;
+    string       name;
+    seed = 1;
+    void'($value$plusargs("sram_seed=%d", seed));
+    name = $sformatf("%m");
+    foreach (name[index]) begin
+      seed = seed * 31 + int'(name[index]);
+    end
+    void'($urandom(seed));
+    foreach (memory[row]) begin
+      for (int part = 0; part < 2; part++) begin
+        memory[row][32*part +: 32] = $urandom;
+      end
+    end
+`else
+    foreach (memory[row]) begin
+      memory[row] = 'x;
+    end
+`endif
+  end
+
+  // A plain always block, because the power-up contents are a second writer
+  always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
