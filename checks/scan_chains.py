@@ -155,11 +155,15 @@ def connect(netlist, outputs_of):
 # ----------------------------------------------------------------------------
 
 def chain_ends(netlist):
-    """AND gate pins that feed each scan output, with the gate's other pin."""
+    """AND gate pins that feed each scan output, with the gate's other pin.
+
+    Repair may put buffers or pairs of inverters between the gate and the
+    port, so both are followed and the inverters counted."""
     ends = {}
     for chain in range(CHAINS):
         port = f"scan_out[{chain}]"
         net = netlist.net(port)
+        inversions = 0
         for _ in range(16):
             drivers = netlist.drivers.get(net, [])
             if len(drivers) != 1:
@@ -169,9 +173,13 @@ def chain_ends(netlist):
             if BUFFER_CELL.match(cell):
                 net = pins["A"]
                 continue
+            if INVERTER_CELL.match(cell):
+                net = pins["A"]
+                inversions += 1
+                continue
             if AND_CELL.match(cell):
                 for pin in ("A", "B"):
-                    ends[(name, pin)] = chain
+                    ends[(name, pin)] = (chain, inversions)
             break
     return ends
 
@@ -194,8 +202,8 @@ def next_stage(netlist, net, ends, chain):
                 found.append(("flop", name, inversions))
             elif LATCH_CELL.match(cell) and pin == "D":
                 found.append(("latch", name, inversions))
-            elif ends.get((name, pin)) == chain:
-                found.append(("port", name, inversions))
+            elif ends.get((name, pin), (None, 0))[0] == chain:
+                found.append(("port", name, inversions + ends[(name, pin)][1]))
             elif BUFFER_CELL.match(cell) and "Y" in pins:
                 frontier.append((pins["Y"], inversions))
             elif INVERTER_CELL.match(cell) and "Y" in pins:
