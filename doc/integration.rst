@@ -26,10 +26,14 @@ the block's registers at the mean insertion delay that the Liberty views give,
 so the chip's tree must balance to that latency.
 
 ``rst_n`` and ``presetn`` may be asserted at any time without a clock and must
-be released while their clocks run. ``rst_n`` must also reset the DMA engine's
-return path and make the MAC drop a partial packet, because the block forgets
-every outstanding request and cuts an unfinished packet short (Picabo-TXS
-Interface, section 9.2).
+be released while their clocks run. After ``rst_n`` the MAC must drop a
+partial packet, because the block cuts an unfinished packet short. The DMA
+engine need not be reset with the block: while ``CTRL.ENABLE`` is 0 the block
+takes and drops the data of requests that it made before the reset
+(Picabo-TXS Interface, section 9.2).
+
+The DMA engine's return storage must hold 256 beats of this block's requests,
+which is the most that the block keeps requested and not yet returned.
 
 3. Port budgets
 ===============
@@ -58,9 +62,11 @@ loaded by 4 fF.
 ===========
 
 The path banks are not initialized. After every core reset, software must
-write every path record of every destination that it will send to, then set
-``CTRL.ENABLE``. Until then ``wr_ready`` stays low. SGEs that an open
-message reads must not be rewritten.
+write every path record of every destination that it will send to, and wait
+until the DMA engine holds none of the block's requests, then set
+``CTRL.ENABLE``. Until then ``wr_ready`` stays low. The SGEs of a send must
+not be rewritten before its message closes, which ``QUEUE_BUSY`` shows for
+each queue.
 
 5. Physical
 ===========

@@ -33,4 +33,10 @@ the fix.
    F1    607b84e     sign-off   +73       0.00       +3.9      --        0      31382       signoff-first
    R3    draft       final      +90       0.00       +1.8      15        0      32323       routing
    R4    357a2b0     final      +60       0.00       +7.8      19        0      32154       routing
+   S3    20e2341     synthesis  +0        --         --        --        --     28024       synthesis
+   R5    20e2341     final      +67       0.00       +9.9      38        0      32488       routing
+   F2    fc9f229     sign-off   +86       0.00       +7.3      --        0      32252       signoff-r5
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
+
+The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
+during run F2, and later runs compare their main figures with it.

@@ -210,14 +210,61 @@ example 60.5 ps against 73.7 ps for an AO332x1 behind a 134 ps input slew.
 The margins above include this difference, because each stage is timed by
 the flow's timer.
 
-5. Not done or approximate
+5. Check on run R5
+==================
+
+Routing run R5 (commit 20e2341) is the first whose global route used the
+fitted layer RC, with the margins above set in the flow (60 ps at the clock
+tree and 14 ps at global route). The same targets were run on R5's saved
+databases and the extraction and timing of its timing and electrical
+sign-off run (``RC_SIGNOFF=build/signoff/r5-timing``). The netlist and
+placement are new, since the RTL changed, so these figures are measured on
+a layout that the fit had not seen. The 1,000 worst endpoints have 86.2 to
+161.4 ps of setup slack at sign-off, and no pair was lost.
+
+.. table::
+
+   =========  ==========  ======  ======  ======  ======  =======
+   RC         Delay       Mean    P95     Max     Bias    Target
+   =========  ==========  ======  ======  ======  ======  =======
+   platform   arrival     4.47%   6.34%   13.16%  +4.47%  meets
+   platform   data delay  4.87%   11.96%  23.89%  +4.86%  misses
+   fitted     arrival     0.70%   2.17%   4.32%   +0.15%  meets
+   fitted     data delay  2.62%   7.13%   12.30%  +2.09%  meets
+   =========  ==========  ======  ======  ======  ======  =======
+
+The fitted RC meets the specification's 5% mean and 10% 95th-percentile
+error on R5, and the platform's values miss it on the data delay. The stage
+margins measured on R5 are below, in ps, on the same terms as section 4.
+
+.. table::
+
+   ====================  =======  ======  =======  ======  ======  ======  ======
+   Stage                 Min      P1      Median   Mean    P99     Max     Margin
+   ====================  =======  ======  =======  ======  ======  ======  ======
+   placement             -92.0    -83.3   -3.3     -2.3    +74.3   +297.6  298
+   clock tree            -56.4    -44.7   -7.1     -6.5    +57.7   +96.6   97
+   global route          -97.6    -64.5   -21.5    -23.6   -7.1    -1.9    0
+   global route, fitted  -55.9    -36.2   -10.0    -10.3   +12.4   +21.0   22
+   final, flow's timer   -31.6    -21.7   -0.7     -2.8    +0.1    +0.2    1
+   ====================  =======  ======  =======  ======  ======  ======  ======
+
+The largest optimism at the clock tree (+96.6 ps) and with the fitted RC at
+global route (+21.0 ps) came out above the margins that R5 used (60 and
+14 ps), again at the path banks' write data and at the ``pkt_`` output
+registers. R5 still met setup at sign-off by 86.2 ps at these endpoints,
+because the repair brought every stage well clear of its margin. The flow
+keeps the margins from R2, and the R5 figures are the ones to set when the
+margins next bind. The placement figure of 298 ps is again a scan input's
+crossing bound (``scan_in[9]`` to ``u_apb.hold_addr[0]``), and the clocked
+paths need 91 ps.
+
+6. Not done or approximate
 ==========================
 
-The fit and the margins rest on one run, and both are measured on the
-layout that they were fitted to, apart from the check on the next 4,000
-paths. The fitted RC has not yet been used by a global route, so the
-specification's correlation still has to be shown on a run that uses it,
-and the margins have to be measured again there.
+The fit rests on one run (R2), and its check on R5 is the only one on a
+layout that it had not seen. Hold was not correlated, and no hold margin
+was derived this way.
 
 Only the ``func`` mode at SS was timed. The clock-tree stage uses the
 platform's wire values for its placement estimate, which were not fitted.

@@ -31,6 +31,7 @@ the router's count at the end of detailed routing. Area is the design area
    R2    607b84e    f0f448c     final          +72       0.00       +4.3      30        0      31618
    R3    draft      f0f448c     final          +90       0.00       +1.8      15        0      32323
    R4    357a2b0    f0f448c     final          +60       0.00       +7.8      19        0      32154
+   R5    20e2341    20e2341     final          +67       0.00       +9.9      38        0      32488
    ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
 
 C1 and C2 ran drafts of the clock-tree scripts before their first commit.
@@ -172,16 +173,54 @@ scan inputs.
    Ports without a buffer    2           1           0
    ========================  ==========  ==========  ==========
 
-2.6 Global-route overflow
+2.6 Staging ring, return credit and fitted RC (R5)
+--------------------------------------------------
+
+R5 lays out the RTL with the staging ring, the 256-beat return credit, the
+drain of stale returns and ``QUEUE_BUSY``, and it is the first run whose
+global route uses the fitted layer RC with the setup margins of the layer
+RC and stage margins record (60 ps at the tree, 14 ps at global route).
+Synthesis gave 72,453 instances and 22,407 registers, against 72,690 and
+22,277 before. The flow ran from the netlist to the GDS in 8 minutes on
+8 threads, detailed routing in 29 seconds.
+
+.. table::
+
+   ========================  ==========  ==========
+   Figure                    R4          R5
+   ========================  ==========  ==========
+   Placed WNS, ideal         --          +42.8
+   Tree latency (clk)        --          280 to 296
+   Tree skew (clk)           --          16.3
+   Tree WNS after repair     --          +80.8
+   Hold buffers, tree        15,570      17,148
+   Global route WNS          --          +76.8
+   Hold buffers, route       --          2,233
+   Final WNS                 +60         +67.3
+   Final hold, FF            +7.8        +9.9
+   Standard cells            102,716     107,253
+   ========================  ==========  ==========
+
+Of R5's 19,381 hold buffers, 12,821 drive a scan input directly and 4,286
+drive another hold buffer, so most pad shift paths. A typical one runs from
+a register behind a clock gate to one on a free branch, whose clock arrives
+some 38 ps later at FF, and the 8 ps of uncertainty and the 15 ps margin
+come on top (``u_out.pre_data[335]`` to ``u_out.pkt_tdata[334]/SI``, +10.1 ps
+at sign-off with one buffer).
+
+2.7 Global-route overflow
 -------------------------
 
 Every routed run ends global routing with a few gcell edges over the
-derated capacity (12 in R1, 30 in R2, 19 in R4), each by one track, and
+derated capacity (12 in R1, 30 in R2, 19 in R4, 38 in R5), each by one track, and
 the router reports free tracks at all of them. They lie along the pin edges of the
 staging macros (x = 112 um and 137 to 143 um, y = 104 to 160 um), where
 the pins of four macros meet in one channel. Detailed routing ended with no
 violation in every run. The channel is sized at 30% fill, and a wider
-channel is the next change if the overflow grows.
+channel is the next change if the overflow grows. In R5, 23 of the 38 edges
+lie in that channel and 15 at x = 173 to 177 um, y = 121 to 147 um, among
+the ``pkt_`` output registers, all on horizontal capacity, all by one
+track.
 
 3. Project checks
 =================
@@ -192,6 +231,17 @@ free and all 1,065 reserved tracks among them, and SLVT cells are 2.3% of
 94,634. The clock report, estimated from placement, gives ``clk`` registers
 an arrival of 377 to 431 ps (mean 399) and the macros 339 to 470 ps, so
 one macro buffer stands far from the leaf level and is worth a look.
+
+On R5's final DEF, ``make checks`` first failed the scan structure trace of
+chains 13 and 14, which still shifted, because repair had put a pair of
+inverters between their output gates and ``scan_out``. The trace now follows
+such pairs and counts their inversions, and a port fed from the wrong
+chain still fails it. Then every check passed: all 16 chains shift at their
+lengths (1,399 and 1,400), 1,484 of 3,202 M7 tracks are free and all 1,068
+reserved tracks among them, and SLVT cells are 4.8% of the final cells. The
+clock report, estimated from placement parasitics, gives ``clk`` registers an
+arrival of 369 to 483 ps (mean 405) and the macros 318 to 486 ps, against
+285 ps on average and 16.8 ps of port-register skew at sign-off.
 
 4. Not run
 ==========

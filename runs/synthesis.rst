@@ -31,9 +31,12 @@ estimate, and macro timing rests on the typical-only fakeram views.
    ``76fd4a0``  6      69,318  15      69,333     22,014  1,350  11,930     26,255     +3
    ``76fd4a0``  8      72,673  17      72,690     22,277  1,367  12,194     27,896     +4
    ``76fd4a0``  12     76,372  21      76,393     22,746  1,402  12,730     31,184     +1
+   ``20e2341``  8      72,436  17      72,453     22,407  1,376  12,322     28,024     +0
    ===========  =====  ======  ======  =========  ======  =====  =========  =========  =====
 
-Slack is in ps, and gates are the inferred clock gates. SLVT took 3% to 6% of
+Slack is in ps, and gates are the inferred clock gates. Commit ``20e2341``
+(run S3) is the RTL with the staging ring, the return credit in beats and
+``QUEUE_BUSY``, at the chosen 8 paths only. SLVT took 3% to 6% of
 the cells in every run, well inside the limit of 32%. Each run took about 3
 minutes of CPU on 4 threads and 1.3 GB.
 

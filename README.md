@@ -15,41 +15,43 @@ The picture is the routed layout, drawn by `make picture-final`.
 
 ## Status
 
-The block is **not signed off**. A whole sign-off run on the routed layout
-(run R2) passed 26 checks, among them setup and hold in both modes at every
-corner, DRC, LVS, IR drop, equivalence with the RTL, gate-level simulation,
-coverage and mutants. It failed on two scan input ports without a port
-buffer, which layout run R4 mends (its timing and electrical checks pass, but
-it has had no whole run yet), and on `runs/signoff.csv`, which is recorded at
-that whole run. One goal is open: a second queue's first header in the design
-review's R5 sequence comes after 30 cycles against 15, because packets leave
-in the order cut. Each open item is listed in `signoff/pending` with its
-figure and cause.
+The block is **not signed off**, with one open goal. The whole sign-off run
+on layout run R5 (run F2, 75 minutes) passed all 27 checks that apply,
+among them setup and hold in both modes at every corner, DRC, LVS, IR drop,
+equivalence with the RTL, gate-level simulation, coverage and mutants, and
+recorded its figures in `runs/signoff.csv`. The open goal is the design
+review's R5 sequence: a second queue's first header comes 30 cycles after
+its send against 15, because packets leave in the order cut and the first
+queue's body waits for its DMA return. It is listed in `signoff/pending`
+with its cause. Three mutants survive the bench (`runs/signoff-r5.rst`).
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
 measurement. Each figure names the run that made it, and the run records in
-`runs/` give the details. Sign-off figures are from the whole run on layout
-run R2 (commit 607b84e).
+`runs/` give the details. Sign-off figures are from the whole run F2 on
+layout run R5 (commit 20e2341).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +73 ps (`func`, SS) | sign-off, R2 |
-| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +3.9 ps (FF) | sign-off, R2 |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +86 ps (`func`, SS) | sign-off F2, R5 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +7.3 ps (FF) | sign-off F2, R5 |
 | Packet rate, 256-byte bodies | 5 cycles | 5.000 cycles | bench `test=workload` |
+| Packet rate, one queue and mixed lengths | one beat a cycle | 5.000 cycles (one queue), 34.000 cycles for 64- and 2-beat packets in turn (limit 34.34) | bench `test=rate` |
 | Send to first header, idle block | 10 cycles | 9 cycles | bench `test=latency` |
 | Second queue's first header (review R5) | 15 cycles | 30 cycles (open) | bench `test=pending` |
-| Instances before scan | about 50,000 | 72,690 at 8 paths | synthesis S2, `runs/synthesis.rst` |
-| SLVT share of cells | at most 32% | 13.9% | `make check-vt`, placement P6 |
-| Outline | 3:2, 47% starting utilization | 204.5 x 306.7 um die, 52.6% final | sign-off, R2 |
-| Signal layers, M7 third kept free | M1 to M7, 937 tracks | M2 to M7, 1,073 reserved tracks free | `make check-m7`, placement P6 |
-| Static IR drop per rail | 2% | 0.99% (6.9 mV) at 100 mW | sign-off, R2 |
-| Clock skew at registers, clock slew | sign-off limits | 25.9 ps skew, 39.6 ps slew | sign-off, R2 |
-| DRC, LVS, router violations | none | none | sign-off, R2 |
-| Scan | 16 balanced chains | 16 chains of 1,374 and 1,375 flops | `make check-scan`, placement P6 |
-| Mutants caught | 85% of 30, 70% of 20 | 93% and 100% | sign-off, R2 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | sign-off, R2 |
+| DMA return storage | 256 beats | at most 255 beats in any run | bench, `FIGURE dma_beats_max` |
+| Instances before scan | about 50,000 | 72,453 at 8 paths | synthesis S3, `runs/synthesis.rst` |
+| SLVT share of cells | at most 32% | 4.8% of the final cells | `make checks`, R5 |
+| Outline | 3:2, 47% starting utilization | 204.95 x 307.43 um die, 53.5% final | sign-off F2, R5 |
+| Signal layers, M7 third kept free | M1 to M7, a third of 3,202 tracks | M2 to M7, 1,068 reserved tracks free | `make checks`, R5 |
+| Static IR drop per rail | 2% | 1.00% (7.0 mV) at 100.6 mW | sign-off F2, R5 |
+| Clock skew at port registers, clock slew | sign-off limits | 16.8 ps skew, 41.0 ps slew | sign-off F2, R5 |
+| DRC, LVS, router violations | none | none | sign-off F2, R5 |
+| Layer RC correlation at global route | 5% mean, 10% at P95 | 0.70% and 2.17% (arrival), 2.62% and 7.13% (data delay) | `make rc-correlate`, R5 |
+| Scan | 16 balanced chains | 16 chains of 1,399 and 1,400 flops | `make checks`, R5 |
+| Mutants caught | 85% of 30, 70% of 20 | 93% and 95% | sign-off F2, R5 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | sign-off F2, R5 |
 
 The SRAM views are typical only, so every path and power figure that
 involves a macro is an estimate.
