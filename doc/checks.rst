@@ -85,8 +85,9 @@ its netlist, ``M7_DEF``, ``SCAN_DEF`` and ``CLOCK_DEF`` are set to it.
 
 The netlist is written from the DEF without tap, fill and decap cells. Each
 chain is traced from ``scan_in`` through the scan inputs, the lockup latches
-and any buffers and inverters to the gate at ``scan_out``, and the order must
-equal the chain file. The inversions on the way give the chain's polarity,
+and any buffers and inverters to the gate at ``scan_out``, and from that gate
+through buffers and inverters to the port, and the order must equal the
+chain file. The inversions on the way give the chain's polarity,
 because each ASAP7 scan flop passes its state on from QN.
 
 The four-state simulation holds ``scan_mode`` and ``scan_en`` at 1, drives
