@@ -820,6 +820,7 @@ def scenario_pending():
         case.sge(81 + number, 0x6B00_0000_0000 + (number + 1) * 0x1000 + number, lengths[number + 1])
     case.drain(20)
     section_queue_busy(case)
+    section_header_stall(case)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -931,6 +932,7 @@ def scenario_race():
     case.wait(5)
     case.send(95, 30, 500, 300)
     case.drain(10)
+    section_evicted_feedback(case)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -1014,6 +1016,55 @@ def sequencer_cases(case, rng):
         case.feedback(dests[2], gap, 1, 1)
         case.drain(10)
     case.readback(dests[2])
+
+
+def section_evicted_feedback(case):
+    dests = (31, 32, 33)
+    for dest in dests:
+        case.write_records(dest, spread_records(dest, [3] * 8))
+
+    # Two packets leave the first two destinations cached, the older one clean
+    case.note(21)
+    index = 320
+
+    def one_packet(dest):
+        nonlocal index
+        case.sge(index, 0x8B00_0000_0000 + index * 0x1000 + index % 59, 100)
+        case.send(100 + dest - dests[0], dest, 100, index)
+        index += 1
+
+    one_packet(dests[0])
+    case.drain(10)
+    one_packet(dests[1])
+    case.drain(10)
+
+    # Each packet misses and evicts the least recent entry, which alternates
+    # between the two. A feedback word for the evicted destination meets the
+    # fill at one of the delays, and must reach the path banks all the same.
+    step = 2
+    for delay in range(-3, 7):
+        for _ in range(2):
+            evicted = dests[(step + 1) % 3]
+            path = (step * 3) % NUM_PATHS
+            score = step % 5
+            if delay < 0:
+                case.feedback(evicted, path, score, 1)
+                case.wait(-delay)
+                one_packet(dests[step % 3])
+            else:
+                one_packet(dests[step % 3])
+                if delay:
+                    case.wait(delay)
+                case.feedback(evicted, path, score, 1)
+            case.drain(10)
+            step += 1
+    for dest in dests:
+        case.readback(dest)
+
+    # Packets whose picks depend on every word above
+    for dest in dests:
+        one_packet(dest)
+    case.drain(10)
 
 
 def scenario_core_reset():
@@ -1360,6 +1411,28 @@ def section_queue_busy(case):
     case.feedback(43, 4, 1, 1)
     case.drain(10)
     case.apb_read(busy(9), 0)
+
+
+def section_header_stall(case):
+    case.set(SET_RTT, 1)
+    case.write_records(48, spread_records(48, [2] * 8))
+    case.write_records(49, spread_records(49, [1, 3] * 4))
+    case.enable(256)
+
+    # Eight queues of short packets fill the header FIFO behind a stopped
+    # pkt_ port, so that cuts wait with every sequencer stage full, and
+    # leave together when the port starts again
+    case.note(21)
+    length = 30 * 252
+    for queue in range(8):
+        case.sge(200 + queue, 0xD800_0000_0000 + queue * 0x10_0000 + 9 * queue, length)
+    case.command(OP_WR_SYNC)
+    case.set(SET_PKT_READY, 0)
+    for queue in range(8):
+        case.send(240 + queue, 48 + queue % 2, length, 200 + queue)
+    case.wait(600)
+    case.set(SET_PKT_READY, 100)
+    case.drain(10)
 
 
 def section_mixed(case):
