@@ -313,7 +313,7 @@ def main():
                 for inst, pin in design["nets"].get(current, []):
                     master = components.get(inst, {}).get("master", "")
                     out = pin_net.get((inst, "Y"))
-                    if pin == "A" and re.match(r"(BUF|HB|INV)", master) and out and out not in seen:
+                    if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and out and out not in seen:
                         seen.add(out)
                         following.append(out)
             frontier = following
