@@ -116,8 +116,47 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {min((1 << $order) - 1, int(([$box xCenter] - [$core xMin]) / $cell_size))}]
   set y [expr {min((1 << $order) - 1, int(([$box yCenter] - [$core yMin]) / $cell_size))}]
-  lappend flops [list [hilbert_index $order $x $y] $inst]
+  lappend flops [list [hilbert_index $order $x $y] $inst $x $y]
 }
+
+# Flops behind one clock gate keep together on the curve, at the place of
+# their centroid. Chain neighbours then mostly share a clock branch, and
+# their shift paths need less hold padding after the tree.
+set sums [dict create]
+foreach entry $flops {
+  lassign $entry index inst x y
+  set net [[$inst findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set name [$net getName]
+  set sum {0 0 0}
+  if {[dict exists $sums $name]} {
+    set sum [dict get $sums $name]
+  }
+  lassign $sum sum_x sum_y count
+  dict set sums $name [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+}
+
+set keyed {}
+foreach entry $flops {
+  lassign $entry index inst
+  set name [[[$inst findITerm CLK] getNet] getName]
+  set key $index
+  if {[dict exists $sums $name]} {
+    lassign [dict get $sums $name] sum_x sum_y count
+    set key [hilbert_index $order [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  lappend keyed [list $key $name $index $inst]
+}
+
+set flops {}
+set position 0
+foreach entry [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {
+  lappend flops [list $position [lindex $entry 3]]
+  incr position
+}
+puts "Scan: [dict size $sums] clock-gate groups kept together"
 
 # First stages of synchronizers: the meta flop of a synchronizer wrapper, or
 # any flop fed straight from a register of the other clock. Ending a chain on
