@@ -115,11 +115,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # route to sign-off on this block (a scan input in run R3), so ends are
 # padded to 15 ps over the specification's 8 ps of hold uncertainty. The
 # setup margins of the clock-tree and global-route repairs are the largest
-# optimism of each stage against sign-off, measured on run R2.
+# optimism of each stage against sign-off, measured on run R5.
 export HOLD_SLACK_MARGIN   = 15
 export SETUP_SLACK_MARGIN  = 0
-export CTS_SETUP_MARGIN    = 60
-export GRT_SETUP_MARGIN    = 14
+export CTS_SETUP_MARGIN    = 97
+export GRT_SETUP_MARGIN    = 22
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -153,6 +153,10 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# Hold repair on the extracted layout. The flow's extraction read hold up to
+# 4.1 ps better than sign-off (run R6), so ends are padded to twice that.
+export ECO_HOLD_MARGIN     = 8
 
 # The kit has no layout for the fakeram macros
 export GDS_ALLOW_EMPTY     = fake.*

@@ -14,7 +14,7 @@ PNR_THREADS  ?= 8
 # Scripts by the stage that first reads them
 PNR_CTS_SCRIPTS   := flow/scripts/cts.tcl flow/scripts/cts_timing.tcl
 PNR_ROUTE_SCRIPTS := flow/scripts/fill.tcl flow/scripts/grt_setup.tcl flow/tech/layer_rc_fit.tcl
-PNR_FINAL_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/write_final.tcl flow/scripts/gds_pins.py
+PNR_FINAL_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/eco_hold.tcl flow/scripts/write_final.tcl flow/scripts/gds_pins.py
 PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl %/rc_%.tcl %/stage_margins.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
                        $(PNR_FINAL_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
                      flow/tech/m7_reserve.tcl
@@ -109,11 +109,19 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_ROUTE_SCRIPTS)
 
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
-# The final report also streams the GDS. The DEF is written from the final
-# database, which still holds the routing blockages that reserve M7.
+# The final report also streams the GDS. The hold repair on the extracted
+# layout then replaces the final database and its DEF, and the GDS is
+# streamed again. The DEF is written from the final database, which still
+# holds the routing blockages that reserve M7.
 $(PNR_DIR)/final.def: $(PNR_RESULTS)/5_route.odb $(PNR_FINAL_SCRIPTS)
 	rm -f $(PNR_RESULTS)/6_* $@
 	cd $(PNR_DIR) && $(PNR_MAKE) finish
+	cd $(PNR_DIR) && $(PNR_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  > /dev/null || { tail -n 20 $(PNR_LOGS)/6_eco.log; exit 1; }
+	cd $(PNR_RESULTS) && mv 6_final.odb 6_final_routed.odb && mv 6_final.def 6_final_routed.def \
+	  && cp 6_eco.odb 6_final.odb && cp 6_eco.def 6_final.def
+	cd $(PNR_DIR) && $(PNR_MAKE) do-gds > $(PNR_LOGS)/6_eco_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_LOGS)/6_eco_gds.log; exit 1; }
 	FINAL_ODB=$(PNR_RESULTS)/6_final.odb FINAL_DEF=$(abspath $@) \
 	  $(PNR_WRITE_DEF) flow/scripts/write_final.tcl > $(PNR_LOGS)/6_write_def.log 2>&1 \
 	  || { tail -n 20 $(PNR_LOGS)/6_write_def.log; exit 1; }
