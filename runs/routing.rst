@@ -32,6 +32,7 @@ the router's count at the end of detailed routing. Area is the design area
    R3    draft      f0f448c     final          +90       0.00       +1.8      15        0      32323
    R4    357a2b0    f0f448c     final          +60       0.00       +7.8      19        0      32154
    R5    20e2341    20e2341     final          +67       0.00       +9.9      38        0      32488
+   R6    dd1d5ec    20e2341     final, ECO     +76       0.00       +13.3     10        0      32125
    ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
 
 C1 and C2 ran drafts of the clock-tree scripts before their first commit.
@@ -208,7 +209,60 @@ some 38 ps later at FF, and the 8 ps of uncertainty and the 15 ps margin
 come on top (``u_out.pre_data[335]`` to ``u_out.pkt_tdata[334]/SI``, +10.1 ps
 at sign-off with one buffer).
 
-2.7 Global-route overflow
+2.7 Scan order by clock gate and a hold ECO (R6)
+------------------------------------------------
+
+Most of R5's hold buffers padded shift paths between a register behind a
+clock gate and one on another branch. R6 keeps the flops behind each clock
+gate together on the chains: every gated group takes the place of its
+centroid on the Hilbert curve, and the flops on the free clock keep their
+own places. Chain neighbours then share a gate, and their shift paths need
+little padding. The 1,376 groups cost no scan wire, which came out at
+64,132 um against 66,160 um in R5. R6 also sets the setup margins measured
+on R5 (97 ps at the tree, 22 ps at global route).
+
+.. table::
+
+   ========================  ==========  ==========
+   Figure                    R5          R6
+   ========================  ==========  ==========
+   Placed WNS, ideal         +42.8       +18.5
+   Tree latency (clk)        280 to 296  297 to 314
+   Tree skew (clk)           16.3        17.5
+   Tree WNS after repair     +80.8       +106.4
+   Hold ends, tree           13,491      3,375
+   Hold buffers, tree        17,148      5,822
+   Global route WNS          +76.8       +72.5
+   Hold buffers, route       2,233       1,823
+   Final WNS                 +67.3       +76.4
+   Final hold, FF            +9.9        +2.3, +13.3 after the ECO
+   Standard cells            107,253     95,432
+   Overflow (edges)          38          10
+   ========================  ==========  ==========
+
+Without more, R6 missed hold at sign-off by 1.8 ps at one end, the write
+data of a path bank behind a long wire (``u_seq.entry_entropy[1][1][6]`` to
+``u_seq.g_bank[1].u_path.u_macro/wd_in[30]``). The flow's extraction read
+that end at +2.3 ps, since hold fell 12.7 ps there from global route to
+the routed layout. A scripted ECO now follows the final report
+(``flow/scripts/eco_hold.tcl``). It extracts the routed layout, pads every
+end below 8 ps with hold buffers, places them among the removed fillers,
+strips the wires of the 387 nets whose cells were added or moved, routes
+them again incrementally, and fills the rows before the router as the flow
+does. On R6 it added 199 buffers and resized 30 cells, the router ended
+with no violation, setup stayed at +76.4 ps, and the worst hold end came to
++13.3 ps. The margin of 8 ps is twice the 4.1 ps by which the flow's
+extraction read hold better than sign-off at that end.
+
+::
+
+   ECO: before, worst setup 76.40 ps, worst hold 2.28 ps
+   [INFO RSZ-0032] Inserted 199 hold buffers.
+   ECO: 387 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: after, worst setup 76.40 ps, worst hold 13.28 ps
+
+2.8 Global-route overflow
 -------------------------
 
 Every routed run ends global routing with a few gcell edges over the
@@ -220,7 +274,7 @@ violation in every run. The channel is sized at 30% fill, and a wider
 channel is the next change if the overflow grows. In R5, 23 of the 38 edges
 lie in that channel and 15 at x = 173 to 177 um, y = 121 to 147 um, among
 the ``pkt_`` output registers, all on horizontal capacity, all by one
-track.
+track. R6 ended with 10.
 
 3. Project checks
 =================
@@ -243,13 +297,19 @@ clock report, estimated from placement parasitics, gives ``clk`` registers an
 arrival of 369 to 483 ps (mean 405) and the macros 318 to 486 ps, against
 285 ps on average and 16.8 ps of port-register skew at sign-off.
 
+On R6's final DEF, after the ECO, every check passed: all 16 chains match
+the chain file and shift at their lengths, no control output is unknown
+after reset, 1,474 of 3,202 M7 tracks are free and all 1,068 reserved
+tracks among them, and SLVT cells are 3.7% of 87,335. The clock report
+gives ``clk`` registers an arrival of 408 to 468 ps (mean 430), the macros
+383 to 490 ps.
+
 4. Not run
 ==========
 
-Hold repair adds about 9,700 buffers in R2 and 17,500 in R4, most of them
-on scan inputs (4,457 at the tree in R2), because chain neighbours sit on
-different clock leaves. Ordering the chains by clock leaf after the tree
-was not tried, and is the next change. R3 and R4 had timing and electrical
-sign-off only, and no whole run. The layer RC that the requirements ask to fit to
-extraction is still the platform's. Figures at SRAM pins rest on the
-fakerams' typical views, derated, and are estimates.
+Chain ordering by clock gate (R6) cut the hold buffers, but the chains are
+still stitched before the tree, so neighbours on the free clock may sit on
+different leaves. R3 and R4 had timing and electrical sign-off only, and no
+whole run. Hold was neither correlated nor given stage margins by
+measurement, and the ECO's 8 ps rests on one end of one run. Figures at SRAM
+pins rest on the fakerams' typical views, derated, and are estimates.
