@@ -36,7 +36,9 @@ the fix.
    S3    20e2341     synthesis  +0        --         --        --        --     28024       synthesis
    R5    20e2341     final      +67       0.00       +9.9      38        0      32488       routing
    F2    fc9f229     sign-off   +86       0.00       +7.3      --        0      32252       signoff-r5
+   R6    dd1d5ec     final      +76       0.00       +13.3     10        0      32125       routing
+   F3    dd1d5ec     sign-off   +83       0.00       +12.9     --        0      31885       signoff-r6
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
-during run F2, and later runs compare their main figures with it.
+during run F3, and later runs compare their main figures with it.

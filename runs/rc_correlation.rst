@@ -253,11 +253,30 @@ The largest optimism at the clock tree (+96.6 ps) and with the fitted RC at
 global route (+21.0 ps) came out above the margins that R5 used (60 and
 14 ps), again at the path banks' write data and at the ``pkt_`` output
 registers. R5 still met setup at sign-off by 86.2 ps at these endpoints,
-because the repair brought every stage well clear of its margin. The flow
-keeps the margins from R2, and the R5 figures are the ones to set when the
-margins next bind. The placement figure of 298 ps is again a scan input's
+because the repair brought every stage well clear of its margin. From run
+R6 on, the flow takes the margins measured on R5. The placement figure of 298 ps is again a scan input's
 crossing bound (``scan_in[9]`` to ``u_apb.hold_addr[0]``), and the clocked
 paths need 91 ps.
+
+The same targets on layout run R6 and the extraction of its whole sign-off
+run F3 (1,000 endpoints with 82.9 to 161.9 ps of setup slack, none lost)
+gave the figures below.
+
+.. table::
+
+   =========  ==========  ======  ======  ======  ======  =======
+   RC         Delay       Mean    P95     Max     Bias    Target
+   =========  ==========  ======  ======  ======  ======  =======
+   platform   arrival     5.34%   7.68%   11.54%  +5.34%  misses
+   platform   data delay  3.03%   6.74%   14.02%  +3.03%  meets
+   fitted     arrival     1.07%   2.37%   4.14%   +1.03%  meets
+   fitted     data delay  1.29%   3.24%   6.12%   +0.90%  meets
+   =========  ==========  ======  ======  ======  ======  =======
+
+Its margins came out at 83 ps for the clock tree, 26 ps for global route
+with the fitted RC, 0 ps with the platform's values and 156 ps for the
+clocked paths at placement. R6 used 97 ps and 22 ps, and met setup at
+sign-off by 82.9 ps.
 
 6. Not done or approximate
 ==========================

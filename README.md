@@ -16,42 +16,43 @@ The picture is the routed layout, drawn by `make picture-final`.
 ## Status
 
 The block is **not signed off**, with one open goal. The whole sign-off run
-on layout run R5 (run F2, 75 minutes) passed all 27 checks that apply,
+on layout run R6 (run F3, 78 minutes) passed all 27 checks that apply,
 among them setup and hold in both modes at every corner, DRC, LVS, IR drop,
 equivalence with the RTL, gate-level simulation, coverage and mutants, and
 recorded its figures in `runs/signoff.csv`. The open goal is the design
 review's R5 sequence: a second queue's first header comes 30 cycles after
 its send against 15, because packets leave in the order cut and the first
 queue's body waits for its DMA return. It is listed in `signoff/pending`
-with its cause. Three mutants survive the bench (`runs/signoff-r5.rst`).
+with its cause. Two mutants survive the bench, and neither was seen to
+change a port (`runs/signoff-r6.rst`).
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
 measurement. Each figure names the run that made it, and the run records in
-`runs/` give the details. Sign-off figures are from the whole run F2 on
-layout run R5 (commit 20e2341).
+`runs/` give the details. Sign-off figures are from the whole run F3 on
+layout run R6 (commit dd1d5ec, RTL of commit 20e2341).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +86 ps (`func`, SS) | sign-off F2, R5 |
-| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +7.3 ps (FF) | sign-off F2, R5 |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +83 ps (`func`, SS) | sign-off F3, R6 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +12.9 ps (FF) | sign-off F3, R6 |
 | Packet rate, 256-byte bodies | 5 cycles | 5.000 cycles | bench `test=workload` |
 | Packet rate, one queue and mixed lengths | one beat a cycle | 5.000 cycles (one queue), 34.000 cycles for 64- and 2-beat packets in turn (limit 34.34) | bench `test=rate` |
 | Send to first header, idle block | 10 cycles | 9 cycles | bench `test=latency` |
 | Second queue's first header (review R5) | 15 cycles | 30 cycles (open) | bench `test=pending` |
 | DMA return storage | 256 beats | at most 255 beats in any run | bench, `FIGURE dma_beats_max` |
 | Instances before scan | about 50,000 | 72,453 at 8 paths | synthesis S3, `runs/synthesis.rst` |
-| SLVT share of cells | at most 32% | 4.8% of the final cells | `make checks`, R5 |
-| Outline | 3:2, 47% starting utilization | 204.95 x 307.43 um die, 53.5% final | sign-off F2, R5 |
-| Signal layers, M7 third kept free | M1 to M7, a third of 3,202 tracks | M2 to M7, 1,068 reserved tracks free | `make checks`, R5 |
-| Static IR drop per rail | 2% | 1.00% (7.0 mV) at 100.6 mW | sign-off F2, R5 |
-| Clock skew at port registers, clock slew | sign-off limits | 16.8 ps skew, 41.0 ps slew | sign-off F2, R5 |
-| DRC, LVS, router violations | none | none | sign-off F2, R5 |
-| Layer RC correlation at global route | 5% mean, 10% at P95 | 0.70% and 2.17% (arrival), 2.62% and 7.13% (data delay) | `make rc-correlate`, R5 |
-| Scan | 16 balanced chains | 16 chains of 1,399 and 1,400 flops | `make checks`, R5 |
-| Mutants caught | 85% of 30, 70% of 20 | 93% and 95% | sign-off F2, R5 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | sign-off F2, R5 |
+| SLVT share of cells | at most 32% | 3.7% of the final cells | `make checks`, R6 |
+| Outline | 3:2, 47% starting utilization | 204.95 x 307.43 um die, 52.8% final | sign-off F3, R6 |
+| Signal layers, M7 third kept free | M1 to M7, a third of 3,202 tracks | M2 to M7, 1,068 reserved tracks free | `make checks`, R6 |
+| Static IR drop per rail | 2% | 1.00% (7.0 mV) at 103.4 mW | sign-off F3, R6 |
+| Clock skew at port registers, clock slew | sign-off limits | 16.4 ps skew, 33.0 ps slew | sign-off F3, R6 |
+| DRC, LVS, router violations | none | none | sign-off F3, R6 |
+| Layer RC correlation at global route | 5% mean, 10% at P95 | 1.07% and 2.37% (arrival), 1.29% and 3.24% (data delay) | `make rc-correlate`, R6 and F3 |
+| Scan | 16 balanced chains | 16 chains of 1,399 and 1,400 flops | `make checks`, R6 |
+| Mutants caught | 85% of 30, 70% of 20 | 93% and 100% | sign-off F3, R6 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | sign-off F3, R6 |
 
 The SRAM views are typical only, so every path and power figure that
 involves a macro is an estimate.
@@ -79,7 +80,7 @@ Other targets:
 | `make model` | the sequencer's protocol models (outside CI, about 5 minutes) |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, power grid, scan and placement into `build/pnr/` |
-| `make route`, `make final` | clock tree, routing, final DEF and GDS |
+| `make route`, `make final` | clock tree, routing, the hold ECO on the routed layout, final DEF and GDS |
 | `make checks` | the project's own checks beside the sign-off command |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the own checks |
 
