@@ -4,7 +4,7 @@
 
 include flow/tech/tech.mk
 
-NUM_PATHS     ?= 8
+NUM_PATHS     ?= 6
 SYNTH_THREADS := 4
 SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_RTL     ?= $(sort $(wildcard rtl/*.sv))
