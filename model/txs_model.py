@@ -9,7 +9,7 @@ import random
 import sys
 import zlib
 
-NUM_PATHS = 8
+NUM_PATHS = 6
 SEQ_MASK = 0xFFFFFF
 MTU_CODE = {256: 0, 512: 1, 1024: 2, 2048: 3, 4096: 4}
 
@@ -880,7 +880,8 @@ def scenario_race():
     case.write_records(12, spread_records(12, [2, 4, 2, 4, 2, 4, 2, 4]))
     case.enable(256)
 
-    # Feedback on paths 4 to 7 and record writes on paths 0 to 3, racing the picks
+    # Feedback on paths 4 and up (words beyond the last path are ignored) and
+    # record writes on paths 0 to 3, racing the picks
     case.note(1)
     contiguous_sges(case, 0, 0x8000_0000_0000 + 3, 120 * 252, 8192)
     contiguous_sges(case, 10, 0x8100_0000_0000 + 50, 120 * 252, 8192)
@@ -1013,7 +1014,7 @@ def sequencer_cases(case, rng):
         one_packet(dests[2], 100)
         if gap:
             case.wait(gap - 1)
-        case.feedback(dests[2], gap, 1, 1)
+        case.feedback(dests[2], gap % NUM_PATHS, 1, 1)
         case.drain(10)
     case.readback(dests[2])
 

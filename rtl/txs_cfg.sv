@@ -3,7 +3,7 @@
 // ============================================================================
 
 module txs_cfg #(
-  parameter int NUM_PATHS = 8
+  parameter int NUM_PATHS = 6
 ) (
   input  logic         clk,
   input  logic         rst,

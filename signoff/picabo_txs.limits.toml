@@ -2,7 +2,7 @@
 
 kind = "block"
 kit  = "asap7"
-cells = 100000   # twice the planned 50,000 instances before scan
+cells = 100000   # ceiling on the planned size; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 2
@@ -96,3 +96,11 @@ max    = 5.0
 [[goal]]
 figure = "bench_first_header_cycles"
 max    = 10
+
+# Outline at RTL freeze: 47% starting utilization of the 6-path
+# synthesis gives a die of about 59,400 um2; 1% is left for variation
+# between syntheses.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 60000

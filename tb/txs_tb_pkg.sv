@@ -4,7 +4,7 @@
 
 package txs_tb_pkg;
 
-  localparam int NUM_PATHS = 8;
+  localparam int NUM_PATHS = 6;
 
   // Case file sizes
   localparam int MAX_COMMANDS = 8192;
