@@ -1575,17 +1575,17 @@ def self_test():
     # Pick rule
     records = [Record(100 * path, path, 5) for path in range(NUM_PATHS)]
     order = []
-    for _ in range(10):
+    for _ in range(NUM_PATHS + 2):
         path = pick_path(records)
         order.append((path, assign(records, path)))
-    check([path for path, _ in order] == [0, 1, 2, 3, 4, 5, 6, 7, 0, 1], "ties do not rotate from path 0")
-    check(order[8][1] == 1 and order[9][1] == 101, "sequence numbers do not advance")
-    records = [Record(0, 0, score) for score in (4, 2, 9, 2, 2, 1, 7, 1)]
-    records[5].eligible = 0
+    check([path for path, _ in order] == list(range(NUM_PATHS)) + [0, 1], "ties do not rotate from path 0")
+    check(order[NUM_PATHS][1] == 1 and order[NUM_PATHS + 1][1] == 101, "sequence numbers do not advance")
+    records = [Record(0, 0, score) for score in (4, 2, 0, 2, 2, 1)]
+    records[2].eligible = 0
     records[3].last = 1
-    records[6].last = 1
-    check(pick_path(records) == 7, "lowest eligible score after the last choice not taken")
-    records[7].eligible = 0
+    records[4].last = 1
+    check(pick_path(records) == 5, "lowest eligible score after the last choice not taken")
+    records[5].eligible = 0
     check(pick_path(records) == 4, "tie after path 3 not taken")
     for record in records:
         record.eligible = 0
