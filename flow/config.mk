@@ -48,10 +48,14 @@ export NUM_CORES          ?= 8
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Height over width is 3:2. The side margins keep the die at 3:2 as well.
-export CORE_UTILIZATION    = 47
-export CORE_ASPECT_RATIO   = 1.5
-export CORE_MARGIN         = 3.24 3.24 2.16 2.16
+# Outline fixed at RTL freeze from synthesis S4 (commit 4077857): 12,106.5 um2
+# of cells and 14,651.3 um2 of macros at 47% give a core of 56,932 um2. At
+# 3:2 that is 194.832 um (902 times 0.216 um) by 292.14 um (1,082 rows),
+# 47.01% filled. The margins of 2.16 and 3.24 um keep the die at 3:2, 199.152
+# by 298.62 um, or 59,471 um2.
+export DIE_AREA            = 0 0 199.152 298.62
+export CORE_AREA           = 2.16 3.24 196.992 295.38
+export CORE_START_UTIL     = 47.01
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl

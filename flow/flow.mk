@@ -155,6 +155,15 @@ doc/layout.png: $(PNR_DIR)/final.def flow/scripts/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=0 PICTURE_WIDTH=600 \
 	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl
 
+# The floorplan picture is committed as doc/floorplan.png for the README. It
+# reads the DEF as it stands and never starts the layout.
+FLOORPLAN_DEF ?= $(PNR_DIR)/final.def
+
+.PHONY: picture-floorplan
+picture-floorplan:
+	klayout -b -r flow/scripts/picture_floorplan.py -rd def_path=$(FLOORPLAN_DEF) \
+	  -rd lefs="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" -rd png=doc/floorplan.png -rd png_width=600
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets held on the placed design
 # ----------------------------------------------------------------------------
@@ -162,7 +171,8 @@ doc/layout.png: $(PNR_DIR)/final.def flow/scripts/picture.tcl
 check-floorplan: $(PNR_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/placed.def \
 	  --config flow/config.mk --tech $(TECH_DIR)/tech.mk \
-	  --chains $(PNR_DIR)/scan_chains.txt
+	  --chains $(PNR_DIR)/scan_chains.txt --netlist $(PNR_NETLIST) \
+	  --limits signoff/$(TOP).limits.toml
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed design

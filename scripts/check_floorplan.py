@@ -7,6 +7,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # Edge of the die for each port prefix
@@ -25,12 +26,13 @@ ROLES = [
     ("staging", "fakeram7_64x256", "*u_stage*u_buf*"),
     ("queue state", "fakeram_256x128", "*u_wr*u_qstate*"),
 ]
-ROLE_COUNTS = {"path bank": (6, 12), "SGE bank": (4, 4), "staging": (4, 4), "queue state": (1, 1)}
+ROLE_COUNTS = {"path bank": (6, 6), "SGE bank": (4, 4), "staging": (4, 4), "queue state": (1, 1)}
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DATAPATH_DENSITY = 0.55
 DENSITY_BIN = 20.0
 ASPECT = 1.5
+START_UTILIZATION = (0.465, 0.475)
 
 
 class Failures:
@@ -149,6 +151,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--tech", required=True, help="the generated tech.mk")
     parser.add_argument("--chains", help="the chain order written by the flow")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist that the outline was derived from")
+    parser.add_argument("--limits", required=True, help="the sign-off limits, which bound the die area")
     args = parser.parse_args()
 
     settings = read_settings([args.tech, args.config])
@@ -159,12 +163,21 @@ def main():
     halo = float(settings["MACRO_HALO"])
     components = design["components"]
 
-    # Outline and utilization
+    # Outline: the config's fixed numbers, 3:2, within the die-area limit
+    die_config = [float(value) for value in settings["DIE_AREA"].split()]
+    core_config = [float(value) for value in settings["CORE_AREA"].split()]
     aspect = (die_y1 - die_y0) / (die_x1 - die_x0)
-    result.check(abs(aspect - ASPECT) < 0.005 and float(settings["CORE_ASPECT_RATIO"]) == ASPECT,
-                 "outline: height over width %.4f, 3:2" % aspect)
-    result.check(float(settings["CORE_UTILIZATION"]) == 47,
-                 "starting utilization: %s%% of the core" % settings["CORE_UTILIZATION"])
+    core_aspect = (core_config[3] - core_config[1]) / (core_config[2] - core_config[0])
+    result.check(abs(aspect - ASPECT) < 0.005 and abs(core_aspect - ASPECT) < 0.005,
+                 "outline: height over width %.4f for the die, %.4f for the core, 3:2" % (aspect, core_aspect))
+    result.check(all(abs(a - b) < 1e-3 for a, b in zip(design["die"], die_config)),
+                 "outline: die %s as the flow fixes it" % " ".join("%.3f" % v for v in design["die"]))
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    die_limit = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    die_area = (die_x1 - die_x0) * (die_y1 - die_y0)
+    result.check(len(die_limit) == 1 and die_area <= die_limit[0],
+                 "outline: die %.0f um2 within the limit of %s um2" % (die_area, die_limit[0] if die_limit else "none"))
 
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", open(args.def_path).read(), re.M)
     row_height = 0.27
@@ -177,6 +190,14 @@ def main():
     macros = {name: c for name, c in cells.items() if c["master"] in settings["TECH_MACROS"].split()}
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    result.check(all(abs(a - b) < 1e-3 for a, b in zip(core, core_config)),
+                 "outline: core %s as the flow fixes it" % " ".join("%.3f" % v for v in core))
+    with open(args.netlist) as handle:
+        synthesized = re.findall(r"^\s*(\w+)\s+\S+\s*\(", handle.read(), re.M)
+    synthesized = [master for master in synthesized if master in sizes]
+    start = sum(sizes[master][0] * sizes[master][1] for master in synthesized) / core_area
+    result.check(len(synthesized) > 1000 and START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
+                 "starting utilization: %.2f%% of the core, by %d synthesized instances" % (100 * start, len(synthesized)))
     print("      placed utilization %.1f%% of a %.1f by %.1f um core" % (100 * used / core_area, core[2] - core[0], core[3] - core[1]))
 
     # Macros: roles, orientation, place in the die, halos
@@ -213,8 +234,16 @@ def main():
     width, height = die_x1 - die_x0, die_y1 - die_y0
     centre = lambda b: ((b[0] + b[2]) / 2, (b[1] + b[3]) / 2)
     bank_boxes = [boxes[name] for name in roles["path bank"]]
-    result.check(all(b[1] >= die_y0 + 0.55 * height for b in bank_boxes),
+    result.check(all(b[1] >= die_y0 + 0.5 * height for b in bank_boxes),
                  "regions: path banks in the north band")
+    west = [boxes[name] for name in roles["path bank"] if components[name]["orient"] == "FN"]
+    east = [boxes[name] for name in roles["path bank"] if components[name]["orient"] == "N"]
+    channel = (min((b[0] for b in east), default=0) - max((b[2] for b in west), default=0))
+    band_centre = (min(b[0] for b in bank_boxes) + max(b[2] for b in bank_boxes)) / 2 if bank_boxes else 0
+    result.check(len(west) == len(east) and len({round(b[0], 3) for b in west}) == 1
+                 and len({round(b[0], 3) for b in east}) == 1 and channel >= 14.0 + 2 * halo
+                 and abs(band_centre - (die_x0 + die_x1) / 2) < 0.05 * width,
+                 "regions: path banks in two columns facing a %.1f um cache channel at the middle of the north edge" % channel)
     sge_boxes = [boxes[name] for name in roles["SGE bank"]]
     result.check(all(b[3] <= die_y0 + 0.25 * height and centre(b)[0] < die_x0 + 0.7 * width for b in sge_boxes)
                  and len({round(b[1], 3) for b in sge_boxes}) == 1,
@@ -242,10 +271,10 @@ def main():
             facing &= nearest is not None and components[nearest]["orient"] == want
     result.check(facing, "regions: paired macros have their pins facing a shared channel")
 
-    # Local density over the datapath region: west of staging, between the
-    # SGE row and the north band
+    # Local density over the datapath region: west of staging and of the
+    # path banks, from the SGE row to the north edge
     region = [core[0], max(b[3] for b in sge_boxes) + halo,
-              min(b[0] for b in stage_boxes) - halo, min(b[1] for b in bank_boxes) - halo]
+              min(b[0] for b in stage_boxes + bank_boxes) - halo, core[3]]
     bins = defaultdict(float)
     for name, c in cells.items():
         if name in macros:

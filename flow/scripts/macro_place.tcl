@@ -77,39 +77,38 @@ set pair_step [snap_up [expr {$bank_w + $min_channel}] $grid_x]
 set pair_w [expr {$pair_step + $bank_w}]
 
 # ----------------------------------------------------------------------------
-# North band: path banks in two rows of mirrored pairs, packed alternately
-# from the west and east edges, so the record cache sits between them
+# North band: path banks in two columns whose pins face one channel, where
+# the record cache and the pick sit, at the middle of the north edge
 # ----------------------------------------------------------------------------
 
-set per_row [expr {([llength $path_banks] + 1) / 2}]
-set row_y(0) [snap_down [expr {$core_y1 - $bank_h}] $grid_y]
-set row_y(1) [snap_down [expr {$row_y(0) - $bank_h - 2 * $halo}] $grid_y]
-set band_bottom $row_y(1)
+# Every bank is read into the one cache in the same cycle, so each bank's
+# pins face that channel across the same short distance. The west column is
+# mirrored (MY) and the east column is as drawn (R0).
+set areas [unit_areas]
+set per_column [expr {([llength $path_banks] + 1) / 2}]
+set bank_step [snap_up [expr {$bank_h + 2 * $halo}] $grid_y]
+set bank_column_h [expr {$per_column * $bank_h + ($per_column - 1) * ($bank_step - $bank_h)}]
+set cache_area [expr {[dict_or_zero $areas u_seq] + [dict_or_zero $areas u_fb_skid]}]
+set cache_w [snap_up [expr {max($min_channel, $cache_area / ($channel_fill * $bank_column_h))}] $grid_x]
+set band_w [expr {2 * $bank_w + $cache_w}]
+set band_x [snap_down [expr {($core_x0 + $core_x1 - $band_w) / 2}] $grid_x]
+set cache_x0 [expr {$band_x + $bank_w}]
+set cache_x1 [expr {$cache_x0 + $cache_w}]
 
+set y [snap_down [expr {$core_y1 - $bank_h}] $grid_y]
 foreach inst $path_banks {
   set index [lsearch -exact $path_banks $inst]
-  set row [expr {$index / $per_row}]
-  set slot [expr {$index % $per_row}]
-  set pair [expr {$slot / 2}]
-  set step [expr {($pair / 2) * ($pair_w + 2 * $halo)}]
-  if {$slot == $per_row - 1 && $per_row % 2 == 1} {
-    set x [snap_down [expr {($core_x0 + $core_x1 - $bank_w) / 2}] $grid_x]
-    place_at $inst $x $row_y($row) R0
-    continue
-  }
-
-  # Even pairs from the west edge, odd pairs from the east edge
-  if {$pair % 2 == 0} {
-    set x [snap_up [expr {$core_x0 + $step}] $grid_x]
+  set slot [expr {$index % $per_column}]
+  set slot_y [expr {$y - $slot * $bank_step}]
+  if {$index < $per_column} {
+    place_at $inst $band_x $slot_y MY
   } else {
-    set x [snap_down [expr {$core_x1 - $step - $pair_w}] $grid_x]
-  }
-  if {$slot % 2 == 0} {
-    place_at $inst $x $row_y($row) MY
-  } else {
-    place_at $inst [expr {$x + $pair_step}] $row_y($row) R0
+    place_at $inst $cache_x1 $slot_y R0
   }
 }
+set band_bottom [expr {$y - ($per_column - 1) * $bank_step}]
+set band_x0 [expr {$band_x - $halo}]
+set band_x1 [expr {$cache_x1 + $bank_w + $halo}]
 
 # ----------------------------------------------------------------------------
 # South-west: SGE banks in one row of two mirrored pairs
@@ -144,23 +143,26 @@ set queue_top [expr {$queue_y + [[[lindex $queue_state 0] getMaster] getHeight] 
 
 # Region widths from the synthesized unit areas. The datapath takes the
 # width that its cells need first, because it has nowhere else to go, and
-# the output region east of staging the rest. Output cells can also use the
-# space above and below the staging columns.
-set areas [unit_areas]
+# the output region east of staging the rest. The north band leaves the
+# west and east sides free up to the north edge, so the datapath runs from
+# the SGE row to the top, and output cells also use the space above and
+# below the staging columns and east of the path banks.
 set datapath_area [expr {[dict_or_zero $areas u_pld_skid] + [dict_or_zero $areas u_align] + [dict_or_zero $areas u_crc]}]
 set output_area [expr {[dict_or_zero $areas u_out] + [dict_or_zero $areas u_hdr]}]
 set stage_area [dict_or_zero $areas u_stage]
 
 set column_h [expr {2 * $stage_h + 2 * $halo}]
 set middle_h [expr {$band_bottom - $sge_top - 2 * $halo}]
+set west_h [expr {$core_y1 - $sge_top - $halo}]
 set stage_step [snap_up [expr {$stage_w + max($min_channel, $stage_area / ($channel_fill * $column_h))}] $grid_x]
 set shared_w [expr {$core_x1 - $core_x0 - $stage_step - $stage_w - 2 * $halo}]
-set datapath_w [expr {min(max($datapath_area / ($region_fill * $middle_h), $min_channel), $shared_w - $min_channel)}]
+set datapath_w [expr {min(max($datapath_area / ($region_fill * $west_h), $min_channel), $shared_w - $min_channel)}]
 
 set stage_x [snap_up [expr {$core_x0 + $datapath_w + $halo}] $grid_x]
 set stage_east [expr {$stage_x + $stage_step + $stage_w}]
-set datapath_room [expr {($stage_x - $halo - $core_x0) * $middle_h}]
-set output_room [expr {($core_x1 - $stage_east - $halo) * $middle_h + ($stage_east - $stage_x) * ($middle_h - $column_h)}]
+set datapath_room [expr {($stage_x - $halo - $core_x0) * $west_h}]
+set output_room [expr {($core_x1 - $stage_east - $halo) * $middle_h + ($stage_east - $stage_x) * ($middle_h - $column_h)
+                       + ($core_x1 - max($band_x1, $stage_east + $halo)) * ($core_y1 - $band_bottom)}]
 foreach {region area room} [list datapath $datapath_area $datapath_room output $output_area $output_room] {
   if {$area > $region_fill * $room} {
     utl::warn FLW 912 [format "The %s region is %.0f%% filled by synthesis, over the %.0f%% planned." \
@@ -219,8 +221,8 @@ puts [format "Regions from unit areas (um2): datapath %.0f (%.0f%% filled), outp
   $output_area [expr {100 * $output_area / $output_room}] $stage_area]
 puts [format "  datapath x %.1f to %.1f, staging x %.1f to %.1f, output x %.1f to %.1f" \
   $core_x0 $stage_x $stage_x $stage_east [expr {$stage_east + $halo}] $core_x1]
-puts [format "  SGE row to y %.1f, north band from y %.1f, staging y %.1f to %.1f" \
-  $sge_top $band_bottom $stage_y [expr {$upper_y + $stage_h}]]
+puts [format "  SGE row to y %.1f, path banks x %.1f to %.1f from y %.1f, cache channel x %.1f to %.1f, staging y %.1f to %.1f" \
+  $sge_top $band_x0 $band_x1 $band_bottom $cache_x0 $cache_x1 $stage_y [expr {$upper_y + $stage_h}]]
 foreach box $boxes {
   set inst [$block findInst [lindex $box 0]]
   puts [format "  %-48s %-16s %-3s %8.3f %8.3f" [lindex $box 0] \

@@ -38,42 +38,20 @@ lassign [macro_extent $path_banks $halo] band_x0 band_y0 band_x1 band_y1
 lassign [macro_extent $sge_banks $halo] sge_x0 sge_y0 sge_x1 sge_y1
 lassign [macro_extent $queue_state $halo] queue_x0 queue_y0 queue_x1 queue_y1
 
-# The widest gap between path banks that reach the north edge
-set top_banks {}
-foreach inst $path_banks {
-  if {[[$inst getBBox] yMax] / double($dbu) + $halo >= $band_y1 - 1e-6} {
-    lappend top_banks [macro_extent [list $inst] $halo]
-  }
-}
-set north_x0 $die_x0
-set north_x1 $die_x0
-set previous $die_x0
-foreach box [lsort -real -index 0 $top_banks] {
-  if {[lindex $box 0] - $previous > $north_x1 - $north_x0} {
-    set north_x0 $previous
-    set north_x1 [lindex $box 0]
-  }
-  set previous [expr {max($previous, [lindex $box 2])}]
-}
-if {$die_x1 - $previous > $north_x1 - $north_x0} {
-  set north_x0 $previous
-  set north_x1 $die_x1
-}
-
 proc edge_range {edge from to} {
   return [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
-# Payload and DMA requests between the SGE row and the north band
-set west [edge_range left $sge_y1 $band_y0]
+# Payload and DMA requests from the SGE row to the north-west corner
+set west [edge_range left $sge_y1 $band_y1]
 set_io_pin_constraint -pin_names [get_ports {pld_* dma_*}] -region $west
 
 # Packets above the queue-state macro
-set east [edge_range right $queue_y1 $band_y0]
+set east [edge_range right $queue_y1 $band_y1]
 set_io_pin_constraint -pin_names [get_ports {pkt_*}] -region $east
 
-# Feedback over the record cache
-set north [edge_range top $north_x0 $north_x1]
+# Feedback over the path banks and the record cache between them
+set north [edge_range top $band_x0 $band_x1]
 set_io_pin_constraint -pin_names [get_ports {fb_*}] -region $north
 
 # Work requests, APB, scan, clocks and resets between the south macros
