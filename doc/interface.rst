@@ -25,14 +25,15 @@ stream. All multi-byte fields are little-endian.
 2. Parameters
 =============
 
-The block has one sizing parameter.
+The block has one sizing parameter. It is set to 6 in the RTL, and every
+figure in this document that depends on it is given for that value.
 
 .. table::
 
    =============  =========  =====  ===========================================
    Parameter      Range      Value  Meaning
    =============  =========  =====  ===========================================
-   ``NUM_PATHS``  6 to 12    8      paths per destination, one path bank each
+   ``NUM_PATHS``  6 to 12    6      paths per destination, one path bank each
    =============  =========  =====  ===========================================
 
 3. Ports
@@ -184,8 +185,8 @@ packet on.
 5.1 Path records
 ----------------
 
-Each destination has ``NUM_PATHS`` path records, one in each path bank. The
-record format is below.
+Each destination has six path records, paths 0 to 5, one in each path bank.
+The record format is below.
 
 .. table::
 
@@ -208,10 +209,10 @@ of every destination that it sends to before it sets ``CTRL.ENABLE``.
 
 Each packet, in the order cut, is given the eligible path of its destination
 with the lowest score. Where several eligible paths share the lowest score,
-the first of them in the order ``L + 1``, ``L + 2`` and so on (modulo
-``NUM_PATHS``) is taken, where ``L`` is the lowest path whose ``last`` bit is
-set, or ``NUM_PATHS - 1`` if none is set. The chosen path's ``last`` bit is
-then set and every other ``last`` bit of the destination is cleared.
+the first of them in the order ``L + 1``, ``L + 2`` and so on (modulo 6) is
+taken, where ``L`` is the lowest path whose ``last`` bit is set, or 5 if none
+is set. The chosen path's ``last`` bit is then set and every other ``last``
+bit of the destination is cleared.
 
 The packet takes the chosen path's ``seq`` as its sequence number, and ``seq``
 is incremented by one modulo 2^24. Packets to one destination may follow each
@@ -236,14 +237,15 @@ A feedback word sets the score and eligible bit of one record.
    Bits    Field       Meaning
    ======  ==========  ===============================================
    7:0     dest        destination
-   11:8    path        path, below ``NUM_PATHS``
+   11:8    path        path, 0 to 5
    27:12   score       new congestion score
    28      eligible    new eligible bit
    63:29   reserved    ignored
    ======  ==========  ===============================================
 
-A word whose path is ``NUM_PATHS`` or more is accepted and ignored. A word
-never changes ``seq``, ``entropy`` or ``last``.
+A word whose path is 6 to 15 is accepted like any other word and ignored. It
+changes no record, in the cache or in a bank, and wakes no parked queue. A
+word never changes ``seq``, ``entropy`` or ``last``.
 
 5.4 Order of updates
 --------------------
@@ -286,6 +288,11 @@ the lanes that hold bytes of the request. The DMA engine must keep the data of
 every outstanding request behind ``pld_tready``, which the block may hold low
 for any number of cycles.
 
+The block takes the lanes of each beat and the end of each request from the
+request itself, and does not read ``pld_tkeep`` or ``pld_tlast``. It does not
+check a return against its request, so a return with the wrong number of
+beats corrupts the payload of that request and of every later one.
+
 7. Packet output
 ================
 
@@ -296,8 +303,9 @@ Each packet leaves as one header beat followed by its body beats. The header
 beat has ``pkt_tkeep`` all ones and ``pkt_tlast`` low. Body beats carry the
 payload from lane 0 upward and then the 4 CRC bytes. The last body beat has
 ``pkt_tlast`` high and ``pkt_tkeep`` set on its low ``n`` lanes, where ``n`` is
-the number of body bytes in that beat. Lanes without ``pkt_tkeep`` are 0. A payload whose last beat holds more
-than 60 bytes therefore gets one more beat for the rest of the CRC.
+the number of body bytes in that beat. Lanes without ``pkt_tkeep`` are 0. A
+payload whose last beat holds more than 60 bytes therefore gets one more beat
+for the rest of the CRC.
 
 Packets leave in the order cut. ``pkt_tvalid`` may fall between a header beat
 and the packet's first body beat, because the header is sent once it is
@@ -319,7 +327,7 @@ The header beat's fields are below. All other bits are 0.
    31:24     queue         send queue
    55:32     offset        byte offset of the packet's payload in the message
    71:56     pay_len       payload bytes in the packet, 1 to 4,092
-   75:72     path          chosen path
+   75:72     path          chosen path, 0 to 5
    103:80    seq           sequence number
    119:104   entropy       entropy of the chosen path
    120       first         first packet of the message
@@ -344,10 +352,11 @@ follows the last payload byte. The CRC of the bytes ``"123456789"`` is
 The APB port is an APB3 slave with wait states. Every register lives in the
 core domain, so every access crosses to it and back, and takes about 7
 ``pclk`` cycles from its setup phase to its completion. A write to a read-only
-register is ignored and completes without error. Byte addresses are 4-aligned. An access to an address that
-is not listed, an access with address bits 1 and 0 not 0, and any access
-while the core domain is in reset complete with ``apb_pslverr`` high and have
-no effect. Reads of write-only fields return 0.
+register is ignored and completes without error. Byte addresses are
+4-aligned. An access to an address that is not listed, an access with
+address bits 1 and 0 not 0, and any access while the core domain is in reset
+complete with ``apb_pslverr`` high and have no effect. Reads of write-only
+fields return 0.
 
 8.2 Register map
 ----------------
@@ -364,7 +373,7 @@ The registers are listed below.
    0x008   ``PARK_COUNT``  RO      0             packets parked, wrapping
    0x00C   ``PKT_COUNT``   RO      0             header beats sent, wrapping
    0x010   ``DROP_COUNT``  RO      0             descriptors dropped, wrapping
-   0x014   ``PARAMS``      RO      NUM_PATHS     [3:0] NUM_PATHS
+   0x014   ``PARAMS``      RO      6             [3:0] NUM_PATHS
    0x020   ``REC_SEL``     RW      0             [7:0] dest, [19:16] path
    0x024   ``REC_SEQ``     RW      0             [23:0] seq
    0x028   ``REC_INFO``    RW      0             [15:0] entropy, [31:16] score
@@ -390,12 +399,21 @@ that send's SGEs may be rewritten.
 8.3 Record commands
 -------------------
 
+The path tables hold 1,536 records (256 destinations by 6 paths) and have no
+addresses of their own. Software reaches them one record at a time through
+the window from ``REC_SEL`` to ``REC_CMD`` (0x020 to 0x030).
+
 A write of 1 to ``REC_CMD`` writes the record that ``REC_SEL`` names from
 ``REC_SEQ``, ``REC_INFO`` and ``REC_FLAGS``. A write of 2 reads that record into
 the same three registers. The access completes only once the command has been
-applied, so a read that follows returns the result. A command whose path is
-``NUM_PATHS`` or more, or a write of 0 or 3, completes with ``apb_pslverr`` and
-has no effect. A record write that sets ``eligible`` wakes parked queues.
+applied, so a read that follows returns the result. A record write that sets
+``eligible`` wakes parked queues.
+
+``REC_SEL`` takes any path value from 0 to 15 without error, and reads back
+as written. A write of ``REC_CMD`` while ``REC_SEL`` names path 6 to 15, or a
+write of 0 or 3 to ``REC_CMD``, completes with ``apb_pslverr`` and has no
+effect. It reaches no bank, leaves ``REC_SEQ``, ``REC_INFO`` and ``REC_FLAGS``
+as they were, and wakes no queue.
 
 9. Clocks and resets
 ====================
@@ -412,23 +430,29 @@ released through a two-flop synchronizer in its own domain.
 
 From the first rising edge of ``clk`` after ``rst_n`` falls until it rises,
 ``wr_ready``, ``pld_tready``, ``fb_ready``, ``pkt_tvalid`` and ``dma_valid``
-are low. A transfer at that first edge is discarded with everything else. Every descriptor, open message, pending send,
-packet and beat inside the block is discarded, and the counters and ``CTRL``
-return to their reset values. A packet that was leaving on ``pkt_`` stops
-without ``pkt_tlast``, and the receiver must drop it. The DMA engine must be
-reset with the core domain. While ``CTRL.ENABLE`` is 0 and the block has no
-request outstanding, it holds ``pld_tready`` high and takes and discards every
-``pld_`` beat, so the data of requests made before a core reset drains without
-becoming payload. Software sets ``CTRL.ENABLE`` only once the DMA engine holds
-no request of this block, for example after its own reset or a fixed time
-that covers its longest round trip. SGE entries, queue-state words and path records
-in the banks keep their contents, but the sequencer's cache is cleared, so
-records that it had changed and not yet written back are lost. That is why
-``CTRL.ENABLE`` returns to 0: software must rewrite the path records before it
-enables the block again. An APB access made while the core domain is in reset
-completes with ``apb_pslverr`` and has no effect. An access that was in progress
-when the core reset came is either applied once or not at all, and completes
-with ``apb_pslverr`` if it had not completed.
+are low. A transfer at that first edge is discarded with everything else.
+Every descriptor, open message, pending send, packet and beat inside the
+block is discarded, and the counters and ``CTRL`` return to their reset
+values. A packet that was leaving on ``pkt_`` stops without ``pkt_tlast``, and
+the receiver must drop it.
+
+SGE entries, queue-state words and path records in the banks keep their
+contents, but the sequencer's cache is cleared, so records that it had
+changed and not yet written back are lost. That is why ``CTRL.ENABLE``
+returns to 0: software must rewrite the path records before it enables the
+block again.
+
+The DMA engine may go on returning the data of requests made before the
+reset. While ``CTRL.ENABLE`` is 0 and the block has no request outstanding,
+it holds ``pld_tready`` high and takes and discards every ``pld_`` beat, so
+that data drains without becoming payload. Software sets ``CTRL.ENABLE`` only
+once the DMA engine holds no request of this block, for example after its own
+reset or after a fixed time that covers its longest round trip.
+
+An APB access made while the core domain is in reset completes with
+``apb_pslverr`` and has no effect. An access that was in progress when the
+core reset came is either applied once or not at all, and completes with
+``apb_pslverr`` if it had not completed.
 
 ``pld_tready`` and ``fb_ready`` rise within 4 ``clk`` cycles after ``rst_n``
 rises. ``wr_ready`` stays low until software sets ``CTRL.ENABLE``. An APB
@@ -440,9 +464,9 @@ may still complete with ``apb_pslverr`` and no effect.
 
 From the first rising edge of ``pclk`` after ``presetn`` falls until it
 rises, ``apb_pready`` is low and the core domain sees no access. The APB
-master must be reset by ``presetn`` too. An access that is in progress when ``presetn`` falls is applied once
-or not at all, and is never applied again after the reset. The core domain
-keeps running, and packets continue.
+master must be reset by ``presetn`` too. An access that is in progress
+when ``presetn`` falls is applied once or not at all, and is never applied
+again after the reset. The core domain keeps running, and packets continue.
 
 9.4 Test
 --------

@@ -21,7 +21,7 @@ that it was cut, so no unit reorders packets.
    ``picabo_txs``  top: boundary registers, skid buffers, reset synchronizers
    ``txs_wr``      descriptor FIFO, pending table, queue state, scheduler, cut
    ``txs_gather``  SGE table, SGE walk at cut time, DMA requests, beat credit
-   ``txs_seq``     path banks, two-entry record cache, pick, sequence numbers
+   ``txs_seq``     six path banks, two-entry record cache, pick, sequence numbers
    ``txs_hdr``     header FIFO, first word falls through
    ``txs_align``   request FIFO, byte rotator, merge, aligned-beat FIFO
    ``txs_crc``     CRC-32 of each packet's aligned beats
@@ -145,8 +145,9 @@ the request's last beat, and keeps at most 48.
 ``txs_align`` takes the bytes of each ``pld`` beat from the ``rinfo`` at the
 head of its request FIFO: the first beat of a request carries
 ``min(64 - lane, len)`` bytes from ``lane``, the later ones
-``min(64, rest)`` from lane 0. It packs each packet's payload into whole beats
-from byte 0, and marks the packet's last beat with ``last``. ``txs_crc``
+``min(64, rest)`` from lane 0, so ``keep`` and ``last`` of the ``pld``
+stream go unused. It packs each packet's payload into whole beats from byte
+0, and marks the packet's last beat with ``last``. ``txs_crc``
 sees the same ``abeat`` handshakes.
 
 ``txs_gather`` charges each request ``ceil((lane + len) / 64)`` beats of a
@@ -167,8 +168,6 @@ beats read ahead for ``txs_out``. A read has the pair first, so the write
 waits in a cycle where both would use one pair. ``txs_out`` holds up to eight
 CRCs, one for each packet whose last beat is staged or read ahead.
 
-
-
 3.5 Record commands
 -------------------
 
@@ -176,8 +175,8 @@ CRCs, one for each packet whose last beat is staged or read ahead.
 ``rec_path[3:0]``, ``rec_seq[23:0]``, ``rec_entropy[15:0]``,
 ``rec_score[15:0]``, ``rec_eligible`` and ``rec_last`` until ``txs_seq``
 answers with ``rec_done_pulse``, which also carries the record read in the
-``rec_rd_*`` fields of the same names. ``txs_cfg`` sends only paths below
-``NUM_PATHS``.
+``rec_rd_*`` fields of the same names. ``txs_cfg`` sends only paths 0 to 5,
+and answers a command for any other path itself.
 
 3.6 APB crossing
 ----------------
@@ -208,9 +207,9 @@ loading them through a mux, never through a clock gate's enable.
 -------------------
 
 ``txs_seq`` keeps two cache entries, each a destination tag, a valid bit, a
-dirty bit and ``NUM_PATHS`` records in flops. A hit needs no bank access. On a
-miss the records are read from all banks at once into a clean entry, which
-is the least recently used if both are clean. A dirty entry that is not the
+dirty bit and six records in flops. A hit needs no bank access. On a miss
+the records are read from all banks at once into a clean entry, which is the
+least recently used if both are clean. A dirty entry that is not the
 most recently used is written back to all banks at once in any cycle in which
 the banks are otherwise free. Feedback words and record commands for a cached
 destination act on the entry and mark it dirty; for another destination they
