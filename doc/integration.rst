@@ -9,79 +9,338 @@ Picabo-TXS Integration Notes
 1. Block
 ========
 
-``picabo_txs`` is delivered as a hard block: a routed database and GDS, a
-LEF abstract, Liberty timing views for the slow, typical and fast corners, the
-final netlist, extracted parasitics and the constraints of both modes. Two
-copies serve the two transmit pipes of the NIC. The block's ports, registers
-and behaviour are specified in Picabo-TXS Interface, and its targets in
-Picabo-TXS Block Specification.
+``picabo_txs`` is the transmit segmenter of one 400 Gb/s pipe, and the NIC
+holds two copies. It is delivered as a hard block on ASAP7: the routed
+database and GDS, a LEF abstract, Liberty timing views at the SS, TT and FF
+corners, the final netlist with its scan chain file, extracted parasitics for
+each corner, the constraints of the ``func`` and ``shift`` modes and the
+list of reserved M7 stripes (``make handoff``). Its ports, registers and
+behaviour are specified in Picabo-TXS Interface, and its targets in
+Picabo-TXS Block Specification, section 2.
+
+The block is not signed off yet. Layout figures in this document come from
+the runs named in section 8, and they will change with the final layout run.
 
 2. Clocks and resets
 ====================
 
-``clk`` must be the core clock at up to 1.1 GHz, and ``pclk`` the APB clock at
-up to 200 MHz. They are asynchronous, and the block synchronizes the one
-crossing itself. The port budgets below assume that the chip's clock reaches
-the block's registers at the mean insertion delay that the Liberty views give,
-so the chip's tree must balance to that latency.
+2.1 Clocks
+----------
 
-``rst_n`` and ``presetn`` may be asserted at any time without a clock and must
-be released while their clocks run. After ``rst_n`` the MAC must drop a
-partial packet, because the block cuts an unfinished packet short. The DMA
-engine need not be reset with the block: while ``CTRL.ENABLE`` is 0 the block
-takes and drops the data of requests that it made before the reset
-(Picabo-TXS Interface, section 9.2).
+``clk`` is the core clock at up to 1.1 GHz, and ``pclk`` the APB clock at up
+to 200 MHz. The two are asynchronous, and the block synchronizes the one
+crossing between them itself, so the chip needs no timing between them. In
+scan shift both ports carry the same 100 MHz tester clock, in phase.
 
-The DMA engine's return storage must hold 256 beats of this block's requests,
-which is the most that the block keeps requested and not yet returned.
+The block's clock trees start at its ``clk`` and ``pclk`` pins. The port
+budgets in section 3 are counted from the mean arrival of the clock at the
+block's registers, which section 8 gives, so the chip's tree must balance its
+own registers on each interface to that insertion delay.
 
-3. Port budgets
-===============
+2.2 Resets
+----------
 
-Every port is timed against the mean clock arrival at the block's registers.
-The budgets are the time that the chip may use outside the block.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+active low, may be asserted at any time, with or without its clock, and is
+released inside the block through a two-flop synchronizer in its own clock.
+The release needs no timing at the chip, but takes effect only after two
+edges of that clock. Either reset may be asserted alone while the other
+domain runs. The table below gives what each does on its own.
 
 .. table::
 
-   ===========  ==========  ==========  ===========================================
-   Ports        Edge        Budget      Notes
-   ===========  ==========  ==========  ===========================================
-   ``pld_``     west        364 ps      payload return
-   ``dma_``     west        364 ps      ``dma_ready`` reaches 66 flops in the block
-   ``wr_``      south       364 ps      work requests
-   ``fb_``      north       455 ps      feedback
-   ``pkt_``     east        455 ps      ``pkt_tready`` reaches some 580 flops
-   ``apb_``     south       2.25 ns     on ``pclk``
-   ``scan_``    south       40%         of the period in both modes
-   ===========  ==========  ==========  ===========================================
+   ===========  =================================================================
+   Reset        Effect at the ports while it is asserted, and after its release
+   ===========  =================================================================
+   ``rst_n``    ``wr_ready``, ``pld_tready``, ``fb_ready``, ``pkt_tvalid`` and
+                ``dma_valid`` are low. A packet leaving on ``pkt_`` stops without
+                ``pkt_tlast``, and the MAC must drop it. An APB access completes
+                with ``apb_pslverr`` and no effect. ``pld_tready`` and
+                ``fb_ready`` rise within 4 ``clk`` cycles of the release, and
+                ``wr_ready`` stays low until software sets ``CTRL.ENABLE``.
+   ``presetn``  ``apb_pready`` is low and the core domain sees no access. An
+                access in progress is applied once or not at all. The core
+                domain goes on sending packets. The APB master must be reset
+                with it.
+   ===========  =================================================================
 
-Each input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and each output as
-loaded by 4 fF.
+Picabo-TXS Interface, section 9, gives the details, among them the APB
+accesses that may still fail in the first cycles after a core reset.
 
-4. Software
+2.3 Enable after a core reset
+-----------------------------
+
+A core reset keeps the SGE table, the queue-state words and the path banks,
+but clears the sequencer's cache, so record updates that were not yet written
+back are lost. ``CTRL.ENABLE`` therefore returns to 0, and ``CTRL.MTU_SEL`` to
+4,096 bytes. Software must do the following, in order, before the block
+takes work again:
+
+#. write every path record of every destination that it will send to,
+#. wait until the DMA engine holds no request of this block (section 4),
+#. write ``CTRL`` with ``ENABLE`` set and the wanted ``MTU_SEL``.
+
+3. Ports
+========
+
+3.1 Budgets
+-----------
+
+Every port group keeps the budget below in both directions. The budget is
+the time that the chip may use outside the block, counted from the mean
+arrival of the clock at the block's registers. Every input goes to one
+boundary flop, with at most a buffer between, except the two ready inputs
+``pkt_tready`` and ``dma_ready``, which enable their interface's output
+registers through a hold mux. Every output comes from a flop. The flop counts
+are from the netlist of synthesis run S4.
+
+.. table::
+
+   ==========  ======  =====  =======  ==============================================
+   Ports       Edge    Clock  Budget   Flops behind the pins
+   ==========  ======  =====  =======  ==============================================
+   ``pld_``    west    clk    364 ps   513 boundary flops for ``pld_tdata`` and
+                                       ``pld_tvalid``, ``pld_tready`` from a flop.
+                                       ``pld_tkeep`` and ``pld_tlast`` are not read.
+   ``dma_``    west    clk    364 ps   65 output flops, and ``dma_ready`` reaches 68
+   ``pkt_``    east    clk    455 ps   578 output flops, and ``pkt_tready`` reaches 581
+   ``fb_``     north   clk    455 ps   30 boundary flops for ``fb_data[28:0]`` and
+                                       ``fb_valid``, ``fb_ready`` from a flop.
+                                       ``fb_data[63:29]`` is not read.
+   ``wr_``     south   clk    364 ps   125 boundary flops for ``wr_valid`` and the
+                                       124 descriptor bits in use, ``wr_ready``
+                                       from a flop
+   ``apb_``    south   pclk   2.25 ns  47 input flops, 34 output flops
+   ``scan_``   south   clk    40%      chains in section 7, budget as a share of
+                                       the period in both modes
+   ==========  ======  =====  =======  ==============================================
+
+The two ready inputs leave the least time inside the block, about 400 ps
+from ``pkt_tready`` to its 581 flops and about 490 ps from ``dma_ready`` to
+its 68, and the chip must not take more than their budgets.
+
+3.2 Environment
+---------------
+
+The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every
+output with 4 fF. The least input and output delays are 0, so the block is
+free of hold violations where its inputs change no earlier than the clock
+edge at its registers, and its outputs change no earlier than that edge.
+
+4. DMA engine
+=============
+
+The DMA engine serves the block's read requests on ``dma_`` and returns the
+data on ``pld_``. It must keep the rules below, which Picabo-TXS Interface,
+section 6, states in full.
+
+- Data returns in request order. The first beat of a request holds its first
+  byte at lane ``dma_addr % 64``, and every later beat starts at lane 0, so a
+  request returns in ``ceil((dma_addr % 64 + dma_len) / 64)`` beats.
+- The block takes the lanes and the end of each request from the request
+  itself and does not read ``pld_tkeep`` or ``pld_tlast``. A return with the
+  wrong number of beats corrupts the payload of that request and of every
+  later one, unseen by the block.
+- The block keeps at most 256 beats and 48 requests outstanding, so return
+  storage for 256 beats of this block's requests is enough. Returned data
+  waits behind ``pld_tready`` for as long as the block holds it low.
+- Requests are 1 to 4,092 bytes long, at most one a cycle, and never cross an
+  SGE or packet boundary.
+- The payload rate holds for a round trip of up to about 220 cycles at an MTU
+  of 256 bytes and about 180 cycles at 4,096 bytes.
+
+The DMA engine need not be reset with the block. After a core reset, while
+``CTRL.ENABLE`` is 0 and no request is outstanding, the block holds
+``pld_tready`` high and drops every returning beat, so data of requests made
+before the reset never becomes payload. Software must still wait until the
+engine holds no request of this block before it sets ``CTRL.ENABLE``, for
+example until the engine's own reset or its longest round trip has passed.
+
+5. Software
 ===========
 
-The path banks are not initialized. After every core reset, software must
-write every path record of every destination that it will send to, and wait
-until the DMA engine holds none of the block's requests, then set
-``CTRL.ENABLE``. Until then ``wr_ready`` stays low. The SGEs of a send must
-not be rewritten before its message closes, which ``QUEUE_BUSY`` shows for
-each queue.
+Software drives the block through the APB registers of Picabo-TXS
+Interface, section 8. It must keep the rules below.
 
-5. Physical
+- The path banks are not initialized. Every record of a destination must be
+  written before its first send, and again after every core reset
+  (section 2.3).
+- The records of a destination are reached one at a time through the window
+  ``REC_SEL`` to ``REC_CMD``. Paths 0 to 5 exist. A record command naming path
+  6 or more completes with ``apb_pslverr`` and no effect, and a feedback word
+  naming such a path is taken and ignored.
+- The SGEs of a send must not be rewritten from the send's acceptance until
+  its message closes. ``QUEUE_BUSY`` at ``0x400 + 4 * q`` reads 1 until every
+  send accepted for queue ``q`` has closed, and once it reads 0 after the
+  queue's last send, that send's SGEs may be rewritten. A rewrite made earlier
+  gives each DMA request of the message either the old or the new entry, in
+  an order that is not defined.
+
+6. Physical
 ===========
 
-The block's supply pins are the ``VDD`` and ``VSS`` straps on M8 and M9. Its
-signal routing stays on M1 to M7, and a third of the M7 tracks over the block
-are kept free of any block shape for the chip's own routes. The static IR drop
-limit of 2% per rail holds for the block alone with its supply taken at its
-top straps. The chip's own drop down to those straps adds to it, so the
-chip's grid must keep its own share within what remains of the chip-level
-budget.
+6.1 Outline and pins
+--------------------
 
-6. Test
+The block is a fixed rectangle, 3 high by 2 wide, with its origin at the
+lower-left corner. Pins sit on the edges below, and section 8 gives their
+positions.
+
+.. table::
+
+   ======  =====  ==============================================================
+   Edge    Layer  Ports
+   ======  =====  ==============================================================
+   west    M4     ``pld_`` and ``dma_``, the DMA engine's side
+   east    M4     ``pkt_``, towards the MAC across the die
+   north   M5     ``fb_``
+   south   M5     ``wr_``, ``apb_``, ``scan_``, ``clk``, ``rst_n``, ``pclk``,
+                  ``presetn``
+   ======  =====  ==============================================================
+
+6.2 Routing layers
+------------------
+
+The block routes signals on M2 to M7, and M8 and M9 carry its supply alone.
+A third of the M7 tracks are kept free of every shape of the block for the
+chip's own vertical routes. Routing blockages over the whole die height
+reserve them in stripes of 32 tracks, spread evenly across the width, and
+section 8 gives the stripes. No block wire, strap or via lies in them, and
+the chip may use every track inside a stripe.
+
+6.3 Supply and IR drop
+----------------------
+
+The supply pins are the ``VDD`` and ``VSS`` straps on M9 (vertical) and M8
+(horizontal), over the whole core. The chip's grid must connect to the M9
+straps of both nets. M1 and M2 rails feed the rows, M5 straps cross the
+macros' M4 supply pins, and M6 and M7 straps carry the supply up to M8.
+
+The specification's static IR-drop limit of 2% per rail (14 mV at 0.70 V) is
+the block's own share, measured from its M8 and M9 pins to the cells. The
+chip's drop down to those pins adds to it, so the chip-level budget must hold
+the chip grid's drop plus 2%.
+
+The fakeram macros have no layout in the kit, so the GDS holds them as empty
+cells.
+
+7. Test
 =======
 
-Scan uses 16 chains between ``scan_in`` and ``scan_out``, shifted with
-``scan_mode`` and ``scan_en`` high and one 100 MHz tester clock on both
-``clk`` and ``pclk``. The chains' order is delivered with the netlist.
+Every flop is on one of 16 scan chains from ``scan_in[i]`` to
+``scan_out[i]``, except the 8 flops of the reset synchronizers, which have no
+scan twin. Chains are shifted with ``scan_mode`` and ``scan_en`` high and the
+100 MHz tester clock on both ``clk`` and ``pclk``. A lockup latch sits where a
+chain passes from the ``pclk`` tree to the ``clk`` tree. Each ``scan_in`` pin
+drives its chain through one buffer, and each ``scan_out`` pin is driven from
+the last flop through an AND gate with ``scan_mode`` and a buffer, so it is 0
+in operation. The chain file gives every chain's order. Each ASAP7 scan flop
+passes its state on from its inverting output, so a chain inverts once for
+every flop and once for every inverter that repair put between them. With
+``scan_mode`` high the resets are taken straight from ``rst_n`` and
+``presetn``, so the tester controls them. Section 8 gives the chain lengths.
+
+8. Layout figures
+=================
+
+The final layout run has not been made. Every layout figure of these notes
+stands in this section, each in one table, with the run that gave it.
+Placement P7 placed the netlist of synthesis run S4 (commit 4077857) on the
+fixed outline at six paths, with the floorplan of commit 8aa305d. Sign-off
+figures are from run F3 on layout run R6, made at eight paths on an earlier
+outline and grid, and serve only as an indication until the final run.
+
+The main figures are below.
+
+.. table::
+
+   ====================================  ==================================  ==========
+   Figure                                Value                               Run
+   ====================================  ==================================  ==========
+   Die                                   199.152 x 298.62 um (59,471 um2)    P7
+   Core                                  2.16 to 196.992 um by 3.24 to       P7
+                                         295.38 um
+   M7 tracks reserved                    1,038 of 3,112 in 33 stripes        P7
+   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch      P7
+   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch      P7
+   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um              P7
+   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                P7
+   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, 150 mW     P7
+   Static IR drop                        1.00% VDD, 0.89% VSS (7.0 mV)       F3 on R6
+   Mean ``clk`` arrival at registers     284 ps at SS                        F3 on R6
+   Clock skew at port registers          16.4 ps                             F3 on R6
+   Scan flops                            22,169 in 16 chains                 P7
+   ====================================  ==================================  ==========
+
+The grid drop is the power-grid script's own estimate, with which it chose
+the strap pitch for an assumed 150 mW, against 60% of the 2% limit. The
+static IR drop is the one that sign-off measures.
+
+The pin positions of P7 are below, in um along the edge from the die's
+lower-left corner.
+
+.. table::
+
+   ==================  ======  =====  ===================
+   Ports               Edge    Pins   Position (um)
+   ==================  ======  =====  ===================
+   ``pld_``            west    579    y 48.78 to 296.84
+   ``dma_``            west    66     y 48.49 to 73.16
+   ``pkt_``            east    579    y 90.54 to 172.24
+   ``fb_``             north   66     x 68.75 to 129.71
+   ``apb_``            south   81     x 113.10 to 138.06
+   ``wr_``             south   130    x 118.48 to 177.52
+   ``scan_``           south   34     x 116.75 to 177.90
+   ``pclk``, ``clk``   south   2      x 131.82, 131.92
+   ``rst_n``           south   1      x 136.33
+   ``presetn``         south   1      x 137.29
+   ==================  ======  =====  ===================
+
+The reserved M7 stripes of P7 are below, as x ranges in um over the whole
+die height. Each holds 32 tracks at a pitch of 0.064 um, except the last, which
+holds 14.
+
+.. table::
+
+   ======  ==================  ======  ==================  ======  ==================
+   Stripe  x (um)              Stripe  x (um)              Stripe  x (um)
+   ======  ==================  ======  ==================  ======  ==================
+   0       1.984 to 4.000      11      68.352 to 70.368    22      134.720 to 136.736
+   1       8.000 to 10.016     12      74.368 to 76.384    23      140.800 to 142.816
+   2       14.016 to 16.032    13      80.448 to 82.464    24      146.816 to 148.832
+   3       20.096 to 22.112    14      86.464 to 88.480    25      152.832 to 154.848
+   4       26.112 to 28.128    15      92.480 to 94.496    26      158.912 to 160.928
+   5       32.128 to 34.144    16      98.560 to 100.576   27      164.928 to 166.944
+   6       38.144 to 40.160    17      104.576 to 106.592  28      170.944 to 172.960
+   7       44.224 to 46.240    18      110.592 to 112.608  29      176.960 to 178.976
+   8       50.240 to 52.256    19      116.608 to 118.624  30      183.040 to 185.056
+   9       56.256 to 58.272    20      122.688 to 124.704  31      189.056 to 191.072
+   10      62.336 to 64.352    21      128.704 to 130.720  32      195.648 to 196.512
+   ======  ==================  ======  ==================  ======  ==================
+
+The scan chains of P7 are below.
+
+.. table::
+
+   ==========  =====  ==========================================
+   Chains      Flops  Lockup latch (chain, place in the chain)
+   ==========  =====  ==========================================
+   0 to 8      1,386  (1, 5), (2, 1), (8, 108)
+   9 to 15     1,385  (9, 2), (10, 17)
+   ==========  =====  ==========================================
+
+9. Estimates
+============
+
+The fakeram macros have typical Liberty views only, and no characterized
+power. Every figure below rests on them and is an estimate.
+
+- Timing of every path that starts or ends at a macro pin, which sign-off
+  derates by 10% at every corner in place of real corner views.
+- The block's power, which takes 1.2 mW for each 256 x 64 macro and 2.4 mW
+  for each 256 x 128 or 64 x 256 macro from the specification.
+- The static IR drop and the strap pitch of the power grid, which follow from
+  that power.
+- The clock arrival at the macros' clock pins.
+
+The Liberty views of the block carry these estimates into chip timing.
