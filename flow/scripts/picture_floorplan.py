@@ -86,14 +86,16 @@ def section(name):
     return found.group(1)
 
 
-component = re.compile(r"- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|FIRM|COVER) "
-                       r"\( (-?\d+) (-?\d+) \) (\w+)")
+component = re.compile(r"-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\w+)?\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+"
+                       r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 cells = []
 macros = []
 for entry in section("COMPONENTS").split(";"):
+    if not entry.strip():
+        continue
     found = component.search(entry)
     if not found:
-        continue
+        raise RuntimeError("picture_floorplan: no placement read for %s" % " ".join(entry.split()[:3]))
     name, master, x, y, orient = found.groups()
     if master not in sizes:
         raise RuntimeError("picture_floorplan: no LEF size for %s" % master)
