@@ -76,11 +76,19 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - medium
      - A four-entry pending table takes sends to open queues, and
        ``wr_ready`` falls only when the FIFO or the table is full.
-     - ``test=pending``: that sequence with ``wr_ready`` checked high
-       throughout (met). Q2's first header is printed as
-       ``FIGURE queue_header_edges`` and held to 15 edges by a sign-off goal,
-       which is open at 30 edges: packets leave in the order cut, so Q2's
-       header follows Q1's whole first body and its DMA return
+     - ``test=pending``, note 1: that sequence, with an assertion in the
+       run. Q2's send is taken while Q1's first packet still waits for its
+       path, and Q1 is cut again only after that, so the round robin by
+       queue number gives Q2 the next turn. Because packets leave in the
+       order cut, Q2's first header must be the first header after Q1's
+       first packet, with exactly one packet of Q1 ahead of it, and
+       ``wr_ready`` must be high at every edge from the first send until
+       that header. The review's bound of 15 edges was wrong, because that
+       header also waits for Q1's first body to return from DMA and leave.
+       ``FIGURE queue_header_edges`` records 30 edges in this run and is not
+       bounded. The sign-off fault ``second_queue_waits`` opens a new
+       message only once no other queue is served, and the run then fails
+       with Q2 behind all 265 packets of Q1
    * - R6
      - With a toggle handshake, ``presetn`` alone replayed the last record
        write, and ``rst_n`` alone completed the next access on a stale

@@ -48,6 +48,7 @@ OP_NOTE = 0x10
 OP_READ_RACE = 0x11
 OP_DMA_IDLE = 0x12
 OP_POLL = 0x13
+OP_TURN = 0x14
 
 # Bench settings
 SET_RTT = 1
@@ -306,6 +307,10 @@ class Case:
     def bad_descriptor(self, descriptor):
         self.command(OP_WR, 0, descriptor)
         self.drops += 1
+
+    def turn(self, first, second):
+        """Second queue's first packet due next after the first queue's first."""
+        self.command(OP_TURN, first | (second << 8))
 
     def send(self, queue, dest, length, sge_first, latency=0, figure=False, msg_id=None, report=False,
              loose=False):
@@ -761,18 +766,20 @@ def scenario_pending():
     case.write_records(9, spread_records(9, [5] * 8))
     case.enable(256)
 
-    # S(Q1, 64 KB), S(Q1), S(Q2, 252 B), then SGE writes that must not wait
+    # S(Q1, 64 KB), S(Q1), S(Q2, 252 B), then SGE writes that must not wait.
+    # Q2 takes the next turn after Q1's first packet. Its first header comes
+    # only after Q1's first body has returned and left, so its edge count is
+    # printed and not bounded.
     case.note(1)
     case.sge(0, 0x6000_0000_0000 + 9, 0)
     case.sge(1, 0x6100_0000_0000 + 33, 1000)
     case.sge(2, 0x6200_0000_0000 + 60, 252)
     case.command(OP_WR_SYNC)
     case.set(SET_WR_WATCH, 7)
+    case.turn(1, 2)
     case.send(1, 8, 65536, 0)
     case.send(1, 8, 1000, 1)
-    # Q2's limit is judged on the printed figure, so the run goes on to
-    # check every packet.
-    case.send(2, 9, 252, 2, latency=15, report=True)
+    case.send(2, 9, 252, 2, report=True)
     for number in range(4):
         case.sge(10 + number, 0x6300_0000_0000 + number * 0x1000, 100 + number)
     case.drain(20)

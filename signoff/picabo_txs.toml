@@ -14,11 +14,12 @@ synth = "build/synth/picabo_txs.v"
 def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
-# Design review R5: a second send to a busy queue must not hold up another
-# queue's first header for more than 15 edges.
-[[goal]]
-figure = "bench_queue_header_edges"
-max    = 15
+# Design review R5 is asserted in the pending run: a second queue takes the
+# next turn after the first queue's first packet. This fault holds a new
+# message until no other queue is served, which that run must catch.
+[[fault]]
+patch = "tests/faults/second_queue_waits.patch"
+fails = "bench:run/test=pending"
 
 [[mode]]
 name = "func"

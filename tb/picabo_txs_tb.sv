@@ -590,6 +590,9 @@ module picabo_txs_tb;
           fail($sformatf("PKT_COUNT %0d, %0d header beats seen since reset", value, u_board.headers_since_reset));
         end
       end
+      OP_TURN: begin
+        u_board.start_turn(arg & 'hFF, (arg >> 8) & 'hFF);
+      end
       OP_NOTE: begin
         $display("step %0d at cycle %0d", arg, cycle);
       end

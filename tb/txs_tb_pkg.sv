@@ -43,6 +43,7 @@ package txs_tb_pkg;
   localparam int OP_READ_RACE  = 'h11;
   localparam int OP_DMA_IDLE   = 'h12;
   localparam int OP_POLL       = 'h13;
+  localparam int OP_TURN       = 'h14;
 
   // Settings
   localparam int SET_RTT       = 1;

@@ -442,6 +442,15 @@ module txs_tb_scoreboard
   bit     enabled;
   bit     enabled_before;
   int     wr_watch;
+
+  bit     turn_active;
+  int     turn_first;
+  int     turn_second;
+  bit     turn_second_taken;
+  int     turn_headers;
+  int     turn_first_headers;
+  bit     turn_first_closed;
+  bit     turn_ready_low;
   longint progress_edge;
   longint headers_since_reset;
   longint headers_total;
@@ -465,6 +474,51 @@ module txs_tb_scoreboard
     rate_one_queue = one_queue;
     rate_active = 1'b1;
     rate_seen = 0;
+  endtask
+
+  // Round robin between two open queues. The second queue's send is taken
+  // while the first queue's first packet still waits for its path, so the
+  // first queue cannot be cut again before the second has had its turn.
+  // Packets leave in the order cut, so the second queue's first header is
+  // the next header after the first queue's first packet. wr_ready must stay
+  // high from the start of the watch until that header.
+  task automatic start_turn(int first, int second);
+    if (turn_active) begin
+      fail("bench: round-robin watch started before the last one ended");
+    end
+    turn_active = 1'b1;
+    turn_first = first;
+    turn_second = second;
+    turn_second_taken = 1'b0;
+    turn_headers = 0;
+    turn_first_headers = 0;
+    turn_first_closed = 1'b0;
+    turn_ready_low = 1'b0;
+  endtask
+
+  task automatic watch_turn(int queue, logic [511:0] beat);
+    turn_headers++;
+    if (queue == turn_first) begin
+      turn_first_headers++;
+      if (turn_first_headers == 1 && !turn_second_taken) begin
+        fail($sformatf("bench: queue %0d's first header left before queue %0d's send was taken, so its turn is not due",
+                       turn_first, turn_second));
+      end
+      if (beat[121]) begin
+        turn_first_closed = 1'b1;
+      end
+    end
+    if (queue != turn_second) begin
+      return;
+    end
+    turn_active = 1'b0;
+    if (turn_headers != 2 || turn_first_headers != 1) begin
+      fail($sformatf("round robin: queue %0d's first packet left after %0d packets of queue %0d and %0d of others%s, not next after the first",
+                     turn_second, turn_first_headers, turn_first, turn_headers - 1 - turn_first_headers,
+                     turn_first_closed ? ", behind that queue's whole message" : ""));
+    end else begin
+      $display("round robin: queue %0d's first packet left next after queue %0d's first packet", turn_second, turn_first);
+    end
   endtask
 
   task automatic count_rate(int queue, longint header_edge);
@@ -621,6 +675,10 @@ module txs_tb_scoreboard
       fail($sformatf("header beat with tkeep %h, tlast %b or bits above 121 set", pkt_tkeep, pkt_tlast));
     end
 
+    if (turn_active) begin
+      watch_turn(queue, beat);
+    end
+
     // Next expected packet of its queue
     index = queue_head[queue];
     while (index != 0 && packet_phase(index) < phase) begin
@@ -654,7 +712,7 @@ module txs_tb_scoreboard
       int edges;
       edges = int'(header_edge - latency_start[key]);
       $display("latency: queue %0d dest %0d first header %0d edges after its send", queue, dest, edges);
-      // A reported limit is judged by sign-off on the printed figure
+      // A reported send has no limit here, only its printed figure
       if (latency_report[key]) begin
         report_samples++;
         if (edges > report_largest) begin
@@ -903,10 +961,17 @@ module txs_tb_scoreboard
           wr_watch = 0;
         end
       end
+      if (turn_active && wr_ready !== 1'b1 && !turn_ready_low) begin
+        fail($sformatf("round robin: wr_ready low before queue %0d's first header", turn_second));
+        turn_ready_low = 1'b1;
+      end
       if (wr_valid && wr_ready) begin
         progress_edge = cycle;
         if (wr_watch > 0) begin
           wr_watch--;
+        end
+        if (turn_active && wr_desc[127:124] == 4'd1 && int'(wr_desc[119:112]) == turn_second) begin
+          turn_second_taken = 1'b1;
         end
         if (wr_desc[127:124] == 4'd1 && wr_desc[87:64] != 0) begin
           int key;
@@ -1101,6 +1166,14 @@ module txs_tb_scoreboard
     enabled = 1'b0;
     enabled_before = 1'b0;
     wr_watch = 0;
+    turn_active = 1'b0;
+    turn_first = 0;
+    turn_second = 0;
+    turn_second_taken = 1'b0;
+    turn_headers = 0;
+    turn_first_headers = 0;
+    turn_first_closed = 1'b0;
+    turn_ready_low = 1'b0;
     progress_edge = 0;
     headers_since_reset = 0;
     headers_total = 0;
@@ -1171,6 +1244,9 @@ module txs_tb_scoreboard
     end
     if (latency_start.num() != 0) begin
       fail("a send with a latency limit got no header");
+    end
+    if (turn_active) begin
+      fail($sformatf("round robin: queue %0d's first packet never left", turn_second));
     end
     check_racing_reads();
   endtask
