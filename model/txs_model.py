@@ -49,6 +49,7 @@ OP_READ_RACE = 0x11
 OP_DMA_IDLE = 0x12
 OP_POLL = 0x13
 OP_TURN = 0x14
+OP_WR_REPEAT = 0x15
 
 # Bench settings
 SET_RTT = 1
@@ -304,9 +305,12 @@ class Case:
             if index in indices:
                 entries.append(self.sges[index])
 
-    def bad_descriptor(self, descriptor):
-        self.command(OP_WR, 0, descriptor)
-        self.drops += 1
+    def bad_descriptor(self, descriptor, count=1):
+        if count == 1:
+            self.command(OP_WR, 0, descriptor)
+        else:
+            self.command(OP_WR_REPEAT, count, descriptor)
+        self.drops += count
 
     def turn(self, first, second):
         """Second queue's first packet due next after the first queue's first."""
@@ -1212,6 +1216,14 @@ def scenario_apb_reset():
     case.wait(20)
     case.apb_read(DROP_COUNT, 2)
 
+    # The counter's upper half steps when the lower half wraps. The count
+    # stops at 0xFFFE, then crosses the wrap with drops on consecutive edges.
+    for count in (0xFFFE, 0x10000, 0x10002):
+        case.bad_descriptor((5 << 124) | 0x5A5A, count - case.drops)
+        case.command(OP_WR_SYNC)
+        case.wait(20)
+        case.apb_read(DROP_COUNT, count)
+
     # APB resets in mid-traffic while path 3 of destination 15 takes every packet
     case.note(2)
     contiguous_sges(case, 0, 0xA000_0000_0000 + 3, 200 * 252, 8192)
@@ -1243,7 +1255,7 @@ def scenario_apb_reset():
     case.send(61, 16, 20 * 252, 10)
     case.drain(20)
     case.apb_read(STATUS, 1, mask=1)
-    case.apb_read(DROP_COUNT, 2)
+    case.apb_read(DROP_COUNT, case.drops)
     case.command(OP_COUNTS)
     case.end()
     return case

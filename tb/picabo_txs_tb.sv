@@ -472,6 +472,21 @@ module picabo_txs_tb;
         wr_queue[wr_tail % WR_DEPTH] = data;
         wr_tail++;
       end
+      OP_WR_REPEAT: begin
+        longint start;
+        start = cycle;
+        for (int count = 0; count < arg; count++) begin
+          while (wr_tail - wr_head >= WR_DEPTH - 1) begin
+            next_cycle();
+            if (cycle - start > 4 * longint'(arg) + 20000) begin
+              fail($sformatf("%0d repeated descriptors not taken within %0d cycles", arg - count, cycle - start));
+              return;
+            end
+          end
+          wr_queue[wr_tail % WR_DEPTH] = data;
+          wr_tail++;
+        end
+      end
       OP_WR_SYNC: begin
         longint start;
         start = cycle;

@@ -44,6 +44,7 @@ package txs_tb_pkg;
   localparam int OP_DMA_IDLE   = 'h12;
   localparam int OP_POLL       = 'h13;
   localparam int OP_TURN       = 'h14;
+  localparam int OP_WR_REPEAT  = 'h15;
 
   // Settings
   localparam int SET_RTT       = 1;
