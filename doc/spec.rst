@@ -243,30 +243,83 @@ requests follow it, off this path.
 7. Floorplan
 ============
 
-The floorplan follows the data flow. Payload and DMA requests use the west
-edge, the packet stream the east edge, feedback the north edge, and work
-requests, APB, scan, clocks and resets the south edge. The die is a rectangle
-3 units high by 2 wide, sized at run time from the synthesized cell area and
-the macros at a starting utilization of 47%.
+7.1 Outline
+-----------
+
+The outline was fixed at RTL freeze from synthesis run S4 (commit
+``4077857``) and is written into the flow's settings as numbers, so that a
+later synthesis or an ECO cannot move it. The derivation is below.
 
 .. table::
 
-   ===========  ================================================================
-   Region       Contents
-   ===========  ================================================================
-   North band   path banks in two rows of mirrored pairs, pins facing central
-                channels, with the record cache and pick between them
-   West         ``pld_`` and ``dma_`` registers, aligner and CRC
-   Middle-east  staging macros in two mirrored columns, pins facing a channel
-   East         header FIFO, output merge and ``pkt_`` registers
-   South-west   SGE banks in one row, gather unit
-   South-east   work-request unit, APB, queue-state macro with pins facing west
-   ===========  ================================================================
+   ===============================  ==========================================
+   Item                             Value
+   ===============================  ==========================================
+   Standard cells of S4             12,106.5 um2 (Liberty areas)
+   Macros                           14,651.3 um2 (LEF sizes, 15 macros)
+   Core at 47%                      56,931 um2
+   Core, 3 high by 2 wide           194.832 x 292.14 um (902 x 0.216 um
+                                    sites, 1,082 rows of 0.27 um)
+   Starting utilization             47.01%
+   Core margins                     2.16 um west and east, 3.24 um south and
+                                    north
+   Die                              199.152 x 298.62 um, 59,471 um2
+   ===============================  ==========================================
 
-Macros keep R0 or MY orientation and are placed by script with halos. The
-512-bit buses cross the staging columns on M6, because M5 runs vertically.
-Global routing must show no overflow, and local density over the datapath
-region stays near 55% at most.
+The core width is a multiple of four sites and the height a whole number of
+rows, and the margins keep the die at 3:2 as well. The die stays within the
+specification's bound of 60,000 um2.
+
+7.2 Regions
+-----------
+
+The floorplan follows the data flow. Payload and DMA requests use the west
+edge, the packet stream the east edge, feedback the north edge, and work
+requests, APB, scan, clocks and resets the south edge. Region sizes are set
+by the macro placement script from the unit areas of the synthesized netlist.
+
+.. table::
+
+   ==============  ================================================================
+   Region          Contents
+   ==============  ================================================================
+   Path banks      six banks in two columns of three near the middle of the north
+                   edge, the west column mirrored and the east one as drawn, so
+                   that every bank's pins face one channel, which holds the record
+                   cache, the pick and the feedback skid buffer
+   West            ``pld_`` and ``dma_`` registers, aligner and CRC, from the SGE
+                   row up to the north edge
+   Staging         four macros in two columns, pins facing one channel, the west
+                   column under the path banks and the east column raised
+   East            header FIFO, output merge and ``pkt_`` registers, east of the
+                   staging columns and of the path banks
+   South-west      SGE banks in one row of two mirrored pairs, gather unit
+   South-east      work-request unit, APB, queue-state macro in the corner with
+                   its pins facing west
+   ==============  ================================================================
+
+All six banks are read into one cache entry in the same cycle, and the pick
+and the sequence loop work on that entry. With the banks in two facing
+columns the wires from each bank to its records in the cache are short and
+alike, and the pick spans the 137 um height of the columns. The plan for
+eight banks, two rows of four mirrored pairs across the whole width, took a
+band 88 um high. The two columns take 61 um of width instead, so the west
+side is free up to the north edge for the datapath, whose local density then
+stays well under 55%, and the north-east corner takes the 48-entry header
+FIFO next to the output.
+
+The band ends west of the east staging column. That column stands 17 um
+higher than the west one, because every wire from the staging channel to the
+south passes beside its lower corner, and layout run R7 overflowed there. Its
+channel's south end is then as wide as a pin channel.
+
+Macros keep R0 or MY orientation and are placed by script with a 2.16 um
+halo, on the site grid in x and every eighth row in y. The 512-bit buses
+cross the staging columns on M6, the only horizontal signal layer over the
+macros, so global routing takes away 10% of M6's capacity against 25% on
+the other layers (the layout record gives the overflow that set it). Global
+routing must show no overflow, and local density over the datapath region
+stays near 55% at most.
 
 8. Power and routing
 ====================

@@ -99,6 +99,7 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 export SCAN_CHAINS         = 16
 export SCAN_CHAIN_FILE     = $(PNR_OUT)/scan_chains.txt
 
@@ -121,6 +122,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # setup margins of the clock-tree and global-route repairs are the largest
 # optimism of each stage against sign-off, measured on run R5.
 export HOLD_SLACK_MARGIN   = 15
+export CTS_HOLD_MARGIN    ?= 5
+export GRT_HOLD_MARGIN    ?= 8
 export SETUP_SLACK_MARGIN  = 0
 export CTS_SETUP_MARGIN    = 97
 export GRT_SETUP_MARGIN    = 22
@@ -132,6 +135,9 @@ export GRT_SETUP_MARGIN    = 22
 # The estimate and its repair use the layer RC fitted to the extraction.
 export GRT_LAYER_RC        = $(FLOW_DIR)/tech/layer_rc_fit.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
+
+# M6 capacity taken away, against 25% on the other layers
+export GRT_M6_ADJUSTMENT   = 0.10
 
 # ----------------------------------------------------------------------------
 # Routing layers

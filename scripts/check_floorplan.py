@@ -242,8 +242,8 @@ def main():
     band_centre = (min(b[0] for b in bank_boxes) + max(b[2] for b in bank_boxes)) / 2 if bank_boxes else 0
     result.check(len(west) == len(east) and len({round(b[0], 3) for b in west}) == 1
                  and len({round(b[0], 3) for b in east}) == 1 and channel >= 14.0 + 2 * halo
-                 and abs(band_centre - (die_x0 + die_x1) / 2) < 0.05 * width,
-                 "regions: path banks in two columns facing a %.1f um cache channel at the middle of the north edge" % channel)
+                 and die_x0 + width / 3 < band_centre < die_x0 + 2 * width / 3,
+                 "regions: path banks in two columns facing a %.1f um cache channel in the middle third of the north edge" % channel)
     sge_boxes = [boxes[name] for name in roles["SGE bank"]]
     result.check(all(b[3] <= die_y0 + 0.25 * height and centre(b)[0] < die_x0 + 0.7 * width for b in sge_boxes)
                  and len({round(b[1], 3) for b in sge_boxes}) == 1,
@@ -264,7 +264,7 @@ def main():
         for name in roles[role]:
             box, orient = boxes[name], components[name]["orient"]
             partners = [other for other in roles[role] if other != name
-                        and abs(boxes[other][1] - box[1]) < 1e-3
+                        and boxes[other][1] < box[3] and box[1] < boxes[other][3]
                         and (boxes[other][0] > box[2] if orient == "FN" else boxes[other][2] < box[0])]
             nearest = min(partners, key=lambda other: abs(centre(boxes[other])[0] - centre(box)[0]), default=None)
             want = "N" if orient == "FN" else "FN"

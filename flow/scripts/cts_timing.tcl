@@ -133,6 +133,7 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

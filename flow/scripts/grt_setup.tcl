@@ -7,5 +7,15 @@
 # it, and later steps extract their own parasitics.
 source $::env(GRT_LAYER_RC)
 
-# Stage margin from the layer RC and stage margins record
+# Stage margins from the layer RC and stage margins record
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
+
+# M6 capacity
+# The 512-bit write data crosses the west staging column and the read data
+# the east one on M6, the only horizontal signal layer over the macros, and
+# R7 overflowed there by one track on 42 M6 edges with tracks still free.
+# M6 reaches no pins and carries few vias, so it keeps more of its tracks
+# than the lower layers do. A region cut can only take capacity away, so
+# the layer's own adjustment is eased.
+set_global_routing_layer_adjustment M6 $::env(GRT_M6_ADJUSTMENT)

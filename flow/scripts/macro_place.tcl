@@ -77,40 +77,6 @@ set pair_step [snap_up [expr {$bank_w + $min_channel}] $grid_x]
 set pair_w [expr {$pair_step + $bank_w}]
 
 # ----------------------------------------------------------------------------
-# North band: path banks in two columns whose pins face one channel, where
-# the record cache and the pick sit, at the middle of the north edge
-# ----------------------------------------------------------------------------
-
-# Every bank is read into the one cache in the same cycle, so each bank's
-# pins face that channel across the same short distance. The west column is
-# mirrored (MY) and the east column is as drawn (R0).
-set areas [unit_areas]
-set per_column [expr {([llength $path_banks] + 1) / 2}]
-set bank_step [snap_up [expr {$bank_h + 2 * $halo}] $grid_y]
-set bank_column_h [expr {$per_column * $bank_h + ($per_column - 1) * ($bank_step - $bank_h)}]
-set cache_area [expr {[dict_or_zero $areas u_seq] + [dict_or_zero $areas u_fb_skid]}]
-set cache_w [snap_up [expr {max($min_channel, $cache_area / ($channel_fill * $bank_column_h))}] $grid_x]
-set band_w [expr {2 * $bank_w + $cache_w}]
-set band_x [snap_down [expr {($core_x0 + $core_x1 - $band_w) / 2}] $grid_x]
-set cache_x0 [expr {$band_x + $bank_w}]
-set cache_x1 [expr {$cache_x0 + $cache_w}]
-
-set y [snap_down [expr {$core_y1 - $bank_h}] $grid_y]
-foreach inst $path_banks {
-  set index [lsearch -exact $path_banks $inst]
-  set slot [expr {$index % $per_column}]
-  set slot_y [expr {$y - $slot * $bank_step}]
-  if {$index < $per_column} {
-    place_at $inst $band_x $slot_y MY
-  } else {
-    place_at $inst $cache_x1 $slot_y R0
-  }
-}
-set band_bottom [expr {$y - ($per_column - 1) * $bank_step}]
-set band_x0 [expr {$band_x - $halo}]
-set band_x1 [expr {$cache_x1 + $bank_w + $halo}]
-
-# ----------------------------------------------------------------------------
 # South-west: SGE banks in one row of two mirrored pairs
 # ----------------------------------------------------------------------------
 
@@ -138,28 +104,86 @@ place_at [lindex $queue_state 0] $queue_x $queue_y R0
 set queue_top [expr {$queue_y + [[[lindex $queue_state 0] getMaster] getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
-# Staging: two columns with one channel, west of the output region
+# Staging columns across x, from the unit areas
 # ----------------------------------------------------------------------------
 
 # Region widths from the synthesized unit areas. The datapath takes the
 # width that its cells need first, because it has nowhere else to go, and
-# the output region east of staging the rest. The north band leaves the
+# the output region east of staging the rest. The path banks leave the
 # west and east sides free up to the north edge, so the datapath runs from
 # the SGE row to the top, and output cells also use the space above and
 # below the staging columns and east of the path banks.
+set areas [unit_areas]
 set datapath_area [expr {[dict_or_zero $areas u_pld_skid] + [dict_or_zero $areas u_align] + [dict_or_zero $areas u_crc]}]
 set output_area [expr {[dict_or_zero $areas u_out] + [dict_or_zero $areas u_hdr]}]
 set stage_area [dict_or_zero $areas u_stage]
 
 set column_h [expr {2 * $stage_h + 2 * $halo}]
-set middle_h [expr {$band_bottom - $sge_top - 2 * $halo}]
 set west_h [expr {$core_y1 - $sge_top - $halo}]
 set stage_step [snap_up [expr {$stage_w + max($min_channel, $stage_area / ($channel_fill * $column_h))}] $grid_x]
 set shared_w [expr {$core_x1 - $core_x0 - $stage_step - $stage_w - 2 * $halo}]
 set datapath_w [expr {min(max($datapath_area / ($region_fill * $west_h), $min_channel), $shared_w - $min_channel)}]
 
 set stage_x [snap_up [expr {$core_x0 + $datapath_w + $halo}] $grid_x]
-set stage_east [expr {$stage_x + $stage_step + $stage_w}]
+set stage_east_x [expr {$stage_x + $stage_step}]
+set stage_east [expr {$stage_east_x + $stage_w}]
+
+# ----------------------------------------------------------------------------
+# North band: path banks in two columns whose pins face one channel, where
+# the record cache and the pick sit, over the west staging column
+# ----------------------------------------------------------------------------
+
+# Every bank is read into the one cache in the same cycle, so each bank's
+# pins face that channel across the same short distance. The west column is
+# mirrored (MY) and the east column is as drawn (R0). The band ends west of
+# the east staging column, so that column can stand higher than the west
+# one and open the staging channel's south end (below).
+set per_column [expr {([llength $path_banks] + 1) / 2}]
+set bank_step [snap_up [expr {$bank_h + 2 * $halo}] $grid_y]
+set bank_column_h [expr {$per_column * $bank_h + ($per_column - 1) * ($bank_step - $bank_h)}]
+set cache_area [expr {[dict_or_zero $areas u_seq] + [dict_or_zero $areas u_fb_skid]}]
+set cache_w [snap_up [expr {max($min_channel, $cache_area / ($channel_fill * $bank_column_h))}] $grid_x]
+set band_w [expr {2 * $bank_w + $cache_w}]
+set band_x [snap_down [expr {$stage_east_x - 2 * $halo - $band_w}] $grid_x]
+set cache_x0 [expr {$band_x + $bank_w}]
+set cache_x1 [expr {$cache_x0 + $cache_w}]
+
+set y [snap_down [expr {$core_y1 - $bank_h}] $grid_y]
+foreach inst $path_banks {
+  set index [lsearch -exact $path_banks $inst]
+  set slot [expr {$index % $per_column}]
+  set slot_y [expr {$y - $slot * $bank_step}]
+  if {$index < $per_column} {
+    place_at $inst $band_x $slot_y MY
+  } else {
+    place_at $inst $cache_x1 $slot_y R0
+  }
+}
+set band_bottom [expr {$y - ($per_column - 1) * $bank_step}]
+set band_x0 [expr {$band_x - $halo}]
+set band_x1 [expr {$cache_x1 + $bank_w + $halo}]
+
+# ----------------------------------------------------------------------------
+# Staging columns in y
+# ----------------------------------------------------------------------------
+
+# The west column is centred between the SGE row and the path banks. The
+# east column stands clear of the banks and is raised until the channel's
+# south end is as wide as a pin channel, because every wire from the
+# staging channel to the south passes beside its lower corner, where run R7
+# overflowed.
+set middle_h [expr {$band_bottom - $sge_top - 2 * $halo}]
+set stage_y [snap_down [expr {($sge_top + $band_bottom - $column_h) / 2}] $grid_y]
+if {$stage_y < $sge_top + 2 * $halo} {
+  utl::error FLW 915 "The west staging column does not fit between the SGE row and the path banks."
+}
+set east_y [snap_up [expr {$sge_top + 2 * $halo + $min_channel}] $grid_y]
+if {$stage_east + 2 * $halo > $queue_x} {
+  set east_y [snap_up [expr {max($east_y, $queue_top + 2 * $halo)}] $grid_y]
+}
+set upper_y [snap_up [expr {$stage_y + $stage_h + 2 * $halo}] $grid_y]
+set east_upper_y [snap_up [expr {$east_y + $stage_h + 2 * $halo}] $grid_y]
+
 set datapath_room [expr {($stage_x - $halo - $core_x0) * $west_h}]
 set output_room [expr {($core_x1 - $stage_east - $halo) * $middle_h + ($stage_east - $stage_x) * ($middle_h - $column_h)
                        + ($core_x1 - max($band_x1, $stage_east + $halo)) * ($core_y1 - $band_bottom)}]
@@ -169,25 +193,14 @@ foreach {region area room} [list datapath $datapath_area $datapath_room output $
       $region [expr {100 * $area / $room}] [expr {100 * $region_fill}]]
   }
 }
-set stage_y [snap_down [expr {($sge_top + $band_bottom - $column_h) / 2}] $grid_y]
-
-# A wide datapath pushes the east column over the queue-state macro, so the
-# columns then start above it.
-if {$stage_east + 2 * $halo > $queue_x && $stage_y < $queue_top + 2 * $halo} {
-  set stage_y [snap_up [expr {$queue_top + 2 * $halo}] $grid_y]
-  if {$stage_y + $column_h > $band_bottom} {
-    utl::error FLW 915 "Staging columns fit neither beside nor above the queue-state macro."
-  }
-}
-set upper_y [snap_up [expr {$stage_y + $stage_h + 2 * $halo}] $grid_y]
 
 # Buffer A (0, 1) and buffer B (2, 3) face each other by beat half, so each
 # write bit fans out and each read bit is muxed across the channel.
 set stage_slots [list \
   [list $stage_x $stage_y MY] \
   [list $stage_x $upper_y MY] \
-  [list [expr {$stage_x + $stage_step}] $stage_y R0] \
-  [list [expr {$stage_x + $stage_step}] $upper_y R0]]
+  [list $stage_east_x $east_y R0] \
+  [list $stage_east_x $east_upper_y R0]]
 foreach inst $stage_buffers slot $stage_slots {
   place_at $inst {*}$slot
 }
@@ -221,8 +234,10 @@ puts [format "Regions from unit areas (um2): datapath %.0f (%.0f%% filled), outp
   $output_area [expr {100 * $output_area / $output_room}] $stage_area]
 puts [format "  datapath x %.1f to %.1f, staging x %.1f to %.1f, output x %.1f to %.1f" \
   $core_x0 $stage_x $stage_x $stage_east [expr {$stage_east + $halo}] $core_x1]
-puts [format "  SGE row to y %.1f, path banks x %.1f to %.1f from y %.1f, cache channel x %.1f to %.1f, staging y %.1f to %.1f" \
-  $sge_top $band_x0 $band_x1 $band_bottom $cache_x0 $cache_x1 $stage_y [expr {$upper_y + $stage_h}]]
+puts [format "  SGE row to y %.1f, path banks x %.1f to %.1f from y %.1f, cache channel x %.1f to %.1f" \
+  $sge_top $band_x0 $band_x1 $band_bottom $cache_x0 $cache_x1]
+puts [format "  staging west column y %.1f to %.1f, east column y %.1f to %.1f" \
+  $stage_y [expr {$upper_y + $stage_h}] $east_y [expr {$east_upper_y + $stage_h}]]
 foreach box $boxes {
   set inst [$block findInst [lindex $box 0]]
   puts [format "  %-48s %-16s %-3s %8.3f %8.3f" [lindex $box 0] \
