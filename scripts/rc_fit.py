@@ -220,6 +220,8 @@ def fit(args):
 
 def compare(args):
     extracted = list(csv.DictReader(open(args.extracted), delimiter="\t"))
+    if len(extracted) < args.count:
+        raise SystemExit(f"rc_fit: {args.extracted} holds {len(extracted)} paths, not {args.count}")
     judged_ok = True
     print(f"{'Estimate':12}{'Paths':>7}{'Lost':>6}  {'Figure':12}{'Mean':>8}{'P95':>8}{'Max':>8}"
           f"{'Bias':>8}  Verdict")
@@ -239,11 +241,13 @@ def compare(args):
             pairs.append((before, after))
         if not pairs:
             raise SystemExit(f"rc_fit: no path of {path} matched")
+        # A lost path counts as one outside the 95th percentile, so more
+        # than 5% lost is a miss.
         for figure in ("arrival", "data_delay"):
             signed = [(float(a[figure]) - float(b[figure])) / float(b[figure]) for b, a in pairs]
             errors = [abs(value) for value in signed]
             mean = sum(errors) / len(errors)
-            p95 = percentile(errors, 0.95)
+            p95 = percentile(errors + [math.inf] * lost, 0.95)
             meets = mean <= MEAN_LIMIT and p95 <= P95_LIMIT
             if label == args.judge and not meets:
                 judged_ok = False
@@ -280,6 +284,7 @@ compare_parser = commands.add_parser("compare", help="estimated against extracte
 compare_parser.add_argument("--extracted", required=True)
 compare_parser.add_argument("--estimated", nargs="+", required=True, help="LABEL=paths.tsv")
 compare_parser.add_argument("--judge", help="label whose figures must meet the limits")
+compare_parser.add_argument("--count", type=int, default=1000, help="paths that the extraction must hold")
 compare_parser.set_defaults(handler=compare)
 
 arguments = parser.parse_args()
