@@ -3,24 +3,28 @@
 # ============================================================================
 
 # A routed run's databases and its sign-off output. Either can be pointed at
-# a saved copy, which must hold the same file names.
+# a saved copy, which must hold the same file names. Note that the flow's
+# own results folder, named by its absolute path, brings in the layout
+# rules, so a clock-tree script newer than 4_cts.odb would start the layout
+# again; a relative path to it is read as it stands.
 RC_RUN         ?= $(PNR_RESULTS)
+RC_LOGS        ?= $(subst /results/,/logs/,$(RC_RUN))
 RC_SIGNOFF     ?= $(SIGNOFF_OUT)
 RC_SPEF        ?= $(RC_SIGNOFF)/parasitics/SS.spef
-RC_FACTS       ?= $(RC_SIGNOFF)/timing/func/SS/sta.tsv
 RC_RUN_NAME    ?= the run in $(RC_RUN)
 RC_COUNT       ?= 1000
 RC_THREADS     ?= 4
+RC_DIR         ?= $(BUILD)/rc
 
-RC_DIR         := $(BUILD)/rc
 RC_FIT         := flow/tech/layer_rc_fit.tcl
 RC_PLATFORM_RC  = $(TECH_PLATFORM_DIR)/setRC.tcl
+RC_RULES        = $(TECH_PLATFORM_DIR)/rcx_patterns.rules
 RC_SCRIPTS     := flow/scripts/rc_session.tcl flow/scripts/rc_correlate.tcl
 RC_TIMER        = $(PNR_EXE) -exit -no_init -threads $(RC_THREADS)
 RC_ENV          = RC_TECH_TCL=$(abspath $(TECH_DIR))/tech.tcl RC_SDC=$(abspath sdc/$(TOP)_func.sdc) \
                   RC_SPEF=$(abspath $(RC_SPEF)) RC_COUNT=$(RC_COUNT)
 
-.PHONY: rc-correlate rc-fit stage-margins
+.PHONY: correlation rc-correlate rc-fit stage-margins hold-buffers
 
 # Runs one timing script: $(call rc_time,SCRIPT,STAGE,DATABASE,RC FILES,EXTRA)
 define rc_time
@@ -28,6 +32,18 @@ define rc_time
 	$(RC_ENV) RC_STAGE=$(2) RC_DB=$(RC_RUN)/$(3).odb RC_LAYERS="$(4)" RC_OUT=$(abspath $@) $(5) \
 	  $(RC_TIMER) $(1) > $(@:.tsv=.log) 2>&1 || { tail -n 20 $(@:.tsv=.log); exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Both correlations on a routed run and its sign-off
+# ----------------------------------------------------------------------------
+
+# Each part runs even when another fails, and the target fails if any does.
+correlation:
+	@status=0; \
+	$(MAKE) --no-print-directory rc-correlate || status=1; \
+	$(MAKE) --no-print-directory stage-margins || status=1; \
+	$(MAKE) --no-print-directory hold-buffers || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Path correlation at global route
@@ -45,7 +61,7 @@ $(RC_DIR)/grt_fitted_paths.tsv: $(RC_RUN)/5_1_grt.odb $(RC_DIR)/final_paths.tsv 
 	$(call rc_time,flow/scripts/rc_correlate.tcl,grt,5_1_grt,$(RC_PLATFORM_RC) $(abspath $(RC_FIT)),RC_PAIRS=$(abspath $(RC_DIR)/final_paths.tsv))
 
 rc-correlate: $(RC_DIR)/grt_platform_paths.tsv $(RC_DIR)/grt_fitted_paths.tsv
-	python3 scripts/rc_fit.py compare --extracted $(RC_DIR)/final_paths.tsv --judge fitted \
+	python3 scripts/rc_fit.py compare --extracted $(RC_DIR)/final_paths.tsv --judge fitted --count $(RC_COUNT) \
 	  --estimated platform=$(RC_DIR)/grt_platform_paths.tsv fitted=$(RC_DIR)/grt_fitted_paths.tsv \
 	  > $(RC_DIR)/correlation.txt; status=$$?; cat $(RC_DIR)/correlation.txt; exit $$status
 
@@ -70,34 +86,70 @@ rc-fit: $(RC_DIR)/probes/via.spef $(RC_DIR)/final_paths.tsv
 # Stage margins
 # ----------------------------------------------------------------------------
 
-# The worst setup endpoints at sign-off, timed at each stage as the flow saw
-# them, and with the fitted RC at global route
-RC_MARGINS := $(RC_DIR)/margins
+# Every endpoint is timed at each stage in each sign-off mode and corner,
+# as the flow saw it: placement and clock tree from the placement estimate,
+# global route from its estimate with the fitted RC, and the hold ECO from
+# the flow's own extraction of the final layout. The stage "final" (sign-off's
+# SPEF in the flow's timer) can be added to separate timer from extraction.
+RC_MARGINS  := $(RC_DIR)/margins
+RC_STAGES   ?= place cts grt eco
+RC_MODES    := func shift
+RC_CORNERS  := SS FF
 
-$(RC_MARGINS)/endpoints.txt: $(RC_FACTS) scripts/rc_margins.py
+RC_STAGE_DEPS = flow/scripts/rc_session.tcl flow/scripts/stage_margins.tcl
+rc_mode       = $(word 1,$(subst _, ,$*))
+rc_corner     = $(word 2,$(subst _, ,$*))
+RC_VIEW       = RC_SDC=$(abspath sdc/$(TOP)_$(rc_mode).sdc) RC_CORNER=$(rc_corner)
+
+$(RC_MARGINS)/place/%.tsv: $(RC_RUN)/3_place.odb $(RC_STAGE_DEPS)
+	$(call rc_time,flow/scripts/stage_margins.tcl,place,3_place,$(RC_PLATFORM_RC),$(RC_VIEW))
+
+$(RC_MARGINS)/cts/%.tsv: $(RC_RUN)/4_cts.odb $(RC_STAGE_DEPS)
+	$(call rc_time,flow/scripts/stage_margins.tcl,cts,4_cts,$(RC_PLATFORM_RC),$(RC_VIEW))
+
+$(RC_MARGINS)/grt/%.tsv: $(RC_RUN)/5_1_grt.odb $(RC_FIT) $(RC_STAGE_DEPS)
+	$(call rc_time,flow/scripts/stage_margins.tcl,grt,5_1_grt,$(RC_PLATFORM_RC) $(abspath $(RC_FIT)),$(RC_VIEW))
+
+# The hold ECO's view: the same extraction rules and corner as its own
+$(RC_MARGINS)/eco.spef: $(RC_RUN)/6_final.odb flow/scripts/rc_extract.tcl
 	mkdir -p $(@D)
-	python3 scripts/rc_margins.py endpoints --signoff $(RC_FACTS) --count $(RC_COUNT) > $@
+	RC_TECH_TCL=$(abspath $(TECH_DIR))/tech.tcl RC_DB=$(RC_RUN)/6_final.odb RC_LAYERS=$(RC_PLATFORM_RC) \
+	  RC_RULES=$(RC_RULES) RC_OUT=$(abspath $@) $(RC_TIMER) flow/scripts/rc_extract.tcl \
+	  > $(@:.spef=.log) 2>&1 || { tail -n 20 $(@:.spef=.log); exit 1; }
 
-RC_STAGE_DEPS = $(RC_MARGINS)/endpoints.txt flow/scripts/rc_session.tcl flow/scripts/stage_margins.tcl
-RC_ENDPOINTS  = RC_ENDPOINTS=$(abspath $(RC_MARGINS)/endpoints.txt)
+$(RC_MARGINS)/eco/%.tsv: $(RC_RUN)/6_final.odb $(RC_MARGINS)/eco.spef $(RC_STAGE_DEPS)
+	$(call rc_time,flow/scripts/stage_margins.tcl,eco,6_final,$(RC_PLATFORM_RC),$(RC_VIEW) RC_SPEF=$(abspath $(RC_MARGINS)/eco.spef))
 
-$(RC_MARGINS)/place.tsv: $(RC_RUN)/3_place.odb $(RC_STAGE_DEPS)
-	$(call rc_time,flow/scripts/stage_margins.tcl,place,3_place,$(RC_PLATFORM_RC),$(RC_ENDPOINTS))
+$(RC_MARGINS)/final/%.tsv: $(RC_RUN)/6_final.odb $(RC_SIGNOFF)/parasitics/SS.spef $(RC_STAGE_DEPS)
+	$(call rc_time,flow/scripts/stage_margins.tcl,final,6_final,$(RC_PLATFORM_RC),$(RC_VIEW) RC_SPEF=$(abspath $(RC_SIGNOFF)/parasitics/$(rc_corner).spef))
 
-$(RC_MARGINS)/cts.tsv: $(RC_RUN)/4_cts.odb $(RC_STAGE_DEPS)
-	$(call rc_time,flow/scripts/stage_margins.tcl,cts,4_cts,$(RC_PLATFORM_RC),$(RC_ENDPOINTS))
+RC_STAGE_FILES = $(foreach stage,$(RC_STAGES),$(foreach mode,$(RC_MODES),$(foreach corner,$(RC_CORNERS),\
+                   $(RC_MARGINS)/$(stage)/$(mode)_$(corner).tsv)))
 
-$(RC_MARGINS)/grt.tsv: $(RC_RUN)/5_1_grt.odb $(RC_STAGE_DEPS)
-	$(call rc_time,flow/scripts/stage_margins.tcl,grt,5_1_grt,$(RC_PLATFORM_RC),$(RC_ENDPOINTS))
-
-$(RC_MARGINS)/grt_fitted.tsv: $(RC_RUN)/5_1_grt.odb $(RC_STAGE_DEPS) $(RC_FIT)
-	$(call rc_time,flow/scripts/stage_margins.tcl,grt,5_1_grt,$(RC_PLATFORM_RC) $(abspath $(RC_FIT)),$(RC_ENDPOINTS))
-
-# The extracted final layout in the flow's timer, against sign-off's own
-$(RC_MARGINS)/final.tsv: $(RC_RUN)/6_final.odb $(RC_SPEF) $(RC_STAGE_DEPS)
-	$(call rc_time,flow/scripts/stage_margins.tcl,final,6_final,$(RC_PLATFORM_RC),$(RC_ENDPOINTS))
-
-stage-margins: $(addprefix $(RC_MARGINS)/,place.tsv cts.tsv grt.tsv grt_fitted.tsv final.tsv)
-	python3 scripts/rc_margins.py report --signoff $(RC_FACTS) --endpoints $(RC_MARGINS)/endpoints.txt \
-	  --stage $(foreach stage,place cts grt grt_fitted final,$(stage)=$(RC_MARGINS)/$(stage).tsv) \
+# Margins can be tried before they go into the flow's settings, for example
+# RC_MARGIN_ARGS="--margin GRT_SETUP_MARGIN=10".
+stage-margins: $(RC_STAGE_FILES)
+	python3 scripts/rc_margins.py report --signoff $(RC_SIGNOFF)/timing --stages $(RC_MARGINS) \
+	  --stage $(RC_STAGES) --mode $(RC_MODES) --corner $(RC_CORNERS) --count $(RC_COUNT) \
+	  --config flow/config.mk --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
 	  > $(RC_MARGINS)/margins.txt; status=$$?; cat $(RC_MARGINS)/margins.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hold buffers by cause
+# ----------------------------------------------------------------------------
+
+# Each database's hold buffers with the ends that they reach; a stage's own
+# buffers are those that its database adds to the one before.
+RC_HOLD     := $(RC_DIR)/hold_buffers
+RC_HOLD_DBS := place=3_place cts=4_cts grt=5_1_grt routed=6_final_routed eco=6_final
+RC_HOLD_LOGS = cts=$(RC_LOGS)/4_1_cts.log grt=$(RC_LOGS)/5_1_grt.log eco=$(RC_LOGS)/6_eco.log
+
+$(RC_HOLD)/%.tsv: $(RC_RUN)/%.odb flow/scripts/rc_hold_buffers.tcl
+	mkdir -p $(@D)
+	RC_DB=$< RC_OUT=$(abspath $@) $(RC_TIMER) flow/scripts/rc_hold_buffers.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -n 20 $(@:.tsv=.log); exit 1; }
+
+hold-buffers: $(foreach db,$(RC_HOLD_DBS),$(RC_HOLD)/$(lastword $(subst =, ,$(db))).tsv)
+	python3 scripts/hold_buffers.py --run "$(RC_RUN_NAME)" --log $(RC_HOLD_LOGS) \
+	  --stage $(foreach db,$(RC_HOLD_DBS),$(subst =,=$(RC_HOLD)/,$(db)).tsv) \
+	  > $(RC_HOLD)/hold_buffers.txt; status=$$?; cat $(RC_HOLD)/hold_buffers.txt; exit $$status

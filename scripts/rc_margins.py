@@ -1,90 +1,267 @@
 #!/usr/bin/env python3
 # ============================================================================
-# rc_margins.py -- stage setup margins from slack change to sign-off
+# rc_margins.py -- stage setup and hold margins against sign-off
 # ============================================================================
 
 import argparse
-import csv
 import math
+import os
+import re
+import sys
 
-SETUP_ROLES = ("setup", "output setup", "latch setup")
+ROLES = {
+    "setup": ("setup", "output setup", "latch setup"),
+    "hold": ("hold", "output hold", "latch hold"),
+}
+
+STAGE_NAMES = {
+    "place": "placement",
+    "cts": "clock tree",
+    "grt": "global route",
+    "eco": "hold ECO",
+    "final": "final, flow's timer",
+}
+
+# Flow settings that each stage's repair aims at
+FLOW_MARGINS = {
+    ("cts", "setup"): "CTS_SETUP_MARGIN",
+    ("cts", "hold"): "HOLD_SLACK_MARGIN",
+    ("grt", "setup"): "GRT_SETUP_MARGIN",
+    ("grt", "hold"): "HOLD_SLACK_MARGIN",
+    ("eco", "hold"): "ECO_HOLD_MARGIN",
+}
+
+# Every endpoint that meets this stage's targets must pass sign-off
+TARGET_STAGE = "grt"
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def keep_worst(table, check, name, slack, start, group):
+    entry = table[check].get(name)
+    if entry is None or slack < entry[0]:
+        table[check][name] = (slack, start, group)
 
 
 def signoff_slacks(path):
-    """Setup slack (ps) of every endpoint in the sign-off timer's facts."""
-    slacks = {}
+    """Worst setup and hold slack (ps) of each endpoint in sign-off's facts."""
+    table = {"setup": {}, "hold": {}}
+    if not os.path.exists(path):
+        raise SystemExit(f"rc_margins: no sign-off timing at {path}")
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] == "slack" and fields[1] == "max" and fields[2] in SETUP_ROLES:
-            slacks[fields[5]] = float(fields[4]) * 1000.0
-    if not slacks:
-        raise SystemExit(f"rc_margins: no setup slack in {path}")
-    return slacks
+        if fields[0] != "slack":
+            continue
+        side, role, slack, endpoint = fields[1], fields[2], fields[4], fields[5]
+        check = "setup" if side == "max" else "hold"
+        if role in ROLES[check]:
+            start = fields[6] if len(fields) > 6 else ""
+            keep_worst(table, check, plain(endpoint), float(slack) * 1000.0, start, "")
+    if not table["setup"] or not table["hold"]:
+        raise SystemExit(f"rc_margins: {path} lacks setup or hold slacks")
+    return table
+
+
+def stage_slacks(path):
+    """Worst setup and hold slack (ps) of each endpoint at a stage."""
+    table = {"setup": {}, "hold": {}}
+    if not os.path.exists(path):
+        raise SystemExit(f"rc_margins: no stage timing at {path}")
+    with open(path) as rows:
+        header = rows.readline().rstrip("\n").split("\t")
+        if header != ["side", "role", "slack", "endpoint", "startpoint", "group"]:
+            raise SystemExit(f"rc_margins: {path} has an unknown header")
+        for line in rows:
+            side, role, slack, endpoint, start, group = line.rstrip("\n").split("\t")
+            check = "setup" if side == "max" else "hold"
+            if role in ROLES[check]:
+                keep_worst(table, check, plain(endpoint), float(slack), start, group)
+    return table
+
+
+def flow_settings(path, overrides):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(-?[\d.]+)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    for item in overrides:
+        name, value = item.split("=", 1)
+        values[name] = float(value)
+    return values
 
 
 def percentile(ordered, share):
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
 
 
-def endpoints(args):
-    slacks = signoff_slacks(args.signoff)
-    worst = sorted(slacks, key=lambda name: (slacks[name], name))[:args.count]
-    for name in worst:
-        print(name)
-
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 
 def report(args):
-    slacks = signoff_slacks(args.signoff)
-    names = [line.strip() for line in open(args.endpoints) if line.strip()]
-    print(f"{len(names)} endpoints, sign-off setup slack {min(slacks[n] for n in names):.1f} "
-          f"to {max(slacks[n] for n in names):.1f} ps")
-    print("Change is stage slack minus sign-off slack, in ps; a positive change is optimism.")
-    print()
-    print(f"{'Stage':12}{'Timed':>6}{'Lost':>6}{'Min':>8}{'P1':>8}{'Median':>8}{'Mean':>8}"
-          f"{'P99':>8}{'Max':>8}{'Margin':>8}{'Clocked':>9}")
-    details = []
-    for item in args.stage:
-        label, path = item.split("=", 1)
-        rows = list(csv.DictReader(open(path), delimiter="\t"))
-        if [row["endpoint"] for row in rows] != names:
-            raise SystemExit(f"rc_margins: {path} does not list the endpoints of {args.endpoints}")
-        timed = [row for row in rows if row["status"] == "ok"]
-        if not timed:
-            raise SystemExit(f"rc_margins: no endpoint timed in {path}")
-        change = sorted(float(row["slack"]) - slacks[row["endpoint"]] for row in timed)
-        clocked = [float(row["slack"]) - slacks[row["endpoint"]] for row in timed
-                   if row["group"] != "path delay"]
+    settings = flow_settings(args.config, args.margin)
+    views = [(mode, corner) for mode in args.mode for corner in args.corner]
+    signoff = {view: signoff_slacks(os.path.join(args.signoff, view[0], view[1], "sta.tsv"))
+               for view in views}
+    checks = [(stage, check) for stage in args.stage for check in ("setup", "hold")
+              if not (stage == "place" and check == "hold")]
 
-        # An endpoint that meets the margin at this stage meets sign-off
-        # if the margin covers the largest optimism seen.
-        margin = max(0, math.ceil(change[-1]))
-        clocked_margin = max(0, math.ceil(max(clocked))) if clocked else 0
-        print(f"{label:12}{len(timed):6d}{len(rows) - len(timed):6d}{change[0]:8.1f}"
-              f"{percentile(change, 0.01):8.1f}{percentile(change, 0.5):8.1f}"
-              f"{sum(change) / len(change):8.1f}{percentile(change, 0.99):8.1f}{change[-1]:8.1f}"
-              f"{margin:8d}{clocked_margin:9d}")
-        ranked = sorted(timed, key=lambda row: slacks[row["endpoint"]] - float(row["slack"]))
-        for row in ranked[:args.show]:
-            details.append(f"  {label:12}{float(row['slack']) - slacks[row['endpoint']]:+8.1f}  "
-                           f"{row['endpoint']} from {row['startpoint']} ({row['group']})")
+    print(f"Stage margins of {args.run}: for each sign-off mode, corner and check, the "
+          f"{args.count} worst endpoints at sign-off")
+    print("Optimism is stage slack minus sign-off slack, in ps.")
     print()
+    for view in views:
+        for check in ("setup", "hold"):
+            worst = sorted(signoff[view][check].values())
+            window = worst[:args.count]
+            print(f"  sign-off {view[0]:5} {view[1]} {check:5}  {len(worst):6d} endpoints, worst "
+                  f"{window[0][0]:+8.1f}, {len(window)}th {window[-1][0]:+8.1f}")
+    print()
+
+    failed = []
+    rows = {}
+    optimistic = []
+    for stage, check in checks:
+        row = {"views": {}, "window": [], "all": [], "lost": 0, "met": 0, "failing": [],
+               "worst": None, "clocked": []}
+        margin_name = FLOW_MARGINS.get((stage, check))
+        margin = settings.get(margin_name) if margin_name else None
+        if margin_name and margin is None:
+            raise SystemExit(f"rc_margins: {margin_name} is not set in {args.config}")
+        for view in views:
+            timed = stage_slacks(os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))[check]
+            if not timed:
+                raise SystemExit(f"rc_margins: no {check} endpoint timed at {stage} in {view[0]} {view[1]}")
+            final = signoff[view][check]
+            ranked = sorted(final, key=lambda name: (final[name][0], name))
+            view_max = None
+            for name in ranked[:args.count]:
+                if name not in timed:
+                    row["lost"] += 1
+                    continue
+                change = timed[name][0] - final[name][0]
+                row["window"].append(change)
+                if timed[name][2] != "path delay":
+                    row["clocked"].append(change)
+                if view_max is None or change > view_max:
+                    view_max = change
+                if row["worst"] is None or change > row["worst"][0]:
+                    row["worst"] = (change, view, name, timed[name][1])
+                optimistic.append((change, stage, check, view, name, timed[name][1]))
+            row["views"][view] = view_max
+
+            # Every endpoint, against the flow's target of the stage
+            for name, (slack, _, _) in final.items():
+                if name not in timed:
+                    if margin is not None and slack < 0:
+                        row["failing"].append((view, name, None, slack))
+                    continue
+                row["all"].append(timed[name][0] - slack)
+                if margin is not None and timed[name][0] >= margin:
+                    row["met"] += 1
+                    if slack < 0:
+                        row["failing"].append((view, name, timed[name][0], slack))
+        if not row["window"]:
+            raise SystemExit(f"rc_margins: no endpoint of sign-off found at {stage}")
+        row["margin_name"] = margin_name
+        row["margin"] = margin
+        row["measured"] = max(0, math.ceil(max(row["window"])))
+        rows[(stage, check)] = row
+
+    # Largest optimism by view
+    heads = "".join(f"{view[0] + ' ' + view[1]:>11}" for view in views)
+    print("Largest optimism among the worst endpoints of each view:")
+    print(f"{'Stage':20}{'Check':7}{heads}{'All ends':>11}{'Lost':>6}")
+    for (stage, check), row in rows.items():
+        cells = "".join(f"{row['views'][view]:+11.1f}" if row["views"][view] is not None else f"{'--':>11}"
+                        for view in views)
+        print(f"{STAGE_NAMES[stage]:20}{check:7}{cells}{max(row['all']):+11.1f}{row['lost']:6d}")
+    print()
+
+    # Distribution over all views
+    print("Optimism over the worst endpoints of all views:")
+    print(f"{'Stage':20}{'Check':7}{'Ends':>7}{'Min':>8}{'P1':>8}{'Median':>8}{'Mean':>8}{'P99':>8}{'Max':>8}")
+    for (stage, check), row in rows.items():
+        change = sorted(row["window"])
+        print(f"{STAGE_NAMES[stage]:20}{check:7}{len(change):7d}{change[0]:+8.1f}"
+              f"{percentile(change, 0.01):+8.1f}{percentile(change, 0.5):+8.1f}"
+              f"{sum(change) / len(change):+8.1f}{percentile(change, 0.99):+8.1f}{change[-1]:+8.1f}")
+    place = rows.get(("place", "setup"))
+    if place and place["clocked"]:
+        print(f"Placement, clocked paths alone (no port bound): largest optimism {max(place['clocked']):+.1f}")
+    print()
+
+    # Measured margins against the flow's
+    print(f"Margins: the largest optimism measured on {args.run}, rounded up, against the flow's settings")
+    print(f"{'Stage':20}{'Check':7}{'Measured':>9}  {'Flow setting':24}{'Verdict':10}Set by")
+    for (stage, check), row in rows.items():
+        change, view, name, start = row["worst"]
+        if row["margin_name"]:
+            setting = f"{row['margin_name']} = {row['margin']:g}"
+            verdict = "covers" if row["margin"] >= row["measured"] else "below"
+            if row["lost"]:
+                verdict = "lost ends"
+            if verdict != "covers":
+                failed.append(f"{STAGE_NAMES[stage]} {check}: {setting}, measured {row['measured']}"
+                              + (f", {row['lost']} endpoints not found" if row["lost"] else ""))
+        else:
+            setting, verdict = "none", "--"
+        print(f"{STAGE_NAMES[stage]:20}{check:7}{row['measured']:9d}  {setting:24}{verdict:10}"
+              f"{view[0]} {view[1]}, {name} from {start} ({change:+.1f})")
+    print()
+
+    # Endpoints that met the flow's target and still fail
+    print("Endpoints that meet a stage's flow target, in every view, and their sign-off result:")
+    print(f"{'Stage':20}{'Check':7}{'Target':>8}{'Met':>9}{'Fail':>6}  Judged")
+    for (stage, check), row in rows.items():
+        if row["margin_name"] is None:
+            continue
+        judged = stage == TARGET_STAGE
+        print(f"{STAGE_NAMES[stage]:20}{check:7}{row['margin']:8g}{row['met']:9d}{len(row['failing']):6d}  "
+              f"{'yes' if judged else 'no'}")
+        for view, name, slack, final in row["failing"][:5]:
+            at_stage = "not found" if slack is None else f"{slack:+.1f}"
+            print(f"    {view[0]} {view[1]} {name}: {at_stage} at the stage, {final:+.1f} at sign-off")
+        if judged and row["failing"]:
+            failed.append(f"{STAGE_NAMES[stage]} {check}: {len(row['failing'])} endpoints met "
+                          f"{row['margin_name']} and fail at sign-off")
+    print()
+
     print("Most optimistic endpoints:")
-    print("\n".join(details))
+    optimistic.sort(key=lambda item: -item[0])
+    for stage, check in checks:
+        shown = [item for item in optimistic if item[1:3] == (stage, check)][:args.show]
+        for change, _, _, view, name, start in shown:
+            print(f"  {STAGE_NAMES[stage]:20}{check:7}{change:+8.1f}  {view[0]} {view[1]}  {name} from {start}")
+
+    if failed:
+        print()
+        for line in failed:
+            print(f"rc_margins: miss: {line}")
+        sys.exit(1)
 
 
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
-endpoints_parser = commands.add_parser("endpoints", help="worst setup endpoints at sign-off")
-endpoints_parser.add_argument("--signoff", required=True, help="sign-off timer facts (sta.tsv)")
-endpoints_parser.add_argument("--count", type=int, default=1000)
-endpoints_parser.set_defaults(handler=endpoints)
-
 report_parser = commands.add_parser("report", help="slack change and margin of each stage")
-report_parser.add_argument("--signoff", required=True, help="sign-off timer facts (sta.tsv)")
-report_parser.add_argument("--endpoints", required=True)
-report_parser.add_argument("--stage", nargs="+", required=True, help="LABEL=slacks.tsv")
-report_parser.add_argument("--show", type=int, default=3, help="optimistic endpoints listed a stage")
+report_parser.add_argument("--signoff", required=True, help="sign-off timing folder (MODE/CORNER/sta.tsv)")
+report_parser.add_argument("--stages", required=True, help="folder of STAGE/MODE_CORNER.tsv")
+report_parser.add_argument("--stage", nargs="+", required=True, choices=sorted(STAGE_NAMES))
+report_parser.add_argument("--mode", nargs="+", default=["func", "shift"])
+report_parser.add_argument("--corner", nargs="+", default=["SS", "FF"])
+report_parser.add_argument("--count", type=int, default=1000, help="worst endpoints of each view")
+report_parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
+report_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the flow's value")
+report_parser.add_argument("--run", required=True, help="run named in the report")
+report_parser.add_argument("--show", type=int, default=3, help="optimistic endpoints listed a row")
 report_parser.set_defaults(handler=report)
 
 arguments = parser.parse_args()

@@ -1,9 +1,17 @@
 # ============================================================================
-# rc_session.tcl -- one stage's database timed in func at SS
+# rc_session.tcl -- one stage's database timed in one mode and corner
 # ============================================================================
 
 source $::env(RC_TECH_TCL)
-foreach lib [concat $tech_slow_libs $tech_macro_libs] {
+
+# Corner
+set rc_corner [expr {[info exists ::env(RC_CORNER)] ? $::env(RC_CORNER) : "SS"}]
+switch $rc_corner {
+  SS      { set rc_libs $tech_slow_libs }
+  FF      { set rc_libs $tech_fast_libs }
+  default { error "unknown corner $rc_corner" }
+}
+foreach lib [concat $rc_libs $tech_macro_libs] {
   read_liberty $lib
 }
 read_db $::env(RC_DB)
@@ -13,14 +21,21 @@ foreach file $::env(RC_LAYERS) {
   source $file
 }
 
-# Parasitics of the stage
+# The tree step estimates clock wires on M5 (flow/scripts/cts.tcl), and its
+# repair ran with that value.
 set rc_stage $::env(RC_STAGE)
+if {$rc_stage eq "cts"} {
+  set_wire_rc -clock -layer M5
+}
+
+# Parasitics of the stage. The routed stages read a SPEF: sign-off's own,
+# or the flow's extraction, as the hold ECO saw it.
 proc rc_parasitics {} {
   switch $::rc_stage {
-    place - cts { estimate_parasitics -placement }
-    grt         { estimate_parasitics -global_routing }
-    final       { read_spef $::env(RC_SPEF) }
-    default     { error "unknown stage $::rc_stage" }
+    place - cts   { estimate_parasitics -placement }
+    grt           { estimate_parasitics -global_routing }
+    final - eco   { read_spef $::env(RC_SPEF) }
+    default       { error "unknown stage $::rc_stage" }
   }
 }
 

@@ -1,28 +1,25 @@
 # ============================================================================
-# stage_margins.tcl -- setup slack of listed endpoints at one stage
+# stage_margins.tcl -- slack of every endpoint at one stage
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] rc_session.tcl]
 
-set endpoints [open $::env(RC_ENDPOINTS)]
+# Hold is repaired from the clock tree on, and placement has ideal clocks,
+# so placement is timed for setup alone.
+set sides [expr {$rc_stage eq "place" ? {max} : {max min}}]
+
+# Every endpoint's worst path in each group, as sign-off lists them
 set out [open $::env(RC_OUT) w]
-puts $out [join {endpoint status slack startpoint group} \t]
-while {[gets $endpoints name] >= 0} {
-  set pin [rc_pin $name]
-  if {$pin eq ""} {
-    puts $out [join [list $name missing - - -] \t]
-    continue
+puts $out [join {side role slack endpoint startpoint group} \t]
+foreach side $sides {
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+    puts $out [join [list $side [$end check_role] [format %.2f [expr {[$end slack] * 1e12}]] \
+                       [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] \
+                       [$end path_group_name]] \t]
+    incr count
   }
-  set ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
-                -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    puts $out [join [list $name untimed - - -] \t]
-    continue
-  }
-  set end [lindex $ends 0]
-  puts $out [join [list $name ok [format %.2f [expr {[$end slack] * 1e12}]] \
-                     [get_full_name [get_property $end startpoint]] [$end path_group_name]] \t]
+  puts "stage_margins: $rc_stage $rc_corner $side, $count endpoints"
 }
-close $endpoints
 close $out
-puts "stage_margins: $rc_stage slacks written to $::env(RC_OUT)"
+puts "stage_margins: written to $::env(RC_OUT)"
