@@ -22,13 +22,13 @@ STAGE_NAMES = {
     "final": "final, flow's timer",
 }
 
-# Flow settings that each stage's repair aims at
+# Flow settings that each stage's repair aims at, the first one set
 FLOW_MARGINS = {
-    ("cts", "setup"): "CTS_SETUP_MARGIN",
-    ("cts", "hold"): "HOLD_SLACK_MARGIN",
-    ("grt", "setup"): "GRT_SETUP_MARGIN",
-    ("grt", "hold"): "HOLD_SLACK_MARGIN",
-    ("eco", "hold"): "ECO_HOLD_MARGIN",
+    ("cts", "setup"): ("CTS_SETUP_MARGIN",),
+    ("cts", "hold"): ("CTS_HOLD_MARGIN", "HOLD_SLACK_MARGIN"),
+    ("grt", "setup"): ("GRT_SETUP_MARGIN",),
+    ("grt", "hold"): ("GRT_HOLD_MARGIN", "HOLD_SLACK_MARGIN"),
+    ("eco", "hold"): ("ECO_HOLD_MARGIN",),
 }
 
 # Every endpoint that meets this stage's targets must pass sign-off
@@ -131,10 +131,11 @@ def report(args):
     for stage, check in checks:
         row = {"views": {}, "window": [], "all": [], "lost": 0, "met": 0, "failing": [],
                "worst": None, "clocked": []}
-        margin_name = FLOW_MARGINS.get((stage, check))
-        margin = settings.get(margin_name) if margin_name else None
-        if margin_name and margin is None:
-            raise SystemExit(f"rc_margins: {margin_name} is not set in {args.config}")
+        names = FLOW_MARGINS.get((stage, check), ())
+        margin_name = next((name for name in names if name in settings), None)
+        margin = settings.get(margin_name)
+        if names and margin is None:
+            raise SystemExit(f"rc_margins: none of {', '.join(names)} is set in {args.config}")
         for view in views:
             timed = stage_slacks(os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))[check]
             if not timed:
