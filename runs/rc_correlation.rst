@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. rc_correlation.rst -- layer RC fit and stage setup margins
+.. rc_correlation.rst -- layer RC fit, stage margins and their checks
 .. ===========================================================================
 
 =====================================
@@ -9,101 +9,101 @@ Picabo-TXS Layer RC and Stage Margins
 1. Measurement
 ==============
 
-The global-route estimates of the layout flow were correlated with the
-sign-off extraction, the layer RC was fitted to it, and a setup margin was
-derived for the placement, clock-tree and global-route stages. All figures
-come from routing run R2 (commit 607b84e): its saved databases after
-placement, clock tree, global routing and the final step, and the sign-off
-run's extracted parasitics and timing of its final layout. The saved
-databases hold 95,105 standard cells, 148,231 fill cells and 17 macros, which
-are R2's counts in the routing runs record, so they are not R1's databases
-(commit b1c9cc5).
+The layout flow repairs timing at the clock tree and at global routing, and
+pads hold once more on the routed layout (the hold ECO), each against its
+own estimate of the wires. The specification asks for two correlations
+between these estimates and sign-off, and both must hold on the final run.
+The global-route estimate, with the layer RC fitted to this block's
+extraction, must come within 5% of the extraction on average and within
+10% on 95% of the 1,000 worst setup paths. Each stage needs a timing
+margin, set from the slack change measured between that stage and sign-off,
+so that no endpoint meeting its global-route target fails at sign-off.
 
-Every stage is timed in the ``func`` mode at SS, with the functional SDC,
-5% OCV and 27 ps of setup uncertainty. Clocks are ideal at placement and
-propagated after the tree, and the port budgets count from the mean clock
-arrival once the tree is built, as in sign-off. The stages take their
-parasitics as the flow did: placement and clock tree from the placement
-estimate, global route from the global-route estimate, and the final layout
-from sign-off's SPEF. Three targets run the work, each on a run's results
-(``RC_RUN``) and its sign-off output (``RC_SIGNOFF``), with their files in
-``build/rc``.
+Every figure is taken from a routed run's saved databases (``RC_RUN``) and
+the output of a sign-off run on its final layout (``RC_SIGNOFF``), which
+holds the extracted ``parasitics/SS.spef`` and ``FF.spef`` and the timer's
+facts under ``timing/MODE/CORNER/``. The targets below run the work.
 
 .. table::
 
    ======================  ====================================================
    Target                  Result
    ======================  ====================================================
-   ``make rc-fit``         rewrites ``flow/tech/layer_rc_fit.tcl``
-   ``make rc-correlate``   estimated against extracted path delays, before and
-                           after the fit, and fails if the fit misses
-   ``make stage-margins``  slack change of each stage to sign-off
+   ``make correlation``    the three targets below, each run even when another
+                           fails, and a failure if any fails
+   ``make rc-correlate``   estimated against extracted path delays with the
+                           platform's and the fitted RC, a failure if the
+                           fitted RC misses (``correlation.txt``)
+   ``make stage-margins``  slack change of every stage to sign-off, a failure
+                           if a flow margin is below the change measured or an
+                           endpoint that met its global-route target fails
+                           (``margins/margins.txt``)
+   ``make hold-buffers``   hold buffers of each stage by cause, a count that
+                           fails only when it cannot be made
+                           (``hold_buffers/hold_buffers.txt``)
+   ``make rc-fit``         rewrites ``flow/tech/layer_rc_fit.tcl``, only when
+                           asked for
    ======================  ====================================================
+
+The variables below point the targets at a run, and ``make correlation``
+with them on a run's folders gives all of its figures again.
+
+.. table::
+
+   ==================  ========================================  ==========================
+   Variable            Meaning                                   Default
+   ==================  ========================================  ==========================
+   ``RC_RUN``          folder of the run's databases             the flow's results
+   ``RC_SIGNOFF``      sign-off output folder                    ``build/signoff/full``
+   ``RC_RUN_NAME``     run named in the reports                  the folder's name
+   ``RC_DIR``          folder of the results                     ``build/rc``
+   ``RC_COUNT``        worst paths and endpoints taken           1,000
+   ``RC_STAGES``       stages timed for the margins              place cts grt eco
+   ``RC_MARGIN_ARGS``  margins tried in place of the flow's      none
+   ==================  ========================================  ==========================
+
+A run's own results folder, named by its absolute path, brings in the
+layout rules of the flow, so a script newer than a database can start the
+layout again. A relative path (``RC_RUN=build/pnr/results/asap7/picabo_txs/base``)
+or a saved copy is read as it stands.
 
 2. Path correlation
 ===================
 
-The 1,000 worst setup endpoints of the extracted final layout (slack +73.2
-to +156.3 ps) are taken with the startpoint of their worst path. At global
-route each pair is found again by name and its worst path between the two
-is timed. A pair whose endpoint or startpoint no longer exists, or which has
-no timed path, counts as lost and is left out of the figures. None was lost
-on R2, because no repair runs after global routing, so the global-route
-netlist is the final one.
+The 1,000 worst setup endpoints of the final layout are found in the flow's
+timer with sign-off's SS extraction, in the ``func`` mode, each with the
+startpoint of its worst path. At global route each pair is found again by
+name and its worst path between the two is timed, once with the platform's
+layer RC and once with the fitted one.
 
 Two delays are compared for each path. The arrival is the data arrival time
 at the endpoint, which holds the launching clock's latency (or a port's
 budget). The data delay runs from the startpoint's output or port to the
-endpoint. The error is the estimate over the extraction, less one, and the
-specification asks at most 5% on average and 10% at the 95th percentile.
+endpoint. The error is the estimate over the extraction, less one. The
+fitted RC must give at most 5% mean error and 10% at the 95th percentile on
+both delays. A pair whose endpoint or startpoint no longer exists at global
+route, or which has no timed path there, counts as lost. A lost path is
+left out of the mean and counted as one beyond the 95th percentile, so the
+check fails if more than 50 of the 1,000 are lost.
 
-The table below gives the absolute errors of the 1,000 paths.
-
-.. table::
-
-   =========  ==========  ======  ======  ======  ======  =======
-   RC         Delay       Mean    P95     Max     Bias    Target
-   =========  ==========  ======  ======  ======  ======  =======
-   platform   arrival     5.11%   6.07%   9.46%   +5.11%  misses
-   platform   data delay  2.55%   5.49%   9.57%   +2.54%  meets
-   fitted     arrival     1.24%   1.91%   4.37%   +1.23%  meets
-   fitted     data delay  1.00%   3.06%   5.79%   +0.73%  meets
-   =========  ==========  ======  ======  ======  ======  =======
-
-With the platform's values the global-route estimate puts 30% more
-capacitance on the clock nets than the extraction finds. The launching
-clock's path, about 370 ps up to the register's output, then comes out some
-40 ps long, which is most of the arrival error. The slack moved as below
-(estimate less extraction, in ps).
-
-.. table::
-
-   =========  ==========  ======  ======  ======
-   RC         Mean abs.   P95     Max     Mean
-   =========  ==========  ======  ======  ======
-   platform   14.9        22.5    53.4    -14.9
-   fitted     5.3         11.3    33.8    -4.0
-   =========  ==========  ======  ======  ======
-
-As a check on paths whose nets were not all in the fit, the next 4,000
-endpoints (1,001 to 5,000) were timed the same way by hand
-(``RC_COUNT=5000``). The fitted RC gave 1.59% mean and 3.34% at the 95th
-percentile on the arrival and 1.53% and 4.71% on the data delay, against
-6.23%, 9.16%, 3.26% and 7.81% with the platform's values.
+The arrival of the worst paths is nearly the same for all of them, since
+they all end close to the period. A wrong pairing therefore shows in the
+data delay, and hardly in the arrival (section 6).
 
 3. Fitted layer RC
 ==================
 
-Each net's length on every layer is read from the global-route estimate
-itself. One estimate is made for each layer with that layer at 1 kohm/um and
-1 fF/um and all others at 0. The estimate is linear in these values, and
-the per-layer estimates, weighted with the platform's values, give every
-net's capacitance and resistance to within 0.013%. Capacitance is then fitted
-by least squares to the extracted total of the 2,773 nets on the worst
-paths, and resistance to the extracted sum of resistors of these and the
-1,784 clock nets, less the via resistance of the estimate. The vias keep the
-platform's values, which equal the cut resistances of the extraction, and
-M1 carries no estimated wire.
+The layer RC in ``flow/tech/layer_rc_fit.tcl`` was fitted on routing run R2
+(commit 607b84e). Each net's length on every layer is read from the
+global-route estimate itself. One estimate is made for each layer with that
+layer at 1 kohm/um and 1 fF/um and all others at 0. The estimate is linear
+in these values, and the per-layer estimates, weighted with the platform's
+values, give every net's capacitance and resistance to within 0.013%.
+Capacitance is then fitted by least squares to the extracted total of the
+2,773 nets on the worst paths, and resistance to the extracted sum of
+resistors of these and the 1,784 clock nets, less the via resistance of the
+estimate. The vias keep the platform's values, which equal the cut
+resistances of the extraction, and M1 carries no estimated wire.
 
 The clock nets extract about 10% less capacitance per estimated micron than
 the data nets. Fitted on both, the capacitance of M3 came out 21% below the
@@ -131,21 +131,187 @@ to 5.6% on resistance. Most nets run on M4 and M5 together, so the split of
 resistance between these two is poorly set by the data. One factor for each
 pair of layers (M2 and M3, M4 and M5, M6 and M7) left the net residuals
 within 3% of these and gave 2.06% mean and 2.70% at the 95th percentile on
-the arrival.
-
-``flow/tech/layer_rc_fit.tcl`` holds only ``set_layer_rc`` commands, and is
-to be sourced after the platform's set-up at global routing, as the fitted
-rows above were timed. In the flow
-settings that is ``PRE_GLOBAL_ROUTE_TCL``, which the global-route step
-sources before its first estimate. The flow does not set it yet.
+the arrival. The global-route step sources the file (``GRT_LAYER_RC``)
+before its first estimate, and later steps extract their own parasitics.
 
 4. Stage margins
 ================
 
-The 1,000 worst setup endpoints at sign-off (slack +73.4 to +158.8 ps) were
-timed at each stage. For endpoint *e* at stage *k* the change
-*d(e) = s_k(e) - s(e)* is the stage's slack less sign-off's, and a positive
-change is optimism. The table below gives its distribution in ps.
+4.1 Views and stages
+--------------------
+
+Every endpoint is timed at each stage in the flow's timer, in both sign-off
+modes (``func`` and ``shift``, with sign-off's SDC files) at SS and FF, one
+mode and corner to a session as sign-off times them. Setup and hold are
+both taken, except at placement, where clocks are ideal and hold is not yet
+repaired. Each stage takes its parasitics as the flow did, as listed below.
+
+.. table::
+
+   ==============  ==================  ========================================
+   Stage           Database            Parasitics
+   ==============  ==================  ========================================
+   placement       ``3_place.odb``     placement estimate, platform RC
+   clock tree      ``4_cts.odb``       placement estimate, platform RC
+   global route    ``5_1_grt.odb``     global-route estimate, fitted RC
+   hold ECO        ``6_final.odb``     the flow's own extraction, with the
+                                       rules and corner of the ECO
+   final           ``6_final.odb``     sign-off's SPEF (only on request)
+   ==============  ==================  ========================================
+
+The last row times sign-off's own extraction in the flow's timer, and so
+separates a difference of timers from one of extraction. It runs with
+``RC_STAGES="place cts grt eco final"``.
+
+4.2 Optimism and margin
+-----------------------
+
+For endpoint *e* at stage *k* the change *d(e) = s_k(e) - s(e)* is the
+stage's slack less sign-off's in the same mode and corner, and a positive
+change is optimism. An endpoint repaired to a margin *M_k* at stage *k*
+keeps *s(e) >= M_k - d(e)*, so it meets sign-off when *M_k* is at least
+*d(e)*. The optimism of a stage is taken over the 1,000 worst endpoints at
+sign-off of each mode, corner and check, and the stage's margin is the
+largest optimism of any of these, rounded up to a whole picosecond and
+never below zero. Endpoints beyond the 1,000 are still timed, and their
+largest optimism is printed beside.
+
+Separately, every endpoint in every view whose slack at global route meets
+that stage's flow margin must pass at sign-off. This is the specification's
+rule read directly, and it fails on the first endpoint that breaks it. An
+endpoint that fails at sign-off and is missing at the stage fails it too.
+
+4.3 Flow settings
+-----------------
+
+Each stage's repair aims at one setting of ``flow/config.mk``, and the
+check compares it with the margin measured. The settings and the runs that
+set them are below.
+
+.. table::
+
+   ==============  =====  ======================  ======  ==========================
+   Stage           Check  Setting                 Value   Set from
+   ==============  =====  ======================  ======  ==========================
+   placement       setup  none                    --      no repair aims at a margin
+   clock tree      setup  ``CTS_SETUP_MARGIN``    97 ps   run R5 (section 7.2)
+   clock tree      hold   ``CTS_HOLD_MARGIN``     5 ps    set for R8, not measured
+   global route    setup  ``GRT_SETUP_MARGIN``    22 ps   run R5 (section 7.2)
+   global route    hold   ``GRT_HOLD_MARGIN``     8 ps    set for R8, not measured
+   hold ECO        hold   ``ECO_HOLD_MARGIN``     8 ps    run R6, twice 4.1 ps
+   ==============  =====  ======================  ======  ==========================
+
+Where the flow sets no ``CTS_HOLD_MARGIN`` or ``GRT_HOLD_MARGIN``, the
+check takes ``HOLD_SLACK_MARGIN`` for both. The hold ECO repairs no setup
+and the placement step none at all, so their setup rows are printed
+without a verdict. A margin can be tried before it goes into the flow, for
+example ``RC_MARGIN_ARGS="--margin CTS_HOLD_MARGIN=45"``.
+
+5. Hold buffers by cause
+========================
+
+The repairs name every hold buffer ``hold`` and a number, so each database
+is searched for them, and a stage's own buffers are those that its database
+adds to the one before. Each buffer's output is traced through buffers and
+other cells to the pins that end its paths, up to 200 cells. The cause is
+given by the ends, as below.
+
+.. table::
+
+   ==========  ===============================================================
+   Cause       Ends reached
+   ==========  ===============================================================
+   SRAM        any macro pin
+   functional  any other register pin but a scan input, or an output port
+   scan        only scan inputs (SI), lockup latches and ``scan_out`` ports
+   ==========  ===============================================================
+
+The report also counts buffers that reach both scan and other ends, those
+that reach their ends through logic, those that a later stage removed, and
+those left in the final layout. The number that each repair wrote to its
+log (``Inserted N hold buffers``) stands beside the count as a check on the
+names.
+
+6. Checks on a bad input
+========================
+
+Each check was seen to fail on a bad input, on a scratch layout (T1) of
+commit 4077857 with the floorplan edits then in the work tree, which
+include the fixed outline of commit 8aa305d, and on its own timing sign-off
+run (``--only slack``, setup +146.4 ps and hold +10.0 ps). T1 served only to
+try the scripts, and its figures are not those of the block.
+
+The path correlation was given the fitted estimates of T1 in two wrong
+forms. With the arrival and data-delay columns of the estimate file
+shuffled among its rows (random seed 1), the data delay came out at 75.5%
+mean error and the arrival at 2.2%. With every estimate scaled by 1.08,
+the arrival read 9.5% mean and 10.9% at the 95th percentile. Both ended
+with exit 1 and the line below, against 1.46% and 2.66% on the arrival and
+1.95% and 3.85% on the data delay of the true pairing.
+
+::
+
+   rc_fit: fitted misses 5% mean or 10% at the 95th percentile
+
+The commands were these, in the folder of the results and then in the
+project.
+
+::
+
+   awk -F'\t' -v OFS='\t' 'NR > 1 && $3 == "ok" { $5 *= 1.08; $6 *= 1.08 } 1' \
+     grt_fitted_paths.tsv > bad_scaled.tsv
+   python3 scripts/rc_fit.py compare --extracted final_paths.tsv --judge fitted \
+     --estimated fitted=bad_scaled.tsv
+
+The stage margins failed on the flow's settings themselves, since T1
+measured 45 ps of hold optimism at the clock tree (against 5 ps) and 35 ps
+of setup optimism at global route (against 22 ps). With ``--margin
+CTS_HOLD_MARGIN=45 GRT_SETUP_MARGIN=35`` they passed with exit 0, and with
+``GRT_SETUP_MARGIN=34`` they failed again. The global-route rule failed on
+a copy of the sign-off facts in which one endpoint
+(``u_crc.part_high[57]$_DFFE_PP_/D``, ``func`` at SS) was given -5 ps of
+setup slack.
+
+::
+
+   rc_margins: miss: global route setup: GRT_SETUP_MARGIN = 34, measured 35
+   rc_margins: miss: global route setup: 1 endpoints met GRT_SETUP_MARGIN and fail at sign-off
+
+The clock-tree hold optimism of T1 came at the write data of an SGE bank
+(``u_gather.g_bank[2].u_sge.u_macro/wd_in[27]`` at FF, +58.9 ps at the
+tree, +19.6 ps at global route, +14.6 ps at sign-off). The placement
+estimate, which takes the platform's average wire values (32 ohm/um and
+0.17 fF/um) for every signal net, gave its long net 64.5 ps of wire delay
+and a 167 ps slew at the pin, where global route gave 25.3 ps and 73 ps.
+
+7. Runs
+=======
+
+7.1 Run R2
+----------
+
+The fit of section 3 and the first margins came from routing run R2
+(commit 607b84e) and the sign-off extraction and timing of its final
+layout, with 95,105 standard cells and 17 macros. Only the ``func`` mode at
+SS was then timed, for setup alone. The 1,000 worst setup endpoints (slack
++73.2 to +156.3 ps) gave the path errors below, with no pair lost.
+
+.. table::
+
+   =========  ==========  ======  ======  ======  ======  =======
+   RC         Delay       Mean    P95     Max     Bias    Target
+   =========  ==========  ======  ======  ======  ======  =======
+   platform   arrival     5.11%   6.07%   9.46%   +5.11%  misses
+   platform   data delay  2.55%   5.49%   9.57%   +2.54%  meets
+   fitted     arrival     1.24%   1.91%   4.37%   +1.23%  meets
+   fitted     data delay  1.00%   3.06%   5.79%   +0.73%  meets
+   =========  ==========  ======  ======  ======  ======  =======
+
+With the platform's values the global-route estimate put 30% more
+capacitance on the clock nets than the extraction found. The launching
+clock's path, about 370 ps up to the register's output, then came out some
+40 ps long, which was most of the arrival error. The setup change of each
+stage on R2 is below, in ps.
 
 .. table::
 
@@ -159,136 +325,61 @@ change is optimism. The table below gives its distribution in ps.
    final, flow's timer   -13.7    -12.1   -0.5     -2.0    +1.5    +1.7
    ====================  =======  ======  =======  ======  ======  ======
 
-An endpoint that meets a margin *M_k* at stage *k* keeps
-*s(e) = s_k(e) - d(e) >= M_k - d(e)*, so it meets sign-off when *M_k* is at
-least the largest *d(e)* among the endpoints that can fail. Every endpoint
-outside the 1,000 has at least 158.8 ps of slack at sign-off, so the 1,000
-hold all of these on R2. Each margin is therefore the largest optimism
-measured, rounded up to a whole picosecond and never below zero.
+The tails at the SRAM write data came from later repair, not from wires.
+Hold repair at global route added buffers on the SRAM inputs, which cost
+the write data of the path banks their setup. The one endpoint at
++262.6 ps at placement was ``u_apb.u_ack_sync.meta$_SDFF_PP0_/SI`` from
+``scan_in[10]``, a crossing bound set with ``-ignore_clock_latency``, which
+counts from the ideal clock edge before the tree and from the mean clock
+arrival after it. The clocked paths at placement needed 94 ps.
+
+7.2 Runs R5 and R6
+------------------
+
+Routing run R5 (commit 20e2341) was the first whose global route used the
+fitted layer RC. The same targets on its databases and its timing sign-off
+run, and on layout run R6 with its whole sign-off run F3, gave the errors
+below for the fitted RC (1,000 paths each, none lost).
 
 .. table::
 
-   ====================  ========  =============================================
-   Stage                 Margin    Set by
-   ====================  ========  =============================================
-   placement             94 ps     SRAM write data, clocked paths
-   placement, port       263 ps    a port's crossing bound (below)
-   clock tree            60 ps     SRAM write data
-   global route          0 ps      no endpoint optimistic
-   global route, fitted  14 ps     queue-state bits from the path sequencer
-   ====================  ========  =============================================
+   =====  ==========  ======  ======  ======  ======  =======
+   Run    Delay       Mean    P95     Max     Bias    Target
+   =====  ==========  ======  ======  ======  ======  =======
+   R5     arrival     0.70%   2.17%   4.32%   +0.15%  meets
+   R5     data delay  2.62%   7.13%   12.30%  +2.09%  meets
+   R6     arrival     1.07%   2.37%   4.14%   +1.03%  meets
+   R6     data delay  1.29%   3.24%   6.12%   +0.90%  meets
+   =====  ==========  ======  ======  ======  ======  =======
 
-The tails at the SRAM write data come from later repair, not from wires.
-Hold repair at global route adds buffers on the SRAM inputs, which cost the
-write data of the path banks their setup. The clock tree saw +212.4 ps at
-``u_seq.g_bank[1].u_path.u_macro/wd_in[17]``, and sign-off +153.4 ps, with
-three hold buffers ahead of the pin in the final layout::
+The platform's values missed on R5's data delay (11.96% at the 95th
+percentile) and on R6's arrival (5.34% mean). R5 measured 96.6 ps of setup
+optimism at the clock tree and 21.0 ps at global route with the fitted RC,
+at the path banks' write data and the ``pkt_`` output registers, and the
+flow has taken 97 and 22 ps since. R6, which used them, measured 83 and
+26 ps and met setup at sign-off by 82.9 ps. Both were ``func`` at SS,
+setup only, on the eight-path RTL.
 
-   0.6   15.1   54.4  932.0 ^ hold16591/Y (BUFx4_ASAP7_75t_L)
-   0.6    9.2   20.6  952.5 ^ hold16592/Y (BUFx2_ASAP7_75t_L)
-   5.2   35.9   32.0  984.6 ^ hold18111/Y (BUFx2_ASAP7_75t_L)
+8. Not covered and estimates
+============================
 
-The one endpoint at +262.6 ps at placement is
-``u_apb.u_ack_sync.meta$_SDFF_PP0_/SI`` from ``scan_in[10]``, a crossing
-bound set with ``-ignore_clock_latency``. Before the tree its port budget
-counts from the ideal clock edge, and after it from the mean clock arrival
-of about 310 ps, with no latency on the capture side. Port crossings of this
-kind must be judged at placement with the tree's latency added, and the
-margin of 94 ps then covers the clocked paths.
+The path correlation covers the 1,000 worst setup paths of the ``func``
+mode at SS. It leaves out the ``shift`` mode, the TT and FF corners, hold
+paths and every path beyond the 1,000, and it picks the paths by the flow's
+timer on sign-off's extraction, whose order can differ slightly from
+sign-off's own. The fit itself rests on one run (R2) of the eight-path RTL.
 
-With the platform's values the global-route estimate was pessimistic at
-every endpoint by 3.5 ps or more, so it needs no margin. The fitted RC
-raises the estimated slack by 11 ps on average (median change -5.3 ps), and
-then needs 14 ps. The
-flow's repair takes one ``SETUP_SLACK_MARGIN`` for all stages, so a margin
-for global route alone has to be set by a hook of that step ahead of its
-repair.
+The stage margins cover every endpoint in both modes at SS and FF, for
+setup and hold, but each margin is set from the 1,000 worst endpoints of
+each view. TT is not timed. The clock-tree stage uses the platform's wire
+values for its placement estimate, which were not fitted. Slacks are the
+flow's timer against sign-off's, and the sign-off timer reads Liberty
+copies whose clock-gate arcs lose their ``when`` conditions.
 
-The last row times the final layout with sign-off's SPEF in the flow's own
-timer. Sign-off's timer reads some paths through slow edges faster, for
-example 60.5 ps against 73.7 ps for an AO332x1 behind a 134 ps input slew.
-The margins above include this difference, because each stage is timed by
-the flow's timer.
+Every figure at an SRAM pin, among them the write-data ends that set the
+clock-tree setup margin on R2, R5 and T1 and the clock-tree hold margin on
+T1, rests on the fakerams' typical-only views, derated by 10%, and is an
+estimate.
 
-5. Check on run R5
-==================
-
-Routing run R5 (commit 20e2341) is the first whose global route used the
-fitted layer RC, with the margins above set in the flow (60 ps at the clock
-tree and 14 ps at global route). The same targets were run on R5's saved
-databases and the extraction and timing of its timing and electrical
-sign-off run (``RC_SIGNOFF=build/signoff/r5-timing``). The netlist and
-placement are new, since the RTL changed, so these figures are measured on
-a layout that the fit had not seen. The 1,000 worst endpoints have 86.2 to
-161.4 ps of setup slack at sign-off, and no pair was lost.
-
-.. table::
-
-   =========  ==========  ======  ======  ======  ======  =======
-   RC         Delay       Mean    P95     Max     Bias    Target
-   =========  ==========  ======  ======  ======  ======  =======
-   platform   arrival     4.47%   6.34%   13.16%  +4.47%  meets
-   platform   data delay  4.87%   11.96%  23.89%  +4.86%  misses
-   fitted     arrival     0.70%   2.17%   4.32%   +0.15%  meets
-   fitted     data delay  2.62%   7.13%   12.30%  +2.09%  meets
-   =========  ==========  ======  ======  ======  ======  =======
-
-The fitted RC meets the specification's 5% mean and 10% 95th-percentile
-error on R5, and the platform's values miss it on the data delay. The stage
-margins measured on R5 are below, in ps, on the same terms as section 4.
-
-.. table::
-
-   ====================  =======  ======  =======  ======  ======  ======  ======
-   Stage                 Min      P1      Median   Mean    P99     Max     Margin
-   ====================  =======  ======  =======  ======  ======  ======  ======
-   placement             -92.0    -83.3   -3.3     -2.3    +74.3   +297.6  298
-   clock tree            -56.4    -44.7   -7.1     -6.5    +57.7   +96.6   97
-   global route          -97.6    -64.5   -21.5    -23.6   -7.1    -1.9    0
-   global route, fitted  -55.9    -36.2   -10.0    -10.3   +12.4   +21.0   22
-   final, flow's timer   -31.6    -21.7   -0.7     -2.8    +0.1    +0.2    1
-   ====================  =======  ======  =======  ======  ======  ======  ======
-
-The largest optimism at the clock tree (+96.6 ps) and with the fitted RC at
-global route (+21.0 ps) came out above the margins that R5 used (60 and
-14 ps), again at the path banks' write data and at the ``pkt_`` output
-registers. R5 still met setup at sign-off by 86.2 ps at these endpoints,
-because the repair brought every stage well clear of its margin. From run
-R6 on, the flow takes the margins measured on R5. The placement figure of 298 ps is again a scan input's
-crossing bound (``scan_in[9]`` to ``u_apb.hold_addr[0]``), and the clocked
-paths need 91 ps.
-
-The same targets on layout run R6 and the extraction of its whole sign-off
-run F3 (1,000 endpoints with 82.9 to 161.9 ps of setup slack, none lost)
-gave the figures below.
-
-.. table::
-
-   =========  ==========  ======  ======  ======  ======  =======
-   RC         Delay       Mean    P95     Max     Bias    Target
-   =========  ==========  ======  ======  ======  ======  =======
-   platform   arrival     5.34%   7.68%   11.54%  +5.34%  misses
-   platform   data delay  3.03%   6.74%   14.02%  +3.03%  meets
-   fitted     arrival     1.07%   2.37%   4.14%   +1.03%  meets
-   fitted     data delay  1.29%   3.24%   6.12%   +0.90%  meets
-   =========  ==========  ======  ======  ======  ======  =======
-
-Its margins came out at 83 ps for the clock tree, 26 ps for global route
-with the fitted RC, 0 ps with the platform's values and 156 ps for the
-clocked paths at placement. R6 used 97 ps and 22 ps, and met setup at
-sign-off by 82.9 ps.
-
-6. Not done or approximate
-==========================
-
-The fit rests on one run (R2), and its check on R5 is the only one on a
-layout that it had not seen. Hold was not correlated, and no hold margin
-was derived this way.
-
-Only the ``func`` mode at SS was timed. The clock-tree stage uses the
-platform's wire values for its placement estimate, which were not fitted.
-The sign-off timer reads Liberty copies whose clock-gate arcs lose their
-``when`` conditions. The flow's timer read the kit's files, and with
-sign-off's copies the final slacks of the 1,000 endpoints did not move.
-Figures at the SRAM pins rest on the fakerams' typical views, derated, and
-are estimates.
+The checks have not yet been run on the final layout of the six-path RTL,
+so this record holds no figure of it.
