@@ -5,7 +5,7 @@
 BUILD ?= build
 TOP   := picabo_txs
 
-.PHONY: all lint sim model synth place route signoff ci clean
+.PHONY: all lint sim model synth place route signoff handoff ci clean
 
 all: sim
 
@@ -15,6 +15,7 @@ all: sim
 -include flow/flow.mk
 -include checks/checks.mk
 -include flow/rc.mk
+-include flow/handoff.mk
 
 # Landing checks
 ci:
