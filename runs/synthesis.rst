@@ -32,11 +32,13 @@ estimate, and macro timing rests on the typical-only fakeram views.
    ``76fd4a0``  8      72,673  17      72,690     22,277  1,367  12,194     27,896     +4
    ``76fd4a0``  12     76,372  21      76,393     22,746  1,402  12,730     31,184     +1
    ``20e2341``  8      72,436  17      72,453     22,407  1,376  12,322     28,024     +0
+   ``4077857``  6      72,514  15      72,529     22,177  1,359  12,107     26,432     +1
    ===========  =====  ======  ======  =========  ======  =====  =========  =========  =====
 
 Slack is in ps, and gates are the inferred clock gates. Commit ``20e2341``
 (run S3) is the RTL with the staging ring, the return credit in beats and
-``QUEUE_BUSY``, at the chosen 8 paths only. SLVT took 3% to 6% of
+``QUEUE_BUSY``, at the 8 paths then planned. Commit ``4077857`` (run S4) is
+the frozen RTL at ``NUM_PATHS`` = 6, from which the outline was fixed. SLVT took 3% to 6% of
 the cells in every run, well inside the limit of 32%. Each run took about 3
 minutes of CPU on 4 threads and 1.3 GB.
 
@@ -77,6 +79,44 @@ synchronizers. The plan's estimate is given for comparison.
    total           69,333  72,690  76,393  50,000
    ==============  ======  ======  ======  ========
 
+2.1 Run S4 by unit
+------------------
+
+The cells of run S4 (commit ``4077857``, 6 paths) by the instance that holds
+them are below, from ``build/synth/reports/units.txt``. Areas are Liberty
+areas with the macros included.
+
+.. table::
+
+   ==============  ======  ======  ==========
+   Instance        Cells   Macros  Area (um2)
+   ==============  ======  ======  ==========
+   ``u_wr``        11,211  1       2,879.1
+   ``u_gather``    3,494   4       3,348.0
+   ``u_align``     16,607  0       2,821.3
+   ``u_crc``       9,198   0       1,476.0
+   ``u_stage``     4,584   4       6,842.0
+   ``u_seq``       5,149   6       4,950.1
+   ``u_hdr``       6,164   0       1,750.0
+   ``u_out``       8,183   0       1,234.2
+   ``u_apb``       508     0       91.0
+   ``u_cfg``       1,380   0       182.6
+   skid buffers    3,483   0       725.6
+   top and resets  2,553   0       132.0
+   total           72,514  15      26,431.8
+   ==============  ======  ======  ==========
+
+S4 has 3,181 more instances than the trial's 69,333 at 6 paths, because the
+staging ring, the return credit in beats and ``QUEUE_BUSY`` came after the
+trial. LVT takes 95.8% of the cells and SLVT 4.2%. The latest path by the
+estimate runs from ``u_wr.new_queue[1]`` to ``u_wr.last_served[3]`` in the
+scheduler, with 1 ps to spare; the sequencer's pick follows at +8.5 ps.
+
+The placed and scan-stitched layout of S4's netlist (layout run R10, with
+``scan_en`` held at 0 and ``scan_out`` removed) was proved equal to the RTL
+by ``make equiv`` in 69 s on 4 threads: EQUIVALENT (exit 0), with the 15
+macros compared at their pins.
+
 3. NUM_PATHS
 ============
 
@@ -90,8 +130,8 @@ instances (39% over the plan), against 72,690 at eight. The excess lies in
 the work-request unit (10,900 against 5,000), the aligner (16,500 against
 9,000), the header FIFO and output (14,100 against 5,000) and the skid
 buffers, and is only partly offset by a smaller CRC. So the planned size is
-off by some 20,000 instances at any setting. ``NUM_PATHS`` stays 8 until the
-choice is made.
+off by some 20,000 instances at any setting. ``NUM_PATHS`` is set to 6, the
+value nearest the plan, and the planned size is corrected to S4's count.
 
 4. Worst paths
 ==============
