@@ -308,18 +308,23 @@ side is free up to the north edge for the datapath, whose local density then
 stays well under 55%, and the north-east corner takes the 48-entry header
 FIFO next to the output.
 
-The band ends west of the east staging column. That column stands 17 um
-higher than the west one, because every wire from the staging channel to the
-south passes beside its lower corner, and layout run R7 overflowed there. Its
-channel's south end is then as wide as a pin channel.
+The staging channel is 41.9 um wide. Each staging macro has its 256
+read-data pins on every M4 track of the lowest 12.3 um of its pin edge, and
+its write-data pins likewise, so both faces' runs need room to turn onto
+vertical tracks. A channel sized by the staging logic alone, 30.7 um,
+overflowed at those pins in layout runs R7 and R9. The band ends west of
+the east staging column, and that column stands 17 um higher than the west
+one, because every wire from the channel to the south passes beside its
+lower corner.
 
 Macros keep R0 or MY orientation and are placed by script with a 2.16 um
 halo, on the site grid in x and every eighth row in y. The 512-bit buses
 cross the staging columns on M6, the only horizontal signal layer over the
-macros, so global routing takes away 10% of M6's capacity against 25% on
-the other layers (the layout record gives the overflow that set it). Global
-routing must show no overflow, and local density over the datapath region
-stays near 55% at most.
+macros. Global routing takes 25% of the tracks away on the other layers for
+what detailed routing loses to pins and vias, and none on M6, which has no
+pins. Global routing must show no overflow, and local density over the
+datapath region stays near 55% at most. Every port's buffer stands at its
+pin.
 
 8. Power and routing
 ====================

@@ -99,7 +99,7 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export POST_RESIZE_TCL     = $(FLOW_DIR)/scripts/port_buffers.tcl
 export SCAN_CHAINS         = 16
 export SCAN_CHAIN_FILE     = $(PNR_OUT)/scan_chains.txt
 
@@ -116,17 +116,21 @@ export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Repair works on both corners. Hold fell by up to 10.6 ps from global
-# route to sign-off on this block (a scan input in run R3), so ends are
-# padded to 15 ps over the specification's 8 ps of hold uncertainty. The
-# setup margins of the clock-tree and global-route repairs are the largest
-# optimism of each stage against sign-off, measured on run R5.
-export HOLD_SLACK_MARGIN   = 15
-export CTS_HOLD_MARGIN    ?= 5
-export GRT_HOLD_MARGIN    ?= 8
+# Repair works on both corners, with margins set from the largest change of
+# an endpoint's slack between the stage and sign-off, measured on runs R7
+# and R8 (the layer RC and stage margins record): 87 ps of setup at the
+# clock tree and 34 ps at global route in the func mode, 13.4 ps of hold at
+# global route and 5.2 ps on the extracted layout. The clock tree repairs
+# setup alone, since its estimate read hold up to 44 ps better than
+# sign-off at SRAM inputs behind long wires, and placement repairs no
+# timing.
 export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
 export CTS_SETUP_MARGIN    = 97
-export GRT_SETUP_MARGIN    = 22
+export CTS_REPAIR_HOLD     = 0
+export CTS_HOLD_MARGIN     = 10
+export GRT_SETUP_MARGIN    = 40
+export GRT_HOLD_MARGIN     = 14
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -136,8 +140,8 @@ export GRT_SETUP_MARGIN    = 22
 export GRT_LAYER_RC        = $(FLOW_DIR)/tech/layer_rc_fit.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 
-# M6 capacity taken away, against 25% on the other layers
-export GRT_M6_ADJUSTMENT   = 0.10
+# M6 keeps all its tracks, against 25% taken away on the other layers
+export GRT_M6_ADJUSTMENT   = 0
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -164,8 +168,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 
-# Hold repair on the extracted layout. The flow's extraction read hold up to
-# 4.1 ps better than sign-off (run R6), so ends are padded to twice that.
+# Hold repair on the extracted layout, against 5.2 ps measured on runs R7
+# and R8
 export ECO_HOLD_MARGIN     = 8
 
 # The kit has no layout for the fakeram macros

@@ -15,7 +15,7 @@ PNR_THREADS  ?= 8
 PNR_CTS_SCRIPTS   := flow/scripts/cts.tcl flow/scripts/cts_timing.tcl
 PNR_ROUTE_SCRIPTS := flow/scripts/fill.tcl flow/scripts/grt_setup.tcl flow/tech/layer_rc_fit.tcl
 PNR_FINAL_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/eco_hold.tcl flow/scripts/write_final.tcl flow/scripts/gds_pins.py
-PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl %/rc_%.tcl %/stage_margins.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
+PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl %/rc_%.tcl %/handoff_%.tcl %/stage_margins.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
                        $(PNR_FINAL_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \
                      flow/tech/m7_reserve.tcl
 
@@ -178,13 +178,18 @@ check-floorplan: $(PNR_DIR)/placed.def
 # Sign-off of the routed design
 # ----------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_OUT   ?= $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 
-# The whole sign-off and the project's own checks on the routed design.
-# Both always run, and the target fails if either fails.
+# The whole sign-off, the project's own checks on the routed design, and
+# the layer RC and stage-margin correlation against this sign-off. All
+# always run, and the target fails if any fails. SIGNOFF_FLAGS=--record
+# writes the run's figures to the run record.
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_DEF=$(PNR_DIR)/final.def M7_DEF=$(PNR_DIR)/final.def \
 	  CLOCK_DEF=$(PNR_DIR)/final.def VT_NETLIST=$(PNR_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory correlation RC_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; \
 	exit $$status

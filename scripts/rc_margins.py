@@ -22,7 +22,12 @@ STAGE_NAMES = {
     "final": "final, flow's timer",
 }
 
-# Flow settings that each stage's repair aims at, the first one set
+# Flow settings that each stage's repair aims at, the first one set. A
+# stage whose switch (below) is set to 0 repairs no such paths, and its
+# change is reported without a margin to judge.
+REPAIR_SWITCHES = {
+    ("cts", "hold"): "CTS_REPAIR_HOLD",
+}
 FLOW_MARGINS = {
     ("cts", "setup"): ("CTS_SETUP_MARGIN",),
     ("cts", "hold"): ("CTS_HOLD_MARGIN", "HOLD_SLACK_MARGIN"),
@@ -132,6 +137,9 @@ def report(args):
         row = {"views": {}, "window": [], "all": [], "lost": 0, "met": 0, "failing": [],
                "worst": None, "clocked": []}
         names = FLOW_MARGINS.get((stage, check), ())
+        switch = REPAIR_SWITCHES.get((stage, check))
+        if switch and settings.get(switch, 1) == 0:
+            names = ()
         margin_name = next((name for name in names if name in settings), None)
         margin = settings.get(margin_name)
         if names and margin is None:
@@ -148,11 +156,13 @@ def report(args):
                     row["lost"] += 1
                     continue
                 change = timed[name][0] - final[name][0]
+                if view_max is None or change > view_max:
+                    view_max = change
+                if check == "setup" and view[0] not in args.setup_mode:
+                    continue
                 row["window"].append(change)
                 if timed[name][2] != "path delay":
                     row["clocked"].append(change)
-                if view_max is None or change > view_max:
-                    view_max = change
                 if row["worst"] is None or change > row["worst"][0]:
                     row["worst"] = (change, view, name, timed[name][1])
                 optimistic.append((change, stage, check, view, name, timed[name][1]))
@@ -258,6 +268,8 @@ report_parser.add_argument("--stages", required=True, help="folder of STAGE/MODE
 report_parser.add_argument("--stage", nargs="+", required=True, choices=sorted(STAGE_NAMES))
 report_parser.add_argument("--mode", nargs="+", default=["func", "shift"])
 report_parser.add_argument("--corner", nargs="+", default=["SS", "FF"])
+report_parser.add_argument("--setup-mode", nargs="+", default=["func"],
+                           help="modes whose setup change sets a margin; shift runs at 10 ns, far from failing")
 report_parser.add_argument("--count", type=int, default=1000, help="worst endpoints of each view")
 report_parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
 report_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the flow's value")

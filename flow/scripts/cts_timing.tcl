@@ -132,9 +132,16 @@ report_worst_slack -min
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# The placement estimate read hold up to 44 ps better than sign-off on R7,
+# at SRAM inputs behind long wires, so hold can wait for the global route,
+# whose estimate came within 8 ps.
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
-repair_timing_helper
+if {$::env(CTS_REPAIR_HOLD)} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 

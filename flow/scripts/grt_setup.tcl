@@ -13,9 +13,10 @@ set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
 
 # M6 capacity
 # The 512-bit write data crosses the west staging column and the read data
-# the east one on M6, the only horizontal signal layer over the macros, and
-# R7 overflowed there by one track on 42 M6 edges with tracks still free.
-# M6 reaches no pins and carries few vias, so it keeps more of its tracks
-# than the lower layers do. A region cut can only take capacity away, so
-# the layer's own adjustment is eased.
+# the east one on M6, the only horizontal signal layer over the macros. The
+# adjustment stands for tracks that detailed routing loses to pins and vias,
+# and M6 has no pins. With 25% taken away run R7 overflowed on 42 M6 edges,
+# and with 10% run R11 still on two at the west column's pin edge. The
+# detailed router met every such edge with no violation, so M6 keeps its
+# tracks.
 set_global_routing_layer_adjustment M6 $::env(GRT_M6_ADJUSTMENT)

@@ -26,9 +26,12 @@ set min_channel [expr {14.0 + 2 * $halo}]
 # datapath under 55% after scan flops and repair buffers are added.
 set region_fill 0.45
 
-# The staging channel also takes the pins of four macros, over 2,000 wires
-# into one channel, so its own cells get less of it.
+# The cache channel between the path banks also takes the pins of six
+# macros, so its own cells get less of it.
 set channel_fill 0.30
+
+# Vertical signal track pitch on M5
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
@@ -120,7 +123,16 @@ set stage_area [dict_or_zero $areas u_stage]
 
 set column_h [expr {2 * $stage_h + 2 * $halo}]
 set west_h [expr {$core_y1 - $sge_top - $halo}]
-set stage_step [snap_up [expr {$stage_w + max($min_channel, $stage_area / ($channel_fill * $column_h))}] $grid_x]
+# Each staging macro has its 256 read-data pins on every M4 track of the
+# lowest 12.3 um of its pin edge, and its write-data pins likewise. Both
+# faces' runs must turn onto vertical tracks in the channel, at 75% of the
+# M5 tracks after the global router's adjustment, beside the channel's own
+# cells at full density. A channel sized by area alone, 30.7 um, overflowed
+# at those pins in runs R7 and R9.
+set pin_run 256
+set escape_w [expr {2 * $pin_run * $m5_pitch / 0.75}]
+set stage_channel [expr {max($min_channel, $escape_w + $stage_area / $column_h)}]
+set stage_step [snap_up [expr {$stage_w + $stage_channel}] $grid_x]
 set shared_w [expr {$core_x1 - $core_x0 - $stage_step - $stage_w - 2 * $halo}]
 set datapath_w [expr {min(max($datapath_area / ($region_fill * $west_h), $min_channel), $shared_w - $min_channel)}]
 
