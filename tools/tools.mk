@@ -5,5 +5,6 @@
 -include tools/sim.mk
 -include tools/synth.mk
 -include tools/equiv.mk
+-include tools/mutants.mk
 -include tools/pnr.mk
 -include tools/checks.mk
