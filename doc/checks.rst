@@ -12,7 +12,9 @@ Picabo-TXS Design Checks
 The sign-off command judges the testbench, equivalence, timing, layout and
 the kit's decks. Five short checks of the project cover the targets that it
 does not measure: the scan shift, unknown outputs after reset, the M7 tracks
-kept for the chip, the SLVT share and the clock tree's insertion delay. Each
+kept for the chip, the SLVT share and the clock tree's insertion delay, and
+a sixth holds the placed design to the floorplan and scan targets (section
+6). Each
 is a make target in ``checks/checks.mk`` and reads files that the flow has
 already written, so it never starts synthesis or layout. ``make checks`` runs
 them all and fails if any fails.
@@ -155,32 +157,33 @@ rising arrival is read at every register and macro clock pin.
 5. Results
 ==========
 
-The checks were run on the placed design of the current flow, which has
-21,989 scan flops, 17 macros and 79,116 standard cells. Logs are under
-``build/checks/``.
+The checks were run on the final DEF of layout run R12 (commit
+``d95515b``), with 22,169 scan flops, 15 macros and 87,100 standard cells
+besides tap, fill and decap cells. Logs are under ``build/checks/``.
 
 .. table::
 
    ====================  ===============================  =======  ==================================================
    Target                Input                            Result   Figures
    ====================  ===============================  =======  ==================================================
-   ``check-scan``        ``build/pnr/placed.def``         pass     4 chains of 1,375 flops and 12 of 1,374, two with
-                                                                   a lockup latch and 4 inverting, all shifted
-   ``check-xreset``      ``rtl/*.sv``                     fail     ``apb_prdata`` unknown on every ``pclk`` edge
-                                                                   checked (76 of 76), the others known
-   ``check-m7``          ``build/pnr/placed.def``         pass     3,018 of 3,219 tracks free, 1,073 reserved and all
-                                                                   free, 1,073 needed
-   ``check-m7-fixture``  ``tests/cases/m7_strap.def``     pass     2 of 20 tracks free, 7 needed
-   ``check-vt``          ``build/synth/picabo_txs.v``     pass     SLVT 5.9% (3,688 of 62,825)
-   ``check-vt``          ``build/pnr/placed.def``         pass     SLVT 13.9% (11,017 of 79,116)
-   ``check-clock``       ``build/pnr/placed.def``         fail     no clock tree: ``clk`` drives 3,785 pins and
-                                                                   ``pclk`` 97 from the port
+   ``check-scan``        ``build/pnr/final.def``          pass     7 chains of 1,386 flops and 9 of 1,385, four with
+                                                                   a lockup latch and seven inverting, all shifted
+                                                                   in 1,498 tester cycles
+   ``check-xreset``      ``rtl/*.sv``                     pass     no control output unknown over 437 ``clk`` and
+                                                                   79 ``pclk`` edges
+   ``check-m7``          ``build/pnr/final.def``          pass     1,571 of 3,112 tracks free, 1,038 reserved and all
+                                                                   free, 1,038 needed
+   ``check-m7-fixture``  ``tests/cases/m7_strap.def``     pass     the strap in the reserved tracks is refused
+   ``check-vt``          ``build/pnr/final.def``          pass     SLVT 6.5% (5,712 cells)
+   ``check-clock``       ``build/pnr/final.def``          pass     ``clk`` registers 452 to 521 ps (mean 480),
+                                                                   macros 400 to 506 ps, by the placement
+                                                                   estimate; ``pclk`` registers 220 to 246 ps
+   ``check-floorplan``   ``build/pnr/placed.def``         pass     every item of section 6
    ====================  ===============================  =======  ==================================================
 
-``apb_prdata`` comes from a data register of the APB slave that has no reset,
-so it stays unknown until the first access completes. With that register
-cleared by the APB reset the check passes. The clock report fails until the
-flow builds a clock tree.
+The clock report estimates wires from placement, so its arrivals are not
+sign-off's, which extracts the routed layout and judges skew at the port
+registers itself.
 
 Each check was also seen to fail on a bad input, as below.
 
@@ -195,8 +198,51 @@ Each check was also seen to fail on a bad input, as below.
    ``check-m7``      ``tests/cases/m7_strap.def``                      2 free and 2 reserved tracks free, 7 needed
    ``check-vt``      ``VT_MAX_PCT=5``                                  SLVT share 5.9% against at most 5%
    ``check-clock``   the placed design                                 no clock tree for ``clk`` and ``pclk``
+   floorplan check   a copy of the flow settings with the die at       the die "as the flow fixes it" fails
+                     205.0 x 307.5 um
+   floorplan check   a copy of the limits with the die bound at        die 59,471 um2 against 55,000 fails
+                     55,000 um2
    ================  ================================================  ===========================================
 
-The M7 count on the placed design has no signal wiring yet, so it shows only
-that the power grid stays out of the reserved tracks. Its result on the
-routed design is still open.
+The M7 count and the clock report now run on the routed design, so the M7
+result counts signal wiring too.
+
+6. Floorplan and scan check
+===========================
+
+``make check-floorplan`` holds the placed design and the flow's settings
+to the floorplan and scan targets, and runs in CI after placement. It reads
+the placed DEF, the flow's settings, the generated cell lists, the chain
+file, the synthesized netlist and the locked limits. Each item below is one
+line of its output.
+
+.. table::
+
+   ==============  ==============================================================
+   Group           Items
+   ==============  ==============================================================
+   Outline         die and core at 3:2; die and core equal to the numbers that
+                   the flow fixes; die area within the locked limit; starting
+                   utilization of the synthesized netlist's instances between
+                   46.5% and 47.5% of the core
+   Macros          six path banks, four SGE banks, four staging macros and one
+                   queue-state macro, each with its role; R0 or MY only; inside
+                   the die and on the manufacturing grid; no macro or cell
+                   within another macro's halo
+   Regions         path banks in the north half, in two columns facing one
+                   cache channel of at least a pin channel's width, centred in
+                   the middle third of the width; SGE banks in one row at the
+                   south-west; staging in two columns; queue state in the
+                   south-east corner with its pins facing west; paired macros'
+                   pins facing a shared channel
+   Density         20 um bins over the datapath region, west of staging and of
+                   the path banks, at most 58%
+   Pins            every signal pin on its edge by prefix, ``pkt_`` above the
+                   queue-state macro
+   Layers          signal routing M2 to M7 with M7 the top; pins on M1 to M7; a
+                   third of the M7 tracks under routing blockages; no supply
+                   shape or via on M7 in them
+   Scan            16 chains traced from ``scan_in`` to ``scan_out``; lengths
+                   within one flop; no scan flop off a chain; no chain ending on
+                   a synchronizer's first stage
+   ==============  ==============================================================

@@ -38,7 +38,20 @@ the fix.
    F2    fc9f229     sign-off   +86       0.00       +7.3      --        0      32252       signoff-r5
    R6    dd1d5ec     final      +76       0.00       +13.3     10        0      32125       routing
    F3    dd1d5ec     sign-off   +83       0.00       +12.9     --        0      31885       signoff-r6
+   S4    4077857     synthesis  +1        --         --        --        --     26432       synthesis
+   P7    8aa305d     placement  +33       0.00       --        --        --     --          routing
+   R7    8aa305d     final      +137      0.00       +12.6     53        0      30037       routing
+   R8    draft       final      +90       0.00       +9.1      0         0      30248       routing
+   R9    draft       final      +104      0.00       +10.2     4         0      29854       routing
+   R10   draft       final      +118      0.00       +10.9     0         0      30481       routing
+   R11   draft       final      +117      0.00       +10.6     2         0      30440       routing
+   R12   d95515b     final      +120      0.00       +9.4      0         0      30443       routing
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F3, and later runs compare their main figures with it.
+
+Besides the records named in the table, the power record gives why the
+cells' workload power rose from R5 to R6, the mutant record how the
+surviving mutants were settled, and the layer RC and stage margins record
+the correlation of the estimates with sign-off.

@@ -33,6 +33,12 @@ the router's count at the end of detailed routing. Area is the design area
    R4    357a2b0    f0f448c     final          +60       0.00       +7.8      19        0      32154
    R5    20e2341    20e2341     final          +67       0.00       +9.9      38        0      32488
    R6    dd1d5ec    20e2341     final, ECO     +76       0.00       +13.3     10        0      32125
+   R7    8aa305d    5718070     final          +137      0.00       +12.6     53        0      30037
+   R8    draft      5718070     final, ECO     +90       0.00       +9.1      0         0      30248
+   R9    draft      5718070     final, ECO     +104      0.00       +10.2     4         0      29854
+   R10   draft      5718070     final          +118      0.00       +10.9     0         0      30481
+   R11   draft      5718070     final, ECO     +117      0.00       +10.6     2         0      30440
+   R12   d95515b    5718070     final          +120      0.00       +9.4      0         0      30443
    ====  =========  ==========  =============  ========  =========  ========  ========  =====  ==========
 
 C1 and C2 ran drafts of the clock-tree scripts before their first commit.
@@ -276,6 +282,79 @@ lie in that channel and 15 at x = 173 to 177 um, y = 121 to 147 um, among
 the ``pkt_`` output registers, all on horizontal capacity, all by one
 track. R6 ended with 10.
 
+2.9 Six paths in the fixed outline (R7 to R12)
+----------------------------------------------
+
+From R7 on, the frozen RTL at six paths (synthesis S4) is laid out in the
+fixed outline of 199.152 x 298.62 um, with the six path banks in two facing
+columns at the north edge. R7 started from the first layout of that
+floorplan, R8 to R12 each changed one cause that the run before had shown,
+and R12 is the layout that goes to sign-off. Runs marked draft were
+committed only in the change that followed them. The stages are below.
+
+.. table::
+
+   =========================  =======  =======  =======  =======  =======  =======
+   Figure                     R7       R8       R9       R10      R11      R12
+   =========================  =======  =======  =======  =======  =======  =======
+   Placed WNS, ideal (ps)     +32.7    -14.6    -14.4    +10.8    +14.5    +14.5
+   Tree WNS after repair      +112.1   +57.0    +91.4    +122.1   +119.2   +119.2
+   Hold buffers, tree         7,540    4,674    132      197      42       42
+   Hold buffers, route        1,980    1,026    6,919    7,549    7,767    7,783
+   Hold buffers, ECO          0        539      673      0        135      0
+   Overflow after repair      53       0        4        1        2        0
+   Final WNS (ps)             +137.1   +90.1    +104.4   +118.2   +117.2   +119.7
+   Final hold, FF (ps)        +12.6    +9.1     +10.2    +10.9    +10.6    +9.4
+   =========================  =======  =======  =======  =======  =======  =======
+
+R7 overflowed on 53 gcell edges, 42 of them on M6 where the 512-bit buses
+cross the staging columns, the only horizontal signal layer over the macros,
+and the rest at the lower corner of the east staging column, beside the one
+passage from the staging channel to the south. Every edge was over by one
+track with tracks free. The sign-off timing of R7 (``--only slack,
+electrical``) met setup by 146.4 ps and hold by 10.0 ps but refused
+``rst_n``, which the repairs had left on its reset OR beside its buffer.
+
+R8 took 10% of M6's capacity away instead of 25%, raised the east staging
+column 17 um and moved the path banks west of it, and kept the net between
+each port and its buffer from the repairs. It routed with no overflow, and
+its sign-off timing passed, setup and electrical included. It also gave the
+second measurement of the stage margins (the layer RC and stage margins
+record): the clock tree's estimate read hold up to 44 ps better than
+sign-off at SGE write-data pins behind long wires, and global route up to
+13.4 ps.
+
+R9 repaired setup alone at the clock tree and left hold to global route,
+whose estimate is good to 14 ps, and the 6,919 hold buffers placed there
+left four edges over at the staging pin edges. The fakeram7_64x256 puts
+its 256 read-data pins on every M4 track of the lowest 12.3 um of its pin
+edge and the write-data pins likewise, so R10 widened the staging channel
+from 30.7 to 41.9 um for those pins to turn onto vertical tracks. R10 ended
+global routing with no overflow, but one edge had been over after repair.
+R11 moved every port's buffer to its pin, after the hand-off views had
+shown up to 35 fF of wire before the first cell at seven inputs, and two M6
+edges stayed over at the west column's pin edge, where 256 write-data bits
+come down to their pins, with a capacity of 8 tracks against 9 wires. R12
+keeps all of M6's tracks, since the layer has no pins and the router had met
+every overflowed M6 edge of R7 to R11 with no violation. It routed with no
+overflow before and after repair, and the router ended with no violation.
+The flow is deterministic at 8 threads: R11 and R12 placed and built the
+tree identically.
+
+::
+
+   [INFO RSZ-0032] Inserted 7783 hold buffers.
+   Total          7298315       1396859           19.14%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: before, worst setup 119.72 ps, worst hold 9.35 ps
+   ECO: every end meets the 8 ps hold margin, and the database is kept
+
+Hold buffers fell from 9,520 in R7 to 7,825 in R12 with the margins set
+from measurement (14 ps at global route against 15 ps at the tree and at
+global route). On R7 the tree's 7,540 were 3,456 at scan inputs, 3,578 at
+functional ends and 506 at SRAM pins (the layer RC and stage margins record
+counts them by cause for the final run).
+
 3. Project checks
 =================
 
@@ -303,6 +382,11 @@ after reset, 1,474 of 3,202 M7 tracks are free and all 1,068 reserved
 tracks among them, and SLVT cells are 3.7% of 87,335. The clock report
 gives ``clk`` registers an arrival of 408 to 468 ps (mean 430), the macros
 383 to 490 ps.
+
+On R12's final DEF every check passed: all 16 chains shift at their
+lengths (1,385 and 1,386), no control output is unknown after reset, 1,571
+of 3,112 M7 tracks are free and all 1,038 reserved tracks among them, SLVT
+cells are 6.5% of the final cells, and the clock report finds a built tree.
 
 4. Not run
 ==========
