@@ -12,12 +12,11 @@ Picabo-TXS Design Checks
 The sign-off command judges the testbench, equivalence, timing, layout and
 the kit's decks. Five short checks of the project cover the targets that it
 does not measure: the scan shift, unknown outputs after reset, the M7 tracks
-kept for the chip, the SLVT share and the clock tree's insertion delay, and
-a sixth holds the placed design to the floorplan and scan targets (section
-6). Each
+kept for the chip, the SLVT share and the clock tree's insertion delay. Each
 is a make target in ``checks/checks.mk`` and reads files that the flow has
 already written, so it never starts synthesis or layout. ``make checks`` runs
-them all and fails if any fails.
+them all and fails if any fails. A sixth, ``make check-floorplan``, holds the
+placed design to the floorplan and scan targets (section 6).
 
 A check fails when its input is missing, when a line of it can't be read, or
 when its simulation or script ends in an error. The simulator and its options
