@@ -60,14 +60,15 @@ sim-4state: $(TB_CASES)
 	done; \
 	[ $$failed -eq 0 ] || { echo "$$failed runs failed, logs in $(TB_DIR)/log4"; exit 1; }
 
-# Test cases are committed with their generator
+# Test cases are committed with their generator. The mutant patches beside
+# them are written by hand and are not the model's.
 cases:
 	python3 model/txs_model.py --write tests/cases
 
 cases-check:
 	@rm -rf $(TB_DIR)/cases-check
 	@python3 model/txs_model.py --write $(TB_DIR)/cases-check
-	@diff -rq -x '*.def' tests/cases $(TB_DIR)/cases-check > /dev/null \
-	  || { echo "tests/cases differs from what the model writes; run make cases"; diff -rq -x '*.def' tests/cases $(TB_DIR)/cases-check | head; exit 1; }
+	@diff -rq -x '*.def' -x mutants tests/cases $(TB_DIR)/cases-check > /dev/null \
+	  || { echo "tests/cases differs from what the model writes; run make cases"; diff -rq -x '*.def' -x mutants tests/cases $(TB_DIR)/cases-check | head; exit 1; }
 
 tb-always:
