@@ -229,25 +229,23 @@ nearer than one spacing to any of them.
 7. Results
 ==========
 
-The figures below are from ``make handoff`` on the routed layout of the
-six-path floorplan whose final database has the SHA-256 sum beginning
-``538383cd1715ebde``. Each view's clock figures, at a clock slew of 0, are
-given first.
+The figures below are from ``make handoff`` on layout run R12 (commit
+``d95515b``), the layout of the whole sign-off run F4. Each view's least
+period, which counts the 27 ps setup uncertainty, is given first.
 
 .. table::
 
-   ======  =====================  ======================  =============  =============
-   Corner  ``clk`` tree, min and  ``pclk`` tree, min and  Least period,  Least period,
-           max (ps)               max (ps)                ``clk`` (ps)   ``pclk`` (ps)
-   ======  =====================  ======================  =============  =============
-   SS      250.6, 310.8           140.3, 162.7            804.6          540.7
-   TT      199.0, 245.0           108.8, 126.5            633.1          391.7
-   FF      169.1, 209.4           91.0, 105.7             567.1          312.8
-   ======  =====================  ======================  =============  =============
+   ======  =============  =============
+   Corner  Least period,  Least period,
+           ``clk`` (ps)   ``pclk`` (ps)
+   ======  =============  =============
+   SS      789.3          470.8
+   TT      628.7          331.0
+   FF      563.0          260.2
+   ======  =============  =============
 
-The least period of ``clk`` at TT and FF is set by a path from a path-table
-SRAM (``u_seq.g_bank[2].u_path.u_macro``) and is an estimate. No port arc's
-worst path passes through an SRAM.
+No compared port arc's worst path passes through an SRAM at SS; the notes
+file of each corner lists any that does.
 
 The check compared 5,638 arcs at each corner. Its largest differences are
 these:
@@ -258,22 +256,23 @@ these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      -4.63        +3.69        +0.92              +0.34              8
-   TT      -6.70        +5.92        +0.50              +0.02              9
-   FF      -6.35        +5.66        +0.56              +0.02              11
+   SS      +4.38        -3.92        +0.76              +0.36              6
+   TT      +3.33        -3.11        +0.42              +0.05              3
+   FF      +2.34        -1.87        +0.46              +0.01              0
    ======  ===========  ===========  =================  =================  ======
 
 Clock to output and the least period agree within 1 ps at every corner, and
-the setup and hold of every other input within 3 ps.
-The check fails on seven inputs, ``apb_pwdata[8]``, ``[20]`` and ``[23]`` and
-``scan_in[5]``, ``[6]``, ``[10]`` and ``[11]``, which have 10.5 to 35.3 fF of
-wire between the pin and their first cell, against a median of 0.9 fF. The
-view takes that wire as a lumped pin capacitance driven by a ramp, while the
-block's timing drives it through its resistance, so the view's setup is up
-to 6.7 ps optimistic there (``scan_in[11]`` rising, TT) and its hold up to
-5.9 ps pessimistic. The cure is in the layout, with each of these inputs
-buffered at its pin. Until then ``make handoff`` ends with the check's
-failure, and the views themselves are complete.
+the setup and hold of every other input within 3 ps. Since run R11 the
+layout moves each port's buffer to its pin once placement's repair is done.
+On R10, seven inputs with 10.5 to 35.3 fF of wire before their first cell
+had missed by up to 6.7 ps. On R12 the check still fails on two inputs,
+``apb_pwdata[10]`` and ``apb_pwdata[23]``, by up to 4.4 ps at SS, which the
+repairs had first given an inverter pair and whose buffer therefore was not
+moved. The view takes the wire before the first cell as a lumped pin
+capacitance driven by a ramp, while the block's timing drives it through
+its resistance. Until those two inputs are buffered at their pins,
+``make handoff`` ends with the check's failure; the views themselves are
+complete.
 
 The abstract passed the LEF check with all 1,541 pins, 45 supply shapes on
 each of ``VDD`` and ``VSS``, and 34 M7 obstructions between 33 reserved
