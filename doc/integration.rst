@@ -18,8 +18,9 @@ list of reserved M7 stripes (``make handoff``). Its ports, registers and
 behaviour are specified in Picabo-TXS Interface, and its targets in
 Picabo-TXS Block Specification, section 2.
 
-The block is not signed off yet. Layout figures in this document come from
-the runs named in section 8, and they will change with the final layout run.
+The final layout is run R12, and the whole sign-off run F4 on it ended in
+SIGNOFF PASS. Layout figures in this document come from these two runs, as
+section 8 gives them.
 
 2. Clocks and resets
 ====================
@@ -219,7 +220,8 @@ macros' M4 supply pins, and M6 and M7 straps carry the supply up to M8.
 The specification's static IR-drop limit of 2% per rail (14 mV at 0.70 V) is
 the block's own share, measured from its M8 and M9 pins to the cells. The
 chip's drop down to those pins adds to it, so the chip-level budget must hold
-the chip grid's drop plus 2%.
+the chip grid's drop plus 2%. Section 8 gives the block's measured drop
+against this share.
 
 The fakeram macros have no layout in the kit, so the GDS holds them as empty
 cells.
@@ -243,62 +245,100 @@ every flop and once for every inverter that repair put between them. With
 8. Layout figures
 =================
 
-The final layout run has not been made. Every layout figure of these notes
-stands in this section, each in one table, with the run that gave it.
-Placement P7 placed the netlist of synthesis run S4 (commit 4077857) on the
-fixed outline at six paths, with the floorplan of commit 8aa305d. Sign-off
-figures are from run F3 on layout run R6, made at eight paths on an earlier
-outline and grid, and serve only as an indication until the final run.
+Every layout figure of these notes stands in this section, with the run that
+gave it. Layout run R12 (commit ``d95515b``) placed and routed the netlist of
+synthesis run S4 in the fixed outline at six paths. The whole sign-off run
+F4 rebuilt that commit from a clean clone, to the same netlist, final
+database and DEF bit for bit, and judged that layout. Figures marked as estimates rest on the fakeram models, as
+section 9 explains.
 
 The main figures are below.
 
 .. table::
 
-   ====================================  ==================================  ==========
-   Figure                                Value                               Run
-   ====================================  ==================================  ==========
-   Die                                   199.152 x 298.62 um (59,471 um2)    P7
-   Core                                  2.16 to 196.992 um by 3.24 to       P7
+   ====================================  ====================================  =====
+   Figure                                Value                                 Run
+   ====================================  ====================================  =====
+   Die                                   199.152 x 298.62 um (59,471 um2)      R12
+   Core                                  2.16 to 196.992 um by 3.24 to         R12
                                          295.38 um
-   M7 tracks reserved                    1,038 of 3,112 in 33 stripes        P7
-   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch      P7
-   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch      P7
-   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um              P7
-   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                P7
-   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, 150 mW     P7
-   Static IR drop                        1.00% VDD, 0.89% VSS (7.0 mV)       F3 on R6
-   Mean ``clk`` arrival at registers     284 ps at SS                        F3 on R6
-   Clock skew at port registers          16.4 ps                             F3 on R6
-   Scan flops                            22,169 in 16 chains                 P7
-   ====================================  ==================================  ==========
+   M7 tracks reserved                    1,038 of 3,112 in 33 stripes          R12
+   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch        R12
+   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch        R12
+   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um                R12
+   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                  R12
+   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, at an        R12
+                                         assumed 150 mW (estimate)
+   Power (workload, TT)                  96.7 mW, of which the macros 70.7 mW  F4
+                                         (estimate)
+   Clock slew at register clock pins     34.0 ps at TT                         F4
+   Scan flops                            22,169 in 16 chains                   R12
+   ====================================  ====================================  =====
 
 The grid drop is the power-grid script's own estimate, with which it chose
-the strap pitch for an assumed 150 mW, against 60% of the 2% limit. The
-static IR drop is the one that sign-off measures.
+the strap pitch. It spreads an assumed 150 mW evenly over the core and holds
+the drop to 60% of the 2% limit.
 
-The pin positions of P7 are below, in um along the edge from the die's
-lower-left corner.
+The static drop that run F4 measured on each rail at the workload's power,
+with each net fed at its 18 M9 straps, is below against the block's share of
+section 6.3. It is an estimate.
 
 .. table::
 
-   ==================  ======  =====  ===================
-   Ports               Edge    Pins   Position (um)
-   ==================  ======  =====  ===================
-   ``pld_``            west    579    y 48.78 to 296.84
-   ``dma_``            west    66     y 48.49 to 73.16
-   ``pkt_``            east    579    y 90.54 to 172.24
-   ``fb_``             north   66     x 68.75 to 129.71
-   ``apb_``            south   81     x 113.10 to 138.06
-   ``wr_``             south   130    x 118.48 to 177.52
-   ``scan_``           south   34     x 116.75 to 177.90
-   ``pclk``, ``clk``   south   2      x 131.82, 131.92
-   ``rst_n``           south   1      x 136.33
-   ``presetn``         south   1      x 137.29
-   ==================  ======  =====  ===================
+   ======  =============  ===================  ==========
+   Rail    Block's share  Static drop, F4      Remaining
+   ======  =============  ===================  ==========
+   VDD     2% (14 mV)     1.22% (8.56 mV)      5.44 mV
+   VSS     2% (14 mV)     1.29% (9.01 mV)      4.99 mV
+   ======  =============  ===================  ==========
 
-The reserved M7 stripes of P7 are below, as x ranges in um over the whole
-die height. Each holds 32 tracks at a pitch of 0.064 um, except the last, which
-holds 14.
+Both rails see their worst drop at the clock buffer ``clkbuf_5_14__f_clk``
+near (165.2, 76.4) um. The measured drop is larger than the script's figure
+although the power is lower, so the script's figure is no bound on the
+drop.
+
+The port budgets of section 3 count from the mean clock arrival at the
+block's registers. Run F4 measured it in the ``func`` mode as below, with
+the port skew (the largest distance of a port register's clock from that
+mean).
+
+.. table::
+
+   ======  ====================  =====================  ====================  =====================
+   Corner  ``clk`` arrival (ps)  ``clk`` port skew      ``pclk`` arrival      ``pclk`` port skew
+                                 (ps)                   (ps)                  (ps)
+   ======  ====================  =====================  ====================  =====================
+   SS      328.1                 15.1                   162.7                 1.9
+   TT      247.7                 13.1                   125.1                 1.4
+   FF      202.6                 11.2                   104.2                 1.3
+   ======  ====================  =====================  ====================  =====================
+
+The pin positions of R12 are below, in um along the edge from the die's
+lower-left corner to the pin's centre. The pins are the same in the placed
+and the final DEF.
+
+.. table::
+
+   =============  ======  =====  ===================
+   Ports          Edge    Pins   Position (um)
+   =============  ======  =====  ===================
+   ``pld_``       west    579    y 54.828 to 296.844
+   ``dma_``       west    66     y 48.492 to 54.732
+   ``pkt_``       east    579    y 90.540 to 188.940
+   ``fb_``        north   66     x 65.676 to 126.732
+   ``apb_``       south   81     x 113.196 to 134.124
+   ``wr_``        south   130    x 113.484 to 177.228
+   ``scan_``      south   34     x 113.100 to 177.900
+   ``presetn``    south   1      x 125.580
+   ``rst_n``      south   1      x 128.940
+   ``pclk``       south   1      x 129.900
+   ``clk``        south   1      x 135.564
+   =============  ======  =====  ===================
+
+The reserved M7 stripes of R12 are below, as x ranges in um over the whole
+die height. Each holds 32 tracks at a pitch of 0.064 um, except the last,
+which holds 14. They are the stripes of placement P7, since the die has not
+moved.
 
 .. table::
 
@@ -318,15 +358,17 @@ holds 14.
    10      62.336 to 64.352    21      128.704 to 130.720  32      195.648 to 196.512
    ======  ==================  ======  ==================  ======  ==================
 
-The scan chains of P7 are below.
+The scan chains of R12 are below. The 133 ``pclk`` flops begin chains 5, 7,
+8 and 9, and a lockup latch follows the last of them in each. Places count
+from 0 at ``scan_in``.
 
 .. table::
 
    ==========  =====  ==========================================
    Chains      Flops  Lockup latch (chain, place in the chain)
    ==========  =====  ==========================================
-   0 to 8      1,386  (1, 5), (2, 1), (8, 108)
-   9 to 15     1,385  (9, 2), (10, 17)
+   0 to 8      1,386  (5, 25), (7, 4), (8, 3)
+   9 to 15     1,385  (9, 101)
    ==========  =====  ==========================================
 
 9. Estimates
@@ -343,4 +385,5 @@ power. Every figure below rests on them and is an estimate.
   that power.
 - The clock arrival at the macros' clock pins.
 
-The Liberty views of the block carry these estimates into chip timing.
+Section 8 marks the figures of these classes. The Liberty views of the
+block carry these estimates into chip timing.
