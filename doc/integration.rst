@@ -18,9 +18,10 @@ list of reserved M7 stripes (``make handoff``). Its ports, registers and
 behaviour are specified in Picabo-TXS Interface, and its targets in
 Picabo-TXS Block Specification, section 2.
 
-The final layout is run R12, and the whole sign-off run F4 on it ended in
-SIGNOFF PASS. Layout figures in this document come from these two runs, as
-section 8 gives them.
+The block is signed off. The whole sign-off run F4 on the final layout, run
+R12, ended in SIGNOFF PASS, and the project's own checks in the same run
+passed. Layout figures in this document come from these two runs, as section
+8 gives them.
 
 2. Clocks and resets
 ====================
