@@ -195,14 +195,25 @@ set them are below.
    ==============  =====  ======================  ======  ==========================
    placement       setup  none                    --      no repair aims at a margin
    clock tree      setup  ``CTS_SETUP_MARGIN``    97 ps   run R5 (section 7.2)
-   clock tree      hold   ``CTS_HOLD_MARGIN``     5 ps    set for R8, not measured
-   global route    setup  ``GRT_SETUP_MARGIN``    22 ps   run R5 (section 7.2)
-   global route    hold   ``GRT_HOLD_MARGIN``     8 ps    set for R8, not measured
-   hold ECO        hold   ``ECO_HOLD_MARGIN``     8 ps    run R6, twice 4.1 ps
+   clock tree      hold   none                    --      no hold repair at the tree
+                                                          (``CTS_REPAIR_HOLD`` = 0)
+   global route    setup  ``GRT_SETUP_MARGIN``    40 ps   runs R7 and R8, 34 and 21 ps
+   global route    hold   ``GRT_HOLD_MARGIN``     14 ps   runs R7 and R8, 7.3 and 13.4 ps
+   hold ECO        hold   ``ECO_HOLD_MARGIN``     8 ps    runs R7 and R8, 5.2 and 4.1 ps
    ==============  =====  ======================  ======  ==========================
 
-Where the flow sets no ``CTS_HOLD_MARGIN`` or ``GRT_HOLD_MARGIN``, the
-check takes ``HOLD_SLACK_MARGIN`` for both. The hold ECO repairs no setup
+The clock tree repairs setup alone. Its placement estimate read hold up to
+44 ps better than sign-off on R7 and 37 ps on R8, at SGE write-data pins
+behind long wires, and a margin that large at the tree would pad ends by
+the estimate's error. Hold is repaired at global route, whose estimate came
+within 14 ps. ``CTS_REPAIR_HOLD`` = 1 would repair it at the tree again, to
+``CTS_HOLD_MARGIN``, and the check would then judge that margin too. Setup
+margins are judged on the ``func`` mode alone, since ``shift`` runs at
+10 ns with over 4.7 ns of setup slack at every end; its setup change is
+printed beside.
+
+Where the flow sets no ``GRT_HOLD_MARGIN``, the check takes
+``HOLD_SLACK_MARGIN``. The hold ECO repairs no setup
 and the placement step none at all, so their setup rows are printed
 without a verdict. A margin can be tried before it goes into the flow, for
 example ``RC_MARGIN_ARGS="--margin CTS_HOLD_MARGIN=45"``.
@@ -360,6 +371,75 @@ flow has taken 97 and 22 ps since. R6, which used them, measured 83 and
 26 ps and met setup at sign-off by 82.9 ps. Both were ``func`` at SS,
 setup only, on the eight-path RTL.
 
+7.3 Runs R7, R8 and R12 (final)
+-------------------------------
+
+On the six-path RTL in the fixed outline, layout runs R7 and R8 were timed
+by sign-off (``--only slack,electrical``) and measured with
+``make stage-margins``. They set the margins of section 4.3. Layout run R12
+is the final run. Its whole sign-off run F4 (``make signoff`` from a clean
+clone of commit ``d95515b``, which rebuilt the netlist and the final
+database bit for bit) ran ``make correlation`` on its own output, and every
+part passed. Its path correlation is below (1,000 paths, none lost).
+
+.. table::
+
+   ==========  ===========  ======  ======  ======  ======  =======
+   Estimate    Delay        Mean    P95     Max     Bias    Target
+   ==========  ===========  ======  ======  ======  ======  =======
+   fitted      arrival      1.38%   2.03%   4.38%   +1.37%  meets
+   fitted      data delay   1.66%   3.37%   5.81%   +1.58%  meets
+   platform    arrival      5.43%   6.84%   9.96%   +5.43%  misses
+   platform    data delay   3.31%   5.36%   8.84%   +3.29%  meets
+   ==========  ===========  ======  ======  ======  ======  =======
+
+The margins measured on R12 are below, against the flow's settings, in ps.
+
+.. table::
+
+   ============  =====  ========  =======  ====================================================
+   Stage         Check  Measured  Setting  Set by
+   ============  =====  ========  =======  ====================================================
+   placement     setup  348       none     ``u_apb.pin_wdata[3]/SI`` from ``scan_in[7]``, func SS
+   clock tree    setup  78        97       ``u_fb_skid.pin_data[25]/D`` from ``fb_data[25]``, func FF
+   clock tree    hold   53        none     ``u_gather.g_bank[1]`` SGE ``wd_in[20]``, func FF
+   global route  setup  36        40       ``u_crc.part_high[70]/D``, func SS
+   global route  hold   12        14       ``u_apb.hold_wdata[31]/D``, func FF
+   hold ECO      hold   5         8        ``u_apb.hold_wdata[31]/D``, func FF
+   ============  =====  ========  =======  ====================================================
+
+Every margin in use covers the optimism measured on the final run. Of
+193,040 endpoint views that met the global route's setup target and 193,020
+that met its hold target, none failed at sign-off.
+
+::
+
+   global route        setup         36  GRT_SETUP_MARGIN = 40   covers
+   global route        hold          12  GRT_HOLD_MARGIN = 14    covers
+   hold ECO            hold           5  ECO_HOLD_MARGIN = 8     covers
+   global route        setup        40   193040     0  yes
+   global route        hold         14   193020     0  yes
+
+The hold buffers of R12 by cause are below. The global route placed all but
+42 of them, and the hold ECO found no end below 8 ps.
+
+.. table::
+
+   ============  =====  =====  ==========  ====  =====  =====
+   Stage         Added  Scan   Functional  SRAM  Mixed  Logic
+   ============  =====  =====  ==========  ====  =====  =====
+   clock tree    42     3      6           33    0      0
+   global route  7,783  1,536  5,482       765   22     711
+   hold ECO      0      0      0           0     0      0
+   final layout  7,825  1,539  5,488       798   22     711
+   ============  =====  =====  ==========  ====  =====  =====
+
+Run R7, with 15 ps at the tree and at global route, took 9,520: 7,540 at the
+tree (3,456 scan, 3,578 functional, 506 SRAM) and 1,980 at global route
+(1,487 scan, 217 functional, 276 SRAM). Its flow of the eight-path RTL (R6)
+had taken 7,844. The saving is at scan inputs, 4,943 in R7 against 1,539
+in R12, while functional ends took 5,488 against 3,795.
+
 8. Not covered and estimates
 ============================
 
@@ -377,9 +457,11 @@ flow's timer against sign-off's, and the sign-off timer reads Liberty
 copies whose clock-gate arcs lose their ``when`` conditions.
 
 Every figure at an SRAM pin, among them the write-data ends that set the
-clock-tree setup margin on R2, R5 and T1 and the clock-tree hold margin on
-T1, rests on the fakerams' typical-only views, derated by 10%, and is an
-estimate.
+clock-tree setup margin on R2, R5 and T1, the clock-tree hold change on T1
+and R12, and the hold buffers counted as SRAM, rests on the fakerams'
+typical-only views, derated by 10%, and is an estimate.
 
-The checks have not yet been run on the final layout of the six-path RTL,
-so this record holds no figure of it.
+The stage margins rest on the final run alone and on R7 and R8 before it.
+Hold is not judged at the clock tree, where no hold is repaired, and the
+placement's setup change, up to 348 ps on scan-input paths with ideal
+clocks, sets no margin, because placement repairs no timing.
