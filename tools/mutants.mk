@@ -16,7 +16,7 @@ MUTANT_ENV = MUTANT_TOP=$(TOP) MUTANT_RTL="$(SYNTH_RTL)" MUTANT_PARAMS="-G NUM_P
 # Every survivor must be proved equal to the RTL. Each proof runs to its
 # verdict even when an earlier one failed, and only eqcheck's exit 0 counts.
 mutant-proofs: $(TECH_DIR)/tech.mk
-	rm -rf $(MUTANT_DIR)
+	rm -rf $(MUTANT_DIR)/golden $(MUTANT_DIR)/summary.txt
 	$(MUTANT_ENV) tools/mutant_proof.sh --golden $(MUTANT_DIR)/golden
 	@failed=0; \
 	for patch in $(MUTANT_CASES); do \
