@@ -46,10 +46,11 @@ the fix.
    R10   draft       final      +118      0.00       +10.9     0         0      30481       routing
    R11   draft       final      +117      0.00       +10.6     2         0      30440       routing
    R12   d95515b     final      +120      0.00       +9.4      0         0      30443       routing
+   F4    d95515b     sign-off   +126      0.00       +7.1      --        0      30206       signoff-r12
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
-during run F3, and later runs compare their main figures with it.
+during run F4, and later runs compare their main figures with it.
 
 Besides the records named in the table, the power record gives why the
 cells' workload power rose from R5 to R6, the mutant record how the
