@@ -5,6 +5,11 @@
 include = "signoff/picabo_txs.limits.toml"
 design  = "design.json"
 
+# The timing audit of one mode and corner took about 50 of its 60 minutes
+# in run F4 and ran out of them in the release run F5 beside other jobs,
+# so every tool's time-out is doubled.
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
