@@ -931,10 +931,10 @@ def scenario_race():
     case.readback(12)
     sequencer_cases(case, rng)
 
-    # A feedback word on a cached destination whose path 3 scores above 255
+    # A feedback word on a cached destination whose path 1 scores above 255
     case.note(3)
     scores = [0x90] * NUM_PATHS
-    scores[3] = 0x180
+    scores[1] = 0x180
     case.write_records(30, spread_records(30, scores))
     case.sge(300, 0x8A00_0000_0000 + 11, 500)
     case.send(95, 30, 200, 300)
@@ -1119,7 +1119,7 @@ def scenario_core_reset():
     case.drain(10)
 
     # Feedback to the one destination cached since the reset
-    case.feedback(13, 6, 1, 1)
+    case.feedback(13, NUM_PATHS - 1, 1, 1)
     case.command(OP_FB_SYNC)
     case.wait(5)
     contiguous_sges(case, 25, 0x9600_0000_0000 + 9, 5000, 16384)
