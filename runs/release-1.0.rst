@@ -9,7 +9,8 @@ Picabo-TXS Release 1.0
 1. Release
 ==========
 
-Release 1.0 is the commit that the README names as such. It holds the RTL
+Release 1.0 is the commit that the README names as such, the one that
+adds this record's last edit. It holds the RTL
 frozen at six paths (commit 5718070), the layout flow of layout run R12
 (commit ``d95515b``) and the records of its sign-off. Every target of the
 specification is met on R12, and the README's table gives each with its
@@ -91,9 +92,10 @@ Nothing is listed as pending in the sign-off configuration. The release
 run F5 did not pass (section 3) and is to be repeated. The weaknesses below
 are known and stand in the records named.
 
-- Five mutants survive the bench, within the sign-off bars. Four of them
-  change the ports under input sequences that the mutant record gives, and
-  the bench has no test for them yet.
+- Three mutants survive the bench since commit ``e0c14be`` (28 of 30 and
+  19 of 20 caught), within the sign-off bars: 7, whose proof gave no
+  answer, and 28 and 110, which change the ports under input sequences that
+  the mutant record gives and that no run has yet.
 - The hand-off check misses at ``apb_pwdata[10]`` and ``[23]`` by up to
   4.4 ps at SS, so ``make handoff`` ends with that failure (Picabo-TXS
   Hand-off Views, section 7).

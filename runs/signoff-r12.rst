@@ -110,5 +110,12 @@ one of the 20 in control logic, against bars of 26 and 14 caught.
 
 Mutant 110 had been caught on the eight-path RTL by one feedback and
 eviction collision in the race run, and that run no longer catches it at
-six paths. The mutant record gives what the equivalence proofs found for
-each.
+six paths. The mutant record gives what the equivalence proofs and the
+side-by-side simulations found for each.
+
+After F4, commit ``e0c14be`` moved two cases of the bench back onto what
+they tested at eight paths: the race run's cached score above 255 to path 1
+and the core_reset run's feedback after a reset to path 5, in place of a
+path 6 that no longer exists. The mutant check alone on that commit
+(``--only lock,design,bench,coverage,mutants``) caught 28 of 30 and 19 of
+20, with mutants 7, 28 and 110 left, and coverage stayed at 100%.
