@@ -235,3 +235,18 @@ need the tests of Section 4. Mutant 28 changes only an order that the
 specification leaves to timing. ``make mutant-proofs`` fails until each
 patch in ``tests/cases/mutants/`` is either proved or removed because the
 bench catches its mutant. The RTL and the draw stay as they are.
+
+6. Cases added
+==============
+
+Commit ``e0c14be`` put two cases of the bench back onto what they had
+tested at eight paths. The race run's cached score above 255 moved from
+path 3 to path 1, where bit 72 of the flattened scores now falls, and the
+core_reset run's feedback to the one destination cached since the reset
+names path 5 in place of path 6, which no longer exists and was ignored.
+With the patches of mutants 19 and 21 applied, the race and core_reset runs
+fail at the first header after the feedback, and all 12 runs pass on the
+RTL. The mutant check alone on that commit caught 28 of 30 and 19 of 20,
+with mutants 7, 28 and 110 left. The cases for mutants 28 and 110 in
+section 4 are not yet in any run, and their patches and those of 19 and 21
+stay in ``tests/cases/mutants/``, so ``make mutant-proofs`` still fails.
