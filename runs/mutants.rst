@@ -22,6 +22,15 @@ The sign-off command's mutant check ran alone on a clean export of commit
 It ran again on an export of commit ``1dfb1fb``, whose testbench adds the
 corrected R5 case to the pending run and the counter wrap to the apb_reset
 run, in 1,012 s. The draw, the verdicts and the five survivors were the same.
+A third run on commit ``d789061``, whose race and core_reset runs were
+changed to catch mutants 19 and 21 (commit ``e0c14be``), caught both in 904 s
+and left three survivors.
+
+::
+
+   all:     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 2 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
 A first run in the working tree was discarded, because a case file of the
 apb_reset run changed while it ran and 13 mutants were counted as caught by
 a bench error that no mutant caused.
@@ -29,9 +38,10 @@ a bench error that no mutant caused.
 2. Survivors
 ============
 
-The five survivors are listed below with the sign-off's own numbers and
-places. Each is made from the committed RTL by the patch of the same name
-in ``tests/cases/mutants/``.
+The five survivors of the first two runs are listed below with the
+sign-off's own numbers and places. Each is made from the committed RTL by
+the patch of the same name, which stays in ``tests/cases/mutants/`` while
+its mutant survives (7, 28 and 110 at commit ``d789061``).
 
 .. table::
 
@@ -158,7 +168,7 @@ run at full rate. The three short cases are below.
            destination 0
    ======  ==============================================  =====================  ===================
 
-Mutant 19 fits the race run. Any record update of a cached destination
+Mutant 19 fits the race run, which catches it since commit ``e0c14be``. Any record update of a cached destination
 recomputes its best paths, and the mutant reads path 1's score without bit 8
 there, so path 1 needs bit 8 set in its score and a score less than 256 above
 the best. The race run already has such a case, with 0x180 on path 3 among
@@ -168,7 +178,8 @@ case as it stands showed no difference, and with 0x180 on path 1 the second
 send's header read path 1 (``seq`` 0x001000) in place of the RTL's path 2
 (``seq`` 0x002000).
 
-Mutant 21 fits the core_reset run. The first fill after a reset always goes to cache entry 1, and until a second
+Mutant 21 fits the core_reset run, which catches it since commit
+``e0c14be``. The first fill after a reset always goes to cache entry 1, and until a second
 destination is cached, a feedback word for the first one misses the cache
 and goes to its bank, so the cached score stays old.
 
@@ -230,9 +241,10 @@ not proved. The side-by-side simulation with a ``STATUS`` read about every
 40 cycles showed no difference in 90 random runs of 40,000 cycles (three
 traffic mixes of 30 seeds), which is evidence and not a proof.
 
-Mutants 19, 21 and 110 change the picked path and its sequence number and
-need the tests of Section 4. Mutant 28 changes only an order that the
-specification leaves to timing. ``make mutant-proofs`` fails until each
+Mutant 110 changes the picked path and its sequence number and needs the
+test of Section 4. Mutant 28 changes only an order that the specification
+leaves to timing. Mutants 19 and 21 are caught, and their patches have left
+``tests/cases/mutants/``. ``make mutant-proofs`` fails until each
 patch in ``tests/cases/mutants/`` is either proved or removed because the
 bench catches its mutant. The RTL and the draw stay as they are.
 
