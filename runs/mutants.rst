@@ -223,8 +223,7 @@ held high. After queue 5's packet at offset 252, the RTL requests queue 6's
 first packet (``dma_addr`` 0x0000_1049_0000, ``dma_len`` 252) and then queue
 3's single packet (0x0000_1034_0000, 24 bytes). The mutant requests them the
 other way round, and the headers enter the header FIFO, and so leave on
-``pkt_``, in the same order. Both
-orders keep the specification's round robin, because queue 6's next message
+``pkt_``, in the same order. Both orders keep the specification's round robin, because queue 6's next message
 opens only once its previous message's last packet has been given a path,
 which the mutant's earlier choice comes before. The scoreboard checks order
 within each queue alone, so a test catches this mutant only by fixing the
@@ -243,10 +242,10 @@ traffic mixes of 30 seeds), which is evidence and not a proof.
 
 Mutant 110 changes the picked path and its sequence number and needs the
 test of Section 4. Mutant 28 changes only an order that the specification
-leaves to timing. Mutants 19 and 21 are caught, and their patches have left
-``tests/cases/mutants/``. ``make mutant-proofs`` fails until each
-patch in ``tests/cases/mutants/`` is either proved or removed because the
-bench catches its mutant. The RTL and the draw stay as they are.
+leaves to timing. Mutants 19 and 21 are caught (Section 6), and their
+patches have left ``tests/cases/mutants/``. ``make mutant-proofs`` fails
+until each patch there is either proved or removed because the bench catches
+its mutant. The RTL and the draw stay as they are.
 
 6. Cases added
 ==============
@@ -258,7 +257,5 @@ core_reset run's feedback to the one destination cached since the reset
 names path 5 in place of path 6, which no longer exists and was ignored.
 With the patches of mutants 19 and 21 applied, the race and core_reset runs
 fail at the first header after the feedback, and all 12 runs pass on the
-RTL. The mutant check alone on that commit caught 28 of 30 and 19 of 20,
-with mutants 7, 28 and 110 left. The cases for mutants 28 and 110 in
-section 4 are not yet in any run, and their patches and those of 19 and 21
-stay in ``tests/cases/mutants/``, so ``make mutant-proofs`` still fails.
+RTL. The cases for mutants 28 and 110 in Section 4 are not yet in any
+run.
