@@ -1126,6 +1126,21 @@ def scenario_core_reset():
     case.send(56, 13, 5000, 25)
     case.drain(10)
 
+    # Destination 13 still sits in entry 1, and a fill for a third
+    # destination evicts it. The feedback word is taken 2 edges after that
+    # send, which puts it in the sequencer in the cycle of the fill, so it
+    # must wait and then reach path 5's bank. The third destination holds
+    # the same record on every path, so that few register writes set it.
+    case.write_records(15, [Record(0x150000, 0x5A50, 3) for _ in range(NUM_PATHS)])
+    case.send(57, 14, 100, 25)
+    case.drain(10)
+    case.send(58, 15, 100, 25)
+    case.wait(2)
+    case.feedback(13, NUM_PATHS - 1, 100, 0)
+    case.drain(10)
+    case.send(59, 13, 100, 25)
+    case.drain(10)
+
     # Traffic at MTU 256 with a dirty cache, then a second core reset
     case.note(2)
     case.enable(256)
