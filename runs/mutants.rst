@@ -183,13 +183,16 @@ Mutant 21 fits the core_reset run, which catches it since commit
 destination is cached, a feedback word for the first one misses the cache
 and goes to its bank, so the cached score stays old.
 
-Mutant 110 fits the race run's sweep of feedback against misses. The evicted destination must sit in
-entry 1, which holds the first destination cached after a reset, and the
-feedback word must reach the sequencer in the cycle of the fill. On an idle
-block that is when its ``fb_`` handshake comes 2 edges after the send's
-``wr_`` handshake, and 3 to 7 edges (also tried) do not show it. The lost
-word then leaves path 0 eligible in the bank, where the fourth send picks
-it.
+Mutant 110 fits the core_reset run, which catches it since commit
+``0d7289f``. The evicted destination must sit in entry 1, which holds the
+first destination cached after a reset, and the feedback word must reach the
+sequencer in the cycle of the fill. On an idle block that is when its
+``fb_`` handshake comes 2 edges after the send's ``wr_`` handshake, and 3 to
+7 edges (also tried) do not show it. The lost word then leaves path 0
+eligible in the bank, where the fourth send picks it. The race run's sweep
+of feedback against misses has no reset, and as its case reads, every word
+in it is followed by a later word to the same destination and path, which
+would hide a lost one. That reading was not simulated.
 
 Mutant 28 lets a queue's state into the cut register while 3 packets are in
 flight and a cut leaves, earlier than the RTL does. The scheduler then
@@ -240,12 +243,10 @@ not proved. The side-by-side simulation with a ``STATUS`` read about every
 40 cycles showed no difference in 90 random runs of 40,000 cycles (three
 traffic mixes of 30 seeds), which is evidence and not a proof.
 
-Mutant 110 changes the picked path and its sequence number and needs the
-test of Section 4. Mutant 28 changes only an order that the specification
-leaves to timing. Mutants 19 and 21 are caught (Section 6), and their
-patches have left ``tests/cases/mutants/``. ``make mutant-proofs`` fails
-until each patch there is either proved or removed because the bench catches
-its mutant. The RTL and the draw stay as they are.
+Mutant 28 changes only an order that the specification leaves to timing.
+Mutants 19, 21 and 110 are caught (Section 6), and their patches have left
+``tests/cases/mutants/``. ``make mutant-proofs`` fails until each patch there
+is either proved or removed because the bench catches its mutant. The RTL and the draw stay as they are.
 
 6. Cases added
 ==============
@@ -257,5 +258,41 @@ core_reset run's feedback to the one destination cached since the reset
 names path 5 in place of path 6, which no longer exists and was ignored.
 With the patches of mutants 19 and 21 applied, the race and core_reset runs
 fail at the first header after the feedback, and all 12 runs pass on the
-RTL. The cases for mutants 28 and 110 in Section 4 are not yet in any
-run.
+RTL.
+
+Commit ``0d7289f`` added mutant 110's case of Section 4 to the core_reset
+run, whose first section already leaves destination 13 alone in cache entry
+1 after a core reset. Sends of 100 bytes to destinations 14 and 15 follow,
+and a feedback word that makes 13's path 5 ineligible with score 100 is
+handed over 2 edges after the send to 15, in the cycle of the fill that
+evicts 13. The next send to 13 must then take path 0. Destination 15's
+records are written just before, with the same record on every path to keep
+the register writes few, and the run grows from 15,726 to 16,534 cycles.
+With the offset at 0, 1, 3 or 4 edges the mutant passes the run.
+
+The bench was built with the patch applied to a copy of the RTL in the build
+folder (``TB_RTL`` pointed at the copy). Only the core_reset run failed, at
+the header of that send and at later headers to 13:
+
+::
+
+   ERROR 6507.985 ns cycle 7159: dest 13: header on path 5 seq 0d5102 entropy 7785,
+   the rule gives path 0 seq 0d0101 entropy 5ad0 (7 updates may apply)
+   test=core_reset            BENCH FAIL    851 ms
+
+The table below compares the two builds on that commit.
+
+.. table::
+
+   ===========================  ============  ================
+   Build                        core_reset    Other 11 runs
+   ===========================  ============  ================
+   RTL                          pass          pass
+   RTL with mutant 110's patch  fail (24)     pass
+   ===========================  ============  ================
+
+The error count of the run is in parentheses. On the RTL,
+``make cases-check`` was clean and ``signoff run --only bench,coverage``
+passed (16 of 16 bench items, 100% of 1,227 lines and 602 branches). The sign-off's
+mutant check has not been run on this commit. The case for mutant 28 in
+Section 4 is not yet in any run.
