@@ -7,7 +7,11 @@
 # with no buffer. They also leave a buffer wherever its loads pulled it, up
 # to 35 fF of wire from its pin, which the block's timing views can't show.
 # So once placement's own repair is done, every port's buffer is moved to
-# its pin and kept from the later repairs.
+# its pin and kept from the later repairs. Where that repair left a single
+# inverter as the port's only load, as on 30 inputs of layout R12 (up to
+# 93 um from the pin on apb_pwdata[23], whose timing view then differed
+# from the block by 3.3 ps at the slow corner), the inverter is the port's
+# own cell and is kept at the pin in the same way.
 # Clock ports are left to the tree builder.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -41,7 +45,8 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1} {
     set first [[lindex $iterms 0] getInst]
   }
-  if {$first ne "" && [string match BUF* [[$first getMaster] getName]]} {
+  set master [expr {$first eq "" ? "" : [[$first getMaster] getName]}]
+  if {[string match BUF* $master] || [string match INV* $master]} {
     place_at_pin $first $bterm $core
     $first setDoNotTouch 1
     $net setDoNotTouch 1
@@ -50,7 +55,7 @@ foreach bterm [$block getBTerms] {
     lappend loose [$bterm getName]
   }
 }
-puts "Port buffers: $kept buffers kept at their pins, [llength $loose] ports without a buffer of their own"
+puts "Port buffers: $kept buffers and inverters kept at their pins, [llength $loose] ports without a cell of their own"
 if {[llength $loose] > 0} {
   puts "  [lrange $loose 0 9]"
 }
