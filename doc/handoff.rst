@@ -229,9 +229,9 @@ nearer than one spacing to any of them.
 7. Results
 ==========
 
-The figures below are from ``make handoff`` on layout run R12 (commit
-``d95515b``), the layout of the whole sign-off run F4. Each view's least
-period, which counts the 27 ps setup uncertainty, is given first.
+The figures below are from ``make handoff`` on layout run R13 (commit
+``3bb3248``). Each view's least period, which counts the 27 ps setup
+uncertainty, is given first.
 
 .. table::
 
@@ -239,13 +239,13 @@ period, which counts the 27 ps setup uncertainty, is given first.
    Corner  Least period,  Least period,
            ``clk`` (ps)   ``pclk`` (ps)
    ======  =============  =============
-   SS      789.3          470.8
-   TT      628.7          331.0
-   FF      563.0          260.2
+   SS      787.5          455.7
+   TT      615.2          329.0
+   FF      551.1          260.5
    ======  =============  =============
 
-No compared port arc's worst path passes through an SRAM at SS; the notes
-file of each corner lists any that does.
+No compared port arc's worst path passes through an SRAM at SS. At TT and
+FF one does, and the notes file of each corner names it.
 
 The check compared 5,638 arcs at each corner. Its largest differences are
 these:
@@ -256,29 +256,26 @@ these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      +4.38        -3.92        +0.76              +0.36              6
-   TT      +3.33        -3.11        +0.42              +0.05              3
-   FF      +2.34        -1.87        +0.46              +0.01              0
+   SS      -0.92        -0.15        +0.77              -0.06              0
+   TT      +0.75        -0.14        +0.46              -0.03              0
+   FF      -0.96        -0.14        +0.46              +0.01              0
    ======  ===========  ===========  =================  =================  ======
 
-Clock to output and the least period agree within 1 ps at every corner, and
-the setup and hold of every other input within 3 ps. Since run R11 the
-layout moves each port's buffer to its pin once placement's repair is done.
-On R10, seven inputs with 10.5 to 35.3 fF of wire before their first cell
-had missed by up to 6.7 ps. On R12 the check still fails on two inputs,
-``apb_pwdata[10]`` and ``apb_pwdata[23]``, by up to 4.4 ps at SS, which the
-repairs had first given an inverter pair and whose buffer therefore was not
-moved. The view takes the wire before the first cell as a lumped pin
-capacitance driven by a ramp, while the block's timing drives it through
-its resistance. Until those two inputs are buffered at their pins,
-``make handoff`` ends with the check's failure; the views themselves are
-complete.
+Every compared arc agrees within 1 ps at every corner. The view takes the
+wire before an input's first cell as a lumped pin capacitance driven by a
+ramp, while the block's timing drives it through its resistance, so the
+layout keeps each port's own cell at its pin once placement's repair is
+done. On R10, seven inputs with 10.5 to 35.3 fF of wire before their first
+cell had missed by up to 6.7 ps. On R12, whose flow moved buffers alone,
+the two inputs whose only load was an inverter far from the pin
+(``apb_pwdata[10]`` and ``apb_pwdata[23]``) still missed by up to 4.4 ps at
+SS. Since R13 the flow keeps such an inverter at the pin as well.
 
 The abstract passed the LEF check with all 1,541 pins, 45 supply shapes on
 each of ``VDD`` and ``VSS``, and 34 M7 obstructions between 33 reserved
 stripes.
 
-The check was seen to fail on views known to be wrong:
+The check was seen to fail on views of layout R12 known to be wrong:
 
 .. table::
 
