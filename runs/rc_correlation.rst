@@ -371,13 +371,13 @@ flow has taken 97 and 22 ps since. R6, which used them, measured 83 and
 26 ps and met setup at sign-off by 82.9 ps. Both were ``func`` at SS,
 setup only, on the eight-path RTL.
 
-7.3 Runs R7, R8 and R12 (final)
--------------------------------
+7.3 Runs R7, R8 and R12
+-----------------------
 
 On the six-path RTL in the fixed outline, layout runs R7 and R8 were timed
 by sign-off (``--only slack,electrical``) and measured with
 ``make stage-margins``. They set the margins of section 4.3. Layout run R12
-is the final run. Its whole sign-off run F4 (``make signoff`` from a clean
+was the final run until R13. Its whole sign-off run F4 (``make signoff`` from a clean
 clone of commit ``d95515b``, which rebuilt the netlist and the final
 database bit for bit) ran ``make correlation`` on its own output, and every
 part passed. Its path correlation is below (1,000 paths, none lost).
@@ -440,6 +440,92 @@ tree (3,456 scan, 3,578 functional, 506 SRAM) and 1,980 at global route
 had taken 7,844. The saving is at scan inputs, 4,943 in R7 against 1,539
 in R12, while functional ends took 5,488 against 3,795.
 
+7.4 Run R13 (final)
+-------------------
+
+Layout run R13 keeps a port's single inverter at its pin (commit
+``3bb3248``) and is otherwise R12's flow. Its whole sign-off run F6 (``make
+signoff`` from a clean clone of that commit) passed, and so did the path
+correlation of its ``make correlation``, below (1,000 paths, none lost).
+
+.. table::
+
+   ==========  ===========  ======  ======  ======  ======  =======
+   Estimate    Delay        Mean    P95     Max     Bias    Target
+   ==========  ===========  ======  ======  ======  ======  =======
+   fitted      arrival      1.13%   1.79%   3.82%   +1.05%  meets
+   fitted      data delay   2.16%   3.85%   13.60%  +1.80%  meets
+   platform    arrival      4.76%   6.65%   10.03%  +4.76%  meets
+   platform    data delay   3.81%   6.98%   11.39%  +3.58%  meets
+   ==========  ===========  ======  ======  ======  ======  =======
+
+The stage-margin check failed on one endpoint. The margins measured on R13
+are below, in ps.
+
+.. table::
+
+   ============  =====  ========  =======  ====================================================
+   Stage         Check  Measured  Setting  Set by
+   ============  =====  ========  =======  ====================================================
+   placement     setup  347       none     ``u_apb.pin_wdata[3]/SI`` from ``scan_in[7]``, func SS
+   clock tree    setup  86        97       path bank 3 ``wd_in[34]``, func SS
+   clock tree    hold   58        none     ``u_gather.g_bank[1]`` SGE ``wd_in[32]``, func FF
+   global route  setup  38        40       ``u_crc.part_high[125]/D``, func SS
+   global route  hold   29        14       ``u_gather.g_bank[1]`` SGE ``wd_in[32]``, func FF
+   hold ECO      hold   4         8        ``u_stage.write_slot[0]/SI`` from ``scan_in[4]``, func SS
+   ============  =====  ========  =======  ====================================================
+
+::
+
+   global route        hold          29  GRT_HOLD_MARGIN = 14    below     func FF, u_gather.g_bank[1].u_sge.u_macro/wd_in[32] from u_wr.sge_wr_addr[16]$_DFFE_PP_/QN (+28.9)
+   rc_margins: miss: global route hold: GRT_HOLD_MARGIN = 14, measured 29
+
+The miss is one end. The next largest global-route hold optimism over the
+worst endpoints is 10.5 ps, the 99th percentile is 2.2 ps, and none of the
+193,018 endpoint views that met the global route's hold target failed at
+sign-off. That end is the worst hold end of the run at sign-off
+(+10.7 ps). Its net drives ``wd_in[32]`` of SGE banks 0, 1 and 2 from one
+inverter. The same path was timed, at FF, in three views:
+
+.. table::
+
+   ===========================  ===========  ==========  ==========  ========
+   View                         Net load     Wire delay  Pin slew    Slack
+                                (fF)         (ps)        (ps)        (ps)
+   ===========================  ===========  ==========  ==========  ========
+   global route, fitted RC      37.2         41.1        108.8       +39.6
+   routed, before the hold ECO  32.6         31.0        85.4        +25.7
+   final, sign-off's SPEF       20.4         18.0        52.9        +11.5
+   ===========================  ===========  ==========  ==========  ========
+
+The global route's own error on this end is 13.9 ps, within its 14 ps
+margin. The hold ECO then gave banks 0 and 2 a hold buffer of their own
+(``hold19259``), which took their pins and wire off the net, and bank 1's
+pin, left on the inverter, got its data 14 ps earlier. The ECO timed that
+end at +11.2 ps after its change, above its own 8 ps margin, so it was
+right to leave it. The check charges every change between global route and
+sign-off to the global route, so it reads the ECO's split as the global
+route's optimism. The margin setting was not raised for this, since the
+global route estimated the net as it then stood. How the check should
+charge a later stage's change to an end that it did not repair is left
+open, and ``make signoff`` ends with this miss on R13. The three views
+were timed by the stage-margin session script on R13's databases, with the
+ECO's own extraction (``6_eco_before.spef``) for the routed view.
+
+The hold buffers of R13 by cause are below. The hold ECO added 146, against
+none on R12.
+
+.. table::
+
+   ============  =====  =====  ==========  =====  =====  =====
+   Stage         Added  Scan   Functional  SRAM   Mixed  Logic
+   ============  =====  =====  ==========  =====  =====  =====
+   clock tree    122    3      4           115    1      44
+   global route  8,082  1,591  5,625       866    32     761
+   hold ECO      146    35     74          37     0      1
+   final layout  8,350  1,629  5,703       1,018  33     806
+   ============  =====  =====  ==========  =====  =====  =====
+
 8. Not covered and estimates
 ============================
 
@@ -461,7 +547,7 @@ clock-tree setup margin on R2, R5 and T1, the clock-tree hold change on T1
 and R12, and the hold buffers counted as SRAM, rests on the fakerams'
 typical-only views, derated by 10%, and is an estimate.
 
-The stage margins rest on the final run alone and on R7 and R8 before it.
+The stage margins rest on the final run alone and on R7, R8 and R12 before it.
 Hold is not judged at the clock tree, where no hold is repaired, and the
 placement's setup change, up to 348 ps on scan-input paths with ideal
 clocks, sets no margin, because placement repairs no timing.
