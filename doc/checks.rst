@@ -156,27 +156,28 @@ rising arrival is read at every register and macro clock pin.
 5. Results
 ==========
 
-The checks were run on the final DEF of layout run R12 (commit
-``d95515b``), with 22,169 scan flops, 15 macros and 87,100 standard cells
-besides tap, fill and decap cells. Logs are under ``build/checks/``.
+The checks were run by ``make signoff`` in run F6, on the final DEF of
+layout run R13 (commit ``3bb3248``), with 22,169 scan flops, 15 macros and
+88,034 standard cells besides tap, fill and decap cells. Logs are under
+``build/checks/``.
 
 .. table::
 
    ====================  ===============================  =======  ==================================================
    Target                Input                            Result   Figures
    ====================  ===============================  =======  ==================================================
-   ``check-scan``        ``build/pnr/final.def``          pass     7 chains of 1,386 flops and 9 of 1,385, four with
+   ``check-scan``        ``build/pnr/final.def``          pass     9 chains of 1,386 flops and 7 of 1,385, four with
                                                                    a lockup latch and seven inverting, all shifted
                                                                    in 1,498 tester cycles
    ``check-xreset``      ``rtl/*.sv``                     pass     no control output unknown over 437 ``clk`` and
                                                                    79 ``pclk`` edges
-   ``check-m7``          ``build/pnr/final.def``          pass     1,571 of 3,112 tracks free, 1,038 reserved and all
+   ``check-m7``          ``build/pnr/final.def``          pass     1,555 of 3,112 tracks free, 1,038 reserved and all
                                                                    free, 1,038 needed
    ``check-m7-fixture``  ``tests/cases/m7_strap.def``     pass     the strap in the reserved tracks is refused
-   ``check-vt``          ``build/pnr/final.def``          pass     SLVT 6.5% (5,712 cells)
-   ``check-clock``       ``build/pnr/final.def``          pass     ``clk`` registers 452 to 521 ps (mean 480),
-                                                                   macros 400 to 506 ps, by the placement
-                                                                   estimate; ``pclk`` registers 220 to 246 ps
+   ``check-vt``          ``build/pnr/final.def``          pass     SLVT 5.0% (4,437 cells)
+   ``check-clock``       ``build/pnr/final.def``          pass     ``clk`` registers 432 to 516 ps (mean 472),
+                                                                   macros 393 to 521 ps, by the placement
+                                                                   estimate; ``pclk`` registers 252 to 293 ps
    ``check-floorplan``   ``build/pnr/placed.def``         pass     every item of section 6
    ====================  ===============================  =======  ==================================================
 

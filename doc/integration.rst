@@ -18,8 +18,8 @@ list of reserved M7 stripes (``make handoff``). Its ports, registers and
 behaviour are specified in Picabo-TXS Interface, and its targets in
 Picabo-TXS Block Specification, section 2.
 
-The block is signed off. The whole sign-off run F4 on the final layout, run
-R12, ended in SIGNOFF PASS, and the project's own checks in the same run
+The block is signed off. The whole sign-off run F6 on the final layout, run
+R13, ended in SIGNOFF PASS, and the project's own checks in the same run
 passed. Layout figures in this document come from these two runs, as section
 8 gives them.
 
@@ -247,9 +247,9 @@ every flop and once for every inverter that repair put between them. With
 =================
 
 Every layout figure of these notes stands in this section, with the run that
-gave it. Layout run R12 (commit ``d95515b``) placed and routed the netlist of
+gave it. Layout run R13 (commit ``3bb3248``) placed and routed the netlist of
 synthesis run S4 in the fixed outline at six paths. The whole sign-off run
-F4 rebuilt that commit from a clean clone, to the same netlist, final
+F6 rebuilt that commit from a clean clone, to the same netlist, final
 database and DEF bit for bit, and judged that layout. Figures marked as estimates rest on the fakeram models, as
 section 9 explains.
 
@@ -260,46 +260,46 @@ The main figures are below.
    ====================================  ====================================  =====
    Figure                                Value                                 Run
    ====================================  ====================================  =====
-   Die                                   199.152 x 298.62 um (59,471 um2)      R12
-   Core                                  2.16 to 196.992 um by 3.24 to         R12
+   Die                                   199.152 x 298.62 um (59,471 um2)      R13
+   Core                                  2.16 to 196.992 um by 3.24 to         R13
                                          295.38 um
-   M7 tracks reserved                    1,038 of 3,112 in 33 stripes          R12
-   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch        R12
-   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch        R12
-   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um                R12
-   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                  R12
-   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, at an        R12
+   M7 tracks reserved                    1,038 of 3,112 in 33 stripes          R13
+   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch        R13
+   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch        R13
+   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um                R13
+   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                  R13
+   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, at an        R13
                                          assumed 150 mW (estimate)
-   Power (workload, TT)                  96.7 mW, of which the macros 70.7 mW  F4
+   Power (workload, TT)                  96.8 mW, of which the macros 70.7 mW  F6
                                          (estimate)
-   Clock slew at register clock pins     34.0 ps at TT                         F4
-   Scan flops                            22,169 in 16 chains                   R12
+   Clock slew at register clock pins     31.3 ps at TT                         F6
+   Scan flops                            22,169 in 16 chains                   R13
    ====================================  ====================================  =====
 
 The grid drop is the power-grid script's own estimate, with which it chose
 the strap pitch. It spreads an assumed 150 mW evenly over the core and holds
 the drop to 60% of the 2% limit.
 
-The static drop that run F4 measured on each rail at the workload's power,
+The static drop that run F6 measured on each rail at the workload's power,
 with each net fed at its 18 M9 straps, is below against the block's share of
 section 6.3. It is an estimate.
 
 .. table::
 
    ======  =============  ===================  ==========
-   Rail    Block's share  Static drop, F4      Remaining
+   Rail    Block's share  Static drop, F6      Remaining
    ======  =============  ===================  ==========
-   VDD     2% (14 mV)     1.22% (8.56 mV)      5.44 mV
-   VSS     2% (14 mV)     1.29% (9.01 mV)      4.99 mV
+   VDD     2% (14 mV)     1.05% (7.33 mV)      6.67 mV
+   VSS     2% (14 mV)     1.00% (6.99 mV)      7.01 mV
    ======  =============  ===================  ==========
 
-Both rails see their worst drop at the clock buffer ``clkbuf_5_14__f_clk``
-near (165.2, 76.4) um. The measured drop is larger than the script's figure
-although the power is lower, so the script's figure is no bound on the
-drop.
+Both rails see their worst drop at the clock buffer ``clkbuf_5_6__f_clk``
+near (166.0, 78.0) um. On R12 (run F4) the drop was 9.01 mV, larger than
+the script's figure although the power was lower, so the script's figure
+is no bound on the drop.
 
 The port budgets of section 3 count from the mean clock arrival at the
-block's registers. Run F4 measured it in the ``func`` mode as below, with
+block's registers. Run F6 measured it in the ``func`` mode as below, with
 the port skew (the largest distance of a port register's clock from that
 mean).
 
@@ -309,12 +309,12 @@ mean).
    Corner  ``clk`` arrival (ps)  ``clk`` port skew      ``pclk`` arrival      ``pclk`` port skew
                                  (ps)                   (ps)                  (ps)
    ======  ====================  =====================  ====================  =====================
-   SS      328.1                 15.1                   162.7                 1.9
-   TT      247.7                 13.1                   125.1                 1.4
-   FF      202.6                 11.2                   104.2                 1.3
+   SS      327.0                 15.2                   189.8                 6.9
+   TT      245.2                 10.8                   147.5                 8.5
+   FF      199.9                 11.8                   123.6                 8.9
    ======  ====================  =====================  ====================  =====================
 
-The pin positions of R12 are below, in um along the edge from the die's
+The pin positions of R13 are below, in um along the edge from the die's
 lower-left corner to the pin's centre. The pins are the same in the placed
 and the final DEF.
 
@@ -336,7 +336,7 @@ and the final DEF.
    ``clk``        south   1      x 135.564
    =============  ======  =====  ===================
 
-The reserved M7 stripes of R12 are below, as x ranges in um over the whole
+The reserved M7 stripes of R13 are below, as x ranges in um over the whole
 die height. Each holds 32 tracks at a pitch of 0.064 um, except the last,
 which holds 14. They are the stripes of placement P7, since the die has not
 moved.
@@ -359,7 +359,7 @@ moved.
    10      62.336 to 64.352    21      128.704 to 130.720  32      195.648 to 196.512
    ======  ==================  ======  ==================  ======  ==================
 
-The scan chains of R12 are below. The 133 ``pclk`` flops begin chains 5, 7,
+The scan chains of R13 are below. The 133 ``pclk`` flops begin chains 5, 7,
 8 and 9, and a lockup latch follows the last of them in each. Places count
 from 0 at ``scan_in``.
 

@@ -47,10 +47,18 @@ the fix.
    R11   draft       final      +117      0.00       +10.6     2         0      30440       routing
    R12   d95515b     final      +120      0.00       +9.4      0         0      30443       routing
    F4    d95515b     sign-off   +126      0.00       +7.1      --        0      30206       signoff-r12
+   R13   3bb3248     final      +87       0.00       +1.8      0         0      30526       signoff-r13
+   F6    3bb3248     sign-off   +97       0.00       +10.7     --        0      30301       signoff-r13
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
-during run F4, and later runs compare their main figures with it.
+during run F6, and later runs compare their main figures with it.
+
+The flow's own final slack of R13 (+87 ps) is below sign-off's (+97 ps).
+The flow times its final database with the SDC that it wrote after the
+clock tree, whose port budgets keep the reference register chosen then.
+Sign-off sources the SDC again and chooses the register nearest the mean
+arrival of the routed tree.
 
 Besides the records named in the table, the power record gives why the
 cells' workload power rose from R5 to R6, the mutant record how the

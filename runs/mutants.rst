@@ -31,6 +31,15 @@ and left three survivors.
    all:     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 2 set aside)
    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
+The whole sign-off run F6 on commit ``3bb3248``, whose core_reset run also
+catches mutant 110 (commit ``0d7289f``), ran the check with 8 jobs in
+4,876 s. Mutants 7 and 28 survive.
+
+::
+
+   all:     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 2 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
 A first run in the working tree was discarded, because a case file of the
 apb_reset run changed while it ran and 13 mutants were counted as caught by
 a bench error that no mutant caused.
@@ -41,7 +50,7 @@ a bench error that no mutant caused.
 The five survivors of the first two runs are listed below with the
 sign-off's own numbers and places. Each is made from the committed RTL by
 the patch of the same name, which stays in ``tests/cases/mutants/`` while
-its mutant survives (7, 28 and 110 at commit ``d789061``).
+its mutant survives (7 and 28 since commit ``0d7289f``).
 
 .. table::
 
@@ -294,5 +303,5 @@ The table below compares the two builds on that commit.
 The error count of the run is in parentheses. On the RTL,
 ``make cases-check`` was clean and ``signoff run --only bench,coverage``
 passed (16 of 16 bench items, 100% of 1,227 lines and 602 branches). The sign-off's
-mutant check has not been run on this commit. The case for mutant 28 in
+mutant check of run F6 (commit ``3bb3248``) caught mutant 110. The case for mutant 28 in
 Section 4 is not yet in any run.
