@@ -49,6 +49,7 @@ the fix.
    F4    d95515b     sign-off   +126      0.00       +7.1      --        0      30206       signoff-r12
    R13   3bb3248     final      +87       0.00       +1.8      0         0      30526       signoff-r13
    F6    3bb3248     sign-off   +97       0.00       +10.7     --        0      30301       signoff-r13
+   F7    e9ee347     release    +97       0.00       +10.7     --        0      30301       signoff-r13
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
