@@ -114,6 +114,13 @@ export PLACED_DEF          = $(PNR_OUT)/placed.def
 # repair follows once the port budgets count from the built tree.
 export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
+
+# Each SRAM clock pin gets a buffer of its own, fed from the net above the
+# nearest register leaf buffer, or from this many buffer levels higher up,
+# which clocks the SRAM earlier than the registers around it. The signed-off
+# flow keeps 0; other values served the stage-margin trials (the layer RC
+# and stage margins record, section 7.5).
+export MACRO_CLOCK_LEVELS_UP ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners, with margins set from the largest change of
@@ -132,6 +139,14 @@ export CTS_HOLD_MARGIN     = 10
 export GRT_SETUP_MARGIN    = 40
 export GRT_HOLD_MARGIN     = 14
 
+# Extra hold margin at SRAM inputs for the global route's repair, given by
+# raising the hold uncertainty of the SRAM clock pins during that step. The
+# signed-off flow keeps 0, which leaves the uncertainty alone; other values
+# served the stage-margin trials (the layer RC and stage margins record,
+# section 7.5), where they moved the stage-margin miss to the clock tree's
+# setup.
+export GRT_MACRO_HOLD_MARGIN ?= 0
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -139,6 +154,7 @@ export GRT_HOLD_MARGIN     = 14
 # The estimate and its repair use the layer RC fitted to the extraction.
 export GRT_LAYER_RC        = $(FLOW_DIR)/tech/layer_rc_fit.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_finish.tcl
 
 # M6 keeps all its tracks, against 25% taken away on the other layers
 export GRT_M6_ADJUSTMENT   = 0

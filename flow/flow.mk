@@ -13,7 +13,7 @@ PNR_THREADS  ?= 8
 
 # Scripts by the stage that first reads them
 PNR_CTS_SCRIPTS   := flow/scripts/cts.tcl flow/scripts/cts_timing.tcl
-PNR_ROUTE_SCRIPTS := flow/scripts/fill.tcl flow/scripts/grt_setup.tcl flow/tech/layer_rc_fit.tcl
+PNR_ROUTE_SCRIPTS := flow/scripts/fill.tcl flow/scripts/grt_setup.tcl flow/scripts/grt_finish.tcl flow/tech/layer_rc_fit.tcl
 PNR_FINAL_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/eco_hold.tcl flow/scripts/write_final.tcl flow/scripts/gds_pins.py
 PNR_PLACE_SCRIPTS := $(filter-out %/picture.tcl %/place_report.tcl %/rc_%.tcl %/handoff_%.tcl %/stage_margins.tcl $(PNR_CTS_SCRIPTS) $(PNR_ROUTE_SCRIPTS) \
                        $(PNR_FINAL_SCRIPTS),$(wildcard flow/scripts/*.tcl)) \

@@ -133,7 +133,7 @@ $(HANDOFF_DIR)/tech/m7_reserve.tcl $(HANDOFF_DIR)/tech/layer_rc_fit.tcl: $(HANDO
 
 # The margins that the layout flow was run with, as make settings
 HANDOFF_MARGINS := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
-                   GRT_SETUP_MARGIN GRT_HOLD_MARGIN ECO_HOLD_MARGIN
+                   GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_MACRO_HOLD_MARGIN ECO_HOLD_MARGIN
 
 $(HANDOFF_DIR)/tech/stage_margins.mk: flow/config.mk
 	mkdir -p $(@D)

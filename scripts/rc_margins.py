@@ -36,6 +36,14 @@ FLOW_MARGINS = {
     ("eco", "hold"): ("ECO_HOLD_MARGIN",),
 }
 
+# Extra margin that a stage gives one class of ends on top of the above.
+# Where GRT_MACRO_HOLD_MARGIN is above 0, global route repairs SRAM inputs
+# with that much more hold margin (flow/scripts/grt_setup.tcl), so those
+# ends form a row of their own, judged against the sum.
+CLASS_MARGINS = {
+    ("grt", "hold"): ("GRT_MACRO_HOLD_MARGIN", "SRAM inputs"),
+}
+
 # Every endpoint that meets this stage's targets must pass sign-off
 TARGET_STAGE = "grt"
 
@@ -56,11 +64,14 @@ def keep_worst(table, check, name, slack, start, group):
 
 def signoff_slacks(path):
     """Worst setup and hold slack (ps) of each endpoint in sign-off's facts."""
-    table = {"setup": {}, "hold": {}}
+    table = {"setup": {}, "hold": {}, "macro_pins": set()}
     if not os.path.exists(path):
         raise SystemExit(f"rc_margins: no sign-off timing at {path}")
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
+        if fields[0] == "macro_pin":
+            table["macro_pins"].add(plain(fields[1]))
+            continue
         if fields[0] != "slack":
             continue
         side, role, slack, endpoint = fields[1], fields[2], fields[4], fields[5]
@@ -117,9 +128,23 @@ def report(args):
                for view in views}
     checks = [(stage, check) for stage in args.stage for check in ("setup", "hold")
               if not (stage == "place" and check == "hold")]
+    # A stage and check with a class margin gives two rows: the class's ends
+    # and all other ends, which together are the stage's ends. Each row
+    # takes the worst endpoints of its own class in each view.
+    rows_wanted = []
+    for stage, check in checks:
+        if (stage, check) in CLASS_MARGINS and settings.get(CLASS_MARGINS[(stage, check)][0], 0) > 0:
+            rows_wanted += [(stage, check, "other"), (stage, check, "macro")]
+            for view in views:
+                if not signoff[view]["macro_pins"]:
+                    raise SystemExit(f"rc_margins: sign-off's timing of {view[0]} {view[1]} lists no macro pin")
+        else:
+            rows_wanted.append((stage, check, None))
 
+    classes = any(cls for _, _, cls in rows_wanted)
     print(f"Stage margins of {args.run}: for each sign-off mode, corner and check, the "
-          f"{args.count} worst endpoints at sign-off")
+          f"{args.count} worst endpoints at sign-off"
+          + (", of each class where a stage gives one a margin of its own" if classes else ""))
     print("Optimism is stage slack minus sign-off slack, in ps.")
     print()
     for view in views:
@@ -133,7 +158,8 @@ def report(args):
     failed = []
     rows = {}
     optimistic = []
-    for stage, check in checks:
+    timings = {}
+    for stage, check, cls in rows_wanted:
         row = {"views": {}, "window": [], "all": [], "lost": 0, "met": 0, "failing": [],
                "worst": None, "clocked": []}
         names = FLOW_MARGINS.get((stage, check), ())
@@ -144,11 +170,24 @@ def report(args):
         margin = settings.get(margin_name)
         if names and margin is None:
             raise SystemExit(f"rc_margins: none of {', '.join(names)} is set in {args.config}")
+        if cls == "macro" and margin is not None:
+            extra = CLASS_MARGINS[(stage, check)][0]
+            if extra not in settings:
+                raise SystemExit(f"rc_margins: {extra} is not set in {args.config}")
+            margin_name = f"{margin_name} + {extra}"
+            margin += settings[extra]
         for view in views:
-            timed = stage_slacks(os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))[check]
+            if (stage, view) not in timings:
+                timings[(stage, view)] = stage_slacks(
+                    os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))
+            timed = timings[(stage, view)][check]
             if not timed:
                 raise SystemExit(f"rc_margins: no {check} endpoint timed at {stage} in {view[0]} {view[1]}")
+            macro_pins = signoff[view]["macro_pins"]
             final = signoff[view][check]
+            if cls is not None:
+                final = {name: value for name, value in final.items()
+                         if (name in macro_pins) == (cls == "macro")}
             ranked = sorted(final, key=lambda name: (final[name][0], name))
             view_max = None
             for name in ranked[:args.count]:
@@ -165,7 +204,7 @@ def report(args):
                     row["clocked"].append(change)
                 if row["worst"] is None or change > row["worst"][0]:
                     row["worst"] = (change, view, name, timed[name][1])
-                optimistic.append((change, stage, check, view, name, timed[name][1]))
+                optimistic.append((change, (stage, check, cls), view, name, timed[name][1]))
             row["views"][view] = view_max
 
             # Every endpoint, against the flow's target of the stage
@@ -180,39 +219,45 @@ def report(args):
                     if slack < 0:
                         row["failing"].append((view, name, timed[name][0], slack))
         if not row["window"]:
-            raise SystemExit(f"rc_margins: no endpoint of sign-off found at {stage}")
+            raise SystemExit(f"rc_margins: no endpoint of sign-off found at {stage}"
+                             + (f" among the {cls} ends" if cls else ""))
         row["margin_name"] = margin_name
         row["margin"] = margin
         row["measured"] = max(0, math.ceil(max(row["window"])))
-        rows[(stage, check)] = row
+        row["label"] = STAGE_NAMES[stage] + (", " + CLASS_MARGINS[(stage, check)][1] if cls == "macro" else "")
+        rows[(stage, check, cls)] = row
+
+    # Column widths: those of a report without class rows, wider with them
+    lw = max(20, max(len(row["label"]) for row in rows.values()) + 1)
+    sw = 24 if not classes else 46
 
     # Largest optimism by view
     heads = "".join(f"{view[0] + ' ' + view[1]:>11}" for view in views)
     print("Largest optimism among the worst endpoints of each view:")
-    print(f"{'Stage':20}{'Check':7}{heads}{'All ends':>11}{'Lost':>6}")
-    for (stage, check), row in rows.items():
+    print(f"{'Stage':{lw}}{'Check':7}{heads}{'All ends':>11}{'Lost':>6}")
+    for (stage, check, cls), row in rows.items():
         cells = "".join(f"{row['views'][view]:+11.1f}" if row["views"][view] is not None else f"{'--':>11}"
                         for view in views)
-        print(f"{STAGE_NAMES[stage]:20}{check:7}{cells}{max(row['all']):+11.1f}{row['lost']:6d}")
+        print(f"{row['label']:{lw}}{check:7}{cells}{max(row['all']):+11.1f}{row['lost']:6d}")
     print()
 
     # Distribution over all views
     print("Optimism over the worst endpoints of all views:")
-    print(f"{'Stage':20}{'Check':7}{'Ends':>7}{'Min':>8}{'P1':>8}{'Median':>8}{'Mean':>8}{'P99':>8}{'Max':>8}")
-    for (stage, check), row in rows.items():
+    print(f"{'Stage':{lw}}{'Check':7}{'Ends':>7}{'Min':>8}{'P1':>8}{'Median':>8}{'Mean':>8}{'P99':>8}{'Max':>8}")
+    for (stage, check, cls), row in rows.items():
         change = sorted(row["window"])
-        print(f"{STAGE_NAMES[stage]:20}{check:7}{len(change):7d}{change[0]:+8.1f}"
+        print(f"{row['label']:{lw}}{check:7}{len(change):7d}{change[0]:+8.1f}"
               f"{percentile(change, 0.01):+8.1f}{percentile(change, 0.5):+8.1f}"
               f"{sum(change) / len(change):+8.1f}{percentile(change, 0.99):+8.1f}{change[-1]:+8.1f}")
-    place = rows.get(("place", "setup"))
+    place = rows.get(("place", "setup", None))
     if place and place["clocked"]:
         print(f"Placement, clocked paths alone (no port bound): largest optimism {max(place['clocked']):+.1f}")
     print()
 
     # Measured margins against the flow's
     print(f"Margins: the largest optimism measured on {args.run}, rounded up, against the flow's settings")
-    print(f"{'Stage':20}{'Check':7}{'Measured':>9}  {'Flow setting':24}{'Verdict':10}Set by")
-    for (stage, check), row in rows.items():
+    print(f"{'Stage':{lw}}{'Check':7}{'Measured':>9}  {'Flow setting':{sw}}{'Verdict':10}Set by")
+    for (stage, check, cls), row in rows.items():
         change, view, name, start = row["worst"]
         if row["margin_name"]:
             setting = f"{row['margin_name']} = {row['margin']:g}"
@@ -220,37 +265,37 @@ def report(args):
             if row["lost"]:
                 verdict = "lost ends"
             if verdict != "covers":
-                failed.append(f"{STAGE_NAMES[stage]} {check}: {setting}, measured {row['measured']}"
+                failed.append(f"{row['label']} {check}: {setting}, measured {row['measured']}"
                               + (f", {row['lost']} endpoints not found" if row["lost"] else ""))
         else:
             setting, verdict = "none", "--"
-        print(f"{STAGE_NAMES[stage]:20}{check:7}{row['measured']:9d}  {setting:24}{verdict:10}"
+        print(f"{row['label']:{lw}}{check:7}{row['measured']:9d}  {setting:{sw}}{verdict:10}"
               f"{view[0]} {view[1]}, {name} from {start} ({change:+.1f})")
     print()
 
     # Endpoints that met the flow's target and still fail
     print("Endpoints that meet a stage's flow target, in every view, and their sign-off result:")
-    print(f"{'Stage':20}{'Check':7}{'Target':>8}{'Met':>9}{'Fail':>6}  Judged")
-    for (stage, check), row in rows.items():
+    print(f"{'Stage':{lw}}{'Check':7}{'Target':>8}{'Met':>9}{'Fail':>6}  Judged")
+    for (stage, check, cls), row in rows.items():
         if row["margin_name"] is None:
             continue
         judged = stage == TARGET_STAGE
-        print(f"{STAGE_NAMES[stage]:20}{check:7}{row['margin']:8g}{row['met']:9d}{len(row['failing']):6d}  "
+        print(f"{row['label']:{lw}}{check:7}{row['margin']:8g}{row['met']:9d}{len(row['failing']):6d}  "
               f"{'yes' if judged else 'no'}")
         for view, name, slack, final in row["failing"][:5]:
             at_stage = "not found" if slack is None else f"{slack:+.1f}"
             print(f"    {view[0]} {view[1]} {name}: {at_stage} at the stage, {final:+.1f} at sign-off")
         if judged and row["failing"]:
-            failed.append(f"{STAGE_NAMES[stage]} {check}: {len(row['failing'])} endpoints met "
+            failed.append(f"{row['label']} {check}: {len(row['failing'])} endpoints met "
                           f"{row['margin_name']} and fail at sign-off")
     print()
 
     print("Most optimistic endpoints:")
     optimistic.sort(key=lambda item: -item[0])
-    for stage, check in checks:
-        shown = [item for item in optimistic if item[1:3] == (stage, check)][:args.show]
-        for change, _, _, view, name, start in shown:
-            print(f"  {STAGE_NAMES[stage]:20}{check:7}{change:+8.1f}  {view[0]} {view[1]}  {name} from {start}")
+    for key, row in rows.items():
+        shown = [item for item in optimistic if item[1] == key][:args.show]
+        for change, _, view, name, start in shown:
+            print(f"  {row['label']:{lw}}{key[1]:7}{change:+8.1f}  {view[0]} {view[1]}  {name} from {start}")
 
     if failed:
         print()

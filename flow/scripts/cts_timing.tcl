@@ -90,6 +90,22 @@ foreach entry $::macro_clock_pins {
   }
   set parent [[$best findITerm A] getNet]
 
+  # MACRO_CLOCK_LEVELS_UP more buffers up the tree clock the macro that
+  # much earlier than the registers around it, which takes hold time from
+  # its inputs and gives it to its outputs.
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS_UP)} {incr level} {
+    set driver ""
+    foreach parent_iterm [$parent getITerms] {
+      if {[$parent_iterm isOutputSignal]} {
+        set driver [$parent_iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+  }
+
   # The buffer stands outside the halo on the pin side of the macro
   set box [$macro getBBox]
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
