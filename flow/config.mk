@@ -116,11 +116,17 @@ export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
 
 # Each SRAM clock pin gets a buffer of its own, fed from the net above the
-# nearest register leaf buffer, or from this many buffer levels higher up,
-# which clocks the SRAM earlier than the registers around it. The signed-off
-# flow keeps 0; other values served the stage-margin trials (the layer RC
-# and stage margins record, section 7.5).
-export MACRO_CLOCK_LEVELS_UP ?= 0
+# nearest register leaf buffer (0), or from this many buffer levels higher
+# up, which clocks the SRAM earlier than the registers around it. The
+# fakerams ask 50 ps of hold at every corner, so on R13 (0) their inputs
+# took 1,018 hold buffers, the global route's estimate of those long nets
+# read hold up to 20 ps better than sign-off, and the hold ECO's buffer on
+# two SRAM pins of one net sped up the third by 14 ps: the stage-margin
+# check missed there by 15 ps. One level up (trial T6, the layer RC and
+# stage margins record, section 7.5) the global route took 7,354 hold
+# buffers against 8,082, the ECO found nothing to repair, every stage
+# margin covered its optimism, and setup rose from +96.8 to +112.8 ps.
+export MACRO_CLOCK_LEVELS_UP ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners, with margins set from the largest change of
