@@ -18,6 +18,7 @@ INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]x")
 LATCH_CELL = re.compile(r"^D[HL]Lx")
 AND_CELL = re.compile(r"^AND2x")
+NAND_CELL = re.compile(r"^NAND2x")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
@@ -158,7 +159,9 @@ def chain_ends(netlist):
     """AND gate pins that feed each scan output, with the gate's other pin.
 
     Repair may put buffers or pairs of inverters between the gate and the
-    port, so both are followed and the inverters counted."""
+    port, so both are followed and the inverters counted. It may also remap
+    the AND gate into a NAND gate and an inverter, so a NAND gate counts as
+    the gate with one inversion more."""
     ends = {}
     for chain in range(CHAINS):
         port = f"scan_out[{chain}]"
@@ -177,7 +180,9 @@ def chain_ends(netlist):
                 net = pins["A"]
                 inversions += 1
                 continue
-            if AND_CELL.match(cell):
+            if AND_CELL.match(cell) or NAND_CELL.match(cell):
+                if NAND_CELL.match(cell):
+                    inversions += 1
                 for pin in ("A", "B"):
                     ends[(name, pin)] = (chain, inversions)
             break
