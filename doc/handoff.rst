@@ -229,8 +229,8 @@ nearer than one spacing to any of them.
 7. Results
 ==========
 
-The figures below are from ``make handoff`` on layout run R13 (commit
-``3bb3248``). Each view's least period, which counts the 27 ps setup
+The figures below are from ``make handoff`` on layout run R16 (commit
+``da3c88e``). Each view's least period, which counts the 27 ps setup
 uncertainty, is given first.
 
 .. table::
@@ -239,10 +239,13 @@ uncertainty, is given first.
    Corner  Least period,  Least period,
            ``clk`` (ps)   ``pclk`` (ps)
    ======  =============  =============
-   SS      787.5          455.7
-   TT      615.2          329.0
-   FF      551.1          260.5
+   SS      805.5          447.0
+   TT      607.2          320.3
+   FF      542.4          251.1
    ======  =============  =============
+
+On R13 the ``clk`` figures were 787.5, 615.2 and 551.1 ps, and the
+``pclk`` figures 455.7, 329.0 and 260.5 ps.
 
 No compared port arc's worst path passes through an SRAM at SS. At TT and
 FF one does, and the notes file of each corner names it.
@@ -256,9 +259,9 @@ these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      -0.92        -0.15        +0.77              -0.06              0
-   TT      +0.75        -0.14        +0.46              -0.03              0
-   FF      -0.96        -0.14        +0.46              +0.01              0
+   SS      -0.75        -0.17        +0.75              -0.47              0
+   TT      +0.91        -0.15        +0.39              +0.02              0
+   FF      -0.93        -0.15        +0.49              +0.02              0
    ======  ===========  ===========  =================  =================  ======
 
 Every compared arc agrees within 1 ps at every corner. The view takes the

@@ -47,13 +47,32 @@ the fix.
    R11   draft       final      +117      0.00       +10.6     2         0      30440       routing
    R12   d95515b     final      +120      0.00       +9.4      0         0      30443       routing
    F4    d95515b     sign-off   +126      0.00       +7.1      --        0      30206       signoff-r12
-   R13   3bb3248     final      +87       0.00       +1.8      0         0      30526       signoff-r13
+   R13   3bb3248     final      +87       0.00       +1.8      1         0      30526       signoff-r13
    F6    3bb3248     sign-off   +97       0.00       +10.7     --        0      30301       signoff-r13
    F7    e9ee347     release    +97       0.00       +10.7     --        0      30301       signoff-r13
+   R14   draft       final      +87       0.00       +9.4      1         0      30617       rc_correlation
+   R15   draft       final      +69       0.00       +10.4     --        0      30677       rc_correlation
+   T2    draft       final      +54       0.00       +10.3     1         0      30631       rc_correlation
+   T3    draft       final      +133      0.00       +10.8     1         0      30549       rc_correlation
+   T4    draft       final      +107      0.00       +8.5      0         0      30458       rc_correlation
+   T5    draft       final      +60       0.00       +6.3      0         0      30547       rc_correlation
+   T6    draft       final      +103      0.00       +9.3      0         0      30421       rc_correlation
+   R16   da3c88e     final      +103      0.00       +9.3      0         0      30421       signoff-r16
+   F8    da3c88e     sign-off   +113      0.00       +11.2     --        0      30185       signoff-r16
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
+R14, R15 and T2 to T6 were trials of flow settings against the
+stage-margin miss of R13, made in the work tree (R14, R15) or in scratch
+copies of it (T2 to T6), and timed by sign-off's timing checks alone; the
+layer RC and stage margins record (section 7.5) gives their settings and
+results. R15's congestion report was overwritten before it was read, so its
+overflow is not given. T6 and R16 are the same layout, bit for bit. R13's
+overflow was first given here as 0; its congestion report lists one edge
+over the derated capacity by one track.
+
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
-during run F6, and later runs compare their main figures with it.
+during run F6, and again during run F8 on R16; later runs compare their main
+figures with the last record.
 
 The flow's own final slack of R13 (+87 ps) is below sign-off's (+97 ps).
 The flow times its final database with the SDC that it wrote after the

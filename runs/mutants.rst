@@ -40,6 +40,10 @@ catches mutant 110 (commit ``0d7289f``), ran the check with 8 jobs in
    all:     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 2 set aside)
    control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
+The whole sign-off run F8 on commit ``da3c88e`` (layout R16, same RTL and
+bench) ran the check with 8 jobs in 4,717 s and gave the same two lines,
+with mutants 7 and 28 surviving again.
+
 A first run in the working tree was discarded, because a case file of the
 apb_reset run changed while it ran and 13 mutants were counted as caught by
 a bench error that no mutant caused.

@@ -176,6 +176,14 @@ largest optimism of any of these, rounded up to a whole picosecond and
 never below zero. Endpoints beyond the 1,000 are still timed, and their
 largest optimism is printed beside.
 
+Where the flow gives SRAM inputs a hold margin of their own at global
+route (``GRT_MACRO_HOLD_MARGIN`` above 0), the global-route hold check
+splits in two rows: the SRAM inputs, over the 1,000 worst SRAM inputs at
+sign-off of each view and against ``GRT_HOLD_MARGIN`` plus that margin, and
+all other ends, over the 1,000 worst of those. Sign-off's timing facts name
+the macro pins. The final flow sets no such margin, so its report has one
+row.
+
 Separately, every endpoint in every view whose slack at global route meets
 that stage's flow margin must pass at sign-off. This is the specification's
 rule read directly, and it fails on the first endpoint that breaks it. An
@@ -211,6 +219,14 @@ within 14 ps. ``CTS_REPAIR_HOLD`` = 1 would repair it at the tree again, to
 margins are judged on the ``func`` mode alone, since ``shift`` runs at
 10 ns with over 4.7 ns of setup slack at every end; its setup change is
 printed beside.
+
+Two more settings served the trials of section 7.5.
+``GRT_MACRO_HOLD_MARGIN`` (0 in the final flow) raises the hold uncertainty
+of the SRAM clock pins during the global route's repair alone.
+``MACRO_CLOCK_LEVELS_UP`` (1 since R16, 0 before) feeds each SRAM's own
+clock buffer from that many buffer levels above the nearest register leaf
+buffer's input net, so that the SRAMs are clocked earlier than the
+registers around them.
 
 Where the flow sets no ``GRT_HOLD_MARGIN``, the check takes
 ``HOLD_SLACK_MARGIN``. The hold ECO repairs no setup
@@ -287,6 +303,16 @@ setup slack.
 
    rc_margins: miss: global route setup: GRT_SETUP_MARGIN = 34, measured 35
    rc_margins: miss: global route setup: 1 endpoints met GRT_SETUP_MARGIN and fail at sign-off
+
+The SRAM row of the global-route hold check was given trial T4's facts
+(section 7.5) with ``--margin GRT_MACRO_HOLD_MARGIN=10``, a target of 24 ps
+against the 27.3 ps measured, and failed with the line below; with T4's own
+16 ps it covered. A copy of T4's sign-off facts without their macro pins
+stopped the report (``lists no macro pin``, exit 1).
+
+::
+
+   rc_margins: miss: global route, SRAM inputs hold: GRT_HOLD_MARGIN + GRT_MACRO_HOLD_MARGIN = 24, measured 28
 
 The clock-tree hold optimism of T1 came at the write data of an SGE bank
 (``u_gather.g_bank[2].u_sge.u_macro/wd_in[27]`` at FF, +58.9 ps at the
@@ -440,8 +466,8 @@ tree (3,456 scan, 3,578 functional, 506 SRAM) and 1,980 at global route
 had taken 7,844. The saving is at scan inputs, 4,943 in R7 against 1,539
 in R12, while functional ends took 5,488 against 3,795.
 
-7.4 Run R13 (final)
--------------------
+7.4 Run R13
+-----------
 
 Layout run R13 keeps a port's single inverter at its pin (commit
 ``3bb3248``) and is otherwise R12's flow. Its whole sign-off run F6 (``make
@@ -526,6 +552,126 @@ none on R12.
    final layout  8,350  1,629  5,703       1,018  33     806
    ============  =====  =====  ==========  =====  =====  =====
 
+7.5 Trials against the stage-margin miss
+----------------------------------------
+
+Seven layouts were made from the six-path netlist to find a flow whose
+stage margins all cover their optimism. R14 and R15 were made in the work
+tree, T2 to T6 in scratch copies of it, each with the settings below on top
+of R13's flow (commit ``4a37cc3`` holds the settings, which the signed-off
+flow keeps off except as section 7.6 says). Each was timed by sign-off
+(``--only slack,electrical``, both passed in every trial) and measured with
+``make stage-margins``; the check's figures are in ps, rounded up, and its
+SRAM row exists only where ``GRT_MACRO_HOLD_MARGIN`` is set.
+
+.. table::
+
+   =====  ====  =====  =====  ========  ======  ======  ===========  =======  ====  ======
+   Run    SRAM  Tree   Tree   GRT hold  Setup   Hold    Clock tree   GRT      SRAM  Verdict
+          hold  setup  level  buffers   (ps)    (ps)    setup        hold     hold
+   =====  ====  =====  =====  ========  ======  ======  ===========  =======  ====  ======
+   R13    0     97     0      8,082     +96.8   +10.7   86           29 (14)  --    misses
+   R14    16    97     0      9,143     +96.9   +8.8    125 (97)     9        30    misses
+   R15    20    150    0      9,428     +77.9   +10.6   229 (150)    8        22    misses
+   T2     16    130    0      8,816     +68.8   +10.7   262 (130)    9        22    misses
+   T3     10    110    0      8,482     +134.9  +9.8    121 (110)    10       24    misses
+   T4     16    97     1      7,783     +111.3  +11.4   132 (97)     11       28    misses
+   T5     16    97     2      8,621     +71.5   +12.2   337 (97)     12       22    misses
+   T6     0     97     1      7,354     +112.8  +11.2   75           10       --    passes
+   =====  ====  =====  =====  ========  ======  ======  ===========  =======  ====  ======
+
+"SRAM hold" is ``GRT_MACRO_HOLD_MARGIN``, "Tree setup"
+``CTS_SETUP_MARGIN`` and "Tree level" ``MACRO_CLOCK_LEVELS_UP``. A margin
+in brackets is the flow's setting that the measured figure missed; the
+SRAM row's target is ``GRT_HOLD_MARGIN`` plus the SRAM margin. Setup is
+sign-off's worst at SS in ``func``, hold its worst at FF. The global-route
+setup and hold ECO rows covered their margins in every trial (at most 28
+and 7 ps against 40 and 8).
+
+An SRAM hold margin took every SRAM input above the hold ECO's margin, and
+in R14 to R15 and T2 to T4 the ECO had nothing to do, so it split no net.
+But the fakerams ask 50 ps of hold at every corner, and the buffers that
+meet it at FF cost two to three times their delay at SS. On the write data
+of the path SRAMs (``u_seq.g_bank[*].u_path.u_macro/wd_in``), at the end
+that set each trial's figure, the clock tree's view read 264 to 345 ps of
+setup slack and sign-off 83 to 171 ps, so the clock tree's setup optimism
+rose from 86 ps to between 121 and 262 ps. A larger tree margin did not follow it: the tree's repair then
+raised those ends' slack at the tree, and the hold buffers took it again
+(T2, R15). Clocking the SRAMs one buffer level earlier (T4) lowered the
+hold that their inputs need, and T6 did that without the SRAM margin: the
+global route placed 728 fewer hold buffers than on R13, no SRAM input fell
+below the ECO's margin, the ECO added no buffer, and every margin covered
+its optimism (clock tree setup 75 against 97, global route setup 25 against
+40 and hold 10 against 14, ECO hold 5 against 8). Two levels (T5) broke a
+reset-fed APB path at the tree (337 ps) and needed 107 ECO buffers. T6's
+setting is the flow of R16.
+
+7.6 Run R16 (final)
+-------------------
+
+Layout run R16 (commit ``da3c88e``) is R13's flow with the SRAMs clocked
+one buffer level up the tree, and bit for bit trial T6. Its whole sign-off
+run F8 (``make signoff`` from a clean clone of that commit) passed, and so
+did both parts of its ``make correlation``. The path correlation is below
+(1,000 paths, none lost).
+
+.. table::
+
+   ==========  ===========  ======  ======  ======  ======  =======
+   Estimate    Delay        Mean    P95     Max     Bias    Target
+   ==========  ===========  ======  ======  ======  ======  =======
+   fitted      arrival      1.26%   2.45%   3.03%   +1.19%  meets
+   fitted      data delay   2.06%   3.51%   5.87%   +1.89%  meets
+   platform    arrival      4.87%   6.16%   7.34%   +4.87%  meets
+   platform    data delay   3.63%   5.51%   9.50%   +3.63%  meets
+   ==========  ===========  ======  ======  ======  ======  =======
+
+The margins measured on R16 are below, against the flow's settings, in ps.
+
+.. table::
+
+   ============  =====  ========  =======  ====================================================
+   Stage         Check  Measured  Setting  Set by
+   ============  =====  ========  =======  ====================================================
+   placement     setup  351       none     ``u_apb.pin_wdata[3]/SI`` from ``scan_in[7]``, func SS
+   clock tree    setup  75        97       ``u_fb_skid.pin_data[12]/D`` from ``fb_data[12]``, func FF
+   clock tree    hold   40        none     ``u_gather.g_bank[0]`` SGE ``wd_in[9]``, func FF
+   global route  setup  25        40       ``u_seq.g_bank[2]`` path bank ``ce_in``, func SS
+   global route  hold   10        14       ``u_gather.g_bank[0]`` SGE ``wd_in[56]``, func FF
+   hold ECO      hold   5         8        ``u_apb.hold_wdata[31]/D``, func FF
+   ============  =====  ========  =======  ====================================================
+
+Every margin in use covers the optimism measured on the final run. Of
+193,040 endpoint views that met the global route's setup target and 193,020
+that met its hold target, none failed at sign-off.
+
+::
+
+   clock tree          setup         75  CTS_SETUP_MARGIN = 97   covers
+   global route        setup         25  GRT_SETUP_MARGIN = 40   covers
+   global route        hold          10  GRT_HOLD_MARGIN = 14    covers
+   hold ECO            hold           5  ECO_HOLD_MARGIN = 8     covers
+   global route        setup        40   193040     0  yes
+   global route        hold         14   193020     0  yes
+
+The largest global-route hold optimism is again at an SGE write-data pin,
+9.6 ps, and the 99th percentile is 4.0 ps. The hold buffers of R16 by cause
+are below. The hold ECO added none, against 146 on R13.
+
+.. table::
+
+   ============  =====  =====  ==========  =====  =====  =====
+   Stage         Added  Scan   Functional  SRAM   Mixed  Logic
+   ============  =====  =====  ==========  =====  =====  =====
+   clock tree    48     10     6           32     0      20
+   global route  7,354  1,605  5,432       316    34     500
+   hold ECO      0      0      0           0      0      0
+   final layout  7,402  1,615  5,438       348    34     520
+   ============  =====  =====  ==========  =====  =====  =====
+
+One global-route buffer (``hold15513``) reached no end within the trace
+and counts as open.
+
 8. Not covered and estimates
 ============================
 
@@ -547,7 +693,9 @@ clock-tree setup margin on R2, R5 and T1, the clock-tree hold change on T1
 and R12, and the hold buffers counted as SRAM, rests on the fakerams'
 typical-only views, derated by 10%, and is an estimate.
 
-The stage margins rest on the final run alone and on R7, R8 and R12 before it.
+The stage margins rest on the final run alone and on R7, R8, R12 and R13
+before it, and on the trials of section 7.5, which were timed by sign-off's
+timing checks alone.
 Hold is not judged at the clock tree, where no hold is repaired, and the
 placement's setup change, up to 348 ps on scan-input paths with ideal
 clocks, sets no margin, because placement repairs no timing.

@@ -9,8 +9,10 @@ Picabo-TXS Release 1.0
 1. Release
 ==========
 
-Release 1.0 is the commit that the README names as such, the one that
-adds this record's last edit. It holds the RTL frozen at six paths (commit
+Release 1.1 (layout R16, Picabo-TXS Release 1.1) replaces this release.
+
+Release 1.0 is the commit that adds this record's last edit before that
+replacement, ``57390ec``. It holds the RTL frozen at six paths (commit
 5718070), the layout flow of layout run R13 (commit ``3bb3248``), the bench
 of commit ``0d7289f`` and the records of the sign-off. Every target of the
 specification is met on R13, and the README's table gives each with its
@@ -95,6 +97,9 @@ below are known and stand in the records named.
   that the specification leaves to timing.
 - Every figure that involves an SRAM rests on the fakerams' typical-only
   views or on the specification's macro power, and is an estimate.
+- Found after the release: R13's global route left one gcell edge over the
+  derated capacity by one track, which the records of this release gave
+  as no overflow (Picabo-TXS Sign-off Run on R13, section 1).
 
 5. Earlier runs
 ===============

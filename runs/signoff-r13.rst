@@ -22,8 +22,14 @@ at its pin as it keeps a buffer.
    Port buffers: 1433 buffers and inverters kept at their pins, 0 ports without a cell of their own     (R13)
 
 R13 has the same pins, power grid, M7 blockages and scan chains as R12 (the
-DEF sections and the chain file compare equal). Global route ended with no
-overflow and detailed route with no violation. ``make handoff`` on R13
+DEF sections and the chain file compare equal). Detailed route ended with
+no violation. Global route left one gcell edge over the router's derated
+capacity, by one track (16 wires against 15, at x = 128.8 um, y = 68.4 um,
+by the pin edge of the staging macro ``u_buf_b_lo``), after the
+incremental routes that follow its repairs; the router's log says that
+real tracks were free there. This record first said that global route
+ended with no overflow, which was wrong: the congestion report of the run
+lists that edge. R16 has no such edge (Picabo-TXS Sign-off Run on R16). ``make handoff`` on R13
 passed, with every compared arc within 1 ps of the block at SS, TT and FF.
 
 2. Run F6
