@@ -158,7 +158,10 @@ wrapper.
 
 Clock gates are inferred at synthesis throughout, with ``ICGx*`` cells whose
 test enable is ``scan_en``. The SRAM clock pins hang on the register tree,
-not on a tree of their own.
+not on a tree of their own. Each SRAM has a clock buffer of its own, fed
+one buffer level above the leaf buffers of the registers around it, so
+that it is clocked a little earlier than they are. That lowers the hold
+time that the SRAM inputs need from the data path.
 
 4.2 Resets
 ----------
