@@ -75,8 +75,8 @@ The defaults are below.
    ``CLOCK_FANOUT``  64                                 largest load count of a clock net with a tree
    ================  =================================  =================================================
 
-The placed design is the input today. Once the flow writes a routed DEF and
-its netlist, ``M7_DEF``, ``SCAN_DEF`` and ``CLOCK_DEF`` are set to it.
+``make signoff`` runs the checks with ``SCAN_DEF``, ``M7_DEF``, ``CLOCK_DEF``
+and ``VT_NETLIST`` set to the final DEF.
 
 4. Method
 =========
@@ -88,8 +88,10 @@ The netlist is written from the DEF without tap, fill and decap cells. Each
 chain is traced from ``scan_in`` through the scan inputs, the lockup latches
 and any buffers and inverters to the gate at ``scan_out``, and from that gate
 through buffers and inverters to the port, and the order must equal the
-chain file. The inversions on the way give the chain's polarity,
-because each ASAP7 scan flop passes its state on from QN.
+chain file. The gate is an AND2 cell, or a NAND2 cell with an inverter
+after it where repair has remapped the AND gate, and a NAND2 counts as one
+inversion. The inversions on the way give the chain's polarity, because
+each ASAP7 scan flop passes its state on from QN.
 
 The four-state simulation holds ``scan_mode`` and ``scan_en`` at 1, drives
 ``clk`` and ``pclk`` from one 100 MHz clock and ties the functional inputs
@@ -156,9 +158,21 @@ rising arrival is read at every register and macro clock pin.
 5. Results
 ==========
 
-The checks were run by ``make signoff`` in run F6, on the final DEF of
-layout run R13 (commit ``3bb3248``), with 22,169 scan flops, 15 macros and
-88,034 standard cells besides tap, fill and decap cells. Logs are under
+The checks ran in the whole sign-off run F8, by ``make signoff`` on the
+final DEF of layout run R16 (commit ``da3c88e``), with 22,169 scan flops, 15
+macros and 87,023 standard cells besides tap, fill and decap cells. In F8
+``check-scan`` failed on chain 9, although the shift simulation passed on
+all 16 chains. The global route's repair had remapped the AND gate before
+``scan_out[9]`` into a NAND2 gate and an inverter, and the tracer knew only
+the AND2 cell, so it printed the line below.
+
+::
+
+   9   1385        1        1385  FAIL  after u_seq.feedback_score[10]$_DFFE_PP_ the chain reaches no scan input
+
+From commit ``1c5e32d`` the tracer takes the NAND2 cell as the gate, and
+``make checks`` then passed on the layout of F8 in the same clone. The table
+gives that run, and the floorplan check from F8 itself. Logs are under
 ``build/checks/``.
 
 .. table::
@@ -171,19 +185,22 @@ layout run R13 (commit ``3bb3248``), with 22,169 scan flops, 15 macros and
                                                                    in 1,498 tester cycles
    ``check-xreset``      ``rtl/*.sv``                     pass     no control output unknown over 437 ``clk`` and
                                                                    79 ``pclk`` edges
-   ``check-m7``          ``build/pnr/final.def``          pass     1,555 of 3,112 tracks free, 1,038 reserved and all
+   ``check-m7``          ``build/pnr/final.def``          pass     1,582 of 3,112 tracks free, 1,038 reserved and all
                                                                    free, 1,038 needed
    ``check-m7-fixture``  ``tests/cases/m7_strap.def``     pass     the strap in the reserved tracks is refused
-   ``check-vt``          ``build/pnr/final.def``          pass     SLVT 5.0% (4,437 cells)
-   ``check-clock``       ``build/pnr/final.def``          pass     ``clk`` registers 432 to 516 ps (mean 472),
-                                                                   macros 393 to 521 ps, by the placement
-                                                                   estimate; ``pclk`` registers 252 to 293 ps
+   ``check-vt``          ``build/pnr/final.def``          pass     SLVT 7.7% (6,711 cells)
+   ``check-clock``       ``build/pnr/final.def``          pass     ``clk`` registers 435.8 to 544.5 ps (mean
+                                                                   481.2) and macros 308.2 to 512.4 ps (mean
+                                                                   418.1), ``pclk`` registers 252.0 to 292.7 ps,
+                                                                   all by the placement estimate
    ``check-floorplan``   ``build/pnr/placed.def``         pass     every item of section 6
    ====================  ===============================  =======  ==================================================
 
 The clock report estimates wires from placement, so its arrivals are not
 sign-off's, which extracts the routed layout and judges skew at the port
-registers itself.
+registers itself. The macros see the clock earlier than the registers
+because R16 feeds each SRAM's own clock buffer from one buffer level
+further up the tree.
 
 Each check was also seen to fail on a bad input, as below.
 
@@ -194,6 +211,8 @@ Each check was also seen to fail on a bad input, as below.
    ================  ================================================  ===========================================
    ``check-scan``    the scan input of one flop of chain 6 tied low    chain 6 "reaches no scan input" in the
                                                                        netlist, and no shift length is found
+   ``check-scan``    the NAND2 gate before ``scan_out[9]`` made a      chain 9 "reaches no scan input" in the
+                     NOR2 gate in a copy of the R16 netlist            netlist, and no shift length is found
    ``check-xreset``  the reset of ``pkt_tvalid`` removed               ``pkt_tvalid`` unknown on 15 ``clk`` edges
    ``check-m7``      ``tests/cases/m7_strap.def``                      2 free and 2 reserved tracks free, 7 needed
    ``check-vt``      ``VT_MAX_PCT=5``                                  SLVT share 5.9% against at most 5%
@@ -204,8 +223,8 @@ Each check was also seen to fail on a bad input, as below.
                      55,000 um2
    ================  ================================================  ===========================================
 
-The M7 count and the clock report now run on the routed design, so the M7
-result counts signal wiring too.
+The M7 check reads the final DEF, so its count takes in the signal wiring
+too.
 
 6. Floorplan and scan check
 ===========================

@@ -18,10 +18,11 @@ list of reserved M7 stripes (``make handoff``). Its ports, registers and
 behaviour are specified in Picabo-TXS Interface, and its targets in
 Picabo-TXS Block Specification, section 2.
 
-The block is signed off. The whole sign-off run F6 on the final layout, run
-R13, ended in SIGNOFF PASS, and the project's own checks in the same run
-passed. Layout figures in this document come from these two runs, as section
-8 gives them.
+The block is signed off. The whole sign-off run F8 on the final layout, run
+R16, ended in SIGNOFF PASS. The project's scan check failed in that run on a
+limit of its own tracer, and the project's checks passed on the same layout
+once the tracer was corrected (Picabo-TXS Design Checks, section 5). Layout
+figures in this document come from these two runs, as section 8 gives them.
 
 2. Clocks and resets
 ====================
@@ -237,21 +238,25 @@ scan twin. Chains are shifted with ``scan_mode`` and ``scan_en`` high and the
 chain passes from the ``pclk`` tree to the ``clk`` tree. Each ``scan_in`` pin
 drives its chain through one buffer, and each ``scan_out`` pin is driven from
 the last flop through an AND gate with ``scan_mode`` and a buffer, so it is 0
-in operation. The chain file gives every chain's order. Each ASAP7 scan flop
-passes its state on from its inverting output, so a chain inverts once for
-every flop and once for every inverter that repair put between them. With
-``scan_mode`` high the resets are taken straight from ``rst_n`` and
-``presetn``, so the tester controls them. Section 8 gives the chain lengths.
+in operation. Repair may remap that gate into a NAND gate and an inverter, as
+it did in chain 9 of R16. The chain file gives every chain's order. Each
+ASAP7 scan flop passes its state on from its inverting output, so a chain
+inverts once for every flop and once for every inverter that repair put
+between them. With ``scan_mode`` high the resets are taken straight from
+``rst_n`` and ``presetn``, so the tester controls them. Section 8 gives the
+chain lengths.
 
 8. Layout figures
 =================
 
 Every layout figure of these notes stands in this section, with the run that
-gave it. Layout run R13 (commit ``3bb3248``) placed and routed the netlist of
-synthesis run S4 in the fixed outline at six paths. The whole sign-off run
-F6 rebuilt that commit from a clean clone, to the same netlist, final
-database and DEF bit for bit, and judged that layout. Figures marked as estimates rest on the fakeram models, as
-section 9 explains.
+gave it. Layout run R16 (commit ``da3c88e``) placed and routed the netlist of
+synthesis run S4 in the fixed outline at six paths. It differs from the
+earlier run R13 in one setting of the clock tree, which feeds each SRAM's own
+clock buffer one buffer level further up the tree (section 9). The whole
+sign-off run F8 rebuilt that commit from a clean clone, to the same netlist,
+final database and DEF bit for bit, and judged that layout. Figures marked
+as estimates rest on the fakeram models, as section 9 explains.
 
 The main figures are below.
 
@@ -260,46 +265,46 @@ The main figures are below.
    ====================================  ====================================  =====
    Figure                                Value                                 Run
    ====================================  ====================================  =====
-   Die                                   199.152 x 298.62 um (59,471 um2)      R13
-   Core                                  2.16 to 196.992 um by 3.24 to         R13
+   Die                                   199.152 x 298.62 um (59,471 um2)      R16
+   Core                                  2.16 to 196.992 um by 3.24 to         R16
                                          295.38 um
-   M7 tracks reserved                    1,038 of 3,112 in 33 stripes          R13
-   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch        R13
-   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch        R13
-   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um                R13
-   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                  R13
-   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, at an        R13
+   M7 tracks reserved                    1,038 of 3,112 in 33 stripes          R16
+   M9 supply straps, each net            18, 1.6 um wide, 10.8 um pitch        R16
+   M8 supply straps, each net            27, 1.6 um wide, 10.8 um pitch        R16
+   First M9 strap (VSS, VDD)             x = 5.376 um, 8.576 um                R16
+   First M8 strap (VSS, VDD)             y = 6.51 um, 9.71 um                  R16
+   Grid drop by the power-grid script    8.35 of 8.40 mV allowed, at an        R16
                                          assumed 150 mW (estimate)
-   Power (workload, TT)                  96.8 mW, of which the macros 70.7 mW  F6
+   Power (workload, TT)                  96.8 mW, of which the macros 70.7 mW  F8
                                          (estimate)
-   Clock slew at register clock pins     31.3 ps at TT                         F6
-   Scan flops                            22,169 in 16 chains                   R13
+   Clock slew at register clock pins     31.3 ps at TT                         F8
+   Scan flops                            22,169 in 16 chains                   R16
    ====================================  ====================================  =====
 
 The grid drop is the power-grid script's own estimate, with which it chose
 the strap pitch. It spreads an assumed 150 mW evenly over the core and holds
 the drop to 60% of the 2% limit.
 
-The static drop that run F6 measured on each rail at the workload's power,
+The static drop that run F8 measured on each rail at the workload's power,
 with each net fed at its 18 M9 straps, is below against the block's share of
 section 6.3. It is an estimate.
 
 .. table::
 
    ======  =============  ===================  ==========
-   Rail    Block's share  Static drop, F6      Remaining
+   Rail    Block's share  Static drop, F8      Remaining
    ======  =============  ===================  ==========
-   VDD     2% (14 mV)     1.05% (7.33 mV)      6.67 mV
-   VSS     2% (14 mV)     1.00% (6.99 mV)      7.01 mV
+   VDD     2% (14 mV)     1.09% (7.60 mV)      6.40 mV
+   VSS     2% (14 mV)     1.04% (7.26 mV)      6.74 mV
    ======  =============  ===================  ==========
 
 Both rails see their worst drop at the clock buffer ``clkbuf_5_6__f_clk``
-near (166.0, 78.0) um. On R12 (run F4) the drop was 9.01 mV, larger than
+near (166, 78) um. On R12 (run F4) the drop was 9.01 mV, larger than
 the script's figure although the power was lower, so the script's figure
 is no bound on the drop.
 
 The port budgets of section 3 count from the mean clock arrival at the
-block's registers. Run F6 measured it in the ``func`` mode as below, with
+block's registers. Run F8 measured it in the ``func`` mode as below, with
 the port skew (the largest distance of a port register's clock from that
 mean).
 
@@ -309,12 +314,17 @@ mean).
    Corner  ``clk`` arrival (ps)  ``clk`` port skew      ``pclk`` arrival      ``pclk`` port skew
                                  (ps)                   (ps)                  (ps)
    ======  ====================  =====================  ====================  =====================
-   SS      327.0                 15.2                   189.8                 6.9
-   TT      245.2                 10.8                   147.5                 8.5
-   FF      199.9                 11.8                   123.6                 8.9
+   SS      335.4                 18.0                   189.4                 3.3
+   TT      251.1                 14.5                   146.9                 5.1
+   FF      204.6                 12.3                   123.0                 5.8
    ======  ====================  =====================  ====================  =====================
 
-The pin positions of R13 are below, in um along the edge from the die's
+The SRAMs are clocked ahead of the registers. The clock report of the
+project's checks in run F8, which reads the slow Liberty and estimates wires
+from placement, gives a mean ``clk`` arrival of 418.1 ps at the 15 macros
+against 481.2 ps at the registers. It is an estimate (section 9).
+
+The pin positions of R16 are below, in um along the edge from the die's
 lower-left corner to the pin's centre. The pins are the same in the placed
 and the final DEF.
 
@@ -336,7 +346,7 @@ and the final DEF.
    ``clk``        south   1      x 135.564
    =============  ======  =====  ===================
 
-The reserved M7 stripes of R13 are below, as x ranges in um over the whole
+The reserved M7 stripes of R16 are below, as x ranges in um over the whole
 die height. Each holds 32 tracks at a pitch of 0.064 um, except the last,
 which holds 14. They are the stripes of placement P7, since the die has not
 moved.
@@ -359,7 +369,7 @@ moved.
    10      62.336 to 64.352    21      128.704 to 130.720  32      195.648 to 196.512
    ======  ==================  ======  ==================  ======  ==================
 
-The scan chains of R13 are below. The 133 ``pclk`` flops begin chains 5, 7,
+The scan chains of R16 are below. The 133 ``pclk`` flops begin chains 5, 7,
 8 and 9, and a lockup latch follows the last of them in each. Places count
 from 0 at ``scan_in``.
 
@@ -384,7 +394,12 @@ power. Every figure below rests on them and is an estimate.
   for each 256 x 128 or 64 x 256 macro from the specification.
 - The static IR drop and the strap pitch of the power grid, which follow from
   that power.
-- The clock arrival at the macros' clock pins.
+- The clock arrival at the macros' clock pins. Each SRAM's own clock buffer
+  is fed from the clock net one buffer level above the one that feeds the
+  nearest register leaf buffer, so the SRAMs are clocked earlier than the
+  registers around them (section 8). This eases the 50 ps hold that the
+  fakeram models ask at every SRAM input, and leaves less setup time on the
+  paths into the SRAMs.
 
 Section 8 marks the figures of these classes. The Liberty views of the
 block carry these estimates into chip timing.
