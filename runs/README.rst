@@ -59,6 +59,7 @@ the fix.
    T6    draft       final      +103      0.00       +9.3      0         0      30421       rc_correlation
    R16   da3c88e     final      +103      0.00       +9.3      0         0      30421       signoff-r16
    F8    da3c88e     sign-off   +113      0.00       +11.2     --        0      30185       signoff-r16
+   F9    d547c43     release    +113      0.00       +11.2     --        0      30185       signoff-r16
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the

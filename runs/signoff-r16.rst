@@ -140,3 +140,19 @@ The macros' power is the specification's estimate, and their timing views
 are typical only, so power, drop and every path through a macro are
 estimates. The DRC deck ran on 120 of the die's 600 windows, which the
 command draws at random. Mutants 7 and 28 survive, as in F6 (Picabo-TXS Mutant Record).
+
+5. Run F9
+=========
+
+``signoff run signoff/picabo_txs.toml --release`` ran as run F9 in the same
+clone on the same layout, at commit ``d547c43``, which adds F8's record to
+``runs/signoff.csv``. It took 100 minutes on 8 cores and passed with the
+release bars.
+
+::
+
+   SIGNOFF PASS picabo_txs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal F8's, and its record check found each recorded figure
+within its tolerance. The shared timing audit of the ``func`` mode at SS
+ran for 71 minutes (58 in F8), within the doubled time-out of 120 minutes.

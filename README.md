@@ -11,7 +11,7 @@ state, four SGE banks, six path banks and four staging macros.
 
 ![Floorplan](doc/floorplan.png)
 
-The picture is the final layout, run R13, drawn without routing by
+The picture is the final layout, run R16, drawn without routing by
 `make picture-floorplan` (script `flow/scripts/picture_floorplan.py`,
 committed with it). Each macro is outlined and named by its role, standard
 cells are coloured by the unit that their instance names give, and the bars
@@ -20,69 +20,79 @@ at the edges mark the port groups. The routed layout is in
 
 ## Status
 
-The block is **signed off**. The whole sign-off run F6 on layout run R13
-gave `SIGNOFF PASS` (29 checks passed, 5 not applicable). F6 was made by
-`make signoff` from a clean clone of commit 3bb3248 with an empty build
+The block is **signed off**. The whole sign-off run F8 on layout run R16
+gave `SIGNOFF PASS` (29 checks passed, 5 not applicable). F8 was made by
+`make signoff` from a clean clone of commit da3c88e with an empty build
 folder, and it rebuilt the netlist, the final database and the final DEF
-of R13 bit for bit. In the same target the project's own checks (scan
-shift through all 16 chains, no control output unknown after reset, the M7
-tracks, the SLVT share, the clock report), the floorplan check and the
-layer RC correlation passed. The RTL is frozen at six paths from commit
-5718070.
+of R16 bit for bit. In the same target the floorplan check, the layer RC
+correlation and the stage-margin check passed, every stage margin of the
+flow covering the optimism measured on R16. The project's own checks
+failed there on the scan tracer, which did not know a NAND gate at
+`scan_out`; from commit 1c5e32d they pass on F8's layout (scan shift
+through all 16 chains, no control output unknown after reset, the M7
+tracks, the SLVT share, the clock report). The RTL is frozen at six paths
+from commit 5718070.
 
 This commit is release 1.0, recorded in `runs/release-1.0.rst`. The run
-with the release bars (F7, on the same layout and clone) also gave `SIGNOFF
-PASS` (30 passed), and its figures equal F6's. The stage-margin check in
-`make signoff` misses on one end, as the first item below says, so that
-target ends with a failure.
+with the release bars (F9, on the same layout and clone) also gave `SIGNOFF
+PASS` (30 passed, its record check within tolerance), and its figures
+equal F8's.
+
+R16 differs from R13, on which release 1.0 was first named (commit
+57390ec), in one flow setting: each
+SRAM is clocked from one buffer level further up the clock tree. On R13 the
+stage-margin check missed at one SRAM input, where the hold ECO had split
+a net. R16 needs 948 fewer hold buffers, the ECO finds nothing to repair,
+and setup rose from +96.8 to +112.8 ps (`runs/signoff-r16.rst`, and the
+trials in `runs/rc_correlation.rst`, section 7.5).
 
 What is still open or weak:
 
-- The stage-margin check of `make signoff` fails on one end of R13: SGE
-  bank 1's `wd_in[32]` reads 29 ps of global-route hold optimism against
-  the 14 ps margin. The global route's own error there was 13.9 ps. The
-  hold ECO then buffered the two sibling SRAM pins on the same net, which
-  sped up this one, and the check charges that to the global route
-  (`runs/rc_correlation.rst`, section 7.4). The end passes at sign-off
-  (+10.7 ps), and no end that met a stage's target fails.
 - Two mutants survive the bench: the aligner's idle-term mutant (7), for
   which the equivalence proof gave no answer, and the flight-room cut
   condition (28), which changes only an order between queues that the
   specification leaves to timing (`runs/mutants.rst`).
 - Every figure that involves an SRAM rests on the fakerams' typical-only
   views or on the specification's power figures and is an estimate.
+- The stage margins are judged on one run at a time. Across the trial
+  layouts the clock tree's setup optimism ranged from 75 to 337 ps, up to
+  262 ps at SRAM write data wherever more hold buffers went there, so the
+  clock tree's 97 ps margin holds on R16 but would not survive a flow
+  change that adds such buffers.
+- R13 left one global-route edge over the derated capacity by one track,
+  which its records first gave as no overflow. R16 has none.
 
 ## Targets and results
 
 The table compares each target of the specification with the measurement
-of the final run. Sign-off figures are from run F6 on layout R13 (commit
-3bb3248, RTL of commit 5718070) and stand in `runs/signoff.csv`; bench
-figures are F6's bench runs. The run records in `runs/` give the details.
+of the final run. Sign-off figures are from run F8 on layout R16 (commit
+da3c88e, RTL of commit 5718070) and stand in `runs/signoff.csv`; bench
+figures are F8's bench runs. The run records in `runs/` give the details.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +96.8 ps (`func`, SS) | F6 |
-| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +10.7 ps (FF) | F6 |
-| Packet rate, 256-byte bodies | 5 cycles | 5.000 cycles | F6, bench `test=workload` |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +112.8 ps (`func`, SS) | F8 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +11.2 ps (FF) | F8 |
+| Packet rate, 256-byte bodies | 5 cycles | 5.000 cycles | F8, bench `test=workload` |
 | Packet rate, one queue and mixed lengths | one beat a cycle | 5.000 cycles (one queue), 34.000 cycles for 64- and 2-beat packets in turn (limit 34.34) | bench `test=rate`, commit 4077857 |
-| Send to first header, idle block | 10 cycles | 9 cycles | F6, bench `test=latency` |
-| Second queue's first packet (review R5, corrected) | next out after the first queue's first packet | asserted in `test=pending`; header 30 edges after its send | F6 |
-| DMA return storage | 256 beats | at most 255 beats in any run | F6, `bench_max_dma_beats_max` |
+| Send to first header, idle block | 10 cycles | 9 cycles | F8, bench `test=latency` |
+| Second queue's first packet (review R5, corrected) | next out after the first queue's first packet | asserted in `test=pending`; header 30 edges after its send | F8 |
+| DMA return storage | 256 beats | at most 255 beats in any run | F8, `bench_max_dma_beats_max` |
 | Instances before scan | 72,529, corrected from about 50,000 | 72,514 cells and 15 macros | synthesis S4, commit 4077857 |
-| SLVT share of cells | at most 32% | 5.0% of the final cells | `make checks`, F6 |
-| Outline | 3:2, 47% starting utilization | 199.152 x 298.62 um die, 47.01% starting, 53.7% final | F6 |
-| Die area | at most 60,000 um2 | 59,471 um2 | F6 |
-| Signal layers, M7 third kept free | M1 to M7, a third of the M7 tracks | M2 to M7; 1,038 of 3,112 tracks reserved and free | `make checks`, F6 |
-| Global-route overflow | none | none | R13 |
-| Static IR drop per rail | 2% | 1.05% (7.3 mV) at 96.8 mW | F6 |
-| Clock skew at port registers, clock slew | sign-off limits | 16.2 ps skew, 31.3 ps slew | F6 |
-| DRC, LVS, router violations | none | none | F6 |
-| Layer RC correlation at global route | 5% mean, 10% at P95 | 1.13% and 1.79% (arrival), 2.16% and 3.85% (data delay) | `make correlation`, F6 |
-| Stage margins | cover the slack change to sign-off | setup 97 and 40 ps against 86 and 38 measured; hold ECO 8 ps against 4; global-route hold 14 ps against 29 at one end (missed); no endpoint that met its global-route target fails | `make correlation`, F6 |
-| Hand-off views | Liberty port timing within a few ps of the block | within 1 ps at SS, TT and FF (3 ps allowed) | `make handoff`, R13 |
-| Scan | 16 balanced chains | 16 chains of 1,385 and 1,386 flops, all shifted | `make checks`, F6 |
-| Mutants caught | 85% of 30, 70% of 20 | 93% (28) and 100% (20) | F6 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | F6 |
+| SLVT share of cells | at most 32% | 7.7% of the final cells | `make checks`, F8 |
+| Outline | 3:2, 47% starting utilization | 199.152 x 298.62 um die, 47.01% starting, 53.4% final | F8 |
+| Die area | at most 60,000 um2 | 59,471 um2 | F8 |
+| Signal layers, M7 third kept free | M1 to M7, a third of the M7 tracks | M2 to M7; 1,038 of 3,112 tracks reserved and free | `make checks`, F8 |
+| Global-route overflow | none | none | R16 |
+| Static IR drop per rail | 2% | 1.09% (7.6 mV) at 96.8 mW | F8 |
+| Clock skew at port registers, clock slew | sign-off limits | 18.0 ps skew, 31.3 ps slew | F8 |
+| DRC, LVS, router violations | none | none | F8 |
+| Layer RC correlation at global route | 5% mean, 10% at P95 | 1.26% and 2.45% (arrival), 2.06% and 3.51% (data delay) | `make correlation`, F8 |
+| Stage margins | cover the slack change to sign-off | setup 97 and 40 ps against 75 and 25 measured; hold 14 ps against 10 at global route and 8 ps against 5 at the hold ECO; no endpoint that met its global-route target fails | `make correlation`, F8 |
+| Hand-off views | Liberty port timing within a few ps of the block | within 1 ps at SS, TT and FF (3 ps allowed) | `make handoff`, R16 |
+| Scan | 16 balanced chains | 16 chains of 1,385 and 1,386 flops, all shifted | `make checks` at 1c5e32d, F8 |
+| Mutants caught | 85% of 30, 70% of 20 | 93% (28) and 100% (20) | F8 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | F8 |
 
 The chip-level notes, with the layout figures that integration needs, are
 in `doc/integration.rst`, and the hand-off views in `doc/handoff.rst`.
