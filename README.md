@@ -38,11 +38,10 @@ with the release bars (F9, on the same layout and clone) also gave `SIGNOFF
 PASS` (30 passed, its record check within tolerance), and its figures
 equal F8's.
 
-R16 differs from R13, on which release 1.0 was first named (commit
-57390ec), in one flow setting: each
-SRAM is clocked from one buffer level further up the clock tree. On R13 the
-stage-margin check missed at one SRAM input, where the hold ECO had split
-a net. R16 needs 948 fewer hold buffers, the ECO finds nothing to repair,
+R16 differs from R13, on which release 1.0 stood before (commit 57390ec),
+in one flow setting: each SRAM is clocked from one buffer level further up
+the clock tree. On R13 the stage-margin check missed at one SRAM input,
+where the hold ECO had split a net. R16 needs 948 fewer hold buffers, the ECO finds nothing to repair,
 and setup rose from +96.8 to +112.8 ps (`runs/signoff-r16.rst`, and the
 trials in `runs/rc_correlation.rst`, section 7.5).
 
