@@ -17,6 +17,11 @@ AXI4-Stream as one header beat followed by its body beats. Every packet is
 given one of its destination's ``NUM_PATHS`` paths and that path's next
 sequence number.
 
+This document describes release 1.1. Release 1.1 adds one function to
+release 1.0: the block checks each DMA return's last flag against its own
+request and reports a wrong beat count in ``STATUS.DMA_ERROR`` (sections 6.2
+and 8.2). Ports, timing, packets and every other register are unchanged.
+
 All functional ports except the APB port are synchronous to the rising edge
 of ``clk``. The APB port is synchronous to ``pclk``. A byte lane ``i`` of a
 512-bit beat is bits ``8*i+7`` to ``8*i``, and byte 0 is the first byte of the
@@ -289,9 +294,23 @@ every outstanding request behind ``pld_tready``, which the block may hold low
 for any number of cycles.
 
 The block takes the lanes of each beat and the end of each request from the
-request itself, and does not read ``pld_tkeep`` or ``pld_tlast``. It does not
-check a return against its request, so a return with the wrong number of
-beats corrupts the payload of that request and of every later one.
+request itself, and does not read ``pld_tkeep``. A return with the wrong
+number of beats therefore corrupts the payload of that request and of every
+later one, since the block goes on taking beats by its own count.
+
+From release 1.1 the block reports such a return. On every beat that it
+takes as part of one of its requests, it compares ``pld_tlast`` with its own
+end of that request, the last of the beats counted in section 6.1. A beat
+with ``pld_tlast`` set that is not the request's last, or the request's last
+beat with ``pld_tlast`` clear, sets ``STATUS.DMA_ERROR``. A return one beat
+short thus sets it on its early last beat, and a return one beat long on the
+request's last beat. After a return one beat short the block waits for a
+beat that never comes, so ``STATUS`` reads ``IDLE`` 0 with ``DMA_ERROR`` 1
+until a core reset. Beats that the block drains while ``CTRL.ENABLE`` is 0
+(section 9.2) belong to none of its requests and are never compared, and no
+count from before a core reset takes part in a compare after it. Nothing
+else changes: the payload, the packets and the counters are exactly as in
+release 1.0, also after an error. Release 1.0 did not read ``pld_tlast``.
 
 7. Packet output
 ================
@@ -369,7 +388,7 @@ The registers are listed below.
    Offset  Name            Access  Reset         Fields
    ======  ==============  ======  ============  ==============================
    0x000   ``CTRL``        RW      0x0000_0040   [0] ENABLE, [6:4] MTU_SEL
-   0x004   ``STATUS``      RO      --            [0] IDLE
+   0x004   ``STATUS``      RO      --            [0] IDLE, [1] DMA_ERROR
    0x008   ``PARK_COUNT``  RO      0             packets parked, wrapping
    0x00C   ``PKT_COUNT``   RO      0             header beats sent, wrapping
    0x010   ``DROP_COUNT``  RO      0             descriptors dropped, wrapping
@@ -387,6 +406,11 @@ The registers are listed below.
 bytes. A write of ``CTRL`` with code 5 to 7 completes with ``apb_pslverr`` and
 has no effect. ``IDLE`` is 1 when no message is open or pending, no descriptor
 waits and every packet has left the block.
+
+``DMA_ERROR`` is 1 once a DMA return has ended on a wrong beat (section 6.2)
+and stays 1 until the core domain is reset. It reads 0 after that reset,
+from the first access that completes. It is new in release 1.1, where
+release 1.0 read 0.
 
 ``QUEUE_BUSY`` at ``0x400 + 4 * q`` reads 1 while the block holds a send to
 queue ``q`` that has not closed: from the edge that accepts the send on
@@ -432,8 +456,8 @@ From the first rising edge of ``clk`` after ``rst_n`` falls until it rises,
 ``wr_ready``, ``pld_tready``, ``fb_ready``, ``pkt_tvalid`` and ``dma_valid``
 are low. A transfer at that first edge is discarded with everything else.
 Every descriptor, open message, pending send, packet and beat inside the
-block is discarded, and the counters and ``CTRL`` return to their reset
-values. A packet that was leaving on ``pkt_`` stops without ``pkt_tlast``, and
+block is discarded, and the counters, ``CTRL`` and ``STATUS.DMA_ERROR``
+return to their reset values. A packet that was leaving on ``pkt_`` stops without ``pkt_tlast``, and
 the receiver must drop it.
 
 SGE entries, queue-state words and path records in the banks keep their

@@ -121,6 +121,13 @@ byte 0. The CRC unit computes each packet's CRC-32 from the same beats. Its
 loop, and a last beat is finished by a cascade of 32, 16, 8, 4, 2 and 1 byte
 stages.
 
+From release 1.1 the aligner also compares the last flag of every beat that
+it takes with the end of its head request, which it knows from its own beat
+count, and a mismatch sets a status bit that holds until the core reset. The
+flag rides in the payload skid buffer's word beside the data. Drained beats
+never reach the aligner, and its head count is loaded with each request, so
+nothing from before a reset is compared.
+
 3.4 Staging and output
 ----------------------
 
@@ -347,3 +354,26 @@ self-checking testbench checks the block against it, and its sustained run
 gives the measured packet rate and the activity for power. The sequencer's
 record updates were model-checked before its RTL was written, as Picabo-TXS
 Sequencer Protocol Models describes.
+
+10. Releases
+============
+
+Release 1.0 is the block as first signed off, on layout run R16. Release 1.1
+adds the DMA return check of the Picabo-TXS Interface document, sections 6.2
+and 8.2, as a functional ECO on release 1.0's routed database, without a new
+layout.
+
+The frozen RTL, layout scripts and settings of release 1.0 are not edited, so
+the build still makes release 1.0's database bit for bit. The change to the
+RTL, the reference model and the tests is one patch, which the build applies
+to a copy of the sources. The copy is synthesized whole, and the registers
+whose next state differs from release 1.0's synthesis are found by
+evaluating both netlists on the same random values at their common
+registers, ports and macro outputs. The fan-in cones of those registers are
+then copied from the new synthesis into release 1.0's routed database. No
+cell of that database moves. The new registers become scan flops in the
+shortest chains, their clocks join the leaf nets of neighbouring registers on
+the same clock or clock gate, and only the new and changed nets are repaired
+and routed again. Release 1.1 has its own sign-off configuration with the
+same limits, which also holds the ECO's database to release 1.0's placement,
+pins and outline.

@@ -90,6 +90,7 @@ The streams between units are listed below, with the sender first.
    ``fb``               top, seq        ``data[63:0]``
    ``rec``              cfg, seq        see 3.4
    ``creq``             apb, cfg        see 3.5
+   ``return_error``     align, cfg      a pulse, from release 1.1
    ===================  ==============  =========================================
 
 3.1 Cut
@@ -145,8 +146,11 @@ the request's last beat, and keeps at most 48.
 ``txs_align`` takes the bytes of each ``pld`` beat from the ``rinfo`` at the
 head of its request FIFO: the first beat of a request carries
 ``min(64 - lane, len)`` bytes from ``lane``, the later ones
-``min(64, rest)`` from lane 0, so ``keep`` and ``last`` of the ``pld``
-stream go unused. It packs each packet's payload into whole beats from byte
+``min(64, rest)`` from lane 0, so ``keep`` of the ``pld`` stream goes
+unused. In release 1.0 ``last`` goes unused too. From release 1.1,
+``txs_align`` raises ``return_error`` for one cycle when it takes a beat
+whose ``last`` differs from its own count reaching zero, and ``txs_cfg``
+holds it in ``STATUS.DMA_ERROR`` until the core reset. It packs each packet's payload into whole beats from byte
 0, and marks the packet's last beat with ``last``. ``txs_crc``
 sees the same ``abeat`` handshakes.
 
