@@ -24,7 +24,7 @@ RC_TIMER        = $(PNR_EXE) -exit -no_init -threads $(RC_THREADS)
 RC_ENV          = RC_TECH_TCL=$(abspath $(TECH_DIR))/tech.tcl RC_SDC=$(abspath sdc/$(TOP)_func.sdc) \
                   RC_SPEF=$(abspath $(RC_SPEF)) RC_COUNT=$(RC_COUNT)
 
-.PHONY: correlation rc-correlate rc-fit stage-margins hold-buffers
+.PHONY: correlation rc-correlate rc-fit stage-margins placed-timing hold-buffers
 
 # Runs one timing script: $(call rc_time,SCRIPT,STAGE,DATABASE,RC FILES,EXTRA)
 define rc_time
@@ -126,13 +126,29 @@ $(RC_MARGINS)/final/%.tsv: $(RC_RUN)/6_final.odb $(RC_SIGNOFF)/parasitics/SS.spe
 RC_STAGE_FILES = $(foreach stage,$(RC_STAGES),$(foreach mode,$(RC_MODES),$(foreach corner,$(RC_CORNERS),\
                    $(RC_MARGINS)/$(stage)/$(mode)_$(corner).tsv)))
 
+# The flow's margins, and the placement margin that no step of the flow reads
+RC_SETTINGS := flow/config.mk flow/margins.mk
+
 # Margins can be tried before they go into the flow's settings, for example
 # RC_MARGIN_ARGS="--margin GRT_SETUP_MARGIN=10".
 stage-margins: $(RC_STAGE_FILES)
 	python3 scripts/rc_margins.py report --signoff $(RC_SIGNOFF)/timing --stages $(RC_MARGINS) \
 	  --stage $(RC_STAGES) --mode $(RC_MODES) --corner $(RC_CORNERS) --count $(RC_COUNT) \
-	  --config flow/config.mk --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
+	  --config $(RC_SETTINGS) --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
 	  > $(RC_MARGINS)/margins.txt; status=$$?; cat $(RC_MARGINS)/margins.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Placed timing against the placement margin
+# ----------------------------------------------------------------------------
+
+# The placement stage's own view at SS, where setup is closest, so CI needs
+# only the placed database and no sign-off.
+PLACED_VIEW := func_SS
+
+placed-timing: $(RC_MARGINS)/place/$(PLACED_VIEW).tsv
+	python3 scripts/rc_margins.py placed --timing $< --view "$(subst _, ,$(PLACED_VIEW))" \
+	  --config $(RC_SETTINGS) --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
+	  > $(RC_MARGINS)/placed.txt; status=$$?; cat $(RC_MARGINS)/placed.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Hold buffers by cause

@@ -699,3 +699,139 @@ timing checks alone.
 Hold is not judged at the clock tree, where no hold is repaired, and the
 placement's setup change, up to 348 ps on scan-input paths with ideal
 clocks, sets no margin, because placement repairs no timing.
+
+9. Placement margin
+===================
+
+9.1 Class and setting
+---------------------
+
+The specification asks for a setup margin at placement too, although
+placement repairs no timing and no step of the flow reads one. The margin
+is kept outside the flow's settings, in ``flow/margins.mk``, so that the
+inputs of the release 1.0 layout stay as they are. The stage-margin report
+and CI read it from there. Both of its values come from layout R16, with
+the stage files and sign-off output of its whole sign-off run F8, read by
+``scripts/rc_margins.py report`` without new timing sessions.
+
+The largest change at placement on R16 is +350.5 ps, at
+``u_apb.pin_wdata[3]/SI`` from ``scan_in[7]``. That end and 43 others, which
+the timer groups as ``path delay``, are bounded by ``set_max_delay
+-ignore_clock_latency``: the two resets and the crossings between ``clk``
+and ``pclk``, among them the scan inputs of the APB registers. Their launch
+counts from the port budget's reference pin, at the ideal clock edge before
+the tree and at the mean clock arrival after it, while their capture takes
+no latency. Their change at placement is therefore the tree's insertion
+delay, whatever the wires. A margin of 351 ps (39% of the period) would
+measure the tree and not the placement's estimate, and would put 8,721 of
+the 48,209 clocked endpoints at SS below it, against 867 below 134 ps. The
+margin is set from the clocked paths and judged on them alone. The bounds
+form a row of their own without a verdict, printed with their count, their
+largest change and that reason. From the clock tree on they count from the built tree, and the
+clock tree's row covers them (their largest change there is +16.9 ps).
+
+The placement lines of the report on F8's data are below, first as F8 wrote
+them and then with the margin.
+
+::
+
+   placement           setup        351  none                    --        func SS, u_apb.pin_wdata[3]$_DFF_P_/SI from scan_in[7] (+350.5)
+   Placement, clocked paths alone (no port bound): largest optimism +133.7
+
+   placement, clocked  setup        134  PLACE_SETUP_MARGIN = 134  covers    func SS, u_crc.sum_term64[12]$_DFFE_PP_/D from u_crc.part_low[69]$_DFFE_PP_/QN (+133.7)
+   placement, bounds   setup        351  none                      left out  func SS, u_apb.pin_wdata[3]$_DFF_P_/SI from scan_in[7] (+350.5)
+     placement, clocked: 867 endpoint views below PLACE_SETUP_MARGIN, largest gain to sign-off +206.1 (func SS, u_seq.g_bank[0].u_path.u_macro/ce_in from u_seq.entry_tag[0][3]$_DFFE_PP_/QN), PLACE_SETUP_RECOVERY = 206 within
+     placement, bounds left out: 88 endpoint views in func, largest change +350.5. Ends under set_max_delay -ignore_clock_latency count from the ideal clock edge at placement and from the mean clock arrival after the tree, so their change is the tree's insertion delay. The clock tree's row judges them.
+
+The figures of the placement row before and after are these.
+
+.. table::
+
+   ============================  ========================  ============================
+   Figure                        Before                    After
+   ============================  ========================  ============================
+   ends judged                   none                      clocked, 2,000 endpoint views
+   largest change, judged ends   --                        +133.7 ps
+   setting                       none                      ``PLACE_SETUP_MARGIN`` = 134
+   verdict                       --                        covers
+   bounds                        in the same row           own row, 88 endpoint views,
+                                                           +350.5 ps, left out
+   ============================  ========================  ============================
+
+The rows of the other stages are unchanged. The placement row also joins
+the table of endpoints that meet their stage's target, without a verdict
+(192,085 endpoint views met 134 ps at placement, and none failed at
+sign-off).
+
+9.2 Placed timing in CI
+-----------------------
+
+The margin alone says that sign-off gives an endpoint at least its placed
+slack less 134 ps. On R16, 867 clocked endpoint views in ``func`` were below
+134 ps at placement, the worst at +13.0 ps (``u_seq.entry_best[0][1]/D``),
+and sign-off gave every one of them at least +112.8 ps. The clock tree's
+repair lifted them, and its log gives a worst slack of -123.1 ps before the
+repair and +118.6 ps after. The largest gain from placement to sign-off at
+such an end was +206.1 ps, at the chip enable of path bank 0 (+27.4 ps
+placed, +233.5 ps at sign-off). ``PLACE_SETUP_RECOVERY`` is that gain
+rounded down, 206 ps, and the report fails when the setting is above the
+gain measured.
+
+``make placed-timing`` times ``3_place.odb`` with the stage-margin script
+in ``func`` at SS and fails when the worst clocked slack less
+``PLACE_SETUP_MARGIN`` is below minus ``PLACE_SETUP_RECOVERY``, which is a
+worst placed slack below -72 ps. CI runs it after placement. On R16's
+placed database it took 4 s at four threads, wrote a stage file equal to
+F8's byte for byte, and passed:
+
+::
+
+   clocked             48209    +13.0  u_seq.entry_best[0][1]$_DFFE_PP_/D from u_seq.feedback_at[1]$_DFFE_PP_/QN
+   bounds, left out       44   +488.2  u_apb.pin_addr[2]$_DFF_P_/SI from scan_in[5]
+   Worst clocked slack less the margin: -121.0, allowed down to -PLACE_SETUP_RECOVERY = -206.
+
+9.3 Checks on a bad input
+-------------------------
+
+Each rule was seen to fail as below, on F8's data for the report and on
+R16's placed database for the placed timing. The CI step was tried in a
+copy of the script's step function, which ran only that step on R16's
+database, once as it stands and once with the recovery at 100 ps. It
+printed ``PASS  placed-timing  (4 s)``, then the failure with the last
+lines of its log, and ``1 passed, 1 failed``.
+
+.. table::
+
+   ===============  ============================================  ==============================================
+   Rule             Bad input                                     Printed, exit 1
+   ===============  ============================================  ==============================================
+   report           ``--margin PLACE_SETUP_MARGIN=100``, and      ``miss: placement, clocked setup:
+                    the same with 133                             PLACE_SETUP_MARGIN = 100, measured 134``
+   report           ``--margin PLACE_SETUP_RECOVERY=207``         ``miss: placement, clocked setup:
+                                                                  PLACE_SETUP_RECOVERY = 207, largest gain
+                                                                  measured 206``
+   report           the flow's settings without                   ``none of PLACE_SETUP_MARGIN is set``
+                    ``flow/margins.mk``
+   placed timing    ``--margin PLACE_SETUP_RECOVERY=100``         ``miss: placed worst clocked setup +13.0 less
+                                                                  PLACE_SETUP_MARGIN = 134 is -121.0, below
+                                                                  -100``
+   placed timing    a copy of the ``func`` SDC with ``clk`` at    ``miss: placed worst clocked setup -116.0 less
+                    780 ps                                        PLACE_SETUP_MARGIN = 134 is -250.0, below
+                                                                  -206``
+   ===============  ============================================  ==============================================
+
+The make targets ran as ``make stage-margins`` with ``RC_DIR`` holding links
+to F8's stage files and ``-o`` on the timing scripts, and as ``make
+placed-timing`` with ``RC_RUN`` on F8's copy of R16's databases.
+
+9.4 Not covered
+---------------
+
+Both values rest on R16 alone. The recovery was reached at one endpoint and
+is no capacity of the repair, so a placement that passes CI can still miss
+at sign-off. CI judges ``func`` at SS only, where the placed worst slack is
++13.0 ps against +228.5 ps at FF. An ECO on the routed layout adds
+endpoints that the placed database does not hold. A stage-margin report of
+an ECO layout with R16's earlier stages counts any of them among the worst
+endpoints as lost, which fails the placement row as it fails the clock-tree
+and global-route rows.

@@ -29,6 +29,7 @@ REPAIR_SWITCHES = {
     ("cts", "hold"): "CTS_REPAIR_HOLD",
 }
 FLOW_MARGINS = {
+    ("place", "setup"): ("PLACE_SETUP_MARGIN",),
     ("cts", "setup"): ("CTS_SETUP_MARGIN",),
     ("cts", "hold"): ("CTS_HOLD_MARGIN", "HOLD_SLACK_MARGIN"),
     ("grt", "setup"): ("GRT_SETUP_MARGIN",),
@@ -42,6 +43,21 @@ FLOW_MARGINS = {
 # ends form a row of their own, judged against the sum.
 CLASS_MARGINS = {
     ("grt", "hold"): ("GRT_MACRO_HOLD_MARGIN", "SRAM inputs"),
+}
+
+# Ends that a stage's margin leaves out, by the path group that the stage's
+# timer gives them: group, row name and the reason printed beside the row
+LEFT_OUT = {
+    ("place", "setup"): ("path delay", "bounds",
+                         "Ends under set_max_delay -ignore_clock_latency count from the ideal clock edge "
+                         "at placement and from the mean clock arrival after the tree, so their change is "
+                         "the tree's insertion delay. The clock tree's row judges them."),
+}
+
+# Credit for the later stages' repair that CI's placed timing allows, never
+# more than the largest gain measured at a clocked end below the margin
+RECOVERY_SETTINGS = {
+    ("place", "setup"): "PLACE_SETUP_RECOVERY",
 }
 
 # Every endpoint that meets this stage's targets must pass sign-off
@@ -101,12 +117,13 @@ def stage_slacks(path):
     return table
 
 
-def flow_settings(path, overrides):
+def flow_settings(paths, overrides):
     values = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(-?[\d.]+)\s*$", line)
-        if match:
-            values[match.group(1)] = float(match.group(2))
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(-?[\d.]+)\s*$", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
     for item in overrides:
         name, value = item.split("=", 1)
         values[name] = float(value)
@@ -130,7 +147,9 @@ def report(args):
               if not (stage == "place" and check == "hold")]
     # A stage and check with a class margin gives two rows: the class's ends
     # and all other ends, which together are the stage's ends. Each row
-    # takes the worst endpoints of its own class in each view.
+    # takes the worst endpoints of its own class in each view. A stage whose
+    # margin leaves a class out splits the same way, and only the first row
+    # is judged.
     rows_wanted = []
     for stage, check in checks:
         if (stage, check) in CLASS_MARGINS and settings.get(CLASS_MARGINS[(stage, check)][0], 0) > 0:
@@ -138,10 +157,12 @@ def report(args):
             for view in views:
                 if not signoff[view]["macro_pins"]:
                     raise SystemExit(f"rc_margins: sign-off's timing of {view[0]} {view[1]} lists no macro pin")
+        elif (stage, check) in LEFT_OUT:
+            rows_wanted += [(stage, check, "kept"), (stage, check, "left")]
         else:
             rows_wanted.append((stage, check, None))
 
-    classes = any(cls for _, _, cls in rows_wanted)
+    classes = any(cls in ("other", "macro") for _, _, cls in rows_wanted)
     print(f"Stage margins of {args.run}: for each sign-off mode, corner and check, the "
           f"{args.count} worst endpoints at sign-off"
           + (", of each class where a stage gives one a margin of its own" if classes else ""))
@@ -161,21 +182,24 @@ def report(args):
     timings = {}
     for stage, check, cls in rows_wanted:
         row = {"views": {}, "window": [], "all": [], "lost": 0, "met": 0, "failing": [],
-               "worst": None, "clocked": []}
+               "worst": None, "below": 0, "gain": None}
         names = FLOW_MARGINS.get((stage, check), ())
         switch = REPAIR_SWITCHES.get((stage, check))
-        if switch and settings.get(switch, 1) == 0:
+        if (switch and settings.get(switch, 1) == 0) or cls == "left":
             names = ()
         margin_name = next((name for name in names if name in settings), None)
         margin = settings.get(margin_name)
         if names and margin is None:
-            raise SystemExit(f"rc_margins: none of {', '.join(names)} is set in {args.config}")
+            raise SystemExit(f"rc_margins: none of {', '.join(names)} is set in {' '.join(args.config)}")
         if cls == "macro" and margin is not None:
             extra = CLASS_MARGINS[(stage, check)][0]
             if extra not in settings:
-                raise SystemExit(f"rc_margins: {extra} is not set in {args.config}")
+                raise SystemExit(f"rc_margins: {extra} is not set in {' '.join(args.config)}")
             margin_name = f"{margin_name} + {extra}"
             margin += settings[extra]
+        recovery_name = RECOVERY_SETTINGS.get((stage, check)) if margin is not None else None
+        if recovery_name and recovery_name not in settings:
+            raise SystemExit(f"rc_margins: {recovery_name} is not set in {' '.join(args.config)}")
         for view in views:
             if (stage, view) not in timings:
                 timings[(stage, view)] = stage_slacks(
@@ -185,9 +209,14 @@ def report(args):
                 raise SystemExit(f"rc_margins: no {check} endpoint timed at {stage} in {view[0]} {view[1]}")
             macro_pins = signoff[view]["macro_pins"]
             final = signoff[view][check]
-            if cls is not None:
+            if cls in ("other", "macro"):
                 final = {name: value for name, value in final.items()
                          if (name in macro_pins) == (cls == "macro")}
+            elif cls is not None:
+                # An end missing at the stage stays in the judged row, as lost
+                group = LEFT_OUT[(stage, check)][0]
+                final = {name: value for name, value in final.items()
+                         if (name in timed and timed[name][2] == group) == (cls == "left")}
             ranked = sorted(final, key=lambda name: (final[name][0], name))
             view_max = None
             for name in ranked[:args.count]:
@@ -200,8 +229,6 @@ def report(args):
                 if check == "setup" and view[0] not in args.setup_mode:
                     continue
                 row["window"].append(change)
-                if timed[name][2] != "path delay":
-                    row["clocked"].append(change)
                 if row["worst"] is None or change > row["worst"][0]:
                     row["worst"] = (change, view, name, timed[name][1])
                 optimistic.append((change, (stage, check, cls), view, name, timed[name][1]))
@@ -218,18 +245,32 @@ def report(args):
                     row["met"] += 1
                     if slack < 0:
                         row["failing"].append((view, name, timed[name][0], slack))
+
+                # Slack that the later stages gave an end below the target
+                if recovery_name and timed[name][0] < margin and view[0] in args.setup_mode:
+                    row["below"] += 1
+                    gain = slack - timed[name][0]
+                    if row["gain"] is None or gain > row["gain"][0]:
+                        row["gain"] = (gain, view, name, timed[name][1])
+        label = STAGE_NAMES[stage]
+        if cls == "macro":
+            label += ", " + CLASS_MARGINS[(stage, check)][1]
+        elif cls == "kept":
+            label += ", clocked"
+        elif cls == "left":
+            label += ", " + LEFT_OUT[(stage, check)][1]
         if not row["window"]:
-            raise SystemExit(f"rc_margins: no endpoint of sign-off found at {stage}"
-                             + (f" among the {cls} ends" if cls else ""))
+            raise SystemExit(f"rc_margins: no endpoint of sign-off found for the row {label}")
+        row["label"] = label
         row["margin_name"] = margin_name
         row["margin"] = margin
+        row["recovery_name"] = recovery_name
         row["measured"] = max(0, math.ceil(max(row["window"])))
-        row["label"] = STAGE_NAMES[stage] + (", " + CLASS_MARGINS[(stage, check)][1] if cls == "macro" else "")
         rows[(stage, check, cls)] = row
 
     # Column widths: those of a report without class rows, wider with them
     lw = max(20, max(len(row["label"]) for row in rows.values()) + 1)
-    sw = 24 if not classes else 46
+    sw = 26 if not classes else 46
 
     # Largest optimism by view
     heads = "".join(f"{view[0] + ' ' + view[1]:>11}" for view in views)
@@ -249,9 +290,6 @@ def report(args):
         print(f"{row['label']:{lw}}{check:7}{len(change):7d}{change[0]:+8.1f}"
               f"{percentile(change, 0.01):+8.1f}{percentile(change, 0.5):+8.1f}"
               f"{sum(change) / len(change):+8.1f}{percentile(change, 0.99):+8.1f}{change[-1]:+8.1f}")
-    place = rows.get(("place", "setup", None))
-    if place and place["clocked"]:
-        print(f"Placement, clocked paths alone (no port bound): largest optimism {max(place['clocked']):+.1f}")
     print()
 
     # Measured margins against the flow's
@@ -268,9 +306,28 @@ def report(args):
                 failed.append(f"{row['label']} {check}: {setting}, measured {row['measured']}"
                               + (f", {row['lost']} endpoints not found" if row["lost"] else ""))
         else:
-            setting, verdict = "none", "--"
+            setting, verdict = "none", "left out" if cls == "left" else "--"
         print(f"{row['label']:{lw}}{check:7}{row['measured']:9d}  {setting:{sw}}{verdict:10}"
               f"{view[0]} {view[1]}, {name} from {start} ({change:+.1f})")
+
+    # Ends left out of a margin, and the repair credit of a judged row
+    for (stage, check, cls), row in rows.items():
+        if cls == "left":
+            print(f"  {row['label']} left out: {len(row['window'])} endpoint views in "
+                  f"{' '.join(args.setup_mode) if check == 'setup' else 'every mode'}, largest change "
+                  f"{row['worst'][0]:+.1f}. {LEFT_OUT[(stage, check)][2]}")
+        if row["recovery_name"]:
+            setting = f"{row['recovery_name']} = {settings[row['recovery_name']]:g}"
+            if row["gain"] is None:
+                print(f"  {row['label']}: no end below {row['margin_name']}, so {setting} is not measured")
+                continue
+            gain, view, name, start = row["gain"]
+            within = settings[row["recovery_name"]] <= math.floor(gain)
+            print(f"  {row['label']}: {row['below']} endpoint views below {row['margin_name']}, largest gain "
+                  f"to sign-off {gain:+.1f} ({view[0]} {view[1]}, {name} from {start}), "
+                  f"{setting} {'within' if within else 'above'}")
+            if not within:
+                failed.append(f"{row['label']} {check}: {setting}, largest gain measured {math.floor(gain)}")
     print()
 
     # Endpoints that met the flow's target and still fail
@@ -304,6 +361,54 @@ def report(args):
         sys.exit(1)
 
 
+# ----------------------------------------------------------------------------
+# Placed timing
+# ----------------------------------------------------------------------------
+
+def placed(args):
+    settings = flow_settings(args.config, args.margin)
+    for name in ("PLACE_SETUP_MARGIN", "PLACE_SETUP_RECOVERY"):
+        if name not in settings:
+            raise SystemExit(f"rc_margins: {name} is not set in {' '.join(args.config)}")
+    margin = settings["PLACE_SETUP_MARGIN"]
+    recovery = settings["PLACE_SETUP_RECOVERY"]
+    group, left_name, reason = LEFT_OUT[("place", "setup")]
+    timed = stage_slacks(args.timing)["setup"]
+    clocked = sorted((slack, name, start) for name, (slack, start, kind) in timed.items() if kind != group)
+    bounds = sorted((slack, name, start) for name, (slack, start, kind) in timed.items() if kind == group)
+    if not clocked:
+        raise SystemExit(f"rc_margins: no clocked setup endpoint in {args.timing}")
+
+    # The worst clocked end less the margin is the least that sign-off can
+    # be expected to give it before any repair
+    worst, name, start = clocked[0]
+    floor = worst - margin
+    below = sum(1 for slack, _, _ in clocked if slack < margin)
+    passed = floor >= -recovery
+    print(f"Placed timing of {args.run}, {args.view}, ideal clocks and the placement estimate, in ps")
+    print()
+    print(f"  {'Class':18}{'Ends':>7}{'Worst':>9}  Endpoint")
+    print(f"  {'clocked':18}{len(clocked):7d}{worst:+9.1f}  {name} from {start}")
+    if bounds:
+        print(f"  {left_name + ', left out':18}{len(bounds):7d}{bounds[0][0]:+9.1f}  {bounds[0][1]} from {bounds[0][2]}")
+    print()
+    print(f"Clocked ends below PLACE_SETUP_MARGIN = {margin:g}: {below}, which the later stages must repair.")
+    print(f"Worst clocked slack less the margin: {floor:+.1f}, allowed down to "
+          f"-PLACE_SETUP_RECOVERY = -{recovery:g}.")
+    if bounds:
+        print(f"The {left_name} are left out. {reason}")
+    print()
+    print("Worst clocked endpoints, placed slack and the same less the margin:")
+    for slack, name, start in clocked[:args.show]:
+        print(f"  {slack:+8.1f} {slack - margin:+8.1f}  {name} from {start}")
+    print()
+    if not passed:
+        print(f"rc_margins: miss: placed worst clocked setup {worst:+.1f} less PLACE_SETUP_MARGIN = {margin:g} "
+              f"is {floor:+.1f}, below -{recovery:g}")
+        sys.exit(1)
+    print("rc_margins: placed timing within the placement margin and the later stages' recovery")
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -316,11 +421,21 @@ report_parser.add_argument("--corner", nargs="+", default=["SS", "FF"])
 report_parser.add_argument("--setup-mode", nargs="+", default=["func"],
                            help="modes whose setup change sets a margin; shift runs at 10 ns, far from failing")
 report_parser.add_argument("--count", type=int, default=1000, help="worst endpoints of each view")
-report_parser.add_argument("--config", required=True, help="the flow's settings (config.mk)")
-report_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the flow's value")
+report_parser.add_argument("--config", nargs="+", required=True,
+                           help="the flow's settings (config.mk) and the placement margin (margins.mk)")
+report_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the file's value")
 report_parser.add_argument("--run", required=True, help="run named in the report")
 report_parser.add_argument("--show", type=int, default=3, help="optimistic endpoints listed a row")
 report_parser.set_defaults(handler=report)
+
+placed_parser = commands.add_parser("placed", help="placed setup against the placement margin")
+placed_parser.add_argument("--timing", required=True, help="placement stage file of one view (MODE_CORNER.tsv)")
+placed_parser.add_argument("--view", required=True, help="mode and corner named in the report")
+placed_parser.add_argument("--config", nargs="+", required=True, help="settings files that hold the margin")
+placed_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the file's value")
+placed_parser.add_argument("--run", required=True, help="run named in the report")
+placed_parser.add_argument("--show", type=int, default=5, help="worst clocked endpoints listed")
+placed_parser.set_defaults(handler=placed)
 
 arguments = parser.parse_args()
 arguments.handler(arguments)
