@@ -16,7 +16,10 @@ kept for the chip, the SLVT share and the clock tree's insertion delay. Each
 is a make target in ``checks/checks.mk`` and reads files that the flow has
 already written, so it never starts synthesis or layout. ``make checks`` runs
 them all and fails if any fails. A sixth, ``make check-floorplan``, holds the
-placed design to the floorplan and scan targets (section 6).
+placed design to the floorplan and scan targets, and ``make
+check-floorplan-eco`` holds an ECO layout to those that an ECO can change
+(section 6). CI also judges the placed design's setup against the placement
+margin with ``make placed-timing`` (section 7).
 
 A check fails when its input is missing, when a line of it can't be read, or
 when its simulation or script ends in an error. The simulator and its options
@@ -196,6 +199,24 @@ gives that run, and the floorplan check from F8 itself. Logs are under
    ``check-floorplan``   ``build/pnr/placed.def``         pass     every item of section 6
    ====================  ===============================  =======  ==================================================
 
+The ECO floorplan check and the placed timing came after F8. Both were run
+on R16's files from the work tree and passed, as below. R16's final DEF and
+chain file stood in for an ECO's own, which did not exist yet.
+
+.. table::
+
+   ========================  ==================================  =======  ==============================================
+   Target                    Input                               Result   Figures
+   ========================  ==================================  =======  ==============================================
+   ``check-floorplan-eco``   ``build/pnr/placed.def``,           pass     every item of section 6 on the placed DEF;
+                             ``build/pnr/final.def``,                     on the final DEF 1,539 pins in the placed
+                             ``build/pnr/scan_chains.txt``                order, 1,038 of 3,112 M7 tracks reserved, 16
+                                                                          chains of 1,385 to 1,386 flops, all 22,173
+                                                                          chained cells present
+   ``placed-timing``         ``3_place.odb`` of R16              pass     worst clocked setup +13.0 ps, less the
+                                                                          134 ps margin -121.0 ps against -206 ps
+   ========================  ==================================  =======  ==============================================
+
 The clock report estimates wires from placement, so its arrivals are not
 sign-off's, which extracts the routed layout and judges skew at the port
 registers itself. The macros see the clock earlier than the registers
@@ -221,6 +242,24 @@ Each check was also seen to fail on a bad input, as below.
                      205.0 x 307.5 um
    floorplan check   a copy of the limits with the die bound at        die 59,471 um2 against 55,000 fails
                      55,000 um2
+   ECO floorplan     a copy of R16's final DEF with ``pkt_tdata[0]``   the pin sides fail at ``pkt_tdata[0]``, and
+                     moved to the west edge                            the order at the east edge's position 253
+                                                                       and the west edge's position 75
+   ECO floorplan     a copy of R16's final DEF with ``pkt_tdata[0]``   the order fails at the east edge's position 253
+                     and ``pkt_tdata[1]`` swapped
+   ECO floorplan     a copy of R16's chain file with the last flop of  chains of 1,385 to 1,389 fail
+                     chains 0 to 3 moved to the end of chain 10
+   ECO floorplan     a copy of R16's final DEF without its M7 routing  the M7 tracks (0 of 3,112 reserved), the
+                     blockages, and a chain file with one flop         positions, the chained flops in the DEF,
+                     renamed, chain 1's position 5 dropped and chain   the scan flops on no chain (2) and the
+                     15's last flop marked a synchronizer              chain end fail
+   ECO floorplan     a copy of R16's final DEF with ``pkt_tdata[0]``   the pin layers and the supply item (1 shape)
+                     on M8 and an M7 supply stripe at x = 3.0 um, in   fail
+                     a reserved track
+   placed timing     ``RC_MARGIN_ARGS="--margin                        -121.0 ps against at least -100 fails
+                     PLACE_SETUP_RECOVERY=100"``
+   placed timing     a copy of the functional SDC with ``clk`` at      worst clocked slack -116.0 ps, less the
+                     780 ps                                            margin -250.0 ps against -206, fails
    ================  ================================================  ===========================================
 
 The M7 check reads the final DEF, so its count takes in the signal wiring
@@ -265,3 +304,58 @@ line of its output.
                    within one flop; no scan flop off a chain; no chain ending on
                    a synchronizer's first stage
    ==============  ==============================================================
+
+An ECO on the routed layout keeps the placement, so its outline, macros,
+regions, density and utilization are those of the placed DEF, which it
+does not write again. Its own final DEF holds fill and decap cells, which
+would read near 100% in the density bins (R16's final DEF reads 100% over
+the datapath region, with bins up to 104%). ``make check-floorplan-eco``
+therefore runs every item above on the placed DEF, and then the items below
+on the ECO's final DEF (``FLOORPLAN_ECO_DEF``) and the chain file that the
+ECO wrote (``FLOORPLAN_ECO_CHAINS``). Its output names the DEF of each group
+of lines, and each ECO line begins with ``ECO``. Both variables default to
+R16's final DEF and chain file, which stand in until an ECO has its own.
+The target reads the files as they stand and never starts the layout.
+
+.. table::
+
+   ==============  ==============================================================
+   Group           Items on the ECO's final DEF
+   ==============  ==============================================================
+   Pins            every signal pin on its edge by prefix, ``pkt_`` above the
+                   queue-state macro, pins on M1 to M7; the same pins as the
+                   placed DEF, each edge in the same order
+   Layers          a third of the M7 tracks under routing blockages; no supply
+                   shape or via on M7 in them
+   Scan            16 chains in the chain file, positions from 0 without a
+                   gap; lengths within one flop; every chained flop and lockup
+                   latch in the DEF as a scan flop or latch; every scan flop of
+                   the DEF on a chain; no chain ending on a synchronizer's first
+                   stage
+   ==============  ==============================================================
+
+The chains are read from the chain file and not traced through the final
+DEF's nets. The placed design's trace, run on R16's final DEF, lost chains
+8 to 13. ``check-scan`` traces and shifts the chains on the final netlist.
+
+7. Placed timing
+================
+
+Placement repairs no timing, and its estimate is optimistic by up to the
+placement margin ``PLACE_SETUP_MARGIN`` of ``flow/margins.mk``. An
+endpoint's placed slack less that margin is therefore the least that
+sign-off can be expected to give it before any repair, and the clock tree
+and global route must make up the rest. ``PLACE_SETUP_RECOVERY`` is the
+largest slack that they have been seen to add to such an endpoint. Both
+are derived in Picabo-TXS Layer RC and Stage Margins, section 9.
+
+``make placed-timing`` times the placed database (``3_place.odb``) in the
+``func`` mode at SS with ideal clocks and the placement estimate, in the
+same session as the placement row of the stage margins. It fails when the
+worst clocked setup slack less ``PLACE_SETUP_MARGIN`` is below minus
+``PLACE_SETUP_RECOVERY``. Endpoints under a ``set_max_delay`` bound are
+listed beside it and not judged, for the reason given in that section. CI
+runs it after placement, and it takes about 4 s. A pass does not promise
+that sign-off will pass, since the recovery was reached at one endpoint and
+is no capacity of the repair. It stops a placement that needs more from the
+later stages than they have given on this block.

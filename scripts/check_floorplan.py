@@ -61,7 +61,7 @@ def read_settings(paths):
     return values
 
 
-def read_def(path):
+def read_def(path, with_nets=True):
     """Die, components, pins, nets, blockages and supply wiring of a DEF."""
     design = {"components": {}, "pins": {}, "nets": defaultdict(list), "blockages": [],
               "tracks": {}, "vias": {}, "supply": [], "units": 1000.0}
@@ -103,7 +103,7 @@ def read_def(path):
                 "x": int(placed.group(1)) / design["units"], "y": int(placed.group(2)) / design["units"],
                 "layers": set(re.findall(r"\+ LAYER (\w+)", entry))}
 
-    for entry in section("NETS").split(";"):
+    for entry in section("NETS").split(";") if with_nets else []:
         name = re.search(r"^\s*- (\S+)", entry)
         if name:
             for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry):
@@ -134,6 +134,10 @@ def masters_by_size(lef_paths):
     return sizes
 
 
+def plain_name(name):
+    return name.replace("\\", "")
+
+
 def box_of(component, sizes):
     width, height = sizes[component["master"]]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -145,6 +149,130 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def pin_side_items(result, design, queue_top, prefix=""):
+    """Every signal pin on the edge of its prefix, on M1 to M7."""
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    wrong = []
+    for name, pin in design["pins"].items():
+        edge = next((side for pattern, side in PIN_EDGES if fnmatch.fnmatch(name, pattern)), None)
+        at = {"west": abs(pin["x"] - die_x0) < 0.5, "east": abs(pin["x"] - die_x1) < 0.5,
+              "south": abs(pin["y"] - die_y0) < 0.5, "north": abs(pin["y"] - die_y1) < 0.5}
+        if edge is None or not at[edge] or (name.startswith("pkt_") and pin["y"] <= queue_top):
+            wrong.append("%s (%s)" % (name, edge or "no edge"))
+    result.check(not wrong, prefix + "pins: %d signal pins on their edges by prefix" % len(design["pins"])
+                 + (", but %d not, such as %s" % (len(wrong), ", ".join(wrong[:3])) if wrong else ""))
+    result.check(all(pin["layers"] <= set(SIGNAL_LAYERS) for pin in design["pins"].values()),
+                 prefix + "layers: signal pins on M1 to M7 only")
+
+
+def pins_by_edge(design):
+    """Pin names of each edge in order along it, west to east or south to north."""
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    edges = defaultdict(list)
+    for name, pin in design["pins"].items():
+        if abs(pin["x"] - die_x0) < 0.5:
+            edges["west"].append((pin["y"], name))
+        elif abs(pin["x"] - die_x1) < 0.5:
+            edges["east"].append((pin["y"], name))
+        elif abs(pin["y"] - die_y0) < 0.5:
+            edges["south"].append((pin["x"], name))
+        elif abs(pin["y"] - die_y1) < 0.5:
+            edges["north"].append((pin["x"], name))
+        else:
+            edges["inside"].append((pin["x"], name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def m7_items(result, design, prefix=""):
+    """A third of the M7 tracks under routing blockages, and no supply shape in them."""
+    start, count, step = design["tracks"]["M7"]
+    stripes = [box for layer, box in design["blockages"] if layer == "M7"]
+    tracks = [(start + index * step) / design["units"] for index in range(count)]
+    blocked = sum(any(box[0] <= x <= box[2] for box in stripes) for x in tracks)
+    result.check(3 * blocked >= len(tracks), prefix + "layers: %d of %d M7 tracks under routing blockages"
+                 % (blocked, len(tracks)))
+    touching = 0
+    for layer, wire_width, x0, y0, x1, via in design["supply"]:
+        if via:
+            if "M7" not in design["vias"].get(via, ()):
+                continue
+            span = (x0, x0)
+        elif layer == "M7":
+            span = (x0 - wire_width / 2, x0 + wire_width / 2)
+        else:
+            continue
+        touching += any(span[0] < box[2] and box[0] < span[1] for box in stripes)
+    result.check(touching == 0, prefix + "layers: %d supply shapes or vias on M7 in reserved tracks" % touching)
+
+
+def read_chains(path):
+    """Chain file lines as (chain, position, instance, kind), unscanned flops left out."""
+    entries = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#") or fields[0] == "-":
+                continue
+            if len(fields) < 5:
+                raise SystemExit("check_floorplan: %s: unreadable line: %s" % (path, line.rstrip()))
+            entries.append((int(fields[0]), int(fields[1]), fields[2], " ".join(fields[4:])))
+    return entries
+
+
+def synchronizer_end_item(result, entries, chains, prefix=""):
+    last = {}
+    for chain, position, _, kind in entries:
+        if chain not in last or position > last[chain][0]:
+            last[chain] = (position, kind)
+    result.check(all(index in last and "synchronizer" not in last[index][1] for index in range(chains)),
+                 prefix + "scan: no chain ends on a synchronizer's first stage")
+
+
+def eco_items(result, args, placed, queue, chains):
+    """Pins, M7 reservation and scan chains of an ECO's final DEF and chain file."""
+    print("ECO layout %s with chains %s: pins, M7 reservation and scan chains" % (args.eco_def, args.eco_chains))
+    print("      outline, utilization, macros, regions and density stay judged on the placed design above,"
+          " because placement is frozen and fill and decap cells would count in the density bins")
+    eco = read_def(args.eco_def, with_nets=False)
+
+    # Pins: sides by prefix, and each edge in the order of the placed design
+    pin_side_items(result, eco, queue[3], "ECO ")
+    before, after = pins_by_edge(placed), pins_by_edge(eco)
+    differing = []
+    for edge in sorted(set(before) | set(after)):
+        old, new = before.get(edge, []), after.get(edge, [])
+        if old != new:
+            index = next((i for i, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+            differing.append("%s edge at position %d has %s for %s" % (
+                edge, index, new[index] if index < len(new) else "nothing", old[index] if index < len(old) else "nothing"))
+    result.check(not differing, "ECO pins: %d pins, every edge in the placed design's order" % len(eco["pins"])
+                 + (", but the %s" % ", the ".join(differing) if differing else ""))
+
+    m7_items(result, eco, "ECO ")
+
+    # Scan chains from the ECO's own chain file
+    entries = read_chains(args.eco_chains)
+    by_chain = defaultdict(list)
+    for chain, position, inst, kind in entries:
+        by_chain[chain].append((position, kind))
+    gapless = all(sorted(position for position, _ in stages) == list(range(len(stages))) for stages in by_chain.values())
+    result.check(sorted(by_chain) == list(range(chains)) and gapless,
+                 "ECO scan: %d chains in the chain file, positions from 0 without a gap" % len(by_chain))
+    lengths = [sum(1 for _, kind in by_chain.get(index, []) if kind.startswith("flop")) for index in range(chains)]
+    result.check(max(lengths) - min(lengths) <= 1 and sum(lengths) > 0,
+                 "ECO scan: %d flops, chains of %d to %d" % (sum(lengths), min(lengths), max(lengths)))
+    masters = {plain_name(name): c["master"] for name, c in eco["components"].items()}
+    absent = [inst for _, _, inst, kind in entries
+              if not masters.get(inst, "").startswith("SDF" if kind.startswith("flop") else "DLL")]
+    result.check(not absent, "ECO scan: %d chained flops and lockup latches in the DEF"
+                 % (len(entries) - len(absent)) + (", but not %s" % ", ".join(absent[:3]) if absent else ""))
+    chained = {inst for _, _, inst, _ in entries}
+    unchained = sorted(name for name, master in masters.items() if master.startswith("SDF") and name not in chained)
+    result.check(not unchained, "ECO scan: %d scan flops of the DEF on no chain" % len(unchained)
+                 + (", such as %s" % ", ".join(unchained[:3]) if unchained else ""))
+    synchronizer_end_item(result, entries, chains, "ECO ")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -153,12 +281,17 @@ def main():
     parser.add_argument("--chains", help="the chain order written by the flow")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that the outline was derived from")
     parser.add_argument("--limits", required=True, help="the sign-off limits, which bound the die area")
+    parser.add_argument("--eco-def", help="an ECO's final DEF, held to the pin, M7 and chain items")
+    parser.add_argument("--eco-chains", help="the chain order that the ECO wrote")
     args = parser.parse_args()
+    if bool(args.eco_def) != bool(args.eco_chains):
+        parser.error("--eco-def and --eco-chains go together")
 
     settings = read_settings([args.tech, args.config])
     design = read_def(args.def_path)
     sizes = masters_by_size(settings["TECH_CELL_LEFS"].split() + settings["TECH_MACRO_LEFS"].split())
     result = Failures()
+    print("Placed design %s: outline, utilization, macros, regions, density, pins, layers and scan" % args.def_path)
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     halo = float(settings["MACRO_HALO"])
     components = design["components"]
@@ -290,41 +423,12 @@ def main():
                  "density: datapath region (x %.1f to %.1f, y %.1f to %.1f) %.0f%%, %.0f um bins up to %.0f%%"
                  % (region[0], region[2], region[1], region[3], 100 * total, DENSITY_BIN, 100 * peak))
 
-    # Pin sides
-    queue_top = queue[3]
-    wrong = []
-    for name, pin in design["pins"].items():
-        edge = next((side for pattern, side in PIN_EDGES if fnmatch.fnmatch(name, pattern)), None)
-        at = {"west": abs(pin["x"] - die_x0) < 0.5, "east": abs(pin["x"] - die_x1) < 0.5,
-              "south": abs(pin["y"] - die_y0) < 0.5, "north": abs(pin["y"] - die_y1) < 0.5}
-        if edge is None or not at[edge] or (name.startswith("pkt_") and pin["y"] <= queue_top):
-            wrong.append("%s (%s)" % (name, edge or "no edge"))
-    result.check(not wrong, "pins: %d signal pins on their edges by prefix" % len(design["pins"])
-                 + (", but %d not, such as %s" % (len(wrong), ", ".join(wrong[:3])) if wrong else ""))
-
-    # Routing layers: signals on M1 to M7, a third of M7 kept free
+    # Pin sides and routing layers: signals on M1 to M7, a third of M7 kept free
+    pin_side_items(result, design, queue[3])
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     result.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and settings["TECH_MAX_ROUTING_LAYER"] == "M7",
                  "layers: signal routing %s to %s" % (low, high))
-    result.check(all(pin["layers"] <= set(SIGNAL_LAYERS) for pin in design["pins"].values()),
-                 "layers: signal pins on M1 to M7 only")
-    start, count, step = design["tracks"]["M7"]
-    stripes = [box for layer, box in design["blockages"] if layer == "M7"]
-    tracks = [(start + index * step) / design["units"] for index in range(count)]
-    blocked = sum(any(box[0] <= x <= box[2] for box in stripes) for x in tracks)
-    result.check(3 * blocked >= len(tracks), "layers: %d of %d M7 tracks under routing blockages" % (blocked, len(tracks)))
-    touching = 0
-    for layer, wire_width, x0, y0, x1, via in design["supply"]:
-        if via:
-            if "M7" not in design["vias"].get(via, ()):
-                continue
-            span = (x0, x0)
-        elif layer == "M7":
-            span = (x0 - wire_width / 2, x0 + wire_width / 2)
-        else:
-            continue
-        touching += any(span[0] < box[2] and box[0] < span[1] for box in stripes)
-    result.check(touching == 0, "layers: %d supply shapes or vias on M7 in reserved tracks" % touching)
+    m7_items(result, design)
 
     # Scan chains, traced through the nets
     chains = int(settings["SCAN_CHAINS"])
@@ -388,14 +492,11 @@ def main():
     unchained = sum(1 for c in components.values() if c["master"].startswith("SDF")) - sum(lengths)
     result.check(unchained == 0, "scan: %d scan flops on no chain" % unchained)
     if args.chains:
-        with open(args.chains) as handle:
-            listed = [line.split() for line in handle if line.strip() and not line.startswith("#")]
-        ends = defaultdict(lambda: None)
-        for fields in listed:
-            if fields[0] != "-":
-                ends[int(fields[0])] = fields
-        result.check(all(ends[index] is not None and "synchronizer" not in ends[index] for index in range(chains)),
-                     "scan: no chain ends on a synchronizer's first stage")
+        synchronizer_end_item(result, read_chains(args.chains), chains)
+
+    # ECO layout: only what an ECO on the frozen placement can change
+    if args.eco_def:
+        eco_items(result, args, design, queue, chains)
 
     print("%d checks failed" % result.count if result.count else "all checks passed")
     return 1 if result.count else 0
