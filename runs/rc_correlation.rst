@@ -41,6 +41,8 @@ facts under ``timing/MODE/CORNER/``. The targets below run the work.
    ``make hold-buffers``   hold buffers of each stage by cause, a count that
                            fails only when it cannot be made
                            (``hold_buffers/hold_buffers.txt``)
+   ``make placed-timing``  the placed design's worst clocked setup slack at
+                           SS against the placement margin (section 9.2)
    ``make rc-fit``         rewrites ``flow/tech/layer_rc_fit.tcl``, only when
                            asked for
    ======================  ====================================================
@@ -193,7 +195,8 @@ endpoint that fails at sign-off and is missing at the stage fails it too.
 -----------------
 
 Each stage's repair aims at one setting of ``flow/config.mk``, and the
-check compares it with the margin measured. The settings and the runs that
+check compares it with the margin measured. Placement repairs no timing,
+so its margin stands outside the flow's settings, in ``flow/margins.mk``. The settings and the runs that
 set them are below.
 
 .. table::
@@ -201,7 +204,8 @@ set them are below.
    ==============  =====  ======================  ======  ==========================
    Stage           Check  Setting                 Value   Set from
    ==============  =====  ======================  ======  ==========================
-   placement       setup  none                    --      no repair aims at a margin
+   placement       setup  ``PLACE_SETUP_MARGIN``  134 ps  run R16, clocked paths
+                                                          (section 9)
    clock tree      setup  ``CTS_SETUP_MARGIN``    97 ps   run R5 (section 7.2)
    clock tree      hold   none                    --      no hold repair at the tree
                                                           (``CTS_REPAIR_HOLD`` = 0)
@@ -229,9 +233,8 @@ buffer's input net, so that the SRAMs are clocked earlier than the
 registers around them.
 
 Where the flow sets no ``GRT_HOLD_MARGIN``, the check takes
-``HOLD_SLACK_MARGIN``. The hold ECO repairs no setup
-and the placement step none at all, so their setup rows are printed
-without a verdict. A margin can be tried before it goes into the flow, for
+``HOLD_SLACK_MARGIN``. The hold ECO repairs no setup, so
+its setup row is printed without a verdict. A margin can be tried before it goes into the flow, for
 example ``RC_MARGIN_ARGS="--margin CTS_HOLD_MARGIN=45"``.
 
 5. Hold buffers by cause
@@ -696,9 +699,10 @@ typical-only views, derated by 10%, and is an estimate.
 The stage margins rest on the final run alone and on R7, R8, R12 and R13
 before it, and on the trials of section 7.5, which were timed by sign-off's
 timing checks alone.
-Hold is not judged at the clock tree, where no hold is repaired, and the
-placement's setup change, up to 348 ps on scan-input paths with ideal
-clocks, sets no margin, because placement repairs no timing.
+Hold is not judged at the clock tree, where no hold is repaired. The
+placement margin leaves out the ends under a ``set_max_delay`` bound, whose
+change at placement, up to 351 ps on scan-input paths with ideal clocks,
+is the tree's insertion delay (section 9).
 
 9. Placement margin
 ===================
