@@ -2,7 +2,7 @@
 # handoff.mk -- views of the routed block for chip integration
 # ============================================================================
 
-HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
@@ -11,11 +11,18 @@ HANDOFF_SCRIPTS  ?= flow/scripts
 # The routed block as the layout flow leaves it, after the hold repair. The
 # files are named by absolute path, which no rule of the layout flow makes,
 # so the hand-off reads them as they are and never starts a layout run.
+# Another release's views are built by naming its files here and a
+# HANDOFF_DIR of its own.
 HANDOFF_ODB      ?= $(PNR_RESULTS)/6_final.odb
 HANDOFF_DEF      ?= $(PNR_WORK)/final.def
 HANDOFF_GDS      ?= $(PNR_WORK)/final.gds
 HANDOFF_CHAINS   ?= $(PNR_WORK)/scan_chains.txt
 HANDOFF_TECH_DIR ?= $(abspath $(TECH_DIR))
+
+# Parasitics that the SDCs' port budgets are measured on and checked with,
+# with the corner in place of %. The default is the hand-off's own SPEF, and
+# sign-off's extraction ($(SIGNOFF_OUT)/parasitics/%.spef) can be named instead.
+HANDOFF_PARASITICS ?= $(HANDOFF_DIR)/spef/$(TOP)_%.spef
 
 HANDOFF_TOOL      = $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SESSION  := $(HANDOFF_SCRIPTS)/handoff_session.tcl
@@ -32,14 +39,15 @@ HANDOFF_LEF      := $(HANDOFF_DIR)/lef/$(TOP).lef
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(corner).lib)
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(TOP)_$(corner).spef)
 HANDOFF_NETLIST  := $(HANDOFF_DIR)/verilog/$(TOP).v
-HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode).sdc)
-HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/sdc/$(TOP)_views.sdc
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                      $(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/work/$(TOP)_views.sdc
 HANDOFF_STRIPES  := $(HANDOFF_DIR)/tech/m7_stripes.txt
 HANDOFF_TECH     := $(addprefix $(HANDOFF_DIR)/tech/,tech.mk tech.tcl dont_use.txt m7_reserve.tcl \
                       layer_rc_fit.tcl stage_margins.mk)
 
 handoff-views: $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) \
-               $(HANDOFF_DIR)/verilog/scan_chains.txt $(HANDOFF_SDCS) $(HANDOFF_VIEW_SDC) $(HANDOFF_TECH)
+               $(HANDOFF_DIR)/verilog/scan_chains.txt $(HANDOFF_SDCS) $(HANDOFF_TECH)
 
 # The views are built and held to the block
 handoff: handoff-views handoff-check
@@ -83,14 +91,34 @@ $(HANDOFF_DIR)/verilog/scan_chains.txt: $(HANDOFF_CHAINS)
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Each mode's SDC as sign-off reads it
-$(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: sdc/$(TOP)_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+handoff_spef = $(subst %,$(1),$(HANDOFF_PARASITICS))
+
+# Each mode's SDC at each corner, with the port budgets as numbers measured
+# on the routed block. The sign-off SDCs are not handed on, because they
+# take the budgets from the sign-off command's own Tcl.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: sdc/$(TOP)_$(1).sdc $(HANDOFF_ODB) $(call handoff_spef,$(2)) \
+                                         $(HANDOFF_SESSION) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl scripts/handoff_sdc.py
+	mkdir -p $$(@D) $(HANDOFF_DIR)/work $(HANDOFF_DIR)/log
+	$$(HANDOFF_ENV) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$(abspath $$<) \
+	  HANDOFF_SPEF=$$(abspath $(call handoff_spef,$(2))) \
+	  HANDOFF_SDC_EFFECTIVE=$$(abspath $(HANDOFF_DIR)/work/$(TOP)_$(1)_$(2)_effective.sdc) \
+	  HANDOFF_SDC_TIMING=$$(abspath $(HANDOFF_DIR)/work/$(TOP)_$(1)_$(2)_timing.jsonl) \
+	  $$(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_DIR)/log/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/log/sdc_$(1)_$(2).log; exit 1; }
+	grep "^handoff:" $(HANDOFF_DIR)/log/sdc_$(1)_$(2).log
+	python3 scripts/handoff_sdc.py --template $$< --out $$@ \
+	  --effective $(HANDOFF_DIR)/work/$(TOP)_$(1)_$(2)_effective.sdc \
+	  --timing $(HANDOFF_DIR)/work/$(TOP)_$(1)_$(2)_timing.jsonl
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # The timing views are written from the functional SDC with the port driver
 # on the data inputs alone. A driver on a clock port would count its delay
-# into every arc of the view.
+# into every arc of the view. The file reads the sign-off command's Tcl, so
+# it stays a working file and is not handed on.
 $(HANDOFF_VIEW_SDC): sdc/$(TOP)_func.sdc
 	mkdir -p $(@D)
 	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
@@ -135,11 +163,16 @@ $(HANDOFF_DIR)/tech/m7_reserve.tcl $(HANDOFF_DIR)/tech/layer_rc_fit.tcl: $(HANDO
 HANDOFF_MARGINS := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
                    GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_MACRO_HOLD_MARGIN ECO_HOLD_MARGIN
 
-$(HANDOFF_DIR)/tech/stage_margins.mk: flow/config.mk
+# Placement repairs no timing, so its margin stands outside the flow's
+# settings and is handed on beside them
+HANDOFF_PLACE_MARGINS := PLACE_SETUP_MARGIN PLACE_SETUP_RECOVERY
+
+$(HANDOFF_DIR)/tech/stage_margins.mk: flow/config.mk flow/margins.mk
 	mkdir -p $(@D)
 	{ echo "# Stage timing margins in ps, as the layout flow of $(TOP) used them"; \
-	  grep $(foreach name,$(HANDOFF_MARGINS),-e '^export $(name) ') $<; } > $@
-	test "$$(grep -c '^export' $@)" -eq $(words $(HANDOFF_MARGINS))
+	  grep $(foreach name,$(HANDOFF_MARGINS),-e '^export $(name) ') flow/config.mk; \
+	  grep $(foreach name,$(HANDOFF_PLACE_MARGINS),-e '^$(name) ') flow/margins.mk | sed 's/^/export /'; } > $@
+	test "$$(grep -c '^export' $@)" -eq $(words $(HANDOFF_MARGINS) $(HANDOFF_PLACE_MARGINS))
 
 # ----------------------------------------------------------------------------
 # Own check: timing views and abstract against the routed block
@@ -161,10 +194,39 @@ $(HANDOFF_CHECK_DIR)/ports_%.jsonl: $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/$(TOP)_%.
 	  || { tail -n 20 $(HANDOFF_DIR)/log/ports_$*.log; rm -f $@; exit 1; }
 	grep "^handoff:" $(HANDOFF_DIR)/log/ports_$*.log
 
+# Port slacks of each mode and corner under the sign-off SDC, and under the
+# hand-off SDC being checked, which can be pointed elsewhere too. The latter
+# is timed on every check, so that it never stands for another folder's file.
+HANDOFF_CHECK_SDCS    ?= $(HANDOFF_DIR)/sdc
+HANDOFF_SDC_TOLERANCE ?= 1
+
+.PHONY: handoff-always
+
+define handoff_slacks_rule
+$(HANDOFF_CHECK_DIR)/slacks_$(1)_$(2)_$(3).jsonl: $(4) $(HANDOFF_ODB) $(call handoff_spef,$(2)) $(HANDOFF_SESSION) \
+                                                $(HANDOFF_SCRIPTS)/handoff_sdc_slacks.tcl $(5)
+	mkdir -p $$(@D) $(HANDOFF_DIR)/log
+	$$(HANDOFF_ENV) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$(abspath $(4)) \
+	  HANDOFF_SPEF=$$(abspath $(call handoff_spef,$(2))) HANDOFF_SLACKS=$$(abspath $$@) \
+	  $$(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_sdc_slacks.tcl > $(HANDOFF_DIR)/log/slacks_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/log/slacks_$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
+	grep "^handoff:" $(HANDOFF_DIR)/log/slacks_$(1)_$(2)_$(3).log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_slacks_rule,$(mode),$(corner),signoff,sdc/$(TOP)_$(mode).sdc)) \
+  $(eval $(call handoff_slacks_rule,$(mode),$(corner),handoff,$(HANDOFF_CHECK_SDCS)/$(TOP)_$(mode)_$(corner).sdc, \
+                                    handoff-always))))
+
+HANDOFF_SLACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                    $(HANDOFF_CHECK_DIR)/slacks_$(mode)_$(corner)_signoff.jsonl \
+                    $(HANDOFF_CHECK_DIR)/slacks_$(mode)_$(corner)_handoff.jsonl))
+
 # Every comparison runs even after another has failed
 handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/ports_$(corner).jsonl \
                  $(HANDOFF_CHECK_LIBS)/$(TOP)_$(corner).lib) \
-               $(HANDOFF_LEF) $(HANDOFF_DIR)/layout/$(TOP).def $(HANDOFF_STRIPES) scripts/handoff_check.py
+               $(HANDOFF_LEF) $(HANDOFF_DIR)/layout/$(TOP).def $(HANDOFF_STRIPES) scripts/handoff_check.py \
+               $(HANDOFF_SLACKS) scripts/handoff_sdc_check.py
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  python3 scripts/handoff_check.py liberty --lib $(HANDOFF_CHECK_LIBS)/$(TOP)_$$corner.lib \
@@ -174,4 +236,11 @@ handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/ports_$(
 	done; \
 	python3 scripts/handoff_check.py lef --lef $(HANDOFF_LEF) --def $(HANDOFF_DIR)/layout/$(TOP).def \
 	  --stripes $(HANDOFF_STRIPES) || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    python3 scripts/handoff_sdc_check.py --mode $$mode --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	      --signoff $(HANDOFF_CHECK_DIR)/slacks_$${mode}_$${corner}_signoff.jsonl \
+	      --handoff $(HANDOFF_CHECK_DIR)/slacks_$${mode}_$${corner}_handoff.jsonl || status=1; \
+	  done; \
+	done; \
 	exit $$status
