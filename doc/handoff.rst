@@ -40,9 +40,9 @@ and the check that holds each one are listed below.
    SPEF               ``spef/picabo_txs_SS.spef``,         ``handoff_views.tcl``     read by the check
                       ``spef/picabo_txs_TT.spef``,
                       ``spef/picabo_txs_FF.spef``
-   SDC of each mode   ``sdc/picabo_txs_func.sdc``,         copies of the committed   sign-off timing
-                      ``sdc/picabo_txs_shift.sdc``         files
-   SDC of the views   ``sdc/picabo_txs_views.sdc``         make rule                 the rule tests its change
+   SDC of each mode   ``sdc/picabo_txs_func_SS.sdc``       ``handoff_sdc.tcl`` and   ``handoff_sdc_check.py``
+   and corner         and the same for TT, FF and the      ``handoff_sdc.py``
+                      ``shift`` mode, six files
    Technology set-up  ``tech/tech.mk``,                    copies of ``build/tech``  the rule tests its change
                       ``tech/tech.tcl``,
                       ``tech/dont_use.txt``
@@ -65,9 +65,16 @@ The scripts are in ``flow/scripts`` and ``scripts``, and the rules in
    ``handoff-check``     the check alone, on the views that are built
    ====================  ==========================================================
 
+The routed block is read from ``HANDOFF_ODB``, ``HANDOFF_DEF``,
+``HANDOFF_GDS`` and ``HANDOFF_CHAINS``, which default to the final files of
+the layout flow. The views of another database, such as an ECO's, are built
+by setting these four and a ``HANDOFF_DIR`` of its own, and every view
+follows them. ``HANDOFF_PARASITICS`` names the parasitics that the SDCs are
+measured on (section 4).
+
 Each corner takes its own session of the layout tool with 4 threads
-(``HANDOFF_THREADS``). The whole build and check took 2 minutes 20 seconds
-and 1 GB of disk.
+(``HANDOFF_THREADS``), and so does each SDC and each side of its check. The
+whole build and check of layout R16 took 5 minutes and 1.1 GB of disk.
 
 2. Timing views
 ===============
@@ -78,12 +85,14 @@ session extracts the routed layout, reads the extraction and the SDC of the
 views, and writes the block as one cell, ``picabo_txs``, of a library named
 ``picabo_txs_CORNER``. Clocks are propagated through the block's own tree.
 
-The SDC of the views is the functional SDC with the port driver
+The SDC of the views is the functional sign-off SDC with the port driver
 (``BUFx4_ASAP7_75t_R``) on the data inputs alone. A driver on ``clk`` or
 ``pclk`` would count its delay into every arc. The layout tool's timing model
 was seen to leave the clock driver out anyway (a view written from the plain
 functional SDC at SS was byte for byte the same), and the views still use the
-SDC without it.
+SDC without it. That SDC takes its port budgets from the sign-off command's
+Tcl, so it stays a working file of the build (``work/picabo_txs_views.sdc``)
+and is not handed on.
 
 A view holds these arcs:
 
@@ -152,12 +161,60 @@ The kit has one set of extraction rules, the one that the layout flow's hold
 repair uses. Each corner's session extracts the layout with it, so the three
 SPEF files hold the same parasitics.
 
-The SDC of each mode is the committed file that sign-off reads. Both files
-take the port budgets from the mean clock arrival at the block's registers
-through the sign-off command's ``/opt/signoff/sdc.tcl``, which needs
-``::clock_tree_built`` set to 1 before the file is read on the routed netlist,
-with the parasitics read before and again after it. The port budgets and
-drivers are those of Picabo-TXS Integration Notes, section 3.
+The constraints are handed on as one SDC for each mode and corner. Each is
+the mode's sign-off SDC with its port budget section written out as plain
+numbers, so the clocks, uncertainties, case analysis, port load and driver,
+derates and every exception with its reason are those that sign-off reads.
+The files source nothing, call no procedure and name no path. The port
+budgets and drivers are those of Picabo-TXS Integration Notes, section 3.
+
+Sign-off's SDC counts each budget from the clock arrival at a reference
+register, the register whose arrival is nearest the mean arrival of its
+clock at the block's registers, and finds it through the sign-off command's
+Tcl on the routed netlist. The hand-off SDC writes the same constraints as
+delays from the clock edge at the port, with the clocks propagated through
+the block's tree. Because the arrival differs by corner, so do the numbers,
+and each file holds one corner. The delays are made up as follows.
+
+.. table::
+
+   ==============  ============================================================
+   Port delay      Value in the hand-off SDC
+   ==============  ============================================================
+   input, max      budget plus the reference register's late arrival
+   input, min      least delay (0) plus its early arrival
+   output, max     budget less its early arrival, less the credit
+   output, min     least delay (0) less its late arrival, plus the credit
+   ==============  ============================================================
+
+The credit is the clock reconvergence pessimism that the timer removes on an
+output's path under the sign-off SDC, for the part of the tree that the
+output's register shares with the reference register. It depends on where the
+register's clock branches off the reference register's, so the outputs of one
+clock take up to three values on R16. Input paths get no such credit from the
+timer. The arrivals include the delay of the port driver on ``clk`` and
+``pclk``, as sign-off counts it, which the Liberty views leave out. A comment
+in each file gives the mean arrival, the reference register and its early and
+late arrival for each clock, and each group of ports is labelled with its
+budget and credit.
+
+``handoff_sdc.tcl`` reads the sign-off SDC at one corner as sign-off does,
+writes the constraints as the timer holds them, the reference registers'
+arrivals, the mean arrivals and each output's worst path on both sides, and
+``handoff_sdc.py`` writes the SDC from them. It stops on a port delay or a
+path report that it cannot read and on a file that would reach outside
+itself.
+
+The numbers depend on the parasitics, which ``HANDOFF_PARASITICS`` names with
+the corner in place of ``%``. By default they are the hand-off's own SPEF of
+that corner. Sign-off's extraction sets a resistance on each via layer before
+it extracts, which the hand-off's does not, and gives a mean ``clk`` arrival
+3.4 ps later at SS. On the hand-off's SPEF, sign-off's Tcl also picks other
+reference registers with other credits. SDCs measured on the hand-off's SPEF
+and timed on sign-off's parasitics differed from the sign-off SDC by up to
+25.1 ps at an output (``wr_ready``, TT) and 6.6 ps at an input (SS). The SDCs
+of a release must therefore be made with ``HANDOFF_PARASITICS`` set to the
+parasitics of its sign-off run, such as ``build/signoff/full/parasitics/%.spef``.
 
 5. Technology set-up for the next block
 =======================================
@@ -225,6 +282,20 @@ direction, layer and shapes with the DEF, and requires ``VDD`` and ``VSS`` on
 M8 and M9, whole-die obstructions on M1 to M6, none on M8 and M9, and M7
 obstructions that cover the die outside the reserved stripes and come no
 nearer than one spacing to any of them.
+
+The SDC check holds each hand-off SDC to the sign-off SDC of its mode at its
+corner. Two sessions of the layout tool read the routed database with the
+parasitics of ``HANDOFF_PARASITICS``, one with each SDC, and leave the clocks
+as the SDC sets them. Each writes the worst setup and hold slack of every
+input and output port, for a rising and a falling edge at the port, and the
+worst setup and hold slack from each clock to each, register paths included,
+so that an exception between the clocks counts even where it touches no
+port. ``scripts/handoff_sdc_check.py`` compares the two. A slack that differs
+by more than 1 ps (``HANDOFF_SDC_TOLERANCE``) is a miss, and so is a slack
+that one SDC times and the other does not. The ports that neither SDC times
+are listed by name, and so are those timed on some sides or edges only. The
+hand-off SDCs under test can be pointed elsewhere with ``HANDOFF_CHECK_SDCS``,
+and they are timed afresh on every check.
 
 7. Results
 ==========
@@ -303,6 +374,78 @@ folder. The bad views were run through ``make handoff-check
 HANDOFF_CHECK_LIBS=FOLDER``, and the abstract through ``handoff_check.py lef``
 directly.
 
+The SDCs below were written and checked by ``make handoff`` on layout R16
+with the parasitics of sign-off run F8 (``HANDOFF_PARASITICS`` set to that
+run's ``parasitics/%.spef``). Both modes count from the same arrivals, which
+are these:
+
+.. table::
+
+   ======  =====  =========  ===========================================  ==========  =========
+   Corner  Clock  Mean (ps)  Reference register                           Early (ps)  Late (ps)
+   ======  =====  =========  ===========================================  ==========  =========
+   SS      clk    335.34     ``u_wr_skid.held_first[2]$_DFFE_PP_``        308.38      362.31
+   SS      pclk   189.29     ``u_apb.pin_enable$_DFF_P_``                 175.99      202.87
+   TT      clk    251.12     ``u_hdr.entry[22][78]$_DFFE_PP_``            230.25      271.99
+   TT      pclk   146.84     ``u_apb.pin_sel$_DFF_P_``                    137.24      156.75
+   FF      clk    204.60     ``u_wr.pending_length[1][19]$_DFFE_PP_``     188.67      220.54
+   FF      pclk   122.93     ``u_apb.hold_wdata[28]$_DFFE_PP_``           113.84      131.51
+   ======  =====  =========  ===========================================  ==========  =========
+
+The outputs' credits were 13.2 to 27.4 ps at SS, 9.9 to 27.1 ps at TT and
+8.1 to 20.9 ps at FF. The check compared the slacks as follows, and found no
+miss:
+
+.. table::
+
+   =====  ======  ===========  ===============  ==================  ===================
+   Mode   Corner  Ports timed  Slacks compared  Largest difference  Largest difference,
+                                                at a port (ps)      clock pairs (ps)
+   =====  ======  ===========  ===============  ==================  ===================
+   func   SS      1,417        5,653            -0.006              -0.002
+   func   TT      1,417        5,653            -0.008              -0.004
+   func   FF      1,417        5,653            -0.004              -0.000
+   shift  SS      1,433        5,730            -0.006              +0.003
+   shift  TT      1,433        5,730            -0.008              -0.005
+   shift  FF      1,433        5,730            -0.004              -0.001
+   =====  ======  ===========  ===============  ==================  ===================
+
+Neither SDC times 122 ports in the func mode and 106 in the shift mode:
+``fb_data[63:29]``, ``pld_tkeep``, ``pld_tlast`` and ``wr_desc[123:120]``,
+which the block does not read, ``scan_en`` and ``scan_mode``, which the case
+analysis holds, and in the func mode ``scan_out``, whose gate the held
+``scan_en`` closes. ``rst_n``, ``presetn`` and the scan inputs ``scan_in[5]``
+and ``scan_in[9:7]``, whose chains start on ``pclk`` flops, are timed for
+setup alone in the func mode, under their bounds, and the clock ports on
+some edges only. The same check with the
+SDCs measured on the hand-off's own SPEF passed on that SPEF, with at most
+0.008 ps.
+
+The check was seen to fail on copies of the SDCs above with one change each:
+
+.. table::
+
+   ==========================================  ======================================
+   SDC under test                              Outcome
+   ==========================================  ======================================
+   func, SS: the 364 ps inputs' maximum delay  1,278 misses, every one -5.00 ps, at
+   raised by 5 ps                              the ``dma_ready``, ``pld_`` and
+                                               ``wr_`` inputs
+   func, TT: the bound from ``pclk`` to        5 misses: setup from ``pclk`` to
+   ``clk`` and its hold exception left out     ``clk`` at 26.81 against 516.24 ps,
+                                               and hold timed by the copy alone
+   func, FF: the bound on ``rst_n`` and its    2 misses: ``rst_n`` untimed against
+   hold exception left out                     796.67 and 814.54 ps
+   shift, SS: ``set_propagated_clock`` left    5,738 misses, up to 388.0 ps
+   out
+   shift, FF: the ``apb_`` outputs' credit of  68 misses, every one -8.10 ps
+   8.10 ps left out of their maximum delay
+   ==========================================  ======================================
+
+The copies were edited in a scratch folder and run through ``make
+handoff-check HANDOFF_CHECK_SDCS=FOLDER``. The untouched shift SDC at TT in
+the same folder passed.
+
 8. Not checked
 ==============
 
@@ -313,5 +456,12 @@ correlation is recorded with the RC correlation runs. OpenROAD read the
 abstract and the three views without a warning, and linked the netlist
 (87,143 instances) against the kit's libraries, but the netlist was not
 simulated or proved equal to the DEF here. No view is written for the shift
-mode. The SDC files are the committed ones and are not rewritten for another
-tool.
+mode.
+
+The SDC check compares port slacks and the worst path between each pair of
+clocks, so a change to an exception between registers that leaves all of
+these alone is not seen. The SDCs hold for this routed block and the
+parasitics that they name. OpenSTA 3.1.0 read the func SDC at SS with the
+hand-off netlist and F8's SS parasitics without a warning, gave a worst
+setup slack of +112.84 ps on ``clk`` and came within 0.12 ps of the layout
+tool at five ports, but the SDCs were not checked in full with another timer.
