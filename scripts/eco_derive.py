@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import os
 import random
@@ -15,6 +16,11 @@ import time
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 HELD_PORTS = {"scan_en": 0}
+
+# Layout joins the scan chains to these outputs, which the routed netlist
+# therefore does not share with synthesis
+REWIRED_OUTPUTS = ("scan_out*",)
+INVERTER = "INVx1_ASAP7_75t_L"
 
 
 class DeriveError(Exception):
@@ -222,16 +228,29 @@ def build_cell(name, node, types):
 
 
 def build_flop(model, pins, groups):
-    if len(groups) != 1 or groups[0]["type"] != "ff":
-        raise DeriveError(f"{model.name}: only single-bit edge flip-flops are handled")
+    if len(groups) != 1 or groups[0]["type"] not in ("ff", "latch"):
+        raise DeriveError(f"{model.name}: only single-bit flip-flops and latches are handled")
     group = groups[0]
     variables = [part.strip() for part in group["args"].split(",")]
     attrs = group["attrs"]
+
+    # Latches are the scan chains' lock-up latches, whose outputs are free values
+    if group["type"] == "latch":
+        model.kind = "latch"
+        for pin in model.outputs:
+            if "function" not in pins[pin]:
+                raise DeriveError(f"{model.name}: output {pin} has no function")
+            model.functions[pin] = compile_function(parse_function(pins[pin]["function"]), variables)
+        return
+
     next_state = parse_function(attrs.get("next_state", ""))
     inverted = next_state[0] == "not"
     data = next_state[1] if inverted else next_state
-    if data[0] != "var" or data[1] not in model.inputs:
-        raise DeriveError(f"{model.name}: next_state '{attrs.get('next_state')}' is not one data pin")
+    if data[0] == "var" and data[1] in model.inputs:
+        data_pin = data[1]
+    else:
+        data_pin, inverted = scan_data_pin(model, next_state, attrs.get("next_state"))
+    sense = ("not", next_state) if inverted else next_state
     clocked_on = parse_function(attrs.get("clocked_on", ""))
     clock_inverted = clocked_on[0] == "not"
     clock = clocked_on[1] if clock_inverted else clocked_on
@@ -240,7 +259,8 @@ def build_flop(model, pins, groups):
     model.kind = "flop"
     model.clock_pins = {clock[1]}
     model.state = {
-        "data": data[1],
+        "data": data_pin,
+        "next": compile_function(sense, model.inputs),
         "inverted": inverted,
         "clock": clock[1],
         "clock_inverted": clock_inverted,
@@ -259,6 +279,23 @@ def build_flop(model, pins, groups):
             raise DeriveError(f"{model.name}: output {pin} has no function")
         tree = parse_function(pins[pin]["function"])
         model.functions[pin] = compile_function(tree, variables)
+
+
+def scan_data_pin(model, tree, text):
+    """Data pin of a scan flop: the one input that the next state follows
+    while every other data input is low (scan enable off)."""
+    function = compile_function(tree, model.inputs)
+    found = []
+    for pin in model.inputs:
+        rows = []
+        for value in (0, 1):
+            inputs = [value if other == pin else 0 for other in model.inputs]
+            rows.append(function(inputs, 1))
+        if rows in ([0, 1], [1, 0]):
+            found.append((pin, rows == [1, 0]))
+    if len(found) != 1:
+        raise DeriveError(f"{model.name}: next_state '{text}' has no single data pin")
+    return found[0]
 
 
 def build_gate(model, pins, table):
@@ -558,6 +595,118 @@ def bind_pins(netlist, models):
 
 
 # ============================================================================
+# Routed database as DEF
+# ============================================================================
+
+DEF_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def def_name(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Connectivity of a DEF: COMPONENTS, PINS and the pins of each net."""
+    netlist = Netlist(path)
+    netlist.def_nets = set()
+    netlist.clock_nets = set()
+    netlist.port_nets = {}
+    masters = {}
+    ports = {}
+    declared = {}
+    connections = collections.defaultdict(dict)
+    section = None
+    net = None
+    collecting = False
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                for name in ("COMPONENTS", "PINS", "NETS"):
+                    if line.startswith(name + " "):
+                        section = name
+                        declared[name] = int(line.split()[1])
+                continue
+            if line.startswith("END "):
+                if line.split()[1] != section:
+                    raise DeriveError(f"{path}: {line.strip()} inside {section}")
+                section = None
+                continue
+            stripped = line.strip()
+            if section == "COMPONENTS":
+                if stripped.startswith("- "):
+                    fields = stripped.split()
+                    masters[def_name(fields[1])] = fields[2]
+            elif section == "PINS":
+                if stripped.startswith("- "):
+                    fields = stripped.split()
+                    if "SPECIAL" in fields or any(f"USE {use}" in stripped for use in ("POWER", "GROUND")):
+                        declared["PINS"] -= 1
+                        continue
+                    if "NET" not in fields or "DIRECTION" not in fields:
+                        raise DeriveError(f"{path}: pin {fields[1]} has no NET or DIRECTION on its first line")
+                    ports[def_name(fields[1])] = (def_name(fields[fields.index("NET") + 1]),
+                                                  fields[fields.index("DIRECTION") + 1])
+            elif section == "NETS":
+                if stripped.startswith("- "):
+                    net = def_name(stripped.split()[1])
+                    if net in netlist.def_nets:
+                        raise DeriveError(f"{path}: net {net} appears twice")
+                    netlist.def_nets.add(net)
+                    collecting = True
+                    stripped = stripped.split(None, 2)[2] if len(stripped.split(None, 2)) > 2 else ""
+                if "USE CLOCK" in stripped:
+                    netlist.clock_nets.add(net)
+                if not collecting:
+                    continue
+                end = len(stripped)
+                for mark in ("+", ";"):
+                    position = stripped.find(mark)
+                    if position >= 0:
+                        end = min(end, position)
+                        collecting = False
+                for instance, pin in DEF_CONNECTION.findall(stripped[:end]):
+                    if instance == "PIN":
+                        netlist.port_nets[def_name(pin)] = net
+                        continue
+                    instance, pin = def_name(instance), def_name(pin)
+                    if pin in connections[instance]:
+                        raise DeriveError(f"{path}: pin {instance}/{pin} is on two nets")
+                    connections[instance][pin] = net
+    if section is not None or len(declared) != 3:
+        raise DeriveError(f"{path}: no complete COMPONENTS, PINS and NETS sections")
+    for name, count in (("COMPONENTS", len(masters)), ("PINS", len(ports)), ("NETS", len(netlist.def_nets))):
+        if count != declared[name]:
+            raise DeriveError(f"{path}: {count} items read of the {declared[name]} that {name} declares")
+
+    # Port nets carry the port's name, as in the synthesized netlist
+    renamed = {}
+    for port, (net, direction) in sorted(ports.items()):
+        if netlist.port_nets.get(port) != net:
+            raise DeriveError(f"{path}: port {port} is not on its net {net}")
+        if direction not in ("INPUT", "OUTPUT"):
+            raise DeriveError(f"{path}: port {port} has direction {direction}")
+        (netlist.inputs if direction == "INPUT" else netlist.outputs).append(port)
+        if net != port:
+            if net in renamed:
+                raise DeriveError(f"{path}: net {net} connects ports {renamed[net]} and {port}")
+            renamed[net] = port
+    for instance, pins in connections.items():
+        if instance not in masters:
+            raise DeriveError(f"{path}: net pin on unknown component {instance}")
+        netlist.cells[instance] = (masters[instance], {pin: renamed.get(net, net) for pin, net in pins.items()})
+    netlist.physical = len(masters) - len(netlist.cells)
+    return netlist
+
+
+def check_pins(netlist, models):
+    for cell, (master, connections) in netlist.cells.items():
+        model = models[master]
+        for pin in connections:
+            if pin not in model.inputs and pin not in model.outputs:
+                raise DeriveError(f"{netlist.path}: {cell}: {master} has no pin {pin}")
+
+
+# ============================================================================
 # Design model and evaluation
 # ============================================================================
 
@@ -570,11 +719,14 @@ class Design:
         self.registers = {}
         self.gates = {}
         self.macros = {}
+        self.latches = {}
         self.driver = {}
+        self.loads = collections.defaultdict(list)
         self.clock_cache = {}
         self.register_clocks = {}
         self.point_table = None
         self.reader_table = None
+        self.rewired = set()
         for port in netlist.inputs:
             self.add_driver(port, ("port", port))
         for value in (0, 1):
@@ -585,15 +737,31 @@ class Design:
             for pin in model.outputs:
                 if pin in connections:
                     self.add_driver(connections[pin], ("cell", cell, pin))
+            for pin in model.inputs:
+                if pin in connections:
+                    self.loads[connections[pin]].append((cell, pin))
             if model.kind == "flop":
                 self.registers[cell] = model
             elif model.kind == "gate":
                 self.gates[cell] = model
             elif model.kind == "macro":
                 self.macros[cell] = model
+            elif model.kind == "latch":
+                self.latches[cell] = model
             else:
                 logic.append(cell)
-        self.order = self.levelize(logic)
+
+        # Clock tree buffers after a clock gate carry no evaluated value
+        self.gated_tree = set()
+        stack = [self.cells[gate][1].get(model.state["output"]) for gate, model in self.gates.items()]
+        while stack:
+            for cell, pin in self.loads.get(stack.pop(), ()):
+                if cell not in self.gated_tree and self.models[self.cells[cell][0]].kind == "logic":
+                    output = self.models[self.cells[cell][0]].outputs
+                    if len(output) == 1 and self.single_input(cell, output[0]):
+                        self.gated_tree.add(cell)
+                        stack.append(self.cells[cell][1].get(output[0]))
+        self.order = self.levelize([cell for cell in logic if cell not in self.gated_tree])
 
     def add_driver(self, net, source):
         if net in self.driver:
@@ -618,6 +786,8 @@ class Design:
                 if pin not in connections:
                     raise DeriveError(f"{self.label}: input {pin} of {cell} is not connected")
                 source = self.source_of(connections[pin], f"{cell}/{pin}")
+                if source[0] == "cell" and source[1] in self.gated_tree:
+                    raise DeriveError(f"{self.label}: gated clock from {source[1]} reaches logic input {cell}/{pin}")
                 if source[0] == "cell" and self.models[self.cells[source[1]][0]].kind == "logic":
                     readers[source[1]].append(cell)
                     count += 1
@@ -710,9 +880,10 @@ class Design:
     # Values of every net, or of one cone only
     def evaluate(self, anchors, cone=None):
         if cone is None:
-            order, ports, registers, macros = self.order, self.netlist.inputs, self.registers, self.macros
+            order, ports, registers, macros, latches = (self.order, self.netlist.inputs, self.registers,
+                                                        self.macros, self.latches)
         else:
-            order, ports, registers, macros = cone
+            order, ports, registers, macros, latches = cone
         values = {"<0>": 0, "<1>": MASK}
         for port in ports:
             values[port] = anchors.value(("port", port))
@@ -730,6 +901,13 @@ class Design:
             for pin in model.outputs:
                 if pin in connections:
                     values[connections[pin]] = anchors.value(("macro", cell, pin))
+        for cell in latches:
+            model = self.latches[cell]
+            connections = self.cells[cell][1]
+            stored = anchors.value(("latch", cell))
+            for pin in model.outputs:
+                if pin in connections:
+                    values[connections[pin]] = model.functions[pin]([stored, MASK ^ stored], MASK)
         for cell in order:
             master, connections = self.cells[cell]
             model = self.models[master]
@@ -751,7 +929,8 @@ class Design:
                 raise DeriveError(f"{self.label}: input {missing[0]} of {cell} is not connected")
             gates = self.register_clock(cell)[2]
             enables = self.enable_nets(gates)
-            table[("next", cell)] = [connections[model.state["data"]]] + enables
+            table[("next", cell)] = [connections[pin] for pin in model.inputs
+                                     if pin not in model.clock_pins] + enables
             for stored_value in model.state["async"]:
                 table[("async", cell, stored_value)] = [connections[pin] for pin in model.inputs
                                                         if pin not in model.clock_pins]
@@ -766,7 +945,8 @@ class Design:
                 else:
                     table[("macro", cell, pin)] = [connections[pin]]
         for port in self.netlist.outputs:
-            table[("output", port)] = [port]
+            if port not in self.rewired:
+                table[("output", port)] = [port]
         self.point_table = table
         return table
 
@@ -795,7 +975,10 @@ class Design:
                 if gates not in enables:
                     enables[gates] = self.gate_enable(gates, values)
                 enable = enables[gates]
-                data = values[table[key][0]]
+                model = self.registers[cell]
+                connections = self.cells[cell][1]
+                data = model.state["next"]([0 if pin in model.clock_pins else values[connections[pin]]
+                                            for pin in model.inputs], MASK)
                 stored = anchors.value(("register", cell))
                 result[key] = (enable & data) | (stored & (MASK ^ enable))
             elif kind == "async":
@@ -810,10 +993,10 @@ class Design:
                 result[key] = values[table[key][0]]
         return result
 
-    # Logic behind a set of points in evaluation order, and its sources
-    def fanin_cone(self, keys):
+    # Logic behind a set of points or nets in evaluation order, and its sources
+    def fanin_cone(self, keys, nets=()):
         table = self.point_inputs()
-        stack = [net for key in keys for net in table[key]]
+        stack = [net for key in keys for net in table[key]] + list(nets)
         cells = set()
         sources = set()
         while stack:
@@ -824,7 +1007,7 @@ class Design:
                 sources.add(source[1])
                 continue
             master, connections = self.cells[source[1]]
-            if self.models[master].kind == "logic":
+            if self.models[master].kind == "logic" and source[1] not in self.gated_tree:
                 cells.add(source[1])
                 stack += [connections[pin] for pin in self.models[master].inputs]
             else:
@@ -832,7 +1015,8 @@ class Design:
         return ([cell for cell in self.order if cell in cells],
                 [port for port in self.netlist.inputs if port in sources],
                 [cell for cell in self.registers if cell in sources],
-                [cell for cell in self.macros if cell in sources])
+                [cell for cell in self.macros if cell in sources],
+                [cell for cell in self.latches if cell in sources])
 
     # Points that a set of nets can reach
     def forward_points(self, nets):
@@ -1213,6 +1397,245 @@ def derive(original, patched, rounds, focus_rounds, seed):
 
 
 # ============================================================================
+# Reuse of the routed database's logic
+# ============================================================================
+
+class RoutedNets:
+    """What the preference among equal nets of the routed database needs."""
+
+    def __init__(self, routed):
+        self.routed = routed
+        self.scan_memo = {}
+        self.clock = set(routed.netlist.clock_nets)
+        roots = {routed.register_clock(cell)[0] for cell in routed.registers}
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            if net in self.clock:
+                continue
+            self.clock.add(net)
+            for cell, pin in routed.loads.get(net, ()):
+                model = routed.models[routed.cells[cell][0]]
+                if model.kind == "gate" and pin in model.clock_pins:
+                    stack.append(routed.cells[cell][1].get(model.state["output"]))
+                elif model.kind == "logic" and len(model.outputs) == 1 and routed.single_input(cell, model.outputs[0]):
+                    stack.append(routed.cells[cell][1].get(model.outputs[0]))
+        self.excluded = self.clock | set(routed.netlist.port_nets) | set(routed.netlist.inputs) \
+            | set(routed.netlist.outputs) | {"<0>", "<1>"}
+
+    def usable(self, net):
+        source = self.routed.driver.get(net)
+        return net not in self.excluded and source is not None and source[0] == "cell" \
+            and net in self.routed.netlist.def_nets
+
+    def scan_only(self, net):
+        """A net that reaches only scan inputs, lock-up latches and scan outputs."""
+        if net in self.scan_memo:
+            return self.scan_memo[net]
+        self.scan_memo[net] = False
+        routed = self.routed
+        loads = routed.loads.get(net, ())
+        result = bool(loads)
+        for cell, pin in loads:
+            model = routed.models[routed.cells[cell][0]]
+            if model.kind == "latch" or (model.kind == "flop" and pin not in model.clock_pins
+                                         and pin != model.state["data"]):
+                continue
+            if model.kind == "logic":
+                outputs = [routed.cells[cell][1].get(output) for output in model.outputs]
+                if all(output and (self.scan_only(output) or output in routed.rewired) for output in outputs):
+                    continue
+            result = False
+            break
+        self.scan_memo[net] = result
+        return result
+
+    def delay_driver(self, net):
+        source = self.routed.driver[net]
+        master = self.routed.cells[source[1]][0]
+        return master.startswith(("HB", "DLY")) or source[1].startswith("hold")
+
+    def chain_depth(self, net):
+        depth = 0
+        while True:
+            source = self.routed.driver.get(net)
+            if not source or source[0] != "cell" or self.routed.single_input(source[1], source[2]) != "buffer":
+                return depth
+            depth += 1
+            master, connections = self.routed.cells[source[1]]
+            net = connections[self.routed.models[master].inputs[0]]
+
+    def unit(self, net):
+        source = self.routed.driver[net]
+        for name in (net, source[1]):
+            if "." in name:
+                return unit_name(name)
+        return None
+
+    def rank(self, net, units):
+        return (self.scan_only(net), self.delay_driver(net), self.chain_depth(net),
+                self.unit(net) not in units, natural(net))
+
+
+def eco_structure(eco, models):
+    """Drivers of the list's new logic nets, and the nets its registers and gates read."""
+    drivers = {}
+    roots = {}
+    for cell, (master, status) in eco.cells.items():
+        model = models[master]
+        for pin, net in eco.pins[cell].items():
+            if pin in model.outputs and model.kind == "logic" and status == "new":
+                drivers[net] = cell
+            elif pin in model.inputs and model.kind in ("flop", "gate") and pin not in model.clock_pins:
+                roots.setdefault(net, set()).add(cell)
+    return drivers, roots
+
+
+def needed_cells(eco, models, drivers, roots, cuts):
+    cells = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in cuts or net not in drivers or drivers[net] in cells:
+            continue
+        cell = drivers[net]
+        cells.add(cell)
+        stack += [other for pin, other in eco.pins[cell].items() if pin in models[eco.cells[cell][0]].inputs]
+    return cells
+
+
+def logic_masters(eco, models):
+    return collections.Counter(master for master, status in eco.cells.values()
+                               if status == "new" and models[master].kind == "logic")
+
+
+def reuse(eco, patched, routed, models, rounds, focus_rounds, seed, candidates_kept=6):
+    """Cut the list's cones at nets that the routed database already has."""
+    drivers, roots = eco_structure(eco, models)
+    cone_nets = sorted(drivers)
+    nets = RoutedNets(routed)
+
+    # Units of the registers that each cone net feeds
+    units = collections.defaultdict(set)
+    for root, readers in roots.items():
+        stack = [root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            units[net] |= {unit_name(cell) for cell in readers}
+            if net in drivers:
+                cell = drivers[net]
+                stack += [other for pin, other in eco.pins[cell].items() if pin in models[eco.cells[cell][0]].inputs]
+
+    # Signatures of every routed net and of the cone nets
+    cone = patched.fanin_cone([], cone_nets)
+    signature = collections.defaultdict(int)
+    patched_signature = collections.defaultdict(int)
+    complement_signature = collections.defaultdict(int)
+    ones = collections.Counter()
+    for number in range(rounds):
+        anchors = Anchors(seed * 100000 + 50000 + number, biased=number % 2 == 1)
+        values_routed = routed.evaluate(anchors)
+        values_patched = patched.evaluate(anchors, cone)
+        for net, value in values_routed.items():
+            signature[net] = hash((signature[net], value))
+        for net in cone_nets:
+            value = values_patched[net]
+            patched_signature[net] = hash((patched_signature[net], value))
+            complement_signature[net] = hash((complement_signature[net], MASK ^ value))
+            ones[net] += bin(value).count("1")
+    by_signature = collections.defaultdict(list)
+    for net, value in signature.items():
+        if nets.usable(net):
+            by_signature[value].append(net)
+    del signature
+
+    # Candidates in order of preference, checked again on more vectors
+    total = rounds * WIDTH
+    candidates = {}
+    constant = []
+    for net in cone_nets:
+        if ones[net] in (0, total):
+            constant.append(net)
+            continue
+        for inverted, table in ((False, patched_signature), (True, complement_signature)):
+            found = sorted(by_signature.get(table[net], ()), key=lambda name: nets.rank(name, units[net]))
+            if found:
+                candidates[(net, inverted)] = found[:candidates_kept]
+    checked = {key: list(found) for key, found in candidates.items()}
+    if candidates and focus_rounds:
+        routed_cone = routed.fanin_cone([], {name for found in candidates.values() for name in found})
+        patched_cone = patched.fanin_cone([], {net for net, _ in candidates})
+        for number in range(focus_rounds):
+            anchors = Anchors(seed * 100000 + 70000 + number, biased=number % 2 == 1)
+            values_routed = routed.evaluate(anchors, routed_cone)
+            values_patched = patched.evaluate(anchors, patched_cone)
+            for (net, inverted), found in checked.items():
+                expected = values_patched[net] ^ (MASK if inverted else 0)
+                found[:] = [name for name in found if values_routed[name] == expected]
+    match = {}
+    for net in cone_nets:
+        for inverted in (False, True):
+            if checked.get((net, inverted)) and net not in match:
+                match[net] = (checked[(net, inverted)][0], inverted)
+    rejected = sum(len(candidates[key]) - len(checked[key]) for key in candidates)
+
+    # Every equal net is a cut, an inverted one only where it saves more than its inverter
+    cuts = {net for net, (_, inverted) in match.items() if not inverted}
+    inverters = set()
+    best = needed_cells(eco, models, drivers, roots, cuts)
+    complements = sorted((net for net, (_, inverted) in match.items() if inverted),
+                         key=lambda net: -len(needed_cells(eco, models, drivers, [net], cuts)))
+    for net in complements:
+        trial = needed_cells(eco, models, drivers, roots, cuts | inverters | {net})
+        if len(trial) + len(inverters) + 1 < len(best) + len(inverters):
+            inverters.add(net)
+            best = trial
+
+    # Rewrite the list
+    before = logic_masters(eco, models)
+    kept_nets = set(roots)
+    for cell in best:
+        kept_nets |= {net for pin, net in eco.pins[cell].items() if pin in models[eco.cells[cell][0]].inputs}
+    reused = []
+    for cell in list(eco.cells):
+        if cell in drivers.values() and cell not in best:
+            del eco.cells[cell]
+            del eco.pins[cell]
+    for net in sorted(cuts | inverters):
+        if net not in kept_nets:
+            continue
+        name, inverted = match[net]
+        reused.append((net, name, inverted))
+
+        # A kept cell with two outputs leaves the reused one open
+        cell = drivers[net]
+        if cell in eco.pins:
+            eco.pins[cell] = {pin: other for pin, other in eco.pins[cell].items() if other != net}
+        if not inverted:
+            eco.nets[net] = ("existing", name)
+            continue
+        key = f"{net}_inverted"
+        cell = f"{net}_inv"
+        if key in patched.driver or cell in patched.cells or key in eco.nets:
+            raise DeriveError(f"the names {key} or {cell} are taken in the patched netlist")
+        eco.nets[key] = ("existing", name)
+        eco.cells[cell] = (INVERTER, "new")
+        eco.pins[cell] = {"A": key, "Y": net}
+    after = logic_masters(eco, models)
+    eco.reuse = {
+        "before": before, "after": after, "reused": reused, "constant": constant,
+        "rejected": rejected, "vectors": rounds * WIDTH, "focus_vectors": focus_rounds * WIDTH,
+        "cone_nets": len(cone_nets),
+        "matched": len(match), "ones": ones, "units": units, "ranks": nets,
+    }
+    return eco
+
+
+# ============================================================================
 # ECO list file
 # ============================================================================
 
@@ -1220,6 +1643,10 @@ def check_name(name):
     if not name or any(character.isspace() for character in name) or name.startswith("#"):
         raise DeriveError(f"name '{name}' cannot be written to the ECO list")
     return name
+
+
+def master_counts(counter):
+    return ", ".join(f"{count} {master}" for master, count in sorted(counter.items()))
 
 
 def write_list(path, eco, summary, arguments):
@@ -1236,6 +1663,17 @@ def write_list(path, eco, summary, arguments):
         lines.append(f"# register {cell} is absent from the patched netlist and stays")
     for note in eco.notes:
         lines.append(f"# {note}")
+    if getattr(eco, "reuse", None):
+        facts = eco.reuse
+        lines += [
+            f"# routed database {arguments.routed}",
+            f"# {len(facts['reused'])} nets reused from the routed database, "
+            f"{sum(1 for _, _, inverted in facts['reused'] if inverted)} of them through an inverter, "
+            f"matched on {facts['vectors']} random vectors and checked on {facts['focus_vectors']} more",
+            "# random vectors are evidence, not proof; the equivalence check of sign-off proves the ECO'd layout",
+            f"# logic cells without reuse: {sum(facts['before'].values())} ({master_counts(facts['before'])})",
+            f"# logic cells with reuse:    {sum(facts['after'].values())} ({master_counts(facts['after'])})",
+        ]
     order = sorted(eco.cells, key=lambda cell: (eco.cells[cell][1] != "changed", cell))
     for cell in order:
         master, status = eco.cells[cell]
@@ -1250,6 +1688,8 @@ def write_list(path, eco, summary, arguments):
         kind = description[0]
         if kind == "new":
             lines.append(f"net {check_name(net)} new")
+        elif kind == "existing":
+            lines.append(f"net {check_name(net)} existing {check_name(description[1])}")
         elif kind == "register":
             lines.append(f"net {check_name(net)} register {check_name(description[1])} {description[2]}")
         elif kind == "port":
@@ -1292,7 +1732,7 @@ def read_list(path):
                     raise DeriveError(f"{where}: pin {fields[1]}/{fields[2]} listed twice")
                 pins[fields[1]][fields[2]] = fields[3]
             elif kind == "net" and len(fields) >= 3:
-                shape = {"new": 3, "register": 5, "port": 4, "macro": 5, "const": 4}.get(fields[2])
+                shape = {"new": 3, "existing": 4, "register": 5, "port": 4, "macro": 5, "const": 4}.get(fields[2])
                 if shape != len(fields) or (fields[2] == "const" and fields[3] not in ("0", "1")):
                     raise DeriveError(f"{where}: cannot read '{line}'")
                 if fields[1] in nets:
@@ -1311,33 +1751,43 @@ def read_list(path):
 # Self-check: the original netlist with the ECO applied
 # ============================================================================
 
-def apply_list(path, original, models):
+def apply_list(path, base, models):
     cells, pins, nets, clocks = read_list(path)
-    netlist = Netlist(f"{original.netlist.path} with {path}")
-    netlist.inputs = list(original.netlist.inputs)
-    netlist.outputs = list(original.netlist.outputs)
-    netlist.cells = {cell: (master, dict(connections)) for cell, (master, connections) in original.cells.items()}
+    netlist = Netlist(f"{base.netlist.path} with {path}")
+    netlist.inputs = list(base.netlist.inputs)
+    netlist.outputs = list(base.netlist.outputs)
+    netlist.cells = {cell: (master, dict(connections)) for cell, (master, connections) in base.cells.items()}
 
     targets = {}
+    resolved = {}
 
     def resolve(net):
+        resolved[net] = find(net)
+        return resolved[net]
+
+    def find(net):
         description = nets.get(net)
         if description is None:
             raise DeriveError(f"net {net} has no net line")
         kind = description[0]
         if kind == "new":
             return f"eco/{net}"
+        if kind == "existing":
+            name = description[1]
+            if name not in getattr(base.netlist, "def_nets", ()) or name not in base.driver:
+                raise DeriveError(f"net {net}: {name} is no driven net of the routed database")
+            return name
         if kind == "const":
             return f"<{description[1]}>"
         if kind == "port":
-            if description[1] not in original.netlist.inputs:
+            if description[1] not in base.netlist.inputs:
                 raise DeriveError(f"net {net}: {description[1]} is no input port")
             return description[1]
         instance, pin = description[1], description[2]
-        if kind == "register" and instance not in original.registers:
-            raise DeriveError(f"net {net}: {instance} is no register of the original netlist")
-        if kind == "macro" and instance not in original.macros:
-            raise DeriveError(f"net {net}: {instance} is no macro of the original netlist")
+        if kind == "register" and instance not in base.registers:
+            raise DeriveError(f"net {net}: {instance} is no register of the start netlist")
+        if kind == "macro" and instance not in base.macros:
+            raise DeriveError(f"net {net}: {instance} is no macro of the start netlist")
         connections = netlist.cells[instance][1]
         if pin not in models[netlist.cells[instance][0]].outputs:
             raise DeriveError(f"net {net}: {instance} has no output {pin}")
@@ -1348,10 +1798,13 @@ def apply_list(path, original, models):
             raise DeriveError(f"cell {cell}: no Liberty model for {master}")
         model = models[master]
         if status == "changed":
-            if cell not in original.registers or netlist.cells[cell][0] != master:
-                raise DeriveError(f"changed cell {cell} is no {master} register of the original netlist")
+            # The routed database holds the scan version of the listed master
+            start = models[netlist.cells[cell][0]] if cell in base.registers else None
+            if start is None or not all(same_output(start, model, pin) for pin in model.outputs) \
+                    or start.state["data"] != model.state["data"]:
+                raise DeriveError(f"changed cell {cell} is no {master} register of the start netlist")
             for pin, net in pins[cell].items():
-                if pin not in model.inputs:
+                if pin not in model.inputs or pin not in start.inputs:
                     raise DeriveError(f"changed cell {cell} has no input {pin}")
                 netlist.cells[cell][1][pin] = resolve(net)
             continue
@@ -1359,7 +1812,7 @@ def apply_list(path, original, models):
         target = cell if model.kind == "flop" else f"eco/{cell}"
         targets[cell] = target
         if target in netlist.cells:
-            raise DeriveError(f"new register {cell} already exists in the original netlist")
+            raise DeriveError(f"new register {cell} already exists in the base netlist")
         connections = {pin: resolve(net) for pin, net in pins[cell].items()}
         for pin in model.inputs:
             clocked = pin in model.clock_pins and cell in clocks
@@ -1378,55 +1831,62 @@ def apply_list(path, original, models):
         if len(model.clock_pins) != 1:
             raise DeriveError(f"new cell {cell} has no single clock pin")
         for sibling in siblings:
-            if sibling not in original.registers:
-                raise DeriveError(f"clock sibling {sibling} of {cell} is no register of the original netlist")
+            if sibling not in base.registers:
+                raise DeriveError(f"clock sibling {sibling} of {cell} is no register of the start netlist")
         sibling = siblings[0]
-        sibling_clock = original.registers[sibling].state["clock"]
-        netlist.cells[targets[cell]][1][next(iter(model.clock_pins))] = original.cells[sibling][1][sibling_clock]
+        sibling_clock = base.registers[sibling].state["clock"]
+        netlist.cells[targets[cell]][1][next(iter(model.clock_pins))] = base.cells[sibling][1][sibling_clock]
 
-    design = Design(netlist, models, "original with the ECO")
+    design = Design(netlist, models, f"{base.label} with the ECO")
+    design.rewired = set(base.rewired)
     for cell, (kind, root, siblings) in clocks.items():
         for sibling in siblings:
-            sibling_root, inverted, gates = original.register_clock(sibling)
+            sibling_root, inverted, gates = base.register_clock(sibling)
             if (kind == "gated") != bool(gates) or (kind == "ungated" and sibling_root != root) or inverted:
                 raise DeriveError(f"clock sibling {sibling} of {cell} is not on a {kind} {root or ''} clock")
-    return design, clocks
+    return design, clocks, resolved
 
 
-def self_check(path, original, patched, models, rounds, focus_rounds, seed):
-    design, clocks = apply_list(path, original, models)
+def self_check(path, base, patched, models, rounds, focus_rounds, seed):
+    design, clocks, resolved = apply_list(path, base, models)
     missing = sorted(set(patched.registers) - set(design.registers))
     if missing:
         raise DeriveError(f"{len(missing)} registers of the patched netlist are missing after the ECO, "
                           f"such as {missing[0]}")
 
-    # Every sibling of a gated clock has the enable of the first
+    # Every sibling of a gated clock has the enable of the first, and every
+    # listed net of the patched netlist the same value after the ECO
     sibling_mismatch = set()
+    net_mismatch = collections.Counter()
 
     def note_round(anchors, values_design, values_patched):
+        for key, net in resolved.items():
+            if key in values_patched and values_design.get(net) != values_patched[key]:
+                net_mismatch[key] += 1
         for cell, (_, _, siblings) in clocks.items():
             enables = {design.gate_enable(design.register_clock(sibling)[2], values_design) for sibling in siblings}
             if len(enables) != 1:
                 sibling_mismatch.add(cell)
 
     # Focus on what the ECO's cells and the dropped registers reach
-    added = [cell for cell in design.cells if cell not in original.cells]
-    changed = [cell for cell in design.registers if cell in original.registers
-               and design.cells[cell][1] != original.cells[cell][1]]
+    added = [cell for cell in design.cells if cell not in base.cells]
+    changed = [cell for cell in design.registers if cell in base.registers
+               and design.cells[cell][1] != base.cells[cell][1]]
     dropped = [cell for cell in design.registers if cell not in patched.registers]
     focus = design.forward_points(design.output_nets(added + dropped))
     focus |= {("next", cell) for cell in changed}
-    focus |= patched.forward_points(patched.output_nets(set(patched.registers) - set(original.registers)))
+    focus |= patched.forward_points(patched.output_nets(set(patched.registers) - set(base.registers)))
     focus = {point for point in focus if point in patched.point_inputs()}
 
     differing, vectors, (points_design, points_patched) = compare(
         design, patched, rounds, seed, note_round, focus, focus_rounds)
-    unmatched = [point for point in points_patched if point not in points_design]
+    unmatched = [point for point in points_patched if point not in points_design
+                 and not (point[0] == "output" and point[1] in design.rewired)]
     clock_design = design.clock_points()
     clock_patched = patched.clock_points()
     clock_changes = sorted(" ".join(key[1:]) for key in clock_patched if clock_design.get(key) != clock_patched[key])
     compared = sum(1 for point in points_patched if point in points_design)
-    print(f"self-check: {compared} points of the patched netlist against the original with the ECO, "
+    print(f"self-check: {compared} points of the patched netlist against the {base.label} with the ECO, "
           f"{rounds} x {WIDTH} fresh random vectors, {len(focus)} points that the ECO reaches "
           f"on {focus_rounds} x {WIDTH} more")
     failures = [f"differs: {describe(point)}, on {differing[point]} of {vectors[point]} vectors"
@@ -1434,11 +1894,15 @@ def self_check(path, original, patched, models, rounds, focus_rounds, seed):
     failures += [f"missing: {describe(point)}" for point in sorted(unmatched)]
     failures += [f"clock source or edge differs: {key}" for key in clock_changes]
     failures += [f"clock siblings of {cell} differ in enable" for cell in sorted(sibling_mismatch)]
+    failures += [f"listed net {key} ({' '.join(read_list(path)[2][key])}) differs from the patched netlist "
+                 f"in {count} of {rounds} rounds" for key, count in sorted(net_mismatch.items())]
     for line in failures[:20]:
         print(f"  {line}")
     if failures:
         raise DeriveError(f"self-check failed at {len(failures)} points")
-    print("self-check: every register, macro input and output equals the patched netlist")
+    checked = sum(1 for key in resolved if key in patched.driver)
+    print(f"self-check: every register, macro input and output equals the patched netlist, "
+          f"and so do the {checked} listed nets that it has")
 
 
 # ============================================================================
@@ -1452,9 +1916,10 @@ def summarize(path, models):
     for master, count in sorted(masters.items()):
         print(f"  {count:5d}  {master}")
     kinds = collections.Counter(description[0] for description in nets.values())
-    print("nets: " + ", ".join(f"{kinds[kind]} {kind}" for kind in ("new", "register", "port", "macro", "const")))
+    print("nets: " + ", ".join(f"{kinds[kind]} {kind}"
+                               for kind in ("new", "existing", "register", "port", "macro", "const")))
     for net, description in sorted(nets.items()):
-        if description[0] != "new":
+        if description[0] not in ("new", "existing"):
             print(f"  anchor {net}: {' '.join(description)}")
     for cell, (kind, root, siblings) in sorted(clocks.items()):
         print(f"clock of {cell}: {kind}{' ' + root if root else ''}, {len(siblings)} siblings such as {siblings[0]}")
@@ -1484,6 +1949,28 @@ def summarize(path, models):
         print(f"cone of {cell} ({status}): {len(cone)} logic cells, {len(anchors)} anchor or register nets")
 
 
+def report_reuse(eco, routed):
+    facts = eco.reuse
+    ranks = facts["ranks"]
+    print(f"reuse: {facts['cone_nets']} logic nets in the cones, {facts['matched']} equal to a routed net "
+          f"or its complement on {facts['vectors']} vectors and {facts['focus_vectors']} more, "
+          f"{facts['rejected']} candidates dropped on the further vectors, "
+          f"{len(facts['constant'])} constant on every vector and left alone")
+    print(f"reuse: logic cells {sum(facts['before'].values())} without reuse, {sum(facts['after'].values())} with")
+    for label in ("before", "after"):
+        print(f"  {label:6s} {master_counts(facts[label])}")
+    print(f"reuse: {len(facts['reused'])} nets taken from the routed database:")
+    for net, name, inverted in facts["reused"]:
+        source = routed.driver[name]
+        share = facts["ones"][net] / facts["vectors"]
+        flags = [flag for flag, on in (("scan", ranks.scan_only(name)), ("delay", ranks.delay_driver(name)))
+                 if on]
+        print(f"  {net:24s} {'inverted ' if inverted else ''}{name} from {source[1]} "
+              f"({routed.cells[source[1]][0]}), high on {100 * share:.1f}% of the vectors"
+              f"{', ' + ' '.join(flags) if flags else ''}")
+    print("reuse: random vectors are evidence, not proof; the equivalence check of sign-off proves the ECO'd layout")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive a functional ECO list from the patched synthesis.")
     parser.add_argument("--original", required=True, help="netlist of the released synthesis")
@@ -1495,6 +1982,10 @@ def main():
     parser.add_argument("--focus-rounds", type=int, default=256,
                         help="further rounds on the points that new or dropped registers reach")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--routed", help="DEF of the routed database that the ECO starts from; "
+                        "the list then reuses its nets and is checked on it")
+    parser.add_argument("--routed-rounds", type=int, default=4,
+                        help="rounds of random vectors comparing the routed database with the original")
     arguments = parser.parse_args()
     if arguments.rounds < 1 or arguments.focus_rounds < 0:
         parser.error("--rounds must be at least 1 and --focus-rounds at least 0")
@@ -1503,7 +1994,9 @@ def main():
     try:
         originals = read_netlist(arguments.original)
         patches = read_netlist(arguments.patched)
-        masters = {master for netlist in (originals, patches) for master, _ in netlist.cells.values()}
+        routes = read_def(arguments.routed) if arguments.routed else None
+        masters = {master for netlist in (originals, patches, routes) if netlist
+                   for master, _ in netlist.cells.values()} | {INVERTER}
         if arguments.check:
             masters |= {master for master, _ in read_list(arguments.out)[0].values()}
         models = read_liberty(read_tech(arguments.tech), masters)
@@ -1514,13 +2007,41 @@ def main():
         print(f"read {len(original.cells)} and {len(patched.cells)} cells, "
               f"{len(models)} masters in {time.time() - started:.1f} s")
 
+        # The routed database must equal the original synthesis where both have a point
+        base = original
+        if routes:
+            check_pins(routes, models)
+            routed = Design(routes, models, "routed database")
+            routed.rewired = {port for port in routes.outputs
+                              if any(fnmatch.fnmatchcase(port, pattern) for pattern in REWIRED_OUTPUTS)}
+            differing, vectors, (points_original, points_routed) = compare(
+                original, routed, arguments.routed_rounds, arguments.seed + 2)
+            shared = set(points_original) & set(points_routed)
+            only = sorted(describe(point) for point in set(points_original) ^ set(points_routed)
+                          if not (point[0] == "output" and point[1] in routed.rewired))
+            print(f"routed database: {len(routes.cells)} cells with signal pins ({routes.physical} without), "
+                  f"{len(routed.registers)} registers, {len(routed.latches)} lock-up latches; "
+                  f"{len(shared)} points equal to the original on {arguments.routed_rounds} x {WIDTH} "
+                  f"random vectors, {len(routed.rewired)} scan outputs not compared")
+            if differing or only:
+                for point in sorted(differing)[:10]:
+                    print(f"  differs: {describe(point)}")
+                for point in only[:10]:
+                    print(f"  in one netlist only: {point}")
+                raise DeriveError(f"the routed database differs from the original synthesis at "
+                                  f"{len(differing) + len(only)} points")
+            base = routed
+
         if not arguments.check:
             eco, summary = derive(original, patched, arguments.rounds, arguments.focus_rounds, arguments.seed)
+            if routes:
+                reuse(eco, patched, routed, models, arguments.rounds, arguments.focus_rounds, arguments.seed)
+                report_reuse(eco, routed)
             write_list(arguments.out, eco, summary, arguments)
             print(f"wrote {arguments.out}")
         summarize(arguments.out, models)
         try:
-            self_check(arguments.out, original, patched, models, max(arguments.rounds // 2, 2),
+            self_check(arguments.out, base, patched, models, max(arguments.rounds // 2, 2),
                        arguments.focus_rounds, arguments.seed + 1)
         except DeriveError:
             # A derived list that fails its own check must not look usable
