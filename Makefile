@@ -16,6 +16,7 @@ all: sim
 -include checks/checks.mk
 -include flow/rc.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # Landing checks
 ci:
