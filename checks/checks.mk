@@ -4,7 +4,7 @@
 
 include flow/tech/tech.mk
 
-CHECK_DIR     := $(BUILD)/checks
+CHECK_DIR     ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_LEFS    := $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 SRAM_MODELS   := $(sort $(wildcard tb/models/*.sv))

@@ -64,6 +64,15 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) design.json scripts/eco_design.py \
 	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
 	python3 scripts/eco_design.py --design $@ --root $(ECO_SRC) --copied $(ECO_COPIED)
 
+# The patched model's self-test, and the patched test cases against what
+# that model writes
+.PHONY: eco-model-check
+eco-model-check: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/model/txs_model.py --self-test
+	rm -rf $(ECO_DIR)/cases-check
+	python3 $(ECO_SRC)/model/txs_model.py --write $(ECO_DIR)/cases-check
+	diff -rq -x '*.def' -x mutants $(ECO_SRC)/tests/cases $(ECO_DIR)/cases-check
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy
 # ----------------------------------------------------------------------------
@@ -155,3 +164,31 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_RESULTS)/6_final.odb flow/scripts/gds_pins.py
 	klayout -b -r flow/scripts/gds_pins.py \
 	  -rd gds_in=$(ECO_RESULTS)/6_final.gds -rd gds_out=$(abspath $@) \
 	  -rd layer_map=$(TECH_PLATFORM_DIR)/KLayout/asap7.lyt
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
+ECO_CHECK_DIR   ?= $(BUILD)/checks/eco1
+
+.PHONY: signoff-1.1
+
+# The whole sign-off of the ECO, the project's own checks on its layout and
+# chains, the floorplan check with the ECO's DEF, and the correlation of
+# release 1.0's stages with the ECO against the ECO's sign-off. Release
+# 1.0's layout is made first, since the ECO starts from it. All always run,
+# and the target fails if any fails.
+signoff-1.1: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	@$(MAKE) --no-print-directory eco-layout
+	@status=0; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(PNR_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DIR=$(ECO_CHECK_DIR) \
+	  SCAN_DEF=$(ECO_PNR_DIR)/final.def SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
+	  M7_DEF=$(ECO_PNR_DIR)/final.def CLOCK_DEF=$(ECO_PNR_DIR)/final.def VT_NETLIST=$(ECO_PNR_DIR)/final.def \
+	  XRESET_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr "\n" " ")" || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-eco \
+	  FLOORPLAN_ECO_DEF=$(ECO_PNR_DIR)/final.def FLOORPLAN_ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory correlation-eco RC_SIGNOFF=$(abspath $(ECO_SIGNOFF_OUT)) || status=1; \
+	exit $$status
+
