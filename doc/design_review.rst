@@ -205,3 +205,79 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
 The plan's two minor corrections (the 512-bit buses cross the staging
 columns on M6, and every request whose lane plus length is not a multiple
 of 64 costs a partial beat) are in Picabo-TXS Block Specification.
+
+3. Review of release 1.1
+========================
+
+The plan of release 1.1, the DMA return check added by a functional ECO on
+release 1.0's routed layout, was reviewed in the same way before it was
+carried out, against the interface, the aligner, skid buffer, register and
+APB RTL, the hold ECO stage and the floorplan and margin checks. The
+findings are listed below with their severity, fix and coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After ``rst_n`` alone the block drains the DMA engine's stale returns
+       while ``CTRL.ENABLE`` is 0. A compare on every beat with the
+       aligner's beat count left from before the reset would set
+       ``DMA_ERROR`` without an error, and every ``STATUS`` read of the
+       bench masked all but bit 0.
+     - high
+     - Only beats that the aligner takes for its head request are
+       compared, and that count is loaded with each request. Every
+       ``STATUS`` read of the bench compares bits 1 and 0.
+     - ``test=core_reset``, step 11: ``STATUS`` reads 1 after 143 stale
+       beats (29 with ``pld_tlast``) have drained, and the run fails unless
+       one such beat drained. The fault patch that compares drained beats
+       fails this run (sign-off's faults check of release 1.1).
+   * - E2
+     - Release 1.0 has 9 chains of 1,386 and 7 of 1,385 flops. Four new
+       flops on the nearest chain would give 1,389 against 1,385, where one
+       flop is allowed.
+     - medium
+     - Each new scan flop goes into a different 1,385-flop chain, the
+       nearest with a place between two flops of its clock, and the ECO
+       writes its own chain file.
+     - ``make check-floorplan-eco`` and ``make check-scan`` on the ECO's DEF
+       and chain file: 12 chains of 1,386 and 4 of 1,385, all traced and
+       shifted.
+   * - E3
+     - The flow's hold ECO legalizes the whole design after its repair, so
+       hold buffers beside the skid buffer's hold-padded registers would
+       push start cells aside, and it repairs no setup, slew or capacitance.
+     - medium
+     - The ECO locks every start cell before any legalization or repair,
+       and repairs setup, hold, slew and capacitance on its own nets to the
+       routed stage's margins.
+     - the frozen check of release 1.1's sign-off (``cells_moved`` 0, goal
+       0) and its timing and electrical checks.
+   * - E4
+     - The floorplan check reads the placed DEF, which the ECO does not
+       remake, so it could not fail for the ECO. On a final DEF its density
+       bins count fill and decap cells and read near 100%.
+     - medium
+     - Density and utilization stay judged on release 1.0's placed DEF. On
+       the ECO's final DEF the check judges pins, M7 and the chains from the
+       ECO's chain file.
+     - ``make check-floorplan-eco``, seen to fail on a DEF with a moved pin,
+       with two swapped pins and with an unbalanced chain file.
+   * - E5
+     - The stage-margin check counts every endpoint. The largest change at
+       placement, 351 ps at a scan input under a crossing bound, is the
+       clock tree's insertion delay, and a margin set from the clocked paths
+       (133.7 ps) would read as too small.
+     - medium
+     - The placement margin (134 ps, outside the frozen flow's settings) is
+       judged on the clocked ends, and the bound ends are printed beside it
+       with their count, largest change and reason.
+     - ``make stage-margins`` on run F8's data, seen to fail with the
+       margin at 100 ps; ``make placed-timing`` in CI.
+
