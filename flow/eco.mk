@@ -192,3 +192,16 @@ signoff-1.1: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	$(MAKE) --no-print-directory correlation-eco RC_SIGNOFF=$(abspath $(ECO_SIGNOFF_OUT)) || status=1; \
 	exit $$status
 
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+# The views of the ECO's database in a folder of their own, timed with the
+# parasitics of the ECO's sign-off. make handoff still builds release 1.0's.
+.PHONY: handoff-1.1
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff-1.1 \
+	  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_PNR_DIR)/final.def \
+	  HANDOFF_GDS=$(ECO_PNR_DIR)/final.gds HANDOFF_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
+	  HANDOFF_PARASITICS=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/%.spef
