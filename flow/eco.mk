@@ -205,3 +205,17 @@ handoff-1.1:
 	  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DEF=$(ECO_PNR_DIR)/final.def \
 	  HANDOFF_GDS=$(ECO_PNR_DIR)/final.gds HANDOFF_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
 	  HANDOFF_PARASITICS=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/%.spef
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO
+# ----------------------------------------------------------------------------
+
+# The floorplan picture of the ECO's final DEF with its cells marked,
+# committed as doc/eco1.png
+ECO_MARK := ^(eco1_|u_pld_skid\.(pin_data|held_first|held_second)\[576\]|u_cfg\.dma_error)
+
+.PHONY: picture-eco
+picture-eco:
+	klayout -b -r flow/scripts/picture_floorplan.py -rd def_path=$(ECO_PNR_DIR)/final.def \
+	  -rd lefs="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" -rd png=doc/eco1.png -rd png_width=600 \
+	  -rd mark='$(ECO_MARK)'

@@ -7,7 +7,10 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-# def_path, lefs, png and png_width come from klayout's -rd options
+# def_path, lefs, png and png_width come from klayout's -rd options, and
+# mark, a pattern of instance names drawn as larger red squares, may too
+mark = globals().get("mark", "")
+marked_name = re.compile(mark) if mark else None
 
 # Units by instance name prefix, in legend order
 UNITS = [
@@ -90,6 +93,7 @@ component = re.compile(r"-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\w+)?\s+\+\s+(?:PL
                        r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 cells = []
 macros = []
+marked = []
 for entry in section("COMPONENTS").split(";"):
     if not entry.strip():
         continue
@@ -107,6 +111,8 @@ for entry in section("COMPONENTS").split(";"):
         macros.append((macro_role(name), box))
     elif not SKIPPED.match(master):
         cells.append((unit_index(name), box))
+        if marked_name and marked_name.match(name.replace("\\", "")):
+            marked.append(box)
 if not cells or not macros:
     raise RuntimeError("picture_floorplan: %d placed cells and %d macros in %s" % (len(cells), len(macros), def_path))
 
@@ -132,6 +138,7 @@ die_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 label_layer = layout.layer(3, 0)
 pin_layer = layout.layer(4, 0)
+mark_layer = layout.layer(5, 0)
 unit_layers = [layout.layer(index + 10, 0) for index in range(len(UNITS))]
 
 die_x0, die_y0, die_x1, die_y1 = die
@@ -168,6 +175,12 @@ add_box(die_layer, die_x0, die_y0, die_x1, die_y1)
 
 for unit, (x, y, width, height) in cells:
     add_box(unit_layers[unit], x, y, x + width, y + height)
+
+# Marked cells as squares of at least 2% of the die's width
+mark_size = 0.02 * die_width
+for x, y, width, height in marked:
+    half = max(width, height, mark_size) / 2
+    add_box(mark_layer, x + width / 2 - half, y + height / 2 - half, x + width / 2 + half, y + height / 2 + half)
 
 # Tall macros get their label turned upright
 for role, (x, y, width, height) in macros:
@@ -231,6 +244,10 @@ add_text("SRAM macro", legend_x + 1.5 * swatch, y, left=True)
 y -= step
 add_box(pin_layer, legend_x, y - bar / 2, legend_x + swatch, y + bar / 2)
 add_text("port group", legend_x + 1.5 * swatch, y, left=True)
+if marked:
+    y -= step
+    add_box(mark_layer, legend_x, y - swatch / 2, legend_x + swatch, y + swatch / 2)
+    add_text("ECO cell", legend_x + 1.5 * swatch, y, left=True)
 
 # ----------------------------------------------------------------------------
 # Drawing
@@ -258,11 +275,14 @@ for index, (_, colour, _) in enumerate(UNITS):
     show(index + 10, colour, colour)
 show(2, "#f2f2f2", "#000000", width=2)
 show(4, "#000000", "#000000")
+show(5, "#ff0000", "#ff0000")
 show(3, "#000000", "#000000")
 
 target = top.dbbox().enlarged(0.04 * die_width, 0.04 * die_width)
 image_width = int(png_width)
 image_height = int(round(image_width * target.height() / target.width()))
 view.save_image_with_options(png, image_width, image_height, 0, 2, 0, target, False)
-print("picture_floorplan: %d cells, %d macros, %d port groups, %d x %d px"
-      % (len(cells), len(macros), len(pins), image_width, image_height))
+if marked_name and not marked:
+    raise RuntimeError("picture_floorplan: no cell matches the mark %s" % mark)
+print("picture_floorplan: %d cells, %d macros, %d port groups, %d marked, %d x %d px"
+      % (len(cells), len(macros), len(pins), len(marked), image_width, image_height))
