@@ -79,7 +79,10 @@ The defaults are below.
    ================  =================================  =================================================
 
 ``make signoff`` runs the checks with ``SCAN_DEF``, ``M7_DEF``, ``CLOCK_DEF``
-and ``VT_NETLIST`` set to the final DEF.
+and ``VT_NETLIST`` set to the final DEF. For release 1.1 it runs them again
+on the ECO's final DEF, with ``SCAN_CHAINS`` set to the ECO's chain file,
+``XRESET_RTL`` to the patched copy's RTL and ``CHECK_DIR`` to
+``build/checks/eco1``.
 
 4. Method
 =========
@@ -177,6 +180,15 @@ From commit ``1c5e32d`` the tracer takes the NAND2 cell as the gate, and
 ``make checks`` then passed on the layout of F8 in the same clone. The table
 gives that run, and the floorplan check from F8 itself. Logs are under
 ``build/checks/``.
+
+On the release 1.1 ECO layout (run E1, the ECO run record) every check
+passed in the work tree with the variables that ``make signoff-1.1`` sets:
+16 chains traced and shifted from the ECO's chain file (12 of 1,386 and 4
+of 1,385 flops, 22,173 scan flops), no control output unknown after reset
+on the patched RTL, 1,038 reserved M7 tracks free, SLVT 7.7% of 87,051
+cells, and the clock report (mean ``clk`` arrival 481.3 ps at the
+registers). ``make check-floorplan-eco`` passed on the ECO's DEF and chain
+file.
 
 .. table::
 

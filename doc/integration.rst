@@ -141,9 +141,13 @@ section 6, states in full.
   byte at lane ``dma_addr % 64``, and every later beat starts at lane 0, so a
   request returns in ``ceil((dma_addr % 64 + dma_len) / 64)`` beats.
 - The block takes the lanes and the end of each request from the request
-  itself and does not read ``pld_tkeep`` or ``pld_tlast``. A return with the
-  wrong number of beats corrupts the payload of that request and of every
-  later one, unseen by the block.
+  itself and does not read ``pld_tkeep``. A return with the wrong number of
+  beats corrupts the payload of that request and of every later one. Release
+  1.0 does not read ``pld_tlast`` either, so such a return goes unseen. From
+  release 1.1 the block compares ``pld_tlast`` with its own end of each
+  request and sets ``STATUS.DMA_ERROR``, which holds until the core reset.
+  After a return one beat short the block waits for the missing beat, so
+  software must reset the core domain to recover.
 - The block keeps at most 256 beats and 48 requests outstanding, so return
   storage for 256 beats of this block's requests is enough. Returned data
   waits behind ``pld_tready`` for as long as the block holds it low.
@@ -172,6 +176,9 @@ Interface, section 8. It must keep the rules below.
   ``REC_SEL`` to ``REC_CMD``. Paths 0 to 5 exist. A record command naming path
   6 or more completes with ``apb_pslverr`` and no effect, and a feedback word
   naming such a path is taken and ignored.
+- ``STATUS.DMA_ERROR`` (bit 1, release 1.1) reports a DMA return with a
+  wrong beat count. Only a core reset clears it, and the block must then be
+  set up again as after any core reset (section 2.3).
 - The SGEs of a send must not be rewritten from the send's acceptance until
   its message closes. ``QUEUE_BUSY`` at ``0x400 + 4 * q`` reads 1 until every
   send accepted for queue ``q`` has closed, and once it reads 0 after the
