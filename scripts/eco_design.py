@@ -34,12 +34,23 @@ def main():
     copied = {name for name in args.copied if os.path.isdir(os.path.join(root, name))}
     design = repoint(design, root, copied)
 
+    # The bench reads its cases relative to the project root, so every run
+    # is pointed at the copy's own cases
+    cases = os.path.join(root, "tests", "cases")
+    if not os.path.isdir(cases):
+        sys.exit(f"eco_design: the copy has no {cases}")
+    bench = design.get("bench", {})
+    if not bench.get("plusargs"):
+        sys.exit(f"eco_design: {args.design} names no bench runs")
+    bench["plusargs"] = [f"{runs} +cases={cases}" for runs in bench["plusargs"]]
+
     with open(args.design, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
 
     moved = json.dumps(design).count(f'"{root}/')
-    print(f"eco_design: {moved} paths of {args.design} point into {root}")
+    print(f"eco_design: {moved} paths of {args.design} point into {root}, "
+          f"and {len(bench['plusargs'])} bench runs read the cases in {cases}")
 
 
 if __name__ == "__main__":

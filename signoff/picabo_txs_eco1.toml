@@ -20,6 +20,9 @@ gds   = "build/eco/pnr/final.gds"
 # Faults
 # ----------------------------------------------------------------------------
 
+# Every run reads the copy's cases through +cases, which sign-off names
+# as ',cases=cases' after the run.
+
 # Design review R5 is asserted in the pending run: a second queue takes the
 # next turn after the first queue's first packet. This fault holds a new
 # message until no other queue is served, which that run must catch. The
@@ -28,19 +31,19 @@ gds   = "build/eco/pnr/final.gds"
 [[fault]]
 patch = "tests/faults/second_queue_waits.patch"
 build = "make eco-src"
-fails = "bench:run/test=pending"
+fails = "bench:run/test=pending,cases=cases"
 
 # The return check must set STATUS.DMA_ERROR on the short and the long
 # return of the core_reset run.
 [[fault]]
 patch = "eco/faults/never_sets_dma_error.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,cases=cases"
 
 # Design review E1: the beats drained after a core reset must never be
 # compared, or the STATUS read after they have drained fails.
 [[fault]]
 patch = "eco/faults/compares_drained_beats.patch"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,cases=cases"
 
 # ----------------------------------------------------------------------------
 # Inputs that release 1.1 leaves unread
