@@ -446,6 +446,34 @@ The copies were edited in a scratch folder and run through ``make
 handoff-check HANDOFF_CHECK_SDCS=FOLDER``. The untouched shift SDC at TT in
 the same folder passed.
 
+7.1 Release 1.1
+---------------
+
+``make handoff-1.1`` built the views of release 1.1 from the ECO's database,
+DEF, GDS and chain file (ECO run E1), timed with the parasitics of its
+whole sign-off run F10, into ``build/handoff-1.1``. Every check passed. The
+Liberty check compared 5,642 arcs at each corner, four more than on R16,
+since ``pld_tlast`` now has setup and hold arcs. Its largest differences
+are below.
+
+.. table::
+
+   ======  ===========  ===========  =================  =================  ======
+   Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
+                                     (ps)
+   ======  ===========  ===========  =================  =================  ======
+   SS      -0.95        -0.18        +0.75              -0.46              0
+   TT      +0.89        -0.17        +0.43              +0.08              0
+   FF      -0.95        -0.16        +0.49              +0.06              0
+   ======  ===========  ===========  =================  =================  ======
+
+The least ``clk`` period is 805.5 ps at SS, 607.2 ps at TT and 542.6 ps at
+FF, as on R16. The LEF check passed with all 1,541 pins and 33 reserved M7
+stripes kept open. The self-contained SDCs gave every port slack within
+0.008 ps of the sign-off SDC at SS, TT and FF in both modes (5,657 ``func``
+and 5,734 ``shift`` slacks), and in ``func`` 121 ports have no timed path
+under either SDC, one fewer than on R16 since ``pld_tlast`` is read.
+
 8. Not checked
 ==============
 
