@@ -16,6 +16,15 @@ RC_COUNT       ?= 1000
 RC_THREADS     ?= 4
 RC_DIR         ?= $(BUILD)/rc
 
+# An ECO layout timed on the stages of the run that it started from. Ends
+# and paths of cells that the start's DEF lacks, and those that can pass
+# through a net that the ECO added or reconnected, are judged at the ECO's
+# own stage alone. Empty on a run of the flow.
+RC_START_DEF   ?=
+RC_FINAL_DEF   ?=
+RC_NAMES       ?=
+RC_ECO_ARGS     = $(if $(RC_START_DEF),--start-def $(RC_START_DEF) --final-def $(RC_FINAL_DEF))
+
 RC_FIT         := flow/tech/layer_rc_fit.tcl
 RC_PLATFORM_RC  = $(TECH_PLATFORM_DIR)/setRC.tcl
 RC_RULES        = $(TECH_PLATFORM_DIR)/rcx_patterns.rules
@@ -24,7 +33,7 @@ RC_TIMER        = $(PNR_EXE) -exit -no_init -threads $(RC_THREADS)
 RC_ENV          = RC_TECH_TCL=$(abspath $(TECH_DIR))/tech.tcl RC_SDC=$(abspath sdc/$(TOP)_func.sdc) \
                   RC_SPEF=$(abspath $(RC_SPEF)) RC_COUNT=$(RC_COUNT)
 
-.PHONY: correlation rc-correlate rc-fit stage-margins placed-timing hold-buffers
+.PHONY: correlation correlation-eco rc-correlate rc-fit stage-margins placed-timing hold-buffers
 
 # Runs one timing script: $(call rc_time,SCRIPT,STAGE,DATABASE,RC FILES,EXTRA)
 define rc_time
@@ -63,7 +72,7 @@ $(RC_DIR)/grt_fitted_paths.tsv: $(RC_RUN)/5_1_grt.odb $(RC_DIR)/final_paths.tsv 
 rc-correlate: $(RC_DIR)/grt_platform_paths.tsv $(RC_DIR)/grt_fitted_paths.tsv
 	python3 scripts/rc_fit.py compare --extracted $(RC_DIR)/final_paths.tsv --judge fitted --count $(RC_COUNT) \
 	  --estimated platform=$(RC_DIR)/grt_platform_paths.tsv fitted=$(RC_DIR)/grt_fitted_paths.tsv \
-	  > $(RC_DIR)/correlation.txt; status=$$?; cat $(RC_DIR)/correlation.txt; exit $$status
+	  $(RC_ECO_ARGS) $(if $(RC_START_DEF),--arcs $(RC_SIGNOFF)/timing/func/SS/sta.tsv) > $(RC_DIR)/correlation.txt; status=$$?; cat $(RC_DIR)/correlation.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layer RC fit
@@ -135,6 +144,7 @@ stage-margins: $(RC_STAGE_FILES)
 	python3 scripts/rc_margins.py report --signoff $(RC_SIGNOFF)/timing --stages $(RC_MARGINS) \
 	  --stage $(RC_STAGES) --mode $(RC_MODES) --corner $(RC_CORNERS) --count $(RC_COUNT) \
 	  --config $(RC_SETTINGS) --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
+	  $(RC_ECO_ARGS) $(if $(RC_START_DEF),--eco-ends $(RC_MARGINS)/eco_ends.tsv) $(if $(RC_NAMES),--name $(RC_NAMES)) \
 	  > $(RC_MARGINS)/margins.txt; status=$$?; cat $(RC_MARGINS)/margins.txt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -166,6 +176,44 @@ $(RC_HOLD)/%.tsv: $(RC_RUN)/%.odb flow/scripts/rc_hold_buffers.tcl
 	  || { tail -n 20 $(@:.tsv=.log); exit 1; }
 
 hold-buffers: $(foreach db,$(RC_HOLD_DBS),$(RC_HOLD)/$(lastword $(subst =, ,$(db))).tsv)
-	python3 scripts/hold_buffers.py --run "$(RC_RUN_NAME)" --log $(RC_HOLD_LOGS) \
+	python3 scripts/hold_buffers.py --run "$(RC_RUN_NAME)" --log $(RC_HOLD_LOGS) $(if $(RC_NAMES),--name $(RC_NAMES)) \
 	  --stage $(foreach db,$(RC_HOLD_DBS),$(subst =,=$(RC_HOLD)/,$(db)).tsv) \
 	  > $(RC_HOLD)/hold_buffers.txt; status=$$?; cat $(RC_HOLD)/hold_buffers.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Both correlations on the ECO layout of release 1.1
+# ----------------------------------------------------------------------------
+
+# The ECO keeps release 1.0's placement, clock tree and global route, so its
+# run folder links those stages and release 1.0's final database, where the
+# ECO started, beside the ECO's own. The links are made in the recipe and
+# named under RC_ECO_DIR, so that no rule of the layout flow or of the ECO
+# can remake a database. The ECO's stage is the hold ECO's row, timed with
+# the same extraction.
+RC_ECO_DIR      ?= $(BUILD)/rc/eco1
+RC_ECO_RUN       = $(RC_ECO_DIR)/run
+RC_ECO_START     = $(abspath $(PNR_RESULTS))
+RC_ECO_LOGS      = $(subst /results/,/logs/,$(RC_ECO_START))
+RC_ECO_SETTINGS := flow/config.mk flow/margins.mk flow/eco.mk
+
+# Sign-off's output of the ECO layout, unless RC_SIGNOFF is given
+RC_ECO_SIGNOFF  ?= $(if $(filter command line,$(origin RC_SIGNOFF)),$(RC_SIGNOFF),$(ECO_SIGNOFF_OUT))
+
+RC_ECO_LINKS = 3_place=$(RC_ECO_START)/3_place.odb 4_cts=$(RC_ECO_START)/4_cts.odb \
+               5_1_grt=$(RC_ECO_START)/5_1_grt.odb 6_final_routed=$(RC_ECO_START)/6_final.odb \
+               6_final=$(abspath $(ECO_RESULTS))/6_final.odb
+
+correlation-eco:
+	@mkdir -p $(RC_ECO_RUN)
+	@for link in $(RC_ECO_LINKS); do \
+	  test -s $${link#*=} || { echo "correlation-eco: no $${link#*=}"; exit 1; }; \
+	  ln -sfn $${link#*=} $(RC_ECO_RUN)/$${link%%=*}.odb; \
+	done
+	@test -s $(RC_ECO_SIGNOFF)/parasitics/SS.spef || { echo "correlation-eco: no sign-off output in $(RC_ECO_SIGNOFF)"; exit 1; }
+	@$(MAKE) --no-print-directory correlation RC_RUN=$(RC_ECO_RUN) RC_DIR=$(RC_ECO_DIR) \
+	  RC_SIGNOFF=$(abspath $(RC_ECO_SIGNOFF)) RC_SETTINGS="$(RC_ECO_SETTINGS)" \
+	  RC_RUN_NAME="the ECO layout on release 1.0's stages" \
+	  RC_HOLD_LOGS="cts=$(RC_ECO_LOGS)/4_1_cts.log grt=$(RC_ECO_LOGS)/5_1_grt.log \
+	                routed=$(RC_ECO_LOGS)/6_eco.log eco=$(abspath $(ECO_LOGS))/6_eco.log" \
+	  RC_START_DEF=$(ECO_START_DEF) RC_FINAL_DEF=$(ECO_PNR_DIR)/final.def \
+	  RC_NAMES='"routed=start layout" "eco=functional ECO"'

@@ -70,7 +70,9 @@ def main():
     parser.add_argument("--stage", nargs="+", required=True, help="LABEL=buffers.tsv, in flow order")
     parser.add_argument("--log", nargs="*", default=[], help="LABEL=step.log of the stage's repair")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--name", nargs="*", default=[], help="LABEL=text in place of the stage's own name")
     args = parser.parse_args()
+    names = dict(STAGE_NAMES, **dict(item.split("=", 1) for item in args.name))
 
     stages = []
     for item in args.stage:
@@ -90,6 +92,7 @@ def main():
     final = stages[-1][1]
     previous = {}
     disagree = []
+    unnamed = []
     for label, buffers in stages:
         added = sorted(set(buffers) - set(previous))
         removed = len(set(previous) - set(buffers))
@@ -97,8 +100,10 @@ def main():
         kept = sum(1 for name in added if name in final)
         reported = logged(logs.get(label))
         if reported is not None and reported != len(added):
-            disagree.append(f"{STAGE_NAMES[label]}: {len(added)} added, {reported} in its log")
-        print(f"{STAGE_NAMES[label]:16}{len(buffers):8d}{len(added):8d}{counts['scan']:8d}"
+            disagree.append(f"{names[label]}: {len(added)} added, {reported} in its log")
+            if reported and not added:
+                unnamed.append(f"{names[label]} reports {reported} hold buffers in its log and its database adds none")
+        print(f"{names[label]:16}{len(buffers):8d}{len(added):8d}{counts['scan']:8d}"
               f"{counts['functional']:8d}{counts['sram']:8d}{counts['open']:6d}{counts['mixed']:7d}"
               f"{counts['logic']:7d}{removed:9d}{kept:10d}{'--' if reported is None else reported:>8}")
         previous = buffers
@@ -118,6 +123,13 @@ def main():
         print(f"{len(cut)} buffers of the final layout were traced only in part, for example {cut[0]}")
     if not any(buffers for _, buffers in stages):
         print("hold_buffers: no hold buffer in any database, so the names were not found")
+        sys.exit(1)
+
+    # A repair whose buffers carry other names than the trace looks for
+    # leaves its stage empty
+    for line in unnamed:
+        print(f"hold_buffers: {line}, so their names were not found")
+    if unnamed:
         sys.exit(1)
 
 

@@ -11,6 +11,8 @@ import re
 import sys
 import textwrap
 
+from def_connectivity import Reach, changed_nets, read_arcs, read_def
+
 MEAN_LIMIT = 0.05
 P95_LIMIT = 0.10
 
@@ -73,6 +75,22 @@ def read_layer_rc(path):
         for key, number in re.findall(r"-(resistance|capacitance)\s+(\S+)", options):
             entry[key] = float(number)
     return values
+
+
+def changed_path(row, start, final, changed, clocked):
+    """Why a final path has no counterpart at the start layout, or None."""
+    for role in ("endpoint", "startpoint"):
+        cell = row[role].rsplit("/", 1)[0] if "/" in row[role] else None
+        if cell is not None and cell not in start[0]:
+            return f"new {role} cell"
+        if cell in clocked:
+            return f"{role} clock changed"
+    for net in row["nets"].split():
+        if net not in final[1]:
+            raise SystemExit(f"rc_fit: net {net} of the final paths is not in the final DEF")
+        if net in changed:
+            return f"net {net} " + ("reconnected" if net in start[1] else "new")
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -222,6 +240,26 @@ def compare(args):
     extracted = list(csv.DictReader(open(args.extracted), delimiter="\t"))
     if len(extracted) < args.count:
         raise SystemExit(f"rc_fit: {args.extracted} holds {len(extracted)} paths, not {args.count}")
+
+    # Paths of an ECO layout through a cell or net that the start layout
+    # lacks, through a net whose pins changed, or from or to a register
+    # whose clock such a net reaches, have no estimate there. They leave the
+    # figures and are listed; a path of the start that the estimate cannot
+    # find stays lost.
+    changed = {}
+    if args.start_def:
+        if not args.final_def or not args.arcs:
+            raise SystemExit("rc_fit: --start-def needs --final-def and --arcs")
+        start = read_def(args.start_def)
+        final = read_def(args.final_def)
+        nets = changed_nets(start, final)
+        clocked = Reach(final, nets, read_arcs(args.arcs)).clocked
+        for number, row in enumerate(extracted):
+            if row["status"] == "ok":
+                reason = changed_path(row, start, final, nets, clocked)
+                if reason:
+                    changed[number] = reason
+
     judged_ok = True
     print(f"{'Estimate':12}{'Paths':>7}{'Lost':>6}  {'Figure':12}{'Mean':>8}{'P95':>8}{'Max':>8}"
           f"{'Bias':>8}  Verdict")
@@ -232,11 +270,15 @@ def compare(args):
             raise SystemExit(f"rc_fit: {path} holds {len(estimated)} paths, {args.extracted} {len(extracted)}")
         pairs = []
         lost = 0
-        for before, after in zip(extracted, estimated):
+        missing = []
+        for number, (before, after) in enumerate(zip(extracted, estimated)):
             if (before["endpoint"], before["startpoint"]) != (after["endpoint"], after["startpoint"]):
                 raise SystemExit(f"rc_fit: paths out of order at {before['endpoint']}")
+            if number in changed:
+                continue
             if before["status"] != "ok" or after["status"] != "ok":
                 lost += 1
+                missing.append(f"{before['endpoint']} from {before['startpoint']} ({after['status']})")
                 continue
             pairs.append((before, after))
         if not pairs:
@@ -258,6 +300,23 @@ def compare(args):
         print(f"{'':25}{'slack (ps)':12}{sum(map(abs, slack)) / len(slack):8.1f}"
               f"{percentile([abs(value) for value in slack], 0.95):8.1f}"
               f"{max(map(abs, slack)):8.1f}{sum(slack) / len(slack):+8.1f}")
+        for line in missing[:10]:
+            print(f"{'':25}lost: {line}")
+    if args.start_def:
+        print()
+        label, path = next((item.split("=", 1) for item in args.estimated if item.split("=", 1)[0] == args.judge),
+                           args.estimated[0].split("=", 1))
+        print(f"Paths of the final layout through cells or nets changed since {args.start_def}: "
+              f"{len(changed)} of {len(extracted)}, left out of the figures above. Slack in ps, and the "
+              f"result of the {label} estimate's search for the same pair.")
+        if changed:
+            estimated = list(csv.DictReader(open(path), delimiter="\t"))
+            print(f"  {'Slack':>8}  {label + ' estimate':18}{'Reason':34}Endpoint from startpoint")
+            for number, reason in changed.items():
+                row = extracted[number]
+                status = estimated[number]["status"]
+                found = f"{float(estimated[number]['slack']):+.1f}" if status == "ok" else status
+                print(f"  {float(row['slack']):+8.1f}  {found:18}{reason:34}{row['endpoint']} from {row['startpoint']}")
     if not judged_ok:
         print(f"rc_fit: {args.judge} misses {100 * MEAN_LIMIT:.0f}% mean or {100 * P95_LIMIT:.0f}% at the 95th percentile")
         sys.exit(1)
@@ -285,6 +344,9 @@ compare_parser.add_argument("--extracted", required=True)
 compare_parser.add_argument("--estimated", nargs="+", required=True, help="LABEL=paths.tsv")
 compare_parser.add_argument("--judge", help="label whose figures must meet the limits")
 compare_parser.add_argument("--count", type=int, default=1000, help="paths that the extraction must hold")
+compare_parser.add_argument("--start-def", help="DEF of the layout that an ECO started from")
+compare_parser.add_argument("--final-def", help="DEF of the ECO's final layout")
+compare_parser.add_argument("--arcs", help="sign-off timing facts (sta.tsv) whose cell arcs trace the clocks")
 compare_parser.set_defaults(handler=compare)
 
 arguments = parser.parse_args()

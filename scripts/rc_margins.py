@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from def_connectivity import Reach, cell_of, changed_nets, read_arcs, read_def
+
 ROLES = {
     "setup": ("setup", "output setup", "latch setup"),
     "hold": ("hold", "output hold", "latch hold"),
@@ -35,7 +37,13 @@ FLOW_MARGINS = {
     ("grt", "setup"): ("GRT_SETUP_MARGIN",),
     ("grt", "hold"): ("GRT_HOLD_MARGIN", "HOLD_SLACK_MARGIN"),
     ("eco", "hold"): ("ECO_HOLD_MARGIN",),
+    ("eco", "setup"): ("ECO_SETUP_MARGIN",),
 }
+
+# Margins judged only where a settings file sets them. The flow's hold ECO
+# repairs no setup, and a functional ECO repairs its own nets for setup to
+# ECO_SETUP_MARGIN (flow/eco.mk), which its report reads.
+OPTIONAL_MARGINS = {("eco", "setup")}
 
 # Extra margin that a stage gives one class of ends on top of the above.
 # Where GRT_MACRO_HOLD_MARGIN is above 0, global route repairs SRAM inputs
@@ -140,9 +148,52 @@ def percentile(ordered, share):
 
 def report(args):
     settings = flow_settings(args.config, args.margin)
+    names_given = dict(item.split("=", 1) for item in args.name)
+    stage_names = {stage: names_given.get(stage, name) for stage, name in STAGE_NAMES.items()}
     views = [(mode, corner) for mode in args.mode for corner in args.corner]
     signoff = {view: signoff_slacks(os.path.join(args.signoff, view[0], view[1], "sta.tsv"))
                for view in views}
+    timings = {(stage, view): stage_slacks(os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))
+               for stage in args.stage for view in views}
+
+    # An ECO layout on an earlier run's stages holds ends of cells that the
+    # start layout lacks, and ends whose worst path at sign-off can pass
+    # through a net that the ECO added or reconnected, or starts or ends at
+    # a register whose clock such a net reaches. The earlier stages timed
+    # other paths to these, so both kinds are left out of the stages before
+    # the ECO and judged at the ECO's own stage. A new end must be found
+    # there; a changed one, being of a start cell, must be found at every
+    # stage. A cell counts as new only when the start DEF lacks it, and an
+    # end of a new cell that an earlier stage times means that the DEF is
+    # not the stages' start.
+    eco_ends = {(view, check): {} for view in views for check in ("setup", "hold")}
+    earlier = []
+    final_cells = None
+    if args.start_def:
+        if args.new_at not in args.stage or not args.final_def:
+            raise SystemExit("rc_margins: --start-def needs --final-def and --new-at with one of the stages")
+        earlier = args.stage[:args.stage.index(args.new_at)]
+        start = read_def(args.start_def)
+        final = read_def(args.final_def)
+        final_cells = final[0]
+        arcs = read_arcs(os.path.join(args.signoff, views[0][0], views[0][1], "sta.tsv"))
+        reach = Reach(final, changed_nets(start, final), arcs)
+        for (view, check), marked in eco_ends.items():
+            for name, (_, from_pin, _) in signoff[view][check].items():
+                if cell_of(name) is not None and cell_of(name) not in final_cells:
+                    raise SystemExit(f"rc_margins: {name} of sign-off is not in {args.final_def}, "
+                                     f"so that DEF is not the final layout")
+                if cell_of(name) is not None and cell_of(name) not in start[0]:
+                    marked[name] = "new"
+                elif reach.changes(name, plain(from_pin)):
+                    marked[name] = "changed"
+            for stage in earlier:
+                found = sorted(name for name, kind in marked.items()
+                               if kind == "new" and name in timings[(stage, view)][check])
+                if found:
+                    raise SystemExit(f"rc_margins: {len(found)} {check} ends of cells that {args.start_def} "
+                                     f"lacks are timed at {stage} in {view[0]} {view[1]}, for example "
+                                     f"{found[0]}, so that DEF is not the start of the stages")
     checks = [(stage, check) for stage in args.stage for check in ("setup", "hold")
               if not (stage == "place" and check == "hold")]
     # A stage and check with a class margin gives two rows: the class's ends
@@ -179,9 +230,8 @@ def report(args):
     failed = []
     rows = {}
     optimistic = []
-    timings = {}
     for stage, check, cls in rows_wanted:
-        row = {"views": {}, "window": [], "all": [], "lost": 0, "met": 0, "failing": [],
+        row = {"views": {}, "window": [], "all": [], "lost": [], "new": 0, "changed": 0, "met": 0, "failing": [],
                "worst": None, "below": 0, "gain": None}
         names = FLOW_MARGINS.get((stage, check), ())
         switch = REPAIR_SWITCHES.get((stage, check))
@@ -189,6 +239,8 @@ def report(args):
             names = ()
         margin_name = next((name for name in names if name in settings), None)
         margin = settings.get(margin_name)
+        if names and margin is None and (stage, check) in OPTIONAL_MARGINS:
+            names = ()
         if names and margin is None:
             raise SystemExit(f"rc_margins: none of {', '.join(names)} is set in {' '.join(args.config)}")
         if cls == "macro" and margin is not None:
@@ -201,9 +253,6 @@ def report(args):
         if recovery_name and recovery_name not in settings:
             raise SystemExit(f"rc_margins: {recovery_name} is not set in {' '.join(args.config)}")
         for view in views:
-            if (stage, view) not in timings:
-                timings[(stage, view)] = stage_slacks(
-                    os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))
             timed = timings[(stage, view)][check]
             if not timed:
                 raise SystemExit(f"rc_margins: no {check} endpoint timed at {stage} in {view[0]} {view[1]}")
@@ -217,11 +266,21 @@ def report(args):
                 group = LEFT_OUT[(stage, check)][0]
                 final = {name: value for name, value in final.items()
                          if (name in timed and timed[name][2] == group) == (cls == "left")}
+            marked = eco_ends[(view, check)] if stage in earlier else {}
+            row["new"] += sum(1 for name in final if marked.get(name) == "new")
+            row["changed"] += sum(1 for name in final if marked.get(name) == "changed")
+
+            # An end of sign-off that the stage lacks fails the row, in or
+            # beyond the window
+            row["lost"] += [(view, name) for name in sorted(final)
+                            if name not in timed and marked.get(name) != "new"]
+
+            # The window stays the worst ends at sign-off, and the ECO's own
+            # ends in it are skipped
             ranked = sorted(final, key=lambda name: (final[name][0], name))
             view_max = None
             for name in ranked[:args.count]:
-                if name not in timed:
-                    row["lost"] += 1
+                if name not in timed or name in marked:
                     continue
                 change = timed[name][0] - final[name][0]
                 if view_max is None or change > view_max:
@@ -236,6 +295,8 @@ def report(args):
 
             # Every endpoint, against the flow's target of the stage
             for name, (slack, _, _) in final.items():
+                if name in marked:
+                    continue
                 if name not in timed:
                     if margin is not None and slack < 0:
                         row["failing"].append((view, name, None, slack))
@@ -252,7 +313,7 @@ def report(args):
                     gain = slack - timed[name][0]
                     if row["gain"] is None or gain > row["gain"][0]:
                         row["gain"] = (gain, view, name, timed[name][1])
-        label = STAGE_NAMES[stage]
+        label = stage_names[stage]
         if cls == "macro":
             label += ", " + CLASS_MARGINS[(stage, check)][1]
         elif cls == "kept":
@@ -275,11 +336,42 @@ def report(args):
     # Largest optimism by view
     heads = "".join(f"{view[0] + ' ' + view[1]:>11}" for view in views)
     print("Largest optimism among the worst endpoints of each view:")
-    print(f"{'Stage':{lw}}{'Check':7}{heads}{'All ends':>11}{'Lost':>6}")
+    print(f"{'Stage':{lw}}{'Check':7}{heads}{'All ends':>11}{'Lost':>6}"
+          + (f"{'New':>6}{'Changed':>9}" if earlier else ""))
     for (stage, check, cls), row in rows.items():
         cells = "".join(f"{row['views'][view]:+11.1f}" if row["views"][view] is not None else f"{'--':>11}"
                         for view in views)
-        print(f"{row['label']:{lw}}{check:7}{cells}{max(row['all']):+11.1f}{row['lost']:6d}")
+        print(f"{row['label']:{lw}}{check:7}{cells}{max(row['all']):+11.1f}{len(row['lost']):6d}"
+              + (f"{row['new']:6d}{row['changed']:9d}" if earlier else ""))
+    print("Lost counts the endpoint views of sign-off that the stage does not time, over every end"
+          + (". New and Changed count those that the stages before the ECO leave to it (below)."
+             if earlier else "."))
+    for (stage, check, cls), row in rows.items():
+        if row["lost"]:
+            view, name = row["lost"][0]
+            failed.append(f"{row['label']} {check}: {len(row['lost'])} endpoint views of sign-off not found "
+                          f"at the stage, the first {view[0]} {view[1]} {name}")
+
+    # Ends that a stage times and sign-off does not. With the final DEF,
+    # those of cells that the final layout removed are listed and pass.
+    gone = []
+    for stage in args.stage:
+        for view in views:
+            for check in ("setup", "hold"):
+                gone += [(stage, view, check, name) for name in sorted(timings[(stage, view)][check])
+                         if name not in signoff[view][check]]
+    removed = [item for item in gone if final_cells is not None
+               and cell_of(item[3]) is not None and cell_of(item[3]) not in final_cells]
+    if not gone:
+        print("Every endpoint timed at a stage is timed at sign-off.")
+    else:
+        print(f"Endpoint views timed at a stage and not at sign-off: {len(gone)}, "
+              f"{len(removed)} of them of cells that the final layout lacks")
+        for stage, view, check, name in gone[:10]:
+            reason = "cell removed" if (stage, view, check, name) in removed else "missing at sign-off"
+            print(f"  {stage_names[stage]:{lw}}{check:7}{view[0]} {view[1]}  {name}  ({reason})")
+        if len(gone) > len(removed):
+            failed.append(f"{len(gone) - len(removed)} endpoint views timed at a stage are missing at sign-off")
     print()
 
     # Distribution over all views
@@ -300,13 +392,12 @@ def report(args):
         if row["margin_name"]:
             setting = f"{row['margin_name']} = {row['margin']:g}"
             verdict = "covers" if row["margin"] >= row["measured"] else "below"
-            if row["lost"]:
-                verdict = "lost ends"
             if verdict != "covers":
-                failed.append(f"{row['label']} {check}: {setting}, measured {row['measured']}"
-                              + (f", {row['lost']} endpoints not found" if row["lost"] else ""))
+                failed.append(f"{row['label']} {check}: {setting}, measured {row['measured']}")
         else:
             setting, verdict = "none", "left out" if cls == "left" else "--"
+        if row["lost"]:
+            verdict = "lost ends"
         print(f"{row['label']:{lw}}{check:7}{row['measured']:9d}  {setting:{sw}}{verdict:10}"
               f"{view[0]} {view[1]}, {name} from {start} ({change:+.1f})")
 
@@ -336,16 +427,25 @@ def report(args):
     for (stage, check, cls), row in rows.items():
         if row["margin_name"] is None:
             continue
+        # The ECO's ends are judged at the stage that made them
         judged = stage == TARGET_STAGE
+        judged_new = bool(earlier) and stage == args.new_at and not judged
+        failing_new = [item for item in row["failing"] if item[1] in eco_ends[(item[0], check)]]
         print(f"{row['label']:{lw}}{check:7}{row['margin']:8g}{row['met']:9d}{len(row['failing']):6d}  "
-              f"{'yes' if judged else 'no'}")
+              f"{'yes' if judged else 'ECO ends' if judged_new else 'no'}")
         for view, name, slack, final in row["failing"][:5]:
             at_stage = "not found" if slack is None else f"{slack:+.1f}"
             print(f"    {view[0]} {view[1]} {name}: {at_stage} at the stage, {final:+.1f} at sign-off")
         if judged and row["failing"]:
             failed.append(f"{row['label']} {check}: {len(row['failing'])} endpoints met "
                           f"{row['margin_name']} and fail at sign-off")
+        if judged_new and failing_new:
+            failed.append(f"{row['label']} {check}: {len(failing_new)} new or changed endpoints met "
+                          f"{row['margin_name']} and fail at sign-off")
     print()
+
+    if earlier:
+        eco_ends_report(args, views, signoff, timings, eco_ends, earlier, stage_names)
 
     print("Most optimistic endpoints:")
     optimistic.sort(key=lambda item: -item[0])
@@ -359,6 +459,63 @@ def report(args):
         for line in failed:
             print(f"rc_margins: miss: {line}")
         sys.exit(1)
+
+
+def eco_ends_report(args, views, signoff, timings, eco_ends, earlier, stage_names):
+    """The new and changed ends with their worst sign-off slack, and the
+    slack at the ECO's stage and at the last stage before it in that view.
+    Every new end is printed, and the changed ones that the last earlier
+    stage reads most optimistic; all go to the --eco-ends file."""
+    label = stage_names[args.new_at]
+    last = earlier[-1]
+    before = [stage_names[stage] for stage in earlier]
+    before = ", ".join(before[:-1]) + " and " + before[-1] if len(before) > 1 else before[0]
+    table = []
+    for kind in ("new", "changed"):
+        names = sorted({name for marked in eco_ends.values() for name, value in marked.items() if value == kind})
+        for name in names:
+            for check in ("setup", "hold"):
+                present = [(signoff[view][check][name][0], view) for view in views
+                           if eco_ends[(view, check)].get(name) == kind]
+                if not present:
+                    continue
+                slack, view = min(present)
+                at_stage = [timings[(stage, view)][check].get(name) for stage in (args.new_at, last)]
+                at_stage = [None if value is None else value[0] for value in at_stage]
+                table.append((kind, name, check, len(present), slack, view, *at_stage))
+    if args.eco_ends:
+        with open(args.eco_ends, "w") as out:
+            out.write("kind\tendpoint\tcheck\tviews\tsignoff\tview\tat_eco\tat_last\n")
+            for kind, name, check, count, slack, view, at_eco, at_last in table:
+                out.write("\t".join([kind, name, check, str(count), f"{slack:.2f}", f"{view[0]} {view[1]}",
+                                     "-" if at_eco is None else f"{at_eco:.2f}",
+                                     "-" if at_last is None else f"{at_last:.2f}"]) + "\n")
+
+    titles = {"new": f"Endpoints of cells that {args.start_def} lacks",
+              "changed": "Endpoints whose worst sign-off path the ECO changed in a view"}
+    for kind in ("new", "changed"):
+        rows = [row for row in table if row[0] == kind]
+        names = {row[1] for row in rows}
+        if not rows:
+            print(f"{titles[kind]}: none.")
+            print()
+            continue
+        print(f"{titles[kind]}: {len(names)} endpoints, {len(rows)} with their checks, left out at "
+              f"{before} and judged at {label} alone.")
+        if kind == "changed":
+            # The most optimistic at the last earlier stage, which is what
+            # that stage would have measured
+            rows = sorted(rows, key=lambda row: -(row[7] - row[4]) if row[7] is not None else 0)[:args.show_changed]
+            print(f"The {len(rows)} that {stage_names[last]} reads most optimistic against sign-off:")
+        print(f"Worst sign-off slack over the views, and the slack of each stage in that view, in ps:")
+        width = max(len(row[1]) for row in rows) + 2
+        print(f"  {'Endpoint':{width}}{'Check':7}{'Views':>6}{'Sign-off':>10}  {'View':10}"
+              f"{label:>16}{stage_names[last]:>16}")
+        for _, name, check, count, slack, view, at_eco, at_last in rows:
+            cells = ["not found" if value is None else f"{value:+.1f}" for value in (at_eco, at_last)]
+            print(f"  {name:{width}}{check:7}{count:6d}{slack:+10.1f}  {view[0] + ' ' + view[1]:10}"
+                  f"{cells[0]:>16}{cells[1]:>16}")
+        print()
 
 
 # ----------------------------------------------------------------------------
@@ -426,6 +583,13 @@ report_parser.add_argument("--config", nargs="+", required=True,
 report_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the file's value")
 report_parser.add_argument("--run", required=True, help="run named in the report")
 report_parser.add_argument("--show", type=int, default=3, help="optimistic endpoints listed a row")
+report_parser.add_argument("--name", nargs="*", default=[], help="STAGE=label in place of the stage's own name")
+report_parser.add_argument("--start-def", help="DEF of the layout that an ECO started from; ends of cells "
+                           "that it lacks are new")
+report_parser.add_argument("--final-def", help="DEF of the final layout, whose removed cells may lose ends")
+report_parser.add_argument("--new-at", default="eco", help="stage of the final layout, which new ends must reach")
+report_parser.add_argument("--eco-ends", help="TSV of every new and changed end")
+report_parser.add_argument("--show-changed", type=int, default=10, help="changed ends listed")
 report_parser.set_defaults(handler=report)
 
 placed_parser = commands.add_parser("placed", help="placed setup against the placement margin")

@@ -62,12 +62,13 @@ proc trace_ends {start} {
   return $ends
 }
 
-# One line a hold buffer
+# One line a hold buffer. An ECO prefixes the names of its own cells, so
+# its buffers read eco1_hold17822 and the like.
 set out [open $::env(RC_OUT) w]
 puts $out [join {buffer master scan functional sram logic cut} \t]
 set count 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![regexp {^([[:alnum:]]+_)?hold[0-9]+$} [$inst getName]]} {
     continue
   }
   set ends [trace_ends $inst]
