@@ -18,8 +18,10 @@ list of reserved M7 stripes (``make handoff``). Its ports, registers and
 behaviour are specified in Picabo-TXS Interface, and its targets in
 Picabo-TXS Block Specification, section 2.
 
-The block is signed off. The whole sign-off run F8 on the final layout, run
-R16, ended in SIGNOFF PASS. The project's scan check failed in that run on a
+Release 1.0 of the block is signed off. The whole sign-off run F8 on the
+final layout, run R16, ended in SIGNOFF PASS. Release 1.1, which adds the
+DMA return check of section 4 as a functional ECO on R16's routed database,
+is built with ``make handoff-1.1``; section 8 gives its figures. The project's scan check failed in that run on a
 limit of its own tracer, and the project's checks passed on the same layout
 once the tracer was corrected (Picabo-TXS Design Checks, section 5). Layout
 figures in this document come from these two runs, as section 8 gives them.
@@ -388,6 +390,17 @@ from 0 at ``scan_in``.
    0 to 8      1,386  (5, 25), (7, 4), (8, 3)
    9 to 15     1,385  (9, 101)
    ==========  =====  ==========================================
+
+Release 1.1 is the ECO run E1 on R16's routed database, judged by the
+whole sign-off run F10 (Picabo-TXS ECO Run E1). Its die, core, pins, power
+grid, M7 stripes, clock tree and the places of every cell of R16 are
+unchanged, so every figure above holds for it, but for these. It has 33
+more cells (87,051 besides tap, fill and decap cells) and 5 fewer, a
+workload power of 96.8 mW and the same static drop, clock arrivals and port
+skew to 0.1 ps. The new scan flops went into chains 10 to 13, one each, so
+chains 0 to 8 and 10 to 13 hold 1,386 flops and chains 9, 14 and 15 hold
+1,385, with the lockup latches at the same places. The scan chain file of
+release 1.1's hand-off gives the new order.
 
 9. Estimates
 ============

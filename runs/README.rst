@@ -60,6 +60,8 @@ the fix.
    R16   da3c88e     final      +103      0.00       +9.3      0         0      30421       signoff-r16
    F8    da3c88e     sign-off   +113      0.00       +11.2     --        0      30185       signoff-r16
    F9    d547c43     release    +113      0.00       +11.2     --        0      30185       signoff-r16
+   E1    5aee171     ECO        +103      0.00       +9.4      --        0      --          eco1
+   F10   5aee171     sign-off   +113      0.00       +11.2     --        0      30188       eco1
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -70,6 +72,10 @@ results. R15's congestion report was overwritten before it was read, so its
 overflow is not given. T6 and R16 are the same layout, bit for bit. R13's
 overflow was first given here as 0; its congestion report lists one edge
 over the derated capacity by one track.
+
+E1 is the functional ECO of release 1.1 on R16's routed database, with its
+slacks from the flow's own extraction as R16's final ones are; F10 is its
+whole sign-off in the work tree with the configuration of release 1.1.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main

@@ -20,30 +20,41 @@ at the edges mark the port groups. The routed layout is in
 
 ## Status
 
-The block is **signed off**. The whole sign-off run F8 on layout run R16
-gave `SIGNOFF PASS` (29 checks passed, 5 not applicable). F8 was made by
-`make signoff` from a clean clone of commit da3c88e with an empty build
-folder, and it rebuilt the netlist, the final database and the final DEF
-of R16 bit for bit. In the same target the floorplan check, the layer RC
-correlation and the stage-margin check passed, every stage margin of the
-flow covering the optimism measured on R16. The project's own checks
-failed there on the scan tracer, which did not know a NAND gate at
-`scan_out`; from commit 1c5e32d they pass on F8's layout (scan shift
-through all 16 chains, no control output unknown after reset, the M7
-tracks, the SLVT share, the clock report). The RTL is frozen at six paths
-from commit 5718070.
+The current release is **1.0**, signed off. The whole sign-off run F8 on
+layout run R16 gave `SIGNOFF PASS` (29 checks passed, 5 not applicable).
+F8 was made by `make signoff` from a clean clone of commit da3c88e with an
+empty build folder, and it rebuilt the netlist, the final database and the
+final DEF of R16 bit for bit. In the same target the floorplan check, the
+layer RC correlation and the stage-margin check passed. The project's own
+checks pass on F8's layout from commit 1c5e32d. The release-bar run F9 on
+the same layout also gave `SIGNOFF PASS` (`runs/release-1.0.rst`). The RTL
+is frozen at six paths from commit 5718070, and release 1.0's RTL, layout
+scripts and settings are unchanged since, so `make signoff` still builds
+R16.
 
-This commit is release 1.0, recorded in `runs/release-1.0.rst`. The run
-with the release bars (F9, on the same layout and clone) also gave `SIGNOFF
-PASS` (30 passed, its record check within tolerance), and its figures
-equal F8's.
+Release 1.1 adds a DMA return check: `STATUS.DMA_ERROR` reports a return
+whose `pld_tlast` disagrees with the block's own request end (interface,
+sections 6.2 and 8.2). It is a functional ECO on R16's routed database,
+not a new layout (`runs/eco1.rst`, picture `doc/eco1.png`): the change is
+the patch `eco/dma_return_check.patch`, the cells that it needs are derived
+from the patched synthesis against R16's own nets, and ECO run E1 added 33
+cells, removed 5 and moved none, with 94 nets rerouted and no router
+violation. Its own sign-off configuration, `signoff/picabo_txs_eco1.toml`,
+holds it to the same locked limits and to R16's placement, pins and
+outline. In the work tree its whole sign-off run F10 passed every check
+but two: the faults check, because the bench of the patched copy was
+reading release 1.0's test cases (fixed in commit b6e673c), and the record
+check, which had no row for the new configuration. Run F11 with
+`--record` followed on the same layout. Release 1.1 is not yet named: that
+needs `make signoff` from a clean clone with `SIGNOFF PASS` on both
+configurations and the release-bar run of the ECO configuration.
 
-R16 differs from R13, on which release 1.0 stood before (commit 57390ec),
-in one flow setting: each SRAM is clocked from one buffer level further up
-the clock tree. On R13 the stage-margin check missed at one SRAM input,
-where the hold ECO had split a net. R16 needs 948 fewer hold buffers, the ECO finds nothing to repair,
-and setup rose from +96.8 to +112.8 ps (`runs/signoff-r16.rst`, and the
-trials in `runs/rc_correlation.rst`, section 7.5).
+Two findings on release 1.0 were closed without changing its database.
+Placement has its own setup margin, 134 ps from R16's clocked paths, judged
+in the stage-margin report and in CI (`runs/rc_correlation.rst`, section
+9). The hand-off now carries self-contained SDCs, one per mode and corner,
+whose port slacks equal the sign-off SDC's within 0.008 ps
+(`doc/handoff.rst`).
 
 What is still open or weak:
 
@@ -60,13 +71,25 @@ What is still open or weak:
   change that adds such buffers.
 - R13 left one global-route edge over the derated capacity by one track,
   which its records first gave as no overflow. R16 has none.
+- The ECO's cells are found by evaluating the netlists on random values.
+  That is evidence, and sign-off's equivalence check is the proof; ten of
+  the 24 reused nets are address decodes that random values rarely turn on.
+- The ECO's registers join existing clock leaves without rebalancing them,
+  and three of its four scan flops took the second or third nearest chain.
+- A return one beat short leaves the block waiting for the missing beat
+  until a core reset; the bench injects faults on two requests only, with
+  no stall on `pld_tvalid`.
+- The hand-off SDCs are one per mode and corner, since the clock arrival
+  that the port budgets count from differs by corner (`clk` 335.3 ps at SS,
+  204.6 ps at FF).
 
 ## Targets and results
 
 The table compares each target of the specification with the measurement
-of the final run. Sign-off figures are from run F8 on layout R16 (commit
-da3c88e, RTL of commit 5718070) and stand in `runs/signoff.csv`; bench
-figures are F8's bench runs. The run records in `runs/` give the details.
+of release 1.0's final run. Sign-off figures are from run F8 on layout R16
+(commit da3c88e, RTL of commit 5718070) and stand in `runs/signoff.csv`;
+bench figures are F8's bench runs. The run records in `runs/` give the
+details. Release 1.1's figures follow in a second table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,6 +116,23 @@ figures are F8's bench runs. The run records in `runs/` give the details.
 | Mutants caught | 85% of 30, 70% of 20 | 93% (28) and 100% (20) | F8 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | F8 |
 
+Release 1.1 on ECO run E1 (commit 5aee171 for the layout, b6e673c for its
+bench) was signed off in the work tree by run F10; the figures below are
+F10's, and its bench figures come from the work tree's bench on the copy's
+own cases.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock and hold | as release 1.0 | worst setup +112.8 ps (SS), hold +11.2 ps (FF), unchanged | F10 |
+| ECO on the released layout | no start cell moved; ports, pins, pin order, outline kept | 0 moved, 33 added, 5 removed, 0 resized, 94 nets rerouted; frozen check passed | F10 |
+| Equal to the patched synthesis and RTL | proved | equiv and rtl checks passed | F10 |
+| DMA return check | short, long and correct returns read back in `STATUS` | core_reset run, steps 11 and 21 to 24, and two fault patches caught | bench, faults check |
+| Scan | 16 chains balanced within one flop | 12 of 1,386 and 4 of 1,385 flops, all shifted from the ECO's chain file | `make checks`, E1 |
+| Static IR drop per rail; clock skew at port registers, clock slew | 2%; sign-off limits | 1.09% (7.6 mV) at 96.8 mW; 18.0 ps skew, 31.4 ps slew | F10 |
+| DRC, LVS, router violations | none | none | F10 |
+| Hand-off views | as release 1.0 | Liberty within 1 ps, SDC slacks within 0.008 ps | `make handoff-1.1`, E1 |
+| Placement-stage margin | set from the slack change | 134 ps against 133.7 measured on R16's clocked paths | `make stage-margins`, F8 data |
+
 The chip-level notes, with the layout figures that integration needs, are
 in `doc/integration.rst`, and the hand-off views in `doc/handoff.rst`.
 
@@ -104,10 +144,13 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, checks that the committed test cases
 are what the model writes, runs the sign-off command's function checks (lock,
-design, bench and mutants), synthesizes, places the design through detailed
-placement, proves the placed netlist equal to the RTL, runs the sign-off
-command's early constraint check on the placed design, and holds the placed
-design to the floorplan and scan targets. It ends with a line
+design, bench, coverage and mutants), does the same for release 1.1 on the
+patched copy of the sources (model, cases, lock, design, bench and
+coverage), synthesizes, places the design through detailed placement,
+judges the placed setup against the placement margin, proves the placed
+netlist equal to the RTL, runs the sign-off command's early constraint
+check on the placed design, and holds the placed design to the floorplan
+and scan targets. It ends with a line
 `N passed, N failed`.
 
 Other targets:
@@ -125,7 +168,12 @@ Other targets:
 | `make correlation` | layer RC and stage-margin correlation of a routed run against its sign-off |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, technology set-up) and their check |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off, the own checks and the correlation |
+| `make placed-timing` | the placed design's setup against the placement margin |
+| `make check-floorplan-eco` | the floorplan check with an ECO's final DEF and chain file |
+| `make eco-src`, `eco-synth`, `eco-list`, `eco-layout` | release 1.1: the patched copy, its synthesis, the ECO's cells and the ECO on R16's routed database |
+| `make handoff-1.1`, `make picture-eco` | release 1.1's hand-off views, and `doc/eco1.png` |
+| `make signoff-1.0`, `make signoff-1.1` | each release's whole sign-off, own checks, floorplan check and correlation |
+| `make signoff` | everything from a clean checkout to GDS for both releases |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files by `make signoff`.
