@@ -62,6 +62,7 @@ the fix.
    F9    d547c43     release    +113      0.00       +11.2     --        0      30185       signoff-r16
    E1    5aee171     ECO        +103      0.00       +9.4      --        0      --          eco1
    F10   5aee171     sign-off   +113      0.00       +11.2     --        0      30188       eco1
+   F11   b6e673c     sign-off   +113      0.00       +11.2     --        0      30188       eco1
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -74,12 +75,15 @@ overflow was first given here as 0; its congestion report lists one edge
 over the derated capacity by one track.
 
 E1 is the functional ECO of release 1.1 on R16's routed database, with its
-slacks from the flow's own extraction as R16's final ones are; F10 is its
-whole sign-off in the work tree with the configuration of release 1.1.
+slacks from the flow's own extraction as R16's final ones are. F10 and F11
+are its whole sign-off in the work tree with the configuration of release
+1.1: F10 failed the faults and record checks, and F11, after the bench was
+pointed at the copy's own cases and with ``--record``, passed.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main
-figures with the last record.
+figures with the last record. Run F11 added the rows of release 1.1's
+configuration, ``picabo_txs_eco1``.
 
 The flow's own final slack of R13 (+87 ps) is below sign-off's (+97 ps).
 The flow times its final database with the SDC that it wrote after the

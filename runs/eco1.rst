@@ -159,6 +159,22 @@ release's case files. The faults check then passed alone (3 of 3). The
 record check failed because ``runs/signoff.csv`` had no row for the new
 configuration.
 
+Run F11 repeated the whole sign-off on the same layout in the work tree
+at commit ``b6e673c`` with ``--record``, which wrote the configuration's
+18 main figures to ``runs/signoff.csv``. It took 102 minutes.
+
+::
+
+   PASS  faults       3 of 3 items passed, 198 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS picabo_txs_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its layout figures equal F10's. On the copy's own cases coverage is 100% of
+lines and branches (the line that sets ``dma_error`` is now reached), 28 of
+30 and 20 of 20 mutants are caught (the same two survivors as release 1.0),
+and the workload power is 96.69 mW against F10's 96.82 mW, since the
+workload case now ends with a ``STATUS`` read.
+
 4. Problems on the way
 ======================
 

@@ -41,12 +41,13 @@ from the patched synthesis against R16's own nets, and ECO run E1 added 33
 cells, removed 5 and moved none, with 94 nets rerouted and no router
 violation. Its own sign-off configuration, `signoff/picabo_txs_eco1.toml`,
 holds it to the same locked limits and to R16's placement, pins and
-outline. In the work tree its whole sign-off run F10 passed every check
-but two: the faults check, because the bench of the patched copy was
-reading release 1.0's test cases (fixed in commit b6e673c), and the record
-check, which had no row for the new configuration. Run F11 with
-`--record` followed on the same layout. Release 1.1 is not yet named: that
-needs `make signoff` from a clean clone with `SIGNOFF PASS` on both
+outline. In the work tree its whole sign-off run F11 (commit b6e673c, with
+`--record`) gave `SIGNOFF PASS` (30 checks passed), and the project's own
+checks, the floorplan check and the correlation passed on the ECO layout.
+The first such run, F10, had failed the faults check, because the bench of
+the patched copy was reading release 1.0's test cases, and the record
+check, which had no row yet. Release 1.1 is not yet named: that needs
+`make signoff` from a clean clone with `SIGNOFF PASS` on both
 configurations and the release-bar run of the ECO configuration.
 
 Two findings on release 1.0 were closed without changing its database.
@@ -117,19 +118,20 @@ details. Release 1.1's figures follow in a second table.
 | Coverage | 90% lines and branches | 100% lines, 100% branches | F8 |
 
 Release 1.1 on ECO run E1 (commit 5aee171 for the layout, b6e673c for its
-bench) was signed off in the work tree by run F10; the figures below are
-F10's, and its bench figures come from the work tree's bench on the copy's
-own cases.
+bench) was signed off in the work tree by run F11; the figures below are
+F11's unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock and hold | as release 1.0 | worst setup +112.8 ps (SS), hold +11.2 ps (FF), unchanged | F10 |
-| ECO on the released layout | no start cell moved; ports, pins, pin order, outline kept | 0 moved, 33 added, 5 removed, 0 resized, 94 nets rerouted; frozen check passed | F10 |
-| Equal to the patched synthesis and RTL | proved | equiv and rtl checks passed | F10 |
-| DMA return check | short, long and correct returns read back in `STATUS` | core_reset run, steps 11 and 21 to 24, and two fault patches caught | bench, faults check |
+| Core clock and hold | as release 1.0 | worst setup +112.8 ps (SS), hold +11.2 ps (FF), unchanged | F11 |
+| ECO on the released layout | no start cell moved; ports, pins, pin order, outline kept | 0 moved, 33 added, 5 removed, 0 resized, 94 nets rerouted; frozen check passed | F11 |
+| Equal to the patched synthesis and RTL | proved | equiv and rtl checks passed | F11 |
+| DMA return check | short, long and correct returns read back in `STATUS` | core_reset run, steps 11 and 21 to 24; both fault patches caught | F11, bench and faults |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F11 |
 | Scan | 16 chains balanced within one flop | 12 of 1,386 and 4 of 1,385 flops, all shifted from the ECO's chain file | `make checks`, E1 |
-| Static IR drop per rail; clock skew at port registers, clock slew | 2%; sign-off limits | 1.09% (7.6 mV) at 96.8 mW; 18.0 ps skew, 31.4 ps slew | F10 |
-| DRC, LVS, router violations | none | none | F10 |
+| Static IR drop per rail; clock skew at port registers, clock slew | 2%; sign-off limits | 1.09% (7.6 mV) at 96.7 mW; 18.0 ps skew, 31.4 ps slew | F11 |
+| DRC, LVS, router violations | none | none | F11 |
+| Layer RC correlation and stage margins on the ECO | as release 1.0 | 1.29% and 2.45% (arrival); every margin covers, 8 new ends judged at the ECO | `make correlation-eco`, F10 |
 | Hand-off views | as release 1.0 | Liberty within 1 ps, SDC slacks within 0.008 ps | `make handoff-1.1`, E1 |
 | Placement-stage margin | set from the slack change | 134 ps against 133.7 measured on R16's clocked paths | `make stage-margins`, F8 data |
 
