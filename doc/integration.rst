@@ -392,11 +392,11 @@ from 0 at ``scan_in``.
    ==========  =====  ==========================================
 
 Release 1.1 is the ECO run E1 on R16's routed database, judged by the
-whole sign-off run F10 (Picabo-TXS ECO Run E1). Its die, core, pins, power
+whole sign-off run F11 (Picabo-TXS ECO Run E1). Its die, core, pins, power
 grid, M7 stripes, clock tree and the places of every cell of R16 are
 unchanged, so every figure above holds for it, but for these. It has 33
 more cells (87,051 besides tap, fill and decap cells) and 5 fewer, a
-workload power of 96.8 mW and the same static drop, clock arrivals and port
+workload power of 96.7 mW and the same static drop, clock arrivals and port
 skew to 0.1 ps. The new scan flops went into chains 10 to 13, one each, so
 chains 0 to 8 and 10 to 13 hold 1,386 flops and chains 9, 14 and 15 hold
 1,385, with the lockup latches at the same places. The scan chain file of
