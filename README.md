@@ -28,9 +28,11 @@ final DEF of R16 bit for bit. In the same target the floorplan check, the
 layer RC correlation and the stage-margin check passed. The project's own
 checks pass on F8's layout from commit 1c5e32d. The release-bar run F9 on
 the same layout also gave `SIGNOFF PASS` (`runs/release-1.0.rst`). The RTL
-is frozen at six paths from commit 5718070, and release 1.0's RTL, layout
-scripts and settings are unchanged since, so `make signoff` still builds
-R16.
+is frozen at six paths from commit 5718070. Release 1.0's RTL, layout
+scripts and settings are unchanged since; only the targets around them
+(sign-off, checks, correlation, hand-off, pictures) changed, and `make
+signoff` has not yet been rerun from a clean clone to show that it still
+rebuilds R16 bit for bit.
 
 Release 1.1 adds a DMA return check: `STATUS.DMA_ERROR` reports a return
 whose `pld_tlast` disagrees with the block's own request end (interface,
