@@ -474,6 +474,10 @@ stripes kept open. The self-contained SDCs gave every port slack within
 and 5,734 ``shift`` slacks), and in ``func`` 121 ports have no timed path
 under either SDC, one fewer than on R16 since ``pld_tlast`` is read.
 
+The same target in a clean clone, timed with the parasitics of run F13 on
+the rebuilt E1, passed with the same figures, and every view that it built
+equals the work tree's byte for byte (Picabo-TXS Release 1.1, section 3).
+
 8. Not checked
 ==============
 

@@ -392,7 +392,9 @@ from 0 at ``scan_in``.
    ==========  =====  ==========================================
 
 Release 1.1 is the ECO run E1 on R16's routed database, judged by the
-whole sign-off run F11 (Picabo-TXS ECO Run E1). Its die, core, pins, power
+whole sign-off run F11 (Picabo-TXS ECO Run E1) and, with the release bars
+on a clean rebuild of it, by run F13 with the same figures (Picabo-TXS
+Release 1.1). Its die, core, pins, power
 grid, M7 stripes, clock tree and the places of every cell of R16 are
 unchanged, so every figure above holds for it, but for these. It has 33
 more cells (87,051 besides tap, fill and decap cells) and 5 fewer, a

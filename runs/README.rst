@@ -63,6 +63,8 @@ the fix.
    E1    5aee171     ECO        +103      0.00       +9.4      --        0      --          eco1
    F10   5aee171     sign-off   +113      0.00       +11.2     --        0      30188       eco1
    F11   b6e673c     sign-off   +113      0.00       +11.2     --        0      30188       eco1
+   F12   f51a607     release    +113      0.00       +11.2     --        0      30185       release-1.1
+   F13   f51a607     release    +113      0.00       +11.2     --        0      30188       release-1.1
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -78,7 +80,11 @@ E1 is the functional ECO of release 1.1 on R16's routed database, with its
 slacks from the flow's own extraction as R16's final ones are. F10 and F11
 are its whole sign-off in the work tree with the configuration of release
 1.1: F10 failed the faults and record checks, and F11, after the bench was
-pointed at the copy's own cases and with ``--record``, passed.
+pointed at the copy's own cases and with ``--record``, passed. F12 and F13
+are the sign-off runs of ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone, on the rebuilt R16 and the rebuilt E1 (release 1.0 and 1.1); both
+passed with the release bars, and each rebuilt layout equals the one of the
+work tree bit for bit.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main

@@ -20,37 +20,33 @@ at the edges mark the port groups. The routed layout is in
 
 ## Status
 
-The current release is **1.0**, signed off. The whole sign-off run F8 on
-layout run R16 gave `SIGNOFF PASS` (29 checks passed, 5 not applicable).
-F8 was made by `make signoff` from a clean clone of commit da3c88e with an
-empty build folder, and it rebuilt the netlist, the final database and the
-final DEF of R16 bit for bit. In the same target the floorplan check, the
-layer RC correlation and the stage-margin check passed. The project's own
-checks pass on F8's layout from commit 1c5e32d. The release-bar run F9 on
-the same layout also gave `SIGNOFF PASS` (`runs/release-1.0.rst`). The RTL
-is frozen at six paths from commit 5718070. Release 1.0's RTL, layout
-scripts and settings are unchanged since; only the targets around them
-(sign-off, checks, correlation, hand-off, pictures) changed, and `make
-signoff` has not yet been rerun from a clean clone to show that it still
-rebuilds R16 bit for bit.
-
-Release 1.1 adds a DMA return check: `STATUS.DMA_ERROR` reports a return
+The current release is **1.1**, signed off (`runs/release-1.1.rst`). It is
+release 1.0 with a DMA return check: `STATUS.DMA_ERROR` reports a return
 whose `pld_tlast` disagrees with the block's own request end (interface,
-sections 6.2 and 8.2). It is a functional ECO on R16's routed database,
-not a new layout (`runs/eco1.rst`, picture `doc/eco1.png`): the change is
-the patch `eco/dma_return_check.patch`, the cells that it needs are derived
-from the patched synthesis against R16's own nets, and ECO run E1 added 33
-cells, removed 5 and moved none, with 94 nets rerouted and no router
-violation. Its own sign-off configuration, `signoff/picabo_txs_eco1.toml`,
-holds it to the same locked limits and to R16's placement, pins and
-outline. In the work tree its whole sign-off run F11 (commit b6e673c, with
-`--record`) gave `SIGNOFF PASS` (30 checks passed), and the project's own
-checks, the floorplan check and the correlation passed on the ECO layout.
-The first such run, F10, had failed the faults check, because the bench of
-the patched copy was reading release 1.0's test cases, and the record
-check, which had no row yet. Release 1.1 is not yet named: that needs
-`make signoff` from a clean clone with `SIGNOFF PASS` on both
-configurations and the release-bar run of the ECO configuration.
+sections 6.2 and 8.2). The check is a functional ECO on release 1.0's routed
+database, not a new layout (`runs/eco1.rst`, picture `doc/eco1.png`): the
+change is the patch `eco/dma_return_check.patch`, the cells that it needs
+are derived from the patched synthesis against R16's own nets, and ECO run
+E1 added 33 cells, removed 5 and moved none, with 94 nets rerouted and no
+router violation. Its own sign-off configuration,
+`signoff/picabo_txs_eco1.toml`, holds it to the same locked limits and to
+R16's placement, pins and outline.
+
+`make signoff SIGNOFF_FLAGS=--release` ran in a clean clone of commit
+f51a607 with an empty build folder. It rebuilt release 1.0's netlist, final
+database and DEF (layout run R16) and release 1.1's patched synthesis, ECO
+database and DEF (ECO run E1) bit for bit, and both sign-off runs with the
+release bars gave `SIGNOFF PASS`: F12 on release 1.0 (30 checks passed) and
+F13 on release 1.1 (31 passed). The record check found each run's figures
+within their tolerances of the rows written with `--record` by F8 and F11.
+The project's own checks, the floorplan check and the layer RC and
+stage-margin correlation passed on both layouts in the same target.
+
+Release 1.0 (layout R16, runs F8 and F9, `runs/release-1.0.rst`) stays
+signed off and buildable: its RTL, frozen at six paths from commit 5718070,
+and its layout scripts and settings are unchanged, and `make signoff`
+rebuilds it before release 1.1. `make handoff` builds release 1.0's views
+and `make handoff-1.1` release 1.1's.
 
 Two findings on release 1.0 were closed without changing its database.
 Placement has its own setup margin, 134 ps from R16's clocked paths, judged
@@ -92,7 +88,9 @@ The table compares each target of the specification with the measurement
 of release 1.0's final run. Sign-off figures are from run F8 on layout R16
 (commit da3c88e, RTL of commit 5718070) and stand in `runs/signoff.csv`;
 bench figures are F8's bench runs. The run records in `runs/` give the
-details. Release 1.1's figures follow in a second table.
+details. Run F12, the same sign-off with the release bars on the rebuilt
+R16 in a clean clone, gave the same figures. Release 1.1's figures follow
+in a second table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -120,21 +118,24 @@ details. Release 1.1's figures follow in a second table.
 | Coverage | 90% lines and branches | 100% lines, 100% branches | F8 |
 
 Release 1.1 on ECO run E1 (commit 5aee171 for the layout, b6e673c for its
-bench) was signed off in the work tree by run F11; the figures below are
-F11's unless the row names another run.
+bench) was signed off by run F13, with the release bars, in a clean clone
+of commit f51a607 that rebuilt E1 bit for bit. Its figures equal those of
+run F11 in the work tree, which wrote release 1.1's record, but the bench's
+simulation time. The figures below are F13's unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock and hold | as release 1.0 | worst setup +112.8 ps (SS), hold +11.2 ps (FF), unchanged | F11 |
-| ECO on the released layout | no start cell moved; ports, pins, pin order, outline kept | 0 moved, 33 added, 5 removed, 0 resized, 94 nets rerouted; frozen check passed | F11 |
-| Equal to the patched synthesis and RTL | proved | equiv and rtl checks passed | F11 |
-| DMA return check | short, long and correct returns read back in `STATUS` | core_reset run, steps 11 and 21 to 24; both fault patches caught | F11, bench and faults |
-| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F11 |
+| Core clock and hold | as release 1.0 | worst setup +112.8 ps (SS), hold +11.2 ps (FF), unchanged | F13 |
+| ECO on the released layout | no start cell moved; ports, pins, pin order, outline kept | 0 moved, 33 added, 5 removed, 0 resized, 94 nets rerouted; frozen check passed | F13 |
+| Equal to the patched synthesis and RTL | proved | equiv and rtl checks passed | F13 |
+| DMA return check | short, long and correct returns read back in `STATUS` | core_reset run, steps 11 and 21 to 24; both fault patches caught | F13, bench and faults |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F13 |
 | Scan | 16 chains balanced within one flop | 12 of 1,386 and 4 of 1,385 flops, all shifted from the ECO's chain file | `make checks`, E1 |
-| Static IR drop per rail; clock skew at port registers, clock slew | 2%; sign-off limits | 1.09% (7.6 mV) at 96.7 mW; 18.0 ps skew, 31.4 ps slew | F11 |
-| DRC, LVS, router violations | none | none | F11 |
-| Layer RC correlation and stage margins on the ECO | as release 1.0 | 1.29% and 2.45% (arrival); every margin covers, 8 new ends judged at the ECO | `make correlation-eco`, F10 |
-| Hand-off views | as release 1.0 | Liberty within 1 ps, SDC slacks within 0.008 ps | `make handoff-1.1`, E1 |
+| Static IR drop per rail; clock skew at port registers, clock slew | 2%; sign-off limits | 1.09% (7.6 mV) at 96.7 mW; 18.0 ps skew, 31.4 ps slew | F13 |
+| DRC, LVS, router violations | none | none | F13 |
+| Layer RC correlation and stage margins on the ECO | as release 1.0 | 1.29% and 2.45% (arrival); every margin covers, 8 new ends judged at the ECO | `make correlation-eco`, F13 |
+| Hand-off views | as release 1.0 | Liberty within 1 ps, SDC slacks within 0.008 ps | `make handoff-1.1`, F13 |
 | Placement-stage margin | set from the slack change | 134 ps against 133.7 measured on R16's clocked paths | `make stage-margins`, F8 data |
 
 The chip-level notes, with the layout figures that integration needs, are
