@@ -110,6 +110,52 @@ The ECO's results were compared with ECO run E1 in the work tree.
                                    and their shapes equal
    ==============================  =================================  =======
 
+Its checks, as the command printed them in the target's log:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 82 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 135 s
+   PASS  placement    4 of 4 items passed, 147 s
+   PASS  structure    7 of 7 items passed, 165 s
+   PASS  grid         7 of 7 items passed, 265 s
+   PASS  crossings    8 of 8 items passed, 418 s
+   PASS  coverage     3 of 3 items passed, 533 s
+   PASS  frozen       6 of 6 items passed, 602 s
+   PASS  parasitics   3 of 3 items passed, 853 s
+   PASS  electrical   13 of 13 items passed, 854 s
+   PASS  slack        45 of 45 items passed, 873 s
+   PASS  corners      11 of 11 items passed, 878 s
+   PASS  equiv        6 of 6 items passed, 920 s
+   PASS  macros       15 of 15 items passed, 925 s
+   PASS  lvs          7 of 7 items passed, 1138 s
+   PASS  power        4 of 4 items passed, 2640 s
+   PASS  ir           2 of 2 items passed, 3203 s
+   PASS  rtl          7 of 7 items passed, 3953 s
+   PASS  routing      6 of 6 items passed, 4031 s
+   PASS  gatesim      24 of 24 items passed, 4146 s
+   PASS  exceptions   3 of 3 items passed, 4806 s
+   PASS  clocks       16 of 16 items passed, 4809 s
+   PASS  constrained  19 of 19 items passed, 4810 s
+   PASS  sdc          21 of 21 items passed, 4814 s
+   PASS  drc          3 of 3 items passed, 4974 s
+   PASS  mutants      2 of 2 items passed, 5036 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 130 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS picabo_txs_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+F13 passes one check more than F12, the frozen check, which has nothing to
+judge in release 1.0's configuration. Its lock check has one item where
+F12's has two: the second asks that a configuration include the locked
+limits file of its own name, and none is named ``picabo_txs_eco1``; the
+configuration includes release 1.0's locked limits file.
+
 The record check found all 20 recorded figures of F11 within their
 tolerances, and every figure of F13 equals F11's but the bench's
 simulation time:
