@@ -138,6 +138,7 @@ module picabo_txs #(
   logic [511:0] pld_data;
   logic [63:0]  pld_keep;
   logic         pld_last;
+  logic         return_error;
 
   logic         abeat_valid;
   logic         abeat_ready;
@@ -451,6 +452,7 @@ module picabo_txs #(
     .pld_data       (pld_data),
     .pld_keep       (pld_keep),
     .pld_last       (pld_last),
+    .return_error   (return_error),
     .abeat_valid    (abeat_valid),
     .abeat_ready    (abeat_ready),
     .abeat_data     (abeat_data),
@@ -580,6 +582,7 @@ module picabo_txs #(
     .pkt_pulse       (pkt_pulse),
     .drop_pulse      (drop_pulse),
     .idle            (idle),
+    .return_error    (return_error),
     .busy_queue      (busy_queue),
     .queue_busy      (queue_busy),
     .rec_valid       (rec_valid),

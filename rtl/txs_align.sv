@@ -20,6 +20,9 @@ module txs_align (
   input  logic [63:0]  pld_keep,
   input  logic         pld_last,
 
+  // a taken beat whose last flag disagrees with its request's end
+  output logic         return_error,
+
   // aligned beats
   output logic         abeat_valid,
   input  logic         abeat_ready,
@@ -39,10 +42,11 @@ module txs_align (
   localparam int ALIGNED  = 4;
 
   // The lanes of every beat follow from the request lengths, so the byte
-  // enables and the request end marker of the payload are not used.
+  // enables of the payload are not used. Its last flag is only compared
+  // with the request's own end.
   logic unused_pld;
 
-  assign unused_pld = ^{pld_keep, pld_last};
+  assign unused_pld = ^pld_keep;
 
   // ==========================================================================
   // Request registers and count
@@ -232,6 +236,13 @@ module txs_align (
   logic [5:0] beat_count;
   logic [6:0] beat_end;
   logic       beat_pkt_end;
+
+  // Return check
+  // Only beats taken for the head request are compared. Beats drained
+  // while the block is disabled never reach here, and head_remaining is
+  // loaded by the take that sets head_valid, so nothing from before a
+  // reset takes part.
+  assign return_error = beat_fire && (pld_last != (head_remaining == 7'd0));
 
   assign beat_start   = head_first ? head_lane : 6'd0;
   assign beat_end     = {1'b0, offset} + {1'b0, beat_count} + 7'd1;

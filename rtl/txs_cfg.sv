@@ -26,6 +26,7 @@ module txs_cfg #(
   input  logic         pkt_pulse,
   input  logic         drop_pulse,
   input  logic         idle,
+  input  logic         return_error,
 
   // queue status
   output logic [7:0]   busy_queue,
@@ -85,6 +86,7 @@ module txs_cfg #(
   logic [2:0]  event_seen;
   logic [2:0]  low_full;
   logic [31:0] event_count [3];
+  logic        dma_error;
 
   // Decode
   assign word    = creq_addr[11:2];
@@ -97,7 +99,7 @@ module txs_cfg #(
     read_value = 32'd0;
     case (word)
       WORD_CTRL:       read_value = {25'd0, cfg_mtu_sel, 3'd0, cfg_enable};
-      WORD_STATUS:     read_value = {31'd0, idle};
+      WORD_STATUS:     read_value = {30'd0, dma_error, idle};
       WORD_PARK_COUNT: read_value = event_count[0];
       WORD_PKT_COUNT:  read_value = event_count[1];
       WORD_DROP_COUNT: read_value = event_count[2];
@@ -142,6 +144,15 @@ module txs_cfg #(
     end else if (write_ctrl) begin
       cfg_enable  <= creq_wdata[0];
       cfg_mtu_sel <= creq_wdata[6:4];
+    end
+  end
+
+  // DMA return error, held until the core domain is reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dma_error <= 1'b0;
+    end else if (return_error) begin
+      dma_error <= 1'b1;
     end
   end
 

@@ -21,11 +21,23 @@ gds   = "build/pnr/final.gds"
 patch = "tests/faults/second_queue_waits.patch"
 fails = "bench:run/test=pending"
 
+# The return check must set STATUS.DMA_ERROR on the short and the long
+# return of the core_reset run.
+[[fault]]
+patch = "tests/faults/never_sets_dma_error.patch"
+fails = "bench:run/test=core_reset"
+
+# Design review E1: the beats drained after a core reset must never be
+# compared, or the STATUS read after they have drained fails.
+[[fault]]
+patch = "tests/faults/compares_drained_beats.patch"
+fails = "bench:run/test=core_reset"
+
 # ----------------------------------------------------------------------------
-# Inputs that release 1.0 leaves unread
+# Inputs left unread
 # ----------------------------------------------------------------------------
 
 [[allow]]
 what   = "unread_input"
-names  = ["pld_tkeep", "pld_tlast"]
-reason = "the aligner takes each request's lanes and length from its own request information, so the payload's byte enables and last flag are not used"
+names  = ["pld_tkeep"]
+reason = "the aligner takes each request's lanes and length from its own request information, so the payload's byte enables are not used"

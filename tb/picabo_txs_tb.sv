@@ -217,6 +217,9 @@ module picabo_txs_tb;
       $display("FIGURE queue_header_edges %0d", u_board.report_largest);
     end
     $display("FIGURE dma_beats_max %0d", u_dma.beats_max);
+    if (u_dma.stale_beats_total > 0) begin
+      $display("FIGURE dma_stale_beats %0d", u_dma.stale_beats_total);
+    end
     $display("%0d cycles, %0d headers, %0d packets checked, %0d dma requests, %0d errors",
              cycle, u_board.headers_total, u_board.packets_received, u_dma.request_count, all_errors());
     if (all_errors() == 0) begin
@@ -341,6 +344,7 @@ module picabo_txs_tb;
 
   logic [159:0] commands [MAX_COMMANDS];
   string        case_name;
+  string        case_folder;
   bit           last_write_error;
 
   // The sequencer acts a quarter period after a rising edge of clk. What it
@@ -538,6 +542,10 @@ module picabo_txs_tb;
           SET_PKT_GAP:   pkt_gap_edge = cycle + longint'(data[31:0]);
           SET_WR_WATCH:  u_board.wr_watch = int'(data[31:0]);
           SET_DMA_KEEP:  u_dma.keep_on_reset = data[0];
+          SET_DMA_FAULT: begin
+            u_dma.fault_kind = int'(data[7:0]);
+            u_dma.fault_beats = int'(data[15:8]);
+          end
           default:       fail($sformatf("bench: unknown setting %0d", arg));
         endcase
       end
@@ -622,7 +630,12 @@ module picabo_txs_tb;
           end
         end
         if (u_dma.idle()) begin
-          $display("dma engine empty at cycle %0d", cycle);
+          $display("dma engine empty at cycle %0d, %0d stale beats drained since the core reset, %0d with pld_tlast",
+                   cycle, u_dma.stale_beats, u_dma.stale_lasts);
+        end
+        if (u_dma.stale_lasts < int'(data[31:0])) begin
+          fail($sformatf("%0d stale returns with pld_tlast drained since the core reset, at least %0d expected",
+                         u_dma.stale_lasts, data[31:0]));
         end
       end
       OP_POLL: begin
@@ -688,12 +701,16 @@ module picabo_txs_tb;
     end
     random_state = 32'h2545_F491 ^ 32'(seed);
 
+    // The cases of a patched copy of the sources lie in its own folder
+    case_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", case_folder));
+
     for (int index = 0; index < MAX_COMMANDS; index++) begin
       commands[index] = '0;
     end
-    $readmemh({"tests/cases/", case_name, "_cmd.hex"}, commands);
+    $readmemh({case_folder, "/", case_name, "_cmd.hex"}, commands);
     if (commands[0][159:152] != 8'(OP_NOTE) || commands[0][151:128] != 24'(CASE_MAGIC)) begin
-      fail($sformatf("case %s: command file missing or not from the model", case_name));
+      fail($sformatf("case %s: command file missing in %s or not from this release's model", case_name, case_folder));
       finish_run();
     end
     $display("run %s with clk period %.3f ns", case_name, period_ns);
@@ -705,7 +722,7 @@ module picabo_txs_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     @(posedge pclk);
-    u_board.load(case_name);
+    u_board.load(case_folder, case_name);
     u_dma.random_state = 32'h6C07_8965 ^ 32'(seed);
     u_board.random_state = 32'h9E37_79B9 ^ 32'(seed);
     repeat (3) @(posedge pclk);

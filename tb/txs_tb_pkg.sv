@@ -10,7 +10,7 @@ package txs_tb_pkg;
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_PACKETS  = 4096;
   localparam int MAX_SEGMENTS = 16384;
-  localparam int CASE_MAGIC   = 'hCA5E00;
+  localparam int CASE_MAGIC   = 'hCA5E11;
 
   // Registers
   localparam logic [11:0] CTRL       = 12'h000;
@@ -55,6 +55,12 @@ package txs_tb_pkg;
   localparam int SET_PKT_GAP   = 6;
   localparam int SET_WR_WATCH  = 7;
   localparam int SET_DMA_KEEP  = 8;
+  localparam int SET_DMA_FAULT = 9;
+
+  // Returns of one request with a wrong beat count
+  localparam int FAULT_NONE  = 0;
+  localparam int FAULT_SHORT = 1;
+  localparam int FAULT_LONG  = 2;
 
   // Rate measurements
   localparam int RATE_FIGURE    = 0;

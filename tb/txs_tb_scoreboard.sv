@@ -79,6 +79,11 @@ module txs_tb_scoreboard
     return expected[index][123];
   endfunction
 
+  // A short packet's DMA return is one beat short, so its body never leaves
+  function automatic bit packet_short(int index);
+    return expected[index][124];
+  endfunction
+
   task automatic fail(string text);
     error_count++;
     if (error_count <= 20) begin
@@ -86,7 +91,7 @@ module txs_tb_scoreboard
     end
   endtask
 
-  task automatic load(string name);
+  task automatic load(string folder, string name);
     string path;
     for (int index = 0; index < MAX_PACKETS; index++) begin
       expected[index] = '0;
@@ -97,9 +102,9 @@ module txs_tb_scoreboard
     for (int index = 0; index < MAX_SEGMENTS; index++) begin
       segments[index] = '0;
     end
-    path = {"tests/cases/", name, "_pkt.hex"};
+    path = {folder, "/", name, "_pkt.hex"};
     $readmemh(path, expected);
-    path = {"tests/cases/", name, "_seg.hex"};
+    path = {folder, "/", name, "_seg.hex"};
     $readmemh(path, segments);
     if (expected[0][63:32] != 32'(CASE_MAGIC) || segments[0][63:32] != 32'(CASE_MAGIC)) begin
       fail($sformatf("case %s: packet or segment file missing or not from the model", name));
@@ -822,6 +827,10 @@ module txs_tb_scoreboard
     if (body_done >= body_total) begin
       if (!packet_loose(body_index) && (body_crc ^ 32'hFFFF_FFFF) != crc) begin
         fail($sformatf("model CRC %h differs from the bench's %h", crc, body_crc ^ 32'hFFFF_FFFF));
+      end
+      if (packet_short(body_index)) begin
+        fail($sformatf("queue %0d offset %0d left whole, but its dma return was one beat short",
+                       expected[body_index][31:24], expected[body_index][55:32]));
       end
       received[body_index] = 1'b1;
       packets_received++;
