@@ -17,6 +17,7 @@ all: sim
 -include flow/rc.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/release.mk
 
 # Landing checks
 ci:
