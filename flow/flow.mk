@@ -36,7 +36,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(PNR_RESULTS)/1_2_yosys.sdc \
   $(PNR_TOOL_SETTINGS)
 
-.PHONY: floorplan place place-report picture check-floorplan cts route final picture-final signoff signoff-1.0
+.PHONY: floorplan place place-report picture check-floorplan cts route final picture-final signoff signoff-main
 
 # ----------------------------------------------------------------------------
 # Netlist and constraints
@@ -195,20 +195,22 @@ check-floorplan-eco:
 SIGNOFF_OUT   ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
-# Both releases: release 1.0 as the frozen flow builds it, then the ECO of
-# release 1.1 on its routed database. Each runs even when the other fails,
-# and the target fails if either does. SIGNOFF_FLAGS=--record writes each
+# For now: release 1.1's layout rebuilt at its own commit and compared with
+# its record (release-layout RELEASE=1.1, flow/release.mk), which is where
+# release 1.2 starts and what its frozen check compares with, then the
+# mainline's own sign-off. Each runs even when the other fails, and the
+# target fails if either does. SIGNOFF_FLAGS=--record writes the mainline
 # run's figures to the run record.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory release-layout RELEASE=1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-main || status=1; \
 	exit $$status
 
-# Release 1.0: the whole sign-off, the project's own checks on the routed
+# The mainline: the whole sign-off, the project's own checks on the routed
 # design, and the layer RC and stage-margin correlation against this
 # sign-off. All always run, and the target fails if any fails.
-signoff-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+signoff-main: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_DEF=$(PNR_DIR)/final.def M7_DEF=$(PNR_DIR)/final.def \
