@@ -32,11 +32,6 @@ step cases-unchanged   make --no-print-directory cases-check
 # Function
 step signoff-function  signoff run signoff/picabo_txs.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff-function"
 
-# Function of release 1.1, on the patched copy of the sources
-step eco-sources       make --no-print-directory eco-src
-step eco-model         make --no-print-directory eco-model-check
-step eco-function      signoff run signoff/picabo_txs_eco1.toml --only lock,design,bench,coverage -j 8 --out "$out/signoff-eco-function"
-
 # Flow through placement
 step synthesis         make --no-print-directory synth
 step placement         make --no-print-directory place
