@@ -4,6 +4,7 @@
     "rtl/txs_sync.sv",
     "rtl/txs_reset_sync.sv",
     "rtl/txs_skid.sv",
+    "rtl/txs_clock_gate.sv",
     "rtl/txs_sram_256x64.sv",
     "rtl/txs_sram_256x128.sv",
     "rtl/txs_sram_64x256.sv",

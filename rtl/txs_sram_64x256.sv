@@ -11,12 +11,23 @@ module txs_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  // The macro is clocked only in cycles that access it, so its read data
+  // holds from one read to the next access.
+  logic gated_clk;
+
+  txs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce)
   );
 
