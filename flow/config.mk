@@ -115,18 +115,17 @@ export PLACED_DEF          = $(PNR_OUT)/placed.def
 export PRE_CTS_TCL         = $(FLOW_DIR)/scripts/cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
 
-# Each SRAM clock pin gets a buffer of its own, fed from the net above the
-# nearest register leaf buffer (0), or from this many buffer levels higher
-# up, which clocks the SRAM earlier than the registers around it. The
-# fakerams ask 50 ps of hold at every corner, so on R13 (0) their inputs
-# took 1,018 hold buffers, the global route's estimate of those long nets
-# read hold up to 20 ps better than sign-off, and the hold ECO's buffer on
-# two SRAM pins of one net sped up the third by 14 ps: the stage-margin
-# check missed there by 15 ps. One level up (trial T6, the layer RC and
-# stage margins record, section 7.5) the global route took 7,354 hold
-# buffers against 8,082, the ECO found nothing to repair, every stage
-# margin covered its optimism, and setup rose from +96.8 to +112.8 ps.
-export MACRO_CLOCK_LEVELS_UP ?= 1
+# Each SRAM is clocked through a gate of its own, placed beside its clock
+# pin with the taps (macro_gates.tcl) and fed after the tree is built from
+# the net above the nearest register leaf buffer (0), or from this many
+# buffer levels higher up, which clocks the SRAM earlier than the registers
+# around it. The fakerams ask 50 ps of hold at every corner, and release
+# 1.0 clocked them about 63 ps ahead of their registers at SS (R16, one
+# level up from a BUFx12f). The gate is about 40 ps slower than that
+# buffer, so one level up kept only 32 ps of lead on trial G1 of release
+# 1.2, and two levels up gave 89 ps on trial G2 (the project's clock report
+# at the clock tree, macros against registers).
+export MACRO_CLOCK_LEVELS_UP ?= 2
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners, with margins set from the largest change of

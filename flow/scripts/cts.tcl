@@ -15,21 +15,35 @@ set_cts_config \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Macro clock pins
-# The builder would put the SRAMs on a tree of their own and clock them
-# about 150 ps before the registers that they talk to. Their clock pins are
-# taken off the clock here and hung on the register tree afterwards.
+# Macro clock gates
+# Each SRAM is clocked through a gate of its own beside its clock pin. The
+# builder would put the gates on a tree of their own and clock the SRAMs
+# about 150 ps before the registers that they talk to, so the gates' clock
+# pins are taken off the clock here and hung on the register tree
+# afterwards.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [$inst findITerm clk]
+  set gated [[$inst findITerm clk] getNet]
+  set gate ""
+  if {$gated ne "NULL"} {
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq ""} {
+    utl::error FLW 951 "Clock tree: [$inst getName] has no clock gate on its clock pin."
+  }
+  set iterm [$gate findITerm CLK]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     continue
   }
-  lappend ::macro_clock_pins [list [$inst getName] [$net getName]]
+  lappend ::macro_clock_pins [list [$gate getName] [$net getName] [$inst getName]]
   $iterm disconnect
 }
-puts "Clock tree: [llength $::macro_clock_pins] macro clock pins set aside"
+puts "Clock tree: [llength $::macro_clock_pins] macro clock gates set aside"

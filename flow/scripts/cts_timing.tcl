@@ -57,20 +57,17 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Macro clock buffers
+# Macro clock gates
 # ----------------------------------------------------------------------------
 
-# A macro clock pin loads about 25 fF, so two macros hung on a far leaf net
-# saw 200 ps of slew. Each macro gets a leaf buffer of its own beside its
-# pin instead, fed from the net above the nearest leaf buffer, so that it
-# is clocked with the registers around it.
-set dbu [$block getDefUnits]
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
+# Each macro's gate stands beside the macro's clock pin, placed there with
+# the floorplan, and drives that pin alone. Its clock comes from the net
+# above the leaf buffer nearest to it, so that the macro is clocked with
+# the registers around it.
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name clock_name
-  set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm clk]
+  lassign $entry gate_name clock_name macro_name
+  set gate [$block findInst $gate_name]
+  set iterm [$gate findITerm CLK]
   lassign [pin_centre $iterm] x y
   set best ""
   set best_distance 1e18
@@ -86,13 +83,14 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 950 "Clock tree: no leaf buffer of $clock_name for $inst_name."
+    utl::error FLW 950 "Clock tree: no leaf buffer of $clock_name for $gate_name."
   }
   set parent [[$best findITerm A] getNet]
 
   # MACRO_CLOCK_LEVELS_UP more buffers up the tree clock the macro that
   # much earlier than the registers around it, which takes hold time from
-  # its inputs and gives it to its outputs.
+  # its inputs and gives it to its outputs. The gate's own delay takes the
+  # place of the leaf buffer's.
   for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS_UP)} {incr level} {
     set driver ""
     foreach parent_iterm [$parent getITerms] {
@@ -105,25 +103,8 @@ foreach entry $::macro_clock_pins {
     }
     set parent [[$driver findITerm A] getNet]
   }
-
-  # The buffer stands outside the halo on the pin side of the macro
-  set box [$macro getBBox]
-  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-  if {$x < [$box xCenter]} {
-    set buffer_x [expr {[$box xMin] - $halo - [$macro_buffer getWidth]}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $halo}]
-  }
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_${index}_$clock_name]
-  $buffer setLocation $buffer_x [expr {$y - [$macro_buffer getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_macro_${index}_$clock_name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "Clock tree: %s from %s, beside %s" $inst_name [$parent getName] [$best getName]]
-  incr index
+  $iterm connect $parent
+  puts [format "Clock tree: %s of %s from %s, beside %s" $gate_name $macro_name [$parent getName] [$best getName]]
 }
 global_connect
 detailed_placement

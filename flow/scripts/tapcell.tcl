@@ -43,3 +43,6 @@ if {$bare > 0} {
   utl::error FLW 920 "Tap cells: $bare row pieces have no tap."
 }
 puts "Tap cells: $count in [llength [$block getRows]] row pieces, each with a tap"
+
+# SRAM clock gates, once the taps hold their sites
+source [file join [file dirname [file normalize [info script]]] macro_gates.tcl]

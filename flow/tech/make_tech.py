@@ -30,7 +30,11 @@ DONT_USE = [
     ("DFFHQx4_ASAP7*", "no scan twin, so scan swap would leave it out"),
     ("DFFLQx4_ASAP7*", "no scan twin, so scan swap would leave it out"),
     ("*_ASAP7_75t_R", "RVT only models the port driver and hand-placed cells"),
+    ("ICGx*DC_ASAP7*", "clock pin loads the tree 2.7 times as much as a plain gate's"),
 ]
+
+# Clock gates that synthesis and the layout place, which no rule may bar
+CLOCK_GATES = ["ICGx4"]
 
 
 def flavour_tag(flavour):
@@ -129,9 +133,10 @@ def main():
         for name in matched:
             barred.setdefault(name, reason)
     used = tuple("_ASAP7_75t_" + flavour_tag(flavour) for flavour in FLAVOURS)
-    for name in cells:
-        if name.startswith("ICG") and name.endswith(used) and name in barred:
-            sys.exit("make_tech: clock gate %s is barred" % name)
+    for gate in CLOCK_GATES:
+        for suffix in used:
+            if gate + suffix in barred:
+                sys.exit("make_tech: clock gate %s%s is barred" % (gate, suffix))
 
     os.makedirs(args.out, exist_ok=True)
 
