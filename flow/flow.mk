@@ -174,20 +174,6 @@ check-floorplan: $(PNR_DIR)/placed.def
 	  --chains $(PNR_DIR)/scan_chains.txt --netlist $(PNR_NETLIST) \
 	  --limits signoff/$(TOP).limits.toml
 
-# An ECO keeps the placement, so density and utilization are judged on the
-# placed DEF as it stands, and the ECO's final DEF and chain file are held
-# to the pins, the M7 reserve and the chains.
-FLOORPLAN_ECO_DEF    ?= $(PNR_DIR)/final.def
-FLOORPLAN_ECO_CHAINS ?= $(PNR_DIR)/scan_chains.txt
-
-.PHONY: check-floorplan-eco
-check-floorplan-eco:
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/placed.def \
-	  --config flow/config.mk --tech $(TECH_DIR)/tech.mk \
-	  --chains $(PNR_DIR)/scan_chains.txt --netlist $(PNR_NETLIST) \
-	  --limits signoff/$(TOP).limits.toml \
-	  --eco-def $(FLOORPLAN_ECO_DEF) --eco-chains $(FLOORPLAN_ECO_CHAINS)
-
 # ----------------------------------------------------------------------------
 # Sign-off of the routed design
 # ----------------------------------------------------------------------------

@@ -33,7 +33,7 @@ RC_TIMER        = $(PNR_EXE) -exit -no_init -threads $(RC_THREADS)
 RC_ENV          = RC_TECH_TCL=$(abspath $(TECH_DIR))/tech.tcl RC_SDC=$(abspath sdc/$(TOP)_func.sdc) \
                   RC_SPEF=$(abspath $(RC_SPEF)) RC_COUNT=$(RC_COUNT)
 
-.PHONY: correlation correlation-eco rc-correlate rc-fit stage-margins placed-timing hold-buffers
+.PHONY: correlation rc-correlate rc-fit stage-margins placed-timing hold-buffers
 
 # Runs one timing script: $(call rc_time,SCRIPT,STAGE,DATABASE,RC FILES,EXTRA)
 define rc_time
@@ -179,41 +179,3 @@ hold-buffers: $(foreach db,$(RC_HOLD_DBS),$(RC_HOLD)/$(lastword $(subst =, ,$(db
 	python3 scripts/hold_buffers.py --run "$(RC_RUN_NAME)" --log $(RC_HOLD_LOGS) $(if $(RC_NAMES),--name $(RC_NAMES)) \
 	  --stage $(foreach db,$(RC_HOLD_DBS),$(subst =,=$(RC_HOLD)/,$(db)).tsv) \
 	  > $(RC_HOLD)/hold_buffers.txt; status=$$?; cat $(RC_HOLD)/hold_buffers.txt; exit $$status
-
-# ----------------------------------------------------------------------------
-# Both correlations on the ECO layout of release 1.1
-# ----------------------------------------------------------------------------
-
-# The ECO keeps release 1.0's placement, clock tree and global route, so its
-# run folder links those stages and release 1.0's final database, where the
-# ECO started, beside the ECO's own. The links are made in the recipe and
-# named under RC_ECO_DIR, so that no rule of the layout flow or of the ECO
-# can remake a database. The ECO's stage is the hold ECO's row, timed with
-# the same extraction.
-RC_ECO_DIR      ?= $(BUILD)/rc/eco1
-RC_ECO_RUN       = $(RC_ECO_DIR)/run
-RC_ECO_START     = $(abspath $(PNR_RESULTS))
-RC_ECO_LOGS      = $(subst /results/,/logs/,$(RC_ECO_START))
-RC_ECO_SETTINGS := flow/config.mk flow/margins.mk flow/eco.mk
-
-# Sign-off's output of the ECO layout, unless RC_SIGNOFF is given
-RC_ECO_SIGNOFF  ?= $(if $(filter command line,$(origin RC_SIGNOFF)),$(RC_SIGNOFF),$(ECO_SIGNOFF_OUT))
-
-RC_ECO_LINKS = 3_place=$(RC_ECO_START)/3_place.odb 4_cts=$(RC_ECO_START)/4_cts.odb \
-               5_1_grt=$(RC_ECO_START)/5_1_grt.odb 6_final_routed=$(RC_ECO_START)/6_final.odb \
-               6_final=$(abspath $(ECO_RESULTS))/6_final.odb
-
-correlation-eco:
-	@mkdir -p $(RC_ECO_RUN)
-	@for link in $(RC_ECO_LINKS); do \
-	  test -s $${link#*=} || { echo "correlation-eco: no $${link#*=}"; exit 1; }; \
-	  ln -sfn $${link#*=} $(RC_ECO_RUN)/$${link%%=*}.odb; \
-	done
-	@test -s $(RC_ECO_SIGNOFF)/parasitics/SS.spef || { echo "correlation-eco: no sign-off output in $(RC_ECO_SIGNOFF)"; exit 1; }
-	@$(MAKE) --no-print-directory correlation RC_RUN=$(RC_ECO_RUN) RC_DIR=$(RC_ECO_DIR) \
-	  RC_SIGNOFF=$(abspath $(RC_ECO_SIGNOFF)) RC_SETTINGS="$(RC_ECO_SETTINGS)" \
-	  RC_RUN_NAME="the ECO layout on release 1.0's stages" \
-	  RC_HOLD_LOGS="cts=$(RC_ECO_LOGS)/4_1_cts.log grt=$(RC_ECO_LOGS)/5_1_grt.log \
-	                routed=$(RC_ECO_LOGS)/6_eco.log eco=$(abspath $(ECO_LOGS))/6_eco.log" \
-	  RC_START_DEF=$(ECO_START_DEF) RC_FINAL_DEF=$(ECO_PNR_DIR)/final.def \
-	  RC_NAMES='"routed=start layout" "eco=functional ECO"'

@@ -42,7 +42,7 @@ FLOW_MARGINS = {
 
 # Margins judged only where a settings file sets them. The flow's hold ECO
 # repairs no setup, and a functional ECO repairs its own nets for setup to
-# ECO_SETUP_MARGIN (flow/eco.mk), which its report reads.
+# ECO_SETUP_MARGIN, which its report reads from the ECO's own settings file.
 OPTIONAL_MARGINS = {("eco", "setup")}
 
 # Extra margin that a stage gives one class of ends on top of the above.
