@@ -53,15 +53,13 @@ endif
 endif
 
 # The release's make runs with none of this make's settings but PNR_THREADS
-# (a NUM_PATHS or BUILD given here must not change it), and with -n when
-# this make has it, so that make -n shows what it would redo.
-RELEASE_DRY  = $(findstring n,$(firstword -$(MAKEFLAGS)))
-RELEASE_ARGS = $(if $(RELEASE_DRY),-n) --no-print-directory $(RELEASE_$(RELEASE)_TARGETS) PNR_THREADS=$(PNR_THREADS)
-
-# Command-line variables reach a recipe's make both through MAKEFLAGS and
-# the environment, so both are cleared
+# (a NUM_PATHS or BUILD given here must not change it). Command-line
+# variables reach a recipe's make both through MAKEFLAGS and the
+# environment, so both are cleared. The command is named through a
+# variable, so that make -n prints it and starts nothing in the worktree.
 RELEASE_ENV  = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
                $(strip $(foreach var,$(.VARIABLES),$(if $(filter command line,$(origin $(var))),-u $(var))))
+RELEASE_MAKE = $(RELEASE_ENV) $(MAKE) --no-print-directory $(RELEASE_$(RELEASE)_TARGETS) PNR_THREADS=$(PNR_THREADS)
 
 # Each compared file as kind=path=digest
 RELEASE_FILES = $(foreach kind,DEF ODB,$(kind)=$(RELEASE_$(RELEASE)_$(kind))=$(RELEASE_$(RELEASE)_$(kind)_MD5))
@@ -87,9 +85,7 @@ release-layout:
 	else \
 	  git worktree add --force --detach $(RELEASE_DIR) $$want || exit 1; \
 	fi
-	@$(if $(RELEASE_DRY),test -d $(RELEASE_DIR) || { echo "release-layout: no worktree $(RELEASE_DIR) yet for make -n"; exit 0; };) \
-	echo "release-layout: make $(RELEASE_$(RELEASE)_TARGETS) PNR_THREADS=$(PNR_THREADS) in $(RELEASE_DIR)"; \
-	cd $(RELEASE_DIR) && $(RELEASE_ENV) $(MAKE) $(RELEASE_ARGS)
+	cd $(RELEASE_DIR) && $(RELEASE_MAKE)
 	@status=0; \
 	for item in $(RELEASE_FILES); do \
 	  kind=$${item%%=*}; rest=$${item#*=}; file=$${rest%=*}; want=$${rest##*=}; \
