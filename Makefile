@@ -26,6 +26,7 @@ $(KIT_MODELS): $(sort $(wildcard rtl/*.sv)) checks/kit_models.py checks/scan_cha
 -include checks/checks.mk
 -include flow/rc.mk
 -include flow/handoff.mk
+-include flow/power.mk
 -include flow/release.mk
 
 sim-4state check-xreset: $(KIT_MODELS)
