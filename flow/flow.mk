@@ -58,11 +58,35 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) sdc/$(TOP)_func.sdc
 
 floorplan: $(PNR_DIR)/floorplan.done
 
+# A fixed placement file (FIXED_PLACEMENT_FILE, under flow/placement) is
+# read by the floorplan too
 $(PNR_DIR)/floorplan.done: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc \
-                           flow/config.mk $(PNR_PLACE_SCRIPTS) $(TECH_DIR)/tech.mk
+                           flow/config.mk $(PNR_PLACE_SCRIPTS) $(TECH_DIR)/tech.mk \
+                           $(wildcard flow/placement/*.txt)
 	rm -f $(PNR_RESULTS)/[23456]_*
 	cd $(PNR_DIR) && $(PNR_MAKE) floorplan
 	touch $@
+
+# Release 1.2 keeps release 1.1's pins and macros. Release 1.1 is layout
+# R16 with ECO E1, which moved no pin and no macro, so R16's final DEF (in
+# the worktree of make release-layout RELEASE=1.1) holds them. make
+# fixed-placement writes them to the committed placement file, which the
+# floorplan reads when FIXED_PLACEMENT_FILE names it, so that no build
+# needs release 1.1's layout. make check-fixed-placement compares a placed
+# or final DEF's pins and macros with the file.
+FIXED_PLACEMENT_DEF    ?= $(BUILD)/release-1.1/build/pnr/final.def
+FIXED_PLACEMENT_LAYOUT ?= release 1.1's layout, that is release 1.0's layout R16 (its final DEF), whose pins and macros ECO E1 kept
+FIXED_PLACEMENT_OUT    ?= flow/placement/release-1.1.txt
+FIXED_PLACEMENT_CHECK  ?= $(PNR_DIR)/placed.def
+
+.PHONY: fixed-placement check-fixed-placement
+
+fixed-placement: $(TECH_DIR)/tech.mk
+	python3 scripts/write_fixed_placement.py write --def $(FIXED_PLACEMENT_DEF) \
+	  --lef $(TECH_MACRO_LEFS) --layout "$(FIXED_PLACEMENT_LAYOUT)" --out $(FIXED_PLACEMENT_OUT)
+
+check-fixed-placement:
+	python3 scripts/write_fixed_placement.py check --def $(FIXED_PLACEMENT_CHECK) --placement $(FIXED_PLACEMENT_OUT)
 
 # ----------------------------------------------------------------------------
 # Placement: global, scan stitching, pins, repair and detailed placement

@@ -1,9 +1,54 @@
 # ============================================================================
-# macro_place.tcl -- macros placed by region from the data flow
+# macro_place.tcl -- macros placed by region from the data flow, or where a
+# fixed placement file says
 # ============================================================================
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir units.tcl]
+
+# Each macro inside the core and clear of the others with both halos
+proc check_macro_boxes {insts halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$x0 < [$core xMin] / double($dbu) - 1e-6 || $y0 < [$core yMin] / double($dbu) - 1e-6
+        || $x1 > [$core xMax] / double($dbu) + 1e-6 || $y1 > [$core yMax] / double($dbu) + 1e-6} {
+      utl::error FLW 913 "Macro [$inst getName] lies outside the core."
+    }
+    foreach other $boxes {
+      lassign $other name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 + 2 * $halo - 1e-6 && $ox0 < $x1 + 2 * $halo - 1e-6
+          && $y0 < $oy1 + 2 * $halo - 1e-6 && $oy0 < $y1 + 2 * $halo - 1e-6} {
+        utl::error FLW 914 "Macros [$inst getName] and $name overlap with their halos."
+      }
+    }
+    lappend boxes [list [$inst getName] $x0 $y0 $x1 $y1]
+  }
+  return $boxes
+}
+
+# Release 1.2 keeps release 1.1's pins and macros: with FIXED_PLACEMENT_FILE
+# set, every pin and macro is placed FIXED where that file says, and the
+# regions below, which follow the synthesized unit areas, are not used.
+if {[info exists ::env(FIXED_PLACEMENT_FILE)] && $::env(FIXED_PLACEMENT_FILE) ne ""} {
+  source [file join $script_dir fixed_placement.tcl]
+  apply_fixed_placement $::env(FIXED_PLACEMENT_FILE)
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  check_macro_boxes $macros $::env(MACRO_HALO)
+  return
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -221,25 +266,7 @@ foreach inst $stage_buffers slot $stage_slots {
 # Checks and summary
 # ----------------------------------------------------------------------------
 
-set boxes {}
-foreach inst $placed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / double($dbu)}]
-  set y0 [expr {[$box yMin] / double($dbu)}]
-  set x1 [expr {[$box xMax] / double($dbu)}]
-  set y1 [expr {[$box yMax] / double($dbu)}]
-  if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
-    utl::error FLW 913 "Macro [$inst getName] lies outside the core."
-  }
-  foreach other $boxes {
-    lassign $other name ox0 oy0 ox1 oy1
-    if {$x0 < $ox1 + 2 * $halo - 1e-6 && $ox0 < $x1 + 2 * $halo - 1e-6
-        && $y0 < $oy1 + 2 * $halo - 1e-6 && $oy0 < $y1 + 2 * $halo - 1e-6} {
-      utl::error FLW 914 "Macros [$inst getName] and $name overlap with their halos."
-    }
-  }
-  lappend boxes [list [$inst getName] $x0 $y0 $x1 $y1]
-}
+set boxes [check_macro_boxes $placed $halo]
 
 puts [format "Regions from unit areas (um2): datapath %.0f (%.0f%% filled), output %.0f (%.0f%%), staging %.0f" \
   $datapath_area [expr {100 * $datapath_area / $datapath_room}] \

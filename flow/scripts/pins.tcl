@@ -5,6 +5,17 @@
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir units.tcl]
 
+# With FIXED_PLACEMENT_FILE, macro_place.tcl placed every pin FIXED at the
+# floorplan. The pin placer then moves none of them (place_pins places only
+# pins that are not fixed, here none), so no region is set: this only checks
+# that each pin is still FIXED where the file has it.
+if {[info exists ::env(FIXED_PLACEMENT_FILE)] && $::env(FIXED_PLACEMENT_FILE) ne ""} {
+  source [file join $script_dir fixed_placement.tcl]
+  set count [verify_fixed_pins $::env(FIXED_PLACEMENT_FILE)]
+  puts "Pins: all $count FIXED where $::env(FIXED_PLACEMENT_FILE) has them; no regions"
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
