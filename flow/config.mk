@@ -67,6 +67,12 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/floorplan.tcl
 # One halo around every macro, a multiple of the row height
 export MACRO_HALO          = 2.16
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+
+# Release 1.2 is a drop-in for release 1.1, so every pin and macro stands
+# fixed where release 1.1 has them (written from R16's final DEF by make
+# fixed-placement) from the floorplan on. Set empty, the macros follow the
+# unit areas and the pins their regions.
+export FIXED_PLACEMENT_FILE ?= $(FLOW_DIR)/placement/release-1.1.txt
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
@@ -98,6 +104,9 @@ export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# With every pin placed at the floorplan the flow skips its placement
+# without pins, which the scan stitch needs, so place_skip_io.tcl runs it
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/place_skip_io.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL     = $(FLOW_DIR)/scripts/port_buffers.tcl
 export SCAN_CHAINS         = 16

@@ -35,6 +35,7 @@ step signoff-function  signoff run signoff/picabo_txs.toml --only lock,design,be
 # Flow through placement
 step synthesis         make --no-print-directory synth
 step placement         make --no-print-directory place
+step fixed-placement   make --no-print-directory check-fixed-placement
 step placed-timing     make --no-print-directory placed-timing RC_DIR="$out/rc"
 step equivalence       make --no-print-directory equiv
 step signoff-early     signoff run signoff/picabo_txs.toml --early build/pnr/placed.def -j 8 --out "$out/signoff-early"
