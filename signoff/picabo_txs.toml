@@ -1,5 +1,5 @@
 # ============================================================================
-# picabo_txs.toml -- sign-off configuration of the block
+# picabo_txs.toml -- sign-off configuration of release 1.2
 # ============================================================================
 
 include = ["signoff/picabo_txs.limits.toml", "signoff/picabo_txs.common.toml"]
@@ -41,3 +41,31 @@ fails = "bench:run/test=core_reset"
 what   = "unread_input"
 names  = ["pld_tkeep"]
 reason = "the aligner takes each request's lanes and length from its own request information, so the payload's byte enables are not used"
+
+# ----------------------------------------------------------------------------
+# Drop-in for release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is a new layout of release 1.1's function, placed afresh
+# because a new synthesis gives other cells and nets. The chip sees the same
+# ports, pins, pin order and outline, which release 1.1's final layout
+# gives, rebuilt from its release commit.
+[frozen]
+start  = "build/release-1.1/build/eco/pnr/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a new synthesis and placement of release 1.1's function with gated SRAM clocks, whose cells and nets differ from release 1.1's, so only the boundary is kept"
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+
+# Release 1.1 drew 96.69 mW on the workload, and its cells covered
+# 15,537 um2. The gated SRAM clocks and the cells' own savings must bring the
+# block to 80 mW at most without growing the cells.
+[[goal]]
+figure = "power_mw"
+max    = 80.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 15537
