@@ -126,15 +126,20 @@ export POST_CTS_TCL        = $(FLOW_DIR)/scripts/cts_timing.tcl
 
 # Each SRAM is clocked through a gate of its own, placed beside its clock
 # pin with the taps (macro_gates.tcl) and fed after the tree is built from
-# the net above the nearest register leaf buffer (0), or from this many
-# buffer levels higher up, which clocks the SRAM earlier than the registers
-# around it. The fakerams ask 50 ps of hold at every corner, and release
-# 1.0 clocked them about 63 ps ahead of their registers at SS (R16, one
-# level up from a BUFx12f). The gate is about 40 ps slower than that
-# buffer, so one level up kept only 32 ps of lead on trial G1 of release
-# 1.2, and two levels up gave 89 ps on trial G2 (the project's clock report
-# at the clock tree, macros against registers).
-export MACRO_CLOCK_LEVELS_UP ?= 2
+# the net that feeds the nearest register leaf buffer, or from a net up to
+# MACRO_CLOCK_LEVELS_MAX buffer levels higher. The fakerams ask 50 ps of
+# hold at every corner, and release 1.0 clocked them about 63 ps ahead of
+# their registers at SS (R16, a BUFx12f one level up). The gate is about
+# 40 ps slower than that buffer. One level up kept 32 ps of lead on trial G1
+# of release 1.2, and two levels up gave 92 ps on R17, where the SRAM
+# inputs took 17 hold buffers against R16's 348, while 169 hold buffers
+# came onto SRAM read data, which had none. Each gate therefore starts
+# MACRO_CLOCK_LEVELS_UP levels up and moves to the level whose lead over
+# its leaf buffer's registers comes nearest MACRO_CLOCK_LEAD (ps, at the
+# clock tree's estimate).
+export MACRO_CLOCK_LEVELS_UP  ?= 1
+export MACRO_CLOCK_LEVELS_MAX ?= 3
+export MACRO_CLOCK_LEAD       ?= 63
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners, with margins set from the largest change of

@@ -62,8 +62,9 @@ foreach inst [$block getInsts] {
 
 # Each macro's gate stands beside the macro's clock pin, placed there with
 # the floorplan, and drives that pin alone. Its clock comes from the net
-# above the leaf buffer nearest to it, so that the macro is clocked with
-# the registers around it.
+# that feeds the leaf buffer nearest to it, or from a net some buffer levels
+# higher up, which clocks the macro earlier than the registers around it.
+set gates {}
 foreach entry $::macro_clock_pins {
   lassign $entry gate_name clock_name macro_name
   set gate [$block findInst $gate_name]
@@ -85,26 +86,25 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 950 "Clock tree: no leaf buffer of $clock_name for $gate_name."
   }
-  set parent [[$best findITerm A] getNet]
 
-  # MACRO_CLOCK_LEVELS_UP more buffers up the tree clock the macro that
-  # much earlier than the registers around it, which takes hold time from
-  # its inputs and gives it to its outputs. The gate's own delay takes the
-  # place of the leaf buffer's.
-  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS_UP)} {incr level} {
+  # Nets from the leaf buffer's input up the tree, each one buffer level
+  # higher than the one before
+  set taps [list [[$best findITerm A] getNet]]
+  while {[llength $taps] <= $::env(MACRO_CLOCK_LEVELS_MAX)} {
     set driver ""
-    foreach parent_iterm [$parent getITerms] {
-      if {[$parent_iterm isOutputSignal]} {
-        set driver [$parent_iterm getInst]
+    foreach tap_iterm [[lindex $taps end] getITerms] {
+      if {[$tap_iterm isOutputSignal]} {
+        set driver [$tap_iterm getInst]
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
-    set parent [[$driver findITerm A] getNet]
+    lappend taps [[$driver findITerm A] getNet]
   }
-  $iterm connect $parent
-  puts [format "Clock tree: %s of %s from %s, beside %s" $gate_name $macro_name [$parent getName] [$best getName]]
+  set level [expr {min($::env(MACRO_CLOCK_LEVELS_UP), [llength $taps] - 1)}]
+  $iterm connect [lindex $taps $level]
+  lappend gates [list $gate $macro_name $best $taps $level]
 }
 global_connect
 detailed_placement
@@ -118,6 +118,65 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+
+# The fakerams ask 50 ps of hold on every input, which a lead of the macro
+# clock over the registers that drive them pays for. The same lead is taken
+# from the read data's hold at the registers that capture it, so each gate
+# moves to the tap whose lead comes nearest MACRO_CLOCK_LEAD, measured
+# against the registers of its leaf buffer. The tap's arrival is taken at
+# the output of the buffer that drives it, and the gate's own delay and
+# wire from the first tap.
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+foreach entry $gates {
+  lassign $entry gate macro_name leaf taps level
+  set registers {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [late_arrival "[[$iterm getInst] getName]/CLK"]
+    }
+  }
+  set register_arrival [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  set macro_arrival [late_arrival "$macro_name/clk"]
+
+  set tap_arrivals {}
+  foreach tap $taps {
+    set arrival ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [late_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lappend tap_arrivals $arrival
+  }
+  set delay [expr {$macro_arrival - [lindex $tap_arrivals $level]}]
+
+  set chosen $level
+  set chosen_error 1e9
+  for {set candidate 0} {$candidate < [llength $taps]} {incr candidate} {
+    set lead [expr {$register_arrival - [lindex $tap_arrivals $candidate] - $delay}]
+    set error [expr {abs($lead - $::env(MACRO_CLOCK_LEAD))}]
+    if {$error < $chosen_error} {
+      set chosen $candidate
+      set chosen_error $error
+    }
+  }
+  set iterm [$gate findITerm CLK]
+  if {$chosen != $level} {
+    $iterm disconnect
+    $iterm connect [lindex $taps $chosen]
+  }
+  puts [format "Clock tree: %s of %s from %s, %d levels above %s, lead %.1f ps" \
+    [$gate getName] $macro_name [[lindex $taps $chosen] getName] $chosen [$leaf getName] \
+    [expr {$register_arrival - [lindex $tap_arrivals $chosen] - $delay}]]
+}
 
 estimate_parasitics -placement
 puts "Clock tree built"
