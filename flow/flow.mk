@@ -218,8 +218,9 @@ signoff:
 	exit $$status
 
 # The mainline: the whole sign-off, the project's own checks on the routed
-# design, and the layer RC and stage-margin correlation against this
-# sign-off. All always run, and the target fails if any fails.
+# design, the layer RC and stage-margin correlation against this sign-off,
+# and the power split of its power check. All always run, and the target
+# fails if any fails.
 signoff-main: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(PNR_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -227,4 +228,5 @@ signoff-main: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	  CLOCK_DEF=$(PNR_DIR)/final.def VT_NETLIST=$(PNR_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory correlation RC_SIGNOFF=$(abspath $(SIGNOFF_OUT)) || status=1; \
+	$(MAKE) --no-print-directory power-reports POWER_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
