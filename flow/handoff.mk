@@ -28,7 +28,7 @@ HANDOFF_TOOL      = $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SESSION  := $(HANDOFF_SCRIPTS)/handoff_session.tcl
 HANDOFF_ENV       = HANDOFF_TECH_TCL=$(HANDOFF_TECH_DIR)/tech.tcl HANDOFF_ODB=$(abspath $(HANDOFF_ODB))
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check handoff-pins
 
 # ----------------------------------------------------------------------------
 # Views
@@ -175,6 +175,29 @@ $(HANDOFF_DIR)/tech/stage_margins.mk: flow/config.mk flow/margins.mk
 	test "$$(grep -c '^export' $@)" -eq $(words $(HANDOFF_MARGINS) $(HANDOFF_PLACE_MARGINS))
 
 # ----------------------------------------------------------------------------
+# Pins against release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.2 replaces release 1.1 in the chip as it stands, so the
+# abstract's size and pins must equal those of release 1.1's abstract. The
+# abstract under test can be pointed elsewhere, to see the check fail.
+HANDOFF_PINS_REFERENCE ?= $(BUILD)/handoff-1.1/lef/$(TOP).lef
+HANDOFF_PINS_LEF       ?= $(HANDOFF_LEF)
+HANDOFF_PINS            = python3 scripts/lef_pins.py --reference $(HANDOFF_PINS_REFERENCE) --lef $(HANDOFF_PINS_LEF)
+
+# Release 1.1's abstract is written by the rule above from its ECO database
+# in the release worktree (make release-layout RELEASE=1.1), in a folder of
+# its own. The rule is left out when that folder is the one being built.
+ifneq ($(abspath $(BUILD)/handoff-1.1/lef/$(TOP).lef),$(abspath $(HANDOFF_LEF)))
+$(BUILD)/handoff-1.1/lef/$(TOP).lef: $(HANDOFF_SCRIPTS)/handoff_layout.tcl flow/tech/m7_reserve.tcl
+	$(MAKE) --no-print-directory $@ HANDOFF_DIR=$(BUILD)/handoff-1.1 \
+	  HANDOFF_ODB=$(abspath $(BUILD)/release-1.1/$(RELEASE_1.1_ODB))
+endif
+
+handoff-pins: $(HANDOFF_PINS_LEF) $(HANDOFF_PINS_REFERENCE) scripts/lef_pins.py
+	$(HANDOFF_PINS)
+
+# ----------------------------------------------------------------------------
 # Own check: timing views and abstract against the routed block
 # ----------------------------------------------------------------------------
 
@@ -226,7 +249,8 @@ HANDOFF_SLACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/ports_$(corner).jsonl \
                  $(HANDOFF_CHECK_LIBS)/$(TOP)_$(corner).lib) \
                $(HANDOFF_LEF) $(HANDOFF_DIR)/layout/$(TOP).def $(HANDOFF_STRIPES) scripts/handoff_check.py \
-               $(HANDOFF_SLACKS) scripts/handoff_sdc_check.py
+               $(HANDOFF_SLACKS) scripts/handoff_sdc_check.py $(HANDOFF_PINS_LEF) $(HANDOFF_PINS_REFERENCE) \
+               scripts/lef_pins.py
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  python3 scripts/handoff_check.py liberty --lib $(HANDOFF_CHECK_LIBS)/$(TOP)_$$corner.lib \
@@ -236,6 +260,7 @@ handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/ports_$(
 	done; \
 	python3 scripts/handoff_check.py lef --lef $(HANDOFF_LEF) --def $(HANDOFF_DIR)/layout/$(TOP).def \
 	  --stripes $(HANDOFF_STRIPES) || status=1; \
+	$(HANDOFF_PINS) || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/handoff_sdc_check.py --mode $$mode --tolerance $(HANDOFF_SDC_TOLERANCE) \
