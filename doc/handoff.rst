@@ -63,6 +63,8 @@ The scripts are in ``flow/scripts`` and ``scripts``, and the rules in
    ``handoff``           every view, then the check, which sets the exit status
    ``handoff-views``     every view without the check
    ``handoff-check``     the check alone, on the views that are built
+   ``handoff-pins``      the abstract's size and pins against release 1.1's
+                         abstract alone
    ====================  ==========================================================
 
 The routed block is read from ``HANDOFF_ODB``, ``HANDOFF_DEF``,
@@ -74,7 +76,20 @@ measured on (section 4).
 
 Each corner takes its own session of the layout tool with 4 threads
 (``HANDOFF_THREADS``), and so does each SDC and each side of its check. The
-whole build and check of layout R16 took 5 minutes and 1.1 GB of disk.
+whole build and check of layout R16 took 5 minutes and 1.1 GB of disk. That
+of layout R21 took 6 minutes with 2 threads, while a sign-off run shared the
+machine, and also 1.1 GB.
+
+Release 1.1's abstract, which the pins are compared with (section 6), is
+named by ``HANDOFF_PINS_REFERENCE`` and defaults to
+``build/handoff-1.1/lef/picabo_txs.lef``. When that default file is
+missing, make writes it by the abstract's own rule from the ECO database in
+release 1.1's worktree, which ``make release-layout RELEASE=1.1`` builds.
+Only the abstract, the netlist and the stripe list are written there. The
+same file is made by hand as follows::
+
+   make build/handoff-1.1/lef/picabo_txs.lef HANDOFF_DIR=build/handoff-1.1 \
+        HANDOFF_ODB=build/release-1.1/build/eco/pnr/results/asap7/picabo_txs/base/6_final.odb
 
 2. Timing views
 ===============
@@ -283,6 +298,16 @@ M8 and M9, whole-die obstructions on M1 to M6, none on M8 and M9, and M7
 obstructions that cover the die outside the reserved stripes and come no
 nearer than one spacing to any of them.
 
+The pin check holds the abstract to release 1.1's abstract, because release
+1.2 must replace it in the chip with no change around it.
+``scripts/lef_pins.py`` reads the macro of each file and compares its
+``SIZE``, its set of pins and, for each pin, the direction, the use and
+every port's shapes, each with its layer and coordinates in database units.
+It lists every difference and fails on any, and it also fails on a file that
+it cannot read or that holds no macro, size or pins. The abstract under test
+can be pointed elsewhere with ``HANDOFF_PINS_LEF``. Obstructions are left to
+the LEF check, since they follow the die and the reserved stripes.
+
 The SDC check holds each hand-off SDC to the sign-off SDC of its mode at its
 corner. Two sessions of the layout tool read the routed database with the
 parasitics of ``HANDOFF_PARASITICS``, one with each SDC, and leave the clocks
@@ -300,29 +325,39 @@ and they are timed afresh on every check.
 7. Results
 ==========
 
-The figures below are from ``make handoff`` on layout run R16 (commit
-``da3c88e``). Each view's least period, which counts the 27 ps setup
-uncertainty, is given first.
+Release 1.2 is layout R21, a new layout of release 1.1's function in which
+each SRAM is clocked through its own clock gate. The figures below are from
+``make handoff`` on R21 with the parasitics of its sign-off run F14
+(``HANDOFF_PARASITICS`` set to ``build/signoff/f14/parasitics/%.spef``).
+Every check passed.
+
+Each view's least period, which counts the 27 ps setup uncertainty, is given
+below against release 1.0's layout R16. Release 1.1's ``clk`` figures were
+R16's within 0.2 ps.
 
 .. table::
 
-   ======  =============  =============
-   Corner  Least period,  Least period,
-           ``clk`` (ps)   ``pclk`` (ps)
-   ======  =============  =============
-   SS      805.5          447.0
-   TT      607.2          320.3
-   FF      542.4          251.1
-   ======  =============  =============
+   ======  =============  =============  =============  =============
+   Corner  Least period,  Least period,  Least period,  Least period,
+           ``clk``, R21   ``clk``, R16   ``pclk``, R21  ``pclk``, R16
+           (ps)           (ps)           (ps)           (ps)
+   ======  =============  =============  =============  =============
+   SS      803.6          805.5          586.7          447.0
+   TT      615.6          607.2          421.0          320.3
+   FF      559.2          542.4          330.0          251.1
+   ======  =============  =============  =============  =============
 
-On R13 the ``clk`` figures were 787.5, 615.2 and 551.1 ps, and the
-``pclk`` figures 455.7, 329.0 and 260.5 ps.
+The worst ``pclk`` register path of R21 ends at the lockup latch
+``scan_lockup_1``, which follows the ``pclk`` flops of chain 1, and starts
+at ``u_apb.pin_wdata[26]``. ``pclk`` runs at 200 MHz, so the view's figure
+is far below its period.
 
 No compared port arc's worst path passes through an SRAM at SS. At TT and
-FF one does, and the notes file of each corner names it.
+FF the ``clk`` least period does, from the read data of path bank 3 to the
+write data of path bank 4, and the notes file of each corner names it.
 
-The check compared 5,638 arcs at each corner. Its largest differences are
-these:
+The check compared 5,642 arcs at each corner, as on release 1.1. Its
+largest differences are these:
 
 .. table::
 
@@ -330,26 +365,120 @@ these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      -0.75        -0.17        +0.75              -0.47              0
-   TT      +0.91        -0.15        +0.39              +0.02              0
-   FF      -0.93        -0.15        +0.49              +0.02              0
+   SS      +1.01        -0.23        +0.90              -0.16              0
+   TT      -0.70        -0.15        +0.43              -0.04              0
+   FF      +0.92        -0.15        +0.50              +0.06              0
    ======  ===========  ===========  =================  =================  ======
 
-Every compared arc agrees within 1 ps at every corner. The view takes the
-wire before an input's first cell as a lumped pin capacitance driven by a
-ramp, while the block's timing drives it through its resistance, so the
-layout keeps each port's own cell at its pin once placement's repair is
-done. On R10, seven inputs with 10.5 to 35.3 fF of wire before their first
-cell had missed by up to 6.7 ps. On R12, whose flow moved buffers alone,
-the two inputs whose only load was an inverter far from the pin
-(``apb_pwdata[10]`` and ``apb_pwdata[23]``) still missed by up to 4.4 ps at
-SS. Since R13 the flow keeps such an inverter at the pin as well.
+The largest, +1.01 ps at ``apb_pwdata[2]`` (SS, rising setup), is within the
+3 ps tolerance. The view takes the wire before an input's first cell as a
+lumped pin capacitance driven by a ramp, while the block's timing drives it
+through its resistance, so the layout keeps each port's own cell at its pin
+once placement's repair is done. Seven inputs of R10 with 10.5 to 35.3 fF of
+wire before their first cell had missed by up to 6.7 ps, and since R13 the
+flow also keeps an inverter that is a port's only load at the pin.
 
-The abstract passed the LEF check with all 1,541 pins, 45 supply shapes on
-each of ``VDD`` and ``VSS``, and 34 M7 obstructions between 33 reserved
-stripes.
+The abstract's two checks gave these results:
 
-The check was seen to fail on views of layout R12 known to be wrong:
+.. table::
+
+   =========  ==========================  ================================  ==============
+   Check      Compared with               Items                             Outcome
+   =========  ==========================  ================================  ==============
+   LEF        R21's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
+              reserved stripes            each of ``VDD`` and ``VSS``, 34
+                                          M7 obstructions between 33
+                                          stripes
+   Pins       release 1.1's abstract      1,541 pins with 1,629 shapes,     PASS, 0
+              (ECO E1)                    and the size                      differences
+   =========  ==========================  ================================  ==============
+
+The two abstracts are in fact the same file byte for byte, obstructions and
+supply straps included, and so are the two stripe lists. Release 1.1's
+abstract was written by the rule of section 1 from the ECO database of the
+release worktree, whose MD5 (``0bc139f601ef...``) is the one of the
+release record. The abstract's script and the stripe procedures have not
+changed since release 1.1's commit.
+
+The SDCs were written and checked with F14's parasitics. Both modes count
+from the same arrivals, which are these:
+
+.. table::
+
+   ======  =====  =========  ===========================================  ==========  =========
+   Corner  Clock  Mean (ps)  Reference register                           Early (ps)  Late (ps)
+   ======  =====  =========  ===========================================  ==========  =========
+   SS      clk    307.48     ``u_stage.prefetch_data[0][215]$_DFFE_PP_``  280.90      334.06
+   SS      pclk   131.97     ``u_pclk_rst.held$_DFF_PN1_``                120.75      140.42
+   TT      clk    232.74     ``u_wr.fifo_word[2][66]$_DFFE_PP_``          214.26      251.22
+   TT      pclk   103.36     ``u_apb.hold_wdata[26]$_DFFE_PP_``           97.49       115.32
+   FF      clk    192.19     ``u_out.pkt_tdata[317]$_DFFE_PP_``           176.87      207.51
+   FF      pclk   87.90      ``u_apb.rdata_q[19]$_SDFFE_PP0P_``           83.92       98.80
+   ======  =====  =========  ===========================================  ==========  =========
+
+These are 12 to 28 ps earlier on ``clk`` and 35 to 57 ps earlier on
+``pclk`` than on R16 with the parasitics of run F8 (``clk`` 335.34, 251.12
+and 204.60 ps, ``pclk`` 189.29, 146.84 and 122.93 ps at SS, TT and FF). The
+outputs' credits were 11.1 to 31.5 ps at SS, 7.9 to 29.9 ps at TT and 6.4
+to 30.6 ps at FF. The check compared the slacks as follows, and found no
+miss:
+
+.. table::
+
+   =====  ======  ===========  ===============  ==================  ===================
+   Mode   Corner  Ports timed  Slacks compared  Largest difference  Largest difference,
+                                                at a port (ps)      clock pairs (ps)
+   =====  ======  ===========  ===============  ==================  ===================
+   func   SS      1,418        5,657            +0.006              -0.001
+   func   TT      1,418        5,657            +0.004              +0.003
+   func   FF      1,418        5,657            +0.007              +0.005
+   shift  SS      1,434        5,734            +0.006              -0.004
+   shift  TT      1,434        5,734            +0.004              +0.003
+   shift  FF      1,434        5,734            +0.007              +0.005
+   =====  ======  ===========  ===============  ==================  ===================
+
+Neither SDC times 121 ports in the func mode and 105 in the shift mode:
+``fb_data[63:29]``, ``pld_tkeep`` and ``wr_desc[123:120]``, which the block
+does not read, ``scan_en`` and ``scan_mode``, which the case analysis holds,
+and in the func mode ``scan_out``, whose gate the held ``scan_en`` closes.
+``rst_n``, ``presetn`` and the scan inputs ``scan_in[2:0]`` and
+``scan_in[10]``, whose chains start on ``pclk`` flops, are timed for setup
+alone in the func mode, under their bounds, and the clock ports on some
+edges only. The scan inputs differ from R16's (``scan_in[5]`` and
+``scan_in[9:7]``) because R21 stitched its chains afresh.
+
+7.1 Release 1.1
+---------------
+
+Release 1.1's views were built at its own commit from the database, DEF,
+GDS and chain file of ECO E1 on R16, timed with the parasitics of sign-off
+run F10 in the work tree and of run F13 in a clean clone. The Liberty
+views, abstract, netlist, SPEFs and SDCs of the two builds are the same byte
+for byte (Picabo-TXS Release 1.1, section 3). Every check passed. The
+Liberty check compared 5,642 arcs at each corner, four more than on R16,
+since ``pld_tlast`` gained setup and hold arcs. Its largest differences were -0.95 ps for setup, -0.18 ps for
+hold and +0.75 ps for clock to output, all at SS. The least ``clk`` period
+was 805.5, 607.2 and 542.6 ps at SS, TT and FF. The LEF check passed with
+all 1,541 pins and the 33 reserved stripes kept open, and the SDCs gave
+every port slack within 0.008 ps of the sign-off SDC in both modes (5,657
+``func`` and 5,734 ``shift`` slacks).
+
+7.2 Release 1.0
+---------------
+
+Release 1.0's views were built on R16 (commit ``da3c88e``), with the SDCs
+measured on the parasitics of sign-off run F8. Every check passed with 5,638
+arcs at each corner and differences within 0.93 ps, the least periods of the
+first table, 1,541 pins in the abstract, and SDC slacks within 0.008 ps
+(5,653 ``func`` and 5,730 ``shift`` slacks). The same SDC check with SDCs
+measured on the hand-off's own SPEF passed on that SPEF, with at most
+0.008 ps.
+
+7.3 Faults found
+----------------
+
+Each part of the check was seen to fail on views known to be wrong. The
+Liberty views and the abstract below are of layout R12:
 
 .. table::
 
@@ -374,54 +503,8 @@ folder. The bad views were run through ``make handoff-check
 HANDOFF_CHECK_LIBS=FOLDER``, and the abstract through ``handoff_check.py lef``
 directly.
 
-The SDCs below were written and checked by ``make handoff`` on layout R16
-with the parasitics of sign-off run F8 (``HANDOFF_PARASITICS`` set to that
-run's ``parasitics/%.spef``). Both modes count from the same arrivals, which
-are these:
-
-.. table::
-
-   ======  =====  =========  ===========================================  ==========  =========
-   Corner  Clock  Mean (ps)  Reference register                           Early (ps)  Late (ps)
-   ======  =====  =========  ===========================================  ==========  =========
-   SS      clk    335.34     ``u_wr_skid.held_first[2]$_DFFE_PP_``        308.38      362.31
-   SS      pclk   189.29     ``u_apb.pin_enable$_DFF_P_``                 175.99      202.87
-   TT      clk    251.12     ``u_hdr.entry[22][78]$_DFFE_PP_``            230.25      271.99
-   TT      pclk   146.84     ``u_apb.pin_sel$_DFF_P_``                    137.24      156.75
-   FF      clk    204.60     ``u_wr.pending_length[1][19]$_DFFE_PP_``     188.67      220.54
-   FF      pclk   122.93     ``u_apb.hold_wdata[28]$_DFFE_PP_``           113.84      131.51
-   ======  =====  =========  ===========================================  ==========  =========
-
-The outputs' credits were 13.2 to 27.4 ps at SS, 9.9 to 27.1 ps at TT and
-8.1 to 20.9 ps at FF. The check compared the slacks as follows, and found no
-miss:
-
-.. table::
-
-   =====  ======  ===========  ===============  ==================  ===================
-   Mode   Corner  Ports timed  Slacks compared  Largest difference  Largest difference,
-                                                at a port (ps)      clock pairs (ps)
-   =====  ======  ===========  ===============  ==================  ===================
-   func   SS      1,417        5,653            -0.006              -0.002
-   func   TT      1,417        5,653            -0.008              -0.004
-   func   FF      1,417        5,653            -0.004              -0.000
-   shift  SS      1,433        5,730            -0.006              +0.003
-   shift  TT      1,433        5,730            -0.008              -0.005
-   shift  FF      1,433        5,730            -0.004              -0.001
-   =====  ======  ===========  ===============  ==================  ===================
-
-Neither SDC times 122 ports in the func mode and 106 in the shift mode:
-``fb_data[63:29]``, ``pld_tkeep``, ``pld_tlast`` and ``wr_desc[123:120]``,
-which the block does not read, ``scan_en`` and ``scan_mode``, which the case
-analysis holds, and in the func mode ``scan_out``, whose gate the held
-``scan_en`` closes. ``rst_n``, ``presetn`` and the scan inputs ``scan_in[5]``
-and ``scan_in[9:7]``, whose chains start on ``pclk`` flops, are timed for
-setup alone in the func mode, under their bounds, and the clock ports on
-some edges only. The same check with the
-SDCs measured on the hand-off's own SPEF passed on that SPEF, with at most
-0.008 ps.
-
-The check was seen to fail on copies of the SDCs above with one change each:
+The SDCs below are copies of R16's SDCs, made with F8's parasitics, with one
+change each:
 
 .. table::
 
@@ -446,37 +529,20 @@ The copies were edited in a scratch folder and run through ``make
 handoff-check HANDOFF_CHECK_SDCS=FOLDER``. The untouched shift SDC at TT in
 the same folder passed.
 
-7.1 Release 1.1
----------------
-
-``make handoff-1.1`` built the views of release 1.1 from the ECO's database,
-DEF, GDS and chain file (ECO run E1), timed with the parasitics of its
-whole sign-off run F10, into ``build/handoff-1.1``. Every check passed. The
-Liberty check compared 5,642 arcs at each corner, four more than on R16,
-since ``pld_tlast`` now has setup and hold arcs. Its largest differences
-are below.
+The pin check was run through ``make handoff-pins HANDOFF_PINS_LEF=FILE`` on
+a copy of R21's abstract in a scratch folder:
 
 .. table::
 
-   ======  ===========  ===========  =================  =================  ======
-   Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
-                                     (ps)
-   ======  ===========  ===========  =================  =================  ======
-   SS      -0.95        -0.18        +0.75              -0.46              0
-   TT      +0.89        -0.17        +0.43              +0.08              0
-   FF      -0.95        -0.16        +0.49              +0.06              0
-   ======  ===========  ===========  =================  =================  ======
+   ==========================================  ======================================
+   Abstract under test                         Outcome
+   ==========================================  ======================================
+   ``pkt_tdata[100]`` moved up by 0.096 um     2 differences, the old M4 shape
+   (y 183.552 to 183.648 um)                   missing and the new one added
+   reference named but not built               make stops, as no rule makes it
+   ==========================================  ======================================
 
-The least ``clk`` period is 805.5 ps at SS, 607.2 ps at TT and 542.6 ps at
-FF, as on R16. The LEF check passed with all 1,541 pins and 33 reserved M7
-stripes kept open. The self-contained SDCs gave every port slack within
-0.008 ps of the sign-off SDC at SS, TT and FF in both modes (5,657 ``func``
-and 5,734 ``shift`` slacks), and in ``func`` 121 ports have no timed path
-under either SDC, one fewer than on R16 since ``pld_tlast`` is read.
-
-The same target in a clean clone, timed with the parasitics of run F13 on
-the rebuilt E1, passed with the same figures, and every view that it built
-equals the work tree's byte for byte (Picabo-TXS Release 1.1, section 3).
+The untouched abstract passed against the same reference.
 
 8. Not checked
 ==============
@@ -484,16 +550,29 @@ equals the work tree's byte for byte (Picabo-TXS Release 1.1, section 3).
 The copies of the GDS, DEF and database are not compared with anything
 here. Sign-off reads the GDS and DEF that they are copied from, and it was
 not run on this layout as part of the hand-off. The fitted layer RC's
-correlation is recorded with the RC correlation runs. OpenROAD read the
-abstract and the three views without a warning, and linked the netlist
-(87,143 instances) against the kit's libraries, but the netlist was not
-simulated or proved equal to the DEF here. No view is written for the shift
-mode.
+correlation is recorded with the RC correlation runs. No view is written for
+the shift mode.
+
+On R16, OpenROAD read the abstract and the three views without a warning,
+and linked the netlist (87,143 instances) against the kit's libraries. On
+R21 the layout tool read the same files with the kit's views and linked the
+netlist (84,712 instances). Its only warnings were that the 16 ``scan_out``
+pins have no timing arc, since they have no timed path in the ``func`` mode,
+and that the three views hold the same cell, since they were read in one
+session.
+The netlist was not simulated or proved equal to the DEF here.
 
 The SDC check compares port slacks and the worst path between each pair of
 clocks, so a change to an exception between registers that leaves all of
 these alone is not seen. The SDCs hold for this routed block and the
-parasitics that they name. OpenSTA 3.1.0 read the func SDC at SS with the
-hand-off netlist and F8's SS parasitics without a warning, gave a worst
-setup slack of +112.84 ps on ``clk`` and came within 0.12 ps of the layout
-tool at five ports, but the SDCs were not checked in full with another timer.
+parasitics that they name. On R16, OpenSTA 3.1.0 read the func SDC at SS
+with the hand-off netlist and F8's SS parasitics without a warning, gave a
+worst setup slack of +112.84 ps on ``clk`` and came within 0.12 ps of the
+layout tool at five ports. That was not repeated on R21, and the SDCs were
+not checked in full with another timer.
+
+The pin check compares the abstract with release 1.1's, not the chip's own
+use of the pins, and release 1.1's abstract was rebuilt for it rather than
+taken from release 1.1's hand-off. F14 was still running when the views of
+R21 were built, so they rest on its parasitics alone and not on its
+sign-off result.

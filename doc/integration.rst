@@ -19,12 +19,21 @@ behaviour are specified in Picabo-TXS Interface, and its targets in
 Picabo-TXS Block Specification, section 2.
 
 Release 1.0 of the block is signed off. The whole sign-off run F8 on the
-final layout, run R16, ended in SIGNOFF PASS. Release 1.1, which adds the
-DMA return check of section 4 as a functional ECO on R16's routed database,
-is built with ``make handoff-1.1``; section 8 gives its figures. The project's scan check failed in that run on a
-limit of its own tracer, and the project's checks passed on the same layout
-once the tracer was corrected (Picabo-TXS Design Checks, section 5). Layout
-figures in this document come from these two runs, as section 8 gives them.
+final layout, run R16, ended in SIGNOFF PASS. The project's scan check
+failed in that run on a limit of its own tracer, and the project's checks
+passed on the same layout once the tracer was corrected (Picabo-TXS Design
+Checks, section 5). Release 1.1 adds the DMA return check of section 4 as a
+functional ECO, run E1, on R16's routed database. Its views were built at
+its own commit (Picabo-TXS Release 1.1, section 3), and section 8 gives its
+figures.
+
+Release 1.2 is a new layout, run R21, of release 1.1's function, in which
+each SRAM is clocked through its own clock gate. It replaces release 1.1
+with the same ports, pins, outline, macros and power grid. Section 9 gives
+what changed for integration, with the figures of its hand-off views, built
+with the parasitics of its sign-off run F14. The sign-off result of F14 is
+not recorded in these notes. Other layout figures in this document come
+from R16 and E1, as section 8 gives them.
 
 2. Clocks and resets
 ====================
@@ -39,8 +48,9 @@ scan shift both ports carry the same 100 MHz tester clock, in phase.
 
 The block's clock trees start at its ``clk`` and ``pclk`` pins. The port
 budgets in section 3 are counted from the mean arrival of the clock at the
-block's registers, which section 8 gives, so the chip's tree must balance its
-own registers on each interface to that insertion delay.
+block's registers, which section 8 gives for release 1.1 and section 9 for
+release 1.2, so the chip's tree must balance its own registers on each
+interface to that insertion delay.
 
 2.2 Resets
 ----------
@@ -262,10 +272,10 @@ Every layout figure of these notes stands in this section, with the run that
 gave it. Layout run R16 (commit ``da3c88e``) placed and routed the netlist of
 synthesis run S4 in the fixed outline at six paths. It differs from the
 earlier run R13 in one setting of the clock tree, which feeds each SRAM's own
-clock buffer one buffer level further up the tree (section 9). The whole
+clock buffer one buffer level further up the tree (section 10). The whole
 sign-off run F8 rebuilt that commit from a clean clone, to the same netlist,
 final database and DEF bit for bit, and judged that layout. Figures marked
-as estimates rest on the fakeram models, as section 9 explains.
+as estimates rest on the fakeram models, as section 10 explains.
 
 The main figures are below.
 
@@ -331,7 +341,7 @@ mean).
 The SRAMs are clocked ahead of the registers. The clock report of the
 project's checks in run F8, which reads the slow Liberty and estimates wires
 from placement, gives a mean ``clk`` arrival of 418.1 ps at the 15 macros
-against 481.2 ps at the registers. It is an estimate (section 9).
+against 481.2 ps at the registers. It is an estimate (section 10).
 
 The pin positions of R16 are below, in um along the edge from the die's
 lower-left corner to the pin's centre. The pins are the same in the placed
@@ -404,8 +414,82 @@ chains 0 to 8 and 10 to 13 hold 1,386 flops and chains 9, 14 and 15 hold
 1,385, with the lockup latches at the same places. The scan chain file of
 release 1.1's hand-off gives the new order.
 
-9. Estimates
-============
+9. Release 1.2
+==============
+
+Release 1.2 keeps release 1.1's RTL but for the SRAM wrappers, each of which
+now clocks its macro through its own clock gate (``txs_clock_gate``, the
+kit's ``ICGx4`` latch gate), enabled by the macro's own chip enable. A macro
+is therefore clocked only in the cycles that access it, and its read data
+holds between accesses. The block was synthesized and laid out afresh as
+run R21, with every pin and macro fixed at release 1.1's place from the
+floorplan on. What the chip sees of the change is listed below.
+
+.. table::
+
+   ========================  ====================================================
+   Item                      Release 1.2 against release 1.1
+   ========================  ====================================================
+   Ports, pins, pin order,   the same, since the LEF abstract equals release
+   outline                   1.1's, pin for pin and shape for shape
+   Macros                    the same 15 macros at the same places and
+                             orientations
+   Power grid and supply     the same, since the final DEF's special nets equal
+   pins                      those of E1
+   Reserved M7 stripes       the same 33 stripes
+   Power                     lower, as given below
+   Clock arrival at the      earlier on both clocks, as given below
+   registers
+   SRAM clocks               through each SRAM's own clock gate
+   Scan chains               stitched afresh, as given below
+   ========================  ====================================================
+
+The pin comparison and the stripes are those of the hand-off check
+(Picabo-TXS Hand-off Views, section 7). The macros were compared with the
+placement file written from release 1.1's final DEF (1,539 pins, 2 supply
+pins and 15 macros, all equal), and the special nets of the two final DEFs
+are the same text.
+
+Release 1.2 draws less power than release 1.1, because a macro is clocked
+only in cycles that access it. POWER_FIGURES
+
+Each SRAM's clock pin is driven by its own gate, which is placed beside the
+pin and fed from the register tree in place of release 1.1's macro clock
+buffer. The gate's tap is one or two levels above the buffer that feeds the
+nearest register leaf, chosen so that the macro's clock leads those
+registers by about release 1.1's 63 ps. The clock tree stage of R21 gave
+leads of 24.3 to 102.4 ps at its own estimate. These latencies lie inside
+the block, and the Liberty views and SDCs of the hand-off include them, so
+the chip has nothing to balance for them.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The hand-off of R21, with the parasitics of run F14, measured it
+as below, against release 1.1's arrival of section 8. The chip's tree must
+balance its interface registers to the new figures.
+
+.. table::
+
+   ======  ====================  ====================  ====================  ====================
+   Corner  ``clk`` arrival,      ``clk`` arrival,      ``pclk`` arrival,     ``pclk`` arrival,
+           1.2 (ps)              1.1 (ps)              1.2 (ps)              1.1 (ps)
+   ======  ====================  ====================  ====================  ====================
+   SS      307.5                 335.4                 132.0                 189.4
+   TT      232.7                 251.1                 103.4                 146.9
+   FF      192.2                 204.6                 87.9                  123.0
+   ======  ====================  ====================  ====================  ====================
+
+The hand-off SDCs and Liberty views of release 1.2 are measured on R21 and
+hold these arrivals. The port skew of R21 is not given here.
+
+R21 has 22,161 scan flops, 12 fewer than release 1.1, in the same 16
+chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 1,386 flops and
+chains 1 to 15 hold 1,385. The 133 ``pclk`` flops now begin chains 0, 1, 2
+and 10, and a lockup latch follows the last of them in each, at places 10,
+22, 17 and 84. Test patterns must be generated from release 1.2's own chain
+file.
+
+10. Estimates
+=============
 
 The fakeram macros have typical Liberty views only, and no characterized
 power. Every figure below rests on them and is an estimate.
@@ -416,12 +500,13 @@ power. Every figure below rests on them and is an estimate.
   for each 256 x 128 or 64 x 256 macro from the specification.
 - The static IR drop and the strap pitch of the power grid, which follow from
   that power.
-- The clock arrival at the macros' clock pins. Each SRAM's own clock buffer
-  is fed from the clock net one buffer level above the one that feeds the
-  nearest register leaf buffer, so the SRAMs are clocked earlier than the
-  registers around them (section 8). This eases the 50 ps hold that the
-  fakeram models ask at every SRAM input, and leaves less setup time on the
-  paths into the SRAMs.
+- The clock arrival at the macros' clock pins. In releases 1.0 and 1.1
+  each SRAM's own clock buffer is fed from the clock net one buffer level
+  above the one that feeds the nearest register leaf buffer, and in release
+  1.2 each SRAM's clock gate takes its place (section 9), so the SRAMs are
+  clocked earlier than the registers around them (section 8). This eases
+  the 50 ps hold that the fakeram models ask at every SRAM input, and leaves
+  less setup time on the paths into the SRAMs.
 
 Section 8 marks the figures of these classes. The Liberty views of the
 block carry these estimates into chip timing.
