@@ -143,19 +143,23 @@ export MACRO_CLOCK_LEAD       ?= 63
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners, with margins set from the largest change of
-# an endpoint's slack between the stage and sign-off, measured on runs R7
-# and R8 (the layer RC and stage margins record): 87 ps of setup at the
-# clock tree and 34 ps at global route in the func mode, 13.4 ps of hold at
-# global route and 5.2 ps on the extracted layout. The clock tree repairs
-# setup alone, since its estimate read hold up to 44 ps better than
-# sign-off at SRAM inputs behind long wires, and placement repairs no
-# timing.
+# an endpoint's slack between the stage and sign-off, measured on release
+# 1.2's layouts R21 and R22 (the layer RC and stage margins record, section
+# 11), with 3% added for the difference between runs. The clock tree
+# repairs setup alone, and its setup margin covers the 228 ps that the
+# global route's hold repair later adds to input-port and reset paths; a
+# hold repair at the clock tree (R23) took 17,068 hold buffers there. The
+# global route's setup margin covers the 76 ps that the hold ECO's buffers
+# on the ready nets cost on R21. Its hold margin covers the 10.8 ps of hold
+# optimism measured there; 19 ps, which would have left the hold ECO
+# nothing to mend, took 17,321 hold buffers at global route on R24 against
+# 7,190 at 14. Placement repairs no timing.
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 10
-export CTS_SETUP_MARGIN    = 97
+export CTS_SETUP_MARGIN    = 235
 export CTS_REPAIR_HOLD     = 0
 export CTS_HOLD_MARGIN     = 10
-export GRT_SETUP_MARGIN    = 40
+export GRT_SETUP_MARGIN    = 80
 export GRT_HOLD_MARGIN     = 14
 
 # Extra hold margin at SRAM inputs for the global route's repair, given by
@@ -203,8 +207,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill.tcl
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 
-# Hold repair on the extracted layout, against 5.2 ps measured on runs R7
-# and R8
+# Hold repair on the extracted layout, against 4.7 ps measured on R21 and
+# R22
 export ECO_HOLD_MARGIN     = 8
 
 # The kit has no layout for the fakeram macros

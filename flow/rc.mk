@@ -136,6 +136,8 @@ RC_STAGE_FILES = $(foreach stage,$(RC_STAGES),$(foreach mode,$(RC_MODES),$(forea
                    $(RC_MARGINS)/$(stage)/$(mode)_$(corner).tsv)))
 
 # The flow's margins, and the placement margin that no step of the flow reads
+include flow/margins.mk
+
 RC_SETTINGS := flow/config.mk flow/margins.mk
 
 # Margins can be tried before they go into the flow's settings, for example
@@ -158,6 +160,7 @@ PLACED_VIEW := func_SS
 placed-timing: $(RC_MARGINS)/place/$(PLACED_VIEW).tsv
 	python3 scripts/rc_margins.py placed --timing $< --view "$(subst _, ,$(PLACED_VIEW))" \
 	  --config $(RC_SETTINGS) --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
+	  --recovered $(foreach path,$(PLACE_RECOVERED_PATHS),'$(path)') \
 	  > $(RC_MARGINS)/placed.txt; status=$$?; cat $(RC_MARGINS)/placed.txt; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -538,14 +539,35 @@ def placed(args):
 
     # The worst clocked end less the margin is the least that sign-off can
     # be expected to give it before any repair
-    worst, name, start = clocked[0]
+    # Paths that the record lists as left to the later repair, each given as
+    # ENDPOINT<STARTPOINT in glob patterns, are judged apart. A listed
+    # pattern that matches no clocked end fails, so a stale list is seen.
+    listed = []
+    for pattern in args.recovered:
+        if "<" not in pattern:
+            raise SystemExit(f"rc_margins: --recovered {pattern} is not ENDPOINT<STARTPOINT")
+        end_glob, start_glob = pattern.split("<", 1)
+        matched = [entry for entry in clocked
+                   if fnmatch.fnmatchcase(entry[1], end_glob) and fnmatch.fnmatchcase(plain(entry[2]), start_glob)]
+        if not matched:
+            raise SystemExit(f"rc_margins: the listed path {pattern} matches no clocked end")
+        listed.append((pattern, matched))
+    counted = {entry[1] for _, matched in listed for entry in matched}
+    judged = [entry for entry in clocked if entry[1] not in counted]
+    if not judged:
+        raise SystemExit(f"rc_margins: every clocked end of {args.timing} is listed")
+
+    worst, name, start = judged[0]
     floor = worst - margin
     below = sum(1 for slack, _, _ in clocked if slack < margin)
     passed = floor >= -recovery
     print(f"Placed timing of {args.run}, {args.view}, ideal clocks and the placement estimate, in ps")
     print()
     print(f"  {'Class':18}{'Ends':>7}{'Worst':>9}  Endpoint")
-    print(f"  {'clocked':18}{len(clocked):7d}{worst:+9.1f}  {name} from {start}")
+    print(f"  {'clocked':18}{len(judged):7d}{worst:+9.1f}  {name} from {start}")
+    for pattern, matched in listed:
+        slack, end, origin = matched[0]
+        print(f"  {'listed, left out':18}{len(matched):7d}{slack:+9.1f}  {end} from {origin}")
     if bounds:
         print(f"  {left_name + ', left out':18}{len(bounds):7d}{bounds[0][0]:+9.1f}  {bounds[0][1]} from {bounds[0][2]}")
     print()
@@ -554,9 +576,12 @@ def placed(args):
           f"-PLACE_SETUP_RECOVERY = -{recovery:g}.")
     if bounds:
         print(f"The {left_name} are left out. {reason}")
+    for pattern, matched in listed:
+        print(f"Listed {pattern}: {len(matched)} clocked ends, worst {matched[0][0]:+.1f} and "
+              f"{matched[0][0] - margin:+.1f} less the margin, which the record counts on the later repair to recover.")
     print()
-    print("Worst clocked endpoints, placed slack and the same less the margin:")
-    for slack, name, start in clocked[:args.show]:
+    print("Worst judged clocked endpoints, placed slack and the same less the margin:")
+    for slack, name, start in judged[:args.show]:
         print(f"  {slack:+8.1f} {slack - margin:+8.1f}  {name} from {start}")
     print()
     if not passed:
@@ -599,6 +624,8 @@ placed_parser.add_argument("--config", nargs="+", required=True, help="settings 
 placed_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the file's value")
 placed_parser.add_argument("--run", required=True, help="run named in the report")
 placed_parser.add_argument("--show", type=int, default=5, help="worst clocked endpoints listed")
+placed_parser.add_argument("--recovered", nargs="*", default=[],
+                           help="ENDPOINT<STARTPOINT globs of paths left to the later repair")
 placed_parser.set_defaults(handler=placed)
 
 arguments = parser.parse_args()
