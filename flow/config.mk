@@ -144,19 +144,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair works on both corners, with margins set from the largest change of
 # an endpoint's slack between the stage and sign-off, measured on release
-# 1.2's layouts R21 and R22 (the layer RC and stage margins record, section
-# 11), with 3% added for the difference between runs. The clock tree
-# repairs setup alone, and its setup margin covers the 228 ps that the
-# global route's hold repair later adds to input-port and reset paths; a
-# hold repair at the clock tree (R23) took 17,068 hold buffers there. The
-# global route's setup margin covers the 76 ps that the hold ECO's buffers
-# on the ready nets cost on R21. Its hold margin covers the 10.8 ps of hold
-# optimism measured there; 19 ps, which would have left the hold ECO
-# nothing to mend, took 17,321 hold buffers at global route on R24 against
-# 7,190 at 14. Placement repairs no timing.
+# 1.2's layouts R21 to R26 (the layer RC and stage margins record, section
+# 11). The clock tree repairs setup alone. Its margin and the global
+# route's were first raised to cover the input-port, reset and crossing
+# paths that the global route's hold repair and the hold ECO later pad,
+# whose change rose from 225 to 270 ps as the margin rose, because a
+# faster path takes more padding. Those ends are now judged at the stage
+# that pads them, and the other ends changed by at most 109 ps at the clock
+# tree and 30 ps at global route, so 255 and 80 ps cover them with room.
+# A hold repair at the clock tree (R23) took 17,068 hold buffers, and a
+# global-route hold margin of 19 ps (R24) 17,321 against 7,190 at 14, which
+# covers the 11 ps of hold optimism measured there. Placement repairs no
+# timing.
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 10
-export CTS_SETUP_MARGIN    = 235
+export CTS_SETUP_MARGIN    = 255
 export CTS_REPAIR_HOLD     = 0
 export CTS_HOLD_MARGIN     = 10
 export GRT_SETUP_MARGIN    = 80

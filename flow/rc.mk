@@ -101,6 +101,7 @@ rc-fit: $(RC_DIR)/probes/via.spef $(RC_DIR)/final_paths.tsv
 # the flow's own extraction of the final layout. The stage "final" (sign-off's
 # SPEF in the flow's timer) can be added to separate timer from extraction.
 RC_MARGINS  := $(RC_DIR)/margins
+RC_HOLD     := $(RC_DIR)/hold_buffers
 RC_STAGES   ?= place cts grt eco
 RC_MODES    := func shift
 RC_CORNERS  := SS FF
@@ -142,11 +143,20 @@ RC_SETTINGS := flow/config.mk flow/margins.mk
 
 # Margins can be tried before they go into the flow's settings, for example
 # RC_MARGIN_ARGS="--margin GRT_SETUP_MARGIN=10".
-stage-margins: $(RC_STAGE_FILES)
+# The setup rows before global route and the hold ECO leave out the ends
+# that those stages' hold buffers pad, found from each database's hold
+# buffers and the final DEF
+RC_PADDED_STAGES := place=3_place cts=4_cts grt=5_1_grt
+RC_PADDED_FILES   = $(RC_HOLD)/6_final.tsv $(foreach item,$(RC_PADDED_STAGES),$(RC_HOLD)/$(lastword $(subst =, ,$(item))).tsv)
+RC_PADDED_ARGS    = --final-def $(RC_RUN)/6_final.def --hold-final $(RC_HOLD)/6_final.tsv \
+                    --hold-stage $(foreach item,$(RC_PADDED_STAGES),$(subst =,=$(RC_HOLD)/,$(item)).tsv)
+
+stage-margins: $(RC_STAGE_FILES) $(if $(RC_START_DEF),,$(RC_PADDED_FILES))
 	python3 scripts/rc_margins.py report --signoff $(RC_SIGNOFF)/timing --stages $(RC_MARGINS) \
 	  --stage $(RC_STAGES) --mode $(RC_MODES) --corner $(RC_CORNERS) --count $(RC_COUNT) \
 	  --config $(RC_SETTINGS) --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
-	  $(RC_ECO_ARGS) $(if $(RC_START_DEF),--eco-ends $(RC_MARGINS)/eco_ends.tsv) $(if $(RC_NAMES),--name $(RC_NAMES)) \
+	  $(if $(RC_START_DEF),$(RC_ECO_ARGS),$(RC_PADDED_ARGS)) \
+	  $(if $(RC_START_DEF),--eco-ends $(RC_MARGINS)/eco_ends.tsv) $(if $(RC_NAMES),--name $(RC_NAMES)) \
 	  > $(RC_MARGINS)/margins.txt; status=$$?; cat $(RC_MARGINS)/margins.txt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -160,7 +170,6 @@ PLACED_VIEW := func_SS
 placed-timing: $(RC_MARGINS)/place/$(PLACED_VIEW).tsv
 	python3 scripts/rc_margins.py placed --timing $< --view "$(subst _, ,$(PLACED_VIEW))" \
 	  --config $(RC_SETTINGS) --run "$(RC_RUN_NAME)" $(RC_MARGIN_ARGS) \
-	  --recovered $(foreach path,$(PLACE_RECOVERED_PATHS),'$(path)') \
 	  > $(RC_MARGINS)/placed.txt; status=$$?; cat $(RC_MARGINS)/placed.txt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -169,7 +178,6 @@ placed-timing: $(RC_MARGINS)/place/$(PLACED_VIEW).tsv
 
 # Each database's hold buffers with the ends that they reach; a stage's own
 # buffers are those that its database adds to the one before.
-RC_HOLD     := $(RC_DIR)/hold_buffers
 RC_HOLD_DBS := place=3_place cts=4_cts grt=5_1_grt routed=6_final_routed eco=6_final
 RC_HOLD_LOGS = cts=$(RC_LOGS)/4_1_cts.log grt=$(RC_LOGS)/5_1_grt.log eco=$(RC_LOGS)/6_eco.log
 

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import fnmatch
 import math
 import os
 import re
@@ -126,6 +125,17 @@ def stage_slacks(path):
     return table
 
 
+def hold_buffer_names(path):
+    """Hold buffers of a stage's database, as the hold-buffer trace lists them."""
+    if not os.path.exists(path):
+        raise SystemExit(f"rc_margins: no hold-buffer list at {path}")
+    with open(path) as rows:
+        header = rows.readline().rstrip("\n").split("\t")
+        if not header or header[0] != "buffer":
+            raise SystemExit(f"rc_margins: {path} has an unknown header")
+        return {line.split("\t", 1)[0].replace("\\", "") for line in rows if line.strip()}
+
+
 def flow_settings(paths, overrides):
     values = {}
     for path in paths:
@@ -195,6 +205,34 @@ def report(args):
                     raise SystemExit(f"rc_margins: {len(found)} {check} ends of cells that {args.start_def} "
                                      f"lacks are timed at {stage} in {view[0]} {view[1]}, for example "
                                      f"{found[0]}, so that DEF is not the start of the stages")
+    # Hold buffers that a later stage inserts lengthen the paths through
+    # them after the stage has timed them. The repair keeps such a path's
+    # setup above its own margin, and the stage that inserted the buffers
+    # times the padded path, so a setup row before it leaves out every end
+    # whose worst sign-off path can pass a buffer that its database lacks.
+    padded = {}
+    if args.hold_final:
+        if not args.final_def:
+            raise SystemExit("rc_margins: --hold-final needs --final-def")
+        final_layout = read_def(args.final_def)
+        arcs = read_arcs(os.path.join(args.signoff, views[0][0], views[0][1], "sta.tsv"))
+        final_buffers = hold_buffer_names(args.hold_final)
+        for item in args.hold_stage:
+            stage, path = item.split("=", 1)
+            if stage not in args.stage:
+                raise SystemExit(f"rc_margins: --hold-stage {stage} is not one of the stages")
+            later = final_buffers - hold_buffer_names(path)
+            missing = sorted(name for name in later if name not in final_layout[0])
+            if missing:
+                raise SystemExit(f"rc_margins: hold buffer {missing[0]} of {args.hold_final} is not in {args.final_def}")
+            seeds = {net for net, pins in final_layout[1].items()
+                     if any(cell in later for cell, _ in pins)}
+            reach = Reach(final_layout, seeds, arcs)
+            for view in views:
+                padded[(stage, view)] = {name for name, (_, from_pin, _) in signoff[view]["setup"].items()
+                                         if reach.changes(name, plain(from_pin))}
+            print(f"rc_margins: {len(later)} hold buffers inserted after the {STAGE_NAMES[stage]} stage")
+
     checks = [(stage, check) for stage in args.stage for check in ("setup", "hold")
               if not (stage == "place" and check == "hold")]
     # A stage and check with a class margin gives two rows: the class's ends
@@ -233,7 +271,7 @@ def report(args):
     optimistic = []
     for stage, check, cls in rows_wanted:
         row = {"views": {}, "window": [], "all": [], "lost": [], "new": 0, "changed": 0, "met": 0, "failing": [],
-               "worst": None, "below": 0, "gain": None}
+               "worst": None, "below": 0, "gain": None, "padded": 0, "padded_worst": None}
         names = FLOW_MARGINS.get((stage, check), ())
         switch = REPAIR_SWITCHES.get((stage, check))
         if (switch and settings.get(switch, 1) == 0) or cls == "left":
@@ -280,10 +318,17 @@ def report(args):
             # ends in it are skipped
             ranked = sorted(final, key=lambda name: (final[name][0], name))
             view_max = None
+            padded_ends = padded.get((stage, view), set()) if check == "setup" else set()
             for name in ranked[:args.count]:
                 if name not in timed or name in marked:
                     continue
                 change = timed[name][0] - final[name][0]
+                if name in padded_ends:
+                    if view[0] in args.setup_mode:
+                        row["padded"] += 1
+                        if row["padded_worst"] is None or change > row["padded_worst"][0]:
+                            row["padded_worst"] = (change, view, name, timed[name][1])
+                    continue
                 if view_max is None or change > view_max:
                     view_max = change
                 if check == "setup" and view[0] not in args.setup_mode:
@@ -404,6 +449,13 @@ def report(args):
 
     # Ends left out of a margin, and the repair credit of a judged row
     for (stage, check, cls), row in rows.items():
+        if row["padded"]:
+            change, view, name, start = row["padded_worst"]
+            print(f"  {row['label']} setup, hold-padded left out: {row['padded']} endpoint views in "
+                  f"{' '.join(args.setup_mode)} whose worst path can pass a hold buffer inserted after the stage, "
+                  f"largest change {change:+.1f} ({view[0]} {view[1]}, {name} from {start}). The stage that "
+                  f"inserts the buffers times these paths with them, and its repair keeps their setup above "
+                  f"its own margin.")
         if cls == "left":
             print(f"  {row['label']} left out: {len(row['window'])} endpoint views in "
                   f"{' '.join(args.setup_mode) if check == 'setup' else 'every mode'}, largest change "
@@ -539,35 +591,14 @@ def placed(args):
 
     # The worst clocked end less the margin is the least that sign-off can
     # be expected to give it before any repair
-    # Paths that the record lists as left to the later repair, each given as
-    # ENDPOINT<STARTPOINT in glob patterns, are judged apart. A listed
-    # pattern that matches no clocked end fails, so a stale list is seen.
-    listed = []
-    for pattern in args.recovered:
-        if "<" not in pattern:
-            raise SystemExit(f"rc_margins: --recovered {pattern} is not ENDPOINT<STARTPOINT")
-        end_glob, start_glob = pattern.split("<", 1)
-        matched = [entry for entry in clocked
-                   if fnmatch.fnmatchcase(entry[1], end_glob) and fnmatch.fnmatchcase(plain(entry[2]), start_glob)]
-        if not matched:
-            raise SystemExit(f"rc_margins: the listed path {pattern} matches no clocked end")
-        listed.append((pattern, matched))
-    counted = {entry[1] for _, matched in listed for entry in matched}
-    judged = [entry for entry in clocked if entry[1] not in counted]
-    if not judged:
-        raise SystemExit(f"rc_margins: every clocked end of {args.timing} is listed")
-
-    worst, name, start = judged[0]
+    worst, name, start = clocked[0]
     floor = worst - margin
     below = sum(1 for slack, _, _ in clocked if slack < margin)
     passed = floor >= -recovery
     print(f"Placed timing of {args.run}, {args.view}, ideal clocks and the placement estimate, in ps")
     print()
     print(f"  {'Class':18}{'Ends':>7}{'Worst':>9}  Endpoint")
-    print(f"  {'clocked':18}{len(judged):7d}{worst:+9.1f}  {name} from {start}")
-    for pattern, matched in listed:
-        slack, end, origin = matched[0]
-        print(f"  {'listed, left out':18}{len(matched):7d}{slack:+9.1f}  {end} from {origin}")
+    print(f"  {'clocked':18}{len(clocked):7d}{worst:+9.1f}  {name} from {start}")
     if bounds:
         print(f"  {left_name + ', left out':18}{len(bounds):7d}{bounds[0][0]:+9.1f}  {bounds[0][1]} from {bounds[0][2]}")
     print()
@@ -576,12 +607,9 @@ def placed(args):
           f"-PLACE_SETUP_RECOVERY = -{recovery:g}.")
     if bounds:
         print(f"The {left_name} are left out. {reason}")
-    for pattern, matched in listed:
-        print(f"Listed {pattern}: {len(matched)} clocked ends, worst {matched[0][0]:+.1f} and "
-              f"{matched[0][0] - margin:+.1f} less the margin, which the record counts on the later repair to recover.")
     print()
-    print("Worst judged clocked endpoints, placed slack and the same less the margin:")
-    for slack, name, start in judged[:args.show]:
+    print("Worst clocked endpoints, placed slack and the same less the margin:")
+    for slack, name, start in clocked[:args.show]:
         print(f"  {slack:+8.1f} {slack - margin:+8.1f}  {name} from {start}")
     print()
     if not passed:
@@ -614,6 +642,10 @@ report_parser.add_argument("--start-def", help="DEF of the layout that an ECO st
 report_parser.add_argument("--final-def", help="DEF of the final layout, whose removed cells may lose ends")
 report_parser.add_argument("--new-at", default="eco", help="stage of the final layout, which new ends must reach")
 report_parser.add_argument("--eco-ends", help="TSV of every new and changed end")
+report_parser.add_argument("--hold-final", help="hold buffers of the final database (the hold-buffer trace's TSV)")
+report_parser.add_argument("--hold-stage", nargs="*", default=[],
+                           help="STAGE=TSV of the hold buffers of a stage's database, whose setup row leaves "
+                                "out the ends that later hold buffers pad")
 report_parser.add_argument("--show-changed", type=int, default=10, help="changed ends listed")
 report_parser.set_defaults(handler=report)
 
@@ -624,8 +656,6 @@ placed_parser.add_argument("--config", nargs="+", required=True, help="settings 
 placed_parser.add_argument("--margin", nargs="*", default=[], help="NAME=ps in place of the file's value")
 placed_parser.add_argument("--run", required=True, help="run named in the report")
 placed_parser.add_argument("--show", type=int, default=5, help="worst clocked endpoints listed")
-placed_parser.add_argument("--recovered", nargs="*", default=[],
-                           help="ENDPOINT<STARTPOINT globs of paths left to the later repair")
 placed_parser.set_defaults(handler=placed)
 
 arguments = parser.parse_args()
