@@ -180,13 +180,16 @@ doc/layout.png: $(PNR_DIR)/final.def flow/scripts/picture.tcl
 	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl
 
 # The floorplan picture is committed as doc/floorplan.png for the README. It
-# reads the DEF as it stands and never starts the layout.
-FLOORPLAN_DEF ?= $(PNR_DIR)/final.def
+# reads the DEF as it stands and never starts the layout, and marks the
+# SRAM clock gates.
+FLOORPLAN_DEF  ?= $(PNR_DIR)/final.def
+FLOORPLAN_MARK ?= .*u_gate[.]u_cell$$
 
 .PHONY: picture-floorplan
 picture-floorplan:
 	klayout -b -r flow/scripts/picture_floorplan.py -rd def_path=$(FLOORPLAN_DEF) \
-	  -rd lefs="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" -rd png=doc/floorplan.png -rd png_width=600
+	  -rd lefs="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" -rd png=doc/floorplan.png -rd png_width=600 \
+	  -rd mark='$(FLOORPLAN_MARK)' -rd mark_label="SRAM clock gate"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets held on the placed design

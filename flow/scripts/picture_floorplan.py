@@ -8,8 +8,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 # def_path, lefs, png and png_width come from klayout's -rd options, and
-# mark, a pattern of instance names drawn as larger red squares, may too
+# mark, a pattern of instance names drawn as larger red squares, and
+# mark_label, its legend, may too
 mark = globals().get("mark", "")
+mark_label = globals().get("mark_label", "marked cell")
 marked_name = re.compile(mark) if mark else None
 
 # Units by instance name prefix, in legend order
@@ -247,7 +249,7 @@ add_text("port group", legend_x + 1.5 * swatch, y, left=True)
 if marked:
     y -= step
     add_box(mark_layer, legend_x, y - swatch / 2, legend_x + swatch, y + swatch / 2)
-    add_text("ECO cell", legend_x + 1.5 * swatch, y, left=True)
+    add_text(mark_label, legend_x + 1.5 * swatch, y, left=True)
 
 # ----------------------------------------------------------------------------
 # Drawing
