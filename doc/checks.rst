@@ -16,10 +16,13 @@ kept for the chip, the SLVT share and the clock tree's insertion delay. Each
 is a make target in ``checks/checks.mk`` and reads files that the flow has
 already written, so it never starts synthesis or layout. ``make checks`` runs
 them all and fails if any fails. A sixth, ``make check-floorplan``, holds the
-placed design to the floorplan and scan targets, and ``make
-check-floorplan-eco`` holds an ECO layout to those that an ECO can change
-(section 6). CI also judges the placed design's setup against the placement
-margin with ``make placed-timing`` (section 7).
+placed design to the floorplan and scan targets (section 6), and ``make
+check-fixed-placement`` holds a placed or final DEF's pins and macros to
+release 1.1's placement file. CI also judges the placed design's setup
+against the placement margin with ``make placed-timing`` (section 7).
+``make power-reports`` splits a sign-off run's power check by class of cell
+and fails when the standard cells draw more than 23.5 mW, release 1.2's
+goal (the release 1.2 power record, section 2).
 
 A check fails when its input is missing, when a line of it can't be read, or
 when its simulation or script ends in an error. The simulator and its options
@@ -79,10 +82,7 @@ The defaults are below.
    ================  =================================  =================================================
 
 ``make signoff`` runs the checks with ``SCAN_DEF``, ``M7_DEF``, ``CLOCK_DEF``
-and ``VT_NETLIST`` set to the final DEF. For release 1.1 it runs them again
-on the ECO's final DEF, with ``SCAN_CHAINS`` set to the ECO's chain file,
-``XRESET_RTL`` to the patched copy's RTL and ``CHECK_DIR`` to
-``build/checks/eco1``.
+and ``VT_NETLIST`` set to the final DEF.
 
 4. Method
 =========
@@ -164,6 +164,16 @@ rising arrival is read at every register and macro clock pin.
 5. Results
 ==========
 
+On release 1.2's final layout R26 (commit ``80c7656``) every check passed in
+the work tree with the variables that ``make signoff`` sets: 16 chains
+traced and shifted in 1,498 tester cycles (one of 1,386 flops and 15 of
+1,385, 22,161 scan flops), no control output unknown after reset on the
+gated RTL, 1,675 of 3,112 M7 tracks free with the 1,038 reserved ones all
+free, SLVT 8.4% of the cells, and the clock report (``clk`` registers 427.2 to 567.7 ps (mean 471.7) and macros 324.0 to 517.0 ps (mean 420.7), by the placement estimate). The
+floorplan check passed on R26's placed DEF, and ``make check-fixed-placement``
+found its pins and macros equal to release 1.1's. Release 1.0's results on
+R16 follow.
+
 The checks ran in the whole sign-off run F8, by ``make signoff`` on the
 final DEF of layout run R16 (commit ``da3c88e``), with 22,169 scan flops, 15
 macros and 87,023 standard cells besides tap, fill and decap cells. In F8
@@ -180,15 +190,6 @@ From commit ``1c5e32d`` the tracer takes the NAND2 cell as the gate, and
 ``make checks`` then passed on the layout of F8 in the same clone. The table
 gives that run, and the floorplan check from F8 itself. Logs are under
 ``build/checks/``.
-
-On the release 1.1 ECO layout (run E1, the ECO run record) every check
-passed in the work tree with the variables that ``make signoff-1.1`` sets:
-16 chains traced and shifted from the ECO's chain file (12 of 1,386 and 4
-of 1,385 flops, 22,173 scan flops), no control output unknown after reset
-on the patched RTL, 1,038 reserved M7 tracks free, SLVT 7.7% of 87,051
-cells, and the clock report (mean ``clk`` arrival 481.3 ps at the
-registers). ``make check-floorplan-eco`` passed on the ECO's DEF and chain
-file.
 
 .. table::
 
@@ -211,7 +212,7 @@ file.
    ``check-floorplan``   ``build/pnr/placed.def``         pass     every item of section 6
    ====================  ===============================  =======  ==================================================
 
-The ECO floorplan check and the placed timing came after F8. Both were run
+The ECO floorplan check of release 1.1 and the placed timing came after F8, and both were run
 on R16's files from the work tree and passed, as below. R16's final DEF and
 chain file stood in for an ECO's own, which did not exist yet.
 
@@ -220,7 +221,7 @@ chain file stood in for an ECO's own, which did not exist yet.
    ========================  ==================================  =======  ==============================================
    Target                    Input                               Result   Figures
    ========================  ==================================  =======  ==============================================
-   ``check-floorplan-eco``   ``build/pnr/placed.def``,           pass     every item of section 6 on the placed DEF;
+   ECO floorplan check       ``build/pnr/placed.def``,           pass     every item of section 6 on the placed DEF;
                              ``build/pnr/final.def``,                     on the final DEF 1,539 pins in the placed
                              ``build/pnr/scan_chains.txt``                order, 1,038 of 3,112 M7 tracks reserved, 16
                                                                           chains of 1,385 to 1,386 flops, all 22,173
@@ -317,38 +318,10 @@ line of its output.
                    a synchronizer's first stage
    ==============  ==============================================================
 
-An ECO on the routed layout keeps the placement, so its outline, macros,
-regions, density and utilization are those of the placed DEF, which it
-does not write again. Its own final DEF holds fill and decap cells, which
-would read near 100% in the density bins (R16's final DEF reads 100% over
-the datapath region, with bins up to 104%). ``make check-floorplan-eco``
-therefore runs every item above on the placed DEF, and then the items below
-on the ECO's final DEF (``FLOORPLAN_ECO_DEF``) and the chain file that the
-ECO wrote (``FLOORPLAN_ECO_CHAINS``). Its output names the DEF of each group
-of lines, and each ECO line begins with ``ECO``. Both variables default to
-R16's final DEF and chain file, which stand in until an ECO has its own.
-The target reads the files as they stand and never starts the layout.
-
-.. table::
-
-   ==============  ==============================================================
-   Group           Items on the ECO's final DEF
-   ==============  ==============================================================
-   Pins            every signal pin on its edge by prefix, ``pkt_`` above the
-                   queue-state macro, pins on M1 to M7; the same pins as the
-                   placed DEF, each edge in the same order
-   Layers          a third of the M7 tracks under routing blockages; no supply
-                   shape or via on M7 in them
-   Scan            16 chains in the chain file, positions from 0 without a
-                   gap; lengths within one flop; every chained flop and lockup
-                   latch in the DEF as a scan flop or latch; every scan flop of
-                   the DEF on a chain; no chain ending on a synchronizer's first
-                   stage
-   ==============  ==============================================================
-
-The chains are read from the chain file and not traced through the final
-DEF's nets. The placed design's trace, run on R16's final DEF, lost chains
-8 to 13. ``check-scan`` traces and shifts the chains on the final netlist.
+The floorplan check also has an ECO form (``--eco-def`` and ``--eco-chains``
+of ``scripts/check_floorplan.py``), which held release 1.1's ECO to the pins,
+the M7 reserve and its own chain file. Release 1.2 is a new layout, and no
+target of the mainline runs that form.
 
 7. Placed timing
 ================

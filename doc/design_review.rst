@@ -281,3 +281,85 @@ findings are listed below with their severity, fix and coverage.
      - ``make stage-margins`` on run F8's data, seen to fail with the
        margin at 100 ps; ``make placed-timing`` in CI.
 
+
+4. Review of release 1.2
+========================
+
+The plan of release 1.2, a new layout of release 1.1's function with each
+SRAM clocked through a gate of its own, was reviewed before it was carried
+out, against the power record, the SRAM wrappers and their enables, the
+testbench's SRAM models, the clock-tree and pin scripts and the clock
+figures of release 1.0. The findings are listed below with their severity,
+fix and coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The pins were placed by the pin placer inside regions after global
+       placement, and the macros by a script that sizes channels from the
+       synthesized unit areas, so a new synthesis would move both, and the
+       frozen check and the abstract's pins against release 1.1 would fail.
+     - high
+     - The floorplan places every pin and macro fixed at release 1.1's
+       position before global placement, from a placement file written from
+       release 1.1's final layout by ``scripts/write_fixed_placement.py``.
+     - The frozen check on the first placed DEF of release 1.2 (ports, pins,
+       pin order and outline, 0 changes each) and in every whole sign-off
+       run; ``make check-fixed-placement`` in CI; the hand-off's LEF pin
+       comparison with release 1.1's LEF (``make handoff-pins``). The frozen
+       check failed on a placement file with one pin moved.
+   * - P2
+     - Release 1.0 clocked the macros about 63 ps ahead of their registers.
+       Gated macro clocks balanced with the registers would bring back
+       R13's SRAM hold buffers and its stage-margin miss, and a gate beside
+       the pin adds its own delay.
+     - high
+     - Each gate stands beside its macro's clock pin and takes its clock
+       from the tap, up to three buffer levels above its nearest leaf
+       buffer's input, whose lead comes nearest 63 ps (Picabo-TXS Block
+       Specification, section 4.1). The gate is an ICGx4, whose transition
+       at the macro pin stays well within the fakeram's limit.
+     - The clock report of the final run (macros against registers), the
+       SRAM class of the hold-buffer count, and the stage-margin rows of the
+       final run's correlation, in the release 1.2 power record.
+   * - P3
+     - One enable for the six path-bank gates would lose single-bank
+       writes (feedback words and APB record writes open one bank through
+       ``bank_ce[path]``), and an OR of all terms would clock five idle
+       banks.
+     - medium
+     - Each gate takes its own macro's ``ce_in`` signal.
+     - Every testbench run on the gated RTL, the core and APB reset
+       read-backs among them, and the count of each SRAM's clock edges
+       against its accesses on the workload (every edge is an access).
+   * - P4
+     - A wrapper that instantiates the library clock gate builds in the
+       sign-off testbench, which supplies kit cells, but not in ``make
+       sim``, ``make sim-4state`` or the four-state reset check, and no
+       model can be added under the locked ``tb/``.
+     - medium
+     - ``checks/kit_models.py`` writes the model of every kit cell that the
+       RTL names from the kit's cell models at build time, and the Makefile
+       adds it to ``TB_RTL`` and ``XRESET_RTL``.
+     - ``make sim`` (12 runs), ``make sim-4state`` (3 runs) and ``make
+       check-xreset`` pass on the gated RTL; the model script fails when no
+       kit cell is found.
+   * - P5
+     - The lock holds release 1.1's merged testbench, so a rerun of release
+       1.0's or 1.1's sign-off at its own commit would fail the lock check,
+       and a worktree under ``build/`` has no lock beside it.
+     - medium
+     - ``make release-layout RELEASE=1.0`` or ``1.1`` rebuilds a release's
+       layout at its own commit in a worktree and compares it with the
+       release record. The old releases' sign-off runs F12 and F13 stand as
+       recorded, and the README says why no rerun is offered.
+     - ``make release-layout RELEASE=1.1`` rebuilt ECO E1's DEF and
+       database with the digests of the release 1.1 record, and ``make
+       signoff`` runs it before release 1.2's sign-off.

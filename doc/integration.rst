@@ -451,7 +451,11 @@ pins and 15 macros, all equal), and the special nets of the two final DEFs
 are the same text.
 
 Release 1.2 draws less power than release 1.1, because a macro is clocked
-only in cycles that access it. POWER_FIGURES
+only in cycles that access it. On layout R26 the block draws 53.51 mW on
+the workload at TT (run F15) against 96.69 mW for release 1.1. Of that, the
+macros take 8.60 mW by their Liberty views and 24.00 mW by the
+specification's estimate, and the standard cells 20.91 mW. The SRAM
+figures are estimates.
 
 Each SRAM's clock pin is driven by its own gate, which is placed beside the
 pin and fed from the register tree in place of release 1.1's macro clock

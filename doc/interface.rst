@@ -497,7 +497,12 @@ again after the reset. The core domain keeps running, and packets continue.
 
 ``scan_mode`` and ``scan_en`` are 0 in operation. In shift mode both are 1 and
 ``clk`` and ``pclk`` carry the same 100 MHz test clock. ``scan_in`` and
-``scan_out`` form 16 chains, and ``scan_out`` is 0 in operation.
+``scan_out`` form 16 chains, and ``scan_out`` is 0 in operation. While
+``scan_en`` is 1 every clock gate is open, the SRAMs' own gates included, so
+each SRAM is clocked on every shift edge with the enable, write enable and
+address that the chains hold at that moment. The SRAM contents are therefore
+not kept across a scan test, and software must write the path tables again
+after one.
 
 10. Rates and latency
 =====================

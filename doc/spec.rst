@@ -164,11 +164,24 @@ domain's reset, passes a two-flop synchronizer behind the ``txs_sync``
 wrapper.
 
 Clock gates are inferred at synthesis throughout, with ``ICGx*`` cells whose
-test enable is ``scan_en``. The SRAM clock pins hang on the register tree,
-not on a tree of their own. Each SRAM has a clock buffer of its own, fed
-one buffer level above the leaf buffers of the registers around it, so
-that it is clocked a little earlier than they are. That lowers the hold
-time that the SRAM inputs need from the data path.
+test enable is ``scan_en``. Each SRAM is clocked through a gate of its own
+behind the ``txs_clock_gate`` wrapper, enabled by the macro's own chip
+enable, so that a macro is clocked only in cycles that access it. The gates
+of the two macros of one staging buffer share their enable net but not
+their cell, and each path bank's gate follows that bank's own enable,
+because feedback words and APB record writes open one bank alone.
+
+The SRAM gates hang on the register tree, not on a tree of their own. Each
+gate stands beside its macro's clock pin and drives that pin alone. Once the
+tree is built, the gate takes its clock from the net that feeds the leaf
+buffer nearest to it or from a net up to three buffer levels higher, the one
+whose lead over that leaf's registers comes nearest 63 ps at the clock tree's
+estimate, as release 1.0's macro clock buffers had. A lead of the macro clock
+lowers the hold time that the SRAM inputs need from the data path and gives
+the read paths into the registers more time, while it takes time from the
+paths into the SRAM inputs and hold from the read data. The gate's enable must
+settle before the gate's own clock edge, which comes earlier than the
+registers', and it is timed as a clock-gating check.
 
 4.2 Resets
 ----------
@@ -217,10 +230,11 @@ the estimate below.
    ==========================  =====================  =====  ============  =====
 
 The macros have one port, no write mask and all pins on their west edge on
-M4, and they block M1 to M4. Their read data is valid in the cycle after the
-read only, and is captured then. Read data leaves the pin about 240 ps after
-the clock with the derate, which leaves some 600 ps for wire and logic before
-the next flop.
+M4, and they block M1 to M4. Their read data is captured in the cycle after
+the read. Because a macro is clocked only when it is accessed, its read data
+holds from one read until its next access, and no unit depends on that.
+Read data leaves the pin about 240 ps after the clock with the derate, which
+leaves some 600 ps for wire and logic before the next flop.
 
 6. Latency
 ==========
@@ -285,8 +299,10 @@ specification's bound of 60,000 um2.
 
 The floorplan follows the data flow. Payload and DMA requests use the west
 edge, the packet stream the east edge, feedback the north edge, and work
-requests, APB, scan, clocks and resets the south edge. Region sizes are set
+requests, APB, scan, clocks and resets the south edge. Region sizes were set
 by the macro placement script from the unit areas of the synthesized netlist.
+From release 1.2 on, the pins and macros are placed where release 1.1 has
+them (section 10), so a new synthesis moves neither.
 
 .. table::
 
@@ -361,19 +377,15 @@ Sequencer Protocol Models describes.
 Release 1.0 is the block as first signed off, on layout run R16. Release 1.1
 adds the DMA return check of the Picabo-TXS Interface document, sections 6.2
 and 8.2, as a functional ECO on release 1.0's routed database, without a new
-layout.
+layout. Both are rebuilt from their own release commits, which the README
+names, in a worktree of their own.
 
-The frozen RTL, layout scripts and settings of release 1.0 are not edited, so
-the build still makes release 1.0's database bit for bit. The change to the
-RTL, the reference model and the tests is one patch, which the build applies
-to a copy of the sources. The copy is synthesized whole, and the registers
-whose next state differs from release 1.0's synthesis are found by
-evaluating both netlists on the same random values at their common
-registers, ports and macro outputs. The fan-in cones of those registers are
-then copied from the new synthesis into release 1.0's routed database. No
-cell of that database moves. The new registers become scan flops in the
-shortest chains, their clocks join the leaf nets of neighbouring registers on
-the same clock or clock gate, and only the new and changed nets are repaired
-and routed again. Release 1.1 has its own sign-off configuration with the
-same limits, which also holds the ECO's database to release 1.0's placement,
-pins and outline.
+Release 1.2 is a new layout of release 1.1's function, made to recover
+power, and a drop-in replacement for release 1.1. Its RTL is release 1.1's
+with each SRAM clocked through a gate of its own (section 4.1). Every pin
+and every macro is placed at release 1.1's position before global placement,
+from a placement file written from release 1.1's final layout, so the ports,
+pins, pin order, outline, macro placement and power grid are release 1.1's.
+The DC versions of the clock gates are barred from the layout, because their
+clock pins load the tree 2.7 times as much as the plain gates do. The
+results and their causes are in the run records.

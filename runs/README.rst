@@ -65,6 +65,19 @@ the fix.
    F11   b6e673c     sign-off   +113      0.00       +11.2     --        0      30188       eco1
    F12   f51a607     release    +113      0.00       +11.2     --        0      30185       release-1.1
    F13   f51a607     release    +113      0.00       +11.2     --        0      30188       release-1.1
+   G1    draft       final      +81       0.00       +11.7     1         0      29768       power-1.2
+   G2    draft       clock tree +90       0.00       --        --        --     --          power-1.2
+   R17   draft       final      +103      0.00       +13.4     1         0      29952       power-1.2
+   R18   draft       final      +91       0.00       +13.1     3         0      29821       power-1.2
+   R19   draft       final      +101      0.00       +13.1     1         0      29821       power-1.2
+   R20   draft       final      +105      0.00       +9.2      1         0      29855       power-1.2
+   R21   2253e70     final      +101      0.00       +13.1     1         0      29821       power-1.2
+   F14   a70f4e4     sign-off   +101      0.00       +12.8     --        0      29602       power-1.2
+   R22   draft       final      +98       0.00       +9.9      0         0      29847       rc_correlation
+   R23   draft       final      +97       0.00       +15.9     1         0      30905       power-1.2
+   R24   draft       final      +91       0.00       +9.6      2         0      30641       power-1.2
+   R25   draft       final      +94       0.00       +9.4      1         0      29890       rc_correlation
+   R26   80c7656     final      +97       0.00       +9.0      2         0      29951       power-1.2
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -85,6 +98,18 @@ are the sign-off runs of ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone, on the rebuilt R16 and the rebuilt E1 (release 1.0 and 1.1); both
 passed with the release bars, and each rebuilt layout equals the one of the
 work tree bit for bit.
+
+G1, G2 and R17 to R26 are the layouts of release 1.2, with the SRAM clocks
+gated, and its power record gives what each decided. G2 stopped after the
+clock tree, whose repaired slack is given. R21 and R26 were made in the work
+tree at their commits; R21 equals R19 bit for bit, and R26 was made a
+second time at commit 80c7656 with the same final DEF. R22 was made on six
+threads and the others on eight. Overflow counts the gcell edges over the
+derated capacity after the global route's last route, each by one track,
+all with free tracks. F14 is the whole sign-off of R21, which passed
+(``SIGNOFF PASS``, 30 passed) and wrote R21's figures to ``signoff.csv``;
+its correlation missed, as the layer RC and stage margins record, section
+11, gives.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main

@@ -11,86 +11,112 @@ state, four SGE banks, six path banks and four staging macros.
 
 ![Floorplan](doc/floorplan.png)
 
-The picture is the final layout, run R16, drawn without routing by
+The picture is release 1.2's final layout, run R26, drawn without routing by
 `make picture-floorplan` (script `flow/scripts/picture_floorplan.py`,
 committed with it). Each macro is outlined and named by its role, standard
-cells are coloured by the unit that their instance names give, and the bars
+cells are coloured by the unit that their instance names give, the red
+squares are the SRAM clock gates beside the macros' clock pins, and the bars
 at the edges mark the port groups. The routed layout is in
 `doc/layout.png`, drawn by `make picture-final`.
 
 ## Status
 
-The current release is **1.1**, signed off (`runs/release-1.1.rst`). It is
-release 1.0 with a DMA return check: `STATUS.DMA_ERROR` reports a return
-whose `pld_tlast` disagrees with the block's own request end (interface,
-sections 6.2 and 8.2). The check is a functional ECO on release 1.0's routed
-database, not a new layout (`runs/eco1.rst`, picture `doc/eco1.png`): the
-change is the patch `eco/dma_return_check.patch`, the cells that it needs
-are derived from the patched synthesis against R16's own nets, and ECO run
-E1 added 33 cells, removed 5 and moved none, with 94 nets rerouted and no
-router violation. Its own sign-off configuration,
-`signoff/picabo_txs_eco1.toml`, holds it to the same locked limits and to
-R16's placement, pins and outline.
+The current release is **1.1** (`runs/release-1.1.rst`). Release 1.2 is
+built on layout R26 and passed the sign-off checks in the work tree: the
+whole sign-off run F14 on layout R21, whose tree and placement R26 shares,
+gave `SIGNOFF PASS` with 30 checks, and run F15 timed, sized, routed and
+powered R26 itself and wrote its figures to the run record. The project's
+own checks, the floorplan check, the power split and the layer RC and
+stage-margin correlation pass on R26. The release-bar run of `make signoff`
+from a clean clone follows, and the release is named once it passes.
 
-`make signoff SIGNOFF_FLAGS=--release` ran in a clean clone of commit
-f51a607 with an empty build folder. It rebuilt release 1.0's netlist, final
-database and DEF (layout run R16) and release 1.1's patched synthesis, ECO
-database and DEF (ECO run E1) bit for bit, and both sign-off runs with the
-release bars gave `SIGNOFF PASS`: F12 on release 1.0 (30 checks passed) and
-F13 on release 1.1 (31 passed). The record check found each run's figures
-within their tolerances of the rows written with `--record` by F8 and F11.
-The project's own checks, the floorplan check and the layer RC and
-stage-margin correlation passed on both layouts in the same target.
+Three releases exist, each at the commit named below.
 
-Release 1.0 (layout R16, runs F8 and F9, `runs/release-1.0.rst`) stays
-signed off and buildable: its RTL, frozen at six paths from commit 5718070,
-and its layout scripts and settings are unchanged, and `make signoff`
-rebuilds it before release 1.1. `make handoff` builds release 1.0's views
-and `make handoff-1.1` release 1.1's.
+| Release | Commit | Layout | Sign-off | Record |
+|---|---|---|---|---|
+| 1.0 | 0224fed | R16 | F8, F9, F12 | `runs/release-1.0.rst` |
+| 1.1 | 9baed8a | ECO E1 on R16 | F11, F13 | `runs/release-1.1.rst` |
+| 1.2 | to follow | R26 | F14 (on R21), F15 | `runs/power-1.2.rst` |
 
-Two findings on release 1.0 were closed without changing its database.
-Placement has its own setup margin, 134 ps from R16's clocked paths, judged
-in the stage-margin report and in CI (`runs/rc_correlation.rst`, section
-9). The hand-off now carries self-contained SDCs, one per mode and corner,
-whose port slacks equal the sign-off SDC's within 0.008 ps
-(`doc/handoff.rst`).
+Release 1.2 is a new layout of release 1.1's function, made to recover
+power, and a drop-in replacement for release 1.1. Its RTL is release 1.1's,
+merged into the mainline, with each SRAM clocked through a clock gate of its
+own, enabled by the macro's own chip enable (the reason is in the power
+record of layouts R5 and R6). Every pin and macro stands where release 1.1
+has them, placed before global placement from `flow/placement/release-1.1.txt`,
+which `scripts/write_fixed_placement.py` writes from release 1.1's final DEF,
+and the sign-off's frozen check holds ports, pins, pin order and outline to
+release 1.1's final layout. The DC clock gates are barred from the layout.
+The power record, `runs/power-1.2.rst`, gives the power by class, the causes
+and what was tried.
+
+Releases 1.0 and 1.1 stay buildable from their release commits: `make
+release-layout RELEASE=1.0` or `1.1` rebuilds a release's layout in a
+worktree under `build/` and compares its DEF and database with the digests
+of its release record, and `make signoff` does so for release 1.1, where
+release 1.2's frozen check starts. Their sign-off runs F12 and F13 stand as
+recorded. A rerun of their sign-off at their own commits is not offered,
+because the locked testbench is now release 1.1's merged one, while at those
+commits the testbench is release 1.0's and release 1.1's lives in its patch,
+and a worktree under `build/` has no lock beside it.
 
 What is still open or weak:
 
-- Two mutants survive the bench: the aligner's idle-term mutant (7), for
-  which the equivalence proof gave no answer, and the flight-room cut
-  condition (28), which changes only an order between queues that the
-  specification leaves to timing (`runs/mutants.rst`).
+- Two mutants survive the testbench: the aligner's idle-term mutant and the
+  flight-room cut condition (`runs/mutants.rst`).
 - Every figure that involves an SRAM rests on the fakerams' typical-only
-  views or on the specification's power figures and is an estimate.
-- The stage margins are judged on one run at a time. Across the trial
-  layouts the clock tree's setup optimism ranged from 75 to 337 ps, up to
-  262 ps at SRAM write data wherever more hold buffers went there, so the
-  clock tree's 97 ps margin holds on R16 but would not survive a flow
-  change that adds such buffers.
-- R13 left one global-route edge over the derated capacity by one track,
-  which its records first gave as no overflow. R16 has none.
-- The ECO's cells are found by evaluating the netlists on random values.
-  That is evidence, and sign-off's equivalence check is the proof; ten of
-  the 24 reused nets are address decodes that random values rarely turn on.
-- The ECO's registers join existing clock leaves without rebalancing them,
-  and three of its four scan flops took the second or third nearest chain.
+  views or on the specification's power figures and is an estimate. The
+  fakeram views charge clock energy on every edge whatever `ce_in` is, so
+  the saving of the gated SRAM clocks would be smaller with a production
+  SRAM's view.
+- R26 leaves two gcell edges over the global route's derated capacity by one
+  track each, at the staging columns' pin edge and in the staging channel.
+  All have free tracks and detailed routing ends with no violation, but the
+  plan asks for no overflow, which R16 and R22 met.
+- The stage margins leave out, at placement and at the clock tree, the ends
+  whose paths the global route's hold repair pads later; those ends are
+  judged where they are padded (`runs/rc_correlation.rst`, section 11). The
+  clock tree's and the global route's setup margins stay above what the
+  other ends need.
+- The placed design's worst clocked slack, -94.7 ps at the path banks'
+  addresses from the cut destination, is 189 ps below the placement margin,
+  which the clock tree's repair recovers.
 - A return one beat short leaves the block waiting for the missing beat
-  until a core reset; the bench injects faults on two requests only, with
-  no stall on `pld_tvalid`.
+  until a core reset; the testbench injects faults on two requests only,
+  with no stall on `pld_tvalid`.
 - The hand-off SDCs are one per mode and corner, since the clock arrival
-  that the port budgets count from differs by corner (`clk` 335.3 ps at SS,
-  204.6 ps at FF).
+  that the port budgets count from differs by corner.
 
 ## Targets and results
 
-The table compares each target of the specification with the measurement
-of release 1.0's final run. Sign-off figures are from run F8 on layout R16
-(commit da3c88e, RTL of commit 5718070) and stand in `runs/signoff.csv`;
-bench figures are F8's bench runs. The run records in `runs/` give the
-details. Run F12, the same sign-off with the release bars on the rebuilt
-R16 in a clean clone, gave the same figures. Release 1.1's figures follow
-in a second table.
+The table compares each target of the specification with the measurement of
+release 1.2. Sign-off figures are from run F15 on layout R26 (commit
+80c7656) and stand in `runs/signoff.csv`; the checks that F15 did not run
+are from run F14 on R21, which has the same RTL, synthesis, placement and
+clock tree.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +116.4 ps (`func`, SS) | F15 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +8.4 ps | F15 |
+| Workload power at TT | at most 80.0 mW | 53.51 mW (release 1.1: 96.69), an estimate for the SRAMs | F15 |
+| Standard-cell power, own split | at most 23.5 mW | 20.91 mW (release 1.1: 26.02) | `make power-reports`, F15 |
+| Cell area | at most 15,537 um2 (release 1.1) | 15,063 um2 | F15 |
+| Drop-in for release 1.1 | same ports, pins, pin order, outline | frozen check: 0 changes in each; pins and macros equal to release 1.1's placement file; LEF pins equal to release 1.1's | F14, `make check-fixed-placement`, `make handoff` |
+| SRAM clocks gated | every macro clocked only when accessed | 9,012 edges for 9,012 accesses on the workload (release 1.1: 63,120 edges) | `make power-reports`, F15 |
+| Packet rate, latency | 5 cycles; 10 cycles | 5.000 cycles; 9 cycles | F14, bench |
+| SLVT share of cells | at most 32% | 8.4% | `make checks`, R26 |
+| Outline, die area | 3:2, 47% starting; at most 60,000 um2 | release 1.1's die, 199.152 x 298.62 um, 59,471 um2 | F15 |
+| Signal layers, M7 third kept free | M1 to M7, a third of the M7 tracks | M2 to M7; 1,038 of 3,112 tracks reserved and free | `make checks`, R26 |
+| Global-route overflow | none | two gcell edges over the derated capacity by one track, with free tracks | R26 |
+| Static IR drop, port skew, clock slew | 2%; sign-off limits | 1.14% (8.0 mV); 31.2 ps skew at the port registers, 42.0 ps slew | F14 |
+| DRC, LVS, router violations | none | none | F14 |
+| Layer RC correlation at global route | 5% mean, 10% at P95 | 0.74% and 1.43% (arrival), 1.27% and 2.90% (data delay) | `make correlation`, F15 |
+| Stage margins | cover the slack change to sign-off | placement 95, clock tree 255, global route 80 ps against 77, 105 and 19 measured with the hold-padded ends apart; hold 14 and 8 ps against 8 and 4 | `make correlation`, F15 |
+| Scan | 16 balanced chains | 1 of 1,386 and 15 of 1,385 flops, all shifted | `make checks`, R26 |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F14 |
+
+Release 1.0's figures, from run F8 on layout R16 (commit da3c88e), follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -134,8 +160,8 @@ run.
 | Scan | 16 chains balanced within one flop | 12 of 1,386 and 4 of 1,385 flops, all shifted from the ECO's chain file | `make checks`, E1 |
 | Static IR drop per rail; clock skew at port registers, clock slew | 2%; sign-off limits | 1.09% (7.6 mV) at 96.7 mW; 18.0 ps skew, 31.4 ps slew | F13 |
 | DRC, LVS, router violations | none | none | F13 |
-| Layer RC correlation and stage margins on the ECO | as release 1.0 | 1.29% and 2.45% (arrival); every margin covers, 8 new ends judged at the ECO | `make correlation-eco`, F13 |
-| Hand-off views | as release 1.0 | Liberty within 1 ps, SDC slacks within 0.008 ps | `make handoff-1.1`, F13 |
+| Layer RC correlation and stage margins on the ECO | as release 1.0 | 1.29% and 2.45% (arrival); every margin covers, 8 new ends judged at the ECO | correlation of the ECO, F13 |
+| Hand-off views | as release 1.0 | Liberty within 1 ps, SDC slacks within 0.008 ps | hand-off of release 1.1, F13 |
 | Placement-stage margin | set from the slack change | 134 ps against 133.7 measured on R16's clocked paths | `make stage-margins`, F8 data |
 
 The chip-level notes, with the layout figures that integration needs, are
@@ -149,14 +175,12 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, checks that the committed test cases
 are what the model writes, runs the sign-off command's function checks (lock,
-design, bench, coverage and mutants), does the same for release 1.1 on the
-patched copy of the sources (model, cases, lock, design, bench and
-coverage), synthesizes, places the design through detailed placement,
-judges the placed setup against the placement margin, proves the placed
-netlist equal to the RTL, runs the sign-off command's early constraint
-check on the placed design, and holds the placed design to the floorplan
-and scan targets. It ends with a line
-`N passed, N failed`.
+design, bench, coverage and mutants), synthesizes, places the design through
+detailed placement, compares its pins and macros with release 1.1's, judges
+the placed setup against the placement margin, proves the placed netlist
+equal to the RTL, runs the sign-off command's early constraint check on the
+placed design, and holds the placed design to the floorplan and scan
+targets. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -171,14 +195,14 @@ Other targets:
 | `make picture-floorplan` | the README's picture from `FLOORPLAN_DEF` (the final DEF by default), never starting the layout |
 | `make checks` | the project's own checks beside the sign-off command |
 | `make correlation` | layer RC and stage-margin correlation of a routed run against its sign-off |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, technology set-up) and their check |
-| `make mutant-proofs` | equivalence proofs of the surviving mutants |
 | `make placed-timing` | the placed design's setup against the placement margin |
-| `make check-floorplan-eco` | the floorplan check with an ECO's final DEF and chain file |
-| `make eco-src`, `eco-synth`, `eco-list`, `eco-layout` | release 1.1: the patched copy, its synthesis, the ECO's cells and the ECO on R16's routed database |
-| `make handoff-1.1`, `make picture-eco` | release 1.1's hand-off views, and `doc/eco1.png` |
-| `make signoff-1.0`, `make signoff-1.1` | each release's whole sign-off, own checks, floorplan check and correlation |
-| `make signoff` | everything from a clean checkout to GDS for both releases |
+| `make power-reports` | power by class, the `clk` tree's load and each SRAM's clock edges, from a sign-off run's power check |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, technology set-up) and their checks, the LEF's pins against release 1.1's among them |
+| `make fixed-placement`, `make check-fixed-placement` | the pin and macro placement file from release 1.1's final DEF, and a DEF's pins and macros against it |
+| `make release-layout RELEASE=1.0` or `1.1` | an old release's layout at its own commit, compared with its record |
+| `make mutant-proofs` | equivalence proofs of the surviving mutants |
+| `make signoff-main` | the mainline's whole sign-off, own checks, floorplan check, correlation and power split |
+| `make signoff` | release 1.1's layout at its commit, then everything from a clean checkout to GDS and sign-off for release 1.2 |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files by `make signoff`.
