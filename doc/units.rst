@@ -38,9 +38,11 @@ The wrappers below hide every macro, synchronizer and hand-placed clock gate.
    ====================  ====================================================
    Wrapper               Contents
    ====================  ====================================================
-   ``txs_sram_256x64``   ``fakeram_256x64``
-   ``txs_sram_256x128``  ``fakeram_256x128``
-   ``txs_sram_64x256``   ``fakeram7_64x256``
+   ``txs_sram_256x64``   ``fakeram_256x64`` and its clock gate
+   ``txs_sram_256x128``  ``fakeram_256x128`` and its clock gate
+   ``txs_sram_64x256``   ``fakeram7_64x256`` and its clock gate
+   ``txs_clock_gate``    the kit's latch clock gate (ICGx4), enabled by the
+                         macro's chip enable
    ``txs_sync``          two-flop synchronizer of one bit
    ``txs_reset_sync``    reset synchronizer, asynchronous assertion
    ``txs_skid``          boundary register and two-entry skid buffer
