@@ -77,8 +77,7 @@ measured on (section 4).
 Each corner takes its own session of the layout tool with 4 threads
 (``HANDOFF_THREADS``), and so does each SDC and each side of its check. The
 whole build and check of layout R16 took 5 minutes and 1.1 GB of disk. That
-of layout R21 took 6 minutes with 2 threads, while a sign-off run shared the
-machine, and also 1.1 GB.
+of layout R26 took 5 minutes with 3 threads, and also 1.1 GB.
 
 Release 1.1's abstract, which the pins are compared with (section 6), is
 named by ``HANDOFF_PINS_REFERENCE`` and defaults to
@@ -325,11 +324,13 @@ and they are timed afresh on every check.
 7. Results
 ==========
 
-Release 1.2 is layout R21, a new layout of release 1.1's function in which
-each SRAM is clocked through its own clock gate. The figures below are from
-``make handoff`` on R21 with the parasitics of its sign-off run F14
-(``HANDOFF_PARASITICS`` set to ``build/signoff/f14/parasitics/%.spef``).
-Every check passed.
+Release 1.2 is layout R26 (commit ``80c7656``), a new layout of release
+1.1's function in which each SRAM is clocked through its own clock gate.
+R26 keeps the synthesis, placement and clock tree of layout R21 and differs
+from it in its timing repair. The figures below are from ``make handoff`` on
+R26 with the parasitics of run F15, which timed, powered and routed R26 for
+sign-off (``HANDOFF_PARASITICS`` set to
+``build/signoff/f15/parasitics/%.spef``). Every check passed.
 
 Each view's least period, which counts the 27 ps setup uncertainty, is given
 below against release 1.0's layout R16. Release 1.1's ``clk`` figures were
@@ -339,22 +340,24 @@ R16's within 0.2 ps.
 
    ======  =============  =============  =============  =============
    Corner  Least period,  Least period,  Least period,  Least period,
-           ``clk``, R21   ``clk``, R16   ``pclk``, R21  ``pclk``, R16
+           ``clk``, R26   ``clk``, R16   ``pclk``, R26  ``pclk``, R16
            (ps)           (ps)           (ps)           (ps)
    ======  =============  =============  =============  =============
-   SS      803.6          805.5          586.7          447.0
-   TT      615.6          607.2          421.0          320.3
-   FF      559.2          542.4          330.0          251.1
+   SS      799.4          805.5          550.3          447.0
+   TT      591.2          607.2          402.1          320.3
+   FF      533.5          542.4          320.4          251.1
    ======  =============  =============  =============  =============
 
-The worst ``pclk`` register path of R21 ends at the lockup latch
-``scan_lockup_1``, which follows the ``pclk`` flops of chain 1, and starts
-at ``u_apb.pin_wdata[26]``. ``pclk`` runs at 200 MHz, so the view's figure
-is far below its period.
+The worst ``pclk`` register path of R26 starts at the second flop of the
+APB reset synchronizer (``u_pclk_rst.held``) and ends at
+``u_apb.hold_wdata[16]`` at every corner. ``pclk`` runs at 200 MHz, so the
+view's figure is far below its period.
 
-No compared port arc's worst path passes through an SRAM at SS. At TT and
-FF the ``clk`` least period does, from the read data of path bank 3 to the
-write data of path bank 4, and the notes file of each corner names it.
+No compared arc's worst path passes through an SRAM at SS. At TT and FF
+the ``clk`` least period does, from the read data of path bank 0 to
+``u_seq.entry_best[0][0]`` at TT and from the read data of path bank 3 to
+the write data of path bank 4 at FF, and the notes file of each corner
+names it.
 
 The check compared 5,642 arcs at each corner, as on release 1.1. Its
 largest differences are these:
@@ -365,12 +368,12 @@ largest differences are these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      +1.01        -0.23        +0.90              -0.16              0
-   TT      -0.70        -0.15        +0.43              -0.04              0
-   FF      +0.92        -0.15        +0.50              +0.06              0
+   SS      +1.00        -0.16        +0.91              -0.25              0
+   TT      +0.82        -0.15        +0.45              -0.04              0
+   FF      -0.84        -0.15        +0.44              +0.01              0
    ======  ===========  ===========  =================  =================  ======
 
-The largest, +1.01 ps at ``apb_pwdata[2]`` (SS, rising setup), is within the
+The largest, +1.00 ps at ``apb_pwdata[5]`` (SS, falling setup), is within the
 3 ps tolerance. The view takes the wire before an input's first cell as a
 lumped pin capacitance driven by a ramp, while the block's timing drives it
 through its resistance, so the layout keeps each port's own cell at its pin
@@ -385,7 +388,7 @@ The abstract's two checks gave these results:
    =========  ==========================  ================================  ==============
    Check      Compared with               Items                             Outcome
    =========  ==========================  ================================  ==============
-   LEF        R21's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
+   LEF        R26's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
               reserved stripes            each of ``VDD`` and ``VSS``, 34
                                           M7 obstructions between 33
                                           stripes
@@ -400,28 +403,29 @@ release worktree, whose MD5 (``0bc139f601ef...``) is the one of the
 release record. The abstract's script and the stripe procedures have not
 changed since release 1.1's commit.
 
-The SDCs were written and checked with F14's parasitics. Both modes count
+The SDCs were written and checked with F15's parasitics. Both modes count
 from the same arrivals, which are these:
 
 .. table::
 
-   ======  =====  =========  ===========================================  ==========  =========
-   Corner  Clock  Mean (ps)  Reference register                           Early (ps)  Late (ps)
-   ======  =====  =========  ===========================================  ==========  =========
-   SS      clk    307.48     ``u_stage.prefetch_data[0][215]$_DFFE_PP_``  280.90      334.06
-   SS      pclk   131.97     ``u_pclk_rst.held$_DFF_PN1_``                120.75      140.42
-   TT      clk    232.74     ``u_wr.fifo_word[2][66]$_DFFE_PP_``          214.26      251.22
-   TT      pclk   103.36     ``u_apb.hold_wdata[26]$_DFFE_PP_``           97.49       115.32
-   FF      clk    192.19     ``u_out.pkt_tdata[317]$_DFFE_PP_``           176.87      207.51
-   FF      pclk   87.90      ``u_apb.rdata_q[19]$_SDFFE_PP0P_``           83.92       98.80
-   ======  =====  =========  ===========================================  ==========  =========
+   ======  =====  =========  ==========================================  ==========  =========
+   Corner  Clock  Mean (ps)  Reference register                          Early (ps)  Late (ps)
+   ======  =====  =========  ==========================================  ==========  =========
+   SS      clk    308.20     ``u_align.held[211]$_DFFE_PP_``             281.62      334.78
+   SS      pclk   129.29     ``u_apb.hold_wdata[5]$_DFFE_PP_``           118.31      140.30
+   TT      clk    233.35     ``u_align.entry_end[31][5]$_DFFE_PP_``      214.01      252.69
+   TT      pclk   99.88      ``u_pclk_rst.meta$_DFF_PN1_``               92.30       107.62
+   FF      clk    192.72     ``u_pld_skid.pin_data[210]$_DFF_P_``        177.47      207.97
+   FF      pclk   84.22      ``u_pclk_rst.meta$_DFF_PN1_``               77.80       90.38
+   ======  =====  =========  ==========================================  ==========  =========
 
-These are 12 to 28 ps earlier on ``clk`` and 35 to 57 ps earlier on
+These are 12 to 27 ps earlier on ``clk`` and 39 to 60 ps earlier on
 ``pclk`` than on R16 with the parasitics of run F8 (``clk`` 335.34, 251.12
 and 204.60 ps, ``pclk`` 189.29, 146.84 and 122.93 ps at SS, TT and FF). The
-outputs' credits were 11.1 to 31.5 ps at SS, 7.9 to 29.9 ps at TT and 6.4
-to 30.6 ps at FF. The check compared the slacks as follows, and found no
-miss:
+outputs' credits were 11.10 to 24.34 ps at SS, 7.90 to 18.03 ps at TT and
+6.25 to 20.05 ps at FF, where the largest is that of some ``scan_out``
+ports in the shift mode. The check compared the slacks as follows, and found
+no miss:
 
 .. table::
 
@@ -429,12 +433,12 @@ miss:
    Mode   Corner  Ports timed  Slacks compared  Largest difference  Largest difference,
                                                 at a port (ps)      clock pairs (ps)
    =====  ======  ===========  ===============  ==================  ===================
-   func   SS      1,418        5,657            +0.006              -0.001
-   func   TT      1,418        5,657            +0.004              +0.003
-   func   FF      1,418        5,657            +0.007              +0.005
-   shift  SS      1,434        5,734            +0.006              -0.004
-   shift  TT      1,434        5,734            +0.004              +0.003
-   shift  FF      1,434        5,734            +0.007              +0.005
+   func   SS      1,418        5,657            +0.007              -0.001
+   func   TT      1,418        5,657            -0.005              -0.003
+   func   FF      1,418        5,657            +0.006              +0.001
+   shift  SS      1,434        5,734            +0.007              +0.004
+   shift  TT      1,434        5,734            -0.005              -0.004
+   shift  FF      1,434        5,734            +0.006              +0.001
    =====  ======  ===========  ===============  ==================  ===================
 
 Neither SDC times 121 ports in the func mode and 105 in the shift mode:
@@ -445,7 +449,8 @@ and in the func mode ``scan_out``, whose gate the held ``scan_en`` closes.
 ``scan_in[10]``, whose chains start on ``pclk`` flops, are timed for setup
 alone in the func mode, under their bounds, and the clock ports on some
 edges only. The scan inputs differ from R16's (``scan_in[5]`` and
-``scan_in[9:7]``) because R21 stitched its chains afresh.
+``scan_in[9:7]``) because release 1.2's chains were stitched afresh at
+placement.
 
 7.1 Release 1.1
 ---------------
@@ -530,7 +535,8 @@ handoff-check HANDOFF_CHECK_SDCS=FOLDER``. The untouched shift SDC at TT in
 the same folder passed.
 
 The pin check was run through ``make handoff-pins HANDOFF_PINS_LEF=FILE`` on
-a copy of R21's abstract in a scratch folder:
+a copy of R21's abstract, which is the same file as R26's, in a scratch
+folder:
 
 .. table::
 
@@ -559,8 +565,8 @@ R21 the layout tool read the same files with the kit's views and linked the
 netlist (84,712 instances). Its only warnings were that the 16 ``scan_out``
 pins have no timing arc, since they have no timed path in the ``func`` mode,
 and that the three views hold the same cell, since they were read in one
-session.
-The netlist was not simulated or proved equal to the DEF here.
+session. That was not repeated on R26, whose netlist holds 86,476
+instances. The netlist was not simulated or proved equal to the DEF here.
 
 The SDC check compares port slacks and the worst path between each pair of
 clocks, so a change to an exception between registers that leaves all of
@@ -568,11 +574,12 @@ these alone is not seen. The SDCs hold for this routed block and the
 parasitics that they name. On R16, OpenSTA 3.1.0 read the func SDC at SS
 with the hand-off netlist and F8's SS parasitics without a warning, gave a
 worst setup slack of +112.84 ps on ``clk`` and came within 0.12 ps of the
-layout tool at five ports. That was not repeated on R21, and the SDCs were
-not checked in full with another timer.
+layout tool at five ports. That was not repeated on R21 or R26, and the
+SDCs were not checked in full with another timer.
 
 The pin check compares the abstract with release 1.1's, not the chip's own
 use of the pins, and release 1.1's abstract was rebuilt for it rather than
-taken from release 1.1's hand-off. F14 was still running when the views of
-R21 were built, so they rest on its parasitics alone and not on its
-sign-off result.
+taken from release 1.1's hand-off. The views of R26 rest on the parasitics
+of F15, which judged R26's timing, power and routing alone. Release 1.2's
+whole sign-off run F14 judged R21, and DRC and LVS had not been run on R26
+when these views were built.

@@ -27,13 +27,14 @@ functional ECO, run E1, on R16's routed database. Its views were built at
 its own commit (Picabo-TXS Release 1.1, section 3), and section 8 gives its
 figures.
 
-Release 1.2 is a new layout, run R21, of release 1.1's function, in which
+Release 1.2 is a new layout, run R26, of release 1.1's function, in which
 each SRAM is clocked through its own clock gate. It replaces release 1.1
 with the same ports, pins, outline, macros and power grid. Section 9 gives
 what changed for integration, with the figures of its hand-off views, built
-with the parasitics of its sign-off run F14. The sign-off result of F14 is
-not recorded in these notes. Other layout figures in this document come
-from R16 and E1, as section 8 gives them.
+with the parasitics of run F15, which timed, powered and routed R26 for
+sign-off. Release 1.2's sign-off results are not recorded in these notes,
+but for its power. Other layout figures in this document come from R16 and
+E1, as section 8 gives them.
 
 2. Clocks and resets
 ====================
@@ -421,9 +422,11 @@ Release 1.2 keeps release 1.1's RTL but for the SRAM wrappers, each of which
 now clocks its macro through its own clock gate (``txs_clock_gate``, the
 kit's ``ICGx4`` latch gate), enabled by the macro's own chip enable. A macro
 is therefore clocked only in the cycles that access it, and its read data
-holds between accesses. The block was synthesized and laid out afresh as
-run R21, with every pin and macro fixed at release 1.1's place from the
-floorplan on. What the chip sees of the change is listed below.
+holds between accesses. The block was synthesized and laid out afresh,
+with every pin and macro fixed at release 1.1's place from the floorplan
+on. Its final layout is run R26, which keeps the placement and clock tree
+of the earlier run R21 and differs from it in its timing repair. What the
+chip sees of the change is listed below.
 
 .. table::
 
@@ -445,10 +448,10 @@ floorplan on. What the chip sees of the change is listed below.
    ========================  ====================================================
 
 The pin comparison and the stripes are those of the hand-off check
-(Picabo-TXS Hand-off Views, section 7). The macros were compared with the
-placement file written from release 1.1's final DEF (1,539 pins, 2 supply
-pins and 15 macros, all equal), and the special nets of the two final DEFs
-are the same text.
+(Picabo-TXS Hand-off Views, section 7). R26's final DEF was compared with
+the placement file written from release 1.1's final DEF (1,539 pins, 2
+supply pins and 15 macros, all equal), and its special nets are the same
+text as those of E1's final DEF.
 
 Release 1.2 draws less power than release 1.1, because a macro is clocked
 only in cycles that access it. On layout R26 the block draws 53.51 mW on
@@ -461,13 +464,14 @@ Each SRAM's clock pin is driven by its own gate, which is placed beside the
 pin and fed from the register tree in place of release 1.1's macro clock
 buffer. The gate's tap is one or two levels above the buffer that feeds the
 nearest register leaf, chosen so that the macro's clock leads those
-registers by about release 1.1's 63 ps. The clock tree stage of R21 gave
-leads of 24.3 to 102.4 ps at its own estimate. These latencies lie inside
-the block, and the Liberty views and SDCs of the hand-off include them, so
-the chip has nothing to balance for them.
+registers by about release 1.1's 63 ps. R26 keeps R21's clock tree, whose
+clock tree stage gave leads of 24.3 to 102.4 ps at its own estimate. Those
+leads are R21's figures and were not measured again on R26. The latencies
+lie inside the block, and the Liberty views and SDCs of the hand-off
+include them, so the chip has nothing to balance for them.
 
 The port budgets count from the mean clock arrival at the block's
-registers. The hand-off of R21, with the parasitics of run F14, measured it
+registers. The hand-off of R26, with the parasitics of run F15, measured it
 as below, against release 1.1's arrival of section 8. The chip's tree must
 balance its interface registers to the new figures.
 
@@ -477,15 +481,16 @@ balance its interface registers to the new figures.
    Corner  ``clk`` arrival,      ``clk`` arrival,      ``pclk`` arrival,     ``pclk`` arrival,
            1.2 (ps)              1.1 (ps)              1.2 (ps)              1.1 (ps)
    ======  ====================  ====================  ====================  ====================
-   SS      307.5                 335.4                 132.0                 189.4
-   TT      232.7                 251.1                 103.4                 146.9
-   FF      192.2                 204.6                 87.9                  123.0
+   SS      308.2                 335.4                 129.3                 189.4
+   TT      233.4                 251.1                 99.9                  146.9
+   FF      192.7                 204.6                 84.2                  123.0
    ======  ====================  ====================  ====================  ====================
 
-The hand-off SDCs and Liberty views of release 1.2 are measured on R21 and
-hold these arrivals. The port skew of R21 is not given here.
+The hand-off SDCs and Liberty views of release 1.2 are measured on R26 and
+hold these arrivals. The hand-off does not measure the port skew, and that
+of R26 is not given here.
 
-R21 has 22,161 scan flops, 12 fewer than release 1.1, in the same 16
+R26 has 22,161 scan flops, 12 fewer than release 1.1, in the same 16
 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 1,386 flops and
 chains 1 to 15 hold 1,385. The 133 ``pclk`` flops now begin chains 0, 1, 2
 and 10, and a lockup latch follows the last of them in each, at places 10,
