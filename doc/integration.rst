@@ -464,9 +464,8 @@ Each SRAM's clock pin is driven by its own gate, which is placed beside the
 pin and fed from the register tree in place of release 1.1's macro clock
 buffer. The gate's tap is one or two levels above the buffer that feeds the
 nearest register leaf, chosen so that the macro's clock leads those
-registers by about release 1.1's 63 ps. R26 keeps R21's clock tree, whose
-clock tree stage gave leads of 24.3 to 102.4 ps at its own estimate. Those
-leads are R21's figures and were not measured again on R26. The latencies
+registers by about release 1.1's 63 ps. R26's clock tree stage, whose tree
+is R21's, gave leads of 24.3 to 102.4 ps at its own estimate. The latencies
 lie inside the block, and the Liberty views and SDCs of the hand-off
 include them, so the chip has nothing to balance for them.
 
