@@ -131,7 +131,8 @@ Integration must time the views by these rules, which the check follows:
   taken out of the top's derates.
 * The least period holds the block's 27 ps of setup uncertainty.
 * An output's tables are indexed by the whole capacitance of its net, which
-  starts at the pin's own capacitance (up to 33 fF on ``apb_prdata``). Both the
+  starts at the pin's own capacitance (at most 0.82 fF, on ``apb_prdata[31]``,
+  in release 1.2's views). Both the
   layout tool's timer and OpenSTA add that capacitance to the load.
 * ``rst_n`` and ``presetn`` have setup arcs to their reset synchronizers, which
   the block bounds by ``set_max_delay`` alone. The top must bound them as
