@@ -78,6 +78,8 @@ the fix.
    R24   draft       final      +91       0.00       +9.6      2         0      30641       power-1.2
    R25   draft       final      +94       0.00       +9.4      1         0      29890       rc_correlation
    R26   80c7656     final      +97       0.00       +9.0      2         0      29951       power-1.2
+   F15   80c7656     sign-off   +116      0.00       +8.4      --        --     29714       power-1.2
+   F16   5334a69     release    +116      0.00       +8.4      --        0      29714       release-1.2
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -110,6 +112,12 @@ all with free tracks. F14 is the whole sign-off of R21, which passed
 (``SIGNOFF PASS``, 30 passed) and wrote R21's figures to ``signoff.csv``;
 its correlation missed, as the layer RC and stage margins record, section
 11, gives.
+
+F15 ran the timing, placement, routing and power checks of sign-off on R26
+with ``--record`` and wrote their figures to ``signoff.csv``; its DRC was
+not run, hence no count. F16 is ``make signoff`` with the release bars in a
+clean clone of commit 5334a69, which rebuilt R26 bit for bit, and it passed
+every check, the record check among them.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main

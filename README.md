@@ -21,14 +21,16 @@ at the edges mark the port groups. The routed layout is in
 
 ## Status
 
-The current release is **1.1** (`runs/release-1.1.rst`). Release 1.2 is
-built on layout R26 and passed the sign-off checks in the work tree: the
-whole sign-off run F14 on layout R21, whose tree and placement R26 shares,
-gave `SIGNOFF PASS` with 30 checks, and run F15 timed, sized, routed and
-powered R26 itself and wrote its figures to the run record. The project's
-own checks, the floorplan check, the power split and the layer RC and
-stage-margin correlation pass on R26. The release-bar run of `make signoff`
-from a clean clone follows, and the release is named once it passes.
+The current release is **1.2**, signed off (`runs/release-1.2.rst`).
+`make signoff SIGNOFF_FLAGS=--release` ran in a clean clone of commit
+5334a69 with an empty build folder. It rebuilt release 1.1's layout at its
+release commit with the digests of its record, rebuilt release 1.2's
+netlist, final database and DEF (layout R26) bit for bit, and its sign-off
+with the release bars, run F16, gave `SIGNOFF PASS` with 31 checks, the
+record check among them. The project's own checks, the floorplan check, the
+layer RC and stage-margin correlation and the power split passed in the
+same target. Release 1.2 is the commit that adds the last edit of its
+release record.
 
 Three releases exist, each at the commit named below.
 
@@ -36,7 +38,7 @@ Three releases exist, each at the commit named below.
 |---|---|---|---|---|
 | 1.0 | 0224fed | R16 | F8, F9, F12 | `runs/release-1.0.rst` |
 | 1.1 | 9baed8a | ECO E1 on R16 | F11, F13 | `runs/release-1.1.rst` |
-| 1.2 | to follow | R26 | F14 (on R21), F15 | `runs/power-1.2.rst` |
+| 1.2 | the last edit of its record | R26 | F15, F16 | `runs/release-1.2.rst` |
 
 Release 1.2 is a new layout of release 1.1's function, made to recover
 power, and a drop-in replacement for release 1.1. Its RTL is release 1.1's,
@@ -90,31 +92,31 @@ What is still open or weak:
 ## Targets and results
 
 The table compares each target of the specification with the measurement of
-release 1.2. Sign-off figures are from run F15 on layout R26 (commit
-80c7656) and stand in `runs/signoff.csv`; the checks that F15 did not run
-are from run F14 on R21, which has the same RTL, synthesis, placement and
-clock tree.
+release 1.2. Sign-off figures are from the release run F16 on layout R26
+(commit 80c7656 for the layout, 5334a69 for the clone); run F15 wrote them to
+`runs/signoff.csv` in the work tree, and F16's record check found them
+within their tolerances.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +116.4 ps (`func`, SS) | F15 |
-| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +8.4 ps | F15 |
-| Workload power at TT | at most 80.0 mW | 53.51 mW (release 1.1: 96.69), an estimate for the SRAMs | F15 |
-| Standard-cell power, own split | at most 23.5 mW | 20.91 mW (release 1.1: 26.02) | `make power-reports`, F15 |
-| Cell area | at most 15,537 um2 (release 1.1) | 15,063 um2 | F15 |
-| Drop-in for release 1.1 | same ports, pins, pin order, outline | frozen check: 0 changes in each; pins and macros equal to release 1.1's placement file; LEF pins equal to release 1.1's | F14, `make check-fixed-placement`, `make handoff` |
-| SRAM clocks gated | every macro clocked only when accessed | 9,012 edges for 9,012 accesses on the workload (release 1.1: 63,120 edges) | `make power-reports`, F15 |
-| Packet rate, latency | 5 cycles; 10 cycles | 5.000 cycles; 9 cycles | F14, bench |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +116.4 ps (`func`, SS) | F16 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +8.4 ps | F16 |
+| Workload power at TT | at most 80.0 mW | 53.51 mW (release 1.1: 96.69), an estimate for the SRAMs | F16 |
+| Standard-cell power, own split | at most 23.5 mW | 20.91 mW (release 1.1: 26.02) | `make power-reports`, F16 |
+| Cell area | at most 15,537 um2 (release 1.1) | 15,063 um2 | F16 |
+| Drop-in for release 1.1 | same ports, pins, pin order, outline | frozen check: 0 changes in each; pins and macros equal to release 1.1's placement file; LEF pins equal to release 1.1's | F16, `make check-fixed-placement`, `make handoff` |
+| SRAM clocks gated | every macro clocked only when accessed | 9,012 edges for 9,012 accesses on the workload (release 1.1: 63,120 edges) | `make power-reports`, F16 |
+| Packet rate, latency | 5 cycles; 10 cycles | 5.000 cycles; 9 cycles | F16, bench |
 | SLVT share of cells | at most 32% | 8.4% | `make checks`, R26 |
-| Outline, die area | 3:2, 47% starting; at most 60,000 um2 | release 1.1's die, 199.152 x 298.62 um, 59,471 um2 | F15 |
+| Outline, die area | 3:2, 47% starting; at most 60,000 um2 | release 1.1's die, 199.152 x 298.62 um, 59,471 um2 | F16 |
 | Signal layers, M7 third kept free | M1 to M7, a third of the M7 tracks | M2 to M7; 1,038 of 3,112 tracks reserved and free | `make checks`, R26 |
 | Global-route overflow | none | two gcell edges over the derated capacity by one track, with free tracks | R26 |
-| Static IR drop, port skew, clock slew | 2%; sign-off limits | 1.14% (8.0 mV); 31.2 ps skew at the port registers, 42.0 ps slew | F14 |
-| DRC, LVS, router violations | none | none | F14 |
-| Layer RC correlation at global route | 5% mean, 10% at P95 | 0.74% and 1.43% (arrival), 1.27% and 2.90% (data delay) | `make correlation`, F15 |
-| Stage margins | cover the slack change to sign-off | placement 95, clock tree 255, global route 80 ps against 77, 105 and 19 measured with the hold-padded ends apart; hold 14 and 8 ps against 8 and 4 | `make correlation`, F15 |
+| Static IR drop, port skew, clock slew | 2%; sign-off limits | 1.16% (8.1 mV); 32.6 ps skew at the port registers, 42.1 ps slew | F16 |
+| DRC, LVS, router violations | none | none | F16 |
+| Layer RC correlation at global route | 5% mean, 10% at P95 | 0.74% and 1.43% (arrival), 1.27% and 2.90% (data delay) | `make correlation`, F16 |
+| Stage margins | cover the slack change to sign-off | placement 95, clock tree 255, global route 80 ps against 77, 105 and 19 measured with the hold-padded ends apart; hold 14 and 8 ps against 8 and 4 | `make correlation`, F16 |
 | Scan | 16 balanced chains | 1 of 1,386 and 15 of 1,385 flops, all shifted | `make checks`, R26 |
-| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F14 |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F16 |
 
 Release 1.0's figures, from run F8 on layout R16 (commit da3c88e), follow.
 
