@@ -81,7 +81,7 @@ What is still open or weak:
   clock tree's and the global route's setup margins stay above what the
   other ends need.
 - The placed design's worst clocked slack, -94.7 ps at the path banks'
-  addresses from the cut destination, is 189 ps below the placement margin,
+  addresses from the cut destination, is 189.7 ps below the placement margin,
   which the clock tree's repair recovers.
 - A return one beat short leaves the block waiting for the missing beat
   until a core reset; the testbench injects faults on two requests only,
