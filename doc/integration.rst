@@ -108,16 +108,17 @@ arrival of the clock at the block's registers. Every input goes to one
 boundary flop, with at most a buffer between, except the two ready inputs
 ``pkt_tready`` and ``dma_ready``, which enable their interface's output
 registers through a hold mux. Every output comes from a flop. The flop counts
-are from the netlist of synthesis run S4.
+are from the synthesized netlist of release 1.2.
 
 .. table::
 
    ==========  ======  =====  =======  ==============================================
    Ports       Edge    Clock  Budget   Flops behind the pins
    ==========  ======  =====  =======  ==============================================
-   ``pld_``    west    clk    364 ps   513 boundary flops for ``pld_tdata`` and
-                                       ``pld_tvalid``, ``pld_tready`` from a flop.
-                                       ``pld_tkeep`` and ``pld_tlast`` are not read.
+   ``pld_``    west    clk    364 ps   514 boundary flops for ``pld_tdata``,
+                                       ``pld_tvalid`` and ``pld_tlast``,
+                                       ``pld_tready`` from a flop. ``pld_tkeep``
+                                       is not read.
    ``dma_``    west    clk    364 ps   65 output flops, and ``dma_ready`` reaches 68
    ``pkt_``    east    clk    455 ps   578 output flops, and ``pkt_tready`` reaches 581
    ``fb_``     north   clk    455 ps   30 boundary flops for ``fb_data[28:0]`` and
@@ -166,8 +167,9 @@ section 6, states in full.
   waits behind ``pld_tready`` for as long as the block holds it low.
 - Requests are 1 to 4,092 bytes long, at most one a cycle, and never cross an
   SGE or packet boundary.
-- The payload rate holds for a round trip of up to about 220 cycles at an MTU
-  of 256 bytes and about 180 cycles at 4,096 bytes.
+- The payload rate holds for a round trip of up to 220 cycles at an MTU of
+  256 bytes and 180 cycles at 4,096 bytes, counted as in Picabo-TXS
+  Interface, section 10.
 
 The DMA engine need not be reset with the block. After a core reset, while
 ``CTRL.ENABLE`` is 0 and no request is outstanding, the block holds

@@ -165,11 +165,15 @@ Each of the 256 send queues has at most one open message. A send to a
 queue without an open message opens at once. A send to a queue whose message
 is still open goes to a pending table of 4 entries and is opened when that
 message closes. Sends to one queue always open in the order accepted. A
-message closes once its last packet has been given a path.
+message closes once its last packet has been given a path and that packet's
+SGE walk has ended, which is no later than the issue of its last DMA request.
 
-``wr_ready`` falls only when the descriptor FIFO (4 entries) is full, which
-happens when sends wait at its head for a full pending table, or while
-``CTRL.ENABLE`` is 0, or while the core domain is in reset.
+``wr_ready`` falls when the descriptor FIFO (4 entries) is full, while
+``CTRL.ENABLE`` is 0 and while the core domain is in reset. The FIFO passes up
+to one descriptor a cycle. A send waits at its head for a full pending table,
+or a cycle at a time for the queue-state port, and an SGE write waits while
+the SGE table serves the walk of a packet, about a cycle for each SGE that the
+packet covers and longer while the packet's DMA requests wait.
 
 4.4 Packets
 -----------
@@ -227,9 +231,10 @@ made.
 A packet whose destination has no eligible path is not sent. It produces no
 header and no DMA request, its queue's state is not advanced, it counts once
 in ``PARK_COUNT``, and its queue is parked. A parked queue is not served again
-until a feedback word or an APB record write sets an eligible bit of any
-record. The packet is then cut again and picked afresh. Other queues are
-served meanwhile.
+until a feedback word or an APB record write with ``eligible`` 1 is applied to
+any record, whether or not that bit was set. The packet is then cut again and
+picked afresh, and if it parks again it counts again in ``PARK_COUNT``. Other
+queues are served meanwhile.
 
 5.3 Feedback
 ------------
@@ -260,9 +265,12 @@ records. Each takes effect at one cycle, in which it is said to be applied.
 A pick sees exactly the updates applied before it. Where a feedback word and
 an APB record command would be applied in the same cycle, the feedback word
 is applied first. Feedback words are applied in the order accepted, and APB
-commands in the order of their accesses. How a feedback word's application
-falls against the picks of packets that are already cut is free, so a packet
-cut in the cycle that a feedback word is accepted may see either score.
+commands in the order of their accesses. A feedback word passes an input
+buffer before it is applied, and at most three words are accepted and not yet
+applied at any time. A pick may therefore miss at most the last three words
+accepted before its packet was cut, and an APB record command at most the
+last three accepted before its access started. How these fall against it is
+free.
 
 6. DMA requests and payload
 ===========================
@@ -272,12 +280,14 @@ cut in the cycle that a feedback word is accepted may see either score.
 
 A packet's payload is requested only after its path has been chosen, in
 packet order, at most one request per cycle. A request never crosses an SGE
-or a packet boundary. ``dma_addr`` is the SGE's address plus the byte offset
-into it, and ``dma_len`` is from 1 to 4,092 bytes. The block keeps at most
-256 payload beats requested and not yet returned, and at most 48 requests
-requested and not yet returned. A request counts ``ceil((dma_addr % 64 +
-dma_len) / 64)`` beats, the number of ``pld_`` beats that return it, from the
-edge that issues it until each of its beats is taken. A DMA engine with
+or a packet boundary. A packet's payload is requested as one request for each
+SGE that it covers, for the part of that SGE inside the packet. ``dma_addr``
+is the SGE's address plus the byte offset into it, and ``dma_len`` is from 1
+to 4,092 bytes. The block keeps at most 256 payload beats requested and not
+yet returned, and at most 48 requests requested and not yet returned. A
+request counts ``ceil((dma_addr % 64 + dma_len) / 64)`` beats, the number of
+``pld_`` beats that return it, from the edge that issues it until each of its
+beats is taken. A DMA engine with
 return storage for 256 beats of this block's requests therefore never
 overflows, whatever the SGE lengths and however long ``pld_tready`` stays
 low.
@@ -375,7 +385,8 @@ register is ignored and completes without error. Byte addresses are
 4-aligned. An access to an address that is not listed, an access with
 address bits 1 and 0 not 0, and any access while the core domain is in reset
 complete with ``apb_pslverr`` high and have no effect. Reads of write-only
-fields return 0.
+fields return 0. Bits that a register does not list read 0 and ignore writes,
+so ``REC_CMD`` decodes bits 1 and 0 alone.
 
 8.2 Register map
 ----------------
@@ -404,8 +415,12 @@ The registers are listed below.
 
 ``MTU_SEL`` codes 0 to 4 give an MTU of 256, 512, 1,024, 2,048 and 4,096
 bytes. A write of ``CTRL`` with code 5 to 7 completes with ``apb_pslverr`` and
-has no effect. ``IDLE`` is 1 when no message is open or pending, no descriptor
-waits and every packet has left the block.
+has no effect. Clearing ``ENABLE`` stops the intake of descriptors. What the
+block already holds is sent, but descriptors still in the ``wr_`` boundary
+registers wait until ``ENABLE`` is set again.
+
+``IDLE`` is 1 when no message is open or pending, no descriptor, feedback word
+or payload beat waits at an input port, and every packet has left the block.
 
 ``DMA_ERROR`` is 1 once a DMA return has ended on a wrong beat (section 6.2)
 and stays 1 until the core domain is reset. It reads 0 after that reset,
@@ -414,11 +429,11 @@ release 1.0 read 0.
 
 ``QUEUE_BUSY`` at ``0x400 + 4 * q`` reads 1 while the block holds a send to
 queue ``q`` that has not closed: from the edge that accepts the send on
-``wr_`` until its message's last packet has been given a path, whether the
-send waits in the boundary registers, the descriptor FIFO or the pending
-table, or its message is open. A read reflects every send accepted before the
-access reached the core domain. Once it reads 0 after a queue's last send,
-that send's SGEs may be rewritten.
+``wr_`` until its message closes (section 4.3), whether the send waits in the
+boundary registers, the descriptor FIFO or the pending table, or its message
+is open. A read reflects every send accepted before the access reached the
+core domain. Once it reads 0 after a queue's last send, that send's SGEs may
+be rewritten.
 
 8.3 Record commands
 -------------------
@@ -430,8 +445,8 @@ the window from ``REC_SEL`` to ``REC_CMD`` (0x020 to 0x030).
 A write of 1 to ``REC_CMD`` writes the record that ``REC_SEL`` names from
 ``REC_SEQ``, ``REC_INFO`` and ``REC_FLAGS``. A write of 2 reads that record into
 the same three registers. The access completes only once the command has been
-applied, so a read that follows returns the result. A record write that sets
-``eligible`` wakes parked queues.
+applied, so a read that follows returns the result. Section 5.2 gives the
+record writes that wake parked queues.
 
 ``REC_SEL`` takes any path value from 0 to 15 without error, and reads back
 as written. A write of ``REC_CMD`` while ``REC_SEL`` names path 6 to 15, or a
@@ -476,12 +491,12 @@ reset or after a fixed time that covers its longest round trip.
 An APB access made while the core domain is in reset completes with
 ``apb_pslverr`` and has no effect. An access that was in progress when the
 core reset came is either applied once or not at all, and completes with
-``apb_pslverr`` if it had not completed.
+``apb_pslverr`` unless its ``apb_pready`` had already risen.
 
 ``pld_tready`` and ``fb_ready`` rise within 4 ``clk`` cycles after ``rst_n``
 rises. ``wr_ready`` stays low until software sets ``CTRL.ENABLE``. An APB
-access that starts within 2 ``clk`` and 2 ``pclk`` cycles after ``rst_n`` rises
-may still complete with ``apb_pslverr`` and no effect.
+access that starts less than 2 ``clk`` cycles plus 2 ``pclk`` cycles after
+``rst_n`` rises may still complete with ``apb_pslverr`` and no effect.
 
 9.3 APB reset alone
 -------------------
@@ -507,13 +522,20 @@ after one.
 10. Rates and latency
 =====================
 
-With contiguous SGEs, payload returning every cycle and ``pkt_tready`` high,
-the block sends one beat per cycle, and a packet of 256 body bytes every
-5 cycles. This holds for one open queue as for many, and for long and short
-packets in turn, since staging is one ring of 128 beats rather than one
+With payload returning every cycle and ``pkt_tready`` high, the block sends
+one beat per cycle, and a packet of 256 body bytes every 5 cycles, as long as
+each packet's DMA requests return in no more beats than the packet sends, its
+header included. One SGE per packet keeps to this. Each SGE boundary inside a
+packet that is not on a 64-byte address adds one returned beat, and where a
+packet's requests return in more beats than it sends, the returned beats set
+the rate. The rate holds for one open queue as for many, and for long and
+short packets in turn, since staging is one ring of 128 beats rather than one
 buffer per packet. With an idle block, a send accepted at rising edge 0 to a
 destination whose records are not cached sends its first header beat by
-edge 10 at the latest. The payload rate holds for a DMA round trip of up to
-about 220 cycles at an MTU of 256 bytes and about 180 cycles at 4,096 bytes,
-where each packet's request returns in 65 beats and the 256-beat limit keeps
-three of them outstanding.
+edge 10 at the latest.
+
+The payload rate holds for a DMA round trip of up to 220 cycles at an MTU of
+256 bytes and 180 cycles at 4,096 bytes, where each packet's request returns
+in 65 beats and the 256-beat limit keeps three of them outstanding. The round
+trip is counted from the edge that takes a request on ``dma_`` to the edge
+from which its first beat is offered on ``pld_``.

@@ -96,8 +96,8 @@ and APB record commands update cached records in place, or read, modify and
 write one bank otherwise.
 
 A packet whose destination has no eligible path is not sent. Its queue is
-parked, and is served again after any eligible bit is set. Other queues go
-on.
+parked, and is served again once a feedback word or record write with its
+eligible bit at 1 has been applied to any record. Other queues go on.
 
 3.3 Gather, alignment and CRC
 -----------------------------
@@ -106,9 +106,9 @@ The gather unit walks the SGEs of a packet when it is cut, four consecutive
 entries a cycle, because the table is interleaved over four banks by index
 modulo 4. The packet's DMA requests wait until its path has been chosen, and
 are then issued at one a cycle. Up to 256 returning beats and 48 requests
-may be outstanding. That hides a DMA round trip of about 220 cycles at full
-rate with an MTU of 256 bytes, and of about 180 cycles at 4,096, and it bounds
-the DMA engine's return storage at 256 beats. While the block
+may be outstanding. That hides a DMA round trip of 220 cycles at full rate
+with an MTU of 256 bytes, and of 180 cycles at 4,096, and it bounds the DMA
+engine's return storage at 256 beats. While the block
 is disabled and has no request outstanding, returning beats are taken and
 discarded, so data of requests made before a core reset never becomes
 payload.
