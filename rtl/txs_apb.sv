@@ -38,6 +38,7 @@ module txs_apb (
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        p_core_rst;
+  logic        p_core_seen;
   logic        p_link_rst;
   logic        p_req;
   logic        p_ack;
@@ -109,9 +110,17 @@ module txs_apb (
 
   // An access waits while the previous handshake drains. While the core
   // domain is in reset it ends at once with an error and is never sent.
-  assign launch     = pending & ~p_req & ~p_drain & ~p_link_rst;
-  assign done_ok    = pending & p_req & p_ack & ~p_core_rst;
-  assign done_error = pending & p_core_rst;
+  // The synchronizer outputs assert asynchronously, so they reach none of
+  // these terms directly: ready_q, rdata_q and hold_* would capture them
+  // apart. A link reset holds p_drain, and the core reset counts once it
+  // has been seen at an edge.
+  assign launch     = pending & ~p_req & ~p_drain;
+  assign done_ok    = pending & p_req & p_ack;
+  assign done_error = pending & p_core_seen & p_core_rst & ~done_ok;
+
+  always_ff @(posedge pclk) begin
+    p_core_seen <= p_core_rst;
+  end
 
   always_ff @(posedge pclk) begin
     if (launch) begin
@@ -198,8 +207,10 @@ module txs_apb (
   // c_busy follows the register access itself and only the core reset
   // clears it, because txs_cfg finishes an access that it has started. An
   // access cut off by a reset of the handshake loses c_live, so its late
-  // answer raises no acknowledge.
-  assign c_start = c_req & ~c_ack & ~c_busy & ~c_link_rst;
+  // answer raises no acknowledge. c_start reads flops alone: the link reset
+  // asserts asynchronously and would reach c_busy, creq_pulse and creq_*
+  // apart. c_req falls at the first edge that sees it.
+  assign c_start = c_req & ~c_ack & ~c_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -222,16 +222,19 @@ module txs_out (
     end
   end
 
-  // pkt_tkeep and pkt_tlast load as 0 with every empty beat and in reset,
-  // so that they are known whenever pkt_tvalid is low. The zeros enter on
+  // pkt_tkeep and pkt_tlast load as 0 with every empty beat, so that they
+  // are known whenever pkt_tvalid is low. The zeros enter on
   // the data side of the hold mux, which keeps pkt_tready to one select for
   // every output flop.
   logic beat_loaded;
 
-  assign beat_loaded = !rst && (pre_valid || next_fire);
+  assign beat_loaded = pre_valid || next_fire;
 
   always_ff @(posedge clk) begin
-    if (pkt_load) begin
+    if (rst) begin
+      pkt_tkeep <= '0;
+      pkt_tlast <= 1'b0;
+    end else if (pkt_load) begin
       if (!beat_loaded) begin
         pkt_tkeep <= '0;
         pkt_tlast <= 1'b0;

@@ -394,9 +394,9 @@ module txs_seq #(
                                entry_entropy[word_entry][path],
                                entry_seq[word_entry][path]};
 
-    assign bank_ce[path] = ~rst & (fill | write_back
+    assign bank_ce[path] = fill | write_back
                          | ((feedback_write | feedback_read) & feedback_at[path])
-                         | ((record_bank_write | record_bank_read) & record_at[path]));
+                         | ((record_bank_write | record_bank_read) & record_at[path]);
     assign bank_we[path] = write_back
                          | (feedback_write & feedback_at[path])
                          | (record_bank_write & record_at[path]);
