@@ -87,14 +87,23 @@ fakeram_256x64  = 1.2
 fakeram_256x128 = 2.4
 fakeram7_64x256 = 2.4
 
-# Throughput and latency, from the testbench's workload run
+# Throughput and latency, from the testbench's workload run and from every
+# other run that measures them
 
 [[goal]]
 figure = "bench_packet_cycles"
 max    = 5.0
 
 [[goal]]
+figure = "bench_max_packet_cycles"
+max    = 5.0
+
+[[goal]]
 figure = "bench_first_header_cycles"
+max    = 10
+
+[[goal]]
+figure = "bench_max_first_header_cycles"
 max    = 10
 
 # Outline at RTL freeze: 47% starting utilization of the 6-path
