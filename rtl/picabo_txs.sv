@@ -73,6 +73,7 @@ module picabo_txs #(
 
   logic         sge_wr_valid;
   logic         sge_wr_ready;
+  logic         sge_wr_first;
   logic [9:0]   sge_wr_index;
   logic [47:0]  sge_wr_addr;
   logic [15:0]  sge_wr_len;
@@ -98,6 +99,10 @@ module picabo_txs #(
   logic         plan_done_pulse;
   logic [9:0]   plan_done_sge_idx;
   logic [15:0]  plan_done_sge_off;
+  logic         path_given;
+  logic         walk_done;
+  logic [9:0]   walk_next_idx;
+  logic [15:0]  walk_next_off;
   logic         drop_pulse;
 
   logic         hdr_valid;
@@ -292,6 +297,7 @@ module picabo_txs #(
     .cfg_mtu_sel       (cfg_mtu_sel),
     .sge_wr_valid      (sge_wr_valid),
     .sge_wr_ready      (sge_wr_ready),
+    .sge_wr_first      (sge_wr_first),
     .sge_wr_index      (sge_wr_index),
     .sge_wr_addr       (sge_wr_addr),
     .sge_wr_len        (sge_wr_len),
@@ -312,6 +318,10 @@ module picabo_txs #(
     .plan_done_sge_idx (plan_done_sge_idx),
     .plan_done_sge_off (plan_done_sge_off),
     .wake_pulse        (wake_pulse),
+    .path_given        (path_given),
+    .walk_done         (walk_done),
+    .walk_next_idx     (walk_next_idx),
+    .walk_next_off     (walk_next_off),
     .busy_queue        (busy_queue),
     .queue_busy        (wr_queue_busy),
     .drop_pulse        (drop_pulse),
@@ -330,6 +340,7 @@ module picabo_txs #(
     .rst               (rst),
     .sge_wr_valid      (sge_wr_valid),
     .sge_wr_ready      (sge_wr_ready),
+    .sge_wr_first      (sge_wr_first),
     .sge_wr_index      (sge_wr_index),
     .sge_wr_addr       (sge_wr_addr),
     .sge_wr_len        (sge_wr_len),
@@ -342,6 +353,9 @@ module picabo_txs #(
     .plan_done_pulse   (plan_done_pulse),
     .plan_done_sge_idx (plan_done_sge_idx),
     .plan_done_sge_off (plan_done_sge_off),
+    .walk_done         (walk_done),
+    .walk_next_idx     (walk_next_idx),
+    .walk_next_off     (walk_next_off),
     .pick_pulse        (pick_pulse),
     .pick_ok           (pick_ok),
     .dma_valid         (dma_valid),
@@ -381,6 +395,7 @@ module picabo_txs #(
     .pick_ok         (pick_ok),
     .park_pulse      (park_pulse),
     .wake_pulse      (wake_pulse),
+    .path_given      (path_given),
     .hdr_valid       (hdr_valid),
     .hdr_ready       (hdr_ready),
     .hdr_queue       (hdr_queue),

@@ -9,15 +9,13 @@ module txs_gather (
   // SGE table writes
   input  logic         sge_wr_valid,
   output logic         sge_wr_ready,
+  input  logic         sge_wr_first,
   input  logic [9:0]   sge_wr_index,
   input  logic [47:0]  sge_wr_addr,
   input  logic [15:0]  sge_wr_len,
 
   // packet cut
-  // cut_valid is not read, because the transfer comes on cut_fire.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         cut_valid,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         cut_plan_ready,
   input  logic         cut_fire,
   input  logic [12:0]  cut_len,
@@ -28,6 +26,9 @@ module txs_gather (
   output logic         plan_done_pulse,
   output logic [9:0]   plan_done_sge_idx,
   output logic [15:0]  plan_done_sge_off,
+  output logic         walk_done,
+  output logic [9:0]   walk_next_idx,
+  output logic [15:0]  walk_next_off,
   input  logic         pick_pulse,
   input  logic         pick_ok,
 
@@ -86,6 +87,9 @@ module txs_gather (
   logic [16:0]  end_after;
   logic [9:0]   index_after;
 
+  logic         write_turn;
+  logic         write_first;
+  logic         cut_wants;
   logic         bank_read;
   logic         bank_write;
   logic [9:0]   read_index;
@@ -142,17 +146,31 @@ module txs_gather (
   // ==========================================================================
 
   // Writes are applied only between walks, so every packet sees the table
-  // as it stood when its walk began, even when the message closes on its
-  // pick before the walk ends. A new walk starts only while no write waits,
-  // so a write reaches the table before the walk of any later send.
-  assign refill       = (walk_state == WALK_STEP) & (walk_position == 2'd3) & step_enable;
-  assign sge_wr_ready = (walk_state == WALK_IDLE);
+  // as it stood when its walk began. Between walks a cut and a waiting
+  // write take turns. The write goes first regardless once a send has been
+  // taken after it (sge_wr_first), so it reaches the table before that
+  // send's walk, and a burst of writes never holds the cuts of messages
+  // opened before it.
+  assign refill      = (walk_state == WALK_STEP) & (walk_position == 2'd3) & step_enable;
+  assign write_first = sge_wr_valid & (sge_wr_first | write_turn);
+  assign cut_wants   = cut_valid & (packets != 4'(PACKET_DEPTH));
+
+  assign sge_wr_ready = (walk_state == WALK_IDLE) & (write_first | ~cut_wants);
   assign write_take   = sge_wr_valid & sge_wr_ready;
 
-  // Address and write enable are chosen from registers alone, because a
-  // write can only wait while the walk is idle and no cut is taken then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_turn <= 1'b0;
+    end else if (write_take) begin
+      write_turn <= 1'b0;
+    end else if (cut_fire) begin
+      write_turn <= 1'b1;
+    end
+  end
+
+  // Address and write enable are chosen from registers alone
   assign bank_read  = cut_fire | refill;
-  assign bank_write = (walk_state == WALK_IDLE) & sge_wr_valid;
+  assign bank_write = write_take;
   assign read_index   = (walk_state == WALK_IDLE) ? cut_sge_idx : walk_index + 10'd1;
   assign bank_wdata = {sge_wr_addr, sge_wr_len};
 
@@ -261,18 +279,22 @@ module txs_gather (
   end
 
   // Cursor after the packet
+  assign walk_done     = step & fits;
+  assign walk_next_idx = exact ? index_after : walk_index;
+  assign walk_next_off = exact ? 16'd0 : walk_end[15:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       plan_done_pulse <= 1'b0;
     end else begin
-      plan_done_pulse <= step & fits;
+      plan_done_pulse <= walk_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step & fits) begin
-      plan_done_sge_idx <= exact ? index_after : walk_index;
-      plan_done_sge_off <= exact ? 16'd0 : walk_end[15:0];
+    if (walk_done) begin
+      plan_done_sge_idx <= walk_next_idx;
+      plan_done_sge_off <= walk_next_off;
     end
   end
 
@@ -351,7 +373,7 @@ module txs_gather (
     end
   end
 
-  assign cut_plan_ready = (walk_state == WALK_IDLE) & ~sge_wr_valid & (packets != 4'(PACKET_DEPTH));
+  assign cut_plan_ready = (walk_state == WALK_IDLE) & ~write_first & (packets != 4'(PACKET_DEPTH));
 
   // ==========================================================================
   // Request issue

@@ -28,6 +28,7 @@ module txs_seq #(
   output logic         pick_ok,
   output logic         park_pulse,
   output logic         wake_pulse,
+  output logic         path_given,
 
   // header fields
   output logic         hdr_valid,
@@ -611,6 +612,7 @@ module txs_seq #(
   assign candidates = (|upper) ? upper : choose_best;
   assign choice     = candidates & (~candidates + 1'b1);
   assign choice_ok  = |choose_best;
+  assign path_given = choose_move & choice_ok;
 
   always_comb begin
     choice_path = 4'd0;

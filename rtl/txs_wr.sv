@@ -21,6 +21,7 @@ module txs_wr (
   // SGE table writes
   output logic         sge_wr_valid,
   input  logic         sge_wr_ready,
+  output logic         sge_wr_first,
   output logic [9:0]   sge_wr_index,
   output logic [47:0]  sge_wr_addr,
   output logic [15:0]  sge_wr_len,
@@ -45,6 +46,12 @@ module txs_wr (
   input  logic [9:0]   plan_done_sge_idx,
   input  logic [15:0]  plan_done_sge_off,
   input  logic         wake_pulse,
+
+  // path and walk of the packet in the pipe, a cycle ahead of the results
+  input  logic         path_given,
+  input  logic         walk_done,
+  input  logic [9:0]   walk_next_idx,
+  input  logic [15:0]  walk_next_off,
 
   // status
   input  logic [7:0]   busy_queue,
@@ -213,8 +220,19 @@ module txs_wr (
   logic [9:0]   done_next_index;
   logic [15:0]  done_next_offset;
   logic         complete;
+  logic         head_alone;
+  logic         head_given;
+  logic         given_seen;
+  logic         head_walked;
+  logic [9:0]   head_next_index;
+  logic [15:0]  head_next_offset;
+  logic         head_more;
+  logic         alone;
+  logic         early;
+  logic         head_chained;
+  logic         chain_new;
+  logic [12:0]  chain_length;
   logic         chain;
-  logic         advance;
   logic         close;
   logic         restore;
   logic         release_queue;
@@ -323,6 +341,17 @@ module txs_wr (
       sge_wr_valid <= 1'b1;
     end else if (sge_wr_ready) begin
       sge_wr_valid <= 1'b0;
+    end
+  end
+
+  // A send taken behind a waiting SGE write must see it, so the write goes
+  // ahead of any cut until it is applied.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sge_wr_first <= 1'b0;
+    end else begin
+      sge_wr_first <= ~(sge_wr_valid & sge_wr_ready)
+                    & (sge_wr_first | (head_done & (head_kind == KIND_SEND) & sge_wr_valid));
     end
   end
 
@@ -609,22 +638,40 @@ module txs_wr (
     if (rst) begin
       cut_valid <= 1'b0;
     end else begin
-      cut_valid <= state_to_cut | chain | (cut_valid & ~cut_fire);
+      cut_valid <= state_to_cut | chain | early | (cut_valid & ~cut_fire);
     end
   end
 
+  // A chained packet is the next of the oldest packet's message, or the
+  // first of the queue's oldest pending send.
+  assign chain_new    = flight_last[flight_head];
+  assign chain_length = (pending_length[pending_index] <= {11'd0, payload}) ? pending_length[pending_index][12:0]
+                                                                           : payload;
+
   always_ff @(posedge clk) begin
-    if (chain) begin
+    if (chain | early) begin
       cut_queue   <= flight_queue[flight_head];
-      cut_dest    <= flight_dest[flight_head];
-      cut_msg_id  <= flight_msg_id[flight_head];
-      cut_offset  <= flight_offset[flight_head];
-      cut_remaining     <= flight_remaining[flight_head];
-      cut_len     <= chain_fits ? flight_remaining[flight_head][12:0] : payload;
-      cut_first   <= 1'b0;
-      cut_last    <= chain_fits;
-      cut_sge_idx <= done_next_index;
-      cut_sge_off <= done_next_offset;
+      if (chain_new) begin
+        cut_dest      <= pending_dest[pending_index];
+        cut_msg_id    <= pending_msg_id[pending_index];
+        cut_offset    <= 24'd0;
+        cut_remaining <= pending_length[pending_index];
+        cut_len       <= chain_length;
+        cut_first     <= 1'b1;
+        cut_last      <= (pending_length[pending_index] <= {11'd0, payload});
+        cut_sge_idx   <= pending_sge_first[pending_index];
+        cut_sge_off   <= 16'd0;
+      end else begin
+        cut_dest      <= flight_dest[flight_head];
+        cut_msg_id    <= flight_msg_id[flight_head];
+        cut_offset    <= flight_offset[flight_head];
+        cut_remaining <= flight_remaining[flight_head];
+        cut_len       <= chain_fits ? flight_remaining[flight_head][12:0] : payload;
+        cut_first     <= 1'b0;
+        cut_last      <= chain_fits;
+        cut_sge_idx   <= head_next_index;
+        cut_sge_off   <= head_next_offset;
+      end
     end else if (state_to_cut) begin
       cut_queue   <= state_queue;
       cut_dest    <= state_dest;
@@ -732,22 +779,51 @@ module txs_wr (
   assign done_next_offset = flight_planned[flight_head] ? flight_next_offset[flight_head] : plan_done_sge_off;
 
   assign complete = (flight_count != 3'd0) & done_picked & done_planned;
-  assign advance  = complete & done_ok & ~done_last;
   assign close    = complete & done_ok & done_last;
   assign restore  = complete & ~done_ok;
 
   // A queue served alone keeps its next packet in registers and is cut
-  // again at once, without a write-back and a read.
-  assign chain = advance & ~any_eligible & ~chosen_valid & ~read_valid & ~state_valid & ~new_valid
-               & cut_free & flight_room;
+  // again without a write-back and a read: the next packet of its message,
+  // or the first of its next pending send.
+  assign alone     = ~any_eligible & ~chosen_valid & ~read_valid & ~state_valid & ~new_valid;
+  assign head_more = ~flight_last[flight_head] | pending_hit;
 
-  assign release_queue = complete & ~chain;
+  assign chain = complete & done_ok & head_more & ~head_chained & alone & cut_free & flight_room;
+
+  // The packet alone in flight is chained as soon as its path is given and
+  // its walk has ended, which the pick and the walk show before their
+  // results. Both pipes hold this packet alone, since every older packet
+  // has completed.
+  assign head_alone  = (flight_count == 3'd1);
+  assign head_given  = given_seen | path_given;
+  assign head_walked = done_planned | walk_done;
+
+  assign head_next_index  = done_planned ? done_next_index : walk_next_idx;
+  assign head_next_offset = done_planned ? done_next_offset : walk_next_off;
+
+  assign early = head_alone & ~complete & ~head_chained & head_given & head_walked & head_more
+               & alone & cut_free & flight_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      given_seen   <= 1'b0;
+      head_chained <= 1'b0;
+    end else if (complete) begin
+      given_seen   <= 1'b0;
+      head_chained <= 1'b0;
+    end else begin
+      given_seen   <= given_seen | (head_alone & path_given);
+      head_chained <= head_chained | early;
+    end
+  end
+
+  assign release_queue = complete & ~chain & ~head_chained;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       back_valid <= 1'b0;
     end else begin
-      back_valid <= (advance & ~chain) | restore | (close & pending_hit);
+      back_valid <= (complete & done_ok & head_more & ~chain & ~head_chained) | restore;
     end
   end
 
