@@ -74,8 +74,8 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
      - S(Q1, 64 KB), S(Q1), S(Q2, 252 B): the second send to Q1 held the FIFO
        head for over 1,000 cycles, and Q2 and every SGE write waited.
      - medium
-     - A four-entry pending table takes sends to open queues, and
-       ``wr_ready`` falls only when the FIFO or the table is full.
+     - A four-entry pending table takes sends to open queues, so a send
+       behind an open message no longer holds the FIFO head.
      - ``test=pending``, note 1: that sequence, with an assertion in the
        run. Q2's send is taken while Q1's first packet still waits for its
        path, and Q1 is cut again only after that, so the round robin by

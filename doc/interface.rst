@@ -153,9 +153,9 @@ shorter than the part already read is left at once, and the packet goes on
 from the next entry, so every packet still requests exactly its payload
 length.
 
-The message ID of every packet comes from its send. The block writes a
-queue's state word when the queue's message opens and reads it only after
-that, so no word of the queue-state macro is read before the block has
+The message ID of every packet comes from its send. The block reads a
+queue's state word only after it has written that word for the queue's open
+message, so no word of the queue-state macro is read before the block has
 written it, and its contents after power-up are never seen.
 
 4.3 Queues and the pending table

@@ -74,11 +74,19 @@ estimate. The trial preceded the staging ring, the return credit and
 Descriptors enter a four-entry FIFO. SGE writes go to the SGE table in order.
 A send opens its queue's message at once, or waits in a four-entry pending
 table while its queue's previous message is open, so one busy queue never
-blocks the others. The queue-state word of an open message (message ID,
-destination, remaining length, offset, SGE cursor) is read before and written
-after each packet. Open queues are served round-robin, one packet per turn,
+blocks the others. Open queues are served round-robin, one packet per turn,
 and a queue's next packet is cut only once its previous packet has a path
 and its SGE walk is done.
+
+The queue-state word of an open message (message ID, destination, remaining
+length, offset, SGE cursor) is written after a packet and read before the
+queue's next turn, which takes 9 cycles from cut to cut. A queue that is
+served alone skips both: its next packet, or the first packet of its oldest
+pending send, is cut from registers. For a packet alone in flight that
+happens in the cycle after its path is chosen and its walk ends, 3 cycles
+after its own cut, so one queue of short messages keeps the rate. With two
+queues in turn, each is cut again from registers once its previous packet's
+results are in.
 
 3.2 Path sequencer
 ------------------
@@ -104,7 +112,10 @@ eligible bit at 1 has been applied to any record. Other queues go on.
 
 The gather unit walks the SGEs of a packet when it is cut, four consecutive
 entries a cycle, because the table is interleaved over four banks by index
-modulo 4. The packet's DMA requests wait until its path has been chosen, and
+modulo 4. SGE writes are applied between walks. A waiting write and a cut
+take turns there, but a write goes first once a send has been taken after
+it, so a send always walks a table that holds every write taken before it,
+and writes taken after a send never hold its cuts. The packet's DMA requests wait until its path has been chosen, and
 are then issued at one a cycle. Up to 256 returning beats and 48 requests
 may be outstanding. That hides a DMA round trip of 220 cycles at full rate
 with an MTU of 256 bytes, and of 180 cycles at 4,096, and it bounds the DMA

@@ -123,11 +123,24 @@ ready may depend on ``cut_valid``.
 ``txs_gather`` walks the SGEs from the cursor, queues the packet's DMA
 requests and returns the cursor after the packet's last byte on
 ``plan_done_pulse``, in cut order. ``txs_seq`` picks the path and gives the
-result on ``pick_pulse`` with ``pick_ok``, in cut order. ``txs_wr`` writes a
-queue's state back only when both have come for its packet: with the new
-remaining length, offset and cursor if ``pick_ok`` is 1, and unchanged, with
-the queue parked, if it is 0. ``txs_gather`` issues a packet's requests only
-after its ``pick_pulse`` with ``pick_ok`` 1, and drops them on ``pick_ok`` 0.
+result on ``pick_pulse`` with ``pick_ok``, in cut order. ``txs_wr`` completes a
+packet only when both have come: with the new remaining length, offset and
+cursor if ``pick_ok`` is 1, and unchanged, with the queue parked, if it is 0.
+It then writes the queue's state back, or cuts the queue's next packet from
+registers when the queue is served alone. ``txs_gather`` issues a packet's
+requests only after its ``pick_pulse`` with ``pick_ok`` 1, and drops them on
+``pick_ok`` 0.
+
+Both units also show their result a cycle or more early, for the packet
+at their pick and walk stages: ``path_given`` when ``txs_seq`` chooses a
+path, and ``walk_done`` with ``walk_next_idx`` and ``walk_next_off`` when the
+walk ends. ``txs_wr`` reads them only while one packet is in flight, when
+both stages hold that packet, and cuts its queue's next packet in the
+following cycle.
+
+``sge_wr_first`` from ``txs_wr`` is high while a send taken after the waiting
+SGE write has not been cut. ``txs_gather`` then applies the write ahead of
+any cut, and otherwise lets a waiting cut and write take turns.
 
 3.2 Pick and header
 -------------------
@@ -136,7 +149,7 @@ after its ``pick_pulse`` with ``pick_ok`` 1, and drops them on ``pick_ok`` 0.
 sequence number, and at the same edge loads the ``hdr`` stream's register if
 ``pick_ok`` is 1. It assigns no packet while ``hdr_ready`` is low.
 ``park_pulse`` goes with each ``pick_ok`` of 0, and ``wake_pulse`` with every
-eligible bit set by a feedback word or a record write.
+feedback word or record write that is applied with its eligible bit at 1.
 
 3.3 Payload
 -----------
