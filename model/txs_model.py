@@ -687,6 +687,7 @@ def scenario_rate():
     case.drain(10)
     section_mixed(case)
     section_one_queue(case)
+    section_short_messages(case)
     case.command(OP_COUNTS)
     case.end()
     return case
@@ -743,6 +744,18 @@ def scenario_latency():
     # A send to a cached destination
     case.note(5)
     case.send(8, 1, 100, 220, latency=10)
+    case.drain(60)
+
+    # First header with forty SGE writes right behind the send. The bench
+    # offers one descriptor a cycle, so the writes arrive at edges 1 to 40,
+    # while the send's own SGE read is still to come.
+    case.note(6)
+    case.write_records(5, spread_records(5, [4, 6, 4, 6, 4, 6, 4, 6]))
+    case.sge(230, 0x4200_0000_0000 + 0x0B, 100)
+    case.wait(60)
+    case.send(9, 5, 100, 230, latency=10, figure=True)
+    for number in range(40):
+        case.sge(240 + number, 0x4300_0000_0000 + number * 0x100 + number, 64 + number)
     case.drain(60)
     case.command(OP_COUNTS)
     case.end()
@@ -1663,6 +1676,45 @@ def section_one_queue(case):
         case.rate(RATE_LIMIT, 10, 100, 5.0, queue=140)
         case.send(140, 46, length, start)
         case.drain(10)
+
+
+def section_short_messages(case):
+    # First beat taken six edges after its request
+    case.set(SET_RTT, 6)
+    case.set(SET_PKT_READY, 100)
+    case.write_records(50, spread_records(50, [2] * 8))
+    case.enable(256)
+
+    # One-packet messages of 252 bytes on one queue, all from the start of
+    # one SGE of 65,536 bytes
+    case.note(31)
+    case.sge(500, 0xEA00_0000_0000, 0)
+    case.command(OP_WR_SYNC)
+    case.rate(RATE_FIGURE, 10, 24, 5.0)
+    for _ in range(40):
+        case.send(7, 50, 252, 500)
+    case.drain(10)
+
+    # Messages of 309 bytes on one queue, cut into packets of 5 and 2 beats
+    case.note(32)
+    case.rate(RATE_LIMIT, 10, 40, 3.5)
+    for _ in range(30):
+        case.send(7, 50, 309, 500)
+    case.drain(10)
+
+    # One long message on queue 10 beside one-packet messages of 1 to 60
+    # bytes on queue 11, each from an SGE of its own
+    case.note(33)
+    lengths = [1 + (number * 23) % 60 for number in range(30)]
+    case.sge(510, 0xEB00_0000_0000, 40 * 252)
+    for number, length in enumerate(lengths):
+        case.sge(520 + number, 0xEC00_0000_0000 + number * 0x100 + (number * 13) % 64, length)
+    case.command(OP_WR_SYNC)
+    case.rate(RATE_LIMIT, 10, 40, 3.5)
+    case.send(10, 50, 40 * 252, 510)
+    for number, length in enumerate(lengths):
+        case.send(11, 50, length, 520 + number)
+    case.drain(10)
 
 
 # Under the 48-request limit, 48 requests of 322 bytes from lane 63 take
