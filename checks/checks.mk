@@ -9,12 +9,12 @@ CHECK_THREADS ?= 2
 CHECK_LEFS    := $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 SRAM_MODELS   := $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: checks check-scan check-xreset check-m7 check-m7-fixture check-vt check-clock
+.PHONY: checks check-scan check-xreset check-apb-split check-m7 check-m7-fixture check-vt check-clock
 
 # Every check runs even after another has failed
 checks:
 	@failed=""; \
-	for check in check-scan check-xreset check-m7 check-m7-fixture check-vt check-clock; do \
+	for check in check-scan check-xreset check-apb-split check-m7 check-m7-fixture check-vt check-clock; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -70,6 +70,24 @@ check-xreset:
 	  grep -q "^XRESET PASS" $(XRESET_DIR)/sim.log && [ $$simulated -eq 0 ] \
 	    || { grep -q "^XRESET " $(XRESET_DIR)/sim.log || tail -n 20 $(XRESET_DIR)/sim.log; \
 	         echo "FAIL  four-state reset, log in $(XRESET_DIR)/sim.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# APB crossing at a reset of one domain, four-state RTL simulation
+# ----------------------------------------------------------------------------
+
+APB_SPLIT_RTL   ?= rtl/txs_reset_sync.sv rtl/txs_sync.sv rtl/txs_apb.sv
+APB_SPLIT_FLAGS ?=
+APB_SPLIT_DIR   := $(CHECK_DIR)/apb_split
+
+check-apb-split:
+	@mkdir -p $(APB_SPLIT_DIR)
+	@printf "%s\n" $(APB_SPLIT_RTL) tests/apb_split_tb.sv > $(APB_SPLIT_DIR)/files.f
+	@$(call CHECK_SIM4,apb_split_tb,$(APB_SPLIT_DIR)/files.f,$(APB_SPLIT_FLAGS)) > $(APB_SPLIT_DIR)/sim.log 2>&1; \
+	  simulated=$$?; \
+	  sed -n '/^ run  case/,/^APB-SPLIT /p' $(APB_SPLIT_DIR)/sim.log; \
+	  grep -q "^APB-SPLIT PASS" $(APB_SPLIT_DIR)/sim.log && [ $$simulated -eq 0 ] \
+	    || { grep -q "^APB-SPLIT " $(APB_SPLIT_DIR)/sim.log || tail -n 20 $(APB_SPLIT_DIR)/sim.log; \
+	         echo "FAIL  APB crossing at a one-domain reset, log in $(APB_SPLIT_DIR)/sim.log"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # M7 tracks left free for the chip

@@ -10,12 +10,13 @@ Picabo-TXS Design Checks
 =========
 
 The sign-off command judges the testbench, equivalence, timing, layout and
-the kit's decks. Five short checks of the project cover the targets that it
-does not measure: the scan shift, unknown outputs after reset, the M7 tracks
-kept for the chip, the SLVT share and the clock tree's insertion delay. Each
-is a make target in ``checks/checks.mk`` and reads files that the flow has
-already written, so it never starts synthesis or layout. ``make checks`` runs
-them all and fails if any fails. A sixth, ``make check-floorplan``, holds the
+the kit's decks. Six short checks of the project cover the targets that it
+does not measure: the scan shift, unknown outputs after reset, the APB
+crossing at a reset of one domain, the M7 tracks kept for the chip, the SLVT
+share and the clock tree's insertion delay. Each is a make target in
+``checks/checks.mk`` and reads the RTL or files that the flow has already
+written, so it never starts synthesis or layout. ``make checks`` runs them
+all and fails if any fails. A seventh, ``make check-floorplan``, holds the
 placed design to the floorplan and scan targets (section 6), and ``make
 check-fixed-placement`` holds a placed or final DEF's pins and macros to
 release 1.1's placement file. CI also judges the placed design's setup
@@ -47,6 +48,12 @@ Design Review that sets its limit.
    ``check-xreset``      no control output is unknown from the fourth edge       Interface, sections 9.2 and 9.3;
                          after both resets are asserted until 400 idle core      Block Specification, section 4.2
                          cycles after their release
+   ``check-apb-split``   an APB access cut by a reset of one domain alone is     Interface, sections 9.2 and 9.3
+                         applied at most once and only as issued, ends with
+                         ``apb_pslverr`` or its full read data, and later
+                         accesses complete within 200 ``pclk`` cycles, for
+                         every split of the flops that capture the reset at
+                         its edge
    ``check-m7``          at least a third of the M7 tracks over the die are      Block Specification, section 8;
                          free of every shape of the block, and as many of the    Design Review, finding R10
                          tracks under the reserving routing blockages
@@ -66,20 +73,22 @@ The defaults are below.
 
 .. table::
 
-   ================  =================================  =================================================
-   Variable          Default                            Use
-   ================  =================================  =================================================
-   ``SCAN_DEF``      ``build/pnr/placed.def``           design whose netlist is shifted
-   ``SCAN_NETLIST``  written from ``SCAN_DEF``          a gate netlist given directly instead
-   ``SCAN_CHAINS``   ``build/pnr/scan_chains.txt``      chain order written by the scan stitching
-   ``XRESET_RTL``    ``rtl/*.sv``                       RTL simulated for unknown outputs
-   ``M7_DEF``        ``build/pnr/placed.def``           design whose M7 tracks are counted
-   ``VT_NETLIST``    ``build/synth/picabo_txs.v``       netlist or DEF whose cells are counted
-   ``VT_MAX_PCT``    32                                 largest SLVT share allowed
-   ``CLOCK_DEF``     ``build/pnr/placed.def``           design after the clock tree
-   ``CLOCK_SPEF``    none                               parasitics, else estimated from placement
-   ``CLOCK_FANOUT``  64                                 largest load count of a clock net with a tree
-   ================  =================================  =================================================
+   ===================  =================================  =================================================
+   Variable             Default                            Use
+   ===================  =================================  =================================================
+   ``SCAN_DEF``         ``build/pnr/placed.def``           design whose netlist is shifted
+   ``SCAN_NETLIST``     written from ``SCAN_DEF``          a gate netlist given directly instead
+   ``SCAN_CHAINS``      ``build/pnr/scan_chains.txt``      chain order written by the scan stitching
+   ``XRESET_RTL``       ``rtl/*.sv``                       RTL simulated for unknown outputs
+   ``APB_SPLIT_RTL``    ``txs_apb`` and synchronizers      APB slave simulated at a one-domain reset
+   ``APB_SPLIT_FLAGS``  none                               extra simulator options (``+drop_answer=N``)
+   ``M7_DEF``           ``build/pnr/placed.def``           design whose M7 tracks are counted
+   ``VT_NETLIST``       ``build/synth/picabo_txs.v``       netlist or DEF whose cells are counted
+   ``VT_MAX_PCT``       32                                 largest SLVT share allowed
+   ``CLOCK_DEF``        ``build/pnr/placed.def``           design after the clock tree
+   ``CLOCK_SPEF``       none                               parasitics, else estimated from placement
+   ``CLOCK_FANOUT``     64                                 largest load count of a clock net with a tree
+   ===================  =================================  =================================================
 
 ``make signoff`` runs the checks with ``SCAN_DEF``, ``M7_DEF``, ``CLOCK_DEF``
 and ``VT_NETLIST`` set to the final DEF.
@@ -160,6 +169,67 @@ clock's network is walked from its port through buffers, inverters and clock
 gates. Where a net of it drives more than ``CLOCK_FANOUT`` pins, the check
 fails with "no clock tree". Otherwise the clocks are propagated and the late
 rising arrival is read at every register and macro clock pin.
+
+4.6 APB crossing at a reset of one domain
+-----------------------------------------
+
+``txs_apb`` is simulated alone in four states, with the top's two reset
+synchronizers and a stand-in for ``txs_cfg``. The stand-in answers each
+``creq_pulse`` one ``clk`` cycle later, unless ``rst`` is asserted, with read
+data made from the address (``{4'hc, addr, 4'h3, addr}``) and no error, and
+it logs every access that it is given. ``+drop_answer=N`` makes it leave the
+Nth access unanswered. ``clk`` runs at 909 ps and ``pclk`` at 2.5 ns. Their
+phase repeats every 2,272.5 ns, and each run starts there by resetting both
+domains.
+
+A synchronizer output that asserts asynchronously can reach the flops of
+the other domain inside their capture window, and each flop may then see it
+asserted or not yet asserted. The bench drives two copies of the slave
+alike to emulate this. The seen copy gets the reset 3 ps before the
+window's edge and the late copy 3 ps after it. Between the two resets the
+terms that the flops capture are read in both copies, and 1 ps after the
+edge the flops of every term that differs are compared. The groups of a
+split are forced to the late copy's values in the seen copy for 1 ps and
+then released, so that they run on from there. Only the seen copy is
+checked. The two cases are given in the table below.
+
+.. table::
+
+   ======  ===========  ==================================  ======================  ==================================
+   Case    Reset        Window edge                         Captured terms          Groups
+   ======  ===========  ==================================  ======================  ==================================
+   core    ``presetn``  the ``clk`` edge after ``c_start``  ``c_start``             ``c_busy``, ``creq_pulse``,
+                        rises for a write of 0x028                                  ``creq_write``, ``creq_addr``,
+                                                                                    ``creq_wdata``
+   APB     ``rst_n``    the ``pclk`` edge after             ``done_ok``,            ``ready_q``, ``error_q``, each
+                        ``done_ok`` rises for a read of     ``done_error``,         half of ``rdata_q``,
+                        0x024                               ``launch``              ``hold_write``, ``hold_addr``,
+                                                                                    ``hold_wdata``
+   ======  ===========  ==================================  ======================  ==================================
+
+Flops that the synchronizer output resets (``c_live``, ``c_ack``,
+``p_req`` and the handshake synchronizers) are not split, because the
+output stays asserted and resets them again at the next edge. A first run
+without a split finds the groups that differ, and every split of them is
+run after it. Where the captured terms agree in both copies, nothing is
+forced and the design runs as it is.
+
+Each run makes one access before the cut one (a read of 0x004 in the core
+case, a write of 0x010 in the APB case). The master drops the cut write
+when ``presetn`` falls. The reset is held for 20 ``pclk`` or 16 ``clk``
+cycles, and a read of 0x000, a write of 0x03c and a read of 0x03c follow
+its release. A run fails when any of the following is seen:
+
+* an access other than the cut one gets no ``apb_pready`` within 200
+  ``pclk`` cycles, ends with ``apb_pslverr``, or reads other data than the
+  stand-in gave
+* the cut read ends without ``apb_pslverr`` and with other data
+* the stand-in is given an access that was never issued, or one access
+  twice, or the cut write after ``presetn`` rose
+* a completed access never reached the stand-in
+* an edge of the other clock lies within 3 ps of the window's edge
+
+The bench prints ``APB-SPLIT PASS`` only when every run passes.
 
 5. Results
 ==========
@@ -277,6 +347,47 @@ Each check was also seen to fail on a bad input, as below.
 
 The M7 check reads the final DEF, so its count takes in the signal wiring
 too.
+
+``check-apb-split`` came after R26 and reads the RTL alone. It was run with
+``BUILD=build/h-apb`` on the RTL of commit ``5644f05``, on ``txs_apb.sv`` of
+commit ``0c35f43`` given by ``APB_SPLIT_RTL``, and on the bad inputs below.
+The make target took under 2 s each time.
+
+.. table::
+
+   ======================================  =======  ==================================================
+   Input                                   Result   Printed
+   ======================================  =======  ==================================================
+   RTL of ``5644f05``                      pass     2 runs, no split: ``c_start`` is 1 and
+                                                    ``done_ok`` 1 in both copies, and the cut write
+                                                    reached the stand-in once, while ``presetn``
+                                                    was low
+   ``txs_apb.sv`` of ``0c35f43``           fail     25 of 40 runs; ``c_start`` 0 seen and 1 late,
+                                                    ``done_error`` 1 seen and 0 late
+   the same, splits with ``c_busy`` late   fail     8 runs: the three later accesses get no
+   and ``creq_pulse`` seen                          ``apb_pready`` within 200 ``pclk`` cycles
+   the same, splits with ``creq_pulse``    fail     14 runs: the first read is given twice, or an
+   late and part of ``creq_*`` seen                 access never issued is given, such as a write
+                                                    of 0x13579bdf to 0x004
+   the same, splits with ``error_q``       fail     3 runs: the read of 0x024 ends without
+   late and part of ``rdata_q`` seen                ``apb_pslverr`` and reads 0x00000000,
+                                                    0xc0240000 or 0x00003024 for 0xc0243024
+   RTL of ``5644f05`` with                 fail     the core case's later accesses get no
+   ``APB_SPLIT_FLAGS=+drop_answer=2``               ``apb_pready`` within 200 ``pclk`` cycles
+   a copy of the bench that forces         fail     the same
+   ``creq_pulse`` low just after the
+   core case's edge
+   a copy of the bench with ``pclk``       fail     "the window at 2360.219 ns holds an edge of the
+   shifted by 81 to 83 ps                           other clock"
+   ``APB_SPLIT_RTL`` without               fail     the simulator's elaboration error, and no
+   ``txs_sync.sv``                                  verdict
+   ======================================  =======  ==================================================
+
+The splits that pass on ``0c35f43`` keep ``c_busy`` and ``creq_pulse``
+seen, or take ``creq_pulse`` late with every ``creq_*`` group, and in the APB
+case keep ``error_q`` seen or take every group late. Only the bench's own
+splits were run. No gate netlist, and no timing of the real capture window,
+was simulated.
 
 6. Floorplan and scan check
 ===========================

@@ -31,6 +31,7 @@ step cases-unchanged   make --no-print-directory cases-check
 
 # Function
 step signoff-function  signoff run signoff/picabo_txs.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff-function"
+step apb-split         make --no-print-directory check-apb-split
 
 # Flow through placement
 step synthesis         make --no-print-directory synth
