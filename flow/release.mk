@@ -2,7 +2,7 @@
 # release.mk -- rebuild of a signed-off release's layout at its own commit
 # ============================================================================
 
-# make release-layout RELEASE=1.0 or RELEASE=1.1 checks out the release's
+# make release-layout RELEASE=1.0, 1.1 or 1.2 checks out the release's
 # commit as a detached git worktree in $(BUILD)/release-<RELEASE>, or reuses
 # the worktree that is there once it is seen to be at that commit and
 # unchanged, runs the release's own make targets inside it (so make redoes
@@ -15,12 +15,14 @@
 # clone against R16: final database and final DEF). Release 1.1 is release
 # 1.0 with the functional ECO E1 (Picabo-TXS Release 1.1, section 2.2, the
 # clean clone against E1: ECO database and ECO DEF); its targets build R16
-# first, since the ECO starts from R16's routed database. The records give
+# first, since the ECO starts from R16's routed database. Release 1.2 is
+# layout R26 (Picabo-TXS Release 1.2, section 2: final database and final
+# DEF). The records give
 # the first 12 hex digits of each MD5, and those are compared. Files are
 # named from the worktree's top.
 #
 #  Variable                 Value
-RELEASES                 := 1.0 1.1
+RELEASES                 := 1.0 1.1 1.2
 
 RELEASE_1.0_COMMIT       := 0224fedd7bc18c2620f78f7caeb5872f8dd1659a
 RELEASE_1.0_TARGETS      := final
@@ -36,12 +38,20 @@ RELEASE_1.1_DEF_MD5      := 2b06d00cf2d5
 RELEASE_1.1_ODB          := build/eco/pnr/results/asap7/picabo_txs/base/6_final.odb
 RELEASE_1.1_ODB_MD5      := 0bc139f601ef
 
+RELEASE_1.2_COMMIT       := 4ca1f0e5c0b81cf4f202f0c7ca222affd8651589
+RELEASE_1.2_TARGETS      := final
+RELEASE_1.2_DEF          := build/pnr/final.def
+RELEASE_1.2_DEF_MD5      := 5bdd08cacf68
+RELEASE_1.2_ODB          := build/pnr/results/asap7/picabo_txs/base/6_final.odb
+RELEASE_1.2_ODB_MD5      := 7f018ddc3140
+
 # The old releases' sign-off is not offered here, only their layouts. A
-# rerun of release 1.0's or 1.1's sign-off at its own commit would fail the
-# lock check: the locked bench is now release 1.1's merged one, while at
-# those commits the bench is release 1.0's (1.1's lives inside its patch),
-# and a worktree under build/ has no ../shared next to it (design review,
-# P5). Their sign-off runs F12 and F13 stand as recorded.
+# rerun of an old release's sign-off at its own commit would fail the lock
+# check: the locked limits and bench have changed since each release was
+# signed off (at releases 1.0 and 1.1 the bench was release 1.0's, and
+# since release 1.2 the limits also bound the bench's largest figures), and
+# a worktree under build/ has no ../shared next to it (design review, P5).
+# Their sign-off runs F12, F13 and F16 stand as recorded.
 
 RELEASE     ?=
 RELEASE_DIR  = $(BUILD)/release-$(RELEASE)

@@ -43,17 +43,17 @@ names  = ["pld_tkeep"]
 reason = "the aligner takes each request's lanes and length from its own request information, so the payload's byte enables are not used"
 
 # ----------------------------------------------------------------------------
-# Drop-in for release 1.1
+# Drop-in for release 1.2
 # ----------------------------------------------------------------------------
 
-# Release 1.2 is a new layout of release 1.1's function, placed afresh
-# because a new synthesis gives other cells and nets. The chip sees the same
-# ports, pins, pin order and outline, which release 1.1's final layout
-# gives, rebuilt from its release commit.
+# The mainline is a new layout of release 1.2's function with three RTL
+# faults mended, placed afresh because a new synthesis gives other cells and
+# nets. The chip sees the same ports, pins, pin order and outline, which
+# release 1.2's final layout gives, rebuilt from its release commit.
 [frozen]
-start  = "build/release-1.1/build/eco/pnr/final.def"
+start  = "build/release-1.2/build/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "a new synthesis and placement of release 1.1's function with gated SRAM clocks, whose cells and nets differ from release 1.1's, so only the boundary is kept"
+reason = "a new synthesis and placement of release 1.2's function with its scheduler, SGE write order and reset crossings mended, whose cells and nets differ from release 1.2's, so only the boundary is kept"
 
 # ----------------------------------------------------------------------------
 # Power recovery
