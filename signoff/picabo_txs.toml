@@ -33,6 +33,18 @@ fails = "bench:run/test=core_reset"
 patch = "tests/faults/compares_drained_beats.patch"
 fails = "bench:run/test=core_reset"
 
+# A queue's next message must be cut from registers when the queue is served
+# alone, or one queue of one-packet messages runs at 9 cycles a packet.
+[[fault]]
+patch = "tests/faults/next_message_through_state_word.patch"
+fails = "bench:run/test=rate"
+
+# A cut must not wait for SGE writes taken after its send, or a send
+# followed by a burst of writes misses the first-header limit.
+[[fault]]
+patch = "tests/faults/cuts_wait_for_later_writes.patch"
+fails = "bench:run/test=latency"
+
 # ----------------------------------------------------------------------------
 # Inputs left unread
 # ----------------------------------------------------------------------------
