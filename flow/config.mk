@@ -104,6 +104,15 @@ export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The staging channel's north-west corner, east of the west staging
+# column's top and south of the west path banks, is where the CRC's nets
+# cross the channel's buses. Filled to the target, it left one to three
+# gcell edges over the global route's derated capacity (R17 to R27). A soft
+# blockage caps its cells at a lower share during global placement only,
+# and is removed before the placed DEF is written. Corners in um.
+export PLACE_CORNER_BLOCKAGE = 87.3 135.0 100.0 157.6
+export PLACE_CORNER_DENSITY  = 35
+
 # With every pin placed at the floorplan the flow skips its placement
 # without pins, which the scan stitch needs, so place_skip_io.tcl runs it
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/place_skip_io.tcl

@@ -2,6 +2,14 @@
 # placed_report.tcl -- placed DEF and placement figures
 # ============================================================================
 
+# The corner's soft blockage served global placement alone, and DEF has no
+# blockage that is both soft and partial
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 write_def $::env(PLACED_DEF)
 
 # Timing at the slow corner, ideal clocks
