@@ -98,7 +98,9 @@ testbench run is named by its plusargs, as ``make sim`` runs it.
        reset and ends an open access without replay.
      - ``test=core_reset`` and ``test=apb_reset``: each reset alone in
        mid-traffic with the per-path sequence scoreboard, and an access in
-       the first cycle after each reset
+       the first cycle after each reset. ``make check-apb-split``: each
+       reset alone at the edge where an access crosses, with every split
+       capture of the flops that the other domain's reset reaches
    * - R7
      - After ``rst_n`` alone, a send in the first cycle read stale path
        records and reused 40 sequence numbers.
