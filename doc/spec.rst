@@ -352,7 +352,11 @@ vertical tracks. A channel sized by the staging logic alone, 30.7 um,
 overflowed at those pins in layout runs R7 and R9. The band ends west of
 the east staging column, and that column stands 17 um higher than the west
 one, because every wire from the channel to the south passes beside its
-lower corner.
+lower corner. The channel's north-west corner, east of the west column's top
+and south of the west path banks (87.3 to 100.0 um by 135.0 to 157.6 um), is
+where the CRC's nets cross the channel's buses. A soft blockage caps its
+cells at 35% during global placement, because at the region's 55% it left
+gcell edges over the global route's capacity there.
 
 Macros keep R0 or MY orientation and are placed by script with a 2.16 um
 halo, on the site grid in x and every eighth row in y. The 512-bit buses
