@@ -355,7 +355,7 @@ one, because every wire from the channel to the south passes beside its
 lower corner. The channel's north-west corner, east of the west column's top
 and south of the west path banks (87.3 to 100.0 um by 135.0 to 157.6 um), is
 where the CRC's nets cross the channel's buses. A soft blockage caps its
-cells at 35% during global placement, because at the region's 55% it left
+cells at 35% during global placement, because filled to about 50% it left
 gcell edges over the global route's capacity there.
 
 Macros keep R0 or MY orientation and are placed by script with a 2.16 um
