@@ -106,8 +106,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # The staging channel's north-west corner, east of the west staging
 # column's top and south of the west path banks, is where the CRC's nets
-# cross the channel's buses. Filled to the target, it left one to three
-# gcell edges over the global route's derated capacity (R17 to R27). A soft
+# cross the channel's buses. Filled to about 50%, it left up to three gcell
+# edges over the global route's derated capacity (R17 to R27). A soft
 # blockage caps its cells at a lower share during global placement only,
 # and is removed before the placed DEF is written. Corners in um.
 export PLACE_CORNER_BLOCKAGE = 87.3 135.0 100.0 157.6

@@ -28,6 +28,12 @@ proc extracted_timing {spef} {
 }
 
 extracted_timing $spef_before
+
+# The port budgets count from the mean clock arrival of this routed tree,
+# as at sign-off, rather than from the register that the clock tree stage
+# chose, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "ECO: before, worst setup [format %.2f [sta::worst_slack -max]] ps, worst hold [format %.2f [sta::worst_slack -min]] ps"
 report_checks -path_delay min -group_path_count 10 -format end
