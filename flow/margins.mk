@@ -16,7 +16,7 @@
 PLACE_SETUP_MARGIN   = 95
 
 # Largest setup slack that the later stages added to a clocked endpoint
-# below that margin, +259.9 ps on R25 and up to +316.7 on the others, rounded
-# down from the smallest. The worst placed slack less the margin must not
-# fall below minus this.
-PLACE_SETUP_RECOVERY = 255
+# below that margin, +249.4 ps on R29, +259.9 on R25 and up to +316.7 on
+# release 1.2's other layouts, rounded down from the smallest. The worst
+# placed slack less the margin must not fall below minus this.
+PLACE_SETUP_RECOVERY = 249

@@ -69,10 +69,16 @@ $(RC_DIR)/grt_platform_paths.tsv: $(RC_RUN)/5_1_grt.odb $(RC_DIR)/final_paths.ts
 $(RC_DIR)/grt_fitted_paths.tsv: $(RC_RUN)/5_1_grt.odb $(RC_DIR)/final_paths.tsv $(RC_FIT)
 	$(call rc_time,flow/scripts/rc_correlate.tcl,grt,5_1_grt,$(RC_PLATFORM_RC) $(abspath $(RC_FIT)),RC_PAIRS=$(abspath $(RC_DIR)/final_paths.tsv))
 
+# The hold ECO on the routed database adds buffers and reconnects nets
+# after global route, so a path through its changes has no estimate there.
+# Such paths leave the figures and are listed, as an ECO layout's are.
+RC_HOLD_ECO_ARGS = --start-def $(RC_RUN)/6_final_routed.def --final-def $(RC_RUN)/6_final.def
+
 rc-correlate: $(RC_DIR)/grt_platform_paths.tsv $(RC_DIR)/grt_fitted_paths.tsv
 	python3 scripts/rc_fit.py compare --extracted $(RC_DIR)/final_paths.tsv --judge fitted --count $(RC_COUNT) \
 	  --estimated platform=$(RC_DIR)/grt_platform_paths.tsv fitted=$(RC_DIR)/grt_fitted_paths.tsv \
-	  $(RC_ECO_ARGS) $(if $(RC_START_DEF),--arcs $(RC_SIGNOFF)/timing/func/SS/sta.tsv) > $(RC_DIR)/correlation.txt; status=$$?; cat $(RC_DIR)/correlation.txt; exit $$status
+	  $(or $(RC_ECO_ARGS),$(RC_HOLD_ECO_ARGS)) --arcs $(RC_SIGNOFF)/timing/func/SS/sta.tsv \
+	  > $(RC_DIR)/correlation.txt; status=$$?; cat $(RC_DIR)/correlation.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layer RC fit
