@@ -132,7 +132,7 @@ cap on its cell share during global placement.
    R27     none                        2           +103.8 ps        +113.2 ps
    trial   87.3-100 x 135-157.6, 35%   0           +111.9 ps        +83.5 ps
    trial   87.3-100 x 135-157.6, 45%   2           --               +81.6 ps
-   R28     87.3-100 x 135-157.6, 35%   0           F18              +83.5 ps
+   R28     87.3-100 x 135-157.6, 35%   0           +111.9 ps        +83.5 ps
    ======  ==========================  ==========  ===============  ==================
 
 At 45% the edges moved just south of the box and to the column's corner.
@@ -153,3 +153,64 @@ ended passed: lock, placement, size, structure, grid, design, frozen,
 parasitics, electrical, slack, corners, equiv, crossings, lvs, coverage,
 macros, bench, power, routing, ir, rtl, gatesim, exceptions, constrained,
 clocks and sdc.
+
+6. Hold at the input ports
+==========================
+
+The whole sign-off F18 on R28, with ``--record``, failed its slack check
+alone: hold at func/FF -4.9 ps, with 394 of 47,531 ends missing, all of
+them input ports into the ``pld_`` boundary flops, and -0.2 ps at TT.
+
+::
+
+   FAIL  slack        41 of 45 items passed, 380 s
+   hold/func/FF: -0.004901 ns (at least 0), pld_tdata[319] to
+   u_pld_skid.pin_data[319]$_DFF_P_/D; 394 of 47531 endpoints miss
+
+Sign-off sources the SDC on the routed layout and counts each corner's port
+budgets from the register nearest that corner's mean clock arrival
+(``u_hdr.entry[11][99]`` at FF, at 180.3 ps on the early path), while the
+flow's hold ECO read ``6_final.sdc``, whose budgets keep the register that
+the clock tree stage chose (``u_align.entry_end[17][10]``). The ``pld_``
+flops sit at the tree's late end (215.7 ps at FF), so the ECO had seen those
+ends as met, with +11.2 ps of hold at its worst.
+
+The ECO now reads the flow SDC again after its extraction, as the clock tree
+stage does after the tree (commit ``0b0e596``). On R29, which is R28 with
+that ECO, it saw -4.07 ps before repair, found 568 ends below its 8 ps
+margin, inserted 1,901 hold buffers, routed 3,067 nets again with no
+violation, and ended at +9.37 ps of hold and +102.0 ps of setup by its own
+extraction. Sign-off's worst setup fell from +111.9 ps (F18) to +105.8 ps
+(F19), still on ``pkt_tready`` to ``pkt_tdata``, whose fanout now passes
+some of the new buffers.
+
+.. table::
+
+   =====  ======  ==============  ==============  =============  ==========
+   Run    Layout  Setup, func SS  Hold, worst     Cell area      Verdict
+   =====  ======  ==============  ==============  =============  ==========
+   F18    R28     +111.9 ps       -4.9 ps (FF)    15,146 um2     slack fails
+   F19    R29     +105.8 ps       +7.8 ps (FF)    15,297 um2     PASS
+   =====  ======  ==============  ==============  =============  ==========
+
+F19 gave ``SIGNOFF PASS`` with 30 checks and wrote R29's figures to
+``runs/signoff.csv``. In the same target the own checks, the floorplan check
+and the power split passed, and the correlation failed twice on figures that
+the ECO's buffers moved, not on the estimates that it judges:
+
+- The layer RC correlation at global route gave 5.66% mean and 23.72% at
+  P95 on data delay with the fitted layer RC. Of its 1,000 worst paths, 376
+  ran through nets that the ECO had reconnected, and their cells and wires
+  are not in the global route's database. Paths with the same nets at both
+  stages gave 1.47% and 3.00%. The comparison now leaves out the paths
+  through the hold ECO's changes and lists them, as it already did for an
+  ECO layout against its start (commit ``4f1477b``): 425 of 1,000 on R29,
+  and 1.30% and 2.15% on arrival and 1.41% and 2.86% on data delay over the
+  other 575.
+- ``PLACE_SETUP_RECOVERY`` = 255 lay above the largest gain measured at a
+  clocked end below the placement margin, +249.4 ps on R29, and is now 249.
+
+``make correlation`` on R29 with F19's output then passed, every stage
+margin covering its row (placement 95 against 72, clock tree 255 against 63,
+global route 80 against 13, hold 14 against 8 and 8 against 4 ps).
+
