@@ -234,15 +234,21 @@ The bench prints ``APB-SPLIT PASS`` only when every run passes.
 5. Results
 ==========
 
-On release 1.2's final layout R26 (commit ``80c7656``) every check passed in
-the work tree with the variables that ``make signoff`` sets: 16 chains
-traced and shifted in 1,498 tester cycles (one of 1,386 flops and 15 of
-1,385, 22,161 scan flops), no control output unknown after reset on the
-gated RTL, 1,675 of 3,112 M7 tracks free with the 1,038 reserved ones all
-free, SLVT 8.4% of the cells, and the clock report (``clk`` registers 427.2 to 567.7 ps (mean 471.7) and macros 324.0 to 517.0 ps (mean 420.7), by the placement estimate). The
-floorplan check passed on R26's placed DEF, and ``make check-fixed-placement``
-found its pins and macros equal to release 1.1's. Release 1.0's results on
-R16 follow.
+On release 1.3's final layout R29 (commit ``0b0e596``) every check passed in
+the work tree with the variables that ``make signoff`` sets, in the target
+of sign-off run F19: 16 chains traced and shifted in 1,498 tester cycles
+(six of 1,386 flops and ten of 1,385, 22,166 scan flops), no control output
+unknown after reset on the gated RTL, the APB crossing passed its split
+captures, 1,668 of 3,112 M7 tracks free with the 1,038 reserved ones all
+free, SLVT 11.2% of the cells, and the clock report (``clk`` registers 380.2
+to 656.7 ps (mean 503.4) and macros 313.3 to 566.3 ps (mean 439.1), by the
+placement estimate). The floorplan check passed on R29's placed DEF, and
+``make check-fixed-placement`` found the pins and macros of the same
+placement, built by CI in a clean clone of commit ``5ffd55f``, equal to
+release 1.1's. On release 1.2's final layout R26 (commit ``80c7656``) every
+check but the APB split, which came later, had passed likewise, with one of
+1,386 and 15 of 1,385 flops in the chains and SLVT 8.4%. Release 1.0's
+results on R16 follow.
 
 The checks ran in the whole sign-off run F8, by ``make signoff`` on the
 final DEF of layout run R16 (commit ``da3c88e``), with 22,169 scan flops, 15

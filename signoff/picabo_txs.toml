@@ -1,5 +1,5 @@
 # ============================================================================
-# picabo_txs.toml -- sign-off configuration of release 1.2
+# picabo_txs.toml -- sign-off configuration of release 1.3
 # ============================================================================
 
 include = ["signoff/picabo_txs.limits.toml", "signoff/picabo_txs.common.toml"]
