@@ -76,8 +76,8 @@ measured on (section 4).
 
 Each corner takes its own session of the layout tool with 4 threads
 (``HANDOFF_THREADS``), and so does each SDC and each side of its check. The
-whole build and check of layout R16 took 5 minutes and 1.1 GB of disk. That
-of layout R26 took 5 minutes with 3 threads, and also 1.1 GB.
+whole build and check of layout R29 took 2 minutes with 4 threads a session
+and 1.1 GB of disk, release 1.1's abstract included.
 
 Release 1.1's abstract, which the pins are compared with (section 6), is
 named by ``HANDOFF_PINS_REFERENCE`` and defaults to
@@ -131,9 +131,9 @@ Integration must time the views by these rules, which the check follows:
   taken out of the top's derates.
 * The least period holds the block's 27 ps of setup uncertainty.
 * An output's tables are indexed by the whole capacitance of its net, which
-  starts at the pin's own capacitance (at most 0.82 fF, on ``apb_prdata[31]``,
-  in release 1.2's views). Both the
-  layout tool's timer and OpenSTA add that capacitance to the load.
+  starts at the pin's own capacitance (at most 1.19 fF, on ``pkt_tdata[34]``,
+  in the views of R29). Both the layout tool's timer and OpenSTA add that
+  capacitance to the load.
 * ``rst_n`` and ``presetn`` have setup arcs to their reset synchronizers, which
   the block bounds by ``set_max_delay`` alone. The top must bound them as
   asynchronous inputs and not rely on these arcs.
@@ -206,7 +206,7 @@ The credit is the clock reconvergence pessimism that the timer removes on an
 output's path under the sign-off SDC, for the part of the tree that the
 output's register shares with the reference register. It depends on where the
 register's clock branches off the reference register's, so the outputs of one
-clock take up to three values on R16. Input paths get no such credit from the
+clock take up to three values on R29. Input paths get no such credit from the
 timer. The arrivals include the delay of the port driver on ``clk`` and
 ``pclk``, as sign-off counts it, which the Liberty views leave out. A comment
 in each file gives the mean arrival, the reference register and its early and
@@ -298,8 +298,8 @@ M8 and M9, whole-die obstructions on M1 to M6, none on M8 and M9, and M7
 obstructions that cover the die outside the reserved stripes and come no
 nearer than one spacing to any of them.
 
-The pin check holds the abstract to release 1.1's abstract, because release
-1.2 must replace it in the chip with no change around it.
+The pin check holds the abstract to release 1.1's abstract, because
+releases 1.2 and 1.3 must replace it in the chip with no change around it.
 ``scripts/lef_pins.py`` reads the macro of each file and compares its
 ``SIZE``, its set of pins and, for each pin, the direction, the use and
 every port's shapes, each with its layer and coordinates in database units.
@@ -325,43 +325,44 @@ and they are timed afresh on every check.
 7. Results
 ==========
 
-Release 1.2 is layout R26 (commit ``80c7656``), a new layout of release
-1.1's function in which each SRAM is clocked through its own clock gate.
-R26 keeps the synthesis, placement and clock tree of layout R21 and differs
-from it in its timing repair. The figures below are from ``make handoff`` on
-R26 with the parasitics of run F15, which timed, powered and routed R26 for
-sign-off (``HANDOFF_PARASITICS`` set to
-``build/signoff/f15/parasitics/%.spef``). Every check passed.
+The mainline's final layout is R29 (commit ``0b0e596``), a new layout of
+the RTL of commits ``5644f05`` and ``78f31e4``. The figures below are from
+``make handoff`` on R29 with the parasitics of run F19, the whole sign-off
+of R29, which gave SIGNOFF PASS with 30 checks. ``HANDOFF_PARASITICS`` was
+set to ``build/signoff/full/parasitics/%.spef`` and ``HANDOFF_THREADS`` to 4,
+and ``make handoff-pins`` ran after it. Every check passed.
 
 Each view's least period, which counts the 27 ps setup uncertainty, is given
-below against release 1.0's layout R16. Release 1.1's ``clk`` figures were
-R16's within 0.2 ps.
+below against release 1.2's layout R26, whose views were measured with the
+parasitics of run F15.
 
 .. table::
 
    ======  =============  =============  =============  =============
    Corner  Least period,  Least period,  Least period,  Least period,
-           ``clk``, R26   ``clk``, R16   ``pclk``, R26  ``pclk``, R16
+           ``clk``, R29   ``clk``, R26   ``pclk``, R29  ``pclk``, R26
            (ps)           (ps)           (ps)           (ps)
    ======  =============  =============  =============  =============
-   SS      799.4          805.5          550.3          447.0
-   TT      591.2          607.2          402.1          320.3
-   FF      533.5          542.4          320.4          251.1
+   SS      802.9          799.4          539.7          550.3
+   TT      580.8          591.2          382.0          402.1
+   FF      524.5          533.5          296.1          320.4
    ======  =============  =============  =============  =============
 
-The worst ``pclk`` register path of R26 starts at the second flop of the
-APB reset synchronizer (``u_pclk_rst.held``) and ends at
-``u_apb.hold_wdata[16]`` at every corner. ``pclk`` runs at 200 MHz, so the
-view's figure is far below its period.
+The worst ``clk`` register path of R29 runs from
+``u_gather.fragment_read[0]`` to ``u_gather.beats_out[8]`` at SS and from
+``u_wr_skid.count[1]`` to ``u_wr.fifo_count[1]`` at TT. At FF it runs from
+the read data of path bank 0 to the write data of path bank 4, through an
+SRAM, and the notes file of FF names it. No other compared arc's worst path
+passes through an SRAM. The worst ``pclk`` register path starts at
+``u_apb.pin_wdata[20]`` and ends at the D pin of chain 1's lockup latch
+(``scan_lockup_1``) at every corner. ``pclk`` runs at 200 MHz, so the view's
+figure is far below its period.
 
-No compared arc's worst path passes through an SRAM at SS. At TT and FF
-the ``clk`` least period does, from the read data of path bank 0 to
-``u_seq.entry_best[0][0]`` at TT and from the read data of path bank 3 to
-the write data of path bank 4 at FF, and the notes file of each corner
-names it.
-
-The check compared 5,642 arcs at each corner, as on release 1.1. Its
-largest differences are these:
+The check compared 5,638 arcs at each corner, four fewer than on R26. That
+is the number of setup and hold arcs of one scan input, and ``scan_in[3]``,
+whose chain now starts on a ``pclk`` flop, is listed as not compared on R29.
+The arcs were not matched one by one against R26's. The largest differences
+are these:
 
 .. table::
 
@@ -369,12 +370,12 @@ largest differences are these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      +1.00        -0.16        +0.91              -0.25              0
-   TT      +0.82        -0.15        +0.45              -0.04              0
-   FF      -0.84        -0.15        +0.44              +0.01              0
+   SS      -0.91        -0.16        +0.91              +0.35              0
+   TT      +1.00        -0.17        +0.45              -0.04              0
+   FF      +0.59        -0.16        +0.48              -0.05              0
    ======  ===========  ===========  =================  =================  ======
 
-The largest, +1.00 ps at ``apb_pwdata[5]`` (SS, falling setup), is within the
+The largest, +1.00 ps at ``apb_pwdata[7]`` (TT, falling setup), is within the
 3 ps tolerance. The view takes the wire before an input's first cell as a
 lumped pin capacitance driven by a ramp, while the block's timing drives it
 through its resistance, so the layout keeps each port's own cell at its pin
@@ -389,7 +390,7 @@ The abstract's two checks gave these results:
    =========  ==========================  ================================  ==============
    Check      Compared with               Items                             Outcome
    =========  ==========================  ================================  ==============
-   LEF        R26's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
+   LEF        R29's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
               reserved stripes            each of ``VDD`` and ``VSS``, 34
                                           M7 obstructions between 33
                                           stripes
@@ -397,14 +398,19 @@ The abstract's two checks gave these results:
               (ECO E1)                    and the size                      differences
    =========  ==========================  ================================  ==============
 
-The two abstracts are in fact the same file byte for byte, obstructions and
-supply straps included, and so are the two stripe lists. Release 1.1's
-abstract was written by the rule of section 1 from the ECO database of the
-release worktree, whose MD5 (``0bc139f601ef...``) is the one of the
-release record. The abstract's script and the stripe procedures have not
-changed since release 1.1's commit.
+The abstract is in fact the same file byte for byte as release 1.1's,
+obstructions and supply straps included, and so are the two stripe lists.
+Release 1.1's abstract was written in the same ``make handoff`` by the rule
+of section 1, from the ECO database of the release worktree, whose MD5
+(``0bc139f601ef...``) is the one of the release record. Release 1.2's
+abstract was written by the same rule from R26's final database (MD5
+``7f018ddc3140...``, as in release 1.2's record) into
+``build/handoff-1.2``, and is the same file too, with the same stripe list.
+``scripts/lef_pins.py`` found no difference against it. The abstract's
+script and the stripe procedures have not changed since release 1.1's
+commit.
 
-The SDCs were written and checked with F15's parasitics. Both modes count
+The SDCs were written and checked with F19's parasitics. Both modes count
 from the same arrivals, which are these:
 
 .. table::
@@ -412,21 +418,21 @@ from the same arrivals, which are these:
    ======  =====  =========  ==========================================  ==========  =========
    Corner  Clock  Mean (ps)  Reference register                          Early (ps)  Late (ps)
    ======  =====  =========  ==========================================  ==========  =========
-   SS      clk    308.20     ``u_align.held[211]$_DFFE_PP_``             281.62      334.78
-   SS      pclk   129.29     ``u_apb.hold_wdata[5]$_DFFE_PP_``           118.31      140.30
-   TT      clk    233.35     ``u_align.entry_end[31][5]$_DFFE_PP_``      214.01      252.69
-   TT      pclk   99.88      ``u_pclk_rst.meta$_DFF_PN1_``               92.30       107.62
-   FF      clk    192.72     ``u_pld_skid.pin_data[210]$_DFF_P_``        177.47      207.97
-   FF      pclk   84.22      ``u_pclk_rst.meta$_DFF_PN1_``               77.80       90.38
+   SS      clk    312.23     ``u_align.b2_data[41]$_DFFE_PP_``           284.58      339.87
+   SS      pclk   116.54     ``u_apb.hold_wdata[5]$_DFFE_PP_``           107.05      126.07
+   TT      clk    237.07     ``u_hdr.entry[29][61]$_DFFE_PP_``           217.06      257.09
+   TT      pclk   86.14      ``u_apb.hold_addr[2]$_DFFE_PP_``            79.47       92.81
+   FF      clk    196.60     ``u_hdr.entry[36][76]$_DFFE_PP_``           180.44      212.76
+   FF      pclk   69.96      ``u_apb.p_settle[0]$_SDFF_PP0_``            64.54       75.38
    ======  =====  =========  ==========================================  ==========  =========
 
-These are 12 to 27 ps earlier on ``clk`` and 39 to 60 ps earlier on
-``pclk`` than on R16 with the parasitics of run F8 (``clk`` 335.34, 251.12
-and 204.60 ps, ``pclk`` 189.29, 146.84 and 122.93 ps at SS, TT and FF). The
-outputs' credits were 11.10 to 24.34 ps at SS, 7.90 to 18.03 ps at TT and
-6.25 to 20.05 ps at FF, where the largest is that of some ``scan_out``
-ports in the shift mode. The check compared the slacks as follows, and found
-no miss:
+These are 3.7 to 4.0 ps later on ``clk`` and 12.8 to 14.3 ps earlier on
+``pclk`` than on R26 with F15's parasitics (``clk`` 308.20, 233.35 and
+192.72 ps, ``pclk`` 129.29, 99.88 and 84.22 ps at SS, TT and FF). The
+outputs' credits were 7.06 to 36.94 ps at SS, 4.71 to 27.51 ps at TT and
+3.50 to 17.52 ps at FF. The least are those of ``apb_`` outputs, and the
+largest is that of some ``scan_out`` ports in the shift mode. The check
+compared the slacks as follows, and found no miss:
 
 .. table::
 
@@ -434,24 +440,31 @@ no miss:
    Mode   Corner  Ports timed  Slacks compared  Largest difference  Largest difference,
                                                 at a port (ps)      clock pairs (ps)
    =====  ======  ===========  ===============  ==================  ===================
-   func   SS      1,418        5,657            +0.007              -0.001
-   func   TT      1,418        5,657            -0.005              -0.003
-   func   FF      1,418        5,657            +0.006              +0.001
+   func   SS      1,418        5,655            +0.007              +0.004
+   func   TT      1,418        5,655            -0.005              -0.002
+   func   FF      1,418        5,655            -0.009              -0.005
    shift  SS      1,434        5,734            +0.007              +0.004
-   shift  TT      1,434        5,734            -0.005              -0.004
-   shift  FF      1,434        5,734            +0.006              +0.001
+   shift  TT      1,434        5,734            -0.005              -0.002
+   shift  FF      1,434        5,734            -0.009              -0.004
    =====  ======  ===========  ===============  ==================  ===================
 
 Neither SDC times 121 ports in the func mode and 105 in the shift mode:
 ``fb_data[63:29]``, ``pld_tkeep`` and ``wr_desc[123:120]``, which the block
 does not read, ``scan_en`` and ``scan_mode``, which the case analysis holds,
 and in the func mode ``scan_out``, whose gate the held ``scan_en`` closes.
-``rst_n``, ``presetn`` and the scan inputs ``scan_in[2:0]`` and
+``rst_n``, ``presetn`` and the scan inputs ``scan_in[3:0]`` and
 ``scan_in[10]``, whose chains start on ``pclk`` flops, are timed for setup
 alone in the func mode, under their bounds, and the clock ports on some
-edges only. The scan inputs differ from R16's (``scan_in[5]`` and
-``scan_in[9:7]``) because release 1.2's chains were stitched afresh at
-placement.
+edges only. The func mode compares two slacks fewer than on R26, which is
+the number of hold slacks that ``scan_in[3]`` has lost. The scan inputs
+differ from R26's (``scan_in[2:0]`` and ``scan_in[10]``) because R29's
+chains were stitched afresh at placement.
+
+Release 1.2's views of R26, built with F15's parasitics, had passed every
+check with 5,642 arcs at each corner and differences within 1.00 ps
+(``apb_pwdata[5]``, SS, falling setup), the same abstract, and SDC slacks
+within 0.007 ps (5,657 ``func`` and 5,734 ``shift`` slacks). Their build and
+check took 5 minutes with 3 threads.
 
 7.1 Release 1.1
 ---------------
@@ -474,8 +487,9 @@ every port slack within 0.008 ps of the sign-off SDC in both modes (5,657
 
 Release 1.0's views were built on R16 (commit ``da3c88e``), with the SDCs
 measured on the parasitics of sign-off run F8. Every check passed with 5,638
-arcs at each corner and differences within 0.93 ps, the least periods of the
-first table, 1,541 pins in the abstract, and SDC slacks within 0.008 ps
+arcs at each corner and differences within 0.93 ps, least periods of 805.5,
+607.2 and 542.4 ps on ``clk`` and 447.0, 320.3 and 251.1 ps on ``pclk`` at
+SS, TT and FF, 1,541 pins in the abstract, and SDC slacks within 0.008 ps
 (5,653 ``func`` and 5,730 ``shift`` slacks). The same SDC check with SDCs
 measured on the hand-off's own SPEF passed on that SPEF, with at most
 0.008 ps.
@@ -554,20 +568,20 @@ The untouched abstract passed against the same reference.
 8. Not checked
 ==============
 
-The copies of the GDS, DEF and database are not compared with anything
-here. Sign-off reads the GDS and DEF that they are copied from, and it was
-not run on this layout as part of the hand-off. The fitted layer RC's
-correlation is recorded with the RC correlation runs. No view is written for
-the shift mode.
+The copies of the GDS, DEF and database are compared with the files that
+they are copied from and with nothing else here. Run F19 read that GDS and
+DEF, whose SHA-256 digests are the ones in its report, and sign-off was not
+run again as part of the hand-off. The fitted layer RC's correlation is
+recorded with the RC correlation runs. No view is written for the shift
+mode.
 
-On R16, OpenROAD read the abstract and the three views without a warning,
-and linked the netlist (87,143 instances) against the kit's libraries. On
-R21 the layout tool read the same files with the kit's views and linked the
-netlist (84,712 instances). Its only warnings were that the 16 ``scan_out``
-pins have no timing arc, since they have no timed path in the ``func`` mode,
-and that the three views hold the same cell, since they were read in one
-session. That was not repeated on R26, whose netlist holds 86,476
-instances. The netlist was not simulated or proved equal to the DEF here.
+On R29 the layout tool read the abstract and the three views with the kit's
+LEFs and slow views, in a scratch session, and linked the netlist (90,863
+instances). Its only warnings were that the 16 ``scan_out`` pins have no
+timing arc, since they have no timed path in the ``func`` mode, and that the
+three views hold the same cell, since they were read in one session.
+OpenROAD read the same kind of files without a warning on R16 only. The
+netlist was not simulated or proved equal to the DEF here.
 
 The SDC check compares port slacks and the worst path between each pair of
 clocks, so a change to an exception between registers that leaves all of
@@ -575,12 +589,11 @@ these alone is not seen. The SDCs hold for this routed block and the
 parasitics that they name. On R16, OpenSTA 3.1.0 read the func SDC at SS
 with the hand-off netlist and F8's SS parasitics without a warning, gave a
 worst setup slack of +112.84 ps on ``clk`` and came within 0.12 ps of the
-layout tool at five ports. That was not repeated on R21 or R26, and the
+layout tool at five ports. That was not repeated on a later layout, and the
 SDCs were not checked in full with another timer.
 
 The pin check compares the abstract with release 1.1's, not the chip's own
 use of the pins, and release 1.1's abstract was rebuilt for it rather than
-taken from release 1.1's hand-off. The views of R26 rest on the parasitics
-of F15, which judged R26's timing, power and routing alone. Release 1.2's
-whole sign-off run F14 judged R21, and DRC and LVS had not been run on R26
-when these views were built.
+taken from release 1.1's hand-off. The views of R29 rest on the parasitics
+of F19, which passed R29 on the 30 checks of the whole sign-off, DRC and
+LVS among them.

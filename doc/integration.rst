@@ -33,8 +33,17 @@ with the same ports, pins, outline, macros and power grid. Section 9 gives
 what changed for integration, with the figures of its hand-off views, built
 with the parasitics of run F15, which timed, powered and routed R26 for
 sign-off. Release 1.2's sign-off results are not recorded in these notes,
-but for its power. Other layout figures in this document come from R16 and
-E1, as section 8 gives them.
+but for its power.
+
+These notes describe the mainline, which is to become release 1.3. It mends
+three faults of release 1.2's RTL and is a new layout, run R29, which
+replaces release 1.2 with the same ports, pins, outline, macros and power
+grid. Section 10 gives what changed for integration, with the figures of
+R29's hand-off views, built with the parasitics of the whole sign-off run
+F19, which gave SIGNOFF PASS on R29, and those of F19's report. Other layout
+figures in this document come from R16 and E1, as section 8 gives them.
+Those of the die, pins, power grid and reserved stripes hold for releases
+1.2 and 1.3 as well, since both keep them unchanged.
 
 2. Clocks and resets
 ====================
@@ -49,9 +58,9 @@ scan shift both ports carry the same 100 MHz tester clock, in phase.
 
 The block's clock trees start at its ``clk`` and ``pclk`` pins. The port
 budgets in section 3 are counted from the mean arrival of the clock at the
-block's registers, which section 8 gives for release 1.1 and section 9 for
-release 1.2, so the chip's tree must balance its own registers on each
-interface to that insertion delay.
+block's registers, which section 8 gives for release 1.1, section 9 for
+release 1.2 and section 10 for release 1.3, so the chip's tree must balance
+its own registers on each interface to that insertion delay.
 
 2.2 Resets
 ----------
@@ -265,20 +274,21 @@ it did in chain 9 of R16. The chain file gives every chain's order. Each
 ASAP7 scan flop passes its state on from its inverting output, so a chain
 inverts once for every flop and once for every inverter that repair put
 between them. With ``scan_mode`` high the resets are taken straight from
-``rst_n`` and ``presetn``, so the tester controls them. Section 8 gives the
-chain lengths.
+``rst_n`` and ``presetn``, so the tester controls them. Sections 8, 9 and 10
+give the chain lengths of each release.
 
 8. Layout figures
 =================
 
-Every layout figure of these notes stands in this section, with the run that
-gave it. Layout run R16 (commit ``da3c88e``) placed and routed the netlist of
+Every layout figure of releases 1.0 and 1.1 stands in this section, with the
+run that gave it, and sections 9 and 10 give those of later releases.
+Layout run R16 (commit ``da3c88e``) placed and routed the netlist of
 synthesis run S4 in the fixed outline at six paths. It differs from the
 earlier run R13 in one setting of the clock tree, which feeds each SRAM's own
-clock buffer one buffer level further up the tree (section 10). The whole
+clock buffer one buffer level further up the tree (section 11). The whole
 sign-off run F8 rebuilt that commit from a clean clone, to the same netlist,
 final database and DEF bit for bit, and judged that layout. Figures marked
-as estimates rest on the fakeram models, as section 10 explains.
+as estimates rest on the fakeram models, as section 11 explains.
 
 The main figures are below.
 
@@ -344,7 +354,7 @@ mean).
 The SRAMs are clocked ahead of the registers. The clock report of the
 project's checks in run F8, which reads the slow Liberty and estimates wires
 from placement, gives a mean ``clk`` arrival of 418.1 ps at the 15 macros
-against 481.2 ps at the registers. It is an estimate (section 10).
+against 481.2 ps at the registers. It is an estimate (section 11).
 
 The pin positions of R16 are below, in um along the edge from the die's
 lower-left corner to the pin's centre. The pins are the same in the placed
@@ -498,7 +508,128 @@ and 10, and a lockup latch follows the last of them in each, at places 10,
 22, 17 and 84. Test patterns must be generated from release 1.2's own chain
 file.
 
-10. Estimates
+10. Release 1.3
+===============
+
+The mainline keeps release 1.2's function but for three mends of its RTL
+(commits ``5644f05`` and ``78f31e4``), and keeps each SRAM's own clock gate.
+The block was synthesized and laid out afresh, with every pin and macro at
+release 1.2's place. Its final layout is run R29 (commit ``0b0e596``), with a
+soft placement blockage in the staging channel's north-west corner, so that
+global routing ends with no overflow, and a hold ECO that counts the port
+budgets from the routed tree's mean clock arrival. What the chip sees of the
+change is listed below.
+
+.. table::
+
+   ========================  ====================================================
+   Item                      Release 1.3 against release 1.2
+   ========================  ====================================================
+   Ports, pins, pin order,   the same, since the LEF abstract is the same file
+   outline                   as release 1.2's
+   Macros                    the same 15 macros at the same places and
+                             orientations
+   Power grid and supply     the same, since the final DEF's special nets equal
+   pins                      those of R26
+   Reserved M7 stripes       the same 33 stripes
+   Behaviour at the ports    the rules of Picabo-TXS Interface that release 1.2
+                             missed now hold, as given below
+   Power and cell area       slightly higher, as given below
+   Clock arrival at the      about 4 ps later on ``clk`` and 13 to 14 ps
+   registers                 earlier on ``pclk``
+   Hold buffers at the       more, as given below
+   inputs
+   SRAM clocks               through each SRAM's own clock gate, as in release
+                             1.2
+   Scan chains               5 more flops, stitched afresh, as given below
+   ========================  ====================================================
+
+The abstract and the stripes were compared in the hand-off of R29
+(Picabo-TXS Hand-off Views, section 7), against release 1.2's abstract
+written from R26's final database. Run F19's frozen check found no change
+of ports, pins, pin order or outline against R26's final DEF. The 15 macros'
+component lines, the special nets, the rows and the routing blockages of
+R29's final DEF are the same text as those of R26's.
+
+The mends change no port, register or rule of these notes. The table below
+gives each rule that release 1.2's RTL missed, as Picabo-TXS Interface now
+states it, with the figures of Picabo-TXS Release 1.3 Mends, sections 2 to
+4, on the RTL before and after the mends.
+
+.. table::
+
+   ===============================  ==============  =======================  ====================
+   Rule                             Interface       Release 1.2              Release 1.3
+   ===============================  ==============  =======================  ====================
+   a 256-byte packet every 5        section 10      9.000 cycles a packet    5.000 cycles
+   cycles, also for one queue of
+   one-packet messages
+   first header by edge 10 on an    sections 4.3    edge 48                  edge 9
+   idle block, also with 40 SGE     and 10
+   writes offered behind the send
+   an access cut by a reset of one  sections 9.2    25 of 40 runs of the     passes
+   domain applied once or not at    and 9.3         directed crossing test
+   all, and completed                               fail
+   ===============================  ==============  =======================  ====================
+
+On release 1.2 the failing crossing runs held ``apb_pready`` low, applied an
+access twice or never, or ended a read without error on part-zeroed data.
+Run F19's bench on the RTL gave at most 5.0 cycles a packet and 9 cycles
+from send to first header, and its gate-level runs of the same tests on the
+final netlist passed.
+
+On layout R29 the block draws 53.91 mW on the workload at TT (run F19,
+``power_mw``) against release 1.2's 53.51 mW, and its standard cells cover
+15,297 um2 (``cell_area_um2``) against 15,063 um2. Of the power, F19 gives
+32.59 mW to the macros and 21.32 mW to the standard cells, against 32.60 and
+20.91 mW on R26. The SRAM figures are estimates. The hold ECO's buffers added
+about 151 um2 of the 234 um2 (15,146 um2 on the layout before the ECO,
+Picabo-TXS Release 1.3 Mends, section 6). F19 measured a static drop of
+5.25 mV (0.75%) on ``VDD`` and 5.18 mV (0.74%) on ``VSS`` at the workload's
+power, against the block's share of section 6.3. It is an estimate.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The hand-off of R29, with the parasitics of run F19, measured it
+as below, against release 1.2's arrival of section 9. The chip's tree must
+balance its interface registers to the new figures.
+
+.. table::
+
+   ======  ====================  ====================  ====================  ====================
+   Corner  ``clk`` arrival,      ``clk`` arrival,      ``pclk`` arrival,     ``pclk`` arrival,
+           1.3 (ps)              1.2 (ps)              1.3 (ps)              1.2 (ps)
+   ======  ====================  ====================  ====================  ====================
+   SS      312.2                 308.2                 116.5                 129.3
+   TT      237.1                 233.4                 86.1                  99.9
+   FF      196.6                 192.7                 70.0                  84.2
+   ======  ====================  ====================  ====================  ====================
+
+F19's clock check gave mean arrivals within 0.11 ps of these in the
+``func`` mode. Its port skew was 32.9, 30.7 and 29.1 ps on ``clk`` at SS, TT
+and FF, at the output register of ``pkt_tdata[437]``, which is clocked
+early, and 2.3 to 2.4 ps on ``pclk``.
+
+The hold ECO of R29 counts the inputs' hold from the routed tree's mean
+clock arrival, as sign-off does (Picabo-TXS Release 1.3 Mends, section 6),
+and inserted 1,901 hold buffers. Of these, 1,475 lie between an input pin
+and its first cell that is not a buffer, 1,219 of them on ``pld_``, 188 on
+``wr_``, 60 on ``fb_`` and 8 on other inputs. In all, 3,902 hold buffers lie
+on such input paths of R29, against 3,651 on R26, traced in each hand-off
+netlist. The Liberty views and SDCs of the hand-off include their delay.
+The worst hold slack of F19, +7.8 ps at FF, is at an input (``wr_desc[96]``
+to its boundary flop), so the least input delay of section 3.2 holds with
+little margin, and the chip must keep to it at the arrivals above.
+
+R29 has 22,166 scan flops, 5 more than release 1.2, in the same 16 chains
+from ``scan_in[i]`` to ``scan_out[i]``. The new flops hold state that the
+mends added (``u_apb.p_core_seen`` on ``pclk``, ``u_gather.write_turn``,
+``u_wr.given_seen``, ``u_wr.head_chained`` and ``u_wr.sge_wr_first`` on
+``clk``). Chains 0 to 5 hold 1,386 flops and chains 6 to 15 hold 1,385. The
+134 ``pclk`` flops now begin chains 0, 1, 2, 3 and 10, and a lockup latch
+follows the last of them in each, at places 13, 19, 9, 5 and 88. Test
+patterns must be generated from release 1.3's own chain file.
+
+11. Estimates
 =============
 
 The fakeram macros have typical Liberty views only, and no characterized
@@ -512,11 +643,11 @@ power. Every figure below rests on them and is an estimate.
   that power.
 - The clock arrival at the macros' clock pins. In releases 1.0 and 1.1
   each SRAM's own clock buffer is fed from the clock net one buffer level
-  above the one that feeds the nearest register leaf buffer, and in release
-  1.2 each SRAM's clock gate takes its place (section 9), so the SRAMs are
-  clocked earlier than the registers around them (section 8). This eases
-  the 50 ps hold that the fakeram models ask at every SRAM input, and leaves
-  less setup time on the paths into the SRAMs.
+  above the one that feeds the nearest register leaf buffer, and from
+  release 1.2 each SRAM's clock gate takes its place (section 9), so the
+  SRAMs are clocked earlier than the registers around them (section 8).
+  This eases the 50 ps hold that the fakeram models ask at every SRAM
+  input, and leaves less setup time on the paths into the SRAMs.
 
 Section 8 marks the figures of these classes. The Liberty views of the
 block carry these estimates into chip timing.
