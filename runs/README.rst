@@ -80,6 +80,13 @@ the fix.
    R26   80c7656     final      +97       0.00       +9.0      2         0      29951       power-1.2
    F15   80c7656     sign-off   +116      0.00       +8.4      --        --     29714       power-1.2
    F16   5334a69     release    +116      0.00       +8.4      --        0      29714       release-1.2
+   R27   25c7c60     final      +113      0.00       +10.5     2         0      30007       mends-1.3
+   F17   ec07978     sign-off   +104      0.00       --        --        --     --          mends-1.3
+   R28   5ffd55f     final      +83       0.00       +11.2     0         0      30034       mends-1.3
+   F18   5ffd55f     sign-off   +112      0.00       -4.9      --        0      29797       mends-1.3
+   R29   0b0e596     final      +102      0.00       +9.4      0         0      30185       mends-1.3
+   F19   0b0e596     sign-off   +106      0.00       +7.8      --        0      29949       release-1.3
+   F20   ee83528     release    +106      0.00       +7.8      --        0      29949       release-1.3
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -118,6 +125,21 @@ with ``--record`` and wrote their figures to ``signoff.csv``; its DRC was
 not run, hence no count. F16 is ``make signoff`` with the release bars in a
 clean clone of commit 5334a69, which rebuilt R26 bit for bit, and it passed
 every check, the record check among them.
+
+R27 to R29 are the layouts of the RTL that mends release 1.2's three
+faults, and the mends record gives what each decided. R27 had two gcell
+edges over the derated capacity in the staging channel's north-west
+corner, and R28, with that corner's soft blockage, none. R29 is R28 with
+the hold ECO counting the input ports' budgets from the routed tree, which
+inserted 1,901 hold buffers; its final slacks are the ECO's own after its
+repair, and those of R27 and R28 the ECO's before it, since it kept their
+databases. F17 was stopped before its DRC, mutant, goal, fault and record
+checks had ended, so its hold, DRC and area are not given. F18 failed its
+slack check alone, on hold at the ``pld_`` boundary flops at FF. F19 passed
+and wrote R29's figures to ``signoff.csv``. F20 is ``make signoff`` with the
+release bars in a clean clone of commit ee83528, which rebuilt R29 bit for
+bit, and it passed every check, the record check among them. The areas of the sign-off runs
+are cell and macro area together.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main

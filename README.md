@@ -11,8 +11,8 @@ state, four SGE banks, six path banks and four staging macros.
 
 ![Floorplan](doc/floorplan.png)
 
-The picture is release 1.2's final layout, run R26, drawn without routing by
-`make picture-floorplan` (script `flow/scripts/picture_floorplan.py`,
+The picture is the final layout of release 1.3, run R29, drawn without
+routing by `make picture-floorplan` (script `flow/scripts/picture_floorplan.py`,
 committed with it). Each macro is outlined and named by its role, standard
 cells are coloured by the unit that their instance names give, the red
 squares are the SRAM clock gates beside the macros' clock pins, and the bars
@@ -21,46 +21,55 @@ at the edges mark the port groups. The routed layout is in
 
 ## Status
 
-The current release is **1.2**, signed off (`runs/release-1.2.rst`).
+The current release is **1.3**, signed off (`runs/release-1.3.rst`).
 `make signoff SIGNOFF_FLAGS=--release` ran in a clean clone of commit
-5334a69 with an empty build folder. It rebuilt release 1.1's layout at its
-release commit with the digests of its record, rebuilt release 1.2's
-netlist, final database and DEF (layout R26) bit for bit, and its sign-off
-with the release bars, run F16, gave `SIGNOFF PASS` with 31 checks, the
+ee83528 with an empty build folder. It rebuilt release 1.2's layout at its
+release commit with the digests of its record, rebuilt release 1.3's
+netlist, final database and DEF (layout R29) bit for bit, and its sign-off
+with the release bars, run F20, gave `SIGNOFF PASS` with 31 checks, the
 record check among them. The project's own checks, the floorplan check, the
 layer RC and stage-margin correlation and the power split passed in the
-same target. Release 1.2 is the commit that adds the last edit of its
+same target. Release 1.3 is the commit that adds the last edit of its
 release record.
 
-Three releases exist, each at the commit named below.
+Four releases exist, each at the commit named below.
 
 | Release | Commit | Layout | Sign-off | Record |
 |---|---|---|---|---|
 | 1.0 | 0224fed | R16 | F8, F9, F12 | `runs/release-1.0.rst` |
 | 1.1 | 9baed8a | ECO E1 on R16 | F11, F13 | `runs/release-1.1.rst` |
-| 1.2 | the last edit of its record | R26 | F15, F16 | `runs/release-1.2.rst` |
+| 1.2 | 4ca1f0e | R26 | F15, F16 | `runs/release-1.2.rst` |
+| 1.3 | the last edit of its record | R29 | F19, F20 | `runs/release-1.3.rst` |
 
-Release 1.2 is a new layout of release 1.1's function, made to recover
-power, and a drop-in replacement for release 1.1. Its RTL is release 1.1's,
-merged into the mainline, with each SRAM clocked through a clock gate of its
-own, enabled by the macro's own chip enable (the reason is in the power
-record of layouts R5 and R6). Every pin and macro stands where release 1.1
-has them, placed before global placement from `flow/placement/release-1.1.txt`,
-which `scripts/write_fixed_placement.py` writes from release 1.1's final DEF,
-and the sign-off's frozen check holds ports, pins, pin order and outline to
-release 1.1's final layout. The DC clock gates are barred from the layout.
-The power record, `runs/power-1.2.rst`, gives the power by class, the causes
-and what was tried.
+Release 1.3 mends three faults of release 1.2's RTL and is a new layout, a
+drop-in replacement for release 1.2. A queue's next message is now cut from
+registers when the queue is served alone, and a packet alone in flight is
+chained in the cycle after its path is chosen and its SGE walk ends, so one
+queue of one-packet messages, and 5- and 2-beat packets in turn on one queue
+or two, keep the packet rate. Cuts no longer wait for SGE writes taken after
+their send, so a send followed by a burst of writes keeps the first-header
+latency. No asynchronously asserted reset reaches logic that flops it does
+not reset capture, so an APB access cut by a reset of one domain is applied
+once or not at all and the register port never hangs. Each mend has a test
+that fails on release 1.2's RTL (`runs/mends-1.3.rst`). Every pin and macro
+stands where releases 1.1 and 1.2 have them, placed from
+`flow/placement/release-1.1.txt`, and the sign-off's frozen check holds
+ports, pins, pin order and outline to release 1.2's final layout. A soft
+blockage in the staging channel's north-west corner ends global routing
+with no overflow, and the hold ECO counts the input ports' budgets from the
+routed tree, as sign-off does.
 
-Releases 1.0 and 1.1 stay buildable from their release commits: `make
-release-layout RELEASE=1.0` or `1.1` rebuilds a release's layout in a
+Releases 1.0, 1.1 and 1.2 stay buildable from their release commits: `make
+release-layout RELEASE=1.0`, `1.1` or `1.2` rebuilds a release's layout in a
 worktree under `build/` and compares its DEF and database with the digests
-of its release record, and `make signoff` does so for release 1.1, where
-release 1.2's frozen check starts. Their sign-off runs F12 and F13 stand as
-recorded. A rerun of their sign-off at their own commits is not offered,
-because the locked testbench is now release 1.1's merged one, while at those
-commits the testbench is release 1.0's and release 1.1's lives in its patch,
-and a worktree under `build/` has no lock beside it.
+of its release record, and `make signoff` does so for release 1.2, where
+release 1.3's frozen check starts. Release 1.1's functional ECO sources,
+which no later layout needs, are kept in `eco/release-1.1` and run only at
+release 1.1's commit 9baed8a, through `make release-layout RELEASE=1.1`.
+The old releases' sign-off runs F12, F13 and F16 stand as recorded. A rerun
+of their sign-off at their own commits is not offered, because the locked
+limits and testbench have changed since each was signed off, and a
+worktree under `build/` has no lock beside it.
 
 What is still open or weak:
 
@@ -71,18 +80,22 @@ What is still open or weak:
   fakeram views charge clock energy on every edge whatever `ce_in` is, so
   the saving of the gated SRAM clocks would be smaller with a production
   SRAM's view.
-- R26 leaves two gcell edges over the global route's derated capacity by one
-  track each, at the staging columns' pin edge and in the staging channel.
-  All have free tracks and detailed routing ends with no violation, but the
-  plan asks for no overflow, which R16 and R22 met.
+- The flow repairs the input ports' hold against the routed tree only at
+  the hold ECO, because the clock tree and global route stages keep the
+  reference register that the clock tree stage chose. On R29 the ECO added
+  1,901 hold buffers on the routed database, most at the `pld_` boundary
+  flops, whose hold missed at FF in run F18, and some on the fanout of
+  `pkt_tready` and `dma_ready`, and the worst setup path (`pkt_tready` to
+  `pkt_tdata`) passes some of them. The layer RC correlation leaves out the
+  425 of its 1,000 paths that pass the ECO's changes, and lists them.
 - The stage margins leave out, at placement and at the clock tree, the ends
   whose paths the global route's hold repair pads later; those ends are
   judged where they are padded (`runs/rc_correlation.rst`, section 11). The
-  clock tree's and the global route's setup margins stay above what the
-  other ends need.
-- The placed design's worst clocked slack, -94.7 ps at the path banks'
-  addresses from the cut destination, is 189.7 ps below the placement margin,
-  which the clock tree's repair recovers.
+  clock tree's and the global route's setup margins stay well above what
+  the other ends need (255 and 80 ps against 63 and 13 on R29).
+- The placed design's worst clocked slack, +0.3 ps at `u_wr.queue_state`
+  from `u_gather.packets`, is 94.7 ps below the placement margin, which the
+  clock tree's repair recovers.
 - A return one beat short leaves the block waiting for the missing beat
   until a core reset; the testbench injects faults on two requests only,
   with no stall on `pld_tvalid`.
@@ -92,10 +105,38 @@ What is still open or weak:
 ## Targets and results
 
 The table compares each target of the specification with the measurement of
-release 1.2. Sign-off figures are from the release run F16 on layout R26
-(commit 80c7656 for the layout, 5334a69 for the clone); run F15 wrote them to
-`runs/signoff.csv` in the work tree, and F16's record check found them
+release 1.3. Sign-off figures are from the release run F20 on layout R29
+(commit 0b0e596 for the layout, ee83528 for the clone); run F19 wrote them to
+`runs/signoff.csv` in the work tree, and F20's record check found them
 within their tolerances.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | met, worst setup slack +105.8 ps (`func`, SS) | F20 |
+| Hold, 8 ps uncertainty | met at every corner | met, worst hold slack +7.8 ps (FF) | F20 |
+| Packet rate, 256-byte bodies | 5 cycles, the largest figure of any run | 5.000 cycles (workload; one queue of one-packet messages) | F20, bench `test=workload`, `test=rate` step 31 |
+| Packet rate, long and short packets in turn | one beat a cycle | 3.500 cycles a packet for 5- and 2-beat packets, on one queue and on two (release 1.2: 7.000 and 4.500) | bench `test=rate` steps 32, 33 |
+| Send to first header, idle block | 10 cycles, the largest of any run | 9 cycles, also with 40 SGE writes behind the send (release 1.2: 48) | F20, bench `test=latency` step 6 |
+| APB access cut by a reset of one domain | applied once or not at all, port never hangs | every split capture passes (release 1.2's RTL: 25 of 40 runs fail) | `make check-apb-split` |
+| Workload power at TT | at most 80.0 mW | 53.91 mW (release 1.2: 53.51), an estimate for the SRAMs | F20 |
+| Standard-cell power, own split | at most 23.5 mW | 21.32 mW (release 1.2: 20.91) | `make power-reports`, F20 |
+| Cell area | at most 15,537 um2 (release 1.1) | 15,297 um2 (release 1.2: 15,063) | F20 |
+| Drop-in for release 1.2 | same ports, pins, pin order, outline | frozen check: 0 changes in each against release 1.2's final DEF; pins and macros equal to the placement file; LEF abstract and M7 stripes equal to release 1.2's | F20, `make check-fixed-placement`, `make handoff` |
+| SRAM clocks gated | every macro clocked only when accessed | 9,012 edges for 9,012 accesses on the workload | `make power-reports`, F20 |
+| SLVT share of cells | at most 32% | 11.2% | `make checks`, R29 |
+| Outline, die area | 3:2, 47% starting; at most 60,000 um2 | release 1.1's die, 199.152 x 298.62 um, 59,471 um2 | F20 |
+| Signal layers, M7 third kept free | M1 to M7, a third of the M7 tracks | M2 to M7; 1,038 of 3,112 tracks reserved and free | `make checks`, R29 |
+| Global-route overflow | none | none | R29 |
+| Static IR drop, port skew, clock slew | 2%; sign-off limits | 0.75% (5.3 mV); 32.9 ps skew at the port registers, 42.1 ps slew | F20 |
+| DRC, LVS, router violations | none | none | F20 |
+| Layer RC correlation at global route | 5% mean, 10% at P95 | 1.30% and 2.15% (arrival), 1.41% and 2.86% (data delay), over the 575 paths that the hold ECO left unchanged | `make correlation`, F20 |
+| Stage margins | cover the slack change to sign-off | placement 95, clock tree 255, global route 80 ps against 72, 63 and 13 measured with the hold-padded ends apart; hold 14 and 8 ps against 8 and 4 | `make correlation`, F20 |
+| Scan | 16 balanced chains | 6 of 1,386 and 10 of 1,385 flops, all shifted | `make checks`, R29 |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | 93% (28) and 100% (20); 100% lines and branches | F20 |
+| Hand-off views | Liberty port timing within a few ps of the block | 5,638 arcs a corner within 1.00 ps at SS, TT and FF; SDC slacks within 0.009 ps | `make handoff`, R29 with F19's parasitics |
+
+Release 1.2's figures, from run F16 on layout R26 (commit 80c7656 for the
+layout, 5334a69 for the clone), follow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -177,7 +218,8 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, checks that the committed test cases
 are what the model writes, runs the sign-off command's function checks (lock,
-design, bench, coverage and mutants), synthesizes, places the design through
+design, bench, coverage and mutants), runs the directed test of the APB
+crossing at a reset of one domain, synthesizes, places the design through
 detailed placement, compares its pins and macros with release 1.1's, judges
 the placed setup against the placement margin, proves the placed netlist
 equal to the RTL, runs the sign-off command's early constraint check on the
@@ -195,16 +237,16 @@ Other targets:
 | `make place` | floorplan, power grid, scan and placement into `build/pnr/` |
 | `make route`, `make final` | clock tree, routing, the hold ECO on the routed layout, final DEF and GDS |
 | `make picture-floorplan` | the README's picture from `FLOORPLAN_DEF` (the final DEF by default), never starting the layout |
-| `make checks` | the project's own checks beside the sign-off command |
+| `make checks` | the project's own checks beside the sign-off command, `make check-apb-split` among them |
 | `make correlation` | layer RC and stage-margin correlation of a routed run against its sign-off |
 | `make placed-timing` | the placed design's setup against the placement margin |
 | `make power-reports` | power by class, the `clk` tree's load and each SRAM's clock edges, from a sign-off run's power check |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, technology set-up) and their checks, the LEF's pins against release 1.1's among them |
 | `make fixed-placement`, `make check-fixed-placement` | the pin and macro placement file from release 1.1's final DEF, and a DEF's pins and macros against it |
-| `make release-layout RELEASE=1.0` or `1.1` | an old release's layout at its own commit, compared with its record |
+| `make release-layout RELEASE=1.0`, `1.1` or `1.2` | an old release's layout at its own commit, compared with its record |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
 | `make signoff-main` | the mainline's whole sign-off, own checks, floorplan check, correlation and power split |
-| `make signoff` | release 1.1's layout at its commit, then everything from a clean checkout to GDS and sign-off for release 1.2 |
+| `make signoff` | release 1.2's layout at its commit, then everything from a clean checkout to GDS and sign-off for release 1.3 |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files by `make signoff`.
