@@ -63,6 +63,10 @@ between headers, from ``make sim``.
          beside one-packet messages of 1 to 60 bytes
    ====  ================================================  =========  =========  =====
 
+Each window skips the first 10 headers. A scratch case like step 32 whose
+window skipped only 4 read 3.550 cycles a packet over 20 packets, one
+bubble while the output fills, and 3.500 with a skip of 10 and 40 packets.
+
 The sign-off fault ``tests/faults/next_message_through_state_word.patch``
 takes the pending send through the state word again. On the bench it gave
 9.000 cycles a packet in the rate run, which then fails.

@@ -43,8 +43,9 @@ Four releases exist, each at the commit named below.
 
 Release 1.3 mends three faults of release 1.2's RTL and is a new layout, a
 drop-in replacement for release 1.2. A queue's next message is now cut from
-registers when the queue is served alone, and a packet alone in flight is
-chained in the cycle after its path is chosen and its SGE walk ends, so one
+registers when the queue is served alone, and the next packet of a queue
+whose packet is alone in flight is cut in the cycle after that packet's path
+is chosen and its SGE walk ends, so one
 queue of one-packet messages, and 5- and 2-beat packets in turn on one queue
 or two, keep the packet rate. Cuts no longer wait for SGE writes taken after
 their send, so a send followed by a burst of writes keeps the first-header
@@ -96,6 +97,10 @@ What is still open or weak:
 - The placed design's worst clocked slack, +0.3 ps at `u_wr.queue_state`
   from `u_gather.packets`, is 94.7 ps below the placement margin, which the
   clock tree's repair recovers.
+- On one queue of 5- and 2-beat packets in turn, a rate window that starts
+  at the fifth header read 3.55 cycles a packet in a scratch case (one
+  bubble while the output fills); the rate run measures from the eleventh
+  header, where it reads 3.500.
 - A return one beat short leaves the block waiting for the missing beat
   until a core reset; the testbench injects faults on two requests only,
   with no stall on `pld_tvalid`.
