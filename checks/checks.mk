@@ -9,12 +9,12 @@ CHECK_THREADS ?= 2
 CHECK_LEFS    := $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 SRAM_MODELS   := $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: checks check-scan check-xreset check-apb-split check-m7 check-m7-fixture check-vt check-clock
+.PHONY: checks check-scan check-xreset check-apb-split check-apb-split-5ns check-m7 check-m7-fixture check-vt check-clock
 
 # Every check runs even after another has failed
 checks:
 	@failed=""; \
-	for check in check-scan check-xreset check-apb-split check-m7 check-m7-fixture check-vt check-clock; do \
+	for check in check-scan check-xreset check-apb-split check-apb-split-5ns check-m7 check-m7-fixture check-vt check-clock; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -88,6 +88,11 @@ check-apb-split:
 	  grep -q "^APB-SPLIT PASS" $(APB_SPLIT_DIR)/sim.log && [ $$simulated -eq 0 ] \
 	    || { grep -q "^APB-SPLIT " $(APB_SPLIT_DIR)/sim.log || tail -n 20 $(APB_SPLIT_DIR)/sim.log; \
 	         echo "FAIL  APB crossing at a one-domain reset, log in $(APB_SPLIT_DIR)/sim.log"; exit 1; }
+
+# The same at a pclk of 5 ns
+check-apb-split-5ns:
+	@$(MAKE) --no-print-directory check-apb-split APB_SPLIT_DIR=$(CHECK_DIR)/apb_split_5ns \
+	  APB_SPLIT_FLAGS="$(APB_SPLIT_FLAGS) +pclk_ps=5000"
 
 # ----------------------------------------------------------------------------
 # M7 tracks left free for the chip

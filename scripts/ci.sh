@@ -32,6 +32,7 @@ step cases-unchanged   make --no-print-directory cases-check
 # Function
 step signoff-function  signoff run signoff/picabo_txs.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff-function"
 step apb-split         make --no-print-directory check-apb-split
+step apb-split-5ns     make --no-print-directory check-apb-split-5ns
 
 # Flow through placement
 step synthesis         make --no-print-directory synth

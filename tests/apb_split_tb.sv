@@ -120,16 +120,20 @@ module apb_split_tb;
   localparam realtime CLK_HIGH    = 0.455;
   localparam realtime CLK_LOW     = 0.454;
   localparam realtime CLK_PERIOD  = CLK_HIGH + CLK_LOW;
-  localparam realtime PCLK_PERIOD = 2.5;
   localparam realtime PCLK_PHASE  = 0.137;
-  localparam realtime RUN_ALIGN   = 2272.5;
   localparam realtime DRIVE       = 0.3;
   localparam realtime LEAD        = 0.003;
+  localparam realtime CORE_HOLD   = 30.0;
   localparam int      BOUND       = 200;
   localparam int      GROUPS      = 7;
+  localparam int      CASES       = 4;
 
   localparam int CORE = 0;
   localparam int APB  = 1;
+
+  // Cases and the domain whose flops each one splits
+  string case_names  [CASES] = '{"core", "apb", "again read", "again write"};
+  int    case_domain [CASES] = '{CORE, APB, APB, APB};
 
   logic        clk  = 1'b0;
   logic        pclk = 1'b0;
@@ -183,8 +187,18 @@ module apb_split_tb;
   );
 
   // Clocks
-  // Both periods are whole picoseconds, so their phase repeats every
-  // RUN_ALIGN (2,500 clk and 909 pclk periods) and each run starts there.
+  // pclk runs at 2.5 ns unless +pclk_ps=N sets its period. Both periods are
+  // whole picoseconds, so their phase repeats every 909 pclk periods
+  // (run_align) and each run starts there.
+  function automatic int plusarg_pclk_ps();
+    int value;
+    if (!$value$plusargs("pclk_ps=%d", value)) value = 2500;
+    return value;
+  endfunction
+
+  realtime pclk_period = plusarg_pclk_ps() / 1000.0;
+  realtime run_align   = 909 * plusarg_pclk_ps() / 1000.0;
+
   initial begin
     forever begin
       #CLK_HIGH clk = 1'b1;
@@ -196,8 +210,8 @@ module apb_split_tb;
     #PCLK_PHASE;
     forever begin
       pclk = 1'b1;
-      #(PCLK_PERIOD / 2) pclk = 1'b0;
-      #(PCLK_PERIOD / 2);
+      #(pclk_period / 2) pclk = 1'b0;
+      #(pclk_period / 2);
     end
   end
 
@@ -206,6 +220,11 @@ module apb_split_tb;
 
   always @(posedge clk)  clk_edge_at  = $realtime;
   always @(posedge pclk) pclk_edge_at = $realtime;
+
+  // First edge after a time, on the grid of a past edge
+  function automatic realtime next_edge(realtime past, realtime period, realtime after);
+    return past + period * ($floor((after - past) / period) + 1);
+  endfunction
 
   // ==========================================================================
   // Split groups
@@ -351,6 +370,7 @@ module apb_split_tb;
     logic        write;
     logic [11:0] addr;
     logic [31:0] wdata;
+    realtime     at;
     bit          done;
     int          cycles;
     logic        slverr;
@@ -366,12 +386,13 @@ module apb_split_tb;
                         output int index);
     issued_t item;
 
-    item = '{role, write, addr, write ? wdata : 32'd0, 1'b0, 0, 1'bx, 'x};
+    item = '{role, write, addr, write ? wdata : 32'd0, 0.0, 1'b0, 0, 1'bx, 'x};
     index = issued.size();
     issued.push_back(item);
 
     @(posedge pclk);
     #DRIVE;
+    issued[index].at = $realtime;
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -398,10 +419,19 @@ module apb_split_tb;
     penable = 1'b0;
   endtask
 
+  // Edge that sampled the last access phase after its setup phase
+  realtime access_at  = 0.0;
+  bit      setup_last = 1'b0;
+
+  always @(posedge pclk) begin
+    if (psel === 1'b1 && penable === 1'b1 && setup_last) access_at = $realtime;
+    setup_last = psel === 1'b1 && penable === 1'b0;
+  end
+
   // Completion within the bound, with read data unless an error is allowed
   task automatic expect_done(int index, bit error_allowed);
     issued_t item = issued[index];
-    string   name = $sformatf("%s 0x%03h", item.write ? "write" : "read", item.addr);
+    string   name = $sformatf("%s %s 0x%03h", item.role, item.write ? "write" : "read", item.addr);
 
     if (!item.done) begin
       failures.push_back($sformatf("%s: no apb_pready within %0d pclk cycles", name, BOUND));
@@ -422,8 +452,8 @@ module apb_split_tb;
   task automatic start_run();
     longint step;
 
-    step = longint'($realtime / RUN_ALIGN) + 1;
-    #(step * RUN_ALIGN - $realtime);
+    step = longint'($realtime / run_align) + 1;
+    #(step * run_align - $realtime);
     issued.delete();
     failures.delete();
     u_seen.applied.delete();
@@ -446,10 +476,11 @@ module apb_split_tb;
   endtask
 
   // The window's edge is the one after the captured term rises in the
-  // domain's own clock. Terms are read in both copies between the two
-  // resets, the groups just after the edge.
-  task automatic window(int domain, logic [GROUPS-1:0] mask, output logic [GROUPS-1:0] differ,
-                        output realtime edge_at);
+  // domain's own clock, or with again set the one after p_core_rst falls.
+  // Terms are read in both copies between the two resets, the groups just
+  // after the edge.
+  task automatic window(int domain, bit again, logic [GROUPS-1:0] mask,
+                        output logic [GROUPS-1:0] differ, output realtime edge_at);
     realtime clock_at;
     realtime other_at;
     logic [2:0] terms_differ;
@@ -461,19 +492,26 @@ module apb_split_tb;
 
     fork : watch
       begin
-        if (domain == CORE) wait (u_seen.u_apb.c_start === 1'b1);
-        else                wait (u_seen.u_apb.done_ok === 1'b1);
+        if (again) begin
+          wait (u_seen.u_apb.p_core_rst === 1'b1);
+          wait (u_seen.u_apb.p_core_rst === 1'b0);
+        end else if (domain == CORE) begin
+          wait (u_seen.u_apb.c_start === 1'b1);
+        end else begin
+          wait (u_seen.u_apb.done_ok === 1'b1);
+        end
       end
       begin
         repeat (BOUND) @(posedge pclk);
-        failures.push_back($sformatf("%s never rose", domain == CORE ? "c_start" : "done_ok"));
+        failures.push_back(again ? $sformatf("p_core_rst did not fall within %0d pclk cycles", BOUND)
+                                 : $sformatf("%s never rose", domain == CORE ? "c_start" : "done_ok"));
       end
     join_any
     disable watch;
     if (failures.size() != 0) return;
 
     clock_at = domain == CORE ? clk_edge_at : pclk_edge_at;
-    edge_at  = clock_at + (domain == CORE ? CLK_PERIOD : PCLK_PERIOD);
+    edge_at  = clock_at + (domain == CORE ? CLK_PERIOD : pclk_period);
     #(edge_at - LEAD - $realtime);
     if (domain == CORE) presetn_seen = 1'b0;
     else                rst_n_seen   = 1'b0;
@@ -482,6 +520,10 @@ module apb_split_tb;
     terms_seen   = domain == CORE ? core_terms(1'b0) : apb_terms(1'b0);
     terms_late   = domain == CORE ? core_terms(1'b1) : apb_terms(1'b1);
     terms_differ = terms_seen ^ terms_late;
+    if (again && !(u_seen.u_apb.p_core_rst === 1'b1 && u_late.u_apb.p_core_rst === 1'b0)) begin
+      failures.push_back($sformatf("p_core_rst %b seen and %b late just before %0.3f ns, not 1 and 0",
+                                   u_seen.u_apb.p_core_rst, u_late.u_apb.p_core_rst, edge_at));
+    end
 
     #0.002;
     differ = domain == CORE ? core_differ() : apb_differ();
@@ -515,7 +557,7 @@ module apb_split_tb;
     fork
       access("cut", 1'b1, 12'h028, 32'h1357_9bdf, cut);
       begin
-        window(CORE, mask, differ, edge_at);
+        window(CORE, 1'b0, mask, differ, edge_at);
         abandon = 1'b1;
       end
     join
@@ -551,8 +593,76 @@ module apb_split_tb;
 
     fork
       access("cut", 1'b0, 12'h024, 32'd0, cut);
-      window(APB, mask, differ, edge_at);
+      window(APB, 1'b0, mask, differ, edge_at);
     join
+
+    repeat (16) @(posedge clk);
+    #0.2;
+    rst_n_seen = 1'b1;
+    rst_n_late = 1'b1;
+    released   = $realtime;
+    repeat (12) @(posedge pclk);
+
+    access("later", 1'b0, 12'h000, 32'd0, later[0]);
+    access("later", 1'b1, 12'h03c, 32'h2468_ace0, later[1]);
+    access("later", 1'b0, 12'h03c, 32'd0, later[2]);
+
+    repeat (8) @(posedge pclk);
+    expect_done(first, 1'b0);
+    expect_done(cut, 1'b1);
+    foreach (later[item]) expect_done(later[item], 1'b0);
+    check_applied(released);
+  endtask
+
+  // Core reset again: rst_n falls in the pclk cycle after p_core_rst falls
+  // at edge E, as an access phase is sampled at E
+  task automatic run_again(logic write, logic [GROUPS-1:0] mask,
+                           output logic [GROUPS-1:0] differ, output realtime edge_at);
+    int      first;
+    int      cut;
+    int      later [3];
+    realtime rise_at;
+    realtime free_at;
+    realtime expected_at;
+    realtime released;
+
+    start_run();
+    access("first", 1'b0, 12'h004, 32'd0, first);
+
+    // First core reset
+    repeat (4) @(posedge pclk);
+    @(posedge clk);
+    #0.2;
+    rst_n_seen = 1'b0;
+    rst_n_late = 1'b0;
+
+    // The cut access must start before edge E - 2, which can come before
+    // rst_n rises, so E is predicted here from the clock phases. The window
+    // finds the true E in the seen copy, and the access phase is checked
+    // against it.
+    rise_at     = $realtime + CORE_HOLD;
+    free_at     = next_edge(clk_edge_at, CLK_PERIOD, rise_at) + CLK_PERIOD;
+    expected_at = next_edge(pclk_edge_at, pclk_period, free_at) + pclk_period;
+
+    fork
+      begin
+        #(rise_at - $realtime);
+        rst_n_seen = 1'b1;
+        rst_n_late = 1'b1;
+      end
+      begin
+        #(expected_at - 2.5 * pclk_period - $realtime);
+        access("cut", write, write ? 12'h028 : 12'h004, 32'h1357_9bdf, cut);
+      end
+      window(APB, 1'b1, mask, differ, edge_at);
+    join
+
+    // Access phase at E
+    if (edge_at != 0.0 && (access_at < edge_at - pclk_period - 0.001
+                           || access_at > edge_at - pclk_period + 0.001)) begin
+      failures.push_back($sformatf("access phase at %0.3f ns, not a cycle before the edge at %0.3f ns",
+                                   access_at, edge_at));
+    end
 
     repeat (16) @(posedge clk);
     #0.2;
@@ -574,28 +684,32 @@ module apb_split_tb;
 
   // Every applied access was issued, none twice, and the cut one never
   // after the reset is released. Every completed access was applied once.
+  // An applied access belongs to the last like one issued before it, because
+  // two reads of one address cannot be told apart otherwise.
   task automatic check_applied(realtime released);
     int count [$];
 
     foreach (issued[index]) count.push_back(0);
 
     foreach (u_seen.applied[entry]) begin
-      access_t given   = u_seen.applied[entry];
-      bit      matched = 1'b0;
+      access_t given = u_seen.applied[entry];
+      int      owner = -1;
 
       foreach (issued[index]) begin
         if (given.write === issued[index].write && given.addr === issued[index].addr
-            && (!given.write || given.wdata === issued[index].wdata)) begin
-          matched = 1'b1;
-          count[index]++;
-          if (issued[index].role == "cut" && given.at > released) begin
-            failures.push_back($sformatf("the cut access was applied at %0.3f ns, after the reset",
-                                         given.at));
-          end
+            && (!given.write || given.wdata === issued[index].wdata)
+            && issued[index].at < given.at) begin
+          owner = index;
         end
       end
 
-      if (!matched) begin
+      if (owner >= 0) begin
+        count[owner]++;
+        if (issued[owner].role == "cut" && given.at > released) begin
+          failures.push_back($sformatf("the cut access was applied at %0.3f ns, after the reset",
+                                       given.at));
+        end
+      end else begin
         failures.push_back($sformatf("applied at %0.3f ns and never issued: %s 0x%03h data 0x%08h",
                                      given.at, given.write ? "write" : "read",
                                      given.addr, given.wdata));
@@ -625,41 +739,51 @@ module apb_split_tb;
   int run_failed = 0;
   int forced_total = 0;
 
-  task automatic report(int domain, logic [GROUPS-1:0] mask, realtime edge_at);
+  task automatic run_case(int index, logic [GROUPS-1:0] mask, output logic [GROUPS-1:0] differ,
+                          output realtime edge_at);
+    case (index)
+      0: run_core(mask, differ, edge_at);
+      1: run_apb(mask, differ, edge_at);
+      2: run_again(1'b0, mask, differ, edge_at);
+      3: run_again(1'b1, mask, differ, edge_at);
+    endcase
+  endtask
+
+  task automatic report(int index, logic [GROUPS-1:0] mask, realtime edge_at);
     run_total++;
     if (mask != 0) forced_total++;
     if (failures.size() != 0) run_failed++;
-    $display("%4d  %s  %10.3f  %s  %3d  %s", run_total, padded(domain == CORE ? "core" : "apb", 4),
-             edge_at, padded(group_list(domain, mask), 46), cut_applied,
+    $display("%4d  %s  %10.3f  %s  %3d  %s", run_total, padded(case_names[index], 11),
+             edge_at, padded(group_list(case_domain[index], mask), 46), cut_applied,
              failures.size() == 0 ? "pass" : "FAIL");
-    foreach (failures[index]) $display("%24s%s", "", failures[index]);
+    foreach (failures[line]) $display("%31s%s", "", failures[line]);
   endtask
 
   initial begin
     logic [GROUPS-1:0] differ;
     logic [GROUPS-1:0] probe;
     realtime           edge_at;
+    int                domain;
 
-    $display(" run  case   edge (ns)  %s  cut  result", padded("late groups", 46));
+    $display(" run  %s   edge (ns)  %s  cut  result", padded("case", 11), padded("late groups", 46));
 
-    for (int domain = CORE; domain <= APB; domain++) begin
-      if (domain == CORE) run_core('0, probe, edge_at);
-      else                run_apb('0, probe, edge_at);
-      report(domain, '0, edge_at);
+    for (int index = 0; index < CASES; index++) begin
+      domain = case_domain[index];
+      run_case(index, '0, probe, edge_at);
+      report(index, '0, edge_at);
       for (int term = 0; term < term_count[domain]; term++) begin
-        $display("%24s%s: %b with the reset seen, %b with it late", "",
+        $display("%31s%s: %b with the reset seen, %b with it late", "",
                  term_names[domain][term], terms_seen[term], terms_late[term]);
       end
-      $display("%24sgroups that differ: %s", "", group_list(domain, probe));
+      $display("%31sgroups that differ: %s", "", group_list(domain, probe));
 
       for (int mask = 1; mask < (1 << group_count[domain]); mask++) begin
         if ((mask & ~probe) != 0) continue;
-        if (domain == CORE) run_core(mask, differ, edge_at);
-        else                run_apb(mask, differ, edge_at);
+        run_case(index, mask, differ, edge_at);
         if (differ != probe) begin
           failures.push_back($sformatf("groups that differ changed to %s", group_list(domain, differ)));
         end
-        report(domain, mask, edge_at);
+        report(index, mask, edge_at);
       end
     end
 
