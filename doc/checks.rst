@@ -38,32 +38,34 @@ Design Review that sets its limit.
 
 .. table::
 
-   ====================  ======================================================  =============================================
-   Target                Holds the design to                                     Limit from
-   ====================  ======================================================  =============================================
-   ``check-scan``        each of the 16 chains shifts a pattern from             Block Specification, section 4.3;
-                         ``scan_in`` to ``scan_out`` in exactly its length in    Interface, section 9.4
-                         tester cycles, with the polarity that its flops and
-                         inverters give
-   ``check-xreset``      no control output is unknown from the fourth edge       Interface, sections 9.2 and 9.3;
-                         after both resets are asserted until 400 idle core      Block Specification, section 4.2
-                         cycles after their release
-   ``check-apb-split``   an APB access cut by a reset of one domain alone is     Interface, sections 9.2 and 9.3
-                         applied at most once and only as issued, ends with
-                         ``apb_pslverr`` or its full read data, and later
-                         accesses complete within 200 ``pclk`` cycles, for
-                         every split of the flops that capture the reset at
-                         its edge
-   ``check-m7``          at least a third of the M7 tracks over the die are      Block Specification, section 8;
-                         free of every shape of the block, and as many of the    Design Review, finding R10
-                         tracks under the reserving routing blockages
-   ``check-m7-fixture``  the M7 check still refuses a strap in the reserved      ``tests/cases/m7_strap.def``
-                         tracks
-   ``check-vt``          SLVT cells are at most 32% of the standard cells        Block Specification, section 2
-   ``check-clock``       a clock tree is built, and reports the insertion        Block Specification, section 4.1
-                         delay (least, mean and largest) and skew at the
-                         registers and macros of each clock
-   ====================  ======================================================  =============================================
+   ========================  ======================================================  =============================================
+   Target                    Holds the design to                                     Limit from
+   ========================  ======================================================  =============================================
+   ``check-scan``            each of the 16 chains shifts a pattern from             Block Specification, section 4.3;
+                             ``scan_in`` to ``scan_out`` in exactly its length in    Interface, section 9.4
+                             tester cycles, with the polarity that its flops and
+                             inverters give
+   ``check-xreset``          no control output is unknown from the fourth edge       Interface, sections 9.2 and 9.3;
+                             after both resets are asserted until 400 idle core      Block Specification, section 4.2
+                             cycles after their release
+   ``check-apb-split``       an APB access cut by a reset of one domain alone, or    Interface, sections 9.2 and 9.3
+                             by a core reset that asserts again in the ``pclk``
+                             cycle after its release, is applied at most once and
+                             only as issued, ends with ``apb_pslverr`` or its full
+                             read data, and later accesses complete within 200
+                             ``pclk`` cycles, for every split of the flops that
+                             capture the reset at its edge
+   ``check-apb-split-5ns``   the same at a ``pclk`` period of 5 ns                   Interface, sections 9.2 and 9.3
+   ``check-m7``              at least a third of the M7 tracks over the die are      Block Specification, section 8;
+                             free of every shape of the block, and as many of the    Design Review, finding R10
+                             tracks under the reserving routing blockages
+   ``check-m7-fixture``      the M7 check still refuses a strap in the reserved      ``tests/cases/m7_strap.def``
+                             tracks
+   ``check-vt``              SLVT cells are at most 32% of the standard cells        Block Specification, section 2
+   ``check-clock``           a clock tree is built, and reports the insertion        Block Specification, section 4.1
+                             delay (least, mean and largest) and skew at the
+                             registers and macros of each clock
+   ========================  ======================================================  =============================================
 
 3. Inputs
 =========
@@ -178,8 +180,10 @@ synchronizers and a stand-in for ``txs_cfg``. The stand-in answers each
 ``creq_pulse`` one ``clk`` cycle later, unless ``rst`` is asserted, with read
 data made from the address (``{4'hc, addr, 4'h3, addr}``) and no error, and
 it logs every access that it is given. ``+drop_answer=N`` makes it leave the
-Nth access unanswered. ``clk`` runs at 909 ps and ``pclk`` at 2.5 ns. Their
-phase repeats every 2,272.5 ns, and each run starts there by resetting both
+Nth access unanswered. ``clk`` runs at 909 ps and ``pclk`` at 2.5 ns, or at
+the period in picoseconds that ``+pclk_ps=N`` gives (5,000 for the 5 ns of
+the ``func`` mode). Their phase repeats every 909 ``pclk`` periods
+(2,272.5 ns at 2.5 ns), and each run starts there by resetting both
 domains.
 
 A synchronizer output that asserts asynchronously can reach the flops of
@@ -191,7 +195,7 @@ terms that the flops capture are read in both copies, and 1 ps after the
 edge the flops of every term that differs are compared. The groups of a
 split are forced to the late copy's values in the seen copy for 1 ps and
 then released, so that they run on from there. Only the seen copy is
-checked. The two cases are given in the table below.
+checked. The cases are given in the table below.
 
 .. table::
 
@@ -205,6 +209,11 @@ checked. The two cases are given in the table below.
                         ``done_ok`` rises for a read of     ``done_error``,         half of ``rdata_q``,
                         0x024                               ``launch``              ``hold_write``, ``hold_addr``,
                                                                                     ``hold_wdata``
+   again   ``rst_n``    the ``pclk`` edge after the one     as in the APB case      as in the APB case
+                        (E) at which ``p_core_rst`` falls
+                        after a core reset, for a read of
+                        0x004 or a write of 0x028 whose
+                        access phase is sampled at E
    ======  ===========  ==================================  ======================  ==================================
 
 Flops that the synchronizer output resets (``c_live``, ``c_ack``,
@@ -218,16 +227,34 @@ Each run makes one access before the cut one (a read of 0x004 in the core
 case, a write of 0x010 in the APB case). The master drops the cut write
 when ``presetn`` falls. The reset is held for 20 ``pclk`` or 16 ``clk``
 cycles, and a read of 0x000, a write of 0x03c and a read of 0x03c follow
-its release. A run fails when any of the following is seen:
+its release.
+
+The again case also reads 0x004 first, so ``apb_prdata`` already holds the
+data that the cut read should return, and only the stand-in's log can show
+a cut read that completed without reaching it. ``rst_n`` is then held low
+for 30 ns. The core reset synchronizer releases at a ``clk`` edge, and
+``p_core_rst`` falls at the second ``pclk`` edge after it, edge E. The bench
+predicts E from the clock phases to start the cut access in time, and the
+window finds E in the seen copy. ``rst_n`` falls again at the window's edge,
+E + 1, and is held for 16 ``clk`` cycles. The case runs once with a cut
+read and once with a cut write.
+
+The stand-in cannot tell two reads of one address apart, so an access that
+it is given counts for the last access issued before it with the same
+direction, address and write data. A run fails when any of the following
+is seen:
 
 * an access other than the cut one gets no ``apb_pready`` within 200
   ``pclk`` cycles, ends with ``apb_pslverr``, or reads other data than the
   stand-in gave
 * the cut read ends without ``apb_pslverr`` and with other data
 * the stand-in is given an access that was never issued, or one access
-  twice, or the cut write after ``presetn`` rose
+  twice, or the cut access after the reset was released
 * a completed access never reached the stand-in
 * an edge of the other clock lies within 3 ps of the window's edge
+* in the again case, ``p_core_rst`` does not fall within 200 ``pclk``
+  cycles, the cut access phase is not sampled at E, or just before E + 1
+  ``p_core_rst`` is not asserted in the seen copy alone
 
 The bench prints ``APB-SPLIT PASS`` only when every run passes.
 
@@ -354,46 +381,80 @@ Each check was also seen to fail on a bad input, as below.
 The M7 check reads the final DEF, so its count takes in the signal wiring
 too.
 
-``check-apb-split`` came after R26 and reads the RTL alone. It was run with
-``BUILD=build/h-apb`` on the RTL of commit ``5644f05``, on ``txs_apb.sv`` of
-commit ``0c35f43`` given by ``APB_SPLIT_RTL``, and on the bad inputs below.
-The make target took under 2 s each time.
+``check-apb-split`` came after R26 and reads the RTL alone. Its again case
+came after release 1.3, whose ``txs_apb.sv`` (commit ``99d3c0d``, unchanged
+since commit ``5644f05``) took ``p_core_rst`` into ``done_error`` directly,
+so that a core reset asserted again in the cycle after its release reached
+``ready_q``, ``error_q`` and ``rdata_q`` between two edges. The bench with
+all its cases was run with ``BUILD`` set to a folder of its own on the
+present RTL, whose ``done_error`` reads flops alone, on ``txs_apb.sv`` of
+commits ``99d3c0d`` and ``0c35f43`` given by ``APB_SPLIT_RTL``, and on the
+bad inputs below. The make target and each simulation of a copy of the
+bench took under 0.2 s.
 
 .. table::
 
-   ======================================  =======  ==================================================
-   Input                                   Result   Printed
-   ======================================  =======  ==================================================
-   RTL of ``5644f05``                      pass     2 runs, no split: ``c_start`` is 1 and
-                                                    ``done_ok`` 1 in both copies, and the cut write
-                                                    reached the stand-in once, while ``presetn``
-                                                    was low
-   ``txs_apb.sv`` of ``0c35f43``           fail     25 of 40 runs; ``c_start`` 0 seen and 1 late,
-                                                    ``done_error`` 1 seen and 0 late
-   the same, splits with ``c_busy`` late   fail     8 runs: the three later accesses get no
-   and ``creq_pulse`` seen                          ``apb_pready`` within 200 ``pclk`` cycles
-   the same, splits with ``creq_pulse``    fail     14 runs: the first read is given twice, or an
-   late and part of ``creq_*`` seen                 access never issued is given, such as a write
-                                                    of 0x13579bdf to 0x004
-   the same, splits with ``error_q``       fail     3 runs: the read of 0x024 ends without
-   late and part of ``rdata_q`` seen                ``apb_pslverr`` and reads 0x00000000,
-                                                    0xc0240000 or 0x00003024 for 0xc0243024
-   RTL of ``5644f05`` with                 fail     the core case's later accesses get no
-   ``APB_SPLIT_FLAGS=+drop_answer=2``               ``apb_pready`` within 200 ``pclk`` cycles
-   a copy of the bench that forces         fail     the same
-   ``creq_pulse`` low just after the
-   core case's edge
-   a copy of the bench with ``pclk``       fail     "the window at 2360.219 ns holds an edge of the
-   shifted by 81 to 83 ps                           other clock"
-   ``APB_SPLIT_RTL`` without               fail     the simulator's elaboration error, and no
-   ``txs_sync.sv``                                  verdict
-   ======================================  =======  ==================================================
+   ========================================  =======  ==================================================
+   Input                                     Result   Printed
+   ========================================  =======  ==================================================
+   present RTL                               pass     4 runs, no split: ``c_start`` is 1 and
+                                                      ``done_ok`` 1 in both copies in the first two
+                                                      cases, ``done_error`` 1 in both copies in the
+                                                      again cases, whose cut read and write end with
+                                                      ``apb_pslverr`` and never reach the stand-in
+   the same, ``+pclk_ps=5000``               pass     4 runs, no split
+   ``txs_apb.sv`` of ``99d3c0d``             fail     8 of 34 runs; the core and APB cases pass, and
+                                                      in the again cases ``done_error`` is 1 seen and
+                                                      0 late, so ``ready_q``, ``error_q`` and both
+                                                      halves of ``rdata_q`` differ
+   the same, splits with ``error_q`` late    fail     8 runs: "cut read 0x004 completed and was never
+   and ``ready_q`` seen                               applied", or the same of the cut write of 0x028,
+                                                      and where part of ``rdata_q`` is kept seen also
+                                                      "cut read 0x004: read 0x00000000, not
+                                                      0xc0043004" (or 0xc0040000, 0x00003004)
+   the same, ``+pclk_ps=5000``               fail     the same 8 of 34 runs
+   ``txs_apb.sv`` of ``0c35f43``             fail     33 of 72 runs; in the core and APB cases the
+                                                      same 25 of 40 runs as when the check came (8
+                                                      with ``c_busy`` late and ``creq_pulse`` seen,
+                                                      14 with ``creq_pulse`` late and part of
+                                                      ``creq_*`` seen, 3 with ``error_q`` late and
+                                                      part of ``rdata_q`` seen), and in the again
+                                                      cases the 8 runs of ``99d3c0d``
+   present RTL, ``+drop_answer=2``           fail     the core case's later accesses get no
+                                                      ``apb_pready`` within 200 ``pclk`` cycles
+   a copy of the bench that forces           fail     the same
+   ``creq_pulse`` low just after the core
+   case's edge
+   a copy of the bench with ``pclk``         fail     "the window at 2360.219 ns holds an edge of the
+   shifted by 81 to 83 ps                             other clock"
+   a copy of the bench that waits 310        fail     "the window at 7715.137 ns holds an edge of the
+   more ``pclk`` cycles before the again              other clock", a ``clk`` edge 1 ps after it
+   case's first reset
+   a copy of the bench that starts the cut   fail     "access phase at 6942.637 ns, not a cycle before
+   access one cycle late                              the edge at 6942.637 ns", and on ``99d3c0d``
+                                                      nothing else, because ``done_error`` is then 0
+                                                      in both copies
+   a copy of the bench that starts the cut   fail     "access phase at 6937.637 ns, not a cycle before
+   access one cycle early                             the edge at 6942.637 ns"
+   a copy of the bench with the window's     fail     "access phase at 6940.137 ns, not a cycle before
+   edge at E + 2                                      the edge at 6945.137 ns"
+   a copy of the bench in which the seen     fail     "p_core_rst 0 seen and 0 late just before
+   copy's second ``rst_n`` fall comes                 6942.637 ns, not 1 and 0"
+   with the late copy's, after E + 1
+   a copy of the bench with the first        fail     "p_core_rst did not fall within 200 pclk cycles"
+   core reset held for 600 ns
+   ``APB_SPLIT_RTL`` without                 fail     the simulator's elaboration error, and no
+   ``txs_sync.sv``                                    verdict
+   ========================================  =======  ==================================================
 
 The splits that pass on ``0c35f43`` keep ``c_busy`` and ``creq_pulse``
 seen, or take ``creq_pulse`` late with every ``creq_*`` group, and in the APB
-case keep ``error_q`` seen or take every group late. Only the bench's own
-splits were run. No gate netlist, and no timing of the real capture window,
-was simulated.
+case keep ``error_q`` seen or take every group late. In the again case on
+``99d3c0d`` and ``0c35f43`` every split fails that takes ``error_q`` late and
+keeps ``ready_q`` seen, and every other split passes. ``check-apb-split``
+runs ``pclk`` at 2.5 ns, and ``check-apb-split-5ns`` runs the same bench with
+``+pclk_ps=5000``, which gave the 5 ns rows above. Only the bench's own splits were run. No
+gate netlist, and no timing of the real capture window, was simulated.
 
 6. Floorplan and scan check
 ===========================

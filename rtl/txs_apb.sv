@@ -111,12 +111,15 @@ module txs_apb (
   // An access waits while the previous handshake drains. While the core
   // domain is in reset it ends at once with an error and is never sent.
   // The synchronizer outputs assert asynchronously, so they reach none of
-  // these terms directly: ready_q, rdata_q and hold_* would capture them
-  // apart. A link reset holds p_drain, and the core reset counts once it
-  // has been seen at an edge.
+  // these terms, which read flops alone: ready_q, error_q, rdata_q and
+  // hold_* would otherwise capture a reset that asserts between two edges
+  // apart, also one that asserts again in the cycle after its release. A
+  // link reset holds p_drain. The core reset counts from the edge after
+  // p_core_rst, through p_core_seen, which has a whole pclk cycle to
+  // settle, and until the edge after its release.
   assign launch     = pending & ~p_req & ~p_drain;
   assign done_ok    = pending & p_req & p_ack;
-  assign done_error = pending & p_core_seen & p_core_rst & ~done_ok;
+  assign done_error = pending & p_core_seen & ~done_ok;
 
   always_ff @(posedge pclk) begin
     p_core_seen <= p_core_rst;
