@@ -491,7 +491,8 @@ reset or after a fixed time that covers its longest round trip.
 An APB access made while the core domain is in reset completes with
 ``apb_pslverr`` and has no effect. An access that was in progress when the
 core reset came is either applied once or not at all, and completes with
-``apb_pslverr`` unless its ``apb_pready`` had already risen.
+``apb_pslverr`` unless its ``apb_pready`` rises no later than the first
+rising edge of ``pclk`` after ``rst_n`` falls.
 
 ``pld_tready`` and ``fb_ready`` rise within 4 ``clk`` cycles after ``rst_n``
 rises. ``wr_ready`` stays low until software sets ``CTRL.ENABLE``. An APB
