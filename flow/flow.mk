@@ -208,15 +208,15 @@ check-floorplan: $(PNR_DIR)/placed.def
 SIGNOFF_OUT   ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
-# For now: release 1.2's layout rebuilt at its own commit and compared with
-# its record (release-layout RELEASE=1.2, flow/release.mk), which is where
+# For now: release 1.3's layout rebuilt at its own commit and compared with
+# its record (release-layout RELEASE=1.3, flow/release.mk), which is where
 # the mainline starts and what its frozen check compares with, then the
 # mainline's own sign-off. Each runs even when the other fails, and the
 # target fails if either does. SIGNOFF_FLAGS=--record writes the mainline
 # run's figures to the run record.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory release-layout RELEASE=1.2 || status=1; \
+	$(MAKE) --no-print-directory release-layout RELEASE=1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-main || status=1; \
 	exit $$status
 

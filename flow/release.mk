@@ -2,7 +2,7 @@
 # release.mk -- rebuild of a signed-off release's layout at its own commit
 # ============================================================================
 
-# make release-layout RELEASE=1.0, 1.1 or 1.2 checks out the release's
+# make release-layout RELEASE=1.0, 1.1, 1.2 or 1.3 checks out the release's
 # commit as a detached git worktree in $(BUILD)/release-<RELEASE>, or reuses
 # the worktree that is there once it is seen to be at that commit and
 # unchanged, runs the release's own make targets inside it (so make redoes
@@ -17,12 +17,13 @@
 # clean clone against E1: ECO database and ECO DEF); its targets build R16
 # first, since the ECO starts from R16's routed database. Release 1.2 is
 # layout R26 (Picabo-TXS Release 1.2, section 2: final database and final
-# DEF). The records give
+# DEF). Release 1.3 is layout R29 (Picabo-TXS Release 1.3, section 2: final
+# database and final DEF). The records give
 # the first 12 hex digits of each MD5, and those are compared. Files are
 # named from the worktree's top.
 #
 #  Variable                 Value
-RELEASES                 := 1.0 1.1 1.2
+RELEASES                 := 1.0 1.1 1.2 1.3
 
 RELEASE_1.0_COMMIT       := 0224fedd7bc18c2620f78f7caeb5872f8dd1659a
 RELEASE_1.0_TARGETS      := final
@@ -44,6 +45,13 @@ RELEASE_1.2_DEF          := build/pnr/final.def
 RELEASE_1.2_DEF_MD5      := 5bdd08cacf68
 RELEASE_1.2_ODB          := build/pnr/results/asap7/picabo_txs/base/6_final.odb
 RELEASE_1.2_ODB_MD5      := 7f018ddc3140
+
+RELEASE_1.3_COMMIT       := 99d3c0d148337125054ed0ec879285bacebb4b60
+RELEASE_1.3_TARGETS      := final
+RELEASE_1.3_DEF          := build/pnr/final.def
+RELEASE_1.3_DEF_MD5      := cbe3a7a181d0
+RELEASE_1.3_ODB          := build/pnr/results/asap7/picabo_txs/base/6_final.odb
+RELEASE_1.3_ODB_MD5      := 1409e0e339d0
 
 # The old releases' sign-off is not offered here, only their layouts. A
 # rerun of an old release's sign-off at its own commit would fail the lock

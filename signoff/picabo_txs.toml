@@ -1,5 +1,5 @@
 # ============================================================================
-# picabo_txs.toml -- sign-off configuration of release 1.3
+# picabo_txs.toml -- sign-off configuration of release 1.4
 # ============================================================================
 
 include = ["signoff/picabo_txs.limits.toml", "signoff/picabo_txs.common.toml"]
@@ -55,17 +55,17 @@ names  = ["pld_tkeep"]
 reason = "the aligner takes each request's lanes and length from its own request information, so the payload's byte enables are not used"
 
 # ----------------------------------------------------------------------------
-# Drop-in for release 1.2
+# Drop-in for release 1.3
 # ----------------------------------------------------------------------------
 
-# The mainline is a new layout of release 1.2's function with three RTL
-# faults mended, placed afresh because a new synthesis gives other cells and
-# nets. The chip sees the same ports, pins, pin order and outline, which
-# release 1.2's final layout gives, rebuilt from its release commit.
+# The mainline is a new layout of release 1.3's function with the APB
+# completion mended, placed afresh because a new synthesis gives other cells
+# and nets. The chip sees the same ports, pins, pin order and outline, which
+# release 1.3's final layout gives, rebuilt from its release commit.
 [frozen]
-start  = "build/release-1.2/build/pnr/final.def"
+start  = "build/release-1.3/build/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "a new synthesis and placement of release 1.2's function with its scheduler, SGE write order and reset crossings mended, whose cells and nets differ from release 1.2's, so only the boundary is kept"
+reason = "a new synthesis and placement of release 1.3's function with the APB completion at a repeated core reset mended, whose cells and nets differ from release 1.3's, so only the boundary is kept"
 
 # ----------------------------------------------------------------------------
 # Power recovery
