@@ -167,6 +167,32 @@ def report(args):
     timings = {(stage, view): stage_slacks(os.path.join(args.stages, stage, f"{view[0]}_{view[1]}.tsv"))
                for stage in args.stage for view in views}
 
+    # Repair may swap a cell's equivalent input pins after a stage, so an
+    # end on such a pin carries another name at the stage than at sign-off.
+    # Where a cell has exactly one end that only the stage times and one
+    # that only sign-off times, with the same startpoint, the stage's end is
+    # taken under sign-off's name, and the pair is listed.
+    swapped = []
+    for (stage, view), stage_table in timings.items():
+        for check in ("setup", "hold"):
+            timed = stage_table[check]
+            final = signoff[view][check]
+            stage_only = {}
+            final_only = {}
+            for name in timed:
+                if name not in final and cell_of(name) is not None:
+                    stage_only.setdefault(cell_of(name), []).append(name)
+            for name in final:
+                if name not in timed and cell_of(name) is not None:
+                    final_only.setdefault(cell_of(name), []).append(name)
+            for cell, names in sorted(final_only.items()):
+                if len(names) != 1 or len(stage_only.get(cell, [])) != 1:
+                    continue
+                old, new = stage_only[cell][0], names[0]
+                if plain(timed[old][1]) == plain(final[new][1]):
+                    timed[new] = timed.pop(old)
+                    swapped.append((stage, view, check, old, new))
+
     # An ECO layout on an earlier run's stages holds ends of cells that the
     # start layout lacks, and ends whose worst path at sign-off can pass
     # through a net that the ECO added or reconnected, or starts or ends at
@@ -265,6 +291,11 @@ def report(args):
             print(f"  sign-off {view[0]:5} {view[1]} {check:5}  {len(worst):6d} endpoints, worst "
                   f"{window[0][0]:+8.1f}, {len(window)}th {window[-1][0]:+8.1f}")
     print()
+    if swapped:
+        print(f"Ends matched across a swap of equivalent input pins: {len(swapped)}")
+        for stage, view, check, old, new in swapped[:10]:
+            print(f"  {STAGE_NAMES[stage]:20}{check:7}{view[0]} {view[1]}  {old} at the stage, {new} at sign-off")
+        print()
 
     failed = []
     rows = {}
