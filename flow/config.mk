@@ -113,6 +113,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_CORNER_BLOCKAGE = 87.3 135.0 100.0 157.6
 export PLACE_CORNER_DENSITY  = 35
 
+# The APB pins lie between x = 113.2 and 134.1 um on the south edge. Every
+# register, latch and clock gate of pclk must be placed in this box beside
+# them, east of SGE bank 3's halo and south of the east staging column,
+# while other cells may share it. Corners in um.
+export APB_REGION          = 113.4 3.0 143.4 40.0
+export APB_REGION_TYPE     = INCLUSIVE
+
 # With every pin placed at the floorplan the flow skips its placement
 # without pins, which the scan stitch needs, so place_skip_io.tcl runs it
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/place_skip_io.tcl

@@ -16,6 +16,8 @@ $corner setMaxDensity $::env(PLACE_CORNER_DENSITY)
 $corner setSoft
 puts "Placement: soft blockage ($x0 $y0) ($x1 $y1) at $::env(PLACE_CORNER_DENSITY)%"
 
+source [file join [file dirname [info script]] apb_region.tcl]
+
 if {[all_pins_placed]} {
   puts "All pins are placed: the placement without IOs runs here for the scan stitching"
   log_cmd global_placement -skip_io -density [place_density_with_lb_addon] \

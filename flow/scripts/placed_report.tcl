@@ -4,10 +4,20 @@
 
 # The corner's soft blockage served global placement alone, and DEF has no
 # blockage that is both soft and partial
-foreach blockage [[ord::get_db_block] getBlockages] {
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     odb::dbBlockage_destroy $blockage
   }
+}
+
+# The pclk region served placement alone. Later legalization moves its
+# members by a few sites at most, and the views stay plain.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 write_def $::env(PLACED_DEF)
