@@ -260,6 +260,8 @@ Mutant 28 changes only an order that the specification leaves to timing.
 Mutants 19, 21 and 110 are caught (Section 6), and their patches have left
 ``tests/cases/mutants/``. ``make mutant-proofs`` fails until each patch there
 is either proved or removed because the bench catches its mutant. The RTL and the draw stay as they are.
+Mutant 9 survives the bench from release 1.4 on, and the directed APB
+crossing test catches it (Section 7).
 
 6. Cases added
 ==============
@@ -309,3 +311,46 @@ The error count of the run is in parentheses. On the RTL,
 passed (16 of 16 bench items, 100% of 1,227 lines and 602 branches). The sign-off's
 mutant check of run F6 (commit ``3bb3248``) caught mutant 110. The case for mutant 28 in
 Section 4 is not yet in any run.
+
+7. Mutant 9 from release 1.4
+============================
+
+The sign-off runs F21 and F23 on release 1.4's RTL drew the same 30 mutants
+of the ``all`` set by number, and mutant 9 survived beside 7 and 29 (27 of
+30 caught, 90%). It holds ``meta`` of ``u_apb.u_core_rst_sync``
+(``rtl/txs_reset_sync.sv:18``) at 0, so the core reset seen in the ``pclk``
+domain is released at the first ``pclk`` edge after ``rst`` falls instead
+of the second.
+
+The bench was built with the mutant on release 1.3's and on release 1.4's
+RTL (a copy of the RTL in which ``u_core_rst_sync`` alone instantiates a
+copy of ``txs_reset_sync`` with ``meta`` held at 0, given by ``TB_RTL``).
+On release 1.3's RTL the core_reset run failed and the other 11 runs passed:
+
+::
+
+   ERROR 6871.812 ns cycle 7560: write of 00030021 to 020 gave pslverr 0
+   ERROR 7027.251 ns cycle 7731: read of 020 gave 00030021, expected 00000000 under mask ffffffff
+
+On release 1.4's RTL all 12 runs passed. ``done_error`` now holds for one
+more ``pclk`` cycle after ``p_core_rst`` falls (through ``p_core_seen``),
+which covers the cycle that the mutant takes off, so the core_reset run's
+early write is still refused. At the ports the mutant only shortens the
+time after ``rst_n`` rises in which an access may end with ``apb_pslverr``,
+which Picabo-TXS Interface, section 9.2, leaves open. The locked bench
+cannot be changed for it.
+
+``make check-apb-split`` fails on the mutant. With the same copy given by
+``APB_SPLIT_RTL``, both again cases fail their guard that ``p_core_rst``
+falls at the second ``pclk`` edge after the core reset's release, which
+Picabo-TXS Interface, section 9.1, sets (a two-flop synchronizer):
+
+::
+
+   3  again read     6940.137  -      0  FAIL
+                               access phase at 6940.137 ns, not a cycle before the edge at 6940.137 ns
+   4 runs, 0 with a split forced, 2 failed
+
+The mutant has no patch in ``tests/cases/mutants/``, because it differs at
+the ports and no equivalence proof can hold, and the RTL and the draw stay
+as they are.
