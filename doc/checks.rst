@@ -490,7 +490,10 @@ line of its output.
    Density         20 um bins over the datapath region, west of staging and of
                    the path banks, at most 58%
    Pins            every signal pin on its edge by prefix, ``pkt_`` above the
-                   queue-state macro
+                   queue-state macro; the first cell of every port but ``clk``
+                   and ``pclk`` within 10 um of its pin (Manhattan distance to
+                   the cell's origin), since every port's buffer stands at its
+                   pin
    Layers          signal routing M2 to M7 with M7 the top; pins on M1 to M7; a
                    third of the M7 tracks under routing blockages; no supply
                    shape or via on M7 in them
@@ -498,6 +501,12 @@ line of its output.
                    within one flop; no scan flop off a chain; no chain ending on
                    a synchronizer's first stage
    ==============  ==============================================================
+
+The port-cell item came with release 1.4. It passed on R29's placed DEF
+and on R30's final DEF, whose port cells stood at most 6.8 um from their
+pins, and failed on the final DEF of layout R31, whose pclk region had kept
+the port buffers of the 234 ports beside it 12.9 to 34.5 um away ("234
+not, such as apb_paddr[11] at 34.5 um").
 
 The floorplan check also has an ECO form (``--eco-def`` and ``--eco-chains``
 of ``scripts/check_floorplan.py``), which held release 1.1's ECO to the pins,

@@ -359,10 +359,13 @@ cells at 35% during global placement, because filled to about 50% it left
 gcell edges over the global route's capacity there.
 
 Every register, latch and clock gate of ``pclk`` is placed in a region beside
-the APB pins, 113.4 to 143.4 um by 3.0 to 40.0 um, east of the SGE row and
-south of the east staging column. Other cells may share it. Without the
-region the placer can draw the APB data registers toward the register file,
-up to 180 um from their pins, and the ``pclk`` tree grows with them.
+the APB pins, 118.0 to 148.0 um by 10.0 to 30.0 um. Without it the placer
+can draw the APB data registers toward the register file, up to 180 um from
+their pins, and the ``pclk`` tree grows with them. Global placement keeps
+other cells out of the region, so it leaves the rows along the edge to the
+port buffers, and the column under the staging channel's south mouth
+(x = 115 um) to the channel's nets. The region is removed after detailed
+placement.
 
 Macros keep R0 or MY orientation and are placed by script with a 2.16 um
 halo, on the site grid in x and every eighth row in y. The 512-bit buses

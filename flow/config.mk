@@ -115,9 +115,11 @@ export PLACE_CORNER_DENSITY  = 35
 
 # The APB pins lie between x = 113.2 and 134.1 um on the south edge. Every
 # register, latch and clock gate of pclk must be placed in this box beside
-# them, east of SGE bank 3's halo and south of the east staging column,
-# while other cells may share it. Corners in um.
-export APB_REGION          = 113.4 3.0 143.4 40.0
+# them. Global placement keeps other cells out of it, so it starts 10 um
+# above the edge, clear of the rows that the port buffers take at the pins,
+# and 5 um east of SGE bank 3's halo, clear of the column under the staging
+# channel's south mouth. Corners in um.
+export APB_REGION          = 118.0 10.0 148.0 30.0
 export APB_REGION_TYPE     = INCLUSIVE
 
 # With every pin placed at the floorplan the flow skips its placement

@@ -31,6 +31,8 @@ ROLE_COUNTS = {"path bank": (6, 6), "SGE bank": (4, 4), "staging": (4, 4), "queu
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DATAPATH_DENSITY = 0.55
 DENSITY_BIN = 20.0
+PORT_CELL_DISTANCE = 10.0
+CLOCK_PORTS = ("clk", "pclk")
 ASPECT = 1.5
 START_UTILIZATION = (0.465, 0.475)
 
@@ -163,6 +165,26 @@ def pin_side_items(result, design, queue_top, prefix=""):
                  + (", but %d not, such as %s" % (len(wrong), ", ".join(wrong[:3])) if wrong else ""))
     result.check(all(pin["layers"] <= set(SIGNAL_LAYERS) for pin in design["pins"].values()),
                  prefix + "layers: signal pins on M1 to M7 only")
+
+
+def port_cell_items(result, design, prefix=""):
+    """Each signal port's first cell near its pin; the clock ports feed the tree."""
+    far = []
+    for net, terms in design["nets"].items():
+        pins = [pin for inst, pin in terms if inst == "PIN" and pin in design["pins"]]
+        cells = [design["components"][inst] for inst, _ in terms
+                 if inst != "PIN" and inst in design["components"]]
+        for name in pins:
+            if name in CLOCK_PORTS or not cells:
+                continue
+            pin = design["pins"][name]
+            distance = min(abs(cell["x"] - pin["x"]) + abs(cell["y"] - pin["y"]) for cell in cells)
+            if distance > PORT_CELL_DISTANCE:
+                far.append((distance, name))
+    far.sort(reverse=True)
+    result.check(not far, prefix + "pins: every signal port's first cell within %.0f um of its pin"
+                 % PORT_CELL_DISTANCE
+                 + (", but %d not, such as %s at %.1f um" % (len(far), far[0][1], far[0][0]) if far else ""))
 
 
 def pins_by_edge(design):
@@ -425,6 +447,7 @@ def main():
 
     # Pin sides and routing layers: signals on M1 to M7, a third of M7 kept free
     pin_side_items(result, design, queue[3])
+    port_cell_items(result, design)
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     result.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and settings["TECH_MAX_ROUTING_LAYER"] == "M7",
                  "layers: signal routing %s to %s" % (low, high))
