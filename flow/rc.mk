@@ -71,8 +71,10 @@ $(RC_DIR)/grt_fitted_paths.tsv: $(RC_RUN)/5_1_grt.odb $(RC_DIR)/final_paths.tsv 
 
 # The hold ECO on the routed database adds buffers and reconnects nets
 # after global route, so a path through its changes has no estimate there.
-# Such paths leave the figures and are listed, as an ECO layout's are.
-RC_HOLD_ECO_ARGS = --start-def $(RC_RUN)/6_final_routed.def --final-def $(RC_RUN)/6_final.def
+# Such paths leave the figures and are listed, as an ECO layout's are. An
+# ECO that found nothing to repair keeps the routed database, and then no
+# path leaves.
+RC_HOLD_ECO_ARGS = --start-def $(RC_RUN)/6_final_routed.def --final-def $(RC_RUN)/6_final.def --unchanged-ok
 
 rc-correlate: $(RC_DIR)/grt_platform_paths.tsv $(RC_DIR)/grt_fitted_paths.tsv
 	python3 scripts/rc_fit.py compare --extracted $(RC_DIR)/final_paths.tsv --judge fitted --count $(RC_COUNT) \

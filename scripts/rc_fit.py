@@ -252,13 +252,15 @@ def compare(args):
             raise SystemExit("rc_fit: --start-def needs --final-def and --arcs")
         start = read_def(args.start_def)
         final = read_def(args.final_def)
-        nets = changed_nets(start, final)
-        clocked = Reach(final, nets, read_arcs(args.arcs)).clocked
-        for number, row in enumerate(extracted):
-            if row["status"] == "ok":
-                reason = changed_path(row, start, final, nets, clocked)
-                if reason:
-                    changed[number] = reason
+        same = not any(start[1].get(name) != pins for name, pins in final[1].items())
+        if not (same and args.unchanged_ok):
+            nets = changed_nets(start, final)
+            clocked = Reach(final, nets, read_arcs(args.arcs)).clocked
+            for number, row in enumerate(extracted):
+                if row["status"] == "ok":
+                    reason = changed_path(row, start, final, nets, clocked)
+                    if reason:
+                        changed[number] = reason
 
     judged_ok = True
     print(f"{'Estimate':12}{'Paths':>7}{'Lost':>6}  {'Figure':12}{'Mean':>8}{'P95':>8}{'Max':>8}"
@@ -347,6 +349,9 @@ compare_parser.add_argument("--count", type=int, default=1000, help="paths that 
 compare_parser.add_argument("--start-def", help="DEF of the layout that an ECO started from")
 compare_parser.add_argument("--final-def", help="DEF of the ECO's final layout")
 compare_parser.add_argument("--arcs", help="sign-off timing facts (sta.tsv) whose cell arcs trace the clocks")
+compare_parser.add_argument("--unchanged-ok", action="store_true",
+                            help="the final DEF may connect every net as the start does, as after a hold "
+                                 "repair that found nothing to repair")
 compare_parser.set_defaults(handler=compare)
 
 arguments = parser.parse_args()

@@ -54,13 +54,29 @@ CLASS_MARGINS = {
 }
 
 # Ends that a stage's margin leaves out, by the path group that the stage's
-# timer gives them: group, row name and the reason printed beside the row
+# timer gives them or, for INPUT_PORTS, by a worst path that starts at an
+# input port: group, row name and the reason printed beside the row. The
+# judged row takes the name in KEPT_NAMES.
+INPUT_PORTS = "input port"
 LEFT_OUT = {
     ("place", "setup"): ("path delay", "bounds",
                          "Ends under set_max_delay -ignore_clock_latency count from the ideal clock edge "
                          "at placement and from the mean clock arrival after the tree, so their change is "
                          "the tree's insertion delay. The clock tree's row judges them."),
+    ("grt", "hold"): (INPUT_PORTS, "from inputs",
+                      "The global route counts the input ports' budgets from the register that the clock "
+                      "tree stage chose, and sign-off and the hold ECO from the routed tree's mean arrival, "
+                      "so part of their change is the budget's. The hold ECO's row judges them."),
 }
+KEPT_NAMES = {("place", "setup"): "clocked", ("grt", "hold"): "from registers"}
+
+
+def left_out(stage, check, entry):
+    """Whether a stage's end, as (slack, startpoint, group), is one that its margin leaves out."""
+    group = LEFT_OUT[(stage, check)][0]
+    if group == INPUT_PORTS:
+        return "/" not in entry[1]
+    return entry[2] == group
 
 # Credit for the later stages' repair that CI's placed timing allows, never
 # more than the largest gain measured at a clocked end below the margin
@@ -333,9 +349,8 @@ def report(args):
                          if (name in macro_pins) == (cls == "macro")}
             elif cls is not None:
                 # An end missing at the stage stays in the judged row, as lost
-                group = LEFT_OUT[(stage, check)][0]
                 final = {name: value for name, value in final.items()
-                         if (name in timed and timed[name][2] == group) == (cls == "left")}
+                         if (name in timed and left_out(stage, check, timed[name])) == (cls == "left")}
             marked = eco_ends[(view, check)] if stage in earlier else {}
             row["new"] += sum(1 for name in final if marked.get(name) == "new")
             row["changed"] += sum(1 for name in final if marked.get(name) == "changed")
@@ -394,7 +409,7 @@ def report(args):
         if cls == "macro":
             label += ", " + CLASS_MARGINS[(stage, check)][1]
         elif cls == "kept":
-            label += ", clocked"
+            label += ", " + KEPT_NAMES[(stage, check)]
         elif cls == "left":
             label += ", " + LEFT_OUT[(stage, check)][1]
         if not row["window"]:
