@@ -76,8 +76,8 @@ measured on (section 4).
 
 Each corner takes its own session of the layout tool with 4 threads
 (``HANDOFF_THREADS``), and so does each SDC and each side of its check. The
-whole build and check of layout R29 took 2 minutes with 4 threads a session
-and 1.1 GB of disk, release 1.1's abstract included.
+whole build and check of layout R33 took 2 minutes with 4 threads a session
+and 1.1 GB of disk.
 
 Release 1.1's abstract, which the pins are compared with (section 6), is
 named by ``HANDOFF_PINS_REFERENCE`` and defaults to
@@ -131,9 +131,9 @@ Integration must time the views by these rules, which the check follows:
   taken out of the top's derates.
 * The least period holds the block's 27 ps of setup uncertainty.
 * An output's tables are indexed by the whole capacitance of its net, which
-  starts at the pin's own capacitance (at most 1.19 fF, on ``pkt_tdata[34]``,
-  in the views of R29). Both the layout tool's timer and OpenSTA add that
-  capacitance to the load.
+  starts at the pin's own capacitance (at most 0.87 fF, on
+  ``apb_prdata[10]``, in the views of R33). Both the layout tool's timer and
+  OpenSTA add that capacitance to the load.
 * ``rst_n`` and ``presetn`` have setup arcs to their reset synchronizers, which
   the block bounds by ``set_max_delay`` alone. The top must bound them as
   asynchronous inputs and not rely on these arcs.
@@ -206,9 +206,10 @@ The credit is the clock reconvergence pessimism that the timer removes on an
 output's path under the sign-off SDC, for the part of the tree that the
 output's register shares with the reference register. It depends on where the
 register's clock branches off the reference register's, so the outputs of one
-clock take up to three values on R29. Input paths get no such credit from the
-timer. The arrivals include the delay of the port driver on ``clk`` and
-``pclk``, as sign-off counts it, which the Liberty views leave out. A comment
+clock take up to three values in the func mode on R33, and four in the shift
+mode. Input paths get no such credit from the timer. The arrivals include
+the delay of the port driver on ``clk`` and ``pclk``, as sign-off counts it,
+which the Liberty views leave out. A comment
 in each file gives the mean arrival, the reference register and its early and
 late arrival for each clock, and each group of ports is labelled with its
 budget and credit.
@@ -299,7 +300,7 @@ obstructions that cover the die outside the reserved stripes and come no
 nearer than one spacing to any of them.
 
 The pin check holds the abstract to release 1.1's abstract, because
-releases 1.2 and 1.3 must replace it in the chip with no change around it.
+releases 1.2 to 1.4 must replace it in the chip with no change around it.
 ``scripts/lef_pins.py`` reads the macro of each file and compares its
 ``SIZE``, its set of pins and, for each pin, the direction, the use and
 every port's shapes, each with its layer and coordinates in database units.
@@ -325,44 +326,57 @@ and they are timed afresh on every check.
 7. Results
 ==========
 
-The mainline's final layout is R29 (commit ``0b0e596``), a new layout of
-the RTL of commits ``5644f05`` and ``78f31e4``. The figures below are from
-``make handoff`` on R29 with the parasitics of run F19, the whole sign-off
-of R29, which gave SIGNOFF PASS with 30 checks. ``HANDOFF_PARASITICS`` was
-set to ``build/signoff/full/parasitics/%.spef`` and ``HANDOFF_THREADS`` to 4,
-and ``make handoff-pins`` ran after it. Every check passed.
+The mainline's final layout is R33, a new layout of the RTL of commit
+``24104cd`` with the flow of commit ``b29cb45``, which places every ``pclk``
+register, latch and clock gate in a region beside the APB pins (Picabo-TXS
+Block Specification, section 7.2). It was made in the work tree (final DEF
+MD5 ``45edac7cd6e9...``, final database ``ef13e6e4a018...``). The figures
+below are from ``make handoff`` on R33 with the parasitics of run F25, the
+whole sign-off of R33, which gave SIGNOFF PASS with 30 checks.
+``HANDOFF_PARASITICS`` was set to ``build/signoff/full/parasitics/%.spef``,
+``HANDOFF_THREADS`` to 4 and ``HANDOFF_PINS_REFERENCE`` to release 1.3's
+abstract (below), because release 1.1's abstract is written from the ECO
+database of release 1.1's worktree, which is not built here. ``make
+handoff-pins`` was run after it with the same reference. Every check passed.
+R30 and R31, earlier layouts of the same RTL, were not handed off, because
+R30's APB registers were placed far from their pins, which made its ``pclk``
+arrival 87 ps later, and R31's ``pclk`` region kept port buffers up to
+34.5 um from their pins.
 
 Each view's least period, which counts the 27 ps setup uncertainty, is given
-below against release 1.2's layout R26, whose views were measured with the
-parasitics of run F15.
+below against release 1.3's layout R29, whose views were measured with the
+parasitics of run F19.
 
 .. table::
 
    ======  =============  =============  =============  =============
    Corner  Least period,  Least period,  Least period,  Least period,
-           ``clk``, R29   ``clk``, R26   ``pclk``, R29  ``pclk``, R26
+           ``clk``, R33   ``clk``, R29   ``pclk``, R33  ``pclk``, R29
            (ps)           (ps)           (ps)           (ps)
    ======  =============  =============  =============  =============
-   SS      802.9          799.4          539.7          550.3
-   TT      580.8          591.2          382.0          402.1
-   FF      524.5          533.5          296.1          320.4
+   SS      797.1          802.9          543.8          539.7
+   TT      578.6          580.8          382.1          382.0
+   FF      513.8          524.5          294.2          296.1
    ======  =============  =============  =============  =============
 
-The worst ``clk`` register path of R29 runs from
-``u_gather.fragment_read[0]`` to ``u_gather.beats_out[8]`` at SS and from
-``u_wr_skid.count[1]`` to ``u_wr.fifo_count[1]`` at TT. At FF it runs from
-the read data of path bank 0 to the write data of path bank 4, through an
-SRAM, and the notes file of FF names it. No other compared arc's worst path
-passes through an SRAM. The worst ``pclk`` register path starts at
-``u_apb.pin_wdata[20]`` and ends at the D pin of chain 1's lockup latch
-(``scan_lockup_1``) at every corner. ``pclk`` runs at 200 MHz, so the view's
-figure is far below its period.
+The worst ``clk`` register path of R33 runs from ``u_seq.feedback_dest[4]``
+to ``u_seq.entry_best[0][1]`` at SS and TT. At FF it runs from the read data
+of path bank 0 to the write data of path bank 5, through an SRAM, and the
+notes file of FF names it. No other compared arc's worst path passes through
+an SRAM. The ``pclk`` figure comes from the APB reset synchronizer
+(``u_pclk_rst.held``) to ``u_apb.p_drain`` at every corner. That path passes
+eight hold buffers, which take 249 ps of it at SS. The paths from ``pclk``
+flops to the lockup latches, which capture on the falling edge, leave more
+slack and set no figure. The ``pclk`` figures lie within 4.1 ps of R29's,
+and R29's ``pclk`` path was not compared. R33's ``pclk`` tree holds 13
+buffers against 22 on R29, counted in the hand-off netlists. ``pclk`` runs
+at 200 MHz, so the view's figure is far below its period.
 
-The check compared 5,638 arcs at each corner, four fewer than on R26. That
-is the number of setup and hold arcs of one scan input, and ``scan_in[3]``,
-whose chain now starts on a ``pclk`` flop, is listed as not compared on R29.
-The arcs were not matched one by one against R26's. The largest differences
-are these:
+The check compared 5,650 arcs at each corner, 12 more than on R29, which
+are the setup and hold arcs of three scan inputs. The scan inputs whose
+chains start on a ``pclk`` flop are ``scan_in[1:0]`` on R33, and their arcs
+are listed as not compared. The arcs were not matched one by one against
+R29's. The largest differences are these:
 
 .. table::
 
@@ -370,18 +384,21 @@ are these:
    Corner  Setup (ps)   Hold (ps)    Clock to output    Least period (ps)  Misses
                                      (ps)
    ======  ===========  ===========  =================  =================  ======
-   SS      -0.91        -0.16        +0.91              +0.35              0
-   TT      +1.00        -0.17        +0.45              -0.04              0
-   FF      +0.59        -0.16        +0.48              -0.05              0
+   SS      +0.93        -0.17        +0.90              -0.35              0
+   TT      +0.98        -0.15        +0.45              +0.02              0
+   FF      +0.84        -0.15        +0.48              -0.04              0
    ======  ===========  ===========  =================  =================  ======
 
-The largest, +1.00 ps at ``apb_pwdata[7]`` (TT, falling setup), is within the
+The largest, +0.98 ps at ``apb_paddr[0]`` (TT, falling setup), is within the
 3 ps tolerance. The view takes the wire before an input's first cell as a
 lumped pin capacitance driven by a ramp, while the block's timing drives it
 through its resistance, so the layout keeps each port's own cell at its pin
 once placement's repair is done. Seven inputs of R10 with 10.5 to 35.3 fF of
 wire before their first cell had missed by up to 6.7 ps, and since R13 the
-flow also keeps an inverter that is a port's only load at the pin.
+flow also keeps an inverter that is a port's only load at the pin. On R33
+every port's first cell stands within 6.4 um of its pin (``wr_desc[0]``),
+and no input but the clocks carries more than 1.42 fF in the views
+(``wr_desc[94]``, SS).
 
 The abstract's two checks gave these results:
 
@@ -390,49 +407,48 @@ The abstract's two checks gave these results:
    =========  ==========================  ================================  ==============
    Check      Compared with               Items                             Outcome
    =========  ==========================  ================================  ==============
-   LEF        R29's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
+   LEF        R33's final DEF and its     1,541 pins, 45 supply shapes on   PASS, 0 misses
               reserved stripes            each of ``VDD`` and ``VSS``, 34
                                           M7 obstructions between 33
                                           stripes
-   Pins       release 1.1's abstract      1,541 pins with 1,629 shapes,     PASS, 0
-              (ECO E1)                    and the size                      differences
+   Pins       release 1.3's abstract      1,541 pins with 1,629 shapes,     PASS, 0
+              (R29)                       and the size                      differences
    =========  ==========================  ================================  ==============
 
-The abstract is in fact the same file byte for byte as release 1.1's,
-obstructions and supply straps included, and so are the two stripe lists.
-Release 1.1's abstract was written in the same ``make handoff`` by the rule
-of section 1, from the ECO database of the release worktree, whose MD5
-(``0bc139f601ef...``) is the one of the release record. Release 1.2's
-abstract was written by the same rule from R26's final database (MD5
-``7f018ddc3140...``, as in release 1.2's record) into
-``build/handoff-1.2``, and is the same file too, with the same stripe list.
-``scripts/lef_pins.py`` found no difference against it. The abstract's
+Release 1.3's abstract was written by the rule of section 1 from R29's final
+database in release 1.3's worktree (MD5 ``1409e0e339d0...``, as in release
+1.3's record) into ``build/handoff-1.3``. R33's abstract is the same file
+byte for byte, obstructions and supply straps included, and so are the two
+stripe lists. The hand-off of R29 had found release 1.3's abstract the same
+file as release 1.1's and release 1.2's, so R33's abstract equals release
+1.1's as well, although it was not compared with it here. The abstract's
 script and the stripe procedures have not changed since release 1.1's
 commit.
 
-The SDCs were written and checked with F19's parasitics. Both modes count
+The SDCs were written and checked with F25's parasitics. Both modes count
 from the same arrivals, which are these:
 
 .. table::
 
-   ======  =====  =========  ==========================================  ==========  =========
-   Corner  Clock  Mean (ps)  Reference register                          Early (ps)  Late (ps)
-   ======  =====  =========  ==========================================  ==========  =========
-   SS      clk    312.23     ``u_align.b2_data[41]$_DFFE_PP_``           284.58      339.87
-   SS      pclk   116.54     ``u_apb.hold_wdata[5]$_DFFE_PP_``           107.05      126.07
-   TT      clk    237.07     ``u_hdr.entry[29][61]$_DFFE_PP_``           217.06      257.09
-   TT      pclk   86.14      ``u_apb.hold_addr[2]$_DFFE_PP_``            79.47       92.81
-   FF      clk    196.60     ``u_hdr.entry[36][76]$_DFFE_PP_``           180.44      212.76
-   FF      pclk   69.96      ``u_apb.p_settle[0]$_SDFF_PP0_``            64.54       75.38
-   ======  =====  =========  ==========================================  ==========  =========
+   ======  =====  =========  ============================================  ==========  =========
+   Corner  Clock  Mean (ps)  Reference register                            Early (ps)  Late (ps)
+   ======  =====  =========  ============================================  ==========  =========
+   SS      clk    307.39     ``u_hdr.entry[44][2]$_DFFE_PP_``              281.40      333.38
+   SS      pclk   70.00      ``u_apb.hold_wdata[8]$_DFFE_PP_``             62.61       77.35
+   TT      clk    232.69     ``u_hdr.entry[34][60]$_DFFE_PP_``             213.15      252.24
+   TT      pclk   51.27      ``u_apb.hold_wdata[4]$_DFFE_PP_``             46.23       56.32
+   FF      clk    191.60     ``u_hdr.entry[30][73]$_DFFE_PP_``             175.98      207.21
+   FF      pclk   41.44      ``u_apb.rdata_q[25]$_SDFFE_PP0P_``            37.61       45.28
+   ======  =====  =========  ============================================  ==========  =========
 
-These are 3.7 to 4.0 ps later on ``clk`` and 12.8 to 14.3 ps earlier on
-``pclk`` than on R26 with F15's parasitics (``clk`` 308.20, 233.35 and
-192.72 ps, ``pclk`` 129.29, 99.88 and 84.22 ps at SS, TT and FF). The
-outputs' credits were 7.06 to 36.94 ps at SS, 4.71 to 27.51 ps at TT and
-3.50 to 17.52 ps at FF. The least are those of ``apb_`` outputs, and the
-largest is that of some ``scan_out`` ports in the shift mode. The check
-compared the slacks as follows, and found no miss:
+These are 4.4 to 5.0 ps earlier on ``clk`` and 28.5 to 46.5 ps earlier on
+``pclk`` than on R29 with F19's parasitics (``clk`` 312.23, 237.07 and
+196.60 ps, ``pclk`` 116.54, 86.14 and 69.96 ps at SS, TT and FF). The
+outputs' credits were 8.60 to 34.14 ps at SS, 5.70 to 21.11 ps at TT and
+4.19 to 17.22 ps at FF. The least are those of ``apb_`` outputs. The largest
+at SS is that of ``scan_out[8]`` in the shift mode, and at TT and FF that of
+``fb_ready``, which some ``scan_out`` ports share in the shift mode. The
+check compared the slacks as follows, and found no miss:
 
 .. table::
 
@@ -440,25 +456,31 @@ compared the slacks as follows, and found no miss:
    Mode   Corner  Ports timed  Slacks compared  Largest difference  Largest difference,
                                                 at a port (ps)      clock pairs (ps)
    =====  ======  ===========  ===============  ==================  ===================
-   func   SS      1,418        5,655            +0.007              +0.004
-   func   TT      1,418        5,655            -0.005              -0.002
-   func   FF      1,418        5,655            -0.009              -0.005
-   shift  SS      1,434        5,734            +0.007              +0.004
-   shift  TT      1,434        5,734            -0.005              -0.002
-   shift  FF      1,434        5,734            -0.009              -0.004
+   func   SS      1,418        5,661            +0.009              +0.004
+   func   TT      1,418        5,661            -0.006              -0.003
+   func   FF      1,418        5,661            -0.005              +0.001
+   shift  SS      1,434        5,734            +0.009              +0.004
+   shift  TT      1,434        5,734            -0.006              -0.003
+   shift  FF      1,434        5,734            -0.005              -0.002
    =====  ======  ===========  ===============  ==================  ===================
 
 Neither SDC times 121 ports in the func mode and 105 in the shift mode:
 ``fb_data[63:29]``, ``pld_tkeep`` and ``wr_desc[123:120]``, which the block
 does not read, ``scan_en`` and ``scan_mode``, which the case analysis holds,
 and in the func mode ``scan_out``, whose gate the held ``scan_en`` closes.
-``rst_n``, ``presetn`` and the scan inputs ``scan_in[3:0]`` and
-``scan_in[10]``, whose chains start on ``pclk`` flops, are timed for setup
-alone in the func mode, under their bounds, and the clock ports on some
-edges only. The func mode compares two slacks fewer than on R26, which is
-the number of hold slacks that ``scan_in[3]`` has lost. The scan inputs
-differ from R26's (``scan_in[2:0]`` and ``scan_in[10]``) because R29's
-chains were stitched afresh at placement.
+``rst_n``, ``presetn`` and the scan inputs ``scan_in[1:0]``, whose chains
+start on ``pclk`` flops, are timed for setup alone in the func mode, under
+their bounds, and the clock ports on some edges only. The scan inputs differ
+from R29's (``scan_in[3:0]`` and ``scan_in[10]``) because R33's chains were
+stitched afresh at placement.
+
+Release 1.3's views of R29, built with F19's parasitics, had passed every
+check with 5,638 arcs at each corner and differences within 1.00 ps
+(``apb_pwdata[7]``, TT, falling setup), least periods of 802.9, 580.8 and
+524.5 ps on ``clk`` and 539.7, 382.0 and 296.1 ps on ``pclk`` at SS, TT and
+FF, an abstract equal to release 1.1's and release 1.2's, and SDC slacks
+within 0.009 ps (5,655 ``func`` and 5,734 ``shift`` slacks). Their build and
+check took 2 minutes with 4 threads.
 
 Release 1.2's views of R26, built with F15's parasitics, had passed every
 check with 5,642 arcs at each corner and differences within 1.00 ps
@@ -569,19 +591,19 @@ The untouched abstract passed against the same reference.
 ==============
 
 The copies of the GDS, DEF and database are compared with the files that
-they are copied from and with nothing else here. Run F19 read that GDS and
+they are copied from and with nothing else here. Run F25 read that GDS and
 DEF, whose SHA-256 digests are the ones in its report, and sign-off was not
 run again as part of the hand-off. The fitted layer RC's correlation is
 recorded with the RC correlation runs. No view is written for the shift
 mode.
 
-On R29 the layout tool read the abstract and the three views with the kit's
-LEFs and slow views, in a scratch session, and linked the netlist (90,863
-instances). Its only warnings were that the 16 ``scan_out`` pins have no
-timing arc, since they have no timed path in the ``func`` mode, and that the
-three views hold the same cell, since they were read in one session.
-OpenROAD read the same kind of files without a warning on R16 only. The
-netlist was not simulated or proved equal to the DEF here.
+On R33 the layout tool read the abstract and the three views with the kit's
+LEFs and slow views, in a scratch session, and linked the netlist (88,914
+instances, against 90,863 on R29). Its only warnings were that the 16
+``scan_out`` pins have no timing arc, since they have no timed path in the
+``func`` mode, and that the three views hold the same cell, since they were
+read in one session. OpenROAD read the same kind of files without a warning
+on R16 only. The netlist was not simulated or proved equal to the DEF here.
 
 The SDC check compares port slacks and the worst path between each pair of
 clocks, so a change to an exception between registers that leaves all of
@@ -592,8 +614,8 @@ worst setup slack of +112.84 ps on ``clk`` and came within 0.12 ps of the
 layout tool at five ports. That was not repeated on a later layout, and the
 SDCs were not checked in full with another timer.
 
-The pin check compares the abstract with release 1.1's, not the chip's own
-use of the pins, and release 1.1's abstract was rebuilt for it rather than
-taken from release 1.1's hand-off. The views of R29 rest on the parasitics
-of F19, which passed R29 on the 30 checks of the whole sign-off, DRC and
-LVS among them.
+The pin check compares the abstract with an earlier release's, not the
+chip's own use of the pins. On R33 it compared with release 1.3's abstract,
+rebuilt from R29's final database, and release 1.1's was neither rebuilt
+nor read. The views of R33 rest on the parasitics of F25, which passed R33
+on the 30 checks of the whole sign-off, DRC and LVS among them.

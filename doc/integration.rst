@@ -35,15 +35,21 @@ with the parasitics of run F15, which timed, powered and routed R26 for
 sign-off. Release 1.2's sign-off results are not recorded in these notes,
 but for its power.
 
-These notes describe the mainline, which is to become release 1.3. It mends
-three faults of release 1.2's RTL and is a new layout, run R29, which
-replaces release 1.2 with the same ports, pins, outline, macros and power
-grid. Section 10 gives what changed for integration, with the figures of
-R29's hand-off views, built with the parasitics of the whole sign-off run
-F19, which gave SIGNOFF PASS on R29, and those of F19's report. Other layout
+Release 1.3 mends three faults of release 1.2's RTL and is a new layout,
+run R29, which replaces release 1.2 with the same ports, pins, outline,
+macros and power grid. Section 10 gives what changed for integration, with
+the figures of R29's hand-off views, built with the parasitics of the whole
+sign-off run F19, which gave SIGNOFF PASS on R29, and those of F19's report.
+
+These notes describe the mainline, which is to become release 1.4. It mends
+one fault of release 1.3's APB slave and is a new layout, run R33, which
+replaces release 1.3 with the same ports, pins, outline, macros and power
+grid. Section 11 gives what changed for integration, with the figures of
+R33's hand-off views, built with the parasitics of the whole sign-off run
+F25, which gave SIGNOFF PASS on R33, and those of F25's report. Other layout
 figures in this document come from R16 and E1, as section 8 gives them.
 Those of the die, pins, power grid and reserved stripes hold for releases
-1.2 and 1.3 as well, since both keep them unchanged.
+1.2 to 1.4 as well, since all three keep them unchanged.
 
 2. Clocks and resets
 ====================
@@ -59,8 +65,9 @@ scan shift both ports carry the same 100 MHz tester clock, in phase.
 The block's clock trees start at its ``clk`` and ``pclk`` pins. The port
 budgets in section 3 are counted from the mean arrival of the clock at the
 block's registers, which section 8 gives for release 1.1, section 9 for
-release 1.2 and section 10 for release 1.3, so the chip's tree must balance
-its own registers on each interface to that insertion delay.
+release 1.2, section 10 for release 1.3 and section 11 for release 1.4, so
+the chip's tree must balance its own registers on each interface to that
+insertion delay.
 
 2.2 Resets
 ----------
@@ -274,21 +281,21 @@ it did in chain 9 of R16. The chain file gives every chain's order. Each
 ASAP7 scan flop passes its state on from its inverting output, so a chain
 inverts once for every flop and once for every inverter that repair put
 between them. With ``scan_mode`` high the resets are taken straight from
-``rst_n`` and ``presetn``, so the tester controls them. Sections 8, 9 and 10
+``rst_n`` and ``presetn``, so the tester controls them. Sections 8 to 11
 give the chain lengths of each release.
 
 8. Layout figures
 =================
 
 Every layout figure of releases 1.0 and 1.1 stands in this section, with the
-run that gave it, and sections 9 and 10 give those of later releases.
+run that gave it, and sections 9 to 11 give those of later releases.
 Layout run R16 (commit ``da3c88e``) placed and routed the netlist of
 synthesis run S4 in the fixed outline at six paths. It differs from the
 earlier run R13 in one setting of the clock tree, which feeds each SRAM's own
-clock buffer one buffer level further up the tree (section 11). The whole
+clock buffer one buffer level further up the tree (section 12). The whole
 sign-off run F8 rebuilt that commit from a clean clone, to the same netlist,
 final database and DEF bit for bit, and judged that layout. Figures marked
-as estimates rest on the fakeram models, as section 11 explains.
+as estimates rest on the fakeram models, as section 12 explains.
 
 The main figures are below.
 
@@ -354,7 +361,7 @@ mean).
 The SRAMs are clocked ahead of the registers. The clock report of the
 project's checks in run F8, which reads the slow Liberty and estimates wires
 from placement, gives a mean ``clk`` arrival of 418.1 ps at the 15 macros
-against 481.2 ps at the registers. It is an estimate (section 11).
+against 481.2 ps at the registers. It is an estimate (section 12).
 
 The pin positions of R16 are below, in um along the edge from the die's
 lower-left corner to the pin's centre. The pins are the same in the placed
@@ -511,7 +518,7 @@ file.
 10. Release 1.3
 ===============
 
-The mainline keeps release 1.2's function but for three mends of its RTL
+Release 1.3 keeps release 1.2's function but for three mends of its RTL
 (commits ``5644f05`` and ``78f31e4``), and keeps each SRAM's own clock gate.
 The block was synthesized and laid out afresh, with every pin and macro at
 release 1.2's place. Its final layout is run R29 (commit ``0b0e596``), with a
@@ -629,7 +636,177 @@ mends added (``u_apb.p_core_seen`` on ``pclk``, ``u_gather.write_turn``,
 follows the last of them in each, at places 13, 19, 9, 5 and 88. Test
 patterns must be generated from release 1.3's own chain file.
 
-11. Estimates
+11. Release 1.4
+===============
+
+The mainline keeps release 1.3's function but for one mend of its APB slave
+(commit ``24104cd``), and keeps each SRAM's own clock gate. In release 1.3,
+``done_error`` read the core reset synchronizer's output (``p_core_rst``)
+directly, so a core reset that asserted again in the ``pclk`` cycle after
+its release reached the completion flops between two ``pclk`` edges. It now
+reads only the flop that samples that output (``p_core_seen``). The block
+was synthesized and laid out afresh, with every pin and macro at release
+1.3's place. The ``pclk`` registers are placed in a region beside the APB
+pins (Picabo-TXS Block Specification, section 7.2), which holds every
+register, latch and clock gate of ``pclk`` and keeps the ``pclk`` tree
+short. The final layout is run R33 (commit ``b29cb45``), made in the work
+tree. What the chip sees of the change is listed below.
+
+.. table::
+
+   ========================  ====================================================
+   Item                      Release 1.4 against release 1.3
+   ========================  ====================================================
+   Ports, pins, pin order,   the same, since the LEF abstract is the same file
+   outline                   as release 1.3's
+   Pin capacitance           no port above release 1.3's largest, and lower on
+                             ``clk`` and ``pclk``, as given below
+   Macros                    the same 15 macros at the same places and
+                             orientations
+   Power grid and supply     the same, since the final DEF's special nets equal
+   pins                      those of R29
+   Reserved M7 stripes       the same 33 stripes
+   Behaviour at the ports    the rule of Picabo-TXS Interface that release 1.3
+                             missed now holds, as given below
+   Power and cell area       both slightly lower, as given below
+   Clock arrival at the      4 to 5 ps earlier on ``clk`` and 29 to 47 ps
+   registers                 earlier on ``pclk``, as given below
+   Hold buffers at the       slightly more, as given below
+   inputs
+   SRAM clocks               through each SRAM's own clock gate, as in release
+                             1.3
+   Scan chains               the same flops, stitched afresh, as given below
+   ========================  ====================================================
+
+The abstract and the stripes were compared in the hand-off of R33
+(Picabo-TXS Hand-off Views, section 7), against release 1.3's abstract
+written from R29's final database. Run F25's frozen check found no change of
+ports, pins, pin order or outline against R29's final DEF. The pins, the 15
+macros' component lines, the special nets, the rows and the routing
+blockages of R33's final DEF are the same text as those of R29's.
+
+Every port's first cell stands within 6.4 um of its pin on R33
+(``wr_desc[0]``), against 6.8 um on R29, measured on each final DEF by the
+rule of the floorplan check. The pin capacitances of the hand-off's Liberty
+views at SS are given below against those of R29. R29's figures come from
+an SS view written from R29's final database by the hand-off's rule, which
+gives the same largest output as release 1.3's hand-off.
+
+.. table::
+
+   ========================  ==============================  ==============================
+   Pins                      R33, largest (fF)               R29, largest (fF)
+   ========================  ==============================  ==============================
+   inputs but the clocks     1.42 (``wr_desc[94]``)          1.67 (``rst_n``)
+   outputs                   0.87 (``apb_prdata[10]``)       1.19 (``pkt_tdata[34]``)
+   ``clk``                   2.68                            3.50
+   ``pclk``                  4.01                            7.12
+   ========================  ==============================  ==============================
+
+No pin of R33 exceeds the largest of its row on R29, so no port exceeds
+R29's largest. Apart from the two clocks, each pin lies between 0.75 fF
+below and 0.43 fF above its value on R29.
+
+The mend changes no port, register or rule of these notes. The table below
+gives the rule that release 1.3's RTL missed, as Picabo-TXS Interface states
+it, with the results of the directed crossing test (``make
+check-apb-split`` at a ``pclk`` period of 2.5 ns and ``make
+check-apb-split-5ns`` at 5 ns) on the RTL of each release, as Picabo-TXS
+Design Checks, section 5, records them.
+
+.. table::
+
+   ===============================  ==============  =======================  ====================
+   Rule                             Interface       Release 1.3              Release 1.4
+   ===============================  ==============  =======================  ====================
+   an access in progress when a     section 9.2     8 of 34 runs fail at     passes, 4 runs with
+   core reset asserts again in                      each period: a read or   no split at each
+   the ``pclk`` cycle after its                     a write completes        period
+   release completes with                           without ``apb_pslverr``
+   ``apb_pslverr`` and no effect,                   and was never applied
+   or is applied once and
+   answered correctly
+   ===============================  ==============  =======================  ====================
+
+This case was added to the test after release 1.3, so section 10's result
+for release 1.3 does not cover it. Run F25 ran both targets again on release
+1.4's RTL, and each passed its 4 runs. The sentence of Picabo-TXS
+Interface, section 9.2, on when an access in progress at a core reset
+completes without ``apb_pslverr`` now reads "no later than the first rising
+edge of ``pclk`` after ``rst_n`` falls" in place of "had already risen". It
+states what releases 1.3 and 1.4 both do.
+
+On layout R33 the block draws 53.44 mW on the workload at TT (run F25,
+``power_mw``) against release 1.3's 53.91 mW (F19), and its standard cells
+cover 15,115 um2 (``cell_area_um2``) against 15,297 um2. Of the power, F25
+gives 32.60 mW to the macros and 20.84 mW to the standard cells, against
+32.59 and 21.32 mW on R29. The SRAM figures are estimates. R33 holds 7,435
+hold buffers against 10,623 on R29, counted in the hand-off netlists. F25
+measured a static drop of 4.50 mV (0.64%) on ``VDD`` and 4.53 mV (0.65%) on
+``VSS`` at the workload's power, against the block's share of section 6.3.
+It is an estimate.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The hand-off of R33, with the parasitics of run F25, measured it
+as below, against release 1.3's arrival of section 10. The chip's tree must
+balance its interface registers to the new figures.
+
+.. table::
+
+   ======  ====================  ====================  ====================  ====================
+   Corner  ``clk`` arrival,      ``clk`` arrival,      ``pclk`` arrival,     ``pclk`` arrival,
+           1.4 (ps)              1.3 (ps)              1.4 (ps)              1.3 (ps)
+   ======  ====================  ====================  ====================  ====================
+   SS      307.4                 312.2                 70.0                  116.5
+   TT      232.7                 237.1                 51.3                  86.1
+   FF      191.6                 196.6                 41.4                  70.0
+   ======  ====================  ====================  ====================  ====================
+
+F25's clock check gave mean arrivals within 0.1 ps of these in the ``func``
+mode. Its port skew was 26.2, 23.1 and 21.0 ps on ``clk`` at SS, TT and FF,
+at a ``wr_`` boundary flop (``u_wr_skid.pin_data[62]``), which is clocked
+late, and 1.2 to 1.5 ps on ``pclk``. R33's ``pclk`` tree holds 13 buffers
+against 22 on R29, counted in the hand-off netlists.
+
+The hold ECO of R33 saw a worst hold slack of +8.59 ps before its repair,
+which meets its 8 ps margin, so it inserted no buffer and kept the routed
+database. R29's ECO had inserted 1,901. The hold buffers of R33 all come
+from the repair of the earlier stages, and 4,105 of them lie between an
+input pin and its first cell that is not a buffer, against 3,902 on R29,
+traced in each hand-off netlist as below. The Liberty views and SDCs of the
+hand-off include their delay.
+
+.. table::
+
+   ================  =============  =============
+   Inputs            R33            R29
+   ================  =============  =============
+   ``pld_``          2,809          2,703
+   ``wr_``           990            951
+   ``fb_``           185            143
+   other inputs      121            105
+   all inputs        4,105          3,902
+   ================  =============  =============
+
+The worst hold slack of F25 is +7.8 ps at FF, on a scan path between two
+registers (``u_stage.end_write[2]`` to ``u_stage.end_write[1]``). The worst
+at an input is +8.1 ps at FF, from ``scan_in[14]`` to the scan input of
+``u_out.pre_keep[46]``, and the worst at a functional input is +12.6 ps
+(``pkt_tready``). The least input delay of section 3.2 therefore holds with
+little margin, and the chip must keep to it at the arrivals above.
+
+R33 has 22,166 scan flops, as many as release 1.3, in the same 16 chains
+from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold 1,386 flops and
+chains 6 to 15 hold 1,385. The flops are those of release 1.3, but four
+flops of ``u_wr`` carry other names in the netlist (for example
+``u_wr.new_valid$_SDFF_PP0_`` in place of ``u_wr.new_valid$_DFF_P_``). The
+134 ``pclk`` flops now begin chains 0 and 1, 34 of them in chain 0 and 100
+in chain 1, and a lockup latch follows the last of them in each, at places
+34 and 100. On the die these flops and both latches stand within x 117.5 to
+134.4 um and y 8.9 to 15.7 um (cell origins in R33's final DEF). Test
+patterns must be generated from release 1.4's own chain file.
+
+12. Estimates
 =============
 
 The fakeram macros have typical Liberty views only, and no characterized

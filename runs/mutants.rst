@@ -315,7 +315,7 @@ Section 4 is not yet in any run.
 7. Mutant 9 from release 1.4
 ============================
 
-The sign-off runs F21 and F23 on release 1.4's RTL drew the same 30 mutants
+The sign-off runs F21, F23 and F25 on release 1.4's RTL drew the same 30 mutants
 of the ``all`` set by number, and mutant 9 survived beside 7 and 29 (27 of
 30 caught, 90%). It holds ``meta`` of ``u_apb.u_core_rst_sync``
 (``rtl/txs_reset_sync.sv:18``) at 0, so the core reset seen in the ``pclk``
