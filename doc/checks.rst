@@ -261,19 +261,20 @@ The bench prints ``APB-SPLIT PASS`` only when every run passes.
 5. Results
 ==========
 
-On release 1.4's final layout R31 (commit ``537e52a``) every check passed in
+On release 1.4's final layout R33 (commit ``b29cb45``) every check passed in
 the work tree with the variables that ``make signoff`` sets, in the target
-of sign-off run F23: 16 chains traced and shifted in 1,498 tester cycles
+of sign-off run F25: 16 chains traced and shifted in 1,498 tester cycles
 (six of 1,386 flops and ten of 1,385, 22,166 scan flops), no control output
 unknown after reset on the gated RTL, the APB crossing passed its split
-captures at ``pclk`` periods of 2.5 and 5 ns, 1,620 of 3,112 M7 tracks free
-with the 1,038 reserved ones all free, SLVT 9.8% of the cells, and the clock
-report (``clk`` registers 460.9 to 543.9 ps (mean 496.5) and macros 307.8 to
-497.3 ps (mean 412.7), ``pclk`` registers 110.2 to 122.7 ps (mean 115.7), by
-the placement estimate). The floorplan check passed on R31's placed DEF, and
-``make check-fixed-placement`` found the pins and macros of the same
-placement, built by CI in a clean clone of commit ``537e52a``, equal to
-release 1.1's. On release 1.3's final layout R29 (commit ``0b0e596``) every
+captures at ``pclk`` periods of 2.5 and 5 ns, 1,647 of 3,112 M7 tracks free
+with the 1,038 reserved ones all free, SLVT 7.8% of the cells, and the clock
+report (``clk`` registers 395.8 to 523.3 ps (mean 444.2) and macros 311.4 to
+479.4 ps (mean 377.3), ``pclk`` registers 78.0 to 88.4 ps (mean 81.4), by
+the placement estimate). The floorplan check passed on R33's placed DEF, the
+port-cell item among its items, and ``make check-fixed-placement`` found the
+pins and macros of the same placement, built by CI in a clean clone of
+commit ``ab00926``, equal to release 1.1's. On release 1.3's final layout R29
+(commit ``0b0e596``) every
 check had passed likewise in run F19's target, with 1,668 M7 tracks free and
 SLVT 11.2%, before the APB split's again case existed. On release 1.2's final layout
 R26 (commit ``80c7656``) every check but the APB split, which came later, had passed likewise, with one of

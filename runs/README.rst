@@ -87,6 +87,16 @@ the fix.
    R29   0b0e596     final      +102      0.00       +9.4      0         0      30185       mends-1.3
    F19   0b0e596     sign-off   +106      0.00       +7.8      --        0      29949       release-1.3
    F20   ee83528     release    +106      0.00       +7.8      --        0      29949       release-1.3
+   R30   24104cd     final      +95       0.00       +13.1     0         0      29978       mends-1.4
+   F21   24104cd     sign-off   +97       0.00       +12.7     --        0      29742       mends-1.4
+   F22   9badd54     release    +97       0.00       +12.7     --        0      29742       mends-1.4
+   R31   537e52a     final      +78       0.00       +12.2     0         0      30252       mends-1.4
+   F23   537e52a     sign-off   +80       0.00       +11.4     --        0      30017       mends-1.4
+   F24   deaca46     release    --        --         --        --        --     --          mends-1.4
+   R32   draft       final      +119      0.00       +12.2     4         0      30041       mends-1.4
+   R33   b29cb45     final      +98       0.00       +8.6      0         0      30003       mends-1.4
+   F25   b29cb45     sign-off   +120      0.00       +7.8      --        0      29767       mends-1.4
+   F26   17cd783     release    +120      0.00       +7.8      --        0      29767       release-1.4
    ====  ==========  =========  ========  =========  ========  ========  =====  ==========  ======
 
 R14, R15 and T2 to T6 were trials of flow settings against the
@@ -138,8 +148,20 @@ checks had ended, so its hold, DRC and area are not given. F18 failed its
 slack check alone, on hold at the ``pld_`` boundary flops at FF. F19 passed
 and wrote R29's figures to ``signoff.csv``. F20 is ``make signoff`` with the
 release bars in a clean clone of commit ee83528, which rebuilt R29 bit for
-bit, and it passed every check, the record check among them. The areas of the sign-off runs
-are cell and macro area together.
+bit, and it passed every check, the record check among them.
+
+R30 to R33 are the layouts of the RTL that mends release 1.3's APB
+completion, and the mends record gives what each decided. R30 kept R29's
+flow, and its sign-off F21 and its release-bar run F22 in a clean clone of
+commit 9badd54 passed, but its APB data registers had moved next to the
+register file, 180 um from their pins, and the ``pclk`` tree with them. R31
+kept the ``pclk`` registers in a region beside the APB pins, and F23 passed,
+but the region had kept the port buffers of 234 ports away from their pins,
+so F24 was stopped. R32 raised the region and overflowed at the staging
+channel's south mouth, and R33 moved it east. F25 wrote R33's figures to
+``signoff.csv``, and F26 is ``make signoff`` with the release bars in a
+clean clone of commit 17cd783, which rebuilt R33 bit for bit. The areas of
+the sign-off runs are cell and macro area together.
 
 The sign-off command wrote ``signoff.csv`` in this folder with ``--record``
 during run F6, and again during run F8 on R16; later runs compare their main
